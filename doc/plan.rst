@@ -1,0 +1,608 @@
+=====================================
+Scarba-RDR Ring Stop Data Router Plan
+=====================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+``ring_stop`` is the data router of one four-core stop on the processor's
+bidirectional data ring. There are 12 stops on the ring. Each direction carries
+one 320-bit beat a cycle, which is 32 GB/s at 1.0 GHz. The stop extracts beats
+addressed to its cores, inserts their outgoing lines into free slots, and keeps
+data supplied early by another cache in a speculative receive buffer until the
+combined response for its tag is clean. A retry frees the line without a
+delivery. The stop also decodes configuration packets that arrive on the ring
+addressed to it.
+
+What is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). This plan gives the implementation, its
+floorplan and its clocking, and refers to the interface specification by
+section for ports, fields and ordering rules.
+
+1.2 Levels
+----------
+
+The design has two levels in ASAP7. The hardened partition ``port_slice``
+serves one core and is placed four times. It holds the core port, ECC
+generation and correction, the tag tracker and the receive buffer. The top
+level ``ring_stop`` holds the ring pipelines, extraction and insertion for both
+directions, the two injection queues, the combined-response broadcast, the
+configuration decoder, the reset registers and the clock root.
+
+1.3 Clock and modes
+-------------------
+
+``fab_clk`` is the only clock. It runs at 1.0 GHz in function and in memory
+test, and at 100 MHz in scan shift. Nothing in function is asynchronous. The
+three modes ``func``, ``shift`` and ``mbist`` are set by ``scan_en`` and
+``mbist_mode`` as in the interface specification, section 9.3, and the same
+names are used by every constraint, configuration and run.
+
+1.4 Status
+----------
+
+The RTL is not yet frozen. No figure in this plan has been measured yet.
+Planned sizes are derived below from the kit's data and the planned cell
+counts, and are derived again from the first synthesis. Figures that are still
+open are marked "to be measured".
+
+2 Units and pipelines
+=====================
+
+2.1 Top level
+-------------
+
+The units of the top level are listed below.
+
+=========================  ===================================================================
+Unit                       Function
+=========================  ===================================================================
+Ring pipeline              three registers per direction (R1 at the entry edge, R2 in the
+                           centre column, R3 at the exit edge)
+Extraction                 marks beats taken by a slice as they move from R1 to R2 or leave
+                           R2, and discards beats addressed to the stop while it is in reset
+                           or memory test
+Insertion                  fills a free slot at R2 from the head of the queue of that
+                           direction, in the cycle the slot arrives
+Reservation                reserves a slot after ``RESERVE_WAIT`` cycles of waiting and
+                           fills it when it returns
+Injection queue (two)      write buffer of two lines, two SRAM banks of 64 lines, line
+                           headers in flip-flops, four-beat head buffer, round-robin
+                           arbiter of the four slices and the configuration decoder
+Response broadcast         edge registers for ``cresp_west_*`` and ``cresp_east_*``, fanned
+                           out to the ``cresp_outer_*`` and ``cresp_inner_*`` pins of the
+                           four slices
+Configuration decoder      takes configuration beats addressed to the stop at R2, corrects
+                           their data, and queues one response each as a fifth requester
+Reset registers            one register each for ``rst_n`` and ``ring_rst_n``, used by every
+                           unit of the stop and by the slices
+Memory test controller     March C- test of the eight queue macros, starts and collects the
+                           slices' controllers
+=========================  ===================================================================
+
+A beat sampled at the entry edge at edge k is in R1 in cycle k, in R2 in cycle
+k+1 and in R3 in cycle k+2, so the transit is three cycles. The outer slices
+of a direction take its beats from R1, and the inner slices take them from R2
+(interface specification, section 4.2). Because an inner slice extracts at R2,
+the slot it empties can be refilled from the queue in the same cycle. The
+insertion mux and the reservation update sit on the path from R2 to R3.
+
+A line from a slice passes the slice's ``tx_`` port into the write buffer of
+its direction. While the SRAM of that direction holds nothing, beats go
+straight from the write buffer to the head buffer. Otherwise the write buffer
+writes only the bank that the head buffer's read is not using, so the queue
+sustains one write and one read a cycle. The arbiter grants whole lines and
+moves to the next requester without a dead cycle. Once beat 0 of a line is
+taken, ``tx_ready`` of that slice stays high until beat 1 is taken.
+
+2.2 Slice
+---------
+
+The units of the slice are listed below.
+
+=========================  ===================================================================
+Unit                       Function
+=========================  ===================================================================
+Egress path                core handshake, ECC generation, header, direction choice, ``tx_``
+                           offer, completion of a half-sent line with a poisoned beat 1
+Tag grant                  grants the lowest free line when an entry is free and the drain
+                           window is over
+Tracker                    ``TRACKER_ENTRIES`` entries, 64 lines, generation number, drain
+                           window, response outcomes, delivery queue, ``DROPS``
+Receive input              input registers of both rx channels and of both response inputs,
+                           the extraction decision and the ``rx_hold`` register
+Staging                    ``STAGE_DEPTH`` places for each bank, filled from either channel
+Receive buffer             two banks of one 64x256 and one 64x21 macro each, behind the
+                           ``sram_beat_bank`` wrapper
+Bank schedule              one access per bank and cycle, delivery reads ahead of staged
+                           writes
+Ingress path               read data register, ECC correction, ingress register and
+                           handshake
+Configuration registers    the slice registers of the interface specification, section 8.3
+Memory test controller     March C- test of the four slice macros
+=========================  ===================================================================
+
+The delivery path is the one timing loop that runs through both levels. It is
+the pipeline of the interface specification, section 6.4. The beats of a line
+are written into the banks as they arrive, in any order and from either ring
+direction. A clean response with both beats written queues the delivery. The
+bank schedule then reads beat 0 and beat 1 of the line in two cycles, and
+delivery reads take priority over staged writes in each bank. The staging
+depth and the ``rx_hold`` rule are derived by the pipeline model, which is
+described in the models document.
+
+2.3 Latency budget
+------------------
+
+The three latencies that the specification limits are budgeted below.
+
+=================================  =======  =====  =============================================
+Path                               Planned  Limit  Note
+=================================  =======  =====  =============================================
+Combined response to first beat    6        7      one spare cycle, uncontended delivery
+at the core port (cycles)
+Ring transit, edge to edge         3        4      one spare cycle
+(cycles)
+Slot insertion                     0        0      decided in the cycle the slot is at R2
+=================================  =======  =====  =============================================
+
+The response loop is placed on the floorplan as shown below. Edge numbers
+follow the interface specification, section 6.4.
+
+=====  ===========================================  ============================================
+Edge   Register loaded                              Placement and longest wire
+=====  ===========================================  ============================================
+k      edge response register                       end region at the response's edge
+k+1    slice response input register                inner end of the far slices, about 430 um
+                                                    along the spine with no logic on the way
+k+2    tracker state and delivery queue             inner part of the slice
+k+3    SRAM address and enable                      logic channel, past the bank 1 macro row
+k+4    SRAM output                                  bank macros beside the logic channel
+k+5    read data register                           logic channel
+k+6    ingress register, after ECC correction       logic channel, under the ingress pins
+=====  ===========================================  ============================================
+
+The broadcast from edge k to edge k+1 is the longest route of the loop. It
+runs from the west end region to the inner ends of slices 1 and 3, which lie
+439 um from the west edge (section 7), and the same holds mirrored from the
+east. The ingress register drives the core port through the port band
+buffers within the 400 ps output budget.
+
+3 Memories
+==========
+
+The stop has 24 macros, all from the kit's fakeram set, and each pair sits
+behind the ``sram_beat_bank`` wrapper with its memory test mux. They are
+listed below.
+
+=============================  =====  ===========================================  =====
+Use                            Level  Macros per bank                              Count
+=============================  =====  ===========================================  =====
+Receive buffer, two banks      slice  ``fakeram7_64x256``, ``fakeram7_64x21``      16
+Injection queue, two banks     top    ``fakeram7_64x256``, ``fakeram7_64x21``      8
+per direction
+=============================  =====  ===========================================  =====
+
+A 64x256 macro holds the data of one beat, and the 64x21 macro beside it holds
+the 18 check bits, the poison bit and two flags of that beat. The 64x256 macro
+is 33.25 x 46.8 um and the 64x21 macro is 5.51 x 11.2 um. Both block M1 to M4
+and have their pins on M4 along one long side.
+
+The kit ships no usable simulation model of these macros, so the project
+writes its own (models/). The kit's Liberty files charge 2.69 pJ of clock
+energy on every cycle, whether the macro is enabled or not. That would put 24
+macros at 64.6 mW in every workload, idle included. The project therefore
+builds Liberty views of both macros from the kit's files with a committed
+script. The views keep the kit's timing and charge 3.0 pJ per access of a
+64x256 macro and 0.4 pJ per access of a 64x21 macro, only in cycles with
+``ce_in`` high. An SRAM enable is asserted only in a cycle with an access.
+
+The kit's macro timing exists only at the typical corner. Every timing and
+power figure that rests on it is an estimate, and sign-off applies its larger
+derate to these views.
+
+4 Clock tree
+============
+
+4.1 Distribution
+----------------
+
+``fab_clk`` enters at the middle of the north edge, in the centre column. A
+trunk runs south to the spine and then east and west along it. It feeds both
+end regions, the centre column and the clock pin of each slice, which sits at
+the middle of the slice's spine edge. The trunk is balanced to the registers,
+with each slice's own insertion delay counted at its clock pin, so that the
+port registers of both levels see the clock near its mean arrival. The planned
+distances from the root at the spine crossing are listed below.
+
+============================  =========================  ==============
+Sink                          Position (x, y in um)      Distance (um)
+============================  =========================  ==============
+Slice 0 and 2 clock pins      137, 89 and 137, 59        about 230
+Slice 1 and 3 clock pins      564, 89 and 564, 59        about 230
+West end region (R1, R3)      6, 74                      about 345
+East end region (R1, R3)      695, 74                    about 345
+============================  =========================  ==============
+
+The root lies at 350.5, 74. Skew and insertion delay across both levels are to
+be measured on the final netlists.
+
+4.2 Slice root gate
+-------------------
+
+Each slice has a root clock gate at its clock pin, so an idle slice stops its
+whole tree. The gate is open in every cycle in which one of the conditions
+below holds.
+
+==============================================  ============================================
+Condition                                       Reason
+==============================================  ============================================
+any line in use, or any entry allocated         a delivery or a response is still owed
+any input register, staging place, delivery     work is in flight inside the slice
+queue or pipeline stage holds something
+a valid rx beat for this slice at R1 or R2      the beat is captured at the next edge
+a valid response at either response input       its entry may be in this slice
+``core_egress_valid`` or ``core_tag_valid``     tags are requested by the core, so a
+                                                request wakes the slice
+``cfg_valid``                                   a register access needs the clock
+``rst_n`` or ``ring_rst_n`` low, or low in      synchronous reset needs clock edges
+the cycle before
+``mbist_mode`` high                             the memory test runs on the gated clock
+==============================================  ============================================
+
+The enable is formed from the slice's input pins and its own status flags, so
+an arrival in one cycle is captured at the next edge. The slice never offers a
+tag on its own, because a standing offer would hold the gate open in idle.
+
+4.3 Register group gates
+------------------------
+
+Below the root gate, and in the top, register groups are gated by their load
+enables, with the reset in each enable. At least 90% of the flip-flops of each
+level are behind a gate. In the top, the data and header bits of a ring
+register load only when the incoming slot is valid, and the reservation fields
+have their own enable, so an empty ring clocks almost none of its 1,920 ring
+register bits. The write buffers, head buffers and line headers load only on
+writes.
+
+Every gate is the ICG cell behind the ``clock_gate`` wrapper, with its test
+enable on ``scan_en``, so all gates are transparent in scan shift. The kit's
+stock flow settings exclude the ICG and scan flip-flop cells, so the project's
+synthesis settings allow the SDFH and ICG cells again.
+
+5 Reset
+=======
+
+Both resets are synchronous and active low, because the scan flip-flops have
+no reset pin. ``rst_n`` and ``ring_rst_n`` are each sampled into one register
+at the top, and every unit and slice uses those registers, so all leave reset
+in the same cycle. Both resets are asserted together at power-up across the
+whole ring.
+
+``rst_n`` alone resets the stop's own logic. The ring registers keep passing
+beats, and beats addressed to the stop are discarded so that their slots are
+freed. The egress path beyond the core port and the injection path keep
+running, so lines already accepted still leave. A line that was half sent when
+``rst_n`` fell is completed with a poisoned beat 1. ``ring_rst_n`` alone
+clears the ring's valid and reservation bits, the egress and injection paths
+and the slices' generation numbers. The full rules are in the interface
+specification, section 9.1.
+
+Each slice keeps a 4-bit generation number that advances at the end of every
+``rst_n`` and is cleared only by ``ring_rst_n``. Granted tags carry it. For 256
+cycles after ``rst_n`` ends the tracker grants nothing and drops every arrival,
+and after that it still drops arrivals of another generation (interface
+specification, section 9.2). A stale line is therefore delivered only if it
+stays in flight through 16 resets of its stop.
+
+Memory test is entered and left only through ``rst_n``. While ``mbist_mode``
+is high the functional logic is held in reset, so no test pattern is ever
+delivered as data. Every reset is tested alone, in mid-traffic, and with an
+access in the first cycle after it ends.
+
+6 Test
+======
+
+6.1 Scan
+--------
+
+The design uses full mux-D scan with the kit's SDFH flip-flops. Flip-flops are
+swapped to scan cells after the floorplan, and chains are ordered by placement
+after global placement. The top has 48 chains. Chains 0 to 39 run through a
+segment of top flip-flops and then through one of the ten chains of a slice,
+as in the interface specification, section 10. Chains 40 to 47 hold top
+flip-flops only.
+
+No chain may exceed 1,000 flip-flops. With about 9,000 top flip-flops spread
+over 48 chains, a top segment is about 190 long, so a slice chain may hold
+about 800 and a slice about 8,000 flip-flops. Shift runs at 100 MHz with 4 ns
+input and output budgets. A scan shift simulation passes a pattern through
+every chain of the final netlist.
+
+6.2 Memory test
+---------------
+
+Each level has a March C- controller, the ``mbist_march`` module used at both
+levels, which tests every macro of its level through the wrapper's test mux.
+March C- makes ten accesses per word, 640 cycles for a 64-word macro, and the
+macros of a level are tested together. The top's controller starts the slices' controllers
+at ``mbist_start``, starts its own queue macros only once the injection path is
+empty, and reports one done and one fail bit. The whole test takes fewer than
+2,000 cycles. It is shown passing in simulation of the final netlist.
+
+7 Floorplan
+===========
+
+7.1 Strip
+---------
+
+The block is a strip between the north and south core rows, with its long side
+east to west. From north to south it holds a port band, the north slices, the
+spine, the south slices and a second port band. From west to east it holds an
+end region, slices 0 and 2, a channel, the centre column, a channel, slices 1
+and 3 and the other end region. The regions are listed below with their
+planned positions. Each slice outline is rounded by the floorplan script to
+whole 0.27 um rows and whole M4 and M5 tracks.
+
+=====================  ==============  ===================  ============================================
+Region                 Size (um)       Lower left (um)      Content
+=====================  ==============  ===================  ============================================
+West end region        12 x 148        0, 0                 clockwise R1, counter-clockwise R3, west
+                                                            response register, west ring and response
+                                                            pins
+Slice 0 (R0)           250 x 55        12, 89               core 0
+Slice 2 (MX)           250 x 55        12, 4                core 2
+West channels          6 x 55          262, 4 and 262, 89   top buffers for the slices' inner ends
+Centre column          165 x 148       268, 0               eight queue macros, R2 of both directions,
+                                                            write and head buffers, line headers,
+                                                            arbiters, configuration decoder, clock root
+East channels          6 x 55          433, 4 and 433, 89   as the west channels
+Slice 1 (MY)           250 x 55        439, 89              core 1
+Slice 3 (R180)         250 x 55        439, 4               core 3
+East end region        12 x 148        689, 0               counter-clockwise R1, clockwise R3, east
+                                                            response register, east ring and response
+                                                            pins
+Spine                  length x 30     0, 59                ring buses, repeaters, response broadcast
+Port bands             length x 4      0, 0 and 0, 144      core port buffers
+=====================  ==============  ===================  ============================================
+
+The strip is therefore 701 x 148 um, about 4.7 to 1, with an area of
+0.104 mm2. The sizes are derived in the sections that follow.
+
+7.2 Slice
+---------
+
+The slice height follows from the 64x256 macro. It is 46.8 um tall, it cannot
+be turned because its pins are on M4, and it blocks M1 to M4. Beside the macro
+row the slice keeps about 30 cell rows of 0.27 um, which is 8.1 um, for the
+staging flops, repeaters and the signals that must pass the macros on M2 and
+M4. The height is 46.8 + 8.1 = 54.9 um, about 55 um.
+
+The first plan's 50 um slice left about 710 horizontal tracks past a macro
+row while up to 658 signals had to pass one. At 55 um, M6 gives 55 / 0.064 =
+859 tracks over the full height and M4 gives 8.2 / 0.048 = 170 tracks beside
+the macro, about 1,030 before the grid's M6 stripes. Pins are placed so that
+each macro row is passed by one 320-bit rx bus and a few tens of control
+signals, about 400 at most, which is under 40% of those tracks. The slice
+grows if global routing of the slice overflows.
+
+The slice length follows from its area at 52% start utilization of cells and
+macros. The four macros take 2 x 33.25 x 46.8 + 2 x 5.51 x 11.2 = 3,236 um2.
+The 24,000 planned cells take about 3,840 um2 at an assumed 0.16 um2 a cell,
+since a scan flip-flop is 0.36 um2 and a small gate 0.06 to 0.09 um2. The
+slice area is (3,236 + 3,840) / 0.52 = 13,600 um2, which at 55 um tall is
+about 250 um long. The cell area is replaced by the first synthesis.
+
+From the outer end inward the slice holds the bank 0 macros with their pins
+facing inward, a logic channel of about 40 um for staging, the bank schedule
+and ECC correction, the bank 1 macros with their pins facing that channel,
+and then the tracker, the egress path and the inner-end pins. The macros sit
+against the core-side edge, and the cell rows lie between them and the spine
+edge. The stock macro halo of 10 um would fill those rows, so the floorplan
+sets a halo of a few rows instead.
+
+Each port sits on the edge that its prefix names (interface specification,
+section 11.1). ``rx_outer_*`` and ``cresp_outer_*`` are on the outer end, and
+``rx_inner_*``, ``cresp_inner_*`` and ``tx_*`` on the inner end. The
+ingress pins are on the core edge over the logic channel, and the egress and
+tag pins on the core edge beyond bank 1. ``fab_clk`` is at the middle of the
+spine edge. The configuration, reset, strap, scan and memory test pins are on
+the spine edge next to the inner end. The outer rx bus therefore passes the bank 0 row, and the
+inner rx bus passes the bank 1 row. The outer response passes both rows on its
+way to the tracker.
+
+7.3 Spine
+---------
+
+The spine carries the 640 bits of the two ring directions and about 60
+control bits from end to end. These run on the horizontal layers M4 and M6,
+whose ASAP7 pitches are 0.048 um and 0.064 um. That gives 1 / 0.048 + 1 /
+0.064 = 36.5 tracks per um of spine width, and at 65% use 23.7 signals per um.
+The 700 bits need 700 / 23.7 = 29.5 um, so the spine is 30 um wide and uses
+64% of its tracks. The spare tracks take the via stacks of the top's power
+grid and the taps into the slices and the centre column. The spine holds the
+top's own rows of repeaters and broadcast buffers, so it is not one of the
+plain channels that the specification limits to 12 um.
+
+7.4 Height and length
+---------------------
+
+The strip height is the sum of two port bands, two slices and the spine, 4 +
+55 + 30 + 55 + 4 = 148 um. A port band is 4 um, about 15 rows, because a
+slice's metal reaches only its own edge and every core port needs a top
+buffer. Along the length the slices take 2 x 250 um, the end regions 2 x 12 um
+and the channels 2 x 6 um, 536 um in all. A strip of about 700 um keeps the
+outline near 5 to 1 and leaves about 165 um for the centre column, which gives
+701 um in all.
+
+The end regions are 12 um wide, which holds the 640 R1 and R3 flip-flops of
+an edge (about 230 um2) and their input and output buffers. Each short edge
+carries 659 pins, two ring buses and one response, on M4 and M6, which offer
+about 3,080 and 2,310 tracks over its 148 um. The channels are 6 um wide, within
+the specification's 12 um, for the top's buffers at the slices' inner-end
+pins.
+
+The centre column is 165 x 148 um, 24,420 um2. Its eight macros take
+6,471 um2. Even if all of the top's roughly 9,000 scan flip-flops sat there,
+they would take about 3,300 um2 at 0.36 um2 each, so the column starts near
+40% full. In each half of the column the two 64x256 macros of one
+direction face each other across a logic channel, the clockwise pair north of
+the spine and the counter-clockwise pair south of it. The flip-flop groups sit
+at the spine crossing.
+
+7.5 Orientation and pins
+------------------------
+
+Slice 0 is north-west (R0), slice 1 north-east (MY), slice 2 south-west (MX)
+and slice 3 south-east (R180). Slice n serves core n. Short-edge pins are on
+M4 only and long-edge pins on M5, so a mirrored copy keeps its pins on the
+top's tracks. The busiest short edge of a slice is the inner end, whose 662
+pins (``rx_inner_*``, ``tx_*`` and ``cresp_inner_*``) take 58% of its 1,145
+M4 tracks. The top's ring and response pins are on the short edges, and
+each core's port pins are on the long edge at that core's position. The
+floorplan check script holds the placed design to these sides, layers and
+orientations, to the utilization and to the keep-outs.
+
+8 Power grid
+============
+
+8.1 Structure
+-------------
+
+Each slice routes signals on M1 to M6 and brings VDD and VSS out on M6
+stripes over its whole area. The top routes signals up to M7 and builds its
+grid on M7, M8 and M9. M7 stripes drop onto the slices' M6 stripes, and in the
+top's own regions via stacks join the cell rails to M7. Bumps lie on M9 at a
+50 um pitch, each modelled by its pad's footprint, which gives about 14
+columns by 3 rows over the strip. Stripe widths and pitches are set in the
+grid script and chosen for the shares below.
+
+8.2 IR drop budget
+------------------
+
+Static drop is analysed hierarchically, from the top to the partition, against
+DC currents taken from simulation of the full-load workload. This follows the
+practice of IC Power Distribution Challenges, section 2.1, in which the top
+grid feeds the blocks and each block's current is abstracted from logic
+simulation. The top is analysed with each slice as a load at its M6 pins, and
+each slice with its pins held at the supply.
+
+The drops of the two levels add. The specification's limit of 3% per rail at
+1.25 times full-load power is split as shown below. Static drop scales with
+current, so the limits at the measured full-load power are the shares divided
+by 1.25.
+
+=======  ==========================  ===========================
+Level    Share at 1.25 x full load   Limit at measured full load
+=======  ==========================  ===========================
+Top      2.25%                       1.8%
+Slice    0.75%                       0.6%
+Sum      3.0%                        2.4%
+=======  ==========================  ===========================
+
+8.3 Full-load currents
+----------------------
+
+In the full-load workload both ring directions are full, every beat is
+extracted here and its slot refilled, and the traffic is spread evenly over
+the four ports. Each slice then writes and reads 0.5 beats a cycle, so each
+of its four macros makes 0.5 accesses a cycle. Each queue bank makes one
+access a cycle. For IR analysis a macro is taken at 3.0 mW or 0.4 mW per
+access a cycle. The 24 macros then draw as much as eight pairs at one access
+a cycle, 8 x 3.0 + 8 x 0.4 = 27.2 mW, or less where the queue bypass saves
+accesses. The standard-cell power of the workload is to be measured. IR maps at
+1.25 times load are made for hand-off.
+
+9 Sizing parameter
+==================
+
+``TRACKER_ENTRIES`` sets the entries of one port's tracker. It is planned at
+48, and the specification accepts 32 to 64. The value is fixed once cells are
+counted at the first synthesis, and ``TAG_LIMIT`` can lower the entries in use
+at run time.
+
+A port's throughput goal is 0.96 x ``TRACKER_ENTRIES`` / 96 lines a cycle,
+measured with combined responses 96 cycles after the grant. A port moves one
+beat a cycle, so it delivers at most 0.5 lines a cycle. The goal therefore
+cannot be met above 50 entries, and the range that can pass is 32 to 50. At 48
+entries the goal is 0.48 lines a cycle, which allows a tag to be held about
+four cycles beyond the 96-cycle response for the tracker's own pipeline.
+
+10 Budgets and measured figures
+===============================
+
+10.1 Cells
+----------
+
+The planned cell counts are listed below.
+
+=====================  ==================  ==============
+Level                  Planned cells       Measured
+=====================  ==================  ==============
+Slice                  24,000              to be measured
+Top, own logic         17,000 to 20,000    to be measured
+Stop, as placed        113,000             to be measured
+=====================  ==================  ==============
+
+The tracker, the staging and the ECC are the largest units of the slice. The
+top holds about 9,000 flip-flops in its ring registers, buffers and line
+headers, which may bring its own logic nearer 20,000 cells.
+
+10.2 Bench figures
+------------------
+
+The top-level testbench prints the figures below, and the top's limits hold
+goals on them. A line ``FIGURE name value`` becomes the figure ``bench_name``.
+
+================================  ============  ======================================  ==============
+Printed figure                    Run           Goal                                    Measured
+================================  ============  ======================================  ==============
+``ring_cw_gbytes_per_s``          workload      at least 31.9                           to be measured
+``ring_ccw_gbytes_per_s``         workload      at least 31.9                           to be measured
+``port_lines_per_cycle``,         port_peak     lines x 96 / entries at least 0.96      to be measured
+``tracker_entries``
+``cresp_to_ingress_cycles``       every run     largest value at most 7                 to be measured
+``ring_transit_cycles``           every run     largest value at most 4                 to be measured
+================================  ============  ======================================  ==============
+
+A ring figure is the lower of the direction's extraction and refill rates, at
+32 bytes a beat. The workload run uses random destinations as well as an even
+rotation over the ports. A figure printed by the workload run takes precedence
+over other runs, so only port_peak prints ``port_lines_per_cycle`` and
+``tracker_entries``.
+
+10.3 Targets and how they are measured
+--------------------------------------
+
+The specification's targets are listed below with the check that measures
+each. Where the sign-off command does not measure a target, a project script
+does, on the final netlists and with the activity of the named bench runs.
+
+=========================================  =========================================  ==============
+Target                                     Measured by                                Result
+=========================================  =========================================  ==============
+Setup at SS 0.63 V 100 C with OCV, hold    sign-off timing checks, every mode         to be measured
+at SS and FF
+Full-load power                            sign-off power check, workload run         to be measured
+Static IR drop, 1.8% top and 0.6% slice    sign-off IR check, workload run            to be measured
+IR maps at 1.25 x full load                project IR map script                      to be measured
+Idle standard-cell power at most 15% of    project power ratio script, idle and       to be measured
+full load                                  workload runs
+One port at full rate at most 40% of       project power ratio script, one_port and   to be measured
+full load                                  workload runs
+SLVT at most 25% of cells                  project cell count script                  to be measured
+At least 90% of flip-flops gated           project gating script                      to be measured
+No SRAM enable in idle, enables equal      project SRAM activity check, idle and      to be measured
+accesses under load                        workload runs
+Flat timing, skew and insertion delay      project flat timing script                 to be measured
+across both levels
+Every scan chain shifts                    project scan shift simulation              to be measured
+No control output unknown after reset      project four-state reset simulation        to be measured
+Memory test passes on the final netlist    mbist run on the final netlist             to be measured
+=========================================  =========================================  ==============
+
+Until a target is met its miss stands in signoff/pending with its best
+figure.
