@@ -1,0 +1,203 @@
+====================================
+Scarba-RDR Ring Stop Design Review
+====================================
+
+1 Findings
+==========
+
+The plan was checked before design work by working concrete failing cases
+through it, and each fault below was fixed in the plan and in the interface
+specification. RV-17 to RV-20 come from a second check of the fixed plan. A
+serious finding names at least one test, model or run that covers it. Bench
+run names are those of the top-level testbench, and the three models run
+with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - Both rx channels bring beats 0, 0, 1, 1 in step. With one queue per
+       channel both heads want the same bank about every other cycle. A
+       four-place queue overflows after about 12 lines, a beat is lost and
+       its entry never completes.
+     - serious
+     - Beats are staged by bank, and each bank writes its oldest staged beat
+       from either channel. ``STAGE_DEPTH`` and the ``rx_hold`` rule come
+       from the pipeline model, using the rule that a stop sends both beats
+       of a line before its next line. A beat counts as received once
+       written.
+     - pipeline model, bank_collision run, backpressure run
+   * - RV-2
+     - A clean response arrives before memory's data. The entry was freed at
+       the response, the core received the line's old contents with valid
+       check bits, and memory's beats later landed in a line granted again.
+     - serious
+     - The response code says whether a line was or will be supplied. A
+       clean response always has a line, and the entry waits for both of
+       its beats.
+     - message model, workload run, latency run
+   * - RV-3
+     - ``rst_n`` is low for 20 cycles in mid-traffic. Clearing R1 to R3 loses
+       passing beats owed to other stops, and not clearing them lets
+       power-up contents circulate. The configuration decoder left reset
+       before the slices.
+     - serious
+     - ``rst_n`` leaves the ring passing beats. ``ring_rst_n`` clears the
+       ring's valid and reservation bits at power-up. One reset register at
+       the top releases every unit in the same cycle.
+     - reset run
+   * - RV-4
+     - A tag granted before a reset gets its response and beats after its
+       entry was granted again, and the old line reaches the new request
+       with valid check bits.
+     - serious
+     - For 256 cycles after ``rst_n`` ends the tracker grants no tag and
+       drops and counts every arrival. RV-17 extends this fix.
+     - message model, reset run
+   * - RV-5
+     - One request's response frees its entry in cycle 2, nothing else is
+       pending, the root gate closes in cycle 3 and the SRAM read never
+       happens. Reset needs edges that a closed gate withholds, memory test
+       gets no clock, and a standing tag offer would hold the gate open in
+       idle.
+     - serious
+     - The root gate stays open while any line is in use or any stage,
+       queue or staging place holds something, on any incoming valid or tag
+       request, on a configuration access, during either reset and the
+       cycle after, and while ``mbist_mode`` is high. Tags are requested by
+       the core, so the request wakes the slice.
+     - idle run, reset run, mbist run
+   * - RV-6
+     - At full load each line costs one write and one read in each
+       single-port bank, so both banks are busy every cycle. A lost write
+       cycle at a grant hand-over, or all four slices sending into one
+       direction, leaves slots unfilled, about 28 GB/s against 31.9.
+     - serious
+     - A two-line write buffer per direction takes up to two beats a cycle.
+       Beats bypass to the head buffer while the SRAM is empty, writes use
+       only the bank that the read is not using, and the arbiter hands over
+       without a dead cycle.
+     - injection model, workload run
+   * - RV-7
+     - Entry 17 is released at its response in cycle 2 and granted again in
+       cycle 3, while the old line 17 reaches the core in cycles 6 and 7, so
+       the core cannot tell the two apart. With the tracker's own cycles a
+       48-entry port gives 0.48 lines a cycle.
+     - serious
+     - The tag names the receive-buffer line, which is held until the core
+       takes beat 1. The entry is released on its own and found from the
+       line. The port goal is 0.96 of entries / 96 lines a cycle.
+     - message model, port_peak run
+   * - RV-8
+     - A steady pass-through stream fills every slot at this stop's R2. The
+       stop inserts nothing, its queue fills and its slices stall without
+       bound.
+     - serious
+     - After ``RESERVE_WAIT`` cycles of waiting the stop reserves a slot,
+       which every stop honours, so it gets at least one slot per ring loop.
+     - passthrough run
+   * - RV-9
+     - A centre column of 95 x 130 um holds 6,471 um2 of macros and about
+       8,800 flip-flops, about 89% full. The top's flip-flops alone are over
+       half of its 17,000-cell estimate.
+     - serious
+     - The centre column is about 165 um wide with the flip-flop groups at
+       the spine crossing. The top's estimate is raised toward 20,000 cells
+       and settled at the first synthesis.
+     - top placement density map
+   * - RV-10
+     - The slices' core-side edges were the die edges, so the top could
+       neither reach the core pins nor place the buffers that every port
+       needs.
+     - serious
+     - A 4 um band of top rows runs along each long edge.
+     - sign-off electrical check at the top
+   * - RV-11
+     - In a 50 um slice about 710 horizontal tracks pass a 64x256 macro row,
+       and the pin arrangement made 520 to 658 signals pass one.
+     - serious
+     - The slice is about 55 um tall, with about 8 um of rows beside its
+       macro row. Pins are placed so that a macro row is passed by one rx
+       bus and a few tens of control signals. The slice grows if global
+       routing overflows.
+     - slice placement congestion map
+   * - RV-12
+     - The kit's SRAM Liberty charges 2.69 pJ of clock energy every cycle,
+       enabled or not. Power and IR would be judged at 64.6 mW of SRAM power
+       instead of the specified 27.2 mW, and the specified scaling with the
+       access rate could not be applied.
+     - serious
+     - The project's Liberty views of both macros keep the kit's timing and
+       charge 3.0 pJ and 0.4 pJ per access, from a committed script.
+     - SRAM view test (``make test-views``), sign-off power and IR checks,
+       idle run
+   * - RV-13
+     - A configuration write with a one-bit error was written uncorrected,
+       responses left with wrong check bits, and configuration reads had no
+       way back onto the ring.
+     - minor
+     - The decoder checks and corrects requests, generates check bits for
+       its responses, and is a fifth requester of the injection queues.
+     - config run
+   * - RV-14
+     - Leaving memory test without a reset left March patterns, all valid
+       codewords, to be delivered as data.
+     - minor
+     - Memory test is entered and left only through ``rst_n``, and the
+       functional logic is held in reset while it runs.
+     - mbist run, followed by traffic
+   * - RV-15
+     - A copy mirrored about the x axis cannot keep both M4 and M6
+       short-edge pins on the top's tracks.
+     - minor
+     - Short-edge pins are on M4 only and long-edge pins on M5, and the
+       slice outline is a whole number of rows and tracks.
+     - floorplan check script
+   * - RV-16
+     - The spine carries about 700 bits at 64% of its M4 and M6 tracks when
+       30 um wide, and the longest response route is about 400 um, not half
+       the strip.
+     - minor
+     - The spine is sized at about 65% track use, and the response
+       broadcast is given a whole cycle with no logic.
+     - top placement density map, sign-off electrical check at the top
+   * - RV-17
+     - A stale line from a busy queue elsewhere on the ring arrives more
+       than 256 cycles after ``rst_n`` ends, so the drain window alone lets
+       it land in a new tag with the same line.
+     - serious
+     - Each slice keeps a 4-bit tag generation, advanced at the end of
+       every ``rst_n`` and cleared only by ``ring_rst_n``. Granted tags and
+       data beats carry it, and arrivals of another generation are dropped.
+     - message model, reset run
+   * - RV-18
+     - A stop held in reset or in memory test leaves every beat addressed to
+       it on the ring. The ring fills with such beats and other stops can no
+       longer insert.
+     - serious
+     - Beats addressed to a stop in reset or memory test are discarded as
+       they pass, so their slots are freed.
+     - reset run, mbist run
+   * - RV-19
+     - Resetting a stop throws away lines it has already accepted from its
+       cores, so requesters elsewhere wait for them without end.
+     - serious
+     - The egress and injection paths are reset only by ``ring_rst_n``. A
+       line half sent when ``rst_n`` falls is completed with a poisoned beat
+       1. The queue macros start their memory test only once the injection
+       path is empty.
+     - injection model, reset run, mbist run
+   * - RV-20
+     - Under traffic on both rx channels, staged writes served ahead of
+       deliveries delay the first ingress beat beyond the 7-cycle limit.
+     - serious
+     - Delivery reads have priority over staged writes in each bank. The
+       staging depth and the hold rule are derived again in the pipeline
+       model with that priority.
+     - pipeline model, latency run, bank_collision run
