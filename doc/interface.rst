@@ -561,9 +561,9 @@ is transparent while ``scan_en`` is high.
 11.1 Port list
 --------------
 
-The ports of ``port_slice`` are listed below. They are placed on the edge that
-their prefix names. The outer end of a slice is the one nearer the short edge
-of the strip, and the inner end faces the centre column.
+The ports of ``port_slice`` are listed below. The outer end of a slice is the
+one nearer the short edge of the strip, and the inner end faces the centre
+column. Where each pin is placed is given in the plan, section 7.
 
 =============================  =====  =====  ===================================================
 Port                           Dir    Width  Content

@@ -404,15 +404,15 @@ against the core-side edge, and the cell rows lie between them and the spine
 edge. The stock macro halo of 10 um would fill those rows, so the floorplan
 sets a halo of a few rows instead.
 
-Each port sits on the edge that its prefix names (interface specification,
-section 11.1). ``rx_outer_*`` and ``cresp_outer_*`` are on the outer end, and
-``rx_inner_*``, ``cresp_inner_*`` and ``tx_*`` on the inner end. The
-ingress pins are on the core edge over the logic channel, and the egress and
-tag pins on the core edge beyond bank 1. ``fab_clk`` is at the middle of the
-spine edge. The configuration, reset, strap, scan and memory test pins are on
-the spine edge next to the inner end. The outer rx bus therefore passes the bank 0 row, and the
-inner rx bus passes the bank 1 row. The outer response passes both rows on its
-way to the tracker.
+The pins are placed so that only one rx bus passes a macro row.
+``rx_outer_*`` is on the spine edge over the logic channel, next to the
+staging that it feeds. ``rx_inner_*``, ``cresp_inner_*`` and ``tx_*`` are on
+the inner end. ``cresp_outer_*`` is on the spine edge beside ``rx_outer_*``.
+The ingress pins are on the core edge over the logic channel, and the egress
+and tag pins on the core edge beyond bank 1. ``fab_clk`` is at the middle of
+the spine edge. The configuration, reset, strap, scan and memory test pins are
+on the spine edge next to the inner end. Only the inner rx bus passes a macro
+row, the bank 1 row on its way to the staging in the logic channel.
 
 7.3 Spine
 ---------

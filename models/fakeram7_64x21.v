@@ -19,9 +19,20 @@ module fakeram7_64x21 (
   // Counters use blocking updates because several instances add to one
   // package variable in the same cycle, and nonblocking updates would lose counts.
   /* verilator lint_off BLKSEQ */
+  // Unknown control before the enable has first been seen low is the
+  // power-up state ahead of reset: it corrupts the read data only.
+  reg control_known;
+
+  initial
+    control_known = 1'b0;
+
   always @(posedge clk) begin
+    if (ce_in === 1'b0)
+      control_known = 1'b1;
+
     if (ce_in !== 1'b0 && (^{ce_in, we_in, addr_in} === 1'bx)) begin
-      $error("%m: access with unknown control (ce_in=%b we_in=%b addr_in=%b)", ce_in, we_in, addr_in);
+      if (control_known)
+        $error("%m: access with unknown control (ce_in=%b we_in=%b addr_in=%b)", ce_in, we_in, addr_in);
       rd_out <= {21{1'bx}};
     end else if (ce_in) begin
       enables_64x21 = enables_64x21 + 1;
