@@ -1,0 +1,74 @@
+// ============================================================================
+// cresp_bcast.v  Combined-response edge registers
+// ============================================================================
+
+module cresp_bcast (
+  input  wire        clk,
+  input  wire        stop_rst_n,
+  input  wire        scan_en,
+
+  input  wire        west_valid,
+  input  wire [15:0] west_tag,
+  input  wire [1:0]  west_code,
+  input  wire        east_valid,
+  input  wire [15:0] east_tag,
+  input  wire [1:0]  east_code,
+
+  output wire        west_valid_q,
+  output wire [15:0] west_tag_q,
+  output wire [1:0]  west_code_q,
+  output wire        east_valid_q,
+  output wire [15:0] east_tag_q,
+  output wire [1:0]  east_code_q
+);
+
+  reg        west_valid_r;
+  reg [17:0] west_payload;
+  reg        east_valid_r;
+  reg [17:0] east_payload;
+
+  wire west_clk;
+  wire east_clk;
+
+  // valid flags
+  always @(posedge clk) begin
+    if (!stop_rst_n) begin
+      west_valid_r <= 1'b0;
+      east_valid_r <= 1'b0;
+    end else begin
+      west_valid_r <= west_valid;
+      east_valid_r <= east_valid;
+    end
+  end
+
+  // tag and code, loaded with a response
+  clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (west_valid),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_valid),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always @(posedge west_clk) begin
+    west_payload <= {west_code, west_tag};
+  end
+
+  always @(posedge east_clk) begin
+    east_payload <= {east_code, east_tag};
+  end
+
+  assign west_valid_q = west_valid_r;
+  assign west_tag_q   = west_payload[15:0];
+  assign west_code_q  = west_payload[17:16];
+  assign east_valid_q = east_valid_r;
+  assign east_tag_q   = east_payload[15:0];
+  assign east_code_q  = east_payload[17:16];
+
+endmodule

@@ -1,0 +1,587 @@
+// ============================================================================
+// inj_queue.v  Injection queue of one ring direction
+// ============================================================================
+
+`include "rdr_defs.vh"
+
+module inj_queue (
+  input  wire           clk,
+  input  wire           ring_reset_n,
+  input  wire           scan_en,
+  input  wire [3:0]     stop_id,
+
+  // 0 clockwise, 1 counter-clockwise
+  input  wire           direction,
+
+  // requesters 0 to 3 are the slices, 4 the configuration decoder
+  input  wire [3:0]     slice_valid,
+  input  wire [3:0]     slice_dir,
+  input  wire [1279:0]  slice_beat,
+  output wire [3:0]     slice_ready,
+  input  wire           cfg_valid,
+  input  wire           cfg_dir,
+  input  wire [319:0]   cfg_beat,
+  output wire           cfg_ready,
+  input  wire           grant_block,
+
+  // head of queue
+  output wire           head_valid,
+  output wire [319:0]   head_beat,
+  input  wire           head_pop,
+  output wire [6:0]     queued_lines,
+
+  // memory test port of both banks
+  input  wire           bist_select,
+  input  wire           bist_enable,
+  input  wire           bist_write,
+  input  wire [5:0]     bist_address,
+  input  wire [276:0]   bist_write_data,
+  output wire [553:0]   bist_read_data
+);
+
+  // A queued beat is stored as poison, check bits and data
+  localparam STORE_W  = 275;
+  // Line header row: single-beat flag, field union, src_port, dest_port,
+  // dest_stop. The union holds gen and line of a data line, or cfg_seq and
+  // cfg_addr of a configuration response.
+  localparam HEADER_W = 21;
+
+  genvar i;
+
+  // ==========================================================================
+  // Requesters
+  // ==========================================================================
+
+  wire [4:0]    request_valid;
+  wire [1599:0] request_beat;
+  wire [4:0]    transfer;
+  reg  [4:0]    ready_q;
+
+  assign request_valid = {cfg_valid & (cfg_dir == direction),
+                          slice_valid & ~(slice_dir ^ {4{direction}})};
+  assign request_beat  = {cfg_beat, slice_beat};
+  assign transfer      = request_valid & ready_q;
+  assign slice_ready   = ready_q[3:0];
+  assign cfg_ready     = ready_q[4];
+
+  // ==========================================================================
+  // Write buffer entries
+  // ==========================================================================
+
+  reg  [1:0]   entry_busy;
+  reg  [4:0]   entry_owner    [0:1];
+  reg  [5:0]   entry_slot     [0:1];
+  reg  [1:0]   entry_single;
+  reg  [1:0]   entry_arrived  [0:1];
+  reg  [1:0]   entry_left     [0:1];
+
+  wire [STORE_W-1:0] entry_input  [0:1];
+  wire [1:0]         entry_arrive;
+  wire [1:0]         entry_filling;
+  wire [1:0]         entry_last;
+  wire [1:0]         entry_frees;
+  wire [1:0]         entry_available;
+
+  // places: index 2*entry + beat
+  wire [STORE_W-1:0] place_data   [0:3];
+  wire [3:0]         place_load;
+  wire [3:0]         place_leaving;
+
+  // ==========================================================================
+  // Queue pointers and counts
+  // ==========================================================================
+
+  reg  [5:0]   alloc_slot;
+  reg  [6:0]   alloc_lines;
+  reg  [5:0]   fetch_slot;
+  reg          fetch_beat;
+  reg  [6:0]   queued_q;
+  reg  [2:0]   round_robin;
+
+  // ==========================================================================
+  // Arbiter
+  // ==========================================================================
+
+  wire [4:0] request;
+  wire [4:0] request_masked;
+  wire [4:0] pick_masked;
+  wire [4:0] pick_any;
+  wire [4:0] grant_onehot;
+  wire       grant;
+  wire       grant_entry;
+  wire       slots_available;
+  wire [2:0] grant_index;
+  reg  [4:0] rotate_mask;
+
+  // A requester that is already being served waits for its line to finish
+  assign request = request_valid & ~ready_q & {5{~grant_block}};
+
+  always @(*) begin
+    case (round_robin)
+      3'd0:    rotate_mask = 5'b11111;
+      3'd1:    rotate_mask = 5'b11110;
+      3'd2:    rotate_mask = 5'b11100;
+      3'd3:    rotate_mask = 5'b11000;
+      default: rotate_mask = 5'b10000;
+    endcase
+  end
+
+  assign request_masked  = request & rotate_mask;
+  assign pick_masked     = request_masked & ~(request_masked - 5'd1);
+  assign pick_any        = request & ~(request - 5'd1);
+  assign slots_available = ~alloc_lines[6];
+  assign grant           = (|request) & (|entry_available) & slots_available & ring_reset_n;
+  assign grant_onehot    = {5{grant}} & ((|request_masked) ? pick_masked : pick_any);
+  assign grant_entry     = ~entry_available[0];
+  assign grant_index     = {grant_onehot[4],
+                            grant_onehot[3] | grant_onehot[2],
+                            grant_onehot[3] | grant_onehot[1]};
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      round_robin <= 3'd0;
+    end else if (grant) begin
+      round_robin <= (grant_index == 3'd4) ? 3'd0 : grant_index + 3'd1;
+    end
+  end
+
+  // tx_ready rises the cycle after the grant and falls after the last beat
+  generate
+    for (i = 0; i < 5; i = i + 1) begin : g_ready
+      wire last_transfer;
+
+      assign last_transfer = transfer[i]
+                           & ((entry_filling[0] & entry_owner[0][i] & entry_last[0])
+                            | (entry_filling[1] & entry_owner[1][i] & entry_last[1]));
+
+      always @(posedge clk) begin
+        if (!ring_reset_n) begin
+          ready_q[i] <= 1'b0;
+        end else if (grant_onehot[i]) begin
+          ready_q[i] <= 1'b1;
+        end else if (last_transfer) begin
+          ready_q[i] <= 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Line header rows
+  // ==========================================================================
+
+  wire [319:0]        grant_beat;
+  wire [HEADER_W-1:0] grant_header;
+  wire                grant_single;
+
+  assign grant_beat = ({320{grant_onehot[0]}} & request_beat[319:0])
+                    | ({320{grant_onehot[1]}} & request_beat[639:320])
+                    | ({320{grant_onehot[2]}} & request_beat[959:640])
+                    | ({320{grant_onehot[3]}} & request_beat[1279:960])
+                    | ({320{grant_onehot[4]}} & request_beat[1599:1280]);
+
+  assign grant_single = grant_onehot[4];
+  assign grant_header = {grant_single,
+                         grant_single ? {grant_beat[`RDR_CFG_SEQ], grant_beat[`RDR_CFG_ADDR]}
+                                      : {2'b00, grant_beat[`RDR_GEN], grant_beat[`RDR_LINE]},
+                         grant_beat[`RDR_SRC_PORT],
+                         grant_beat[`RDR_DEST_PORT],
+                         grant_beat[`RDR_DEST_STOP]};
+
+  // The requester holds beat 0 from its request to its transfer, so the
+  // row is written at the grant, one row a cycle.
+  wire [HEADER_W-1:0] header_row [0:63];
+  wire [HEADER_W-1:0] fetch_header;
+
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : g_row
+      wire                row_clk;
+      reg  [HEADER_W-1:0] row_q;
+
+      clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (grant & (alloc_slot == i)),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        row_q <= grant_header;
+      end
+
+      assign header_row[i] = row_q;
+    end
+  endgenerate
+
+  assign fetch_header = header_row[fetch_slot];
+
+  // ==========================================================================
+  // Write buffer
+  // ==========================================================================
+
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_entry
+      wire [4:0] owner;
+
+      assign owner            = entry_owner[i];
+      assign entry_filling[i] = entry_busy[i] & ~(&entry_arrived[i]);
+      assign entry_arrive[i]  = entry_filling[i] & (|(owner & transfer));
+      assign entry_last[i]    = entry_arrived[i][0] | entry_single[i];
+
+      // input mux, one-hot on the owner
+      wire [1599:0] owned_beats;
+
+      assign owned_beats = request_beat & {{320{owner[4]}}, {320{owner[3]}}, {320{owner[2]}},
+                                           {320{owner[1]}}, {320{owner[0]}}};
+
+      wire [319:0] owned_beat;
+
+      assign owned_beat = owned_beats[319:0]
+                        | owned_beats[639:320]
+                        | owned_beats[959:640]
+                        | owned_beats[1279:960]
+                        | owned_beats[1599:1280];
+
+      assign entry_input[i] = {owned_beat[`RDR_POISON], owned_beat[273:0]};
+
+      assign place_load[2*i]   = entry_arrive[i] & ~entry_arrived[i][0];
+      assign place_load[2*i+1] = entry_arrive[i] & entry_arrived[i][0];
+
+      // The entry is handed to the next line in the cycle its last beat
+      // leaves, because a new beat 0 arrives two edges after the grant.
+      assign entry_frees[i] = entry_busy[i]
+                            & (&entry_arrived[i])
+                            & (entry_left[i][0] | place_leaving[2*i])
+                            & (entry_left[i][1] | place_leaving[2*i+1]);
+      assign entry_available[i] = ~entry_busy[i] | entry_frees[i];
+
+      always @(posedge clk) begin
+        if (!ring_reset_n) begin
+          entry_busy[i]    <= 1'b0;
+          entry_owner[i]   <= 5'd0;
+          entry_slot[i]    <= 6'd0;
+          entry_single[i]  <= 1'b0;
+          entry_arrived[i] <= 2'b00;
+          entry_left[i]    <= 2'b00;
+        end else if (grant && (grant_entry == i)) begin
+          entry_busy[i]    <= 1'b1;
+          entry_owner[i]   <= grant_onehot;
+          entry_slot[i]    <= alloc_slot;
+          entry_single[i]  <= grant_single;
+          entry_arrived[i] <= {grant_single, 1'b0};
+          entry_left[i]    <= {grant_single, 1'b0};
+        end else begin
+          if (entry_frees[i]) begin
+            entry_busy[i] <= 1'b0;
+          end
+          if (place_load[2*i]) begin
+            entry_arrived[i][0] <= 1'b1;
+          end
+          if (place_load[2*i+1]) begin
+            entry_arrived[i][1] <= 1'b1;
+          end
+          entry_left[i] <= entry_left[i] | {place_leaving[2*i+1], place_leaving[2*i]};
+        end
+      end
+    end
+  endgenerate
+
+  // beat places
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_place
+      wire               place_clk;
+      reg  [STORE_W-1:0] place_q;
+
+      clock_gate u_place_gate (
+        .clk         (clk),
+        .enable      (place_load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always @(posedge place_clk) begin
+        place_q <= entry_input[i/2];
+      end
+
+      assign place_data[i] = place_q;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Head fetch
+  // ==========================================================================
+
+  // head buffer state
+  reg  [1:0] read_pointer;
+  reg  [3:0] head_ready_place;
+  reg  [1:0] write_pointer;
+  reg  [2:0] head_count;
+  reg        read_pending;
+  reg        read_bank;
+  reg  [1:0] read_place;
+
+  wire [1:0] fetch_match;
+  wire       fetch_in_entry;
+  wire       fetch_entry;
+  wire [1:0] fetch_arrived;
+  wire [1:0] fetch_left;
+  wire       fetch_held;
+  wire       fetch_stored;
+  wire       fetch;
+  wire       bypass;
+  wire       read;
+  wire       fetch_last;
+  wire [3:0] bypass_place;
+
+  assign fetch_match[0] = entry_busy[0] & (entry_slot[0] == fetch_slot);
+  assign fetch_match[1] = entry_busy[1] & (entry_slot[1] == fetch_slot);
+  assign fetch_in_entry = |fetch_match;
+  assign fetch_entry    = fetch_match[1];
+  assign fetch_arrived  = entry_arrived[fetch_entry];
+  assign fetch_left     = entry_left[fetch_entry];
+  assign fetch_held     = fetch_in_entry & fetch_arrived[fetch_beat] & ~fetch_left[fetch_beat];
+  assign fetch_stored   = ~fetch_in_entry | fetch_left[fetch_beat];
+
+  // A beat still in the write buffer goes straight to the head buffer,
+  // which keeps every beat older than it, so the SRAM holds none of them.
+  assign fetch       = (alloc_lines != 7'd0)
+                     & (head_count != 3'd4)
+                     & (fetch_held | fetch_stored)
+                     & ~bist_select;
+  assign bypass      = fetch & fetch_held;
+  assign read        = fetch & ~fetch_held;
+  assign fetch_last  = fetch_beat | fetch_header[HEADER_W-1];
+
+  assign bypass_place[0] = bypass & ~fetch_entry & ~fetch_beat;
+  assign bypass_place[1] = bypass & ~fetch_entry & fetch_beat;
+  assign bypass_place[2] = bypass & fetch_entry & ~fetch_beat;
+  assign bypass_place[3] = bypass & fetch_entry & fetch_beat;
+
+  // ==========================================================================
+  // SRAM banks
+  // ==========================================================================
+
+  // A held beat is written to the SRAM only while the head buffer is full,
+  // or nearly full for a line that is not being fetched, so that lines
+  // pass by the SRAM whenever the ring takes them as fast as they arrive.
+  wire [1:0] write_allowed;
+  wire [3:0] write_candidate;
+  wire [1:0] bank_read;
+  wire [1:0] bank_write;
+  wire [1:0] bank_source;
+
+  assign write_allowed[0] = (head_count == 3'd4) | ((head_count == 3'd3) & ~fetch_match[0]);
+  assign write_allowed[1] = (head_count == 3'd4) | ((head_count == 3'd3) & ~fetch_match[1]);
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_candidate
+      assign write_candidate[i] = entry_busy[i/2]
+                                & entry_arrived[i/2][i%2]
+                                & ~entry_left[i/2][i%2]
+                                & ~bypass_place[i]
+                                & write_allowed[i/2]
+                                & ~bist_select;
+    end
+  endgenerate
+
+  wire [276:0] bank_read_data [0:1];
+
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_bank
+      wire         enable;
+      wire [5:0]   address;
+      wire [276:0] write_data;
+
+      assign bank_read[i]   = read & (fetch_beat == i);
+      assign bank_write[i]  = ~bank_read[i] & (write_candidate[i] | write_candidate[2+i]);
+      assign bank_source[i] = ~write_candidate[i];
+
+      assign enable     = bank_read[i] | bank_write[i];
+      assign address    = bank_read[i] ? fetch_slot : entry_slot[bank_source[i]];
+      assign write_data = {2'b00, place_data[2*bank_source[i] + i]};
+
+      sram_beat_bank u_bank (
+        .clk             (clk),
+        .enable          (enable),
+        .write           (bank_write[i]),
+        .address         (address),
+        .write_data      (write_data),
+        .bist_select     (bist_select),
+        .bist_enable     (bist_enable),
+        .bist_write      (bist_write),
+        .bist_address    (bist_address),
+        .bist_write_data (bist_write_data),
+        .read_data       (bank_read_data[i])
+      );
+
+      assign bist_read_data[i*277 +: 277] = bank_read_data[i];
+    end
+  endgenerate
+
+  assign place_leaving[0] = bypass_place[0] | (bank_write[0] & ~bank_source[0]);
+  assign place_leaving[1] = bypass_place[1] | (bank_write[1] & ~bank_source[1]);
+  assign place_leaving[2] = bypass_place[2] | (bank_write[0] & bank_source[0]);
+  assign place_leaving[3] = bypass_place[3] | (bank_write[1] & bank_source[1]);
+
+  // ==========================================================================
+  // Head buffer
+  // ==========================================================================
+
+  wire [STORE_W-1:0] bypass_data;
+  wire [STORE_W-1:0] read_data;
+  wire [1:0]         head_read;
+  wire               head_last;
+
+  assign bypass_data = place_data[{fetch_entry, fetch_beat}];
+  assign read_data   = bank_read_data[read_bank][STORE_W-1:0];
+
+  // head places hold the beat and its header
+  wire [STORE_W-1:0]  head_store  [0:3];
+  wire [HEADER_W:0]   head_header [0:3];
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_head
+      wire store_load;
+      wire header_load;
+      wire store_clk;
+      wire header_clk;
+      wire from_read;
+
+      reg  [STORE_W-1:0] store_q;
+      reg  [HEADER_W:0]  header_q;
+
+      assign from_read   = read_pending & (read_place == i);
+      assign store_load  = from_read | (bypass & (write_pointer == i));
+      assign header_load = fetch & (write_pointer == i);
+
+      clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_load),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+      );
+
+      clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (header_load),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+      );
+
+      always @(posedge store_clk) begin
+        store_q <= from_read ? read_data : bypass_data;
+      end
+
+      always @(posedge header_clk) begin
+        header_q <= {fetch_beat, fetch_header};
+      end
+
+      assign head_store[i]  = store_q;
+      assign head_header[i] = header_q;
+
+      // place state
+      always @(posedge clk) begin
+        if (!ring_reset_n) begin
+          head_ready_place[i] <= 1'b0;
+        end else begin
+          if (header_load) begin
+            head_ready_place[i] <= bypass;
+          end else if (head_pop && (head_read == i)) begin
+            head_ready_place[i] <= 1'b0;
+          end else if (from_read) begin
+            head_ready_place[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // pointers
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      write_pointer   <= 2'd0;
+      read_pointer   <= 2'd0;
+      head_count   <= 3'd0;
+      read_pending <= 1'b0;
+      read_bank    <= 1'b0;
+      read_place   <= 2'd0;
+    end else begin
+      if (fetch) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (head_pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      head_count   <= head_count + {2'b00, fetch} - {2'b00, head_pop};
+      read_pending <= read;
+      read_bank    <= fetch_beat;
+      read_place   <= write_pointer;
+    end
+  end
+
+  assign head_read = read_pointer;
+
+  // head beat
+  wire [STORE_W-1:0]  out_store;
+  wire [HEADER_W:0]   out_header;
+  wire                out_single;
+  wire [11:0]         out_union;
+
+  assign out_store  = head_store[head_read];
+  assign out_header = head_header[head_read];
+  assign out_single = out_header[HEADER_W-1];
+  assign out_union  = out_header[19:8];
+  assign head_valid = head_ready_place[head_read];
+  assign head_last  = out_header[HEADER_W] | out_single;
+
+  assign head_beat[255:0]             = out_store[255:0];
+  assign head_beat[`RDR_CHECK]        = out_store[273:256];
+  assign head_beat[`RDR_VALID]        = 1'b1;
+  assign head_beat[`RDR_KIND]         = out_single ? `RDR_KIND_CFG_RSP : `RDR_KIND_DATA;
+  assign head_beat[`RDR_DEST_STOP]    = out_header[3:0];
+  assign head_beat[`RDR_DEST_PORT]    = out_header[5:4];
+  assign head_beat[`RDR_LINE]         = out_single ? 6'd0 : out_union[5:0];
+  assign head_beat[`RDR_GEN]          = out_single ? 4'd0 : out_union[9:6];
+  assign head_beat[`RDR_BEAT]         = out_header[HEADER_W];
+  assign head_beat[`RDR_SRC_STOP]     = stop_id;
+  assign head_beat[`RDR_SRC_PORT]     = out_header[7:6];
+  assign head_beat[`RDR_POISON]       = out_store[274];
+  assign head_beat[`RDR_RES_FLAG]     = 1'b0;
+  assign head_beat[`RDR_RES_STOP]     = 4'd0;
+  assign head_beat[`RDR_CFG_ADDR]     = out_single ? out_union[7:0] : 8'd0;
+  assign head_beat[`RDR_CFG_SEQ]      = out_single ? out_union[11:8] : 4'd0;
+  assign head_beat[`RDR_RESERVED]     = 2'b00;
+
+  // ==========================================================================
+  // Line pointers and counts
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      alloc_slot  <= 6'd0;
+      alloc_lines <= 7'd0;
+      fetch_slot  <= 6'd0;
+      fetch_beat  <= 1'b0;
+      queued_q    <= 7'd0;
+    end else begin
+      if (grant) begin
+        alloc_slot <= alloc_slot + 6'd1;
+      end
+      alloc_lines <= alloc_lines + {6'd0, grant} - {6'd0, fetch & fetch_last};
+
+      if (fetch) begin
+        if (fetch_last) begin
+          fetch_slot <= fetch_slot + 6'd1;
+          fetch_beat <= 1'b0;
+        end else begin
+          fetch_beat <= 1'b1;
+        end
+      end
+
+      queued_q <= queued_q + {6'd0, grant} - {6'd0, head_pop & head_last};
+    end
+  end
+
+  assign queued_lines = queued_q;
+
+endmodule
