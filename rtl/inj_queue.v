@@ -189,7 +189,34 @@ module inj_queue (
                          grant_beat[`RDR_DEST_STOP]};
 
   // The requester holds beat 0 from its request to its transfer, so the
-  // row is written at the grant, one row a cycle.
+  // header is taken at the grant. The row is written a cycle later, which is
+  // still before the line's first beat can be fetched.
+  reg                 header_write;
+  reg  [5:0]          header_slot;
+  reg  [HEADER_W-1:0] header_bus;
+
+  wire header_bus_clk;
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      header_write <= 1'b0;
+    end else begin
+      header_write <= grant;
+    end
+  end
+
+  clock_gate u_header_bus_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (header_bus_clk)
+  );
+
+  always @(posedge header_bus_clk) begin
+    header_slot <= alloc_slot;
+    header_bus  <= grant_header;
+  end
+
   wire [HEADER_W-1:0] header_row [0:63];
   wire [HEADER_W-1:0] fetch_header;
 
@@ -200,13 +227,13 @@ module inj_queue (
 
       clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (grant & (alloc_slot == i)),
+        .enable      (header_write & (header_slot == i)),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
       );
 
       always @(posedge row_clk) begin
-        row_q <= grant_header;
+        row_q <= header_bus;
       end
 
       assign header_row[i] = row_q;
@@ -344,9 +371,11 @@ module inj_queue (
 
   // A beat still in the write buffer goes straight to the head buffer,
   // which keeps every beat older than it, so the SRAM holds none of them.
+  // The head buffer has one input bus, so a bypass waits for a cycle
+  // without SRAM read data.
   assign fetch       = (alloc_lines != 7'd0)
                      & (head_count != 3'd4)
-                     & (fetch_held | fetch_stored)
+                     & ((fetch_held & ~read_pending) | fetch_stored)
                      & ~bist_select;
   assign bypass      = fetch & fetch_held;
   assign read        = fetch & ~fetch_held;
@@ -384,7 +413,9 @@ module inj_queue (
     end
   endgenerate
 
-  wire [276:0] bank_read_data [0:1];
+  wire [276:0]       bank_read_data [0:1];
+  wire [STORE_W-1:0] bank_data      [0:1];
+  wire [1:0]         bank_bypass;
 
   generate
     for (i = 0; i < 2; i = i + 1) begin : g_bank
@@ -392,13 +423,16 @@ module inj_queue (
       wire [5:0]   address;
       wire [276:0] write_data;
 
+      // A bypass borrows the bank's write mux, so the bank skips its write
       assign bank_read[i]   = read & (fetch_beat == i);
-      assign bank_write[i]  = ~bank_read[i] & (write_candidate[i] | write_candidate[2+i]);
-      assign bank_source[i] = ~write_candidate[i];
+      assign bank_bypass[i] = bypass & (fetch_beat == i);
+      assign bank_write[i]  = ~bank_read[i] & ~bank_bypass[i] & (write_candidate[i] | write_candidate[2+i]);
+      assign bank_source[i] = bank_bypass[i] ? fetch_entry : ~write_candidate[i];
 
       assign enable     = bank_read[i] | bank_write[i];
       assign address    = bank_read[i] ? fetch_slot : entry_slot[bank_source[i]];
-      assign write_data = {2'b00, place_data[2*bank_source[i] + i]};
+      assign bank_data[i] = place_data[2*bank_source[i] + i];
+      assign write_data   = {2'b00, bank_data[i]};
 
       sram_beat_bank u_bank (
         .clk             (clk),
@@ -429,11 +463,13 @@ module inj_queue (
 
   wire [STORE_W-1:0] bypass_data;
   wire [STORE_W-1:0] read_data;
+  wire [STORE_W-1:0] head_input;
   wire [1:0]         head_read;
   wire               head_last;
 
-  assign bypass_data = place_data[{fetch_entry, fetch_beat}];
+  assign bypass_data = bank_data[fetch_beat];
   assign read_data   = bank_read_data[read_bank][STORE_W-1:0];
+  assign head_input  = read_pending ? read_data : bypass_data;
 
   // head places hold the beat and its header
   wire [STORE_W-1:0]  head_store  [0:3];
@@ -469,7 +505,7 @@ module inj_queue (
       );
 
       always @(posedge store_clk) begin
-        store_q <= from_read ? read_data : bypass_data;
+        store_q <= head_input;
       end
 
       always @(posedge header_clk) begin
@@ -556,6 +592,16 @@ module inj_queue (
   // Line pointers and counts
   // ==========================================================================
 
+  wire [6:0] alloc_lines_up;
+  wire [6:0] alloc_lines_down;
+  wire [6:0] queued_up;
+  wire [6:0] queued_down;
+
+  assign alloc_lines_up   = alloc_lines + 7'd1;
+  assign alloc_lines_down = alloc_lines - 7'd1;
+  assign queued_up        = queued_q + 7'd1;
+  assign queued_down      = queued_q - 7'd1;
+
   always @(posedge clk) begin
     if (!ring_reset_n) begin
       alloc_slot  <= 6'd0;
@@ -567,7 +613,12 @@ module inj_queue (
       if (grant) begin
         alloc_slot <= alloc_slot + 6'd1;
       end
-      alloc_lines <= alloc_lines + {6'd0, grant} - {6'd0, fetch & fetch_last};
+      // grant and release arrive late, so they pick a precomputed count
+      case ({grant, fetch & fetch_last})
+        2'b10:   alloc_lines <= alloc_lines_up;
+        2'b01:   alloc_lines <= alloc_lines_down;
+        default: alloc_lines <= alloc_lines;
+      endcase
 
       if (fetch) begin
         if (fetch_last) begin
@@ -578,7 +629,11 @@ module inj_queue (
         end
       end
 
-      queued_q <= queued_q + {6'd0, grant} - {6'd0, head_pop & head_last};
+      case ({grant, head_pop & head_last})
+        2'b10:   queued_q <= queued_up;
+        2'b01:   queued_q <= queued_down;
+        default: queued_q <= queued_q;
+      endcase
     end
   end
 

@@ -109,6 +109,7 @@ module ring_stop (
   wire stop_run;
   wire test_mode;
   wire test_start;
+  wire [3:0] stop_number;
 
   stop_reset u_reset (
     .clk          (fab_clk),
@@ -116,11 +117,13 @@ module ring_stop (
     .ring_rst_n   (ring_rst_n),
     .mbist_mode   (mbist_mode),
     .mbist_start  (mbist_start),
+    .stop_id      (stop_id),
     .stop_rst_n   (stop_rst_n),
     .ring_reset_n (ring_reset_n),
     .stop_run     (stop_run),
     .test_mode    (test_mode),
-    .test_start   (test_start)
+    .test_start   (test_start),
+    .stop_id_q    (stop_number)
   );
 
   // ==========================================================================
@@ -278,7 +281,7 @@ module ring_stop (
         .fab_clk             (fab_clk),
         .rst_n               (stop_rst_n),
         .ring_rst_n          (ring_reset_n),
-        .stop_id             (stop_id),
+        .stop_id             (stop_number),
         .port_id             (PORT),
         .rx_outer_beat       (outer_beat),
         .rx_inner_beat       (inner_beat),
@@ -348,7 +351,7 @@ module ring_stop (
     .stop_run        (stop_run),
     .ring_reset_n    (ring_reset_n),
     .scan_en         (scan_en),
-    .stop_id         (stop_id),
+    .stop_id         (stop_number),
     .cw_request      (cw_cfg_request),
     .cw_beat         (cw_r2),
     .ccw_request     (ccw_cfg_request),
@@ -403,7 +406,7 @@ module ring_stop (
     .clk             (fab_clk),
     .ring_reset_n    (ring_reset_n),
     .scan_en         (scan_en),
-    .stop_id         (stop_id),
+    .stop_id         (stop_number),
     .direction       (1'b0),
     .slice_valid     (tx_valid),
     .slice_dir       (tx_dir),
@@ -430,7 +433,7 @@ module ring_stop (
     .clk             (fab_clk),
     .ring_reset_n    (ring_reset_n),
     .scan_en         (scan_en),
-    .stop_id         (stop_id),
+    .stop_id         (stop_number),
     .direction       (1'b1),
     .slice_valid     (tx_valid),
     .slice_dir       (tx_dir),
@@ -462,7 +465,7 @@ module ring_stop (
     .ring_reset_n (ring_reset_n),
     .stop_run     (stop_run),
     .scan_en      (scan_en),
-    .stop_id      (stop_id),
+    .stop_id      (stop_number),
     .outer_side   (1'b0),
     .in_beat      (ring_cw_in_beat),
     .out_beat     (ring_cw_out_beat),
@@ -483,7 +486,7 @@ module ring_stop (
     .ring_reset_n (ring_reset_n),
     .stop_run     (stop_run),
     .scan_en      (scan_en),
-    .stop_id      (stop_id),
+    .stop_id      (stop_number),
     .outer_side   (1'b1),
     .in_beat      (ring_ccw_in_beat),
     .out_beat     (ring_ccw_out_beat),
