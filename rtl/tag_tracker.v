@@ -1,0 +1,599 @@
+// ============================================================================
+// tag_tracker.v  Tag entries, line map, responses and deliveries
+// ============================================================================
+
+`include "rdr_defs.vh"
+
+module tag_tracker #(
+  parameter integer TRACKER_ENTRIES = 48
+) (
+  input  wire        clk,
+  input  wire        scan_en,
+  input  wire        stop_reset_n,
+  input  wire        logic_reset_n,
+  input  wire        ring_reset_n,
+  input  wire [3:0]  stop_id,
+  input  wire [1:0]  port_id,
+
+  // combined responses
+  input  wire        cresp_outer_valid,
+  input  wire [15:0] cresp_outer_tag,
+  input  wire [1:0]  cresp_outer_code,
+  input  wire        cresp_inner_valid,
+  input  wire [15:0] cresp_inner_tag,
+  input  wire [1:0]  cresp_inner_code,
+
+  // tag port
+  input  wire        tag_valid,
+  output wire        tag_ready,
+  output wire [15:0] tag_id,
+
+  // beats in the rx input registers, channel 0 is the outer one
+  input  wire [1:0]  beat_valid,
+  input  wire [11:0] beat_line,
+  input  wire [7:0]  beat_gen,
+  input  wire [1:0]  beat_index,
+  output wire [1:0]  beat_accept,
+  output wire [11:0] beat_entry,
+
+  // staged writes committed this cycle, one per bank
+  input  wire [1:0]  write_valid,
+  input  wire [11:0] write_line,
+  input  wire [11:0] write_entry,
+
+  // delivery queue head
+  output wire        deliver_valid,
+  output wire [5:0]  deliver_line,
+  input  wire        deliver_pop,
+
+  // line release once the core has taken beat 1
+  input  wire        release_valid,
+  input  wire [5:0]  release_line,
+
+  // registers and status
+  input  wire [6:0]  tag_limit,
+  output wire [3:0]  generation,
+  output wire [6:0]  entries_in_use,
+  output wire [6:0]  lines_in_use,
+  output wire [2:0]  drop_count,
+  output wire        response_arriving,
+  output wire        busy
+);
+
+  localparam       ENTRIES     = TRACKER_ENTRIES;
+  localparam [6:0] ENTRY_LIMIT = TRACKER_ENTRIES[6:0];
+
+  // ==========================================================================
+  // Response input registers
+  // ==========================================================================
+
+  wire       outer_match;
+  wire       inner_match;
+  wire       response_clk;
+  reg  [1:0] resp_valid_q;
+  reg  [5:0] resp_line_q [0:1];
+  reg  [3:0] resp_gen_q  [0:1];
+  reg  [1:0] resp_code_q [0:1];
+
+  assign outer_match = cresp_outer_valid
+                     & (cresp_outer_tag[`RDR_TAG_STOP] == stop_id)
+                     & (cresp_outer_tag[`RDR_TAG_PORT] == port_id);
+  assign inner_match = cresp_inner_valid
+                     & (cresp_inner_tag[`RDR_TAG_STOP] == stop_id)
+                     & (cresp_inner_tag[`RDR_TAG_PORT] == port_id);
+
+  assign response_arriving = outer_match | inner_match;
+
+  always @(posedge clk) begin
+    if (!logic_reset_n) begin
+      resp_valid_q <= 2'b00;
+    end else begin
+      resp_valid_q <= {inner_match, outer_match};
+    end
+  end
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_arriving),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge response_clk) begin
+    resp_line_q[0] <= cresp_outer_tag[`RDR_TAG_LINE];
+    resp_gen_q[0]  <= cresp_outer_tag[`RDR_TAG_GEN];
+    resp_code_q[0] <= cresp_outer_code;
+    resp_line_q[1] <= cresp_inner_tag[`RDR_TAG_LINE];
+    resp_gen_q[1]  <= cresp_inner_tag[`RDR_TAG_GEN];
+    resp_code_q[1] <= cresp_inner_code;
+  end
+
+  // ==========================================================================
+  // Generation and drain window
+  // ==========================================================================
+
+  reg  [3:0] gen_q;
+  reg        was_reset_q;
+  reg  [8:0] drain_count_q;
+  reg        drain_prev_q;
+  wire       draining;
+  wire       draining_next;
+
+  // advanced at every end of rst_n, memory test included
+  always @(posedge clk) begin
+    was_reset_q <= !stop_reset_n;
+  end
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      gen_q <= 4'd0;
+    end else if (stop_reset_n && was_reset_q) begin
+      gen_q <= gen_q + 4'd1;
+    end
+  end
+
+  // Arrivals are registered once before the tracker sees them, so the
+  // window is applied one cycle late to match the slice pins.
+  assign draining      = !drain_count_q[8];
+  assign draining_next = !drain_count_q[8] && (drain_count_q[7:0] != 8'hff);
+
+  always @(posedge clk) begin
+    if (!logic_reset_n) begin
+      drain_count_q <= 9'd0;
+      drain_prev_q  <= 1'b1;
+    end else begin
+      if (draining) begin
+        drain_count_q <= drain_count_q + 9'd1;
+      end
+      drain_prev_q <= draining;
+    end
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  reg  [63:0]        busy_q;
+  reg  [63:0]        map_has_q;
+  wire [383:0]       map_entries;
+  wire [ENTRIES-1:0]   entry_valid;
+  wire [ENTRIES-1:0]   entry_resp;
+  wire [2*ENTRIES-1:0] entry_codes;
+  wire [2*ENTRIES-1:0] entry_accepted;
+  wire [2*ENTRIES-1:0] entry_written;
+  reg  [6:0]         entries_q;
+  reg  [6:0]         lines_q;
+  reg                tag_ready_q;
+  reg  [5:0]         tag_line_q;
+  reg  [15:0]        tag_id_q;
+  reg  [2:0]         drop_count_q;
+
+  // ==========================================================================
+  // Grant
+  // ==========================================================================
+
+  wire       grant;
+  reg  [5:0] grant_entry;
+
+  assign grant = tag_valid & tag_ready_q;
+
+  // lowest free entry
+  integer scan_entry;
+  always @(*) begin
+    grant_entry = 6'd0;
+    for (scan_entry = ENTRIES - 1; scan_entry >= 0; scan_entry = scan_entry - 1) begin
+      if (!entry_valid[scan_entry]) begin
+        grant_entry = scan_entry[5:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+
+  wire [5:0] resp_entry    [0:1];
+  wire [1:0] resp_written  [0:1];
+  wire [1:0] resp_accepted [0:1];
+  wire [1:0] resp_take;
+  wire [1:0] resp_drop;
+  wire [1:0] resp_done;
+  wire [1:0] resp_deliver;
+  wire [1:0] resp_line_free;
+
+  // ==========================================================================
+  // Beats
+  // ==========================================================================
+
+  wire [5:0] query_line  [0:1];
+  wire [3:0] query_gen   [0:1];
+  wire [5:0] query_entry [0:1];
+  wire [1:0] query_take;
+  wire [1:0] query_drop;
+
+  // ==========================================================================
+  // Writes
+  // ==========================================================================
+
+  wire [5:0] commit_entry [0:1];
+  wire [5:0] commit_line  [0:1];
+  wire [1:0] commit_written  [0:1];
+  wire [1:0] commit_accepted [0:1];
+  wire [1:0] commit_done;
+  wire [1:0] commit_deliver;
+  wire [1:0] commit_line_free;
+
+  assign query_line[0]   = beat_line[5:0];
+  assign query_line[1]   = beat_line[11:6];
+  assign query_gen[0]    = beat_gen[3:0];
+  assign query_gen[1]    = beat_gen[7:4];
+  assign commit_entry[0] = write_entry[5:0];
+  assign commit_entry[1] = write_entry[11:6];
+  assign commit_line[0]  = write_line[5:0];
+  assign commit_line[1]  = write_line[11:6];
+
+  // beats written to an entry this cycle, write before response
+  function [1:0] written_now;
+    input [5:0] entry;
+    begin
+      written_now = {write_valid[1] & (commit_entry[1] == entry),
+                     write_valid[0] & (commit_entry[0] == entry)};
+    end
+  endfunction
+
+  // beats accepted into staging for an entry this cycle
+  function [1:0] accepted_now;
+    input [5:0] entry;
+    begin
+      accepted_now = {(query_take[0] & beat_index[0] & (query_entry[0] == entry))
+                    | (query_take[1] & beat_index[1] & (query_entry[1] == entry)),
+                      (query_take[0] & !beat_index[0] & (query_entry[0] == entry))
+                    | (query_take[1] & !beat_index[1] & (query_entry[1] == entry))};
+    end
+  endfunction
+
+  // beat lookups
+  genvar channel;
+  generate
+    for (channel = 0; channel < 2; channel = channel + 1) begin : g_query
+      wire       has_entry;
+      wire [5:0] entry;
+      wire       waiting;
+      wire       duplicate;
+
+      assign has_entry = map_has_q[query_line[channel]];
+      assign entry     = map_entries[query_line[channel] * 6 +: 6];
+
+      // An entry stops waiting for beats after a retry with no line.
+      assign waiting = !entry_accepted[entry * 2 + beat_index[channel]]
+                     & !(entry_resp[entry] & (entry_codes[entry * 2 +: 2] == `RDR_CODE_RETRY));
+
+      if (channel == 0) begin : g_first
+        assign duplicate = 1'b0;
+      end else begin : g_second
+        assign duplicate = beat_valid[0] & (query_line[0] == query_line[1]) & (beat_index[0] == beat_index[1]);
+      end
+
+      assign query_entry[channel] = entry;
+      assign query_take[channel]  = beat_valid[channel] & !drain_prev_q & (query_gen[channel] == gen_q)
+                                  & has_entry & waiting & !(duplicate & query_take[0]);
+      assign query_drop[channel]  = beat_valid[channel] & !query_take[channel];
+    end
+  endgenerate
+
+  // response lookups
+  genvar edge_index;
+  generate
+    for (edge_index = 0; edge_index < 2; edge_index = edge_index + 1) begin : g_response
+      wire       has_entry;
+      wire [5:0] entry;
+      wire       duplicate;
+      wire       complete;
+
+      assign has_entry = map_has_q[resp_line_q[edge_index]];
+      assign entry     = map_entries[resp_line_q[edge_index] * 6 +: 6];
+
+      if (edge_index == 0) begin : g_outer
+        assign duplicate = 1'b0;
+      end else begin : g_inner
+        assign duplicate = resp_take[0] & (resp_line_q[0] == resp_line_q[1]);
+      end
+
+      assign resp_entry[edge_index]    = entry;
+      assign resp_written[edge_index]  = entry_written[entry * 2 +: 2] | written_now(entry);
+      assign resp_accepted[edge_index] = entry_accepted[entry * 2 +: 2] | accepted_now(entry);
+
+      assign resp_take[edge_index] = resp_valid_q[edge_index] & !drain_prev_q & (resp_gen_q[edge_index] == gen_q)
+                                   & has_entry & !entry_resp[entry] & !duplicate;
+      assign resp_drop[edge_index] = resp_valid_q[edge_index] & !resp_take[edge_index];
+
+      // a retry with no line waits only for beats already accepted
+      assign complete = (resp_code_q[edge_index] == `RDR_CODE_RETRY)
+                      ? (resp_written[edge_index] == resp_accepted[edge_index])
+                      : (resp_written[edge_index] == 2'b11);
+
+      assign resp_done[edge_index]      = resp_take[edge_index] & complete;
+      assign resp_deliver[edge_index]   = resp_done[edge_index] & resp_code_q[edge_index][1];
+      assign resp_line_free[edge_index] = resp_done[edge_index] & !resp_code_q[edge_index][1];
+    end
+  endgenerate
+
+  // write completions of entries whose response is already in
+  genvar bank;
+  generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : g_commit
+      wire [5:0] entry;
+      wire [1:0] code;
+      wire       duplicate;
+      wire       complete;
+
+      assign entry = commit_entry[bank];
+      assign code  = entry_codes[entry * 2 +: 2];
+
+      if (bank == 0) begin : g_first
+        assign duplicate = 1'b0;
+      end else begin : g_second
+        assign duplicate = write_valid[0] & (commit_entry[0] == commit_entry[1]);
+      end
+
+      assign commit_written[bank]  = entry_written[entry * 2 +: 2] | written_now(entry);
+      assign commit_accepted[bank] = entry_accepted[entry * 2 +: 2] | accepted_now(entry);
+
+      assign complete = (code == `RDR_CODE_RETRY)
+                      ? (commit_written[bank] == commit_accepted[bank])
+                      : (commit_written[bank] == 2'b11);
+
+      assign commit_done[bank]      = write_valid[bank] & entry_valid[entry] & entry_resp[entry]
+                                    & complete & !duplicate;
+      assign commit_deliver[bank]   = commit_done[bank] & code[1];
+      assign commit_line_free[bank] = commit_done[bank] & !code[1];
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Entry table
+  // ==========================================================================
+
+  genvar row;
+  generate
+    for (row = 0; row < ENTRIES; row = row + 1) begin : g_entry
+      wire       granted;
+      wire       released;
+      wire       response_outer;
+      wire       response_inner;
+      wire [1:0] accepted_set;
+      wire [1:0] written_set;
+
+      assign granted  = grant & (grant_entry == row);
+      assign released = (resp_done[0] & (resp_entry[0] == row))
+                      | (resp_done[1] & (resp_entry[1] == row))
+                      | (commit_done[0] & (commit_entry[0] == row))
+                      | (commit_done[1] & (commit_entry[1] == row));
+
+      assign response_outer = resp_take[0] & (resp_entry[0] == row);
+      assign response_inner = resp_take[1] & (resp_entry[1] == row);
+      assign accepted_set   = accepted_now(row);
+      assign written_set    = written_now(row);
+
+      reg       valid_q;
+      reg       resp_q;
+      reg [1:0] code_q;
+      reg [1:0] accepted_q;
+      reg [1:0] written_q;
+
+      always @(posedge clk) begin
+        if (!logic_reset_n) begin
+          valid_q <= 1'b0;
+        end else if (granted) begin
+          valid_q <= 1'b1;
+        end else if (released) begin
+          valid_q <= 1'b0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (granted) begin
+          resp_q     <= 1'b0;
+          accepted_q <= 2'b00;
+          written_q  <= 2'b00;
+        end else begin
+          if (response_outer) begin
+            resp_q <= 1'b1;
+            code_q <= resp_code_q[0];
+          end else if (response_inner) begin
+            resp_q <= 1'b1;
+            code_q <= resp_code_q[1];
+          end
+          accepted_q <= accepted_q | accepted_set;
+          written_q  <= written_q | written_set;
+        end
+      end
+
+      assign entry_valid[row]            = valid_q;
+      assign entry_resp[row]             = resp_q;
+      assign entry_codes[row * 2 +: 2]    = code_q;
+      assign entry_accepted[row * 2 +: 2] = accepted_q;
+      assign entry_written[row * 2 +: 2]  = written_q;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Line map and busy lines
+  // ==========================================================================
+
+  genvar line;
+  generate
+    for (line = 0; line < 64; line = line + 1) begin : g_line
+      wire granted;
+      wire entry_released;
+      wire line_released;
+
+      assign granted        = grant & (tag_line_q == line);
+      assign entry_released = (resp_done[0] & (resp_line_q[0] == line))
+                            | (resp_done[1] & (resp_line_q[1] == line))
+                            | (commit_done[0] & (commit_line[0] == line))
+                            | (commit_done[1] & (commit_line[1] == line));
+      assign line_released  = (resp_line_free[0] & (resp_line_q[0] == line))
+                            | (resp_line_free[1] & (resp_line_q[1] == line))
+                            | (commit_line_free[0] & (commit_line[0] == line))
+                            | (commit_line_free[1] & (commit_line[1] == line))
+                            | (release_valid & (release_line == line));
+
+      always @(posedge clk) begin
+        if (!logic_reset_n) begin
+          map_has_q[line] <= 1'b0;
+          busy_q[line]    <= 1'b0;
+        end else begin
+          if (granted) begin
+            map_has_q[line] <= 1'b1;
+          end else if (entry_released) begin
+            map_has_q[line] <= 1'b0;
+          end
+          if (granted) begin
+            busy_q[line] <= 1'b1;
+          end else if (line_released) begin
+            busy_q[line] <= 1'b0;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // map entry fields, gated by eight lines at the grant
+  genvar map_group;
+  generate
+    for (map_group = 0; map_group < 8; map_group = map_group + 1) begin : g_map
+      wire map_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (grant & (tag_line_q[5:3] == map_group)),
+        .test_enable (scan_en),
+        .gated_clk   (map_clk)
+      );
+
+      for (line = 0; line < 8; line = line + 1) begin : g_field
+        reg [5:0] entry_q;
+
+        always @(posedge map_clk) begin
+          if (tag_line_q[2:0] == line) begin
+            entry_q <= grant_entry;
+          end
+        end
+
+        assign map_entries[(map_group * 8 + line) * 6 +: 6] = entry_q;
+      end
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Delivery queue
+  // ==========================================================================
+
+  delivery_queue u_delivery_queue (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .reset_n    (logic_reset_n),
+    .push_valid ({commit_deliver[1], commit_deliver[0], resp_deliver[1], resp_deliver[0]}),
+    .push_line  ({commit_line[1], commit_line[0], resp_line_q[1], resp_line_q[0]}),
+    .head_valid (deliver_valid),
+    .head_line  (deliver_line),
+    .pop        (deliver_pop)
+  );
+
+  // ==========================================================================
+  // Counts
+  // ==========================================================================
+
+  wire [2:0] entries_released;
+  wire [2:0] lines_released;
+
+  assign entries_released = {2'd0, resp_done[0]} + {2'd0, resp_done[1]}
+                          + {2'd0, commit_done[0]} + {2'd0, commit_done[1]};
+  assign lines_released   = {2'd0, resp_line_free[0]} + {2'd0, resp_line_free[1]}
+                          + {2'd0, commit_line_free[0]} + {2'd0, commit_line_free[1]}
+                          + {2'd0, release_valid};
+
+  always @(posedge clk) begin
+    if (!logic_reset_n) begin
+      entries_q    <= 7'd0;
+      lines_q      <= 7'd0;
+      drop_count_q <= 3'd0;
+    end else begin
+      entries_q    <= entries_q + {6'd0, grant} - {4'd0, entries_released};
+      lines_q      <= lines_q + {6'd0, grant} - {4'd0, lines_released};
+      drop_count_q <= {2'd0, resp_drop[0]} + {2'd0, resp_drop[1]}
+                    + {2'd0, query_drop[0]} + {2'd0, query_drop[1]};
+    end
+  end
+
+  // ==========================================================================
+  // Tag offer
+  // ==========================================================================
+
+  // Lines and entries released at this edge become grantable one cycle
+  // later, which keeps the release logic off the tag register's path.
+  reg  [5:0] free_line_now;
+  reg        free_any_now;
+  reg  [5:0] free_line_after;
+  reg        free_any_after;
+  wire [6:0] limit;
+  wire       room_now;
+  wire       room_after;
+  wire       ready_next;
+  wire [5:0] line_next;
+
+  integer scan_line;
+  always @(*) begin
+    free_line_now   = 6'd0;
+    free_any_now    = 1'b0;
+    free_line_after = 6'd0;
+    free_any_after  = 1'b0;
+    for (scan_line = 63; scan_line >= 0; scan_line = scan_line - 1) begin
+      if (!busy_q[scan_line]) begin
+        free_line_now = scan_line[5:0];
+        free_any_now  = 1'b1;
+      end
+      if (!busy_q[scan_line] && (tag_line_q != scan_line[5:0])) begin
+        free_line_after = scan_line[5:0];
+        free_any_after  = 1'b1;
+      end
+    end
+  end
+
+  assign limit      = (tag_limit < ENTRY_LIMIT) ? tag_limit : ENTRY_LIMIT;
+  assign room_now   = (entries_q < limit);
+  assign room_after = ({1'b0, entries_q} + 8'd1 < {1'b0, limit});
+  assign line_next  = grant ? free_line_after : free_line_now;
+  assign ready_next = logic_reset_n & !draining_next
+                    & (grant ? (free_any_after & room_after) : (free_any_now & room_now));
+
+  always @(posedge clk) begin
+    if (!logic_reset_n) begin
+      tag_ready_q <= 1'b0;
+      tag_line_q  <= 6'd0;
+    end else begin
+      tag_ready_q <= ready_next;
+      tag_line_q  <= line_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    tag_id_q <= {gen_q, stop_id, port_id, line_next};
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign tag_ready      = tag_ready_q;
+  assign tag_id         = tag_id_q;
+  assign beat_accept    = query_take;
+  assign beat_entry     = {query_entry[1], query_entry[0]};
+  assign generation     = gen_q;
+  assign entries_in_use = entries_q;
+  assign lines_in_use   = lines_q;
+  assign drop_count     = drop_count_q;
+  assign busy           = (lines_q != 7'd0) | draining | (|resp_valid_q) | (drop_count_q != 3'd0);
+
+endmodule
