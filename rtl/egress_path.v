@@ -1,0 +1,255 @@
+// ============================================================================
+// egress_path.v  Core egress port, check bits and ring beat
+// ============================================================================
+
+`include "rdr_defs.vh"
+
+module egress_path (
+  input  wire         clk,
+  input  wire         scan_en,
+  input  wire         ring_reset_n,
+  input  wire         logic_reset_n,
+  input  wire [3:0]   stop_id,
+  input  wire [1:0]   port_id,
+
+  // core egress port
+  input  wire         egress_valid,
+  output wire         egress_ready,
+  input  wire [255:0] egress_data,
+  input  wire [15:0]  egress_tag,
+  input  wire         egress_poison,
+
+  // ring side
+  output wire         tx_valid,
+  input  wire         tx_ready,
+  output wire [319:0] tx_beat,
+  output wire         tx_dir,
+
+  output wire         error_event,
+  output wire         busy
+);
+
+  localparam ENTRY_W = 274;
+
+  // ==========================================================================
+  // Beat numbering and poisoned completion
+  // ==========================================================================
+
+  reg         ready_q;
+  reg         beat_q;
+  reg         complete_pending_q;
+  reg  [15:0] last_tag_q;
+  reg  [1:0]  count_q;
+  reg         head_q;
+  reg         tail_q;
+  reg         tx_valid_q;
+  reg         error_q;
+
+  wire        accept;
+  wire        complete_request;
+  wire        complete;
+  wire        pop;
+  wire        room;
+  wire        push;
+  wire [3:0]  push_stop;
+  wire        push_bad;
+  wire [ENTRY_W-1:0] push_entry;
+  wire [1:0]  count_next;
+  wire        last_tag_clk;
+
+  assign accept = egress_valid & ready_q;
+
+  // A line cut by rst_n after beat 0 is finished with a poisoned, zero
+  // beat 1 so that the top never holds half a line.
+  assign complete_request = beat_q & (complete_pending_q | (!logic_reset_n & !accept));
+  assign room             = (count_q != 2'd2) | pop;
+  assign complete         = complete_request & room;
+
+  assign push_stop  = accept ? egress_tag[`RDR_TAG_STOP] : last_tag_q[`RDR_TAG_STOP];
+  assign push_bad   = (push_stop >= `RDR_STOPS);
+  assign push       = (accept | complete) & !push_bad;
+  assign push_entry = accept ? {egress_poison, beat_q, egress_tag, egress_data}
+                             : {1'b1, 1'b1, last_tag_q, 256'd0};
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      beat_q             <= 1'b0;
+      complete_pending_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        beat_q <= !beat_q;
+      end else if (complete) begin
+        beat_q <= 1'b0;
+      end
+      complete_pending_q <= complete_request & !complete;
+    end
+  end
+
+  clock_gate u_last_tag_gate (
+    .clk         (clk),
+    .enable      (accept & !beat_q),
+    .test_enable (scan_en),
+    .gated_clk   (last_tag_clk)
+  );
+
+  always @(posedge last_tag_clk) begin
+    last_tag_q <= egress_tag;
+  end
+
+  // dropped beats are counted, in function only
+  always @(posedge clk) begin
+    if (!logic_reset_n) begin
+      error_q <= 1'b0;
+    end else begin
+      error_q <= accept & push_bad;
+    end
+  end
+
+  // ==========================================================================
+  // Two-place queue
+  // ==========================================================================
+
+  wire [2*ENTRY_W-1:0] places;
+  wire [ENTRY_W-1:0]   head;
+
+  genvar place;
+  generate
+    for (place = 0; place < 2; place = place + 1) begin : g_place
+      wire               place_clk;
+      reg  [ENTRY_W-1:0] entry_q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push & (tail_q == place)),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      always @(posedge place_clk) begin
+        entry_q <= push_entry;
+      end
+
+      assign places[place * ENTRY_W +: ENTRY_W] = entry_q;
+    end
+  endgenerate
+
+  assign head       = head_q ? places[ENTRY_W +: ENTRY_W] : places[0 +: ENTRY_W];
+  assign pop        = (count_q != 2'd0) & (!tx_valid_q | tx_ready);
+  assign count_next = count_q + {1'b0, push} - {1'b0, pop};
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      count_q <= 2'd0;
+      head_q  <= 1'b0;
+      tail_q  <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      if (pop) begin
+        head_q <= !head_q;
+      end
+      if (push) begin
+        tail_q <= !tail_q;
+      end
+    end
+  end
+
+  // Ready allows for one more beat with no pop, so it can be registered.
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= logic_reset_n & (count_next != 2'd2) & !(complete_request & !complete);
+    end
+  end
+
+  // ==========================================================================
+  // Beat assembly
+  // ==========================================================================
+
+  wire [255:0] head_data;
+  wire [15:0]  head_tag;
+  wire         head_beat;
+  wire         head_poison;
+  wire [17:0]  check;
+  wire [4:0]   distance_raw;
+  wire [3:0]   distance;
+  wire         direction;
+  wire [45:0]  header;
+
+  assign head_data   = head[255:0];
+  assign head_tag    = head[271:256];
+  assign head_beat   = head[272];
+  assign head_poison = head[273];
+
+  ecc_encode_128 u_encode_low (
+    .data  (head_data[127:0]),
+    .check (check[8:0])
+  );
+
+  ecc_encode_128 u_encode_high (
+    .data  (head_data[255:128]),
+    .check (check[17:9])
+  );
+
+  // hops clockwise to the destination
+  assign distance_raw = {1'b0, head_tag[`RDR_TAG_STOP]} - {1'b0, stop_id};
+  assign distance     = distance_raw[4] ? distance_raw[3:0] + 4'd12 : distance_raw[3:0];
+  assign direction    = (distance > 4'd6) | ((distance == 4'd6) & head_tag[0]);
+
+  assign header = {2'b00,
+                   4'd0,
+                   8'd0,
+                   4'd0,
+                   1'b0,
+                   head_poison,
+                   port_id,
+                   stop_id,
+                   head_beat,
+                   head_tag[`RDR_TAG_GEN],
+                   head_tag[`RDR_TAG_LINE],
+                   head_tag[`RDR_TAG_PORT],
+                   head_tag[`RDR_TAG_STOP],
+                   `RDR_KIND_DATA,
+                   1'b1};
+
+  // ==========================================================================
+  // Ring output register
+  // ==========================================================================
+
+  reg  [319:0] tx_beat_q;
+  reg          tx_dir_q;
+  wire         tx_clk;
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      tx_valid_q <= 1'b0;
+      tx_dir_q   <= 1'b0;
+    end else begin
+      if (!tx_valid_q | tx_ready) begin
+        tx_valid_q <= (count_q != 2'd0);
+      end
+      if (pop) begin
+        tx_dir_q <= direction;
+      end
+    end
+  end
+
+  clock_gate u_tx_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (tx_clk)
+  );
+
+  always @(posedge tx_clk) begin
+    tx_beat_q <= {header, check, head_data};
+  end
+
+  assign egress_ready = ready_q;
+  assign tx_valid     = tx_valid_q;
+  assign tx_beat      = tx_beat_q;
+  assign tx_dir       = tx_dir_q;
+  assign error_event  = error_q;
+  assign busy         = (count_q != 2'd0) | tx_valid_q | error_q | complete_pending_q;
+
+endmodule
