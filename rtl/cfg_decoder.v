@@ -47,22 +47,32 @@ module cfg_decoder (
   reg  busy;
   reg  response_full;
 
-  wire take;
-  wire [319:0] take_beat;
+  wire               take;
+  wire [FIELD_W-1:0] cw_fields;
+  wire [FIELD_W-1:0] ccw_fields;
+  wire [273:0]       take_word;
   wire [FIELD_W-1:0] take_fields;
 
-  assign cw_take   = cw_request & stop_run & ~busy & ~response_full;
-  assign ccw_take  = ccw_request & ~cw_request & stop_run & ~busy & ~response_full;
-  assign take      = cw_take | ccw_take;
-  assign take_beat = cw_request ? cw_beat : ccw_beat;
+  assign cw_take  = cw_request & stop_run & ~busy & ~response_full;
+  assign ccw_take = ccw_request & ~cw_request & stop_run & ~busy & ~response_full;
+  assign take     = cw_take | ccw_take;
 
   // write flag, dest_port, src_stop, src_port, cfg_addr, cfg_seq
-  assign take_fields = {take_beat[`RDR_KIND] == `RDR_KIND_CFG_WR,
-                        take_beat[`RDR_DEST_PORT],
-                        take_beat[`RDR_SRC_STOP],
-                        take_beat[`RDR_SRC_PORT],
-                        take_beat[`RDR_CFG_ADDR],
-                        take_beat[`RDR_CFG_SEQ]};
+  assign cw_fields  = {cw_beat[`RDR_KIND] == `RDR_KIND_CFG_WR,
+                       cw_beat[`RDR_DEST_PORT],
+                       cw_beat[`RDR_SRC_STOP],
+                       cw_beat[`RDR_SRC_PORT],
+                       cw_beat[`RDR_CFG_ADDR],
+                       cw_beat[`RDR_CFG_SEQ]};
+  assign ccw_fields = {ccw_beat[`RDR_KIND] == `RDR_KIND_CFG_WR,
+                       ccw_beat[`RDR_DEST_PORT],
+                       ccw_beat[`RDR_SRC_STOP],
+                       ccw_beat[`RDR_SRC_PORT],
+                       ccw_beat[`RDR_CFG_ADDR],
+                       ccw_beat[`RDR_CFG_SEQ]};
+
+  assign take_word   = cw_request ? cw_beat[273:0] : ccw_beat[273:0];
+  assign take_fields = cw_request ? cw_fields : ccw_fields;
 
   reg                request_valid;
   reg  [273:0]       request_word;
@@ -78,7 +88,7 @@ module cfg_decoder (
   );
 
   always @(posedge request_clk) begin
-    request_word   <= take_beat[273:0];
+    request_word   <= take_word;
     request_fields <= take_fields;
   end
 
@@ -87,25 +97,23 @@ module cfg_decoder (
   // ==========================================================================
 
   wire [127:0] corrected_low;
-  wire [127:0] corrected_high;
-  wire         single_low;
-  wire         single_high;
   wire         uncorrectable_low;
   wire         uncorrectable_high;
 
+  // only the low word is returned, the high half is checked alone
   ecc_correct_128 u_correct_low (
     .data           (request_word[127:0]),
     .check          (request_word[264:256]),
     .corrected_data (corrected_low),
-    .single_error   (single_low),
+    .single_error   (),
     .uncorrectable  (uncorrectable_low)
   );
 
   ecc_correct_128 u_correct_high (
     .data           (request_word[255:128]),
     .check          (request_word[273:265]),
-    .corrected_data (corrected_high),
-    .single_error   (single_high),
+    .corrected_data (),
+    .single_error   (),
     .uncorrectable  (uncorrectable_high)
   );
 
@@ -135,10 +143,7 @@ module cfg_decoder (
 
   wire       access_write;
   wire [1:0] access_port;
-  wire [3:0] access_src_stop;
-  wire [1:0] access_src_port;
   wire [7:0] access_addr;
-  wire [3:0] access_seq;
   wire       stop_space;
   wire       slice_space;
   wire       refused;
@@ -147,10 +152,7 @@ module cfg_decoder (
 
   assign access_write    = checked_fields[20];
   assign access_port     = checked_fields[19:18];
-  assign access_src_stop = checked_fields[17:14];
-  assign access_src_port = checked_fields[13:12];
   assign access_addr     = checked_fields[11:4];
-  assign access_seq      = checked_fields[3:0];
 
   assign stop_space   = (access_addr[7:6] == 2'd0) & (access_addr[5:0] <= 6'h04);
   assign slice_space  = (access_addr[7:6] == 2'd1) & (access_addr[5:0] <= 6'h06);
@@ -286,16 +288,14 @@ module cfg_decoder (
   reg  [7:0]  response_addr;
   reg  [3:0]  response_seq;
 
-  wire [FIELD_W-1:0] load_fields;
   wire [4:0]         hop_raw;
   wire [3:0]         hop;
   wire [31:0]        load_value;
 
-  assign load_fields = checked_fields;
   assign load_value  = response_from_slice ? slice_value
                      : refused             ? 32'd0
                      :                       stop_value;
-  assign hop_raw     = {1'b0, load_fields[17:14]} - {1'b0, stop_id};
+  assign hop_raw     = {1'b0, checked_fields[17:14]} - {1'b0, stop_id};
   assign hop         = hop_raw[4] ? hop_raw[3:0] + 4'd12 : hop_raw[3:0];
 
   always @(posedge clk) begin
@@ -321,11 +321,11 @@ module cfg_decoder (
     response_dir_q     <= (hop >= 4'd7);
     response_value     <= load_value;
     response_poison    <= ~response_from_slice & refused;
-    response_dest_stop <= load_fields[17:14];
-    response_dest_port <= load_fields[13:12];
-    response_src_port  <= load_fields[19:18];
-    response_addr      <= load_fields[11:4];
-    response_seq       <= load_fields[3:0];
+    response_dest_stop <= checked_fields[17:14];
+    response_dest_port <= checked_fields[13:12];
+    response_src_port  <= checked_fields[19:18];
+    response_addr      <= checked_fields[11:4];
+    response_seq       <= checked_fields[3:0];
   end
 
   wire [8:0] response_check;

@@ -170,23 +170,42 @@ module inj_queue (
   // Line header rows
   // ==========================================================================
 
-  wire [319:0]        grant_beat;
   wire [HEADER_W-1:0] grant_header;
   wire                grant_single;
+  wire [HEADER_W-1:0] request_header [0:4];
 
-  assign grant_beat = ({320{grant_onehot[0]}} & request_beat[319:0])
-                    | ({320{grant_onehot[1]}} & request_beat[639:320])
-                    | ({320{grant_onehot[2]}} & request_beat[959:640])
-                    | ({320{grant_onehot[3]}} & request_beat[1279:960])
-                    | ({320{grant_onehot[4]}} & request_beat[1599:1280]);
+  // header row of each requester's beat 0
+  generate
+    for (i = 0; i < 5; i = i + 1) begin : g_request_header
+      wire [319:0] beat;
+
+      assign beat = request_beat[i*320 +: 320];
+
+      if (i == 4) begin : g_response
+        assign request_header[i] = {1'b1,
+                                    beat[`RDR_CFG_SEQ],
+                                    beat[`RDR_CFG_ADDR],
+                                    beat[`RDR_SRC_PORT],
+                                    beat[`RDR_DEST_PORT],
+                                    beat[`RDR_DEST_STOP]};
+      end else begin : g_data
+        assign request_header[i] = {1'b0,
+                                    2'b00,
+                                    beat[`RDR_GEN],
+                                    beat[`RDR_LINE],
+                                    beat[`RDR_SRC_PORT],
+                                    beat[`RDR_DEST_PORT],
+                                    beat[`RDR_DEST_STOP]};
+      end
+    end
+  endgenerate
 
   assign grant_single = grant_onehot[4];
-  assign grant_header = {grant_single,
-                         grant_single ? {grant_beat[`RDR_CFG_SEQ], grant_beat[`RDR_CFG_ADDR]}
-                                      : {2'b00, grant_beat[`RDR_GEN], grant_beat[`RDR_LINE]},
-                         grant_beat[`RDR_SRC_PORT],
-                         grant_beat[`RDR_DEST_PORT],
-                         grant_beat[`RDR_DEST_STOP]};
+  assign grant_header = ({HEADER_W{grant_onehot[0]}} & request_header[0])
+                      | ({HEADER_W{grant_onehot[1]}} & request_header[1])
+                      | ({HEADER_W{grant_onehot[2]}} & request_header[2])
+                      | ({HEADER_W{grant_onehot[3]}} & request_header[3])
+                      | ({HEADER_W{grant_onehot[4]}} & request_header[4]);
 
   // The requester holds beat 0 from its request to its transfer, so the
   // header is taken at the grant. The row is written a cycle later, which is
@@ -256,20 +275,19 @@ module inj_queue (
       assign entry_last[i]    = entry_arrived[i][0] | entry_single[i];
 
       // input mux, one-hot on the owner
-      wire [1599:0] owned_beats;
+      wire [STORE_W-1:0] owned_store [0:4];
+      genvar r;
 
-      assign owned_beats = request_beat & {{320{owner[4]}}, {320{owner[3]}}, {320{owner[2]}},
-                                           {320{owner[1]}}, {320{owner[0]}}};
+      for (r = 0; r < 5; r = r + 1) begin : g_owned
+        assign owned_store[r] = {STORE_W{owner[r]}}
+                              & {request_beat[r*320 + 300], request_beat[r*320 +: 274]};
+      end
 
-      wire [319:0] owned_beat;
-
-      assign owned_beat = owned_beats[319:0]
-                        | owned_beats[639:320]
-                        | owned_beats[959:640]
-                        | owned_beats[1279:960]
-                        | owned_beats[1599:1280];
-
-      assign entry_input[i] = {owned_beat[`RDR_POISON], owned_beat[273:0]};
+      assign entry_input[i] = owned_store[0]
+                            | owned_store[1]
+                            | owned_store[2]
+                            | owned_store[3]
+                            | owned_store[4];
 
       assign place_load[2*i]   = entry_arrive[i] & ~entry_arrived[i][0];
       assign place_load[2*i+1] = entry_arrive[i] & entry_arrived[i][0];
