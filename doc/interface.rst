@@ -430,12 +430,16 @@ every request with one configuration response (``kind`` 3) addressed to the
 request's ``src_stop`` and ``src_port``, with ``src_port`` set to the
 request's ``dest_port``, the request's ``cfg_addr`` and ``cfg_seq``, and data
 bits 31:0 holding the register's value after the access. The other data bits
-are zero. The response's ``poison`` is set, and nothing is written, when the
-request's data has an uncorrectable error or its address is not listed below.
+are zero. The response's ``poison`` is set, its data bits are zero, and nothing is
+written, when the request's data has an uncorrectable error or its address is
+not listed below.
 Such requests are counted in ``CFG_ERRORS``.
 
-A configuration write takes effect in the cycle after the decoder takes it. A
-write during traffic affects only what happens from then on. Lowering
+The decoder handles one request at a time. A request that reaches R2 while
+the decoder is busy stays on the ring and is taken on a later loop. A request
+at R2 in cycle t is taken at edge t+1, and its register is accessed no later
+than cycle t+4. A write during traffic affects only what happens from the
+cycle after the access. Lowering
 ``TAG_LIMIT`` below the entries in use stops grants until enough entries are
 released.
 
