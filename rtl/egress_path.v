@@ -54,7 +54,6 @@ module egress_path (
   wire [3:0]  push_stop;
   wire        push_bad;
   wire [ENTRY_W-1:0] push_entry;
-  wire [1:0]  count_next;
   wire        last_tag_clk;
 
   assign accept = egress_valid & ready_q;
@@ -135,7 +134,6 @@ module egress_path (
 
   assign head       = head_q ? places[ENTRY_W +: ENTRY_W] : places[0 +: ENTRY_W];
   assign pop        = (count_q != 2'd0) & (!tx_valid_q | tx_ready);
-  assign count_next = count_q + {1'b0, push} - {1'b0, pop};
 
   always @(posedge clk) begin
     if (!ring_reset_n) begin
@@ -143,7 +141,7 @@ module egress_path (
       head_q  <= 1'b0;
       tail_q  <= 1'b0;
     end else begin
-      count_q <= count_next;
+      count_q <= count_q + {1'b0, push} - {1'b0, pop};
       if (pop) begin
         head_q <= !head_q;
       end
@@ -154,11 +152,21 @@ module egress_path (
   end
 
   // Ready allows for one more beat with no pop, so it can be registered.
+  // While ready is high the queue holds at most one beat and nothing waits
+  // for completion, so an accepted beat only needs the queue's room.
+  wire [1:0] count_idle;
+  wire       ready_accept;
+  wire       ready_idle;
+
+  assign count_idle   = count_q + {1'b0, complete & !push_bad} - {1'b0, pop};
+  assign ready_accept = push_bad | !((count_q == 2'd1) & !pop);
+  assign ready_idle   = (count_idle != 2'd2) & !(complete_request & !complete);
+
   always @(posedge clk) begin
     if (!ring_reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= logic_reset_n & (count_next != 2'd2) & !(complete_request & !complete);
+      ready_q <= logic_reset_n & (accept ? ready_accept : ready_idle);
     end
   end
 

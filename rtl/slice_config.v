@@ -43,8 +43,9 @@ module slice_config #(
   wire access;
   wire write;
 
-  assign access = cfg_valid & reset_n;
-  assign write  = access & cfg_write;
+  // the reset needs no place here, since it wins at every register
+  assign access = cfg_valid;
+  assign write  = cfg_valid & cfg_write;
 
   // ==========================================================================
   // Registers

@@ -172,19 +172,55 @@ module tag_tracker #(
   // Grant
   // ==========================================================================
 
-  wire       grant;
-  reg  [5:0] grant_entry;
+  // The transfer at the core port is only registered here, and the state
+  // takes it one cycle later. No beat or response can name a tag in the
+  // cycle after its grant, and the offer counts the pending grant.
+  wire              transfer;
+  reg               grant_q;
+  reg  [5:0]        grant_line_q;
+  reg  [5:0]        grant_entry_q;
+  wire [63:0]       grant_line_onehot;
+  wire [ENTRIES-1:0] grant_entry_onehot;
+  wire [ENTRIES-1:0] entry_taken;
+  reg  [5:0]        free_entry;
 
-  assign grant = tag_valid & tag_ready_q;
+  assign transfer = tag_valid & tag_ready_q;
+
+  genvar position;
+  generate
+    for (position = 0; position < 64; position = position + 1) begin : g_line_decode
+      assign grant_line_onehot[position] = grant_q & (grant_line_q == position);
+    end
+    for (position = 0; position < ENTRIES; position = position + 1) begin : g_entry_decode
+      assign grant_entry_onehot[position] = grant_q & (grant_entry_q == position);
+    end
+  endgenerate
+
+  assign entry_taken = entry_valid | grant_entry_onehot;
 
   // lowest free entry
   integer scan_entry;
   always @(*) begin
-    grant_entry = 6'd0;
+    free_entry = 6'd0;
     for (scan_entry = ENTRIES - 1; scan_entry >= 0; scan_entry = scan_entry - 1) begin
-      if (!entry_valid[scan_entry]) begin
-        grant_entry = scan_entry[5:0];
+      if (!entry_taken[scan_entry]) begin
+        free_entry = scan_entry[5:0];
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!logic_reset_n) begin
+      grant_q <= 1'b0;
+    end else begin
+      grant_q <= transfer;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (transfer) begin
+      grant_line_q  <= tag_line_q;
+      grant_entry_q <= free_entry;
     end
   end
 
@@ -364,7 +400,7 @@ module tag_tracker #(
       wire [1:0] accepted_set;
       wire [1:0] written_set;
 
-      assign granted  = grant & (grant_entry == row);
+      assign granted  = grant_entry_onehot[row];
       assign released = (resp_done[0] & (resp_entry[0] == row))
                       | (resp_done[1] & (resp_entry[1] == row))
                       | (commit_done[0] & (commit_entry[0] == row))
@@ -384,28 +420,23 @@ module tag_tracker #(
       always @(posedge clk) begin
         if (!logic_reset_n) begin
           valid_q <= 1'b0;
-        end else if (granted) begin
-          valid_q <= 1'b1;
-        end else if (released) begin
-          valid_q <= 1'b0;
+        end else begin
+          valid_q <= granted | (valid_q & !released);
         end
       end
 
       always @(posedge clk) begin
-        if (granted) begin
-          resp_q     <= 1'b0;
-          accepted_q <= 2'b00;
-          written_q  <= 2'b00;
-        end else begin
-          if (response_outer) begin
-            resp_q <= 1'b1;
-            code_q <= resp_code_q[0];
-          end else if (response_inner) begin
-            resp_q <= 1'b1;
-            code_q <= resp_code_q[1];
-          end
-          accepted_q <= accepted_q | accepted_set;
-          written_q  <= written_q | written_set;
+        resp_q     <= !granted & (resp_q | response_outer | response_inner);
+        accepted_q <= {2{!granted}} & (accepted_q | accepted_set);
+        written_q  <= {2{!granted}} & (written_q | written_set);
+      end
+
+      // a granted entry is free, so no response can meet it
+      always @(posedge clk) begin
+        if (response_outer) begin
+          code_q <= resp_code_q[0];
+        end else if (response_inner) begin
+          code_q <= resp_code_q[1];
         end
       end
 
@@ -428,7 +459,7 @@ module tag_tracker #(
       wire entry_released;
       wire line_released;
 
-      assign granted        = grant & (tag_line_q == line);
+      assign granted        = grant_line_onehot[line];
       assign entry_released = (resp_done[0] & (resp_line_q[0] == line))
                             | (resp_done[1] & (resp_line_q[1] == line))
                             | (commit_done[0] & (commit_line[0] == line))
@@ -444,16 +475,8 @@ module tag_tracker #(
           map_has_q[line] <= 1'b0;
           busy_q[line]    <= 1'b0;
         end else begin
-          if (granted) begin
-            map_has_q[line] <= 1'b1;
-          end else if (entry_released) begin
-            map_has_q[line] <= 1'b0;
-          end
-          if (granted) begin
-            busy_q[line] <= 1'b1;
-          end else if (line_released) begin
-            busy_q[line] <= 1'b0;
-          end
+          map_has_q[line] <= granted | (map_has_q[line] & !entry_released);
+          busy_q[line]    <= granted | (busy_q[line] & !line_released);
         end
       end
     end
@@ -467,7 +490,7 @@ module tag_tracker #(
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (grant & (tag_line_q[5:3] == map_group)),
+        .enable      (grant_q & (grant_line_q[5:3] == map_group)),
         .test_enable (scan_en),
         .gated_clk   (map_clk)
       );
@@ -476,8 +499,8 @@ module tag_tracker #(
         reg [5:0] entry_q;
 
         always @(posedge map_clk) begin
-          if (tag_line_q[2:0] == line) begin
-            entry_q <= grant_entry;
+          if (grant_line_q[2:0] == line) begin
+            entry_q <= grant_entry_q;
           end
         end
 
@@ -507,12 +530,16 @@ module tag_tracker #(
 
   wire [2:0] entries_released;
   wire [2:0] lines_released;
+  wire [6:0] entries_kept;
+  wire [6:0] lines_kept;
 
   assign entries_released = {2'd0, resp_done[0]} + {2'd0, resp_done[1]}
                           + {2'd0, commit_done[0]} + {2'd0, commit_done[1]};
   assign lines_released   = {2'd0, resp_line_free[0]} + {2'd0, resp_line_free[1]}
                           + {2'd0, commit_line_free[0]} + {2'd0, commit_line_free[1]}
                           + {2'd0, release_valid};
+  assign entries_kept     = entries_q - {4'd0, entries_released};
+  assign lines_kept       = lines_q - {4'd0, lines_released};
 
   always @(posedge clk) begin
     if (!logic_reset_n) begin
@@ -520,8 +547,8 @@ module tag_tracker #(
       lines_q      <= 7'd0;
       drop_count_q <= 3'd0;
     end else begin
-      entries_q    <= entries_q + {6'd0, grant} - {4'd0, entries_released};
-      lines_q      <= lines_q + {6'd0, grant} - {4'd0, lines_released};
+      entries_q    <= entries_kept + {6'd0, grant_q};
+      lines_q      <= lines_kept + {6'd0, grant_q};
       drop_count_q <= {2'd0, resp_drop[0]} + {2'd0, resp_drop[1]}
                     + {2'd0, query_drop[0]} + {2'd0, query_drop[1]};
     end
@@ -531,17 +558,24 @@ module tag_tracker #(
   // Tag offer
   // ==========================================================================
 
-  // Lines and entries released at this edge become grantable one cycle
-  // later, which keeps the release logic off the tag register's path.
-  reg  [5:0] free_line_now;
-  reg        free_any_now;
-  reg  [5:0] free_line_after;
-  reg        free_any_after;
-  wire [6:0] limit;
-  wire       room_now;
-  wire       room_after;
-  wire       ready_next;
-  wire [5:0] line_next;
+  // An entry released at this edge counts at once, but only as one, which
+  // keeps the full count off the tag register's path. Lines released at
+  // this edge become grantable one cycle later.
+  reg  [5:0]  free_line_now;
+  reg         free_any_now;
+  reg  [5:0]  free_line_after;
+  reg         free_any_after;
+  wire [63:0] line_taken;
+  wire [6:0]  limit;
+  wire [7:0]  entries_held;
+  wire        room_now;
+  wire        room_after;
+  wire        room_released;
+  wire        released_any;
+  wire        ready_next;
+  wire [5:0]  line_next;
+
+  assign line_taken = busy_q | grant_line_onehot;
 
   integer scan_line;
   always @(*) begin
@@ -550,23 +584,27 @@ module tag_tracker #(
     free_line_after = 6'd0;
     free_any_after  = 1'b0;
     for (scan_line = 63; scan_line >= 0; scan_line = scan_line - 1) begin
-      if (!busy_q[scan_line]) begin
+      if (!line_taken[scan_line]) begin
         free_line_now = scan_line[5:0];
         free_any_now  = 1'b1;
       end
-      if (!busy_q[scan_line] && (tag_line_q != scan_line[5:0])) begin
+      if (!line_taken[scan_line] && (tag_line_q != scan_line[5:0])) begin
         free_line_after = scan_line[5:0];
         free_any_after  = 1'b1;
       end
     end
   end
 
-  assign limit      = (tag_limit < ENTRY_LIMIT) ? tag_limit : ENTRY_LIMIT;
-  assign room_now   = (entries_q < limit);
-  assign room_after = ({1'b0, entries_q} + 8'd1 < {1'b0, limit});
-  assign line_next  = grant ? free_line_after : free_line_now;
-  assign ready_next = logic_reset_n & !draining_next
-                    & (grant ? (free_any_after & room_after) : (free_any_now & room_now));
+  assign limit        = (tag_limit < ENTRY_LIMIT) ? tag_limit : ENTRY_LIMIT;
+  assign entries_held = {1'b0, entries_q} + {7'd0, grant_q};
+  assign released_any  = (|resp_done) | (|commit_done);
+  assign room_released = (entries_held <= {1'b0, limit});
+  assign room_now      = (entries_held < {1'b0, limit});
+  assign room_after    = (entries_held + 8'd1 < {1'b0, limit});
+  assign line_next     = transfer ? free_line_after : free_line_now;
+  assign ready_next    = !draining_next
+                       & (transfer ? (free_any_after & (released_any ? room_now : room_after))
+                                   : (free_any_now & (released_any ? room_released : room_now)));
 
   always @(posedge clk) begin
     if (!logic_reset_n) begin
