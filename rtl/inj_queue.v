@@ -378,8 +378,30 @@ module inj_queue (
   wire       fetch_last;
   wire [3:0] bypass_place;
 
-  assign fetch_match[0] = entry_busy[0] & (entry_slot[0] == fetch_slot);
-  assign fetch_match[1] = entry_busy[1] & (entry_slot[1] == fetch_slot);
+  // Each entry keeps a flag for busy and holding the fetch line, so the
+  // slot compare stays off the grant path.
+  reg  [1:0] entry_at_fetch;
+  wire [5:0] fetch_slot_next;
+
+  assign fetch_slot_next = (fetch & fetch_last) ? fetch_slot_after : fetch_slot;
+
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : g_at_fetch
+      always @(posedge clk) begin
+        if (!ring_reset_n) begin
+          entry_at_fetch[i] <= 1'b0;
+        end else if (grant && (grant_entry == i)) begin
+          entry_at_fetch[i] <= (alloc_slot == fetch_slot_next);
+        end else if (entry_frees[i]) begin
+          entry_at_fetch[i] <= 1'b0;
+        end else if (fetch && fetch_last) begin
+          entry_at_fetch[i] <= entry_busy[i] & (entry_slot[i] == fetch_slot_after);
+        end
+      end
+    end
+  endgenerate
+
+  assign fetch_match = entry_at_fetch;
   assign fetch_in_entry = |fetch_match;
   assign fetch_entry    = fetch_match[1];
   assign fetch_arrived  = entry_arrived[fetch_entry];
@@ -397,7 +419,37 @@ module inj_queue (
                      & ~bist_select;
   assign bypass      = fetch & fetch_held;
   assign read        = fetch & ~fetch_held;
-  assign fetch_last  = fetch_beat | fetch_header[HEADER_W-1];
+  assign fetch_last  = fetch_beat | fetch_single;
+
+  // The single-beat flag of the fetch line is looked up a cycle ahead, for
+  // the slot that fetch will hold next, to keep the 64-way read off the
+  // grant path. A row written in the same cycle is taken from the bus.
+  reg         fetch_single;
+  wire [5:0]  fetch_slot_after;
+  wire [63:0] row_single;
+  wire        single_now;
+  wire        single_after;
+
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : g_row_single
+      assign row_single[i] = header_row[i][HEADER_W-1];
+    end
+  endgenerate
+
+  assign fetch_slot_after = fetch_slot + 6'd1;
+
+  assign single_now   = (header_write && (header_slot == fetch_slot))
+                      ? header_bus[HEADER_W-1] : row_single[fetch_slot];
+  assign single_after = (header_write && (header_slot == fetch_slot_after))
+                      ? header_bus[HEADER_W-1] : row_single[fetch_slot_after];
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      fetch_single <= 1'b0;
+    end else begin
+      fetch_single <= (fetch & fetch_last) ? single_after : single_now;
+    end
+  end
 
   assign bypass_place[0] = bypass & ~fetch_entry & ~fetch_beat;
   assign bypass_place[1] = bypass & ~fetch_entry & fetch_beat;
@@ -640,7 +692,7 @@ module inj_queue (
 
       if (fetch) begin
         if (fetch_last) begin
-          fetch_slot <= fetch_slot + 6'd1;
+          fetch_slot <= fetch_slot_after;
           fetch_beat <= 1'b0;
         end else begin
           fetch_beat <= 1'b1;
