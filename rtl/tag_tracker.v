@@ -372,8 +372,10 @@ module tag_tracker #(
         assign duplicate = write_valid[0] & (commit_entry[0] == commit_entry[1]);
       end
 
+      // An entry with a retry and no line accepts no more beats, so its
+      // registered accepted bits are complete.
       assign commit_written[bank]  = entry_written[entry * 2 +: 2] | written_now(entry);
-      assign commit_accepted[bank] = entry_accepted[entry * 2 +: 2] | accepted_now(entry);
+      assign commit_accepted[bank] = entry_accepted[entry * 2 +: 2];
 
       assign complete = (code == `RDR_CODE_RETRY)
                       ? (commit_written[bank] == commit_accepted[bank])
