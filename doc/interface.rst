@@ -488,10 +488,16 @@ to 0x3f, are not listed and are refused.
 ----------
 
 ``rst_n`` is sampled into one reset register at the top, and every unit of the
-stop, the slices included, uses that register, so all leave reset in the same
-cycle. When ``rst_n`` is sampled high at edge k after being low, the logic
-runs from cycle k. Registered ready signals can therefore first be high in
-cycle k+1.
+stop, the slices included, uses that register, so all enter and leave reset
+in the same cycle. The logic is in reset in every cycle in which the reset
+register is low, and in those cycles every core port's ready and
+``coreN_ingress_valid`` are low. A transfer at the edge that samples ``rst_n``
+low is an ordinary transfer. An egress beat taken then is sent (a beat 0 is
+completed by a poisoned beat 1), a tag granted then is forgotten by the reset
+tracker and its generation is stale, and an ingress beat taken then is
+delivered. When ``rst_n`` is sampled high at edge k after being low, the
+logic runs from cycle k. Registered ready signals can therefore first be high
+in cycle k+1.
 
 While ``rst_n`` is low the following hold.
 
@@ -518,8 +524,10 @@ wait for lost beats stay allocated until the next ``rst_n``.
 
 Each slice has a 4-bit generation number, cleared by ``ring_rst_n`` and
 advanced by one each time ``rst_n`` ends. Granted tags carry it in bits 15:12.
-For 256 cycles after ``rst_n`` ends, counting from cycle k of section 9.1,
-the tracker grants no tag and drops every beat and response. After that, a
+For 256 cycles after ``rst_n`` ends, from cycle k to cycle k+255 of
+section 9.1, the tracker grants no tag and drops every beat and response
+present at the slice's pins, and ``coreN_tag_ready`` first rises in cycle
+k+256. The generation also advances when ``rst_n`` ends to enter memory test. After that, a
 beat or response of an older generation is still dropped. A line of an old
 tag can therefore never be delivered as the data of a new one.
 
