@@ -229,6 +229,7 @@ module tag_tracker #(
   // ==========================================================================
 
   wire [5:0] resp_entry    [0:1];
+  wire [1:0] resp_has;
   wire [1:0] resp_written  [0:1];
   wire [1:0] resp_accepted [0:1];
   wire [1:0] resp_take;
@@ -244,6 +245,7 @@ module tag_tracker #(
   wire [5:0] query_line  [0:1];
   wire [3:0] query_gen   [0:1];
   wire [5:0] query_entry [0:1];
+  wire [1:0] query_has;
   wire [1:0] query_take;
   wire [1:0] query_drop;
 
@@ -311,6 +313,7 @@ module tag_tracker #(
       end
 
       assign query_entry[channel] = entry;
+      assign query_has[channel]   = has_entry;
       assign query_take[channel]  = beat_valid[channel] & !drain_prev_q & (query_gen[channel] == gen_q)
                                   & has_entry & waiting & !(duplicate & query_take[0]);
       assign query_drop[channel]  = beat_valid[channel] & !query_take[channel];
@@ -336,6 +339,7 @@ module tag_tracker #(
       end
 
       assign resp_entry[edge_index]    = entry;
+      assign resp_has[edge_index]      = has_entry;
       assign resp_written[edge_index]  = entry_written[entry * 2 +: 2] | written_now(entry);
       assign resp_accepted[edge_index] = entry_accepted[entry * 2 +: 2] | accepted_now(entry);
 
@@ -392,6 +396,36 @@ module tag_tracker #(
   // Entry table
   // ==========================================================================
 
+  // Rows are gated in groups of eight on any lookup, write or grant that
+  // may touch them, and on the reset. Lookups count only for lines that
+  // have an entry, so an unwritten map field never reaches a gate.
+  localparam ROW_GROUPS = (ENTRIES + 7) / 8;
+
+  wire [ROW_GROUPS-1:0] row_clk;
+
+  genvar row_group;
+  generate
+    for (row_group = 0; row_group < ROW_GROUPS; row_group = row_group + 1) begin : g_row_gate
+      wire touched;
+
+      assign touched = !logic_reset_n
+                     | (grant_q & (grant_entry_q[5:3] == row_group))
+                     | (resp_valid_q[0] & resp_has[0] & (resp_entry[0][5:3] == row_group))
+                     | (resp_valid_q[1] & resp_has[1] & (resp_entry[1][5:3] == row_group))
+                     | (beat_valid[0] & query_has[0] & (query_entry[0][5:3] == row_group))
+                     | (beat_valid[1] & query_has[1] & (query_entry[1][5:3] == row_group))
+                     | (write_valid[0] & (commit_entry[0][5:3] == row_group))
+                     | (write_valid[1] & (commit_entry[1][5:3] == row_group));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (touched),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk[row_group])
+      );
+    end
+  endgenerate
+
   genvar row;
   generate
     for (row = 0; row < ENTRIES; row = row + 1) begin : g_entry
@@ -419,7 +453,7 @@ module tag_tracker #(
       reg [1:0] accepted_q;
       reg [1:0] written_q;
 
-      always @(posedge clk) begin
+      always @(posedge row_clk[row / 8]) begin
         if (!logic_reset_n) begin
           valid_q <= 1'b0;
         end else begin
@@ -427,14 +461,14 @@ module tag_tracker #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge row_clk[row / 8]) begin
         resp_q     <= !granted & (resp_q | response_outer | response_inner);
         accepted_q <= {2{!granted}} & (accepted_q | accepted_set);
         written_q  <= {2{!granted}} & (written_q | written_set);
       end
 
       // a granted entry is free, so no response can meet it
-      always @(posedge clk) begin
+      always @(posedge row_clk[row / 8]) begin
         if (response_outer) begin
           code_q <= resp_code_q[0];
         end else if (response_inner) begin
