@@ -56,7 +56,10 @@ module egress_path (
   wire [ENTRY_W-1:0] push_entry;
   wire        last_tag_clk;
 
-  assign accept = egress_valid & ready_q;
+  // The reset registers mask the registered ready, so that it is low in
+  // every cycle of either reset, the first one included.
+  assign egress_ready = ready_q & logic_reset_n & ring_reset_n;
+  assign accept       = egress_valid & egress_ready;
 
   // A line cut by rst_n after beat 0 is finished with a poisoned, zero
   // beat 1 so that the top never holds half a line.
@@ -253,7 +256,6 @@ module egress_path (
     tx_beat_q <= {header, check, head_data};
   end
 
-  assign egress_ready = ready_q;
   assign tx_valid     = tx_valid_q;
   assign tx_beat      = tx_beat_q;
   assign tx_dir       = tx_dir_q;

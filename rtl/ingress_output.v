@@ -94,7 +94,12 @@ module ingress_output (
   wire [ENTRY_W-1:0] skid_head;
   reg  [ENTRY_W-1:0] out_q;
 
-  assign out_free   = !out_valid_q | ingress_ready;
+  // The reset register masks the registered valid, so that no beat is
+  // offered in any cycle of the reset, the first one included.
+  assign ingress_valid = out_valid_q & reset_n;
+  assign taken         = ingress_valid & ingress_ready;
+
+  assign out_free   = !out_valid_q | taken;
   assign skid_empty = (skid_count_q == 3'd0);
   assign skid_pop   = out_free & !skid_empty;
   assign skid_push  = read_valid & !(out_free & skid_empty);
@@ -153,12 +158,10 @@ module ingress_output (
     out_q <= skid_empty ? incoming : skid_head;
   end
 
-  assign ingress_valid       = out_valid_q;
   assign ingress_data        = out_q[255:0];
   assign ingress_line        = out_q[261:256];
   assign ingress_beat        = out_q[262];
   assign ingress_poison      = out_q[263];
-  assign taken               = out_valid_q & ingress_ready;
   assign corrected_event     = corrected_q;
   assign uncorrectable_event = uncorrectable_q;
   assign busy                = out_valid_q | !skid_empty | corrected_q | uncorrectable_q;

@@ -184,7 +184,7 @@ module tag_tracker #(
   wire [ENTRIES-1:0] entry_taken;
   reg  [5:0]        free_entry;
 
-  assign transfer = tag_valid & tag_ready_q;
+  assign transfer = tag_valid & tag_ready;
 
   genvar position;
   generate
@@ -660,7 +660,9 @@ module tag_tracker #(
   // Outputs
   // ==========================================================================
 
-  assign tag_ready      = tag_ready_q;
+  // The reset register masks the registered offer, so that ready is low
+  // in every cycle of the reset, the first one included.
+  assign tag_ready      = tag_ready_q & logic_reset_n;
   assign tag_id         = tag_id_q;
   assign beat_accept    = query_take;
   assign beat_entry     = {query_entry[1], query_entry[0]};
