@@ -8,6 +8,7 @@ module egress_path (
   input  wire         clk,
   input  wire         scan_en,
   input  wire         ring_reset_n,
+  input  wire         stop_reset_n,
   input  wire         logic_reset_n,
   input  wire [3:0]   stop_id,
   input  wire [1:0]   port_id,
@@ -57,8 +58,9 @@ module egress_path (
   wire        last_tag_clk;
 
   // The reset registers mask the registered ready, so that it is low in
-  // every cycle of either reset, the first one included.
-  assign egress_ready = ready_q & logic_reset_n & ring_reset_n;
+  // every cycle of either reset, the first one included. Memory test mode
+  // changes only under rst_n, so ready is already low in that mode.
+  assign egress_ready = ready_q & stop_reset_n & ring_reset_n;
   assign accept       = egress_valid & egress_ready;
 
   // A line cut by rst_n after beat 0 is finished with a poisoned, zero

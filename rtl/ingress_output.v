@@ -5,6 +5,7 @@
 module ingress_output (
   input  wire         clk,
   input  wire         scan_en,
+  input  wire         stop_reset_n,
   input  wire         reset_n,
 
   // registered read data
@@ -95,8 +96,9 @@ module ingress_output (
   reg  [ENTRY_W-1:0] out_q;
 
   // The reset register masks the registered valid, so that no beat is
-  // offered in any cycle of the reset, the first one included.
-  assign ingress_valid = out_valid_q & reset_n;
+  // offered in any cycle of the reset, the first one included. Memory test
+  // mode changes only under rst_n, so the valid is already low in that mode.
+  assign ingress_valid = out_valid_q & stop_reset_n;
   assign taken         = ingress_valid & ingress_ready;
 
   assign out_free   = !out_valid_q | taken;

@@ -188,6 +188,7 @@ module port_slice #(
   ) u_receive (
     .clk                 (slice_clk),
     .scan_en             (scan_en),
+    .stop_reset_n        (rst_n),
     .logic_reset_n       (logic_reset_n),
     .stop_id             (stop_id),
     .port_id             (port_id),
@@ -236,6 +237,7 @@ module port_slice #(
     .clk           (slice_clk),
     .scan_en       (scan_en),
     .ring_reset_n  (ring_rst_n),
+    .stop_reset_n  (rst_n),
     .logic_reset_n (logic_reset_n),
     .stop_id       (stop_id),
     .port_id       (port_id),

@@ -9,6 +9,7 @@ module receive_buffer #(
 ) (
   input  wire           clk,
   input  wire           scan_en,
+  input  wire           stop_reset_n,
   input  wire           logic_reset_n,
   input  wire [3:0]     stop_id,
   input  wire [1:0]     port_id,
@@ -352,6 +353,7 @@ module receive_buffer #(
   ingress_output u_output (
     .clk                 (clk),
     .scan_en             (scan_en),
+    .stop_reset_n        (stop_reset_n),
     .reset_n             (logic_reset_n),
     .read_valid          (word_valid_q),
     .read_word           (read_word_q),

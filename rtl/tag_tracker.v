@@ -661,8 +661,9 @@ module tag_tracker #(
   // ==========================================================================
 
   // The reset register masks the registered offer, so that ready is low
-  // in every cycle of the reset, the first one included.
-  assign tag_ready      = tag_ready_q & logic_reset_n;
+  // in every cycle of the reset, the first one included. Memory test mode
+  // changes only under rst_n, so the offer is already low in that mode.
+  assign tag_ready      = tag_ready_q & stop_reset_n;
   assign tag_id         = tag_id_q;
   assign beat_accept    = query_take;
   assign beat_entry     = {query_entry[1], query_entry[0]};
