@@ -161,12 +161,12 @@ module tag_tracker #(
   wire [2*ENTRIES-1:0] entry_codes;
   wire [2*ENTRIES-1:0] entry_accepted;
   wire [2*ENTRIES-1:0] entry_written;
-  reg  [6:0]         entries_q;
-  reg  [6:0]         lines_q;
-  reg                tag_ready_q;
-  reg  [5:0]         tag_line_q;
-  reg  [15:0]        tag_id_q;
-  reg  [2:0]         drop_count_q;
+  reg  [6:0]           entries_q;
+  reg  [6:0]           lines_q;
+  reg                  tag_ready_q;
+  reg  [5:0]           tag_line_q;
+  reg  [15:0]          tag_id_q;
+  reg  [2:0]           drop_count_q;
 
   // ==========================================================================
   // Grant
@@ -175,14 +175,14 @@ module tag_tracker #(
   // The transfer at the core port is only registered here, and the state
   // takes it one cycle later. No beat or response can name a tag in the
   // cycle after its grant, and the offer counts the pending grant.
-  wire              transfer;
-  reg               grant_q;
-  reg  [5:0]        grant_line_q;
-  reg  [5:0]        grant_entry_q;
-  wire [63:0]       grant_line_onehot;
+  wire               transfer;
+  reg                grant_q;
+  reg  [5:0]         grant_line_q;
+  reg  [5:0]         grant_entry_q;
+  wire [63:0]        grant_line_onehot;
   wire [ENTRIES-1:0] grant_entry_onehot;
   wire [ENTRIES-1:0] entry_taken;
-  reg  [5:0]        free_entry;
+  reg  [5:0]         free_entry;
 
   assign transfer = tag_valid & tag_ready;
 
