@@ -369,9 +369,11 @@ channel's beat is the older.
 
 ``rx_hold`` is a register of the slice. It is high in cycle j+1 when, for
 either bank, the beats staged, the beats in the slice's input registers and
-the beats being extracted in cycle j exceed ``STAGE_DEPTH`` - 2. Staging
-therefore never overflows. The value of ``STAGE_DEPTH`` and this rule are
-derived by the pipeline model in the design's models document.
+the beats being extracted in cycle j exceed ``STAGE_DEPTH`` - 1.
+``STAGE_DEPTH`` is 6. Staging never overflows, because delivery reads
+alternate between the banks, and at the workload's rate ``rx_hold`` stays low
+with two lines open on a channel. The pipeline model derives both figures
+(models document, section on the pipeline model).
 
 6.4 Latency
 -----------
@@ -404,9 +406,10 @@ holds beat b of every line, and line headers are kept in flip-flops. A write
 buffer of two lines accepts up to two beats a cycle, from two different
 slices or from a slice and the configuration decoder. A four-beat head buffer
 feeds the insertion. Beats go straight from the write buffer to the head
-buffer while the SRAM holds nothing for that direction. Otherwise the write
-buffer writes only the bank that the head buffer's read is not using, so the
-queue sustains one write and one read a cycle. An arbiter grants whole lines
+buffer whenever the next beat in queue order is still in the write buffer,
+so a line never has one beat bypassed and the other in the SRAM. Otherwise the
+write buffer writes only the bank that the head buffer's read is not using,
+so the queue sustains one write and one read a cycle. An arbiter grants whole lines
 round robin among the four slices and the configuration decoder, and moves to
 the next requester without a dead cycle.
 
@@ -527,7 +530,14 @@ advanced by one each time ``rst_n`` ends. Granted tags carry it in bits 15:12.
 For 256 cycles after ``rst_n`` ends, from cycle k to cycle k+255 of
 section 9.1, the tracker grants no tag and drops every beat and response
 present at the slice's pins, and ``coreN_tag_ready`` first rises in cycle
-k+256. The generation also advances when ``rst_n`` ends to enter memory test. After that, a
+k+256. The generation also advances when ``rst_n`` ends to enter memory test.
+
+A generation number repeats after 16 resets. A beat can wait in another
+stop's full injection queue for up to 64 lines x 2 beats x 36 slots, about
+4,600 cycles, and a response up to 96 cycles more. The window therefore also
+lasts until 320 cycles have passed since the previous generation advance, so
+16 advances take at least 5,120 cycles and a stale tag can never match a
+current one. After that, a
 beat or response of an older generation is still dropped. A line of an old
 tag can therefore never be delivered as the data of a new one.
 
