@@ -32,7 +32,7 @@ with ``make model``.
        from the pipeline model, using the rule that a stop sends both beats
        of a line before its next line. A beat counts as received once
        written.
-     - pipeline model, bank_collision run, backpressure run
+     - pipeline model, same_bank run, backpressure run
    * - RV-2
      - A clean response arrives before memory's data. The entry was freed at
        the response, the core received the line's old contents with valid
@@ -41,7 +41,7 @@ with ``make model``.
      - The response code says whether a line was or will be supplied. A
        clean response always has a line, and the entry waits for both of
        its beats.
-     - message model, workload run, latency run
+     - message model, workload run, responses run
    * - RV-3
      - ``rst_n`` is low for 20 cycles in mid-traffic. Clearing R1 to R3 loses
        passing beats owed to other stops, and not clearing them lets
@@ -51,7 +51,7 @@ with ``make model``.
      - ``rst_n`` leaves the ring passing beats. ``ring_rst_n`` clears the
        ring's valid and reservation bits at power-up. One reset register at
        the top releases every unit in the same cycle.
-     - reset run
+     - resets run
    * - RV-4
      - A tag granted before a reset gets its response and beats after its
        entry was granted again, and the old line reaches the new request
@@ -59,7 +59,7 @@ with ``make model``.
      - serious
      - For 256 cycles after ``rst_n`` ends the tracker grants no tag and
        drops and counts every arrival. RV-17 extends this fix.
-     - message model, reset run
+     - message model, resets run
    * - RV-5
      - One request's response frees its entry in cycle 2, nothing else is
        pending, the root gate closes in cycle 3 and the SRAM read never
@@ -72,7 +72,7 @@ with ``make model``.
        request, on a configuration access, during either reset and the
        cycle after, and while ``mbist_mode`` is high. Tags are requested by
        the core, so the request wakes the slice.
-     - idle run, reset run, mbist run
+     - idle run, resets run, mbist run
    * - RV-6
      - At full load each line costs one write and one read in each
        single-port bank, so both banks are busy every cycle. A lost write
@@ -101,7 +101,7 @@ with ``make model``.
      - serious
      - After ``RESERVE_WAIT`` cycles of waiting the stop reserves a slot,
        which every stop honours, so it gets at least one slot per ring loop.
-     - passthrough run
+     - reservation run
    * - RV-9
      - A centre column of 95 x 130 um holds 6,471 um2 of macros and about
        8,800 flip-flops, about 89% full. The top's flip-flops alone are over
@@ -175,7 +175,7 @@ with ``make model``.
      - Each slice keeps a 4-bit tag generation, advanced at the end of
        every ``rst_n`` and cleared only by ``ring_rst_n``. Granted tags and
        data beats carry it, and arrivals of another generation are dropped.
-     - message model, reset run
+     - message model, resets run
    * - RV-18
      - A stop held in reset or in memory test leaves every beat addressed to
        it on the ring. The ring fills with such beats and other stops can no
@@ -183,7 +183,7 @@ with ``make model``.
      - serious
      - Beats addressed to a stop in reset or memory test are discarded as
        they pass, so their slots are freed.
-     - reset run, mbist run
+     - resets run, mbist run
    * - RV-19
      - Resetting a stop throws away lines it has already accepted from its
        cores, so requesters elsewhere wait for them without end.
@@ -192,7 +192,7 @@ with ``make model``.
        line half sent when ``rst_n`` falls is completed with a poisoned beat
        1. The queue macros start their memory test only once the injection
        path is empty.
-     - injection model, reset run, mbist run
+     - injection model, resets run, mbist run
    * - RV-20
      - Under traffic on both rx channels, staged writes served ahead of
        deliveries delay the first ingress beat beyond the 7-cycle limit.
@@ -200,4 +200,4 @@ with ``make model``.
      - Delivery reads have priority over staged writes in each bank. The
        staging depth and the hold rule are derived again in the pipeline
        model with that priority.
-     - pipeline model, latency run, bank_collision run
+     - pipeline model, responses run, same_bank run
