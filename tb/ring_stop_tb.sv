@@ -1,0 +1,2128 @@
+// ============================================================================
+// ring_stop_tb.sv  Self-checking top-level testbench of the ring stop
+// ============================================================================
+`timescale 1ns / 1ps
+
+package ring_stop_tb_pkg;
+
+  import rdr_reference_pkg::*;
+
+  typedef struct {
+    beat_s b;
+    int    t;
+  } inject_t;
+
+  typedef struct {
+    beat_s b0;
+    beat_s b1;
+    bit    two;
+    int    rel;
+  } line_t;
+
+  typedef struct {
+    bit          active;
+    bit          manual;
+    logic [15:0] tag;
+    int          code;
+    int          t_beats;
+    int          t_resp;
+    int          resp_wait;
+    int          beat_wait;
+    bit          beats_sent;
+    bit          resp_sent;
+    bit          after;
+    int          side;
+    int          err [2];
+    bit          reversed;
+    int          route;
+    int          grant_e;
+  } txn_t;
+
+  typedef struct {
+    logic [15:0] tag;
+    int          code;
+    int          t;
+  } resp_t;
+
+  // Everything runs in this class: Verilator keeps class methods out of line,
+  // where module tasks would be inlined into one very large function.
+  class bench_env;
+
+    // ========================================================================
+    // Run state
+    // ========================================================================
+
+    string   test_name;
+    int      seed;
+    real     period_ns;
+    int      max_cycles;
+    event    tick;
+    int      E;
+    int      sid;
+    bit      live;
+    bit      started;
+    bit      done;
+    stop_ref model;
+
+    // pins driven for the next rising edge
+    bit           d_rst_n;
+    bit           d_ring_rst_n;
+    bit           d_mbist_mode;
+    bit           d_mbist_start;
+    beat_s        d_ring_in [2];
+    bit           d_cresp_valid [2];
+    logic [15:0]  d_cresp_tag [2];
+    logic [1:0]   d_cresp_code [2];
+    bit           d_eg_valid [4];
+    logic [255:0] d_eg_data [4];
+    logic [15:0]  d_eg_tag [4];
+    bit           d_eg_poison [4];
+    bit           d_ing_ready [4];
+    bit           d_tag_valid [4];
+
+    // pins observed before the next rising edge
+    beat_s        out_b [2];
+    bit           o_eg_ready [4];
+    bit           o_ing_valid [4];
+    int           o_ing_line [4];
+    bit           o_ing_beat [4];
+    logic [255:0] o_ing_data [4];
+    bit           o_ing_poison [4];
+    bit           o_tag_ready [4];
+    logic [15:0]  o_tag_id [4];
+    bit           o_unknown [4];
+    logic         o_mbist_done;
+    logic         o_mbist_fail;
+
+    // reset requests and history
+    bit      rst_n_req;
+    bit      ring_rst_n_req;
+    bit      mbist_mode_req;
+    bit      mbist_start_req;
+    bit      rst_n_prev;
+    bit      ring_rst_n_prev;
+    int      rst_k0;
+    int      rst_k;
+    int      ring_k0;
+    int      ring_k;
+    bit      mbist_entered;
+
+    // ------------------------------------------------------------------------
+    // rest of the ring: 33 slots per direction from this stop's output back to its input
+    // ------------------------------------------------------------------------
+
+    beat_s   ring [2][64];
+    bit      mid_active [2][16];
+    beat_s   mid_beat [2][16];
+    bit      env_res [2][16];
+    int      env_res_pct;
+    inject_t inj_q [2][$];
+    line_t   pool [2][$];
+    line_t   stop_q [2][16][$];
+    int      fill_pct;
+    bit      saturate;
+    bit      blackout;
+    int      serial;
+    int      pool_min_hop;
+
+    // ------------------------------------------------------------------------
+    // responder: one transaction per granted tag
+    // ------------------------------------------------------------------------
+
+    txn_t    txn [4][64];
+    resp_t   rq [2][$];
+    bit      resp_hold;
+    int      code_w [4];
+    int      swap_pct;
+    int      rdelay_lo;
+    int      rdelay_hi;
+    int      bdelay_lo;
+    int      bdelay_hi;
+    int      err_pct;
+    int      route_inj_pct;
+    bit      peak_mode;
+    bit      auto_resp;
+
+    // ------------------------------------------------------------------------
+    // core agents
+    // ------------------------------------------------------------------------
+
+    int           tag_mode [4];
+    int           tag_period [4];
+    int           tag_next [4];
+    int           tag_left [4];
+    bit           tag_hold [4];
+    int           grants [4];
+    logic [15:0]  last_tag [4];
+
+    int           eg_mode [4];
+    int           eg_period [4];
+    int           eg_next [4];
+    int           eg_dest_mode [4];
+    int           eg_gap_pct [4];
+    int           eg_rot [4];
+    int           eg_dir_toggle [4];
+    int           eg_poison_pct;
+    bit           eg_hold_b1 [4];
+    bit           eg_busy [4];
+    bit           eg_pending [4];
+    int           eg_bi [4];
+    int           eg_gap [4];
+    logic [255:0] eg_d [4][2];
+    bit           eg_p [4][2];
+    logic [15:0]  eg_t [4];
+    line_t        eg_script [4][$];
+    logic [15:0]  eg_script_tag [4][$];
+    int           eg_lines_sent [4];
+    int           rot_hops [12];
+
+    int           ing_mode [4];
+    int           ing_pct [4];
+
+    // SRAM activity baseline
+    int unsigned  base_w256;
+    int unsigned  base_r256;
+    int unsigned  base_w21;
+    int unsigned  base_r21;
+    int unsigned  base_en256;
+    int unsigned  base_en21;
+    int           base_acc;
+    int           base_dlv;
+
+    int           meas_from;
+    int           meas_to;
+    int           cfg_seq_next;
+
+    function new();
+      rot_hops = '{1, 7, 2, 8, 3, 9, 4, 10, 5, 11, 6, 6};
+      for (int d = 0; d < 2; d++) d_ring_in[d] = '0;
+      ring_clear();
+      default_policy();
+      ecc_init();
+    endfunction
+
+    // ========================================================================
+    // Helpers
+    // ========================================================================
+
+    function int hop_stop(int d, int j);
+      return (d == CW) ? (sid + j) % STOPS : (sid - j + STOPS) % STOPS;
+    endfunction
+
+    function logic [15:0] mk_tag(int g, int stop, int port, int ln);
+      return {4'(g), 4'(stop), 2'(port), 6'(ln)};
+    endfunction
+
+    function logic [255:0] fresh_data();
+      logic [255:0] v;
+      v = rnd256();
+      serial++;
+      v[31:0] = 32'(serial);
+      return v;
+    endfunction
+
+    // error kinds: 0 none, 1 data bit, 2 check bit, 3 two data bits in one half,
+    // 4 data and check bit in one half, 5 one data bit in each half, 6 poison, 7 poison and data bit
+    function beat_s add_error(beat_s b, int kind);
+      int half;
+      int i;
+      int j;
+      half = urange(0, 1);
+      case (kind)
+        1: begin
+          i = urange(0, 255);
+          b.data[i] = ~b.data[i];
+        end
+        2: begin
+          i = urange(0, 8);
+          if (half == 0) b.check_lo[i] = ~b.check_lo[i];
+          else b.check_hi[i] = ~b.check_hi[i];
+        end
+        3: begin
+          i = urange(0, 127);
+          j = (i + urange(1, 126)) % 128;
+          b.data[128 * half + i] = ~b.data[128 * half + i];
+          b.data[128 * half + j] = ~b.data[128 * half + j];
+        end
+        4: begin
+          i = urange(0, 127);
+          j = urange(0, 8);
+          b.data[128 * half + i] = ~b.data[128 * half + i];
+          if (half == 0) b.check_lo[j] = ~b.check_lo[j];
+          else b.check_hi[j] = ~b.check_hi[j];
+        end
+        5: begin
+          i = urange(0, 127);
+          j = urange(128, 255);
+          b.data[i] = ~b.data[i];
+          b.data[j] = ~b.data[j];
+        end
+        6: b.poison = 1'b1;
+        7: begin
+          i = urange(0, 255);
+          b.data[i] = ~b.data[i];
+          b.poison = 1'b1;
+        end
+        default: ;
+      endcase
+      return b;
+    endfunction
+
+    function beat_s data_beat(logic [15:0] tag, int bi, int src, int err);
+      beat_s b;
+      b = '0;
+      b.valid = 1'b1;
+      b.kind = 2'(KIND_DATA);
+      b.dest_stop = tag[11:8];
+      b.dest_port = tag[7:6];
+      b.line = tag[5:0];
+      b.gen = tag[15:12];
+      b.beat = 1'(bi);
+      b.src_stop = 4'(src);
+      b.src_port = 2'(urange(0, 3));
+      b.cfg_addr = 8'(rnd());
+      b.cfg_seq = 4'(rnd());
+      b.data = fresh_data();
+      b = with_check(b);
+      return add_error(b, err);
+    endfunction
+
+    function int other_stop();
+      return (sid + urange(1, STOPS - 1)) % STOPS;
+    endfunction
+
+    // a beat for the stop m hops downstream, which passes this stop on its way
+    function beat_s filler(int d, int s, int m, int bi, int kind);
+      beat_s b;
+      b.data = fresh_data();
+      b.check_lo = 9'(rnd());
+      b.check_hi = 9'(rnd());
+      b.valid = 1'b1;
+      b.kind = 2'(kind);
+      b.dest_stop = 4'(hop_stop(d, m));
+      b.dest_port = 2'(rnd());
+      b.line = 6'(rnd());
+      b.gen = 4'(rnd());
+      b.beat = 1'(bi);
+      b.src_stop = 4'(s);
+      b.src_port = 2'(rnd());
+      b.poison = 1'(rnd());
+      b.res_flag = 1'b0;
+      b.res_stop = 4'(rnd());
+      b.cfg_addr = 8'(rnd());
+      b.cfg_seq = 4'(rnd());
+      b.reserved = 2'(rnd());
+      return b;
+    endfunction
+
+    // ========================================================================
+    // Rest of the ring
+    // ========================================================================
+
+    // next beat that stop s at hop j puts into a free slot, if any
+    function bit env_take(int d, int j, int s, int e, output beat_s nb);
+      nb = '0;
+      if (mid_active[d][s]) begin
+        nb = mid_beat[d][s];
+        mid_active[d][s] = 0;
+        return 1;
+      end
+      if (j == 11 && inj_q[d].size() > 0 && inj_q[d][0].t <= e + 3) begin
+        nb = inj_q[d][0].b;
+        void'(inj_q[d].pop_front());
+        return 1;
+      end
+
+      // free slots are left to the injecting stop while it has a beat due
+      if (j < 11 && inj_q[d].size() > 0 && inj_q[d][0].t <= e + 3 * (12 - j)) return 0;
+      if (stop_q[d][s].size() > 0 && stop_q[d][s][0].rel <= e) begin
+        line_t l;
+        l = stop_q[d][s].pop_front();
+        nb = l.b0;
+        if (l.two) begin
+          mid_beat[d][s] = l.b1;
+          mid_active[d][s] = 1;
+        end
+        return 1;
+      end
+      if (j >= pool_min_hop && pool[d].size() > 0 && pool[d][0].rel <= e) begin
+        line_t l;
+        l = pool[d].pop_front();
+        nb = l.b0;
+        if (l.two) begin
+          mid_beat[d][s] = l.b1;
+          mid_active[d][s] = 1;
+        end
+        return 1;
+      end
+      if (j >= 2 && (saturate || chance(fill_pct))) begin
+        int m;
+        int kind;
+        m = saturate ? 1 : urange(1, j - 1);
+        kind = chance(80) ? KIND_DATA : urange(1, 3);
+        nb = filler(d, s, m, 0, kind);
+        if (kind == KIND_DATA) begin
+          mid_beat[d][s] = filler(d, s, m, 1, kind);
+          mid_beat[d][s].dest_stop = nb.dest_stop;
+          mid_beat[d][s].dest_port = nb.dest_port;
+          mid_beat[d][s].line = nb.line;
+          mid_beat[d][s].gen = nb.gen;
+          mid_active[d][s] = 1;
+        end
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function void hop_step(int d, int j, int e);
+      int    idx;
+      int    s;
+      beat_s b;
+      beat_s nb;
+      bit    own;
+      idx = (e - 3 * (j - 1)) & 63;
+      s = hop_stop(d, j);
+      b = ring[d][idx];
+      if (blackout) begin
+        ring[d][idx] = '0;
+        return;
+      end
+      if (b.valid === 1'b1 && (int'(b.dest_stop) == s || (j == 1 && int'(b.dest_stop) >= STOPS))) b.valid = 1'b0;
+      if (b.valid === 1'b1 && b.res_flag !== 1'b1 && !env_res[d][s] && int'(b.dest_stop) != s && chance(env_res_pct)) begin
+        b.res_flag = 1'b1;
+        b.res_stop = 4'(s);
+        env_res[d][s] = 1;
+      end
+      if (b.valid !== 1'b1 && (b.res_flag !== 1'b1 || int'(b.res_stop) == s)) begin
+        own = (b.res_flag === 1'b1);
+        if (env_take(d, j, s, e, nb)) b = nb;
+        b.res_flag = 1'b0;
+        if (own) env_res[d][s] = 0;
+      end
+      ring[d][idx] = b;
+    endfunction
+
+    function void ring_clear();
+      for (int d = 0; d < 2; d++) begin
+        for (int i = 0; i < 64; i++) ring[d][i] = '0;
+        for (int s = 0; s < STOPS; s++) begin
+          mid_active[d][s] = 0;
+          env_res[d][s] = 0;
+        end
+      end
+    endfunction
+
+    // ========================================================================
+    // Responder
+    // ========================================================================
+
+    function int pick_code();
+      int total;
+      int r;
+      total = code_w[0] + code_w[1] + code_w[2] + code_w[3];
+      r = urange(0, total - 1);
+      for (int c = 0; c < 4; c++) begin
+        if (r < code_w[c]) return c;
+        r -= code_w[c];
+      end
+      return 3;
+    endfunction
+
+    function int pick_err();
+      if (!chance(err_pct)) return 0;
+      return urange(1, 7);
+    endfunction
+
+    function void new_txn(int p, logic [15:0] tag, int e);
+      int ln;
+      ln = int'(tag[5:0]);
+      txn[p][ln] = '{default: 0};
+      txn[p][ln].active = 1;
+      txn[p][ln].tag = tag;
+      txn[p][ln].grant_e = e;
+      txn[p][ln].side = urange(0, 1);
+      txn[p][ln].route = chance(route_inj_pct) ? 1 : 0;
+      txn[p][ln].t_beats = INF;
+      txn[p][ln].t_resp = INF;
+      if (!auto_resp) begin
+        txn[p][ln].manual = 1;
+        return;
+      end
+      if (peak_mode) begin
+        txn[p][ln].code = 3;
+        txn[p][ln].t_beats = e + 1;
+        txn[p][ln].t_resp = e + 96;
+        txn[p][ln].route = 1;
+        txn[p][ln].side = p % 2;
+        return;
+      end
+      txn[p][ln].code = pick_code();
+      txn[p][ln].err[0] = pick_err();
+      txn[p][ln].err[1] = pick_err();
+      txn[p][ln].reversed = chance(swap_pct);
+      txn[p][ln].resp_wait = urange(rdelay_lo, rdelay_hi);
+      txn[p][ln].beat_wait = urange(bdelay_lo, bdelay_hi);
+      case (txn[p][ln].code)
+        0: txn[p][ln].t_resp = e + txn[p][ln].resp_wait;
+        2: begin
+          txn[p][ln].after = !chance(swap_pct);
+          if (txn[p][ln].after) txn[p][ln].t_resp = e + txn[p][ln].resp_wait;
+          else txn[p][ln].t_beats = e + txn[p][ln].beat_wait;
+        end
+        default: begin
+          txn[p][ln].after = (txn[p][ln].code == 3) && chance(swap_pct);
+          if (txn[p][ln].after) txn[p][ln].t_resp = e + txn[p][ln].resp_wait;
+          else txn[p][ln].t_beats = e + txn[p][ln].beat_wait;
+        end
+      endcase
+    endfunction
+
+    function void send_line(logic [15:0] tag, int err0, int err1, bit reversed, int route, int e);
+      beat_s b0;
+      beat_s b1;
+      line_t l;
+      int    d;
+      int    src;
+      src = other_stop();
+      b0 = data_beat(tag, 0, src, err0);
+      b1 = data_beat(tag, 1, src, err1);
+      b1.src_port = b0.src_port;
+      d = (pool[CW].size() + inj_q[CW].size() <= pool[CCW].size() + inj_q[CCW].size()) ? CW : CCW;
+      if (route == 1) begin
+        inject_beat(d, reversed ? b1 : b0, e);
+        inject_beat(d, reversed ? b0 : b1, e);
+      end else begin
+        l.b0 = reversed ? b1 : b0;
+        l.b1 = reversed ? b0 : b1;
+        l.two = 1;
+        l.rel = e;
+        pool[d].push_back(l);
+      end
+    endfunction
+
+    function void inject_beat(int d, beat_s b, int t);
+      inject_t it;
+      it.b = b;
+      it.t = t;
+      inj_q[d].push_back(it);
+    endfunction
+
+    function void queue_resp(logic [15:0] tag, int code, int side, int t);
+      resp_t r;
+      r.tag = tag;
+      r.code = code;
+      r.t = t;
+      rq[side].push_back(r);
+    endfunction
+
+    function void responder_step(int e);
+      for (int p = 0; p < 4; p++) begin
+        for (int ln = 0; ln < 64; ln++) begin
+          if (!txn[p][ln].active || txn[p][ln].manual) continue;
+          if (!txn[p][ln].beats_sent && txn[p][ln].code != 0 && txn[p][ln].t_beats <= e) begin
+            send_line(txn[p][ln].tag, txn[p][ln].err[0], txn[p][ln].err[1], txn[p][ln].reversed, txn[p][ln].route, e);
+            txn[p][ln].beats_sent = 1;
+          end
+          if (!txn[p][ln].resp_sent && txn[p][ln].t_resp == INF && !txn[p][ln].after && txn[p][ln].beats_sent
+              && txn[p][ln].code != 0) begin
+            line_rec r;
+            r = model.sl[p].lines[ln];
+            if (r.state != L_WAIT || (r.got[0] && r.got[1])) txn[p][ln].t_resp = e + txn[p][ln].resp_wait;
+          end
+          if (!txn[p][ln].resp_sent && txn[p][ln].t_resp <= e) begin
+            queue_resp(txn[p][ln].tag, txn[p][ln].code, txn[p][ln].side, txn[p][ln].t_resp);
+            txn[p][ln].resp_sent = 1;
+            if (txn[p][ln].after) txn[p][ln].t_beats = e + txn[p][ln].beat_wait;
+          end
+          if (txn[p][ln].resp_sent && (txn[p][ln].beats_sent || txn[p][ln].code == 0)) txn[p][ln].active = 0;
+        end
+      end
+    endfunction
+
+    function int txns_active();
+      int n;
+      n = 0;
+      for (int p = 0; p < 4; p++) for (int ln = 0; ln < 64; ln++) if (txn[p][ln].active && !txn[p][ln].manual) n++;
+      return n;
+    endfunction
+
+    // ========================================================================
+    // Core egress lines
+    // ========================================================================
+
+    function logic [15:0] egress_tag_for(int p);
+      int hop;
+      int ln;
+      ln = urange(0, 63);
+      case (eg_dest_mode[p])
+        0: begin
+          hop = rot_hops[eg_rot[p] % 12];
+          if (hop == 6) ln = (ln & 62) | (((eg_rot[p] % 12) == 11) ? 1 : 0);
+          eg_rot[p]++;
+        end
+        1: begin
+          eg_dir_toggle[p] = 1 - eg_dir_toggle[p];
+          hop = (eg_dir_toggle[p] == 0) ? urange(1, 6) : urange(6, 11);
+          if (hop == 6) ln = (ln & 62) | eg_dir_toggle[p];
+        end
+        default: hop = urange(0, 11);
+      endcase
+      return mk_tag(int'(rnd() % 16), (sid + hop) % STOPS, urange(0, 3), ln);
+    endfunction
+
+    function void egress_start(int p);
+      if (eg_script[p].size() > 0) begin
+        line_t l;
+        l = eg_script[p].pop_front();
+        eg_t[p] = eg_script_tag[p].pop_front();
+        eg_d[p][0] = l.b0.data;
+        eg_d[p][1] = l.b1.data;
+        eg_p[p][0] = l.b0.poison;
+        eg_p[p][1] = l.b1.poison;
+      end else begin
+        eg_t[p] = egress_tag_for(p);
+        eg_d[p][0] = fresh_data();
+        eg_d[p][1] = fresh_data();
+        eg_p[p][0] = chance(eg_poison_pct);
+        eg_p[p][1] = chance(eg_poison_pct);
+      end
+      eg_busy[p] = 1;
+      eg_bi[p] = 0;
+      eg_gap[p] = 0;
+    endfunction
+
+    // ========================================================================
+    // Every cycle at the falling edge: decide, check, drive
+    // ========================================================================
+
+    function void step();
+      bit          tag_xfer [4];
+      bit          eg_xfer;
+      bit          in_rst;
+      int          c;
+
+      now_edge = E;
+      c = E - 1;
+
+      // resets for this edge
+      d_rst_n = rst_n_req;
+      d_ring_rst_n = ring_rst_n_req;
+      d_mbist_mode = mbist_mode_req;
+      d_mbist_start = mbist_start_req;
+      in_rst = !rst_n_req || mbist_mode_req;
+
+      // core ports while the logic behind them is in reset
+      if (started) begin
+        for (int p = 0; p < 4; p++) begin
+          if (o_eg_ready[p] && ((c >= rst_k0 && c < rst_k) || (c >= ring_k0 + 1 && c <= ring_k)))
+            fail($sformatf("core %0d: egress_ready high in reset, cycle %0d", p, c));
+          if (c > rst_k && o_unknown[p]) fail($sformatf("core %0d: handshake output unknown", p));
+        end
+        if (!mbist_entered && c > rst_k && (o_mbist_done !== 1'b0 || o_mbist_fail !== 1'b0))
+          fail("mbist_done or mbist_fail not low in functional mode");
+      end
+
+      // ingress ready and the ingress port's checks
+      for (int p = 0; p < 4; p++) begin
+        case (ing_mode[p])
+          0: d_ing_ready[p] = 1'b1;
+          1: d_ing_ready[p] = chance(ing_pct[p]);
+          default: d_ing_ready[p] = 1'b0;
+        endcase
+        if (started)
+          model.sl[p].ingress_cycle(c, o_ing_valid[p], o_ing_line[p], o_ing_beat[p], o_ing_data[p],
+                                    o_ing_poison[p], d_ing_ready[p]);
+      end
+
+      // tag requests
+      for (int p = 0; p < 4; p++) begin
+        bit want;
+        case (tag_mode[p])
+          1: want = 1;
+          2: want = (E >= tag_next[p]);
+          3: want = (tag_left[p] > 0);
+          default: want = 0;
+        endcase
+        if (tag_hold[p]) want = 1;
+        d_tag_valid[p] = want;
+        tag_xfer[p] = want && o_tag_ready[p];
+        tag_hold[p] = want && !tag_xfer[p];
+        if (started) model.sl[p].tag_cycle(c, want, o_tag_ready[p]);
+        if (tag_xfer[p]) begin
+          grants[p]++;
+          last_tag[p] = o_tag_id[p];
+          if (tag_mode[p] == 2) tag_next[p] = E + tag_period[p];
+          if (tag_mode[p] == 3) tag_left[p]--;
+          if (started) model.sl[p].grant(E, o_tag_id[p]);
+          new_txn(p, o_tag_id[p], E);
+        end
+      end
+
+      // core egress
+      for (int p = 0; p < 4; p++) begin
+        eg_xfer = 0;
+        if (!eg_busy[p]) begin
+          bit go;
+          case (eg_mode[p])
+            1: go = 1;
+            2: go = (E >= eg_next[p]);
+            3: go = (eg_script[p].size() > 0);
+            default: go = 0;
+          endcase
+          if (go) begin
+            egress_start(p);
+            if (eg_mode[p] == 2) eg_next[p] = E + eg_period[p];
+          end
+        end
+        if (eg_busy[p] && (eg_pending[p] || (eg_gap[p] == 0 && !(eg_bi[p] == 1 && eg_hold_b1[p])))) begin
+          d_eg_valid[p] = 1'b1;
+          d_eg_data[p] = eg_d[p][eg_bi[p]];
+          d_eg_tag[p] = eg_t[p];
+          d_eg_poison[p] = eg_p[p][eg_bi[p]];
+          eg_xfer = o_eg_ready[p];
+          eg_pending[p] = !eg_xfer;
+        end else begin
+          d_eg_valid[p] = 1'b0;
+          eg_pending[p] = 0;
+          if (eg_gap[p] > 0) eg_gap[p]--;
+        end
+        if (eg_xfer) begin
+          if (started) model.egress_accept(E, p, eg_d[p][eg_bi[p]], eg_t[p], eg_p[p][eg_bi[p]]);
+          if (eg_bi[p] == 1) begin
+            eg_busy[p] = 0;
+            eg_lines_sent[p]++;
+          end else begin
+            eg_bi[p] = 1;
+            if (chance(eg_gap_pct[p])) eg_gap[p] = urange(1, 4);
+          end
+        end
+      end
+
+      // combined responses, the outer edge first for each slice
+      for (int s = 0; s < 2; s++) begin
+        d_cresp_valid[s] = 0;
+        d_cresp_tag[s] = '0;
+        d_cresp_code[s] = '0;
+        if (!resp_hold && rq[s].size() > 0 && rq[s][0].t <= E) begin
+          resp_t r;
+          r = rq[s].pop_front();
+          d_cresp_valid[s] = 1;
+          d_cresp_tag[s] = r.tag;
+          d_cresp_code[s] = 2'(r.code);
+        end
+      end
+      if (started) begin
+        for (int p = 0; p < 4; p++) begin
+          int outer;
+          outer = p % 2;
+          if (d_cresp_valid[outer]) model.sl[p].response(E, d_cresp_tag[outer], int'(d_cresp_code[outer]), 0);
+          if (d_cresp_valid[1 - outer]) model.sl[p].response(E, d_cresp_tag[1 - outer], int'(d_cresp_code[1 - outer]), 1);
+        end
+      end
+      responder_step(E);
+
+      // rest of the ring: record this stop's output, let the other stops act, feed the input
+      for (int d = 0; d < 2; d++) begin
+        beat_s o;
+        o = out_b[d];
+        if (o.valid !== 1'b1) o = '0;
+        if (o.res_flag !== 1'b1) o.res_flag = 1'b0;
+        ring[d][E & 63] = o;
+        for (int j = 1; j <= 11; j++) hop_step(d, j, E);
+        d_ring_in[d] = ring[d][(E - 33) & 63];
+      end
+
+      // model of the ring
+      model.ring_in(E, d_ring_in[CW], d_ring_in[CCW], in_rst);
+      if (started) begin
+        model.ring_out(E, CW, out_b[CW]);
+        model.ring_out(E, CCW, out_b[CCW]);
+        model.purge_lost(E);
+        model.cfg_step(E);
+      end
+
+      // reset edges
+      if (!rst_n_req && rst_n_prev) begin
+        rst_k0 = E;
+        rst_k = INF;
+        model.reset_begin(E);
+        for (int p = 0; p < 4; p++) begin
+          eg_busy[p] = 0;
+          eg_pending[p] = 0;
+          eg_hold_b1[p] = 0;
+          tag_hold[p] = 0;
+        end
+      end
+      if (rst_n_req && !rst_n_prev) begin
+        if (mbist_mode_req) begin
+          model.gen_advance();
+        end else begin
+          rst_k = E;
+          model.reset_end(E);
+          mbist_entered = 0;
+        end
+      end
+      if (mbist_mode_req && !rst_n_req) mbist_entered = 1;
+      if (!ring_rst_n_req && ring_rst_n_prev) begin
+        ring_k0 = E;
+        ring_k = INF;
+        ring_clear();
+        for (int d = 0; d < 2; d++) begin
+          pool[d].delete();
+          inj_q[d].delete();
+          for (int st = 0; st < STOPS; st++) stop_q[d][st].delete();
+        end
+        model.ring_reset(E, INF);
+      end
+      if (ring_rst_n_req && !ring_rst_n_prev) begin
+        ring_k = E;
+        model.tol_hi = E + 3;
+      end
+      blackout = !ring_rst_n_req;
+      rst_n_prev = rst_n_req;
+      ring_rst_n_prev = ring_rst_n_req;
+
+      if (n_errors >= 20 && !done) finish_run();
+    endfunction
+
+    // ========================================================================
+    // Test steps
+
+    task wait_cycles(int n);
+      repeat (n) @(tick);
+    endtask
+
+    task power_up();
+      rst_n_req = 0;
+      ring_rst_n_req = 0;
+      mbist_mode_req = 0;
+      mbist_start_req = 0;
+      rst_n_prev = 0;
+      ring_rst_n_prev = 0;
+      rst_k0 = 0;
+      rst_k = INF;
+      ring_k0 = 0;
+      ring_k = INF;
+      model.ring_reset(0, INF);
+      wait_cycles(2);
+      started = 1;
+      wait_cycles(6);
+      ring_rst_n_req = 1;
+      wait_cycles(4);
+      rst_n_req = 1;
+      wait_cycles(2);
+    endtask
+
+    // configuration access from another stop; returns the answer
+
+    task cfg_access(input bit wr, input int port, input int addr, input logic [31:0] wdata,
+                              input int err, output logic [31:0] rdata, output bit poison);
+      beat_s   b;
+      inject_t it;
+      int      seq;
+      int      src;
+      int      srcp;
+      int      t0;
+      bit      got;
+      b = '0;
+      b.valid = 1'b1;
+      b.kind = wr ? 2'(KIND_CFG_WR) : 2'(KIND_CFG_RD);
+      b.dest_stop = 4'(sid);
+      b.dest_port = 2'((port < 0) ? urange(0, 3) : port);
+      b.cfg_addr = 8'(addr);
+      seq = cfg_seq_next;
+      cfg_seq_next = (cfg_seq_next + 1) % 16;
+      b.cfg_seq = 4'(seq);
+      src = other_stop();
+      srcp = urange(0, 3);
+      b.src_stop = 4'(src);
+      b.src_port = 2'(srcp);
+      b.data = '0;
+      b.data[31:0] = wdata;
+      b = with_check(b);
+      if (err == 1) begin
+        int i;
+        i = urange(0, 40);
+        b.data[i] = ~b.data[i];
+      end
+      if (err == 2) b = add_error(b, 3);
+      if (err == 3) b = add_error(b, 2);
+      it.b = b;
+      it.t = E;
+      inj_q[urange(0, 1)].push_back(it);
+      t0 = E;
+      got = 0;
+      rdata = '0;
+      poison = 0;
+      while (!got) begin
+        @(tick);
+        foreach (model.results[i]) begin
+          if (model.results[i].src_stop == src && model.results[i].src_port == srcp && model.results[i].seq == seq) begin
+            rdata = model.results[i].data;
+            poison = model.results[i].poison;
+            model.results.delete(i);
+            got = 1;
+            break;
+          end
+        end
+        if (!got && E > t0 + 3000) begin
+          fail($sformatf("no answer to configuration %s of %02h", wr ? "write" : "read", addr));
+          return;
+        end
+      end
+    endtask
+
+    task cfg_read(input int port, input int addr, output logic [31:0] v);
+      bit poison;
+      cfg_access(0, port, addr, '0, 0, v, poison);
+      if (poison) fail($sformatf("read of %02h answered with poison", addr));
+    endtask
+
+    task cfg_write(input int port, input int addr, input logic [31:0] wd);
+      logic [31:0] v;
+      bit poison;
+      cfg_access(1, port, addr, wd, 0, v, poison);
+      if (poison) fail($sformatf("write of %02h answered with poison", addr));
+    endtask
+
+    task wait_drain_window();
+      while (E < model.sl[0].drain_end + 4) @(tick);
+    endtask
+
+    task setup();
+      logic [31:0] v;
+      for (int p = 0; p < 4; p++) cfg_read(p, 8'h40, v);
+      cfg_read(0, 8'h00, v);
+      wait_drain_window();
+    endtask
+
+    task all_quiet();
+      for (int p = 0; p < 4; p++) begin
+        tag_mode[p] = 0;
+        eg_mode[p] = 0;
+      end
+      fill_pct = 0;
+      saturate = 0;
+      env_res_pct = 0;
+    endtask
+
+    function bit drained();
+      if (txns_active() > 0) return 0;
+      if (rq[0].size() > 0 || rq[1].size() > 0) return 0;
+      if (pool[CW].size() > 0 || pool[CCW].size() > 0 || inj_q[CW].size() > 0 || inj_q[CCW].size() > 0) return 0;
+      for (int p = 0; p < 4; p++) begin
+        if (eg_busy[p] || eg_script[p].size() > 0) return 0;
+        if (model.sl[p].dq.size() > 0 || model.sl[p].cur_line >= 0) return 0;
+      end
+      if (model.egress_pending() > 0) return 0;
+      for (int d = 0; d < 2; d++) begin
+        for (int i = 0; i < 64; i++) if (ring[d][i].valid === 1'b1) return 0;
+        for (int s = 0; s < STOPS; s++) if (mid_active[d][s] || stop_q[d][s].size() > 0) return 0;
+      end
+      return 1;
+    endfunction
+
+    task drain(int limit);
+      int t0;
+      all_quiet();
+      for (int p = 0; p < 4; p++) ing_mode[p] = 0;
+      t0 = E;
+      while (!drained()) begin
+        @(tick);
+        if (E > t0 + limit) begin
+          fail($sformatf("not drained after %0d cycles: txns %0d, egress lines %0d, deliveries %0d/%0d/%0d/%0d",
+                         limit, txns_active(), model.egress_pending(), model.sl[0].dq.size(), model.sl[1].dq.size(),
+                         model.sl[2].dq.size(), model.sl[3].dq.size()));
+          return;
+        end
+      end
+      wait_cycles(40);
+    endtask
+
+    // take a tag on port p and return it
+    task get_tag(int p, output logic [15:0] tag);
+      int g0;
+      int t0;
+      g0 = grants[p];
+      auto_resp = 0;
+      tag_mode[p] = 3;
+      tag_left[p] = 1;
+      t0 = E;
+      while (grants[p] == g0) begin
+        @(tick);
+        if (E > t0 + 600) begin
+          fail($sformatf("core %0d: no tag granted", p));
+          tag = '0;
+          return;
+        end
+      end
+      tag_mode[p] = 0;
+      tag = last_tag[p];
+    endtask
+
+    task wait_got(int p, logic [15:0] tag, int limit);
+      int t0;
+      t0 = E;
+      while (!(model.sl[p].lines[tag[5:0]].got[0] && model.sl[p].lines[tag[5:0]].got[1])) begin
+        @(tick);
+        if (E > t0 + limit) begin
+          fail($sformatf("core %0d: beats of tag %04h not received", p, tag));
+          return;
+        end
+      end
+    endtask
+
+    task wait_free(int p, int ln, int limit);
+      int t0;
+      t0 = E;
+      while (model.sl[p].lines[ln].state != L_FREE) begin
+        @(tick);
+        if (E > t0 + limit) begin
+          fail($sformatf("core %0d: line %0d not completed", p, ln));
+          return;
+        end
+      end
+    endtask
+
+    // uncontended response-to-first-beat latency on port p
+    task probe(int p);
+      logic [15:0] tag;
+      int ln;
+      ing_mode[p] = 0;
+      while (model.sl[p].dq.size() > 0 || model.sl[p].cur_line >= 0) @(tick);
+      get_tag(p, tag);
+      ln = int'(tag[5:0]);
+      inject_beat(urange(0, 1), data_beat(tag, 0, other_stop(), 0), E);
+      inject_beat(urange(0, 1), data_beat(tag, 1, other_stop(), 0), E);
+      wait_got(p, tag, 400);
+      wait_cycles(W_BEAT + 6);
+      queue_resp(tag, 3, urange(0, 1), E + 1);
+      wait_free(p, ln, 200);
+      wait_cycles(4);
+    endtask
+
+    // pass-through traffic for a while, then an uncontended delivery on every port
+    task closing_probe();
+      fill_pct = 30;
+      wait_cycles(60);
+      fill_pct = 0;
+      for (int p = 0; p < 4; p++) probe(p);
+    endtask
+
+    task sram_mark();
+      base_w256 = sram_activity_pkg::writes_64x256;
+      base_r256 = sram_activity_pkg::reads_64x256;
+      base_w21 = sram_activity_pkg::writes_64x21;
+      base_r21 = sram_activity_pkg::reads_64x21;
+      base_en256 = sram_activity_pkg::enables_64x256;
+      base_en21 = sram_activity_pkg::enables_64x21;
+      base_acc = model.rx_accepted();
+      base_dlv = model.rx_delivered();
+    endtask
+
+    // after a drain: the receive buffers account for the difference of writes and
+    // reads, since the injection queues have read whatever they wrote
+    task sram_check(string where, bit exact);
+      int w;
+      int r;
+      int w21;
+      int r21;
+      int en;
+      int en21;
+      int acc;
+      int dlv;
+      w = int'(sram_activity_pkg::writes_64x256 - base_w256);
+      r = int'(sram_activity_pkg::reads_64x256 - base_r256);
+      w21 = int'(sram_activity_pkg::writes_64x21 - base_w21);
+      r21 = int'(sram_activity_pkg::reads_64x21 - base_r21);
+      en = int'(sram_activity_pkg::enables_64x256 - base_en256);
+      en21 = int'(sram_activity_pkg::enables_64x21 - base_en21);
+      acc = model.rx_accepted() - base_acc;
+      dlv = model.rx_delivered() - base_dlv;
+      $display("SRAM %s: 64x256 writes %0d reads %0d enables %0d, 64x21 writes %0d reads %0d; beats received %0d delivered %0d",
+               where, w, r, en, w21, r21, acc, dlv);
+      if (en != w + r || en21 != w21 + r21) fail($sformatf("SRAM %s: enables without an access", where));
+      if (w21 != w || r21 != r) fail($sformatf("SRAM %s: data and check macros accessed differently", where));
+      if (w - r != acc - dlv)
+        fail($sformatf("SRAM %s: writes minus reads %0d, expected received minus delivered %0d", where, w - r, acc - dlv));
+      if (exact && (w != acc || r != dlv))
+        fail($sformatf("SRAM %s: %0d writes and %0d reads, expected %0d and %0d", where, w, r, acc, dlv));
+    endtask
+
+    // ==========================================================================
+    // Runs
+    // ==========================================================================
+
+    function void default_policy();
+      code_w = '{5, 5, 20, 70};
+      swap_pct = 0;
+      rdelay_lo = 4;
+      rdelay_hi = 20;
+      bdelay_lo = 0;
+      bdelay_hi = 4;
+      err_pct = 0;
+      route_inj_pct = 0;
+      peak_mode = 0;
+      auto_resp = 1;
+      pool_min_hop = 1;
+      for (int p = 0; p < 4; p++) begin
+        tag_period[p] = 8;
+        eg_period[p] = 8;
+        eg_dest_mode[p] = 1;
+        eg_gap_pct[p] = 0;
+        ing_mode[p] = 0;
+        ing_pct[p] = 50;
+      end
+    endfunction
+
+    function void traffic(int mask, int tmode, int emode);
+      auto_resp = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p]) begin
+          tag_mode[p] = tmode;
+          eg_mode[p] = emode;
+        end
+      end
+    endfunction
+
+    task run_workload();
+      int n;
+      power_up();
+      setup();
+      default_policy();
+      code_w = '{3, 7, 20, 70};
+      for (int p = 0; p < 4; p++) eg_dest_mode[p] = 0;
+      traffic(4'hf, 1, 1);
+      wait_cycles(600);
+      meas_from = E;
+      model.meas_on = 1;
+      wait_cycles(1500);
+      for (int p = 0; p < 4; p++) eg_dest_mode[p] = 1;
+      wait_cycles(1500);
+      model.meas_on = 0;
+      meas_to = E;
+      n = meas_to - meas_from;
+      $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
+      $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
+      for (int d = 0; d < 2; d++) begin
+        real gb;
+        gb = 32.0 * real'(imin(model.meas_ext[d], model.meas_ins[d])) / real'(n) / period_ns;
+        $display("workload %s: %0d beats extracted, %0d inserted in %0d cycles",
+                 d == CW ? "clockwise" : "counter-clockwise", model.meas_ext[d], model.meas_ins[d], n);
+        $display("FIGURE %s %0.2f", d == CW ? "ring_cw_gbytes_per_s" : "ring_ccw_gbytes_per_s", gb);
+      end
+      drain(3000);
+      sram_check("workload", 0);
+      closing_probe();
+    endtask
+
+    task run_idle();
+      logic [31:0] v;
+      power_up();
+      setup();
+      default_policy();
+      closing_probe();
+      drain(1000);
+      sram_mark();
+      meas_from = E;
+      wait_cycles(800);
+      meas_to = E;
+      $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
+      $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
+      if (sram_activity_pkg::enables_64x256 != base_en256 || sram_activity_pkg::enables_64x21 != base_en21)
+        fail($sformatf("idle: %0d SRAM enables while idle",
+                       (sram_activity_pkg::enables_64x256 - base_en256) + (sram_activity_pkg::enables_64x21 - base_en21)));
+      for (int p = 0; p < 4; p++) begin
+        cfg_read(p, 8'h42, v);
+        if (v !== 32'd0) fail($sformatf("idle: OCCUPANCY of port %0d is %08h", p, v));
+      end
+    endtask
+
+    task run_one_port();
+      power_up();
+      setup();
+      default_policy();
+      tag_period[1] = 4;
+      eg_period[1] = 4;
+      eg_dest_mode[1] = 0;
+      traffic(4'b0010, 2, 2);
+      wait_cycles(300);
+      meas_from = E;
+      wait_cycles(1500);
+      meas_to = E;
+      $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
+      $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
+      $display("one_port: %0d lines delivered, %0d sent", model.sl[1].lines_delivered, eg_lines_sent[1]);
+      drain(2000);
+      sram_check("one_port", 0);
+      closing_probe();
+    endtask
+
+    task run_port_peak();
+      int p;
+      int l0;
+      int n;
+      logic [31:0] v;
+      power_up();
+      setup();
+      default_policy();
+      p = 2;
+      cfg_read(p, 8'h40, v);
+      $display("FIGURE tracker_entries %0d", v[15:8]);
+      peak_mode = 1;
+      traffic(4'b0100, 1, 0);
+      wait_cycles(400);
+      l0 = model.sl[p].lines_delivered;
+      meas_from = E;
+      wait_cycles(1500);
+      n = model.sl[p].lines_delivered - l0;
+      meas_to = E;
+      $display("port_peak: %0d lines in %0d cycles", n, meas_to - meas_from);
+      $display("FIGURE port_lines_per_cycle %0.4f", real'(n) / real'(meas_to - meas_from));
+      peak_mode = 0;
+      drain(2000);
+      sram_check("port_peak", 0);
+      closing_probe();
+    endtask
+
+    // latency, retries and ordering
+    task run_responses();
+      logic [15:0] ta;
+      logic [15:0] tb;
+      logic [15:0] tags [$];
+      logic [31:0] v;
+      int t;
+      power_up();
+      setup();
+      default_policy();
+
+      // mixed codes, data before and after, either order, both directions
+      code_w = '{25, 25, 25, 25};
+      swap_pct = 30;
+      rdelay_hi = 40;
+      bdelay_hi = 30;
+      route_inj_pct = 50;
+      fill_pct = 10;
+      for (int p = 0; p < 4; p++) tag_period[p] = 5;
+      traffic(4'hf, 2, 0);
+      wait_cycles(800);
+      drain(2000);
+
+      // both edges in one cycle, on each port
+      for (int p = 0; p < 4; p++) begin
+        get_tag(p, ta);
+        get_tag(p, tb);
+        for (int i = 0; i < 2; i++) begin
+          inject_beat(i, data_beat(ta, i, other_stop(), 0), E);
+          inject_beat(1 - i, data_beat(tb, i, other_stop(), 0), E);
+        end
+        wait_got(p, ta, 300);
+        wait_got(p, tb, 300);
+        wait_cycles(W_BEAT + 4);
+        t = E + 2;
+        queue_resp(ta, 3, 0, t);
+        queue_resp(tb, 3, 1, t);
+        wait_free(p, ta[5:0], 200);
+        wait_free(p, tb[5:0], 200);
+      end
+
+      // a response in the cycles around the last beat's arrival
+      for (int delta = -4; delta <= 6; delta++) begin
+        int p;
+        p = (delta + 8) % 4;
+        get_tag(p, ta);
+        inject_beat(CW, data_beat(ta, 0, other_stop(), 0), E);
+        t = E + 12;
+        inject_beat(CCW, data_beat(ta, 1, other_stop(), 0), t);
+        queue_resp(ta, (delta % 2 == 0) ? 3 : 1, urange(0, 1), t + delta);
+        wait_free(p, ta[5:0], 300);
+      end
+
+      // drops: no entry, a second response, a wrong generation, a repeated beat
+      for (int p = 0; p < 4; p++) begin
+        get_tag(p, ta);
+        queue_resp(ta ^ 16'h0001 ^ 16'h0020, 3, 0, E + 1);
+        inject_beat(CW, data_beat(ta ^ 16'h0002 ^ 16'h0020, 0, other_stop(), 0), E + 1);
+        queue_resp(ta, 2, 1, E + 3);
+        queue_resp(ta, 3, 0, E + 20);
+        inject_beat(CW, data_beat(ta ^ 16'h8000, 0, other_stop(), 0), E + 40);
+        inject_beat(CCW, data_beat(ta, 0, other_stop(), 0), E + 80);
+        inject_beat(CW, data_beat(ta, 0, other_stop(), 0), E + 130);
+        inject_beat(CCW, data_beat(ta, 1, other_stop(), 0), E + 180);
+        wait_free(p, ta[5:0], 400);
+        wait_cycles(60);
+        cfg_read(p, 8'h43, v);
+        cfg_write(p, 8'h43, 32'hffff_ffff);
+      end
+
+      // every entry in use, then releases in a scattered order
+      begin
+        int p;
+        int te;
+        p = 3;
+        te = model.sl[p].te;
+        auto_resp = 0;
+        tag_mode[p] = 3;
+        tag_left[p] = te + 4;
+        wait_cycles(te + 40);
+        if (grants[p] == 0) fail("no grants");
+        tags.delete();
+        for (int ln = 0; ln < 64; ln++) if (model.sl[p].lines[ln].state == L_WAIT) tags.push_back(txn[p][ln].tag);
+        if (tags.size() != te) fail($sformatf("port %0d: %0d entries granted, TRACKER_ENTRIES is %0d", p, tags.size(), te));
+        cfg_read(p, 8'h42, v);
+        for (int i = 0; i < tags.size(); i += 5) queue_resp(tags[i], 0, i % 2, E + 1 + i / 5);
+        wait_cycles(60);
+        tag_mode[p] = 0;
+        tag_left[p] = 0;
+        for (int ln = 0; ln < 64; ln++) begin
+          if (model.sl[p].lines[ln].state == L_WAIT) begin
+            txn[p][ln].manual = 1;
+            queue_resp(txn[p][ln].tag, 0, ln % 2, E + 1 + ln);
+          end
+        end
+        wait_cycles(120);
+        cfg_read(p, 8'h42, v);
+      end
+      drain(2000);
+      sram_check("responses", 0);
+      closing_probe();
+    endtask
+
+    task run_ecc();
+      logic [31:0] v;
+      power_up();
+      setup();
+      default_policy();
+      code_w = '{0, 10, 30, 60};
+      err_pct = 60;
+      route_inj_pct = 50;
+      eg_poison_pct = 20;
+      for (int p = 0; p < 4; p++) begin
+        tag_period[p] = 6;
+        eg_period[p] = 10;
+        eg_dest_mode[p] = 2;
+      end
+      traffic(4'hf, 2, 2);
+      wait_cycles(700);
+      all_quiet();
+
+      // lines to every hop, and to stops that do not exist
+      for (int p = 0; p < 4; p++) begin
+        for (int h = 0; h < 14; h++) begin
+          line_t l;
+          int dest;
+          int ln;
+          dest = (h < 12) ? (sid + h) % STOPS : 12 + urange(0, 3);
+          ln = (h == 12) ? 1 : (h == 13) ? 0 : urange(0, 63);
+          if (h == 12) dest = (sid + 6) % STOPS;
+          if (h == 13) dest = 12 + urange(0, 3);
+          l.b0.data = fresh_data();
+          l.b1.data = fresh_data();
+          l.b0.poison = (h == 5);
+          l.b1.poison = (h == 7);
+          eg_script[p].push_back(l);
+          eg_script_tag[p].push_back({4'((model.sl[0].gen + 8) % 16), 4'(dest), 2'(urange(0, 3)), 6'(ln)});
+        end
+        eg_mode[p] = 3;
+      end
+      drain(3000);
+      for (int p = 0; p < 4; p++) begin
+        cfg_read(p, 8'h44, v);
+        cfg_read(p, 8'h45, v);
+        cfg_read(p, 8'h46, v);
+        cfg_read(p, 8'h43, v);
+        cfg_write(p, 8'h44, 32'd1);
+        cfg_write(p, 8'h45, 32'd0);
+        cfg_write(p, 8'h46, 32'd5);
+        cfg_read(p, 8'h44, v);
+        cfg_read(p, 8'h45, v);
+        cfg_read(p, 8'h46, v);
+      end
+      sram_check("ecc", 0);
+
+      // receive side alone: writes and reads equal beats received and delivered
+      sram_mark();
+      err_pct = 40;
+      traffic(4'hf, 2, 0);
+      wait_cycles(300);
+      drain(2000);
+      sram_check("ecc receive", 1);
+      closing_probe();
+    endtask
+
+    task run_config();
+      logic [31:0] v;
+      logic [31:0] s;
+      bit          poison;
+      power_up();
+      setup();
+      default_policy();
+
+      // every register, read and written back
+      for (int a = 0; a <= 4; a++) cfg_read(-1, a, v);
+      for (int p = 0; p < 4; p++) for (int a = 8'h40; a <= 8'h46; a++) cfg_read(p, a, v);
+      s = rnd();
+      cfg_write(-1, 8'h04, s);
+      cfg_read(-1, 8'h04, v);
+      cfg_write(-1, 8'h01, 32'd20);
+      cfg_read(-1, 8'h01, v);
+      cfg_write(-1, 8'h01, 32'hffff_ff20);
+      cfg_write(-1, 8'h00, 32'hffff_ffff);
+      cfg_write(-1, 8'h02, 32'hffff_ffff);
+      for (int p = 0; p < 4; p++) begin
+        cfg_write(p, 8'h41, 32'(30 + p));
+        cfg_read(p, 8'h41, v);
+        cfg_write(p, 8'h40, 32'hffff_ffff);
+        cfg_write(p, 8'h42, 32'hffff_ffff);
+        cfg_read(p, 8'h40, v);
+      end
+
+      // refused addresses, and requests with errors
+      for (int i = 0; i < 7; i++) begin
+        int bad [7] = '{8'h05, 8'h3f, 8'h47, 8'h7f, 8'h80, 8'hc1, 8'hff};
+        int a;
+        a = bad[i];
+        cfg_access(i % 2, urange(0, 3), a, 32'h1234_5678, 0, v, poison);
+        if (!poison) fail($sformatf("request to unlisted address %02h answered without poison", a));
+      end
+      cfg_read(-1, 8'h03, v);
+      cfg_access(1, -1, 8'h04, 32'hcafe_0001, 1, v, poison);
+      if (poison) fail("write with a single-bit error refused");
+      cfg_read(-1, 8'h04, v);
+      if (v !== 32'hcafe_0001) fail($sformatf("SCRATCH %08h after a corrected write", v));
+      cfg_access(1, -1, 8'h04, 32'hcafe_0002, 3, v, poison);
+      if (poison) fail("write with a check-bit error refused");
+      cfg_access(1, -1, 8'h04, 32'hdead_0003, 2, v, poison);
+      if (!poison) fail("write with a double error answered without poison");
+      cfg_read(-1, 8'h04, v);
+      if (v !== 32'hcafe_0002) fail($sformatf("SCRATCH %08h after a refused write", v));
+      cfg_access(0, 1, 8'h41, 32'd0, 2, v, poison);
+      if (!poison) fail("read with a double error answered without poison");
+      cfg_read(-1, 8'h03, v);
+      cfg_write(-1, 8'h03, 32'd7);
+      cfg_read(-1, 8'h03, v);
+
+      // clockwise and counter-clockwise requests in one cycle, and responses to this stop
+      begin
+        beat_s a;
+        beat_s b;
+        int t;
+        t = E + 6;
+        a = '0;
+        a.valid = 1'b1;
+        a.kind = 2'(KIND_CFG_RD);
+        a.dest_stop = 4'(sid);
+        a.cfg_addr = 8'h04;
+        a.src_stop = 4'((sid + 3) % STOPS);
+        a.cfg_seq = 4'd14;
+        a = with_check(a);
+        b = a;
+        b.src_stop = 4'((sid + 6) % STOPS);
+        b.cfg_seq = 4'd15;
+        b = with_check(b);
+        inject_beat(CW, a, t);
+        inject_beat(CCW, b, t);
+        a.src_stop = 4'(sid);
+        a.cfg_seq = 4'd13;
+        inject_beat(CW, a, t + 10);
+        b.kind = 2'(KIND_CFG_RSP);
+        b.src_stop = 4'((sid + 2) % STOPS);
+        inject_beat(CCW, b, t + 11);
+        wait_cycles(150);
+        model.results.delete();
+      end
+
+      // answers to every hop
+      for (int h = 1; h < STOPS; h++) begin
+        beat_s a;
+        a = '0;
+        a.valid = 1'b1;
+        a.kind = 2'(KIND_CFG_RD);
+        a.dest_stop = 4'(sid);
+        a.dest_port = 2'(h % 4);
+        a.cfg_addr = (h % 2) ? 8'h40 : 8'h00;
+        a.src_stop = 4'((sid + h) % STOPS);
+        a.cfg_seq = 4'(h);
+        a = with_check(a);
+        inject_beat(h % 2, a, E + h);
+      end
+      wait_cycles(100);
+      model.results.delete();
+
+      // writes during traffic
+      for (int p = 0; p < 4; p++) cfg_write(p, 8'h41, 32'(model.sl[p].te));
+      code_w = '{10, 10, 30, 50};
+      rdelay_lo = 20;
+      rdelay_hi = 60;
+      fill_pct = 15;
+      for (int p = 0; p < 4; p++) begin
+        tag_period[p] = 3;
+        eg_period[p] = 12;
+      end
+      traffic(4'hf, 2, 2);
+      wait_cycles(200);
+      cfg_write(0, 8'h41, 32'd4);
+      cfg_read(0, 8'h42, v);
+      wait_cycles(200);
+      cfg_read(0, 8'h42, v);
+      cfg_write(0, 8'h41, 32'(model.sl[0].te));
+      cfg_write(-1, 8'h01, 32'd10);
+      cfg_write(1, 8'h43, 32'd0);
+      cfg_read(-1, 8'h02, v);
+      cfg_read(2, 8'h42, v);
+      wait_cycles(200);
+      drain(2000);
+      for (int p = 0; p < 4; p++) cfg_read(p, 8'h42, v);
+      sram_check("config", 0);
+      closing_probe();
+    endtask
+
+    task run_resets();
+      logic [15:0] old_tags [$];
+      logic [31:0] v;
+      int k;
+      int g;
+      beat_s a;
+      power_up();
+      setup();
+      default_policy();
+      code_w = '{5, 5, 30, 60};
+      rdelay_lo = 10;
+      rdelay_hi = 60;
+      bdelay_hi = 40;
+      fill_pct = 20;
+      for (int p = 0; p < 4; p++) begin
+        tag_period[p] = 4;
+        eg_period[p] = 6;
+      end
+      traffic(4'hf, 2, 2);
+      wait_cycles(300);
+
+      // rst_n alone in mid-traffic, with core 2 between the beats of a line
+      eg_hold_b1[2] = 1;
+      eg_mode[2] = 1;
+      while (!(eg_busy[2] && eg_bi[2] == 1)) @(tick);
+      wait_cycles(2);
+      for (int p = 0; p < 4; p++) for (int ln = 0; ln < 64; ln++) if (txn[p][ln].active) old_tags.push_back(txn[p][ln].tag);
+      rst_n_req = 0;
+      wait_cycles(3);
+      for (int p = 0; p < 4; p++) begin
+        inject_beat(p % 2, data_beat({4'(model.sl[p].gen), 4'(sid), 2'(p), 6'(urange(0, 63))}, 0, other_stop(), 0), E);
+      end
+      a = '0;
+      a.valid = 1'b1;
+      a.kind = 2'(KIND_CFG_RD);
+      a.dest_stop = 4'(sid);
+      a.src_stop = 4'(other_stop());
+      a.cfg_addr = 8'h04;
+      a = with_check(a);
+      inject_beat(CW, a, E + 4);
+      wait_cycles(30);
+
+      // an access in the first cycle after the reset ends
+      k = E + 8;
+      a.cfg_seq = 4'd9;
+      a = with_check(a);
+      inject_beat(CW, a, k - 1);
+      a.cfg_seq = 4'd10;
+      a = with_check(a);
+      inject_beat(CCW, a, k);
+      inject_beat(CW, data_beat({4'(model.sl[0].gen + 1), 4'(sid), 2'd0, 6'd0}, 0, other_stop(), 0), k);
+      while (E < k - 1) @(tick);
+      rst_n_req = 1;
+      for (int p = 0; p < 4; p++) begin
+        tag_mode[p] = 1;
+        eg_mode[p] = 1;
+        eg_hold_b1[p] = 0;
+      end
+      auto_resp = 1;
+      queue_resp(old_tags.size() > 0 ? old_tags[0] : 16'h0, 3, 0, k + 1);
+
+      // stale arrivals in the drain window
+      wait_cycles(60);
+      for (int i = 0; i < old_tags.size() && i < 8; i++) begin
+        queue_resp(old_tags[i], 2, i % 2, E + 2 * i);
+        inject_beat(i % 2, data_beat(old_tags[i], 0, other_stop(), 0), E + 3 * i);
+      end
+      wait_cycles(100);
+      for (int p = 0; p < 4; p++) cfg_read(p, 8'h43, v);
+      wait_drain_window();
+      wait_cycles(20);
+
+      // stale generation after the window, on lines that are in use again
+      auto_resp = 0;
+      wait_cycles(10);
+      for (int p = 0; p < 4; p++) begin
+        tag_mode[p] = 0;
+        for (int ln = 0; ln < 4; ln++) begin
+          if (model.sl[p].lines[ln].state == L_WAIT) begin
+            logic [15:0] st;
+            st = txn[p][ln].tag;
+            st[15:12] = st[15:12] - 4'd1;
+            inject_beat(ln % 2, data_beat(st, 0, other_stop(), 0), E + ln);
+            queue_resp(st, 3, ln % 2, E + 5 + ln);
+          end
+        end
+      end
+      auto_resp = 1;
+      wait_cycles(120);
+      for (int p = 0; p < 4; p++) cfg_read(p, 8'h43, v);
+
+      // ring_rst_n alone in mid-traffic; lost beats keep their entries
+      auto_resp = 1;
+      traffic(4'hf, 2, 2);
+      wait_cycles(200);
+      for (int p = 0; p < 4; p++) begin
+        tag_mode[p] = 0;
+        eg_mode[p] = 0;
+      end
+      wait_cycles(10);
+      resp_hold = 1;
+      ring_rst_n_req = 0;
+      wait_cycles(8);
+      k = E + 3;
+      a.cfg_seq = 4'd11;
+      a.cfg_addr = 8'h40;
+      a = with_check(a);
+      inject_beat(CW, a, k + 1);
+      ring_rst_n_req = 1;
+      while (E < k) @(tick);
+      for (int p = 0; p < 4; p++) eg_mode[p] = 1;
+      wait_cycles(6);
+      resp_hold = 0;
+      for (int p = 0; p < 4; p++) for (int ln = 0; ln < 64; ln++) txn[p][ln].active = 0;
+      pool[CW].delete();
+      pool[CCW].delete();
+      wait_cycles(20);
+      for (int p = 0; p < 4; p++) begin
+        cfg_read(p, 8'h40, v);
+        if (v[19:16] !== 4'd0) fail($sformatf("port %0d: generation %0d after the ring reset", p, v[19:16]));
+        cfg_read(p, 8'h42, v);
+      end
+      traffic(4'hf, 2, 2);
+      wait_cycles(200);
+      all_quiet();
+      wait_cycles(200);
+      for (int p = 0; p < 4; p++) for (int ln = 0; ln < 64; ln++) txn[p][ln].active = 0;
+      rq[0].delete();
+      rq[1].delete();
+      pool[CW].delete();
+      pool[CCW].delete();
+      for (int p = 0; p < 4; p++) cfg_read(p, 8'h42, v);
+
+      // the next rst_n clears the entries left waiting
+      rst_n_req = 0;
+      wait_cycles(20);
+      rst_n_req = 1;
+      wait_cycles(2);
+      setup();
+      for (int p = 0; p < 4; p++) begin
+        cfg_read(p, 8'h42, v);
+        if (v !== 32'd0) fail($sformatf("port %0d: OCCUPANCY %08h after rst_n", p, v));
+      end
+      drain(2000);
+      closing_probe();
+    endtask
+
+    task run_mbist();
+      int t0;
+      logic [31:0] v;
+      power_up();
+      setup();
+      default_policy();
+      fill_pct = 20;
+      for (int p = 0; p < 4; p++) eg_period[p] = 6;
+      traffic(4'hf, 2, 2);
+      wait_cycles(200);
+      all_quiet();
+      fill_pct = 20;
+      wait_cycles(4);
+      rst_n_req = 0;
+      wait_cycles(2);
+      mbist_mode_req = 1;
+      wait_cycles(6);
+      rst_n_req = 1;
+      for (int p = 0; p < 4; p++) tag_mode[p] = 1;
+      for (int p = 0; p < 4; p++) inject_beat(p % 2, data_beat({4'(model.sl[p].gen), 4'(sid), 2'(p), 6'd1}, 0, other_stop(), 0), E + 5);
+      wait_cycles(20);
+      mbist_start_req = 1;
+      wait_cycles(1);
+      mbist_start_req = 0;
+      t0 = E;
+      while (o_mbist_done !== 1'b1) begin
+        @(tick);
+        if (E > t0 + 2500) begin
+          fail("mbist_done not raised");
+          break;
+        end
+      end
+      $display("mbist: done after %0d cycles, fail %0b", E - t0, o_mbist_fail);
+      if (o_mbist_fail !== 1'b0) fail("memory test reports a fault");
+      wait_cycles(20);
+      if (o_mbist_done !== 1'b1) fail("mbist_done fell before rst_n");
+      for (int p = 0; p < 4; p++) tag_mode[p] = 0;
+      rst_n_req = 0;
+      wait_cycles(4);
+      mbist_mode_req = 0;
+      wait_cycles(4);
+      if (o_mbist_done !== 1'b0) fail("mbist_done still high in reset after the test");
+      rst_n_req = 1;
+      wait_cycles(2);
+      setup();
+      sram_mark();
+      fill_pct = 0;
+      default_policy();
+      traffic(4'hf, 2, 0);
+      wait_cycles(300);
+      drain(2000);
+      sram_check("after mbist", 1);
+      closing_probe();
+    endtask
+
+    task run_reservation();
+      logic [31:0] v;
+      power_up();
+      setup();
+      default_policy();
+
+      // every slot full of traffic for other stops
+      saturate = 1;
+      wait_cycles(60);
+      for (int p = 0; p < 4; p++) eg_period[p] = 90;
+      traffic(4'hf, 0, 2);
+      wait_cycles(700);
+      cfg_read(-1, 8'h02, v);
+      cfg_write(-1, 8'h01, 32'd12);
+      wait_cycles(400);
+      cfg_write(-1, 8'h01, 32'd0);
+      wait_cycles(200);
+      cfg_write(-1, 8'h01, 32'd32);
+      wait_cycles(300);
+      all_quiet();
+      saturate = 0;
+      wait_cycles(200);
+
+      // other stops' reservations on passing and extracted beats
+      env_res_pct = 5;
+      fill_pct = 40;
+      code_w = '{0, 10, 20, 70};
+      traffic(4'hf, 2, 2);
+      wait_cycles(600);
+      drain(3000);
+      $display("reservation: %0d reservations made", model.reservations);
+      if (model.reservations == 0) fail("no reservation seen");
+      sram_check("reservation", 0);
+      closing_probe();
+    endtask
+
+    // beats 0,0,1,1 on both rx channels of one slice, in phase
+    task burst(int p, int nlines, bit stall);
+      logic [15:0] tags [$];
+      int t;
+      int outer;
+      int inner;
+      auto_resp = 0;
+      tags.delete();
+      for (int i = 0; i < nlines; i++) begin
+        logic [15:0] tg;
+        get_tag(p, tg);
+        tags.push_back(tg);
+      end
+      outer = takes_at_r1(p, CW) ? CW : CCW;
+      inner = 1 - outer;
+      t = E + 10;
+      if (stall) ing_mode[p] = 2;
+      for (int i = 0; i < nlines; i += 4) begin
+        // outer channel at R1 in cycle c, inner channel at R2 in cycle c
+        int c;
+        c = t + 2 * i;
+        inject_beat(outer, data_beat(tags[i], 0, other_stop(), 0), c);
+        inject_beat(outer, data_beat(tags[i + 1], 0, other_stop(), 0), c + 1);
+        inject_beat(outer, data_beat(tags[i], 1, other_stop(), 0), c + 2);
+        inject_beat(outer, data_beat(tags[i + 1], 1, other_stop(), 0), c + 3);
+        inject_beat(inner, data_beat(tags[i + 2], 0, other_stop(), 0), c - 1);
+        inject_beat(inner, data_beat(tags[i + 3], 0, other_stop(), 0), c);
+        inject_beat(inner, data_beat(tags[i + 2], 1, other_stop(), 0), c + 1);
+        inject_beat(inner, data_beat(tags[i + 3], 1, other_stop(), 0), c + 2);
+      end
+      foreach (tags[i]) wait_got(p, tags[i], 1500);
+      wait_cycles(W_BEAT);
+      foreach (tags[i]) queue_resp(tags[i], 3, i % 2, E + 1 + i / 2);
+      wait_cycles(40);
+      ing_mode[p] = 0;
+      foreach (tags[i]) wait_free(p, tags[i][5:0], 1500);
+    endtask
+
+    task run_same_bank();
+      power_up();
+      setup();
+      default_policy();
+      sram_mark();
+      burst(0, 32, 0);
+      burst(3, 32, 0);
+      burst(1, 24, 1);
+      burst(2, 24, 0);
+      wait_cycles(20);
+      sram_check("same_bank", 1);
+      closing_probe();
+    endtask
+
+    task run_backpressure();
+      logic [31:0] v;
+      int p;
+      int t0;
+      power_up();
+      setup();
+      default_policy();
+      code_w = '{5, 5, 30, 60};
+      fill_pct = 10;
+      for (int q = 0; q < 4; q++) begin
+        ing_mode[q] = 1;
+        ing_pct[q] = 30 + 15 * q;
+        eg_gap_pct[q] = 30;
+        tag_period[q] = 3;
+        eg_period[q] = 5;
+      end
+      traffic(4'hf, 2, 2);
+      wait_cycles(800);
+
+      // every core stalls at once
+      for (int q = 0; q < 4; q++) ing_mode[q] = 2;
+      wait_cycles(150);
+      for (int q = 0; q < 4; q++) ing_mode[q] = 1;
+      wait_cycles(200);
+      all_quiet();
+      drain(3000);
+
+      // all 64 lines held by deliveries the core does not take
+      p = 0;
+      ing_mode[p] = 2;
+      code_w = '{0, 0, 0, 100};
+      tag_mode[p] = 1;
+      auto_resp = 1;
+      t0 = E;
+      while (model.sl[p].lines_in_use() < 64) begin
+        @(tick);
+        if (E > t0 + 3000) begin
+          fail("port 0: receive-buffer lines never all in use");
+          break;
+        end
+      end
+      wait_cycles(60);
+      cfg_read(p, 8'h42, v);
+      tag_mode[p] = 0;
+      wait_cycles(10);
+      ing_mode[p] = 0;
+      drain(3000);
+      sram_check("backpressure", 0);
+      closing_probe();
+    endtask
+
+
+    // ========================================================================
+    // Verdict
+    // ========================================================================
+
+    function void finish_run();
+      done = 1;
+      if (n_errors == 0 && model.cresp_latency_count() == 0) fail("no uncontended response was measured");
+      if (n_errors == 0 && model.passes == 0) fail("no beat passed through the stop");
+      $display("FIGURE cresp_to_ingress_cycles %0d", model.cresp_latency_max());
+      $display("FIGURE ring_transit_cycles %0d", model.transit_max);
+      $display("FIGURE cycles %0d", E);
+      if (n_errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors, first: %s", n_errors, first_error);
+      $finish;
+    endfunction
+
+    function int stop_for(string t);
+      case (t)
+        "workload":     return 5;
+        "idle":         return 0;
+        "one_port":     return 11;
+        "port_peak":    return 3;
+        "responses":    return 7;
+        "ecc":          return 2;
+        "config":       return 9;
+        "resets":       return 4;
+        "mbist":        return 6;
+        "reservation":  return 1;
+        "same_bank":    return 10;
+        "backpressure": return 8;
+        default:        return 0;
+      endcase
+    endfunction
+
+    function void configure(string t, int s, real period);
+      test_name = t;
+      seed = s;
+      period_ns = period;
+      rng_seed(seed * 7919 + stop_for(test_name));
+      trace = $test$plusargs("trace");
+      sid = (stop_for(test_name) + seed - 1) % STOPS;
+      max_cycles = (test_name == "workload") ? 12000 : 9000;
+      model = new(sid);
+      live = 1;
+      $display("ring_stop_tb: test %s seed %0d stop %0d period %0.3f ns", test_name, seed, sid, period_ns);
+    endfunction
+
+    task run();
+      case (test_name)
+        "workload":     run_workload();
+        "idle":         run_idle();
+        "one_port":     run_one_port();
+        "port_peak":    run_port_peak();
+        "responses":    run_responses();
+        "ecc":          run_ecc();
+        "config":       run_config();
+        "resets":       run_resets();
+        "mbist":        run_mbist();
+        "reservation":  run_reservation();
+        "same_bank":    run_same_bank();
+        "backpressure": run_backpressure();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (!done) finish_run();
+    endtask
+
+    function void watchdog();
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+      if (!done) finish_run();
+    endfunction
+
+  endclass
+
+endpackage
+
+// ============================================================================
+// Top: clock, the ring stop and the pins of the environment
+// ============================================================================
+
+module ring_stop_tb;
+
+  import rdr_reference_pkg::*;
+  import ring_stop_tb_pkg::*;
+
+  logic         fab_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic [3:0]   stop_id;
+
+  logic [319:0] ring_cw_in_beat;
+  wire  [319:0] ring_cw_out_beat;
+  logic [319:0] ring_ccw_in_beat;
+  wire  [319:0] ring_ccw_out_beat;
+
+  logic         cresp_west_valid;
+  logic [15:0]  cresp_west_tag;
+  logic [1:0]   cresp_west_code;
+  logic         cresp_east_valid;
+  logic [15:0]  cresp_east_tag;
+  logic [1:0]   cresp_east_code;
+
+  logic         egress_valid [4];
+  wire          egress_ready [4];
+  logic [255:0] egress_data [4];
+  logic [15:0]  egress_tag [4];
+  logic         egress_poison [4];
+  wire          ingress_valid [4];
+  logic         ingress_ready [4];
+  wire  [255:0] ingress_data [4];
+  wire  [5:0]   ingress_line [4];
+  wire          ingress_beat [4];
+  wire          ingress_poison [4];
+  logic         tag_valid [4];
+  wire          tag_ready [4];
+  wire  [15:0]  tag_id [4];
+
+  logic         scan_en;
+  logic [47:0]  scan_in;
+  wire  [47:0]  scan_out;
+  logic         mbist_mode;
+  logic         mbist_start;
+  wire          mbist_done;
+  wire          mbist_fail;
+
+  ring_stop dut (
+    .fab_clk             (fab_clk),
+    .rst_n               (rst_n),
+    .ring_rst_n          (ring_rst_n),
+    .stop_id             (stop_id),
+    .ring_cw_in_beat     (ring_cw_in_beat),
+    .ring_cw_out_beat    (ring_cw_out_beat),
+    .ring_ccw_in_beat    (ring_ccw_in_beat),
+    .ring_ccw_out_beat   (ring_ccw_out_beat),
+    .cresp_west_valid    (cresp_west_valid),
+    .cresp_west_tag      (cresp_west_tag),
+    .cresp_west_code     (cresp_west_code),
+    .cresp_east_valid    (cresp_east_valid),
+    .cresp_east_tag      (cresp_east_tag),
+    .cresp_east_code     (cresp_east_code),
+    .core0_egress_valid  (egress_valid[0]),
+    .core0_egress_ready  (egress_ready[0]),
+    .core0_egress_data   (egress_data[0]),
+    .core0_egress_tag    (egress_tag[0]),
+    .core0_egress_poison (egress_poison[0]),
+    .core0_ingress_valid (ingress_valid[0]),
+    .core0_ingress_ready (ingress_ready[0]),
+    .core0_ingress_data  (ingress_data[0]),
+    .core0_ingress_line  (ingress_line[0]),
+    .core0_ingress_beat  (ingress_beat[0]),
+    .core0_ingress_poison(ingress_poison[0]),
+    .core0_tag_valid     (tag_valid[0]),
+    .core0_tag_ready     (tag_ready[0]),
+    .core0_tag_id        (tag_id[0]),
+    .core1_egress_valid  (egress_valid[1]),
+    .core1_egress_ready  (egress_ready[1]),
+    .core1_egress_data   (egress_data[1]),
+    .core1_egress_tag    (egress_tag[1]),
+    .core1_egress_poison (egress_poison[1]),
+    .core1_ingress_valid (ingress_valid[1]),
+    .core1_ingress_ready (ingress_ready[1]),
+    .core1_ingress_data  (ingress_data[1]),
+    .core1_ingress_line  (ingress_line[1]),
+    .core1_ingress_beat  (ingress_beat[1]),
+    .core1_ingress_poison(ingress_poison[1]),
+    .core1_tag_valid     (tag_valid[1]),
+    .core1_tag_ready     (tag_ready[1]),
+    .core1_tag_id        (tag_id[1]),
+    .core2_egress_valid  (egress_valid[2]),
+    .core2_egress_ready  (egress_ready[2]),
+    .core2_egress_data   (egress_data[2]),
+    .core2_egress_tag    (egress_tag[2]),
+    .core2_egress_poison (egress_poison[2]),
+    .core2_ingress_valid (ingress_valid[2]),
+    .core2_ingress_ready (ingress_ready[2]),
+    .core2_ingress_data  (ingress_data[2]),
+    .core2_ingress_line  (ingress_line[2]),
+    .core2_ingress_beat  (ingress_beat[2]),
+    .core2_ingress_poison(ingress_poison[2]),
+    .core2_tag_valid     (tag_valid[2]),
+    .core2_tag_ready     (tag_ready[2]),
+    .core2_tag_id        (tag_id[2]),
+    .core3_egress_valid  (egress_valid[3]),
+    .core3_egress_ready  (egress_ready[3]),
+    .core3_egress_data   (egress_data[3]),
+    .core3_egress_tag    (egress_tag[3]),
+    .core3_egress_poison (egress_poison[3]),
+    .core3_ingress_valid (ingress_valid[3]),
+    .core3_ingress_ready (ingress_ready[3]),
+    .core3_ingress_data  (ingress_data[3]),
+    .core3_ingress_line  (ingress_line[3]),
+    .core3_ingress_beat  (ingress_beat[3]),
+    .core3_ingress_poison(ingress_poison[3]),
+    .core3_tag_valid     (tag_valid[3]),
+    .core3_tag_ready     (tag_ready[3]),
+    .core3_tag_id        (tag_id[3]),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .mbist_mode          (mbist_mode),
+    .mbist_start         (mbist_start),
+    .mbist_done          (mbist_done),
+    .mbist_fail          (mbist_fail)
+  );
+
+  bench_env env;
+  int       edges;
+  real      period_ns;
+  string    test_name;
+  int       seed;
+
+  // clock at the period that the run is given
+  initial begin
+    period_ns = 1.0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    fab_clk = 1'b0;
+    forever #(period_ns / 2.0) fab_clk = ~fab_clk;
+  end
+
+  always @(posedge fab_clk) begin
+    edges = edges + 1;
+    if (env != null) ->env.tick;
+  end
+
+  // inputs change and outputs are sampled at the falling edge, away from the rising one
+  always @(negedge fab_clk) begin
+    if (env != null && env.live) begin
+      env.E = edges + 1;
+      env.out_b[CW] = beat_s'(ring_cw_out_beat);
+      env.out_b[CCW] = beat_s'(ring_ccw_out_beat);
+      for (int p = 0; p < 4; p++) begin
+        env.o_eg_ready[p] = (egress_ready[p] === 1'b1);
+        env.o_ing_valid[p] = (ingress_valid[p] === 1'b1);
+        env.o_ing_line[p] = int'(ingress_line[p]);
+        env.o_ing_beat[p] = (ingress_beat[p] === 1'b1);
+        env.o_ing_data[p] = ingress_data[p];
+        env.o_ing_poison[p] = (ingress_poison[p] === 1'b1);
+        env.o_tag_ready[p] = (tag_ready[p] === 1'b1);
+        env.o_tag_id[p] = tag_id[p];
+        env.o_unknown[p] = $isunknown({ingress_valid[p], egress_ready[p], tag_ready[p]});
+      end
+      env.o_mbist_done = mbist_done;
+      env.o_mbist_fail = mbist_fail;
+      env.step();
+      rst_n = env.d_rst_n;
+      ring_rst_n = env.d_ring_rst_n;
+      mbist_mode = env.d_mbist_mode;
+      mbist_start = env.d_mbist_start;
+      ring_cw_in_beat = env.d_ring_in[CW];
+      ring_ccw_in_beat = env.d_ring_in[CCW];
+      cresp_west_valid = env.d_cresp_valid[0];
+      cresp_west_tag = env.d_cresp_tag[0];
+      cresp_west_code = env.d_cresp_code[0];
+      cresp_east_valid = env.d_cresp_valid[1];
+      cresp_east_tag = env.d_cresp_tag[1];
+      cresp_east_code = env.d_cresp_code[1];
+      for (int p = 0; p < 4; p++) begin
+        egress_valid[p] = env.d_eg_valid[p];
+        egress_data[p] = env.d_eg_data[p];
+        egress_tag[p] = env.d_eg_tag[p];
+        egress_poison[p] = env.d_eg_poison[p];
+        ingress_ready[p] = env.d_ing_ready[p];
+        tag_valid[p] = env.d_tag_valid[p];
+      end
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    edges = 0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_cw_in_beat = '0;
+    ring_ccw_in_beat = '0;
+    cresp_west_valid = 1'b0;
+    cresp_west_tag = '0;
+    cresp_west_code = '0;
+    cresp_east_valid = 1'b0;
+    cresp_east_tag = '0;
+    cresp_east_code = '0;
+    for (int p = 0; p < 4; p++) begin
+      egress_valid[p] = 1'b0;
+      egress_data[p] = '0;
+      egress_tag[p] = '0;
+      egress_poison[p] = 1'b0;
+      ingress_ready[p] = 1'b0;
+      tag_valid[p] = 1'b0;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_mode = 1'b0;
+    mbist_start = 1'b0;
+    env = new();
+    #(period_ns / 4.0);
+    env.configure(test_name, seed, period_ns);
+    stop_id = 4'(env.sid);
+    env.run();
+  end
+
+  // watchdog
+  initial begin
+    #(period_ns);
+    repeat (env.max_cycles) @(posedge fab_clk);
+    env.watchdog();
+  end
+
+endmodule
