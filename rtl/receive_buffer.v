@@ -61,7 +61,10 @@ module receive_buffer #(
   output wire           busy
 );
 
-  localparam [4:0] HOLD_LIMIT = STAGE_DEPTH - 2;
+  // A staged beat holds its place one cycle after its bank takes it, and
+  // each bank is read at most every other cycle, so a threshold of one
+  // below the depth still never overflows.
+  localparam [4:0] HOLD_LIMIT = STAGE_DEPTH - 1;
   localparam [2:0] READ_SLOTS = 3'd5;
 
   // ==========================================================================

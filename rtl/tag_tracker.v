@@ -112,10 +112,16 @@ module tag_tracker #(
   // Generation and drain window
   // ==========================================================================
 
+  localparam [8:0] ADVANCE_GAP = 9'd320;
+
   reg  [3:0] gen_q;
   reg        was_reset_q;
   reg  [8:0] drain_count_q;
   reg        drain_prev_q;
+  reg  [8:0] gap_q;
+  reg  [8:0] previous_gap_q;
+  wire       advance;
+  wire [8:0] gap_next;
   wire       draining;
   wire       draining_next;
 
@@ -124,25 +130,48 @@ module tag_tracker #(
     was_reset_q <= !stop_reset_n;
   end
 
+  assign advance = stop_reset_n & was_reset_q;
+
   always @(posedge clk) begin
     if (!ring_reset_n) begin
       gen_q <= 4'd0;
-    end else if (stop_reset_n && was_reset_q) begin
+    end else if (advance) begin
       gen_q <= gen_q + 4'd1;
+    end
+  end
+
+  // Cycles left until 320 have passed since the last advance. At an
+  // advance the count of the one before carries on, and the window stays
+  // open until it runs out, so that a generation cannot come round again
+  // while a stale beat may still wait in a queue.
+  assign gap_next = (gap_q != 9'd0) ? gap_q - 9'd1 : 9'd0;
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      gap_q          <= 9'd0;
+      previous_gap_q <= 9'd0;
+    end else begin
+      if (advance) begin
+        gap_q          <= ADVANCE_GAP - 9'd1;
+        previous_gap_q <= gap_next;
+      end else begin
+        gap_q          <= gap_next;
+        previous_gap_q <= (previous_gap_q != 9'd0) ? previous_gap_q - 9'd1 : 9'd0;
+      end
     end
   end
 
   // Arrivals are registered once before the tracker sees them, so the
   // window is applied one cycle late to match the slice pins.
-  assign draining      = !drain_count_q[8];
-  assign draining_next = !drain_count_q[8] && (drain_count_q[7:0] != 8'hff);
+  assign draining      = !drain_count_q[8] | (previous_gap_q != 9'd0);
+  assign draining_next = (!drain_count_q[8] && (drain_count_q[7:0] != 8'hff)) | (previous_gap_q > 9'd1);
 
   always @(posedge clk) begin
     if (!logic_reset_n) begin
       drain_count_q <= 9'd0;
       drain_prev_q  <= 1'b1;
     end else begin
-      if (draining) begin
+      if (!drain_count_q[8]) begin
         drain_count_q <= drain_count_q + 9'd1;
       end
       drain_prev_q <= draining;
@@ -671,6 +700,6 @@ module tag_tracker #(
   assign entries_in_use = entries_q;
   assign lines_in_use   = lines_q;
   assign drop_count     = drop_count_q;
-  assign busy           = (lines_q != 7'd0) | draining | (|resp_valid_q) | (drop_count_q != 3'd0);
+  assign busy           = (lines_q != 7'd0) | draining | (gap_q != 9'd0) | (|resp_valid_q) | (drop_count_q != 3'd0);
 
 endmodule
