@@ -1,0 +1,108 @@
+# ============================================================================
+# tools.mk  Tool commands and the targets that run them
+# ============================================================================
+
+# gatesyn synthesizes, laypnr places and routes (as the flow's OPENROAD_EXE),
+# Poppy simulates and eqcheck proves netlists against the RTL.
+SYNTH     ?= gatesyn
+PNR       ?= /usr/local/bin/laypnr
+SIM       ?= poppy
+EQUIV     ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+
+# Runs are pinned to a thread count and bounded in time.
+THREADS      ?= 4
+FLOW_TIMEOUT ?= 3600
+
+RTL_SOURCES  ?= $(filter-out rtl/%.vh,$(wildcard rtl/*.v))
+LEVELS       := port_slice ring_stop
+
+# The project's SRAM views once built, else the kit's, which time the same
+SRAM_LIB_DIR ?= $(if $(wildcard build/views/fakeram7_64x256.lib),build/views,$(FLOW_HOME)/platforms/asap7/lib/NLDM)
+export FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%:
+	mkdir -p build/flow/$*/synth
+	SYNTH_THREADS=$(THREADS) SRAM_LIB_DIR=$(SRAM_LIB_DIR) SLICE_LIB=$(call flow_results,port_slice)/port_slice_slow.lib \
+	  $(SYNTH) tools/synth.tcl $* build/flow/$*/synth $(RTL_SOURCES) \
+	  > build/flow/$*/synth/synth.log 2>&1 || { tail -20 build/flow/$*/synth/synth.log; exit 1; }
+	grep 'FLOW-040' build/flow/$*/synth/synth.log
+
+# ----------------------------------------------------------------------------
+# Place and route, through global placement
+# ----------------------------------------------------------------------------
+
+# The flow takes the synthesized netlist as it stands. Each run starts from
+# empty folders, and make is told that the copied netlist is up to date,
+# since its time stamp would otherwise redo every stage.
+flow_results = build/flow/$(1)/results/asap7/$(1)/base
+flow_make    = timeout $(FLOW_TIMEOUT) $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) \
+  -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.sdc
+
+.PHONY: $(addprefix place-,$(LEVELS))
+$(addprefix place-,$(LEVELS)): place-%: synth-%
+	rm -rf build/flow/$*/results build/flow/$*/logs build/flow/$*/reports build/flow/$*/objects
+	mkdir -p $(call flow_results,$*)
+	cp build/flow/$*/synth/$*.v $(call flow_results,$*)/1_2_yosys.v
+	cp constraints/$*.sdc $(call flow_results,$*)/1_2_yosys.sdc
+	$(call flow_make,$*) $(CURDIR)/$(call flow_results,$*)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_FILES ?= tb/bench.f
+SIM_TOP   ?= ring_stop_tb
+SIM_SEED  ?= 1
+
+.PHONY: sim
+sim:
+	$(SIM) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+
+# LEF and one timing view per corner from the placed slice.
+
+.PHONY: abstract-port_slice
+abstract-port_slice:
+	for corner in slow fast; do \
+	  RESULTS_DIR=$(call flow_results,port_slice) VIEW_SOURCE=3_3_place_gp SDC_FILE=constraints/port_slice.sdc \
+	  SRAM_LIB_DIR=$(SRAM_LIB_DIR) CORNER=$$corner timeout 600 $(PNR) -exit -threads $(THREADS) flow/scripts/write_views.tcl \
+	    > build/flow/port_slice/views_$$corner.log 2>&1 || { tail -20 build/flow/port_slice/views_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Equivalence: the slice's placed netlist against its RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real build folder with its inputs in in/ below.
+EQ_DIR    = $(realpath build)/flow/port_slice/eqcheck
+EQ_LIBS   = $(foreach vt,RVT LVT,$(foreach kind,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
+              OA_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123 SIMPLE_$(vt)_SS_nldm_211120,asap7sc7p5t_$(kind)))
+SLICE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/port_slice.json'))['files']))")
+
+.PHONY: eqcheck-port_slice
+eqcheck-port_slice:
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in/lib
+	for lib in $(EQ_LIBS); do \
+	  if [ -f $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib.lib.gz ]; then \
+	    gunzip -c $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib.lib.gz > $(EQ_DIR)/in/lib/$$lib.lib; \
+	  else cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib.lib $(EQ_DIR)/in/lib/; fi; \
+	done
+	cp $(SRAM_LIB_DIR)/fakeram7_64x256.lib $(SRAM_LIB_DIR)/fakeram7_64x21.lib $(EQ_DIR)/in/lib/
+	$(SYNTH) ref --top port_slice $(foreach lib,$(EQ_LIBS) fakeram7_64x256 fakeram7_64x21,--lib $(EQ_DIR)/in/lib/$(lib).lib) -I rtl \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(SLICE_RTL)
+	tclsh tools/eq_netlist.tcl $(call flow_results,port_slice)/3_3_place_gp.v $(EQ_DIR)/in/net.v scan_out
+	cp -r build/flow/port_slice/synth/stages $(EQ_DIR)/in/stages
+	cp tools/eqcheck_port_slice.yaml $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && timeout 4000 $(EQUIV) --config job.yaml
