@@ -1,0 +1,6 @@
+# ============================================================================
+# port_slice.mbist.sdc  Memory test mode at 1.0 GHz
+# ============================================================================
+
+set ::sdc_mode mbist
+source [file join [file dirname [info script]] port_slice.sdc]

@@ -1,0 +1,6 @@
+# ============================================================================
+# ring_stop.func.sdc  Functional mode at 1.0 GHz
+# ============================================================================
+
+set ::sdc_mode func
+source [file join [file dirname [info script]] ring_stop.sdc]

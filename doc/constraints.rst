@@ -1,0 +1,155 @@
+=====================================
+Scarba-RDR Timing Constraints
+=====================================
+
+1 Clock and modes
+=================
+
+Both levels are timed on the one clock ``fab_clk``, created on its port. The
+constraints of a level stand in one file, ``constraints/LEVEL.sdc``, arranged
+by clock and interface, and each mode has a short file that names the mode
+and reads it. The modes and their settings are listed below.
+
+============  ================================  ==========  ============  ==============
+Mode          File                              Period      ``scan_en``   ``mbist_mode``
+============  ================================  ==========  ============  ==============
+func          ``LEVEL.func.sdc``                1000 ps     0             0
+shift         ``LEVEL.shift.sdc``               10000 ps    1             0
+mbist         ``LEVEL.mbist.sdc``               1000 ps     0             1
+all           ``LEVEL.sdc`` read alone          1000 ps     free          free
+============  ================================  ==========  ============  ==============
+
+The mode ``all`` is the flow's. It times every path at the functional period
+with both test inputs free, so that placement and repair see the shift and
+memory-test paths too. Sign-off reads the three named modes.
+
+Every mode sets a setup uncertainty of 30 ps and a hold uncertainty of 10 ps,
+and derates of 5% early and late on cell and net delays. The SRAM views carry
+the kit's typical timing only, so the two SRAM cells are derated by 10% each
+way. Times are in ps and loads in fF, the units of the ASAP7 libraries.
+
+2 Top-level ports
+=================
+
+The top's budgets are the specification's. Each is the time outside the
+block, counted from the mean clock arrival at the registers, which the
+sign-off helper ``at_mean_arrival`` supplies once the clock tree is built.
+Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``.
+
+=================================  =========  ==========  ========
+Ports                              Input      Output      Load
+=================================  =========  ==========  ========
+``ring_*``                         550 ps     550 ps      10 fF
+``cresp_*``                        500 ps     none
+``core*``, straps, resets, test    400 ps     400 ps      5 fF
+every port in shift                4000 ps    4000 ps     5 fF
+=================================  =========  ==========  ========
+
+3 Slice port budgets
+====================
+
+3.1 Method
+----------
+
+A slice port's budget is the top level's share of the cycle outside the pin,
+derived from the strip's floorplan: the launching or capturing element at the
+top, the length of the route between it and the pin, and the logic on the
+way. The figures below assume, at the slow corner, a clock-to-output of about
+60 ps for an SDFH flip-flop, about 0.9 ps per um for a route repeated with
+strong buffers on M4 to M6 (as measured on the placed top's spine), and about
+50 ps for a port-band buffer. The lower bound of every budget is zero.
+
+Distances are taken from the placed strip: end regions of 12 um, slices of
+about 275 x 55 um, 6 um channels and a centre column of 165 um. The slice's
+pins are placed as in the floorplan plan: ``rx_outer_*`` and
+``cresp_outer_*`` on the spine edge over the logic channel, the handshake and
+data pins of the core port on the core edge, ``rx_inner_*``, ``tx_*`` and
+``cresp_inner_*`` on the inner end, and configuration, strap and test pins on
+the spine edge next to the inner end.
+
+3.2 Budgets
+-----------
+
+The slice's budgets in the functional and memory-test modes are listed
+below. In shift every port has 40% of the 10 ns period, as at the top.
+
+=======================================  ==========================================  ========  =======
+Ports                                    Top-level source or sink                    Route     Budget
+=======================================  ==========================================  ========  =======
+``rx_outer_beat``                        R1 in the end region                        110 um    200 ps
+``rx_inner_beat``                        R2 in the centre column                     90 um     200 ps
+``tx_ready``                             injection arbiter, centre column            90 um     250 ps
+``cfg_valid``, ``cfg_write``,            configuration decoder, centre column        90 um     250 ps
+``cfg_addr``, ``cfg_wdata``
+``cresp_outer_*``                        edge register, near end region              150 um    250 ps
+``cresp_inner_*``                        edge register, far end region               450 um    450 ps
+``rst_n``, ``ring_rst_n``                reset registers at the spine crossing       330 um    300 ps
+``stop_id``, ``port_id``                 strap register, tie cells                   350 um    400 ps
+core port inputs                         core budget and port-band buffer            4 um      450 ps
+``scan_en``, ``scan_in``,                test ports, trees across the strip                    450 ps
+``mbist_mode``, ``mbist_start``
+``rx_hold`` (output)                     extraction at R1 and at R2                  250 um    550 ps
+``tx_valid``, ``tx_beat``, ``tx_dir``    arbiter and write-buffer mux                90 um     450 ps
+core port outputs                        core budget and port-band buffer            4 um      450 ps
+``cfg_rdata``                            decoder response mux                        90 um     450 ps
+``scan_out``, ``mbist_done``,            memory test collector, scan chain                     300 ps
+``mbist_fail``
+=======================================  ==========================================  ========  =======
+
+3.3 Derivations
+---------------
+
+``rx_outer_beat`` and ``rx_inner_beat`` come straight from ring registers,
+about 110 um and 90 um away. A clock-to-output of 60 ps and 100 ps of route
+leave 40 ps for the ring register's other loads, which gives 200 ps each.
+
+``tx_ready``, ``cfg_*`` and ``cresp_outer_*`` come from registers of the
+centre column or the near end region. A further 50 ps over the ring taps
+covers the decoder's and arbiter's fan-out to four slices and, for the near
+response, its 150 um route.
+
+``cresp_inner_*`` crosses from the far end region to the inner end, the
+longest route of the strip at about 450 um, where 60 ps and about 400 ps of
+repeated route give 450 ps. The slice registers the response at its pins, so
+it needs little of the remaining 520 ps.
+
+``rst_n`` and ``ring_rst_n`` come from the top's two reset registers and are
+also gated straight onto the core handshake outputs (``core_egress_ready``,
+``core_ingress_valid``, ``core_tag_ready``), so that no port accepts a
+transfer in a cycle in which its logic is in reset. That path runs from the
+reset register through the slice to the core port in one cycle, so the
+reset's share is held to 300 ps, the reset registers sit at the spine
+crossing, and the slice places both reset pins below its handshake pins.
+This leaves the slice 970 - 300 - 450 = 220 ps for the feedthrough.
+
+Core port budgets are the specification's 400 ps plus 50 ps for the port-band
+buffer between the top's port and the slice's pin.
+
+``rx_hold`` is a register of the slice that the top reads both at R1, in the
+end region, and at R2, in the centre column. It ends in the insertion
+decision and the R3 mux, so the top's share is the largest, 550 ps, and the
+slice keeps 420 ps.
+
+``tx_*`` and ``cfg_rdata`` end in the write buffers and the decoder's
+response register in the centre column, behind a four-way choice among the
+slices, which takes 450 ps.
+
+4 Exceptions
+============
+
+Each exception stands in the constraint file with its reason right above it.
+The exceptions are listed below.
+
+==============================  ===================  ====================================================
+Exception                       Modes                Reason
+==============================  ===================  ====================================================
+case analysis on ``scan_en``    func, shift, mbist   sets the mode
+case analysis on                func, shift, mbist   sets the mode
+``mbist_mode``
+multicycle 10 from              all                  scan_en changes only between shift and capture and
+``scan_en``                                          is timed at the shift clock in shift mode
+false path to ``scan_out``      func, mbist, all     nothing reads scan_out outside shift, where its
+                                                     paths are timed
+==============================  ===================  ====================================================
+
+There is no other false path, clock group or disabled arc.
