@@ -1,0 +1,71 @@
+# ============================================================================
+# config.mk  port_slice flow settings
+# ============================================================================
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD   := $(PROJECT)/build/flow/port_slice
+SRAM_LIB_DIR ?= $(if $(wildcard $(PROJECT)/build/views/fakeram7_64x256.lib),$(PROJECT)/build/views,$(FLOW_HOME)/platforms/asap7/lib/NLDM)
+
+export DESIGN_NAME     = port_slice
+export DESIGN_NICKNAME = port_slice
+export PLATFORM        = asap7
+export WORK_HOME       = $(BUILD)
+export FLOW_DIR        = $(PROJECT)/flow
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/port_slice.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT)/constraints/port_slice.sdc
+export CHECK_SDC_FILE      = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/fakeram7_64x256.lib \
+                         $(SRAM_LIB_DIR)/fakeram7_64x21.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list after the design's settings and bars the SDFH
+# and ICG cells, which repair must be free to size here. DFFHQx4 has no scan
+# twin, and latch, asynchronous and negative-edge cells stay barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/port_slice/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/port_slice/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/port_slice/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/port_slice/pdn.tcl
+
+# The macros are placed by hand. The macro placer still runs and leaves a
+# soft blockage of this halo round each macro; its stock 10 um would fill
+# the rows beside the SRAMs and the channels beside the slices.
+export MACRO_PLACE_HALO = 0.54 0.54
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
+export SCAN_CHAINS           = 10
+
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,59 @@
+# ============================================================================
+# pins.tcl  Slice ports by edge and layer
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/pin_rows.tcl
+source $::env(FLOW_DIR)/port_slice/plan.tcl
+
+# Long edges take M5 and short edges M4 only, so that the MX and MY copies
+# keep every pin on a track of the top.
+
+# ----------------------------------------------------------------------------
+# Spine edge (y = 0)
+# ----------------------------------------------------------------------------
+
+# ring tap from R1, over the logic channel
+set ports [ports_in_order {rx_outer_beat* rx_hold}]
+set start [expr {($channel_start + $channel_end - [pin_row_length [llength $ports] M5 2]) / 2}]
+place_pin_row $ports bottom M5 $start 2
+
+# outer edge response, beside it towards the outer end
+set ports [ports_in_order {cresp_outer_valid cresp_outer_code* cresp_outer_tag*}]
+set length [pin_row_length [llength $ports] M5 2]
+place_pin_row $ports bottom M5 [expr {$channel_start - 1.0 - $length}] 2
+
+# clock at the middle, the trunk's tap
+place_pin_row fab_clk bottom M5 [expr {$slice_width / 2}] 1
+
+# Both resets also mask the core handshake outputs within the cycle, so they
+# sit below the handshake pins, between the channel and bank 1's far side.
+place_pin_row {rst_n ring_rst_n} bottom M5 [expr {($channel_end + $bank1_end) / 2}] 2
+
+# configuration, straps and test ports, next to the inner end
+set ports [ports_in_order {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rdata* stop_id* port_id* scan_en mbist_mode mbist_start mbist_done mbist_fail scan_in* scan_out*}]
+set length [pin_row_length [llength $ports] M5 2]
+place_pin_row $ports bottom M5 [expr {$slice_width - 4.0 - $length}] 2
+
+# ----------------------------------------------------------------------------
+# Core edge (y = height)
+# ----------------------------------------------------------------------------
+
+# ingress, over the logic channel, handshake at its bank 1 end
+set ports [ports_in_order {core_ingress_data* core_ingress_line* core_ingress_beat core_ingress_poison core_ingress_ready core_ingress_valid}]
+set start [expr {$channel_end - 1.0 - [pin_row_length [llength $ports] M5 2]}]
+place_pin_row $ports top M5 $start 2
+
+# egress and tag, beyond bank 1, handshakes first
+set ports [ports_in_order {core_tag_ready core_egress_ready core_tag_valid core_egress_valid core_tag_id* core_egress_poison core_egress_tag* core_egress_data*}]
+place_pin_row $ports top M5 [expr {$bank1_end + 1.0}] 2
+
+# ----------------------------------------------------------------------------
+# Inner end (x = width)
+# ----------------------------------------------------------------------------
+
+# ring tap from R2, hand-over and far edge response, one port a track
+set ports [ports_in_order {rx_inner_beat* tx_valid tx_ready tx_dir tx_beat* cresp_inner_valid cresp_inner_code* cresp_inner_tag*}]
+set start [expr {($slice_height - [pin_row_length [llength $ports] M4 1]) / 2}]
+place_pin_row $ports right M4 $start 1
+
+check_pins_placed

@@ -1,0 +1,81 @@
+# ============================================================================
+# config.mk  ring_stop flow settings
+# ============================================================================
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD   := $(PROJECT)/build/flow/ring_stop
+SRAM_LIB_DIR ?= $(if $(wildcard $(PROJECT)/build/views/fakeram7_64x256.lib),$(PROJECT)/build/views,$(FLOW_HOME)/platforms/asap7/lib/NLDM)
+
+export DESIGN_NAME     = ring_stop
+export DESIGN_NICKNAME = ring_stop
+export PLATFORM        = asap7
+export WORK_HOME       = $(BUILD)
+export FLOW_DIR        = $(PROJECT)/flow
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/ring_stop.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT)/constraints/ring_stop.sdc
+export CHECK_SDC_FILE      = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+SLICE_VIEWS = $(PROJECT)/build/flow/port_slice/results/asap7/port_slice/base
+
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef \
+                         $(SLICE_VIEWS)/port_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/fakeram7_64x256.lib \
+                         $(SRAM_LIB_DIR)/fakeram7_64x21.lib \
+                         $(SLICE_VIEWS)/port_slice_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB_DIR)/fakeram7_64x256.lib \
+                         $(SRAM_LIB_DIR)/fakeram7_64x21.lib $(SLICE_VIEWS)/port_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB_DIR)/fakeram7_64x256.lib \
+                         $(SRAM_LIB_DIR)/fakeram7_64x21.lib $(SLICE_VIEWS)/port_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/ring_stop/setRC.tcl
+
+# The platform sets this list after the design's settings and bars the SDFH
+# and ICG cells, which repair must be free to size here. DFFHQx4 has no scan
+# twin, and latch, asynchronous and negative-edge cells stay barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/ring_stop/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/ring_stop/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ring_stop/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/ring_stop/pdn.tcl
+
+# The macros are placed by hand. The macro placer still runs and leaves a
+# soft blockage of this halo round each macro; its stock 10 um would fill
+# the rows beside the SRAMs and the channels beside the slices.
+export MACRO_PLACE_HALO = 0.54 0.54
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.64
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/ring_stop/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
+export SCAN_CHAINS           = 48
+export SCAN_SLICE_CHAINS     = 10
+export SLICE_SCAN_ORDER      = $(SLICE_VIEWS)/scan_chains.txt
+
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,53 @@
+# ============================================================================
+# pdn.tcl  Top power grid, M7 to M9 over the slices' M6
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Strip grid
+# ----------------------------------------------------------------------------
+
+# Bumps sit on M9 at a 50 um pitch, VDD and VSS alternating 25 um apart, so
+# each M9 strap of a rail carries one bump column. M8 crosses every 10.8 um
+# and M7 every 5.4 um, dropping onto the slices' M6 straps and, through via
+# stacks, onto the rails in the top's own rows. The wide straps and the cut
+# pitches follow the kit's via spacing rules above M6.
+define_pdn_grid -name strip -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid strip -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+
+add_pdn_connect -grid strip -layers {M1 M2}
+add_pdn_connect -grid strip -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid strip -layers {M7 M8}
+add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# The strip's M7 straps cross each slice's M6 supply pins.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells port_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Queue SRAMs
+# ----------------------------------------------------------------------------
+
+# M5 straps over each macro cross its M4 supply rails, and M6 straps join
+# them to the strip's M7.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram7_64x256 fakeram7_64x21} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,74 @@
+# ============================================================================
+# pin_rows.tcl  Port rows on die edges, on tracks
+# ============================================================================
+
+# Ports of one group in bus order: scalars first, then each bus from bit 0.
+proc ports_in_order {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && [lsearch -exact $found $name] < 0} {
+        regexp {^([^\[]*)(?:\[(\d+)\])?$} $name -> bus bit
+        lappend group [list $bus [expr {$bit eq "" ? -1 : $bit}] $name]
+      }
+    }
+    if {![llength $group]} {
+      error "no port matches $pattern"
+    }
+    foreach entry [lsort -index 1 -integer [lsort -index 0 $group]] {
+      lappend found [lindex $entry 2]
+    }
+  }
+  return $found
+}
+
+# Places ports along an edge (bottom, top, left or right) from a start
+# coordinate, one every step tracks of the layer across the edge.
+proc place_pin_row {ports edge layer start step} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid  [$block findTrackGrid $tech_layer]
+  if {$edge in {bottom top}} {
+    set offset [expr {double([lindex [$grid getGridPatternX 0] 0]) / $dbu}]
+    set pitch  [expr {double([lindex [$grid getGridPatternX 0] 2]) / $dbu}]
+  } else {
+    set offset [expr {double([lindex [$grid getGridPatternY 0] 0]) / $dbu}]
+    set pitch  [expr {double([lindex [$grid getGridPatternY 0] 2]) / $dbu}]
+  }
+  set track [expr {int(ceil(($start - $offset) / $pitch - 1e-6))}]
+  foreach port $ports {
+    set along [expr {$offset + $track * $pitch}]
+    switch $edge {
+      bottom { set location [list $along 0] }
+      top    { set location [list $along [expr {double([$die yMax]) / $dbu}]] }
+      left   { set location [list 0 $along] }
+      right  { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr track $step
+  }
+  return [expr {$offset + $track * $pitch}]
+}
+
+# Length of a row of n ports, one every step tracks.
+proc pin_row_length {count layer step} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  return [expr {$count * $step * double([$tech_layer getPitch]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Fails if any port is left without a place.
+proc check_pins_placed {} {
+  set loose {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend loose [$bterm getName]
+    }
+  }
+  if {[llength $loose]} {
+    error "ports without a place: [lrange $loose 0 9]"
+  }
+}

@@ -1,0 +1,36 @@
+# ============================================================================
+# write_views.tcl  Slice abstract and one corner's timing view
+# ============================================================================
+
+# laypnr -exit write_views.tcl, with RESULTS_DIR, CORNER (slow or fast),
+# SRAM_LIB_DIR and VIEW_SOURCE (a stage such as 3_3_place_gp) in the
+# environment. One corner is loaded per session, so that the fast view keeps
+# the fast clock-to-output.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner   $::env(CORNER)
+set process  [dict get {slow SS fast FF} $corner]
+set lib_dir  $platform/lib/NLDM
+
+foreach vt {R L} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
+}
+read_liberty $::env(SRAM_LIB_DIR)/fakeram7_64x256.lib
+read_liberty $::env(SRAM_LIB_DIR)/fakeram7_64x21.lib
+
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set ::sdc_views 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# write_timing_model includes the source latency in the model
+set_clock_latency -source 0 [all_clocks]
+write_timing_model $::env(RESULTS_DIR)/port_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/port_slice.lef
+}
