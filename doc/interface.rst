@@ -533,13 +533,14 @@ present at the slice's pins, and ``coreN_tag_ready`` first rises in cycle
 k+256. The generation also advances when ``rst_n`` ends to enter memory test.
 
 A generation number repeats after 16 resets. A beat can wait in another
-stop's full injection queue for up to 64 lines x 2 beats x 36 slots, about
-4,600 cycles, and a response up to 96 cycles more. The window therefore also
-lasts until 320 cycles have passed since the previous generation advance, so
-16 advances take at least 5,120 cycles and a stale tag can never match a
-current one. After that, a
-beat or response of an older generation is still dropped. A line of an old
-tag can therefore never be delivered as the data of a new one.
+stop's full injection queue for up to 64 lines x 2 beats x 36 slots, 4,608
+cycles, and a response up to 96 cycles more, 4,704 cycles in all. Each slice
+therefore keeps a count that rises by 320 at each generation advance and
+falls by one each cycle down to zero. The window also lasts while this count
+is above 320. Between a grant and a later arrival that is accepted, 16
+advances then span at least 15 x 320 = 4,800 cycles, so a stale tag can never
+match a current one. A single reset is not lengthened by this rule, and 16
+resets in quick succession keep the window open for about 4,800 cycles.
 
 9.3 Modes
 ---------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module port_slice #(
-  parameter TRACKER_ENTRIES = 48,
+  parameter TRACKER_ENTRIES = 32,
   parameter STAGE_DEPTH     = 6
 ) (
   input  wire         fab_clk,

@@ -112,18 +112,18 @@ module tag_tracker #(
   // Generation and drain window
   // ==========================================================================
 
-  localparam [8:0] ADVANCE_GAP = 9'd320;
+  localparam [12:0] ADVANCE_COST = 13'd320;
 
-  reg  [3:0] gen_q;
-  reg        was_reset_q;
-  reg  [8:0] drain_count_q;
-  reg        drain_prev_q;
-  reg  [8:0] gap_q;
-  reg  [8:0] previous_gap_q;
-  wire       advance;
-  wire [8:0] gap_next;
-  wire       draining;
-  wire       draining_next;
+  reg  [3:0]  gen_q;
+  reg         was_reset_q;
+  reg  [8:0]  drain_count_q;
+  reg         drain_prev_q;
+  reg  [12:0] debt_q;
+  wire        advance;
+  wire [12:0] debt_leaked;
+  wire [13:0] debt_raised;
+  wire        draining;
+  wire        draining_next;
 
   // advanced at every end of rst_n, memory test included
   always @(posedge clk) begin
@@ -140,31 +140,27 @@ module tag_tracker #(
     end
   end
 
-  // Cycles left until 320 have passed since the last advance. At an
-  // advance the count of the one before carries on, and the window stays
-  // open until it runs out, so that a generation cannot come round again
-  // while a stale beat may still wait in a queue.
-  assign gap_next = (gap_q != 9'd0) ? gap_q - 9'd1 : 9'd0;
+  // A leaky count rises by 320 at each advance and falls by one a cycle.
+  // The window stays open while it is above 320, so 16 advances between a
+  // grant and a later arrival span at least 4,800 cycles, longer than any
+  // stale beat can wait in a remote queue.
+  assign debt_leaked = (debt_q != 13'd0) ? debt_q - 13'd1 : 13'd0;
+  assign debt_raised = {1'b0, debt_leaked} + {1'b0, ADVANCE_COST};
 
   always @(posedge clk) begin
     if (!ring_reset_n) begin
-      gap_q          <= 9'd0;
-      previous_gap_q <= 9'd0;
+      debt_q <= 13'd0;
+    end else if (advance) begin
+      debt_q <= debt_raised[13] ? 13'h1fff : debt_raised[12:0];
     end else begin
-      if (advance) begin
-        gap_q          <= ADVANCE_GAP - 9'd1;
-        previous_gap_q <= gap_next;
-      end else begin
-        gap_q          <= gap_next;
-        previous_gap_q <= (previous_gap_q != 9'd0) ? previous_gap_q - 9'd1 : 9'd0;
-      end
+      debt_q <= debt_leaked;
     end
   end
 
   // Arrivals are registered once before the tracker sees them, so the
   // window is applied one cycle late to match the slice pins.
-  assign draining      = !drain_count_q[8] | (previous_gap_q != 9'd0);
-  assign draining_next = (!drain_count_q[8] && (drain_count_q[7:0] != 8'hff)) | (previous_gap_q > 9'd1);
+  assign draining      = !drain_count_q[8] | (debt_q > ADVANCE_COST);
+  assign draining_next = (!drain_count_q[8] && (drain_count_q[7:0] != 8'hff)) | (debt_q > ADVANCE_COST + 13'd1);
 
   always @(posedge clk) begin
     if (!logic_reset_n) begin
@@ -700,6 +696,6 @@ module tag_tracker #(
   assign entries_in_use = entries_q;
   assign lines_in_use   = lines_q;
   assign drop_count     = drop_count_q;
-  assign busy           = (lines_q != 7'd0) | draining | (gap_q != 9'd0) | (|resp_valid_q) | (drop_count_q != 3'd0);
+  assign busy           = (lines_q != 7'd0) | draining | (debt_q != 13'd0) | (|resp_valid_q) | (drop_count_q != 3'd0);
 
 endmodule
