@@ -1,0 +1,162 @@
+# Ring stop top level: sign-off configuration
+include = "signoff/ring_stop.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/ring_stop/synth/ring_stop.v"
+def = "build/flow/ring_stop/results/asap7/ring_stop/base/6_final.def"
+gds = "build/flow/ring_stop/results/asap7/ring_stop/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ring_stop.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ring_stop.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ring_stop.mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
+model = ["tb/sram_activity_pkg.sv", "models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x21.lef"
+lib = { slow = "build/views/fakeram7_64x21.lib", typical = "build/views/fakeram7_64x21.lib", fast = "build/views/fakeram7_64x21.lib" }
+model = ["tb/sram_activity_pkg.sv", "models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "port_slice"
+lef = "build/flow/port_slice/results/asap7/port_slice/base/port_slice.lef"
+gds = "build/flow/port_slice/results/asap7/port_slice/base/6_final.gds"
+lib = { slow = "build/flow/port_slice/results/asap7/port_slice/base/port_slice_slow.lib", fast = "build/flow/port_slice/results/asap7/port_slice/base/port_slice_fast.lib" }
+report = "build/signoff/port_slice/report.json"
+
+# ----------------------------------------------------------------------------
+# Test logic added by the flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flops after the floorplan and the 48 chains, 40 of them through the slices, are stitched by placement after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bumps at a 50 um pitch on M9, each rail's 25 um from the other's, in three
+# rows. Each bump is three feed points along its M9 strap, spread over the
+# pad's 16 um footprint. The strap centres follow flow/ring_stop/pdn.tcl.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 49.2, 17.98], ["M9", 49.2, 23.98], ["M9", 49.2, 29.98],
+  ["M9", 49.2, 67.98], ["M9", 49.2, 73.98], ["M9", 49.2, 79.98],
+  ["M9", 49.2, 117.98], ["M9", 49.2, 123.98], ["M9", 49.2, 129.98],
+  ["M9", 99.2, 17.98], ["M9", 99.2, 23.98], ["M9", 99.2, 29.98],
+  ["M9", 99.2, 67.98], ["M9", 99.2, 73.98], ["M9", 99.2, 79.98],
+  ["M9", 99.2, 117.98], ["M9", 99.2, 123.98], ["M9", 99.2, 129.98],
+  ["M9", 149.2, 17.98], ["M9", 149.2, 23.98], ["M9", 149.2, 29.98],
+  ["M9", 149.2, 67.98], ["M9", 149.2, 73.98], ["M9", 149.2, 79.98],
+  ["M9", 149.2, 117.98], ["M9", 149.2, 123.98], ["M9", 149.2, 129.98],
+  ["M9", 199.2, 17.98], ["M9", 199.2, 23.98], ["M9", 199.2, 29.98],
+  ["M9", 199.2, 67.98], ["M9", 199.2, 73.98], ["M9", 199.2, 79.98],
+  ["M9", 199.2, 117.98], ["M9", 199.2, 123.98], ["M9", 199.2, 129.98],
+  ["M9", 249.2, 17.98], ["M9", 249.2, 23.98], ["M9", 249.2, 29.98],
+  ["M9", 249.2, 67.98], ["M9", 249.2, 73.98], ["M9", 249.2, 79.98],
+  ["M9", 249.2, 117.98], ["M9", 249.2, 123.98], ["M9", 249.2, 129.98],
+  ["M9", 299.2, 17.98], ["M9", 299.2, 23.98], ["M9", 299.2, 29.98],
+  ["M9", 299.2, 67.98], ["M9", 299.2, 73.98], ["M9", 299.2, 79.98],
+  ["M9", 299.2, 117.98], ["M9", 299.2, 123.98], ["M9", 299.2, 129.98],
+  ["M9", 349.2, 17.98], ["M9", 349.2, 23.98], ["M9", 349.2, 29.98],
+  ["M9", 349.2, 67.98], ["M9", 349.2, 73.98], ["M9", 349.2, 79.98],
+  ["M9", 349.2, 117.98], ["M9", 349.2, 123.98], ["M9", 349.2, 129.98],
+  ["M9", 399.2, 17.98], ["M9", 399.2, 23.98], ["M9", 399.2, 29.98],
+  ["M9", 399.2, 67.98], ["M9", 399.2, 73.98], ["M9", 399.2, 79.98],
+  ["M9", 399.2, 117.98], ["M9", 399.2, 123.98], ["M9", 399.2, 129.98],
+  ["M9", 449.2, 17.98], ["M9", 449.2, 23.98], ["M9", 449.2, 29.98],
+  ["M9", 449.2, 67.98], ["M9", 449.2, 73.98], ["M9", 449.2, 79.98],
+  ["M9", 449.2, 117.98], ["M9", 449.2, 123.98], ["M9", 449.2, 129.98],
+  ["M9", 499.2, 17.98], ["M9", 499.2, 23.98], ["M9", 499.2, 29.98],
+  ["M9", 499.2, 67.98], ["M9", 499.2, 73.98], ["M9", 499.2, 79.98],
+  ["M9", 499.2, 117.98], ["M9", 499.2, 123.98], ["M9", 499.2, 129.98],
+  ["M9", 549.2, 17.98], ["M9", 549.2, 23.98], ["M9", 549.2, 29.98],
+  ["M9", 549.2, 67.98], ["M9", 549.2, 73.98], ["M9", 549.2, 79.98],
+  ["M9", 549.2, 117.98], ["M9", 549.2, 123.98], ["M9", 549.2, 129.98],
+  ["M9", 599.2, 17.98], ["M9", 599.2, 23.98], ["M9", 599.2, 29.98],
+  ["M9", 599.2, 67.98], ["M9", 599.2, 73.98], ["M9", 599.2, 79.98],
+  ["M9", 599.2, 117.98], ["M9", 599.2, 123.98], ["M9", 599.2, 129.98],
+  ["M9", 649.2, 17.98], ["M9", 649.2, 23.98], ["M9", 649.2, 29.98],
+  ["M9", 649.2, 67.98], ["M9", 649.2, 73.98], ["M9", 649.2, 79.98],
+  ["M9", 649.2, 117.98], ["M9", 649.2, 123.98], ["M9", 649.2, 129.98],
+  ["M9", 699.2, 17.98], ["M9", 699.2, 23.98], ["M9", 699.2, 29.98],
+  ["M9", 699.2, 67.98], ["M9", 699.2, 73.98], ["M9", 699.2, 79.98],
+  ["M9", 699.2, 117.98], ["M9", 699.2, 123.98], ["M9", 699.2, 129.98],
+  ["M9", 749.2, 17.98], ["M9", 749.2, 23.98], ["M9", 749.2, 29.98],
+  ["M9", 749.2, 67.98], ["M9", 749.2, 73.98], ["M9", 749.2, 79.98],
+  ["M9", 749.2, 117.98], ["M9", 749.2, 123.98], ["M9", 749.2, 129.98],
+]
+sources.VSS = [
+  ["M9", 24.2, 17.98], ["M9", 24.2, 23.98], ["M9", 24.2, 29.98],
+  ["M9", 24.2, 67.98], ["M9", 24.2, 73.98], ["M9", 24.2, 79.98],
+  ["M9", 24.2, 117.98], ["M9", 24.2, 123.98], ["M9", 24.2, 129.98],
+  ["M9", 74.2, 17.98], ["M9", 74.2, 23.98], ["M9", 74.2, 29.98],
+  ["M9", 74.2, 67.98], ["M9", 74.2, 73.98], ["M9", 74.2, 79.98],
+  ["M9", 74.2, 117.98], ["M9", 74.2, 123.98], ["M9", 74.2, 129.98],
+  ["M9", 124.2, 17.98], ["M9", 124.2, 23.98], ["M9", 124.2, 29.98],
+  ["M9", 124.2, 67.98], ["M9", 124.2, 73.98], ["M9", 124.2, 79.98],
+  ["M9", 124.2, 117.98], ["M9", 124.2, 123.98], ["M9", 124.2, 129.98],
+  ["M9", 174.2, 17.98], ["M9", 174.2, 23.98], ["M9", 174.2, 29.98],
+  ["M9", 174.2, 67.98], ["M9", 174.2, 73.98], ["M9", 174.2, 79.98],
+  ["M9", 174.2, 117.98], ["M9", 174.2, 123.98], ["M9", 174.2, 129.98],
+  ["M9", 224.2, 17.98], ["M9", 224.2, 23.98], ["M9", 224.2, 29.98],
+  ["M9", 224.2, 67.98], ["M9", 224.2, 73.98], ["M9", 224.2, 79.98],
+  ["M9", 224.2, 117.98], ["M9", 224.2, 123.98], ["M9", 224.2, 129.98],
+  ["M9", 274.2, 17.98], ["M9", 274.2, 23.98], ["M9", 274.2, 29.98],
+  ["M9", 274.2, 67.98], ["M9", 274.2, 73.98], ["M9", 274.2, 79.98],
+  ["M9", 274.2, 117.98], ["M9", 274.2, 123.98], ["M9", 274.2, 129.98],
+  ["M9", 324.2, 17.98], ["M9", 324.2, 23.98], ["M9", 324.2, 29.98],
+  ["M9", 324.2, 67.98], ["M9", 324.2, 73.98], ["M9", 324.2, 79.98],
+  ["M9", 324.2, 117.98], ["M9", 324.2, 123.98], ["M9", 324.2, 129.98],
+  ["M9", 374.2, 17.98], ["M9", 374.2, 23.98], ["M9", 374.2, 29.98],
+  ["M9", 374.2, 67.98], ["M9", 374.2, 73.98], ["M9", 374.2, 79.98],
+  ["M9", 374.2, 117.98], ["M9", 374.2, 123.98], ["M9", 374.2, 129.98],
+  ["M9", 424.2, 17.98], ["M9", 424.2, 23.98], ["M9", 424.2, 29.98],
+  ["M9", 424.2, 67.98], ["M9", 424.2, 73.98], ["M9", 424.2, 79.98],
+  ["M9", 424.2, 117.98], ["M9", 424.2, 123.98], ["M9", 424.2, 129.98],
+  ["M9", 474.2, 17.98], ["M9", 474.2, 23.98], ["M9", 474.2, 29.98],
+  ["M9", 474.2, 67.98], ["M9", 474.2, 73.98], ["M9", 474.2, 79.98],
+  ["M9", 474.2, 117.98], ["M9", 474.2, 123.98], ["M9", 474.2, 129.98],
+  ["M9", 524.2, 17.98], ["M9", 524.2, 23.98], ["M9", 524.2, 29.98],
+  ["M9", 524.2, 67.98], ["M9", 524.2, 73.98], ["M9", 524.2, 79.98],
+  ["M9", 524.2, 117.98], ["M9", 524.2, 123.98], ["M9", 524.2, 129.98],
+  ["M9", 574.2, 17.98], ["M9", 574.2, 23.98], ["M9", 574.2, 29.98],
+  ["M9", 574.2, 67.98], ["M9", 574.2, 73.98], ["M9", 574.2, 79.98],
+  ["M9", 574.2, 117.98], ["M9", 574.2, 123.98], ["M9", 574.2, 129.98],
+  ["M9", 624.2, 17.98], ["M9", 624.2, 23.98], ["M9", 624.2, 29.98],
+  ["M9", 624.2, 67.98], ["M9", 624.2, 73.98], ["M9", 624.2, 79.98],
+  ["M9", 624.2, 117.98], ["M9", 624.2, 123.98], ["M9", 624.2, 129.98],
+  ["M9", 674.2, 17.98], ["M9", 674.2, 23.98], ["M9", 674.2, 29.98],
+  ["M9", 674.2, 67.98], ["M9", 674.2, 73.98], ["M9", 674.2, 79.98],
+  ["M9", 674.2, 117.98], ["M9", 674.2, 123.98], ["M9", 674.2, 129.98],
+  ["M9", 724.2, 17.98], ["M9", 724.2, 23.98], ["M9", 724.2, 29.98],
+  ["M9", 724.2, 67.98], ["M9", 724.2, 73.98], ["M9", 724.2, 79.98],
+  ["M9", 724.2, 117.98], ["M9", 724.2, 123.98], ["M9", 724.2, 129.98],
+]
