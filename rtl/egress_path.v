@@ -57,11 +57,15 @@ module egress_path (
   wire [ENTRY_W-1:0] push_entry;
   wire        last_tag_clk;
 
-  // The reset registers mask the registered ready, so that it is low in
-  // every cycle of either reset, the first one included. Memory test mode
-  // changes only under rst_n, so ready is already low in that mode.
-  assign egress_ready = ready_q & stop_reset_n & ring_reset_n;
-  assign accept       = egress_valid & egress_ready;
+  // The port leaves the slice registered, and the top closes it with its
+  // own reset registers next to the core port. Inside, the same mask keeps
+  // any beat from being taken in a cycle of either reset, the first one
+  // included. Memory test mode changes only under rst_n.
+  wire ready_open;
+
+  assign ready_open   = ready_q & stop_reset_n & ring_reset_n;
+  assign egress_ready = ready_q;
+  assign accept       = egress_valid & ready_open;
 
   // A line cut by rst_n after beat 0 is finished with a poisoned, zero
   // beat 1 so that the top never holds half a line.

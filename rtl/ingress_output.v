@@ -95,11 +95,14 @@ module ingress_output (
   wire [ENTRY_W-1:0] skid_head;
   reg  [ENTRY_W-1:0] out_q;
 
-  // The reset register masks the registered valid, so that no beat is
-  // offered in any cycle of the reset, the first one included. Memory test
-  // mode changes only under rst_n, so the valid is already low in that mode.
-  assign ingress_valid = out_valid_q & stop_reset_n;
-  assign taken         = ingress_valid & ingress_ready;
+  // The valid leaves the slice registered, and the top closes the port with
+  // its own reset register. Inside, the same mask keeps a beat from being
+  // counted as taken in a cycle of the reset, the first one included.
+  wire valid_open;
+
+  assign valid_open    = out_valid_q & stop_reset_n;
+  assign ingress_valid = out_valid_q;
+  assign taken         = valid_open & ingress_ready;
 
   assign out_free   = !out_valid_q | taken;
   assign skid_empty = (skid_count_q == 3'd0);

@@ -202,40 +202,51 @@ module ring_stop (
   assign ingress_ready = {core3_ingress_ready, core2_ingress_ready, core1_ingress_ready, core0_ingress_ready};
   assign tag_valid     = {core3_tag_valid, core2_tag_valid, core1_tag_valid, core0_tag_valid};
 
-  assign core0_egress_ready   = egress_ready[0];
-  assign core0_ingress_valid  = ingress_valid[0];
+  // The slices' handshake outputs are registered, and the reset registers
+  // close them here, next to the core ports, so that no port is open in any
+  // cycle of a reset. Inside a slice the same registers hold every transfer.
+  wire [3:0] egress_open;
+  wire [3:0] ingress_open;
+  wire [3:0] tag_open;
+
+  assign egress_open  = egress_ready & {4{stop_rst_n & ring_reset_n}};
+  assign ingress_open = ingress_valid & {4{stop_rst_n}};
+  assign tag_open     = tag_ready & {4{stop_rst_n}};
+
+  assign core0_egress_ready   = egress_open[0];
+  assign core0_ingress_valid  = ingress_open[0];
   assign core0_ingress_data   = ingress_data[255:0];
   assign core0_ingress_line   = ingress_line[5:0];
   assign core0_ingress_beat   = ingress_beat[0];
   assign core0_ingress_poison = ingress_poison[0];
-  assign core0_tag_ready      = tag_ready[0];
+  assign core0_tag_ready      = tag_open[0];
   assign core0_tag_id         = tag_id[15:0];
 
-  assign core1_egress_ready   = egress_ready[1];
-  assign core1_ingress_valid  = ingress_valid[1];
+  assign core1_egress_ready   = egress_open[1];
+  assign core1_ingress_valid  = ingress_open[1];
   assign core1_ingress_data   = ingress_data[511:256];
   assign core1_ingress_line   = ingress_line[11:6];
   assign core1_ingress_beat   = ingress_beat[1];
   assign core1_ingress_poison = ingress_poison[1];
-  assign core1_tag_ready      = tag_ready[1];
+  assign core1_tag_ready      = tag_open[1];
   assign core1_tag_id         = tag_id[31:16];
 
-  assign core2_egress_ready   = egress_ready[2];
-  assign core2_ingress_valid  = ingress_valid[2];
+  assign core2_egress_ready   = egress_open[2];
+  assign core2_ingress_valid  = ingress_open[2];
   assign core2_ingress_data   = ingress_data[767:512];
   assign core2_ingress_line   = ingress_line[17:12];
   assign core2_ingress_beat   = ingress_beat[2];
   assign core2_ingress_poison = ingress_poison[2];
-  assign core2_tag_ready      = tag_ready[2];
+  assign core2_tag_ready      = tag_open[2];
   assign core2_tag_id         = tag_id[47:32];
 
-  assign core3_egress_ready   = egress_ready[3];
-  assign core3_ingress_valid  = ingress_valid[3];
+  assign core3_egress_ready   = egress_open[3];
+  assign core3_ingress_valid  = ingress_open[3];
   assign core3_ingress_data   = ingress_data[1023:768];
   assign core3_ingress_line   = ingress_line[23:18];
   assign core3_ingress_beat   = ingress_beat[3];
   assign core3_ingress_poison = ingress_poison[3];
-  assign core3_tag_ready      = tag_ready[3];
+  assign core3_tag_ready      = tag_open[3];
   assign core3_tag_id         = tag_id[63:48];
 
   // ==========================================================================

@@ -209,7 +209,13 @@ module tag_tracker #(
   wire [ENTRIES-1:0] entry_taken;
   reg  [5:0]         free_entry;
 
-  assign transfer = tag_valid & tag_ready;
+  // The offer leaves the slice registered, and the top closes the port
+  // with its own reset register. Inside, the same mask keeps a tag from
+  // being granted in a cycle of the reset, the first one included.
+  wire tag_open;
+
+  assign tag_open = tag_ready_q & stop_reset_n;
+  assign transfer = tag_valid & tag_open;
 
   genvar position;
   generate
@@ -685,10 +691,7 @@ module tag_tracker #(
   // Outputs
   // ==========================================================================
 
-  // The reset register masks the registered offer, so that ready is low
-  // in every cycle of the reset, the first one included. Memory test mode
-  // changes only under rst_n, so the offer is already low in that mode.
-  assign tag_ready      = tag_ready_q & stop_reset_n;
+  assign tag_ready      = tag_ready_q;
   assign tag_id         = tag_id_q;
   assign beat_accept    = query_take;
   assign beat_entry     = {query_entry[1], query_entry[0]};
