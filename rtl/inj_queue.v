@@ -460,17 +460,17 @@ module inj_queue (
   // SRAM banks
   // ==========================================================================
 
-  // A held beat is written to the SRAM only while the head buffer is full,
-  // or nearly full for a line that is not being fetched, so that lines
-  // pass by the SRAM whenever the ring takes them as fast as they arrive.
+  // A held beat is written to the SRAM only while the head buffer is
+  // nearly full, and never for the line being fetched, so that lines pass
+  // by the SRAM whenever the ring takes them as fast as they arrive.
   wire [1:0] write_allowed;
   wire [3:0] write_candidate;
   wire [1:0] bank_read;
   wire [1:0] bank_write;
   wire [1:0] bank_source;
 
-  assign write_allowed[0] = (head_count == 3'd4) | ((head_count == 3'd3) & ~fetch_match[0]);
-  assign write_allowed[1] = (head_count == 3'd4) | ((head_count == 3'd3) & ~fetch_match[1]);
+  assign write_allowed[0] = ~fetch_match[0] & (head_count >= 3'd3);
+  assign write_allowed[1] = ~fetch_match[1] & (head_count >= 3'd3);
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_candidate
