@@ -671,6 +671,7 @@ package rdr_reference_pkg;
       if (x < reset_k0 || in_reset_at(x)) return;
       ok = x >= drain_end && entry_waiting(ln) && int'(b.gen) == gen && !lines[ln].got[bi]
            && (lines[ln].code < 0 || lines[ln].code > 0);
+      if (trace) $display("TRACE %0d: %s takes line %0d beat %0d gen %0d: %s", x, name(), ln, bi, b.gen, ok ? "accepted" : "dropped");
       if (!ok) begin
         drops.add(x, x + W_BEAT, 0);
         drop_count++;
@@ -694,6 +695,7 @@ package rdr_reference_pkg;
       if (in_reset_at(k - 1) && k != reset_k) return;
       if (in_reset_at(k) || in_reset_at(k + 1) || in_reset_at(t)) return;
       ok = k >= drain_end && entry_waiting(ln) && lines[ln].code < 0 && int'(tag[15:12]) == gen;
+      if (trace) $display("TRACE %0d: %s response %04h code %0d: %s", k, name(), tag, code, ok ? "accepted" : "dropped");
       if (!ok) begin
         // the edge register may or may not have been reset at edge k
         drops.add(t - 1, t + 1, k == reset_k);
@@ -953,6 +955,7 @@ package rdr_reference_pkg;
     bit          evaluated;
     bit          observed;
     bit          lost;
+    logic [31:0] snap;
     beat_s       resp;
     int          resp_e;
   endclass
@@ -1020,6 +1023,7 @@ package rdr_reference_pkg;
     // ring reset tolerance: out edges in [tol_lo, tol_hi] are not judged
     int           tol_lo;
     int           tol_hi;
+    int           ring_k0;
 
     // figures and activity
     bit           meas_on;
@@ -1049,8 +1053,9 @@ package rdr_reference_pkg;
       for (int i = 0; i < 64; i++) hist_e[i] = -INF;
     endfunction
 
+    // a head may keep the wait it started under the previous value for a loop or two
     function int rw_at(int c, bit want_max);
-      if (c < rw_edge + 3 && c >= rw_edge - 3) return want_max ? imax(rw, rw_prev) : imin(rw, rw_prev);
+      if (c < rw_edge + 100 && c >= rw_edge - 3) return want_max ? imax(rw, rw_prev) : imin(rw, rw_prev);
       if (c < rw_edge - 3) return rw_prev;
       return rw;
     endfunction
@@ -1121,7 +1126,8 @@ package rdr_reference_pkg;
 
     // ring reset: the ring, the queues and the reservations are lost
     function void ring_reset(int k0, int k);
-      tol_lo = k0 - 1;
+      ring_k0 = k0;
+      tol_lo = k0 + 1;
       tol_hi = k + 3;
       for (int d = 0; d < 2; d++) begin
         for (int s = 0; s < 5; s++) begin
@@ -1348,6 +1354,9 @@ package rdr_reference_pkg;
           sl[r.port].reg_write(x, r.addr & 63, r.wdata);
         end
       end
+      // plain registers are read at the access
+      r.snap = scratch;
+      if (!r.refused && (r.addr >> 6) == 0 && (r.addr & 63) == REG_RESERVE_WAIT) r.snap = 32'(rw);
       creqs.push_back(r);
       dec_last = r;
 
@@ -1391,7 +1400,7 @@ package rdr_reference_pkg;
           end
           REG_RESERVE_WAIT: begin
             e.name = "RESERVE_WAIT";
-            e.value = 32'(rw_at(r.x + 6, 0));
+            e.value = r.snap;
           end
           REG_QUEUE_STATUS: begin
             e.name = "QUEUE_STATUS";
@@ -1407,7 +1416,7 @@ package rdr_reference_pkg;
           end
           REG_SCRATCH: begin
             e.name = "SCRATCH";
-            e.value = scratch;
+            e.value = r.snap;
           end
           default: ;
         endcase
@@ -1534,7 +1543,12 @@ package rdr_reference_pkg;
       is_ins = (o.valid === 1'b1) && !is_pass && int'(o.src_stop) == stop_id;
 
       if (tol) begin
-        // ring reset: anything lost, passing beats may survive
+        // ring reset: anything lost, passing beats may survive; a beat taken
+        // before the reset's first cycle was taken for good
+        if (data_me && !rst && !is_pass) begin
+          x = takes_at_r1(p, d) ? c : c + 1;
+          if (x < ring_k0) sl[p].beat_in(x, b);
+        end
         if (is_ins) begin
           for (int s = 0; s < 5; s++) begin
             if (q[d][s].size() > 0 && masked_equal(o, q[d][s][0].b[q[d][s][0].sent], q[d][s][0].care[q[d][s][0].sent])) begin
@@ -1653,10 +1667,10 @@ package rdr_reference_pkg;
       end
 
       // at least one slot per ring loop once a reservation is due
-      if (rw_at(r2c, 1) > 0 && rw_at(r2c, 1) == rw_at(r2c, 0)) begin
+      if (rw_at(r2c, 0) > 0) begin
         int rs;
         rs = ready_since(d);
-        if (rs <= r2c && r2c - imax(last_ins[d], rs) > rw + LOOP_SLOTS + 12 && !starve_reported[d]) begin
+        if (rs <= r2c && r2c - imax(last_ins[d], rs) > rw_at(r2c, 1) + LOOP_SLOTS + 12 && !starve_reported[d]) begin
           fail($sformatf("dir %0d: queue head not inserted within RESERVE_WAIT plus one ring loop (waiting since %0d)",
                          d, imax(last_ins[d], rs)));
           starve_reported[d] = 1;

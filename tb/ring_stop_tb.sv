@@ -10,6 +10,7 @@ package ring_stop_tb_pkg;
   typedef struct {
     beat_s b;
     int    t;
+    int    id;
   } inject_t;
 
   typedef struct {
@@ -117,11 +118,14 @@ package ring_stop_tb_pkg;
     bit      env_res [2][16];
     int      env_res_pct;
     inject_t inj_q [2][$];
+    int      inj_arrival [int];
+    int      inj_ids;
     line_t   pool [2][$];
     line_t   stop_q [2][16][$];
     int      fill_pct;
     bit      saturate;
     bit      blackout;
+    bit      lose_to_me;
     int      serial;
     int      pool_min_hop;
 
@@ -322,14 +326,15 @@ package ring_stop_tb_pkg;
     // next beat that stop s at hop j puts into a free slot, if any
     function bit env_take(int d, int j, int s, int e, output beat_s nb);
       nb = '0;
+      if (j == 11 && inj_q[d].size() > 0 && inj_q[d][0].t <= e + 3) begin
+        nb = inj_q[d][0].b;
+        inj_arrival[inj_q[d][0].id] = e + 3;
+        void'(inj_q[d].pop_front());
+        return 1;
+      end
       if (mid_active[d][s]) begin
         nb = mid_beat[d][s];
         mid_active[d][s] = 0;
-        return 1;
-      end
-      if (j == 11 && inj_q[d].size() > 0 && inj_q[d][0].t <= e + 3) begin
-        nb = inj_q[d][0].b;
-        void'(inj_q[d].pop_front());
         return 1;
       end
 
@@ -355,7 +360,8 @@ package ring_stop_tb_pkg;
         end
         return 1;
       end
-      if (j >= 2 && (saturate || chance(fill_pct))) begin
+      // each of the ten hops that can send fillers adds about a tenth of fill_pct
+      if (j >= 2 && (saturate || int'(rnd() % 1000) < fill_pct)) begin
         int m;
         int kind;
         m = saturate ? 1 : urange(1, j - 1);
@@ -393,12 +399,30 @@ package ring_stop_tb_pkg;
         b.res_stop = 4'(s);
         env_res[d][s] = 1;
       end
+      // An injection due now takes the place of a filler, or of a data beat for
+      // this stop that is sent again later, so that runs can place beats at exact edges.
+      if (j == 11 && inj_q[d].size() > 0 && inj_q[d][0].t <= e + 3 && b.valid === 1'b1 && b.res_flag !== 1'b1
+          && int'(b.src_stop) != sid && (int'(b.dest_stop) != sid || b.kind == 2'(KIND_DATA))) begin
+        if (int'(b.dest_stop) == sid) begin
+          line_t l;
+          l.b0 = b;
+          l.two = 0;
+          l.rel = e;
+          pool[d].push_front(l);
+        end
+        b = inj_q[d][0].b;
+        inj_arrival[inj_q[d][0].id] = e + 3;
+        void'(inj_q[d].pop_front());
+      end
       if (b.valid !== 1'b1 && (b.res_flag !== 1'b1 || int'(b.res_stop) == s)) begin
         own = (b.res_flag === 1'b1);
         if (env_take(d, j, s, e, nb)) b = nb;
         b.res_flag = 1'b0;
         if (own) env_res[d][s] = 0;
       end
+
+      // around a ring reset the ring loses what it carries to this stop
+      if (j == 11 && lose_to_me && b.valid === 1'b1 && int'(b.dest_stop) == sid && b.kind == 2'(KIND_DATA)) b.valid = 1'b0;
       ring[d][idx] = b;
     endfunction
 
@@ -489,8 +513,8 @@ package ring_stop_tb_pkg;
       b1.src_port = b0.src_port;
       d = (pool[CW].size() + inj_q[CW].size() <= pool[CCW].size() + inj_q[CCW].size()) ? CW : CCW;
       if (route == 1) begin
-        inject_beat(d, reversed ? b1 : b0, e);
-        inject_beat(d, reversed ? b0 : b1, e);
+        void'(inject_beat(d, reversed ? b1 : b0, e));
+        void'(inject_beat(d, reversed ? b0 : b1, e));
       end else begin
         l.b0 = reversed ? b1 : b0;
         l.b1 = reversed ? b0 : b1;
@@ -500,11 +524,20 @@ package ring_stop_tb_pkg;
       end
     endfunction
 
-    function void inject_beat(int d, beat_s b, int t);
+    // returns an id under which inj_arrival records the edge the beat reached this stop
+    function int inject_beat(int d, beat_s b, int t);
       inject_t it;
       it.b = b;
       it.t = t;
+      it.id = ++inj_ids;
       inj_q[d].push_back(it);
+      return it.id;
+    endfunction
+
+    // a run that needs a beat at an exact edge fails if the bench missed it
+    function void expect_arrival(int id, int t, string what);
+      if (!inj_arrival.exists(id)) fail($sformatf("bench: %s never reached the stop", what));
+      else if (inj_arrival[id] != t) fail($sformatf("bench: %s reached the stop at edge %0d, not %0d", what, inj_arrival[id], t));
     endfunction
 
     function void queue_resp(logic [15:0] tag, int code, int side, int t);
@@ -788,6 +821,10 @@ package ring_stop_tb_pkg;
     // ========================================================================
     // Test steps
 
+    function void phase(string what);
+      if (trace) $display("PHASE %0d: %s", E, what);
+    endfunction
+
     task wait_cycles(int n);
       repeat (n) @(tick);
     endtask
@@ -815,26 +852,23 @@ package ring_stop_tb_pkg;
 
     // configuration access from another stop; returns the answer
 
-    task cfg_access(input bit wr, input int port, input int addr, input logic [31:0] wdata,
-                              input int err, output logic [31:0] rdata, output bit poison);
-      beat_s   b;
-      inject_t it;
-      int      seq;
-      int      src;
-      int      srcp;
-      int      t0;
-      bit      got;
+    // a request whose answer nobody waits for
+    function void cfg_send(bit wr, int port, int addr, logic [31:0] wdata, int err);
+      beat_s b;
+      b = cfg_request(wr, port, addr, wdata, err, other_stop(), urange(0, 3));
+      void'(inject_beat(urange(0, 1), b, E));
+    endfunction
+
+    function beat_s cfg_request(bit wr, int port, int addr, logic [31:0] wdata, int err, int src, int srcp);
+      beat_s b;
       b = '0;
       b.valid = 1'b1;
       b.kind = wr ? 2'(KIND_CFG_WR) : 2'(KIND_CFG_RD);
       b.dest_stop = 4'(sid);
       b.dest_port = 2'((port < 0) ? urange(0, 3) : port);
       b.cfg_addr = 8'(addr);
-      seq = cfg_seq_next;
+      b.cfg_seq = 4'(cfg_seq_next);
       cfg_seq_next = (cfg_seq_next + 1) % 16;
-      b.cfg_seq = 4'(seq);
-      src = other_stop();
-      srcp = urange(0, 3);
       b.src_stop = 4'(src);
       b.src_port = 2'(srcp);
       b.data = '0;
@@ -847,9 +881,22 @@ package ring_stop_tb_pkg;
       end
       if (err == 2) b = add_error(b, 3);
       if (err == 3) b = add_error(b, 2);
-      it.b = b;
-      it.t = E;
-      inj_q[urange(0, 1)].push_back(it);
+      return b;
+    endfunction
+
+    task cfg_access(input bit wr, input int port, input int addr, input logic [31:0] wdata,
+                    input int err, output logic [31:0] rdata, output bit poison);
+      beat_s   b;
+      int      seq;
+      int      src;
+      int      srcp;
+      int      t0;
+      bit      got;
+      seq = cfg_seq_next;
+      src = other_stop();
+      srcp = urange(0, 3);
+      b = cfg_request(wr, port, addr, wdata, err, src, srcp);
+      void'(inject_beat(urange(0, 1), b, E));
       t0 = E;
       got = 0;
       rdata = '0;
@@ -899,27 +946,29 @@ package ring_stop_tb_pkg;
     task all_quiet();
       for (int p = 0; p < 4; p++) begin
         tag_mode[p] = 0;
-        eg_mode[p] = 0;
+        eg_mode[p] = (eg_script[p].size() > 0) ? 3 : 0;
       end
       fill_pct = 0;
       saturate = 0;
       env_res_pct = 0;
     endtask
 
-    function bit drained();
-      if (txns_active() > 0) return 0;
-      if (rq[0].size() > 0 || rq[1].size() > 0) return 0;
-      if (pool[CW].size() > 0 || pool[CCW].size() > 0 || inj_q[CW].size() > 0 || inj_q[CCW].size() > 0) return 0;
+    // what still keeps the bench from being drained, or an empty string
+    function string drain_blocker();
+      if (txns_active() > 0) return $sformatf("%0d transactions", txns_active());
+      if (rq[0].size() > 0 || rq[1].size() > 0) return "responses queued";
+      if (pool[CW].size() > 0 || pool[CCW].size() > 0) return "lines in the pool";
+      if (inj_q[CW].size() > 0 || inj_q[CCW].size() > 0) return "beats to inject";
       for (int p = 0; p < 4; p++) begin
-        if (eg_busy[p] || eg_script[p].size() > 0) return 0;
-        if (model.sl[p].dq.size() > 0 || model.sl[p].cur_line >= 0) return 0;
+        if (eg_busy[p] || eg_script[p].size() > 0) return $sformatf("core %0d egress", p);
+        if (model.sl[p].dq.size() > 0 || model.sl[p].cur_line >= 0) return $sformatf("port %0d deliveries", p);
       end
-      if (model.egress_pending() > 0) return 0;
+      if (model.egress_pending() > 0) return $sformatf("%0d egress lines expected", model.egress_pending());
       for (int d = 0; d < 2; d++) begin
-        for (int i = 0; i < 64; i++) if (ring[d][i].valid === 1'b1) return 0;
-        for (int s = 0; s < STOPS; s++) if (mid_active[d][s] || stop_q[d][s].size() > 0) return 0;
+        for (int i = 0; i < 64; i++) if (ring[d][i].valid === 1'b1) return $sformatf("ring beat %s", beat_str(ring[d][i]));
+        for (int s = 0; s < STOPS; s++) if (mid_active[d][s] || stop_q[d][s].size() > 0) return $sformatf("stop %0d sending", s);
       end
-      return 1;
+      return "";
     endfunction
 
     task drain(int limit);
@@ -927,12 +976,10 @@ package ring_stop_tb_pkg;
       all_quiet();
       for (int p = 0; p < 4; p++) ing_mode[p] = 0;
       t0 = E;
-      while (!drained()) begin
+      while (drain_blocker() != "") begin
         @(tick);
         if (E > t0 + limit) begin
-          fail($sformatf("not drained after %0d cycles: txns %0d, egress lines %0d, deliveries %0d/%0d/%0d/%0d",
-                         limit, txns_active(), model.egress_pending(), model.sl[0].dq.size(), model.sl[1].dq.size(),
-                         model.sl[2].dq.size(), model.sl[3].dq.size()));
+          fail($sformatf("not drained after %0d cycles: %s", limit, drain_blocker()));
           return;
         end
       end
@@ -992,8 +1039,8 @@ package ring_stop_tb_pkg;
       while (model.sl[p].dq.size() > 0 || model.sl[p].cur_line >= 0) @(tick);
       get_tag(p, tag);
       ln = int'(tag[5:0]);
-      inject_beat(urange(0, 1), data_beat(tag, 0, other_stop(), 0), E);
-      inject_beat(urange(0, 1), data_beat(tag, 1, other_stop(), 0), E);
+      void'(inject_beat(urange(0, 1), data_beat(tag, 0, other_stop(), 0), E));
+      void'(inject_beat(urange(0, 1), data_beat(tag, 1, other_stop(), 0), E));
       wait_got(p, tag, 400);
       wait_cycles(W_BEAT + 6);
       queue_resp(tag, 3, urange(0, 1), E + 1);
@@ -1197,6 +1244,7 @@ package ring_stop_tb_pkg;
       default_policy();
 
       // mixed codes, data before and after, either order, both directions
+      phase("mixed codes, data before and after, either order, both directions");
       code_w = '{25, 25, 25, 25};
       swap_pct = 30;
       rdelay_hi = 40;
@@ -1209,12 +1257,13 @@ package ring_stop_tb_pkg;
       drain(2000);
 
       // both edges in one cycle, on each port
+      phase("both edges in one cycle, on each port");
       for (int p = 0; p < 4; p++) begin
         get_tag(p, ta);
         get_tag(p, tb);
         for (int i = 0; i < 2; i++) begin
-          inject_beat(i, data_beat(ta, i, other_stop(), 0), E);
-          inject_beat(1 - i, data_beat(tb, i, other_stop(), 0), E);
+          void'(inject_beat(i, data_beat(ta, i, other_stop(), 0), E));
+          void'(inject_beat(1 - i, data_beat(tb, i, other_stop(), 0), E));
         end
         wait_got(p, ta, 300);
         wait_got(p, tb, 300);
@@ -1227,28 +1276,30 @@ package ring_stop_tb_pkg;
       end
 
       // a response in the cycles around the last beat's arrival
+      phase("a response in the cycles around the last beat's arrival");
       for (int delta = -4; delta <= 6; delta++) begin
         int p;
         p = (delta + 8) % 4;
         get_tag(p, ta);
-        inject_beat(CW, data_beat(ta, 0, other_stop(), 0), E);
+        void'(inject_beat(CW, data_beat(ta, 0, other_stop(), 0), E));
         t = E + 12;
-        inject_beat(CCW, data_beat(ta, 1, other_stop(), 0), t);
+        void'(inject_beat(CCW, data_beat(ta, 1, other_stop(), 0), t));
         queue_resp(ta, (delta % 2 == 0) ? 3 : 1, urange(0, 1), t + delta);
         wait_free(p, ta[5:0], 300);
       end
 
       // drops: no entry, a second response, a wrong generation, a repeated beat
+      phase("drops: no entry, a second response, a wrong generation, a repeated beat");
       for (int p = 0; p < 4; p++) begin
         get_tag(p, ta);
         queue_resp(ta ^ 16'h0001 ^ 16'h0020, 3, 0, E + 1);
-        inject_beat(CW, data_beat(ta ^ 16'h0002 ^ 16'h0020, 0, other_stop(), 0), E + 1);
+        void'(inject_beat(CW, data_beat(ta ^ 16'h0002 ^ 16'h0020, 0, other_stop(), 0), E + 1));
         queue_resp(ta, 2, 1, E + 3);
         queue_resp(ta, 3, 0, E + 20);
-        inject_beat(CW, data_beat(ta ^ 16'h8000, 0, other_stop(), 0), E + 40);
-        inject_beat(CCW, data_beat(ta, 0, other_stop(), 0), E + 80);
-        inject_beat(CW, data_beat(ta, 0, other_stop(), 0), E + 130);
-        inject_beat(CCW, data_beat(ta, 1, other_stop(), 0), E + 180);
+        void'(inject_beat(CW, data_beat(ta ^ 16'h8000, 0, other_stop(), 0), E + 40));
+        void'(inject_beat(CCW, data_beat(ta, 0, other_stop(), 0), E + 80));
+        void'(inject_beat(CW, data_beat(ta, 0, other_stop(), 0), E + 130));
+        void'(inject_beat(CCW, data_beat(ta, 1, other_stop(), 0), E + 180));
         wait_free(p, ta[5:0], 400);
         wait_cycles(60);
         cfg_read(p, 8'h43, v);
@@ -1256,6 +1307,7 @@ package ring_stop_tb_pkg;
       end
 
       // every entry in use, then releases in a scattered order
+      phase("every entry in use, then releases in a scattered order");
       begin
         int p;
         int te;
@@ -1307,6 +1359,7 @@ package ring_stop_tb_pkg;
       all_quiet();
 
       // lines to every hop, and to stops that do not exist
+      phase("lines to every hop, and to stops that do not exist");
       for (int p = 0; p < 4; p++) begin
         for (int h = 0; h < 14; h++) begin
           line_t l;
@@ -1341,6 +1394,7 @@ package ring_stop_tb_pkg;
       sram_check("ecc", 0);
 
       // receive side alone: writes and reads equal beats received and delivered
+      phase("receive side alone: writes and reads equal beats received and delivered");
       sram_mark();
       err_pct = 40;
       traffic(4'hf, 2, 0);
@@ -1359,6 +1413,7 @@ package ring_stop_tb_pkg;
       default_policy();
 
       // every register, read and written back
+      phase("every register, read and written back");
       for (int a = 0; a <= 4; a++) cfg_read(-1, a, v);
       for (int p = 0; p < 4; p++) for (int a = 8'h40; a <= 8'h46; a++) cfg_read(p, a, v);
       s = rnd();
@@ -1378,6 +1433,7 @@ package ring_stop_tb_pkg;
       end
 
       // refused addresses, and requests with errors
+      phase("refused addresses, and requests with errors");
       for (int i = 0; i < 7; i++) begin
         int bad [7] = '{8'h05, 8'h3f, 8'h47, 8'h7f, 8'h80, 8'hc1, 8'hff};
         int a;
@@ -1403,6 +1459,7 @@ package ring_stop_tb_pkg;
       cfg_read(-1, 8'h03, v);
 
       // clockwise and counter-clockwise requests in one cycle, and responses to this stop
+      phase("clockwise and counter-clockwise requests in one cycle, and responses to this stop");
       begin
         beat_s a;
         beat_s b;
@@ -1420,19 +1477,20 @@ package ring_stop_tb_pkg;
         b.src_stop = 4'((sid + 6) % STOPS);
         b.cfg_seq = 4'd15;
         b = with_check(b);
-        inject_beat(CW, a, t);
-        inject_beat(CCW, b, t);
+        void'(inject_beat(CW, a, t));
+        void'(inject_beat(CCW, b, t));
         a.src_stop = 4'(sid);
         a.cfg_seq = 4'd13;
-        inject_beat(CW, a, t + 10);
+        void'(inject_beat(CW, a, t + 10));
         b.kind = 2'(KIND_CFG_RSP);
         b.src_stop = 4'((sid + 2) % STOPS);
-        inject_beat(CCW, b, t + 11);
+        void'(inject_beat(CCW, b, t + 11));
         wait_cycles(150);
         model.results.delete();
       end
 
       // answers to every hop
+      phase("answers to every hop");
       for (int h = 1; h < STOPS; h++) begin
         beat_s a;
         a = '0;
@@ -1444,12 +1502,13 @@ package ring_stop_tb_pkg;
         a.src_stop = 4'((sid + h) % STOPS);
         a.cfg_seq = 4'(h);
         a = with_check(a);
-        inject_beat(h % 2, a, E + h);
+        void'(inject_beat(h % 2, a, E + h));
       end
       wait_cycles(100);
       model.results.delete();
 
       // writes during traffic
+      phase("writes during traffic");
       for (int p = 0; p < 4; p++) cfg_write(p, 8'h41, 32'(model.sl[p].te));
       code_w = '{10, 10, 30, 50};
       rdelay_lo = 20;
@@ -1478,6 +1537,7 @@ package ring_stop_tb_pkg;
     endtask
 
     task run_resets();
+      int first_ids [3];
       logic [15:0] old_tags [$];
       logic [31:0] v;
       int k;
@@ -1499,15 +1559,19 @@ package ring_stop_tb_pkg;
       wait_cycles(300);
 
       // rst_n alone in mid-traffic, with core 2 between the beats of a line
+      phase("rst_n alone in mid-traffic, with core 2 between the beats of a line");
       eg_hold_b1[2] = 1;
       eg_mode[2] = 1;
       while (!(eg_busy[2] && eg_bi[2] == 1)) @(tick);
       wait_cycles(2);
       for (int p = 0; p < 4; p++) for (int ln = 0; ln < 64; ln++) if (txn[p][ln].active) old_tags.push_back(txn[p][ln].tag);
       rst_n_req = 0;
-      wait_cycles(3);
+      wait_cycles(1);
+      k = E + 45;
+
+      // beats addressed to this stop while it is in reset
       for (int p = 0; p < 4; p++) begin
-        inject_beat(p % 2, data_beat({4'(model.sl[p].gen), 4'(sid), 2'(p), 6'(urange(0, 63))}, 0, other_stop(), 0), E);
+        void'(inject_beat(p % 2, data_beat(mk_tag(model.sl[p].gen, sid, p, urange(0, 63)), 0, other_stop(), 0), E + 4));
       end
       a = '0;
       a.valid = 1'b1;
@@ -1516,18 +1580,19 @@ package ring_stop_tb_pkg;
       a.src_stop = 4'(other_stop());
       a.cfg_addr = 8'h04;
       a = with_check(a);
-      inject_beat(CW, a, E + 4);
-      wait_cycles(30);
+      void'(inject_beat(CW, a, E + 6));
 
-      // an access in the first cycle after the reset ends
-      k = E + 8;
+      // an access in the first cycle after the reset ends, queued ahead so
+      // that the bench's ring keeps the slots free
       a.cfg_seq = 4'd9;
       a = with_check(a);
-      inject_beat(CW, a, k - 1);
+      first_ids[0] = inject_beat(CW, a, k - 1);
       a.cfg_seq = 4'd10;
       a = with_check(a);
-      inject_beat(CCW, a, k);
-      inject_beat(CW, data_beat({4'(model.sl[0].gen + 1), 4'(sid), 2'd0, 6'd0}, 0, other_stop(), 0), k);
+      first_ids[1] = inject_beat(CW, a, k);
+      first_ids[2] = inject_beat(CCW, data_beat(mk_tag(model.sl[1].gen + 1, sid, 1, 0), 0, other_stop(), 0), k);
+      wait_cycles(30);
+      phase("an access in the first cycle after the reset ends");
       while (E < k - 1) @(tick);
       rst_n_req = 1;
       for (int p = 0; p < 4; p++) begin
@@ -1539,10 +1604,15 @@ package ring_stop_tb_pkg;
       queue_resp(old_tags.size() > 0 ? old_tags[0] : 16'h0, 3, 0, k + 1);
 
       // stale arrivals in the drain window
+      phase("stale arrivals in the drain window");
+      wait_cycles(4);
+      expect_arrival(first_ids[0], k - 1, "request in the last reset cycle");
+      expect_arrival(first_ids[1], k, "request in the first cycle after reset");
+      expect_arrival(first_ids[2], k, "data beat in the first cycle after reset");
       wait_cycles(60);
       for (int i = 0; i < old_tags.size() && i < 8; i++) begin
         queue_resp(old_tags[i], 2, i % 2, E + 2 * i);
-        inject_beat(i % 2, data_beat(old_tags[i], 0, other_stop(), 0), E + 3 * i);
+        void'(inject_beat(i % 2, data_beat(old_tags[i], 0, other_stop(), 0), E + 3 * i));
       end
       wait_cycles(100);
       for (int p = 0; p < 4; p++) cfg_read(p, 8'h43, v);
@@ -1550,6 +1620,7 @@ package ring_stop_tb_pkg;
       wait_cycles(20);
 
       // stale generation after the window, on lines that are in use again
+      phase("stale generation after the window, on lines that are in use again");
       auto_resp = 0;
       wait_cycles(10);
       for (int p = 0; p < 4; p++) begin
@@ -1559,7 +1630,7 @@ package ring_stop_tb_pkg;
             logic [15:0] st;
             st = txn[p][ln].tag;
             st[15:12] = st[15:12] - 4'd1;
-            inject_beat(ln % 2, data_beat(st, 0, other_stop(), 0), E + ln);
+            void'(inject_beat(ln % 2, data_beat(st, 0, other_stop(), 0), E + ln));
             queue_resp(st, 3, ln % 2, E + 5 + ln);
           end
         end
@@ -1569,6 +1640,7 @@ package ring_stop_tb_pkg;
       for (int p = 0; p < 4; p++) cfg_read(p, 8'h43, v);
 
       // ring_rst_n alone in mid-traffic; lost beats keep their entries
+      phase("ring_rst_n alone in mid-traffic; lost beats keep their entries");
       auto_resp = 1;
       traffic(4'hf, 2, 2);
       wait_cycles(200);
@@ -1578,15 +1650,18 @@ package ring_stop_tb_pkg;
       end
       wait_cycles(10);
       resp_hold = 1;
+      lose_to_me = 1;
+      wait_cycles(6);
       ring_rst_n_req = 0;
       wait_cycles(8);
       k = E + 3;
       a.cfg_seq = 4'd11;
       a.cfg_addr = 8'h40;
       a = with_check(a);
-      inject_beat(CW, a, k + 1);
+      void'(inject_beat(CW, a, k + 1));
       ring_rst_n_req = 1;
       while (E < k) @(tick);
+      lose_to_me = 0;
       for (int p = 0; p < 4; p++) eg_mode[p] = 1;
       wait_cycles(6);
       resp_hold = 0;
@@ -1611,6 +1686,7 @@ package ring_stop_tb_pkg;
       for (int p = 0; p < 4; p++) cfg_read(p, 8'h42, v);
 
       // the next rst_n clears the entries left waiting
+      phase("the next rst_n clears the entries left waiting");
       rst_n_req = 0;
       wait_cycles(20);
       rst_n_req = 1;
@@ -1643,7 +1719,7 @@ package ring_stop_tb_pkg;
       wait_cycles(6);
       rst_n_req = 1;
       for (int p = 0; p < 4; p++) tag_mode[p] = 1;
-      for (int p = 0; p < 4; p++) inject_beat(p % 2, data_beat({4'(model.sl[p].gen), 4'(sid), 2'(p), 6'd1}, 0, other_stop(), 0), E + 5);
+      for (int p = 0; p < 4; p++) void'(inject_beat(p % 2, data_beat({4'(model.sl[p].gen), 4'(sid), 2'(p), 6'd1}, 0, other_stop(), 0), E + 5));
       wait_cycles(20);
       mbist_start_req = 1;
       wait_cycles(1);
@@ -1686,23 +1762,32 @@ package ring_stop_tb_pkg;
       default_policy();
 
       // every slot full of traffic for other stops
+      phase("every slot full of traffic for other stops");
       saturate = 1;
       wait_cycles(60);
-      for (int p = 0; p < 4; p++) eg_period[p] = 90;
+      for (int p = 0; p < 4; p++) begin
+        eg_period[p] = 360;
+        eg_next[p] = E + 90 * p;
+      end
       traffic(4'hf, 0, 2);
       wait_cycles(700);
       cfg_read(-1, 8'h02, v);
       cfg_write(-1, 8'h01, 32'd12);
       wait_cycles(400);
-      cfg_write(-1, 8'h01, 32'd0);
-      wait_cycles(200);
-      cfg_write(-1, 8'h01, 32'd32);
+
+      // RESERVE_WAIT 0 never reserves; the answers wait for the next reservation
+      phase("RESERVE_WAIT 0 never reserves");
+      cfg_send(1, -1, 8'h01, 32'd0, 0);
       wait_cycles(300);
+      cfg_send(1, -1, 8'h01, 32'd32, 0);
+      wait_cycles(400);
       all_quiet();
       saturate = 0;
-      wait_cycles(200);
+      wait_cycles(300);
+      model.results.delete();
 
       // other stops' reservations on passing and extracted beats
+      phase("other stops' reservations on passing and extracted beats");
       env_res_pct = 5;
       fill_pct = 40;
       code_w = '{0, 10, 20, 70};
@@ -1736,14 +1821,14 @@ package ring_stop_tb_pkg;
         // outer channel at R1 in cycle c, inner channel at R2 in cycle c
         int c;
         c = t + 2 * i;
-        inject_beat(outer, data_beat(tags[i], 0, other_stop(), 0), c);
-        inject_beat(outer, data_beat(tags[i + 1], 0, other_stop(), 0), c + 1);
-        inject_beat(outer, data_beat(tags[i], 1, other_stop(), 0), c + 2);
-        inject_beat(outer, data_beat(tags[i + 1], 1, other_stop(), 0), c + 3);
-        inject_beat(inner, data_beat(tags[i + 2], 0, other_stop(), 0), c - 1);
-        inject_beat(inner, data_beat(tags[i + 3], 0, other_stop(), 0), c);
-        inject_beat(inner, data_beat(tags[i + 2], 1, other_stop(), 0), c + 1);
-        inject_beat(inner, data_beat(tags[i + 3], 1, other_stop(), 0), c + 2);
+        void'(inject_beat(outer, data_beat(tags[i], 0, other_stop(), 0), c));
+        void'(inject_beat(outer, data_beat(tags[i + 1], 0, other_stop(), 0), c + 1));
+        void'(inject_beat(outer, data_beat(tags[i], 1, other_stop(), 0), c + 2));
+        void'(inject_beat(outer, data_beat(tags[i + 1], 1, other_stop(), 0), c + 3));
+        void'(inject_beat(inner, data_beat(tags[i + 2], 0, other_stop(), 0), c - 1));
+        void'(inject_beat(inner, data_beat(tags[i + 3], 0, other_stop(), 0), c));
+        void'(inject_beat(inner, data_beat(tags[i + 2], 1, other_stop(), 0), c + 1));
+        void'(inject_beat(inner, data_beat(tags[i + 3], 1, other_stop(), 0), c + 2));
       end
       foreach (tags[i]) wait_got(p, tags[i], 1500);
       wait_cycles(W_BEAT);
@@ -1787,6 +1872,7 @@ package ring_stop_tb_pkg;
       wait_cycles(800);
 
       // every core stalls at once
+      phase("every core stalls at once");
       for (int q = 0; q < 4; q++) ing_mode[q] = 2;
       wait_cycles(150);
       for (int q = 0; q < 4; q++) ing_mode[q] = 1;
@@ -1795,6 +1881,7 @@ package ring_stop_tb_pkg;
       drain(3000);
 
       // all 64 lines held by deliveries the core does not take
+      phase("all 64 lines held by deliveries the core does not take");
       p = 0;
       ing_mode[p] = 2;
       code_w = '{0, 0, 0, 100};
