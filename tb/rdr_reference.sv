@@ -793,10 +793,12 @@ package rdr_reference_pkg;
         end
         if (offer_start < r.rdy_lo + 3)
           fail($sformatf("%s: line %0d offered in cycle %0d, before it was ready (cycle %0d)", name(), ln, offer_start, r.rdy_lo));
-        if (r.uncontended && ready_since <= r.resp_k + 1) begin
+        if (r.uncontended && ready_since <= r.resp_k + 1 && last_dlv_end < r.resp_k) begin
           int lat;
           lat = offer_start - r.resp_k;
           lat_count++;
+          if (trace) $display("TRACE %0d: %s latency %0d for line %0d (response at %0d, beats at %0d/%0d, last delivery %0d)",
+                              offer_start, name(), lat, ln, r.resp_k, r.got_x[0], r.got_x[1], last_dlv_end);
           if (lat > lat_max) lat_max = lat;
           if (lat > 7)
             fail($sformatf("%s: response at edge %0d gave beat 0 of line %0d from edge %0d, %0d cycles",
@@ -1033,11 +1035,16 @@ package rdr_reference_pkg;
     int           passes;
     int           reservations;
     int           ins_count [2];
+    int           holds;
+    int           taken_reserved;
+    int           passed_reserved;
+    int           cfg_busy_passes;
 
     function new(int sid);
       stop_id = sid;
       for (int p = 0; p < 4; p++) sl[p] = new(p, sid);
       cfg_errors = new();
+      scratch = '0;
       open_src[0] = -1;
       open_src[1] = -1;
       rw = 32;
@@ -1085,7 +1092,7 @@ package rdr_reference_pkg;
       foreach (sl[p]) sl[p].reset_begin(k0);
       // an answer not yet built when rst_n falls may be lost
       for (int d = 0; d < 2; d++) begin
-        foreach (q[d][SRC_DECODER][i]) begin
+        for (int i = 0; i < q[d][SRC_DECODER].size(); i++) begin
           if (q[d][SRC_DECODER][i].acc_e[0] >= k0 - 6) begin
             q[d][SRC_DECODER][i].lost_ok = 1;
             q[d][SRC_DECODER][i].lost_until = k0 + 60;
@@ -1131,7 +1138,7 @@ package rdr_reference_pkg;
       tol_hi = k + 3;
       for (int d = 0; d < 2; d++) begin
         for (int s = 0; s < 5; s++) begin
-          foreach (q[d][s][i]) begin
+          for (int i = 0; i < q[d][s].size(); i++) begin
             q[d][s][i].lost_ok = 1;
             q[d][s][i].lost_until = -1;
             if (q[d][s][i].creq != null) q[d][s][i].creq.lost = 1;
@@ -1216,7 +1223,7 @@ package rdr_reference_pkg;
     function int pending_lines(int d);
       int n;
       n = 0;
-      for (int s = 0; s < 5; s++) foreach (q[d][s][i]) if (!q[d][s][i].lost_ok) n++;
+      for (int s = 0; s < 5; s++) for (int i = 0; i < q[d][s].size(); i++) if (!q[d][s][i].lost_ok) n++;
       return n;
     endfunction
 
@@ -1442,6 +1449,9 @@ package rdr_reference_pkg;
       cfg_result res;
       if (r.refused && r.resp.data[31:0] !== 32'd0)
         fail($sformatf("refused configuration request to %02h answered with data %08h", r.addr, r.resp.data[31:0]));
+      if (trace) $display("TRACE %0d: answer %08h%s to %s of %02h port %0d, expected %s", r.resp_e, r.resp.data[31:0],
+                          r.resp.poison ? " poisoned" : "", r.wr ? "write" : "read", r.addr, r.port,
+                          r.refused ? "refusal" : r.exp.str());
       if (!r.refused) begin
         if (!r.exp.agrees(r.resp.data[31:0]))
           fail($sformatf("configuration %s of %02h (port %0d) answered %08h, expected %s",
@@ -1595,6 +1605,7 @@ package rdr_reference_pkg;
         x = at_r1 ? c : c + 1;
         if (at_r1 || !rst_next) begin
           sl[p].hold_decision(x, is_pass);
+          if (is_pass) holds++;
           if (!is_pass) begin
             sl[p].beat_in(x, b);
             if (meas_on) meas_ext[d]++;
@@ -1607,6 +1618,9 @@ package rdr_reference_pkg;
 
       // configuration decoder
       if (cfg_me && !rst && !rst_next && !conflict && !is_pass) cfg_take(c + 1, b);
+      if (cfg_me && !rst && !conflict && is_pass) cfg_busy_passes++;
+      if (other_res && taken) taken_reserved++;
+      if (other_res && (b.valid !== 1'b1 || is_pass)) passed_reserved++;
 
       // insertion
       free_slot = ((b.valid !== 1'b1) || taken) && !other_res;

@@ -1800,13 +1800,30 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
-    // beats 0,0,1,1 on both rx channels of one slice, in phase
-    task burst(int p, int nlines, bit stall);
+    // beats 0,0,1,1 on both rx channels of one slice, in phase, while queued
+    // deliveries take bank cycles for their reads
+    task burst(int p, int nlines, int nqueued);
       logic [15:0] tags [$];
+      logic [15:0] early [$];
       int t;
       int outer;
       int inner;
       auto_resp = 0;
+
+      // deliveries held back by the core
+      ing_mode[p] = 2;
+      for (int i = 0; i < nqueued; i++) begin
+        logic [15:0] tg;
+        get_tag(p, tg);
+        early.push_back(tg);
+        void'(inject_beat(i % 2, data_beat(tg, 0, other_stop(), 0), E));
+        void'(inject_beat(i % 2, data_beat(tg, 1, other_stop(), 0), E));
+      end
+      foreach (early[i]) wait_got(p, early[i], 1500);
+      wait_cycles(W_BEAT);
+      foreach (early[i]) queue_resp(early[i], 3, i % 2, E + 1 + i / 2);
+
+      // the burst
       tags.delete();
       for (int i = 0; i < nlines; i++) begin
         logic [15:0] tg;
@@ -1815,12 +1832,11 @@ package ring_stop_tb_pkg;
       end
       outer = takes_at_r1(p, CW) ? CW : CCW;
       inner = 1 - outer;
-      t = E + 10;
-      if (stall) ing_mode[p] = 2;
+      t = E + 40;
       for (int i = 0; i < nlines; i += 4) begin
         // outer channel at R1 in cycle c, inner channel at R2 in cycle c
         int c;
-        c = t + 2 * i;
+        c = t + i;
         void'(inject_beat(outer, data_beat(tags[i], 0, other_stop(), 0), c));
         void'(inject_beat(outer, data_beat(tags[i + 1], 0, other_stop(), 0), c + 1));
         void'(inject_beat(outer, data_beat(tags[i], 1, other_stop(), 0), c + 2));
@@ -1830,23 +1846,28 @@ package ring_stop_tb_pkg;
         void'(inject_beat(inner, data_beat(tags[i + 2], 1, other_stop(), 0), c + 1));
         void'(inject_beat(inner, data_beat(tags[i + 3], 1, other_stop(), 0), c + 2));
       end
+      while (E < t - 2) @(tick);
+      ing_mode[p] = 0;
       foreach (tags[i]) wait_got(p, tags[i], 1500);
       wait_cycles(W_BEAT);
       foreach (tags[i]) queue_resp(tags[i], 3, i % 2, E + 1 + i / 2);
-      wait_cycles(40);
-      ing_mode[p] = 0;
       foreach (tags[i]) wait_free(p, tags[i][5:0], 1500);
     endtask
 
     task run_same_bank();
+      int h0;
       power_up();
       setup();
       default_policy();
       sram_mark();
-      burst(0, 32, 0);
-      burst(3, 32, 0);
-      burst(1, 24, 1);
-      burst(2, 24, 0);
+      for (int i = 0; i < 4; i++) begin
+        int p;
+        p = (i * 3) % 4;
+        h0 = model.holds;
+        burst(p, 16, 14);
+        $display("same_bank: port %0d, %0d beats left on the ring by rx_hold", p, model.holds - h0);
+      end
+      if (model.holds == 0) fail("the aligned bursts never raised rx_hold");
       wait_cycles(20);
       sram_check("same_bank", 1);
       closing_probe();
@@ -1914,6 +1935,9 @@ package ring_stop_tb_pkg;
       done = 1;
       if (n_errors == 0 && model.cresp_latency_count() == 0) fail("no uncontended response was measured");
       if (n_errors == 0 && model.passes == 0) fail("no beat passed through the stop");
+      $display("activity: %0d insertions, %0d beats held on the ring, %0d reservations made, %0d slots reserved by other stops passed and %0d emptied, %0d requests left to a busy decoder",
+               model.ins_count[0] + model.ins_count[1], model.holds, model.reservations, model.passed_reserved,
+               model.taken_reserved, model.cfg_busy_passes);
       $display("FIGURE cresp_to_ingress_cycles %0d", model.cresp_latency_max());
       $display("FIGURE ring_transit_cycles %0d", model.transit_max);
       $display("FIGURE cycles %0d", E);
