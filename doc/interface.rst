@@ -407,7 +407,7 @@ buffer of two lines accepts up to two beats a cycle, from two different
 slices or from a slice and the configuration decoder. A four-beat head buffer
 feeds the insertion. Beats go straight from the write buffer to the head
 buffer whenever the next beat in queue order is still in the write buffer,
-so a line never has one beat bypassed and the other in the SRAM. Otherwise the
+so no line waits for a write of its own beat. Otherwise the
 write buffer writes only the bank that the head buffer's read is not using,
 so the queue sustains one write and one read a cycle. An arbiter grants whole lines
 round robin among the four slices and the configuration decoder, and moves to
