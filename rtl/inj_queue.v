@@ -381,9 +381,12 @@ module inj_queue (
   // Each entry keeps a flag for busy and holding the fetch line, so the
   // slot compare stays off the grant path.
   reg  [1:0] entry_at_fetch;
-  wire [5:0] fetch_slot_next;
+  wire       alloc_at_fetch;
+  wire       alloc_at_after;
 
-  assign fetch_slot_next = (fetch & fetch_last) ? fetch_slot_after : fetch_slot;
+  // compares ahead of the late fetch decision
+  assign alloc_at_fetch = (alloc_slot == fetch_slot);
+  assign alloc_at_after = (alloc_slot == fetch_slot_after);
 
   generate
     for (i = 0; i < 2; i = i + 1) begin : g_at_fetch
@@ -391,7 +394,7 @@ module inj_queue (
         if (!ring_reset_n) begin
           entry_at_fetch[i] <= 1'b0;
         end else if (grant && (grant_entry == i)) begin
-          entry_at_fetch[i] <= (alloc_slot == fetch_slot_next);
+          entry_at_fetch[i] <= (fetch & fetch_last) ? alloc_at_after : alloc_at_fetch;
         end else if (entry_frees[i]) begin
           entry_at_fetch[i] <= 1'b0;
         end else if (fetch && fetch_last) begin
