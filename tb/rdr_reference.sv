@@ -597,8 +597,7 @@ package rdr_reference_pkg;
         fail($sformatf("%s: tag %04h granted for line %0d, which is in use", name(), tag, ln));
       for (int l = 0; l < ln; l++) begin
         if (lines[l].state == L_FREE && lines[l].free_hi + GRANT_SLACK <= e) begin
-          fail($sformatf("%s: tag %04h granted line %0d while line %0d was free since edge %0d",
-                         name(), tag, ln, l, lines[l].free_hi));
+          fail($sformatf("%s: tag %04h granted line %0d while line %0d was free", name(), tag, ln, l));
           break;
         end
       end

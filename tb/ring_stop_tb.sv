@@ -1152,11 +1152,19 @@ package ring_stop_tb_pkg;
       $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
       $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
       for (int d = 0; d < 2; d++) begin
-        real gb;
+        real   gb;
+        string dname;
+        string fname;
+        if (d == CW) begin
+          dname = "clockwise";
+          fname = "ring_cw_gbytes_per_s";
+        end else begin
+          dname = "counter-clockwise";
+          fname = "ring_ccw_gbytes_per_s";
+        end
         gb = 32.0 * real'(imin(model.meas_ext[d], model.meas_ins[d])) / real'(n) / period_ns;
-        $display("workload %s: %0d beats extracted, %0d inserted in %0d cycles",
-                 d == CW ? "clockwise" : "counter-clockwise", model.meas_ext[d], model.meas_ins[d], n);
-        $display("FIGURE %s %0.2f", d == CW ? "ring_cw_gbytes_per_s" : "ring_ccw_gbytes_per_s", gb);
+        $display("workload %s: %0d beats extracted, %0d inserted in %0d cycles", dname, model.meas_ext[d], model.meas_ins[d], n);
+        $display("FIGURE %s %0.2f", fname, gb);
       end
       drain(3000);
       sram_check("workload", 0);
