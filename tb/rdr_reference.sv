@@ -91,6 +91,11 @@ package rdr_reference_pkg;
     if (n_errors <= 20) $display("ERROR edge %0d: %s", now_edge, msg);
   endfunction
 
+  function automatic int lowest_set(logic [255:0] v);
+    for (int i = 0; i < 256; i++) if (v[i] !== 1'b0) return i;
+    return -1;
+  endfunction
+
   function automatic int imax(int a, int b);
     return (a > b) ? a : b;
   endfunction
@@ -815,8 +820,8 @@ package rdr_reference_pkg;
         ecc_unc.add(offer_start - 6, e, 0);
       end else begin
         if (data !== exp)
-          fail($sformatf("%s: line %0d beat %0d data %h..%08h, expected %h..%08h", name(), ln, bi,
-                         data[255:224], data[31:0], exp[255:224], exp[31:0]));
+          fail($sformatf("%s: line %0d beat %0d data differs from the corrected beat in %0d bits, the lowest bit %0d",
+                         name(), ln, bi, $countones(data ^ exp), lowest_set(data ^ exp)));
         if (poison !== r.got_beat[bi].poison)
           fail($sformatf("%s: line %0d beat %0d poison %0b, expected %0b", name(), ln, bi, poison, r.got_beat[bi].poison));
         if (corrected) ecc_corr.add(offer_start - 6, e, check_only);
@@ -1664,6 +1669,8 @@ package rdr_reference_pkg;
           since = imax(last_ins[d], oldest_accept(d));
           if (rw_at(r2c, 1) == 0)
             fail($sformatf("dir %0d: reservation made with RESERVE_WAIT 0", d));
+          else if (oldest_accept(d) == INF)
+            fail($sformatf("dir %0d: reservation made with nothing queued in that direction", d));
           else if (r2c - since < rwmin - 2)
             fail($sformatf("dir %0d: reservation in cycle %0d, only %0d cycles after the head could start waiting (RESERVE_WAIT %0d)",
                            d, r2c, r2c - since, rwmin));
