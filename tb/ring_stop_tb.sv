@@ -881,6 +881,11 @@ package ring_stop_tb_pkg;
       end
       if (err == 2) b = add_error(b, 3);
       if (err == 3) b = add_error(b, 2);
+      if (err == 4) begin
+        int i;
+        i = urange(128, 255);
+        b.data[i] = ~b.data[i];
+      end
       return b;
     endfunction
 
@@ -1296,6 +1301,30 @@ package ring_stop_tb_pkg;
         wait_free(p, ta[5:0], 300);
       end
 
+      // four deliveries queued in one cycle: two responses and two last beats
+      phase("four deliveries queued in one cycle: two responses and two last beats");
+      for (int delta = -4; delta <= 2; delta++) begin
+        logic [15:0] t4 [4];
+        int p;
+        int outer;
+        p = (delta + 8) % 4;
+        outer = takes_at_r1(p, CW) ? CW : CCW;
+        for (int i = 0; i < 4; i++) get_tag(p, t4[i]);
+        for (int i = 0; i < 4; i++) void'(inject_beat(i % 2, data_beat(t4[i], 0, other_stop(), 0), E));
+        for (int i = 0; i < 2; i++) void'(inject_beat(i % 2, data_beat(t4[i], 1, other_stop(), 0), E));
+        wait_got(p, t4[0], 300);
+        wait_got(p, t4[1], 300);
+        wait_cycles(W_BEAT);
+        queue_resp(t4[2], 3, 0, E + 1);
+        queue_resp(t4[3], 3, 1, E + 1);
+        t = E + 40;
+        void'(inject_beat(outer, data_beat(t4[2], 1, other_stop(), 0), t));
+        void'(inject_beat(1 - outer, data_beat(t4[3], 1, other_stop(), 0), t - 1));
+        queue_resp(t4[0], 3, 0, t + 2 + delta);
+        queue_resp(t4[1], 3, 1, t + 2 + delta);
+        for (int i = 0; i < 4; i++) wait_free(p, t4[i][5:0], 300);
+      end
+
       // drops: no entry, a second response, a wrong generation, a repeated beat
       phase("drops: no entry, a second response, a wrong generation, a repeated beat");
       for (int p = 0; p < 4; p++) begin
@@ -1456,6 +1485,10 @@ package ring_stop_tb_pkg;
       if (v !== 32'hcafe_0001) fail($sformatf("SCRATCH %08h after a corrected write", v));
       cfg_access(1, -1, 8'h04, 32'hcafe_0002, 3, v, poison);
       if (poison) fail("write with a check-bit error refused");
+      for (int i = 0; i < 3; i++) begin
+        cfg_access(0, urange(0, 3), 8'h41, 32'd0, 4, v, poison);
+        if (poison) fail("read with one error in the upper data half refused");
+      end
       cfg_access(1, -1, 8'h04, 32'hdead_0003, 2, v, poison);
       if (!poison) fail("write with a double error answered without poison");
       cfg_read(-1, 8'h04, v);
@@ -1693,8 +1726,12 @@ package ring_stop_tb_pkg;
       pool[CCW].delete();
       for (int p = 0; p < 4; p++) cfg_read(p, 8'h42, v);
 
-      // the next rst_n clears the entries left waiting
-      phase("the next rst_n clears the entries left waiting");
+      // the next rst_n clears the entries left waiting, and the registers of idle slices
+      phase("the next rst_n clears the entries left waiting, and the registers of idle slices");
+      for (int p = 0; p < 4; p++) cfg_write(p, 8'h41, 32'(5 + p));
+      cfg_write(-1, 8'h01, 32'd9);
+      cfg_write(-1, 8'h04, 32'h5a5a_0001);
+      wait_cycles(60);
       rst_n_req = 0;
       wait_cycles(20);
       rst_n_req = 1;
@@ -1703,7 +1740,11 @@ package ring_stop_tb_pkg;
       for (int p = 0; p < 4; p++) begin
         cfg_read(p, 8'h42, v);
         if (v !== 32'd0) fail($sformatf("port %0d: OCCUPANCY %08h after rst_n", p, v));
+        cfg_read(p, 8'h41, v);
+        cfg_read(p, 8'h43, v);
       end
+      cfg_read(-1, 8'h01, v);
+      cfg_read(-1, 8'h04, v);
       drain(2000);
       closing_probe();
     endtask
@@ -1729,6 +1770,10 @@ package ring_stop_tb_pkg;
       for (int p = 0; p < 4; p++) tag_mode[p] = 1;
       for (int p = 0; p < 4; p++) void'(inject_beat(p % 2, data_beat({4'(model.sl[p].gen), 4'(sid), 2'(p), 6'd1}, 0, other_stop(), 0), E + 5));
       wait_cycles(20);
+      t0 = E;
+      while (model.egress_pending() > 0 && E < t0 + 2000) @(tick);
+      wait_cycles(4);
+      sram_mark();
       mbist_start_req = 1;
       wait_cycles(1);
       mbist_start_req = 0;
@@ -1741,6 +1786,13 @@ package ring_stop_tb_pkg;
         end
       end
       $display("mbist: done after %0d cycles, fail %0b", E - t0, o_mbist_fail);
+
+      // March C- makes ten accesses to each of the 64 words, five writes and five reads
+      if (sram_activity_pkg::writes_64x256 - base_w256 != 12 * 320 || sram_activity_pkg::reads_64x256 - base_r256 != 12 * 320
+          || sram_activity_pkg::writes_64x21 - base_w21 != 12 * 320 || sram_activity_pkg::reads_64x21 - base_r21 != 12 * 320)
+        fail($sformatf("memory test made %0d writes and %0d reads of the 64x256 macros, %0d and %0d of the 64x21, expected %0d each",
+                       sram_activity_pkg::writes_64x256 - base_w256, sram_activity_pkg::reads_64x256 - base_r256,
+                       sram_activity_pkg::writes_64x21 - base_w21, sram_activity_pkg::reads_64x21 - base_r21, 12 * 320));
       if (o_mbist_fail !== 1'b0) fail("memory test reports a fault");
       wait_cycles(20);
       if (o_mbist_done !== 1'b1) fail("mbist_done fell before rst_n");
@@ -1790,6 +1842,23 @@ package ring_stop_tb_pkg;
       cfg_send(1, -1, 8'h01, 32'd32, 0);
       wait_cycles(400);
       all_quiet();
+
+      // a deep queue in the SRAMs, built behind the saturation and then released
+      phase("a deep queue built behind the saturation and then released");
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 10; i++) begin
+          line_t l;
+          l.b0.data = fresh_data();
+          l.b1.data = fresh_data();
+          l.b0.poison = 0;
+          l.b1.poison = 0;
+          eg_script[p].push_back(l);
+          eg_script_tag[p].push_back(egress_tag_for(p));
+        end
+        eg_mode[p] = 3;
+      end
+      wait_cycles(150);
+      cfg_send(0, -1, 8'h02, 32'd0, 0);
       saturate = 0;
       wait_cycles(300);
       model.results.delete();
@@ -1909,26 +1978,31 @@ package ring_stop_tb_pkg;
       all_quiet();
       drain(3000);
 
-      // all 64 lines held by deliveries the core does not take
-      phase("all 64 lines held by deliveries the core does not take");
-      p = 0;
-      ing_mode[p] = 2;
+      // all 64 lines held by deliveries the cores do not take
+      phase("all 64 lines held by deliveries the cores do not take");
       code_w = '{0, 0, 0, 100};
-      tag_mode[p] = 1;
       auto_resp = 1;
+      for (int q = 0; q < 4; q++) begin
+        ing_mode[q] = 2;
+        tag_mode[q] = 1;
+      end
       t0 = E;
-      while (model.sl[p].lines_in_use() < 64) begin
-        @(tick);
-        if (E > t0 + 3000) begin
-          fail("port 0: receive-buffer lines never all in use");
-          break;
+      for (int q = 0; q < 4; q++) begin
+        while (model.sl[q].lines_in_use() < 64) begin
+          @(tick);
+          if (E > t0 + 4000) begin
+            fail($sformatf("port %0d: receive-buffer lines never all in use", q));
+            break;
+          end
         end
       end
       wait_cycles(60);
-      cfg_read(p, 8'h42, v);
-      tag_mode[p] = 0;
+      for (int q = 0; q < 4; q++) begin
+        cfg_read(q, 8'h42, v);
+        tag_mode[q] = 0;
+      end
       wait_cycles(10);
-      ing_mode[p] = 0;
+      for (int q = 0; q < 4; q++) ing_mode[q] = 0;
       drain(3000);
       sram_check("backpressure", 0);
       closing_probe();
