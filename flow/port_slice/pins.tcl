@@ -12,15 +12,15 @@ source $::env(FLOW_DIR)/port_slice/plan.tcl
 # Spine edge (y = 0)
 # ----------------------------------------------------------------------------
 
-# ring tap from R1, over the logic channel
+# Ring tap from R1, over the logic channel from its outer end. One pin
+# every fourth track leaves the top's spine room to turn the bus up to the
+# pins.
 set ports [ports_in_order {rx_outer_beat* rx_hold}]
-set start [expr {($channel_start + $channel_end - [pin_row_length [llength $ports] M5 2]) / 2}]
-place_pin_row $ports bottom M5 $start 2
+set end   [place_pin_row $ports bottom M5 [expr {$channel_start + 1.0}] 4]
 
-# outer edge response, beside it towards the outer end
+# outer edge response, beside it towards the inner end
 set ports [ports_in_order {cresp_outer_valid cresp_outer_code* cresp_outer_tag*}]
-set length [pin_row_length [llength $ports] M5 2]
-place_pin_row $ports bottom M5 [expr {$channel_start - 1.0 - $length}] 2
+place_pin_row $ports bottom M5 [expr {$end + 1.0}] 4
 
 # clock at the middle, the trunk's tap
 place_pin_row fab_clk bottom M5 [expr {$slice_width / 2}] 1

@@ -24,7 +24,7 @@ set out [file normalize [file dirname $::env(DEF)]/../../../../$::env(LEVEL)_pla
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 if {![info exists ::env(NO_ROUTE)]} {
-  global_route -allow_congestion -congestion_report_file ${out}_congestion.rpt -verbose
+  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file ${out}_congestion.rpt -verbose
 }
 
 save_image -width 1600 ${out}.png

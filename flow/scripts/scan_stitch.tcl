@@ -133,11 +133,15 @@ proc fresh_net {name} {
   return $net
 }
 
-# A placed buffer of the chain, near the cell or port that it serves.
+# A placed buffer of the chain, near the cell or port that it serves and
+# inside the core.
 proc chain_buffer {name input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $::scan_buffer $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::scan_buffer getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::scan_buffer getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
