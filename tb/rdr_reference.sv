@@ -66,10 +66,10 @@ package rdr_reference_pkg;
   localparam int REG_CFG_ERRORS    = 3;
   localparam int REG_SCRATCH       = 4;
 
-  // Timing slack for internal latencies that the specification leaves open:
-  // beat extraction to receive-buffer write, line release to grant, egress
-  // acceptance to the injection queue, and the window in which rx_hold
-  // can still reflect earlier extractions.
+  // Slack for latencies that the ports do not fix: beat extraction to the
+  // receive-buffer write, line release to grant, egress acceptance to the
+  // injection queue, the window in which rx_hold can still reflect earlier
+  // extractions, and the reservation's pipeline.
   localparam int W_BEAT        = 40;
   localparam int GRANT_SLACK   = 4;
   localparam int T_READY       = 12;
@@ -372,6 +372,11 @@ package rdr_reference_pkg;
     bit    uncontended;
     bit    started;
 
+    // the allocation before the current one, for reads whose window spans both
+    int    prev_alloc_e;
+    int    prev_ent_rel_hi;
+    int    prev_free_hi;
+
     function new();
       state = L_FREE;
       code = -1;
@@ -380,6 +385,9 @@ package rdr_reference_pkg;
       ent_rel_hi = -INF;
       free_lo = -INF;
       free_hi = -INF;
+      prev_alloc_e = -1;
+      prev_ent_rel_hi = -INF;
+      prev_free_hi = -INF;
     endfunction
   endclass
 
@@ -409,6 +417,7 @@ package rdr_reference_pkg;
     int           acc_beats;
     int           dlv_beats;
     int           drop_count;
+    bit           lines_left_waiting;
 
     // ingress port state
     bit           prev_valid;
@@ -527,6 +536,7 @@ package rdr_reference_pkg;
       end
       dq.delete();
       cur_line = -1;
+      lines_left_waiting = 0;
       drops.clear(k0, k0 + 2);
       ecc_corr.clear(k0, k0 + 2);
       ecc_unc.clear(k0, k0 + 2);
@@ -552,6 +562,7 @@ package rdr_reference_pkg;
     function void ring_reset();
       gen = 0;
       gen_known = 1;
+      foreach (lines[i]) if (lines[i].state == L_WAIT) lines_left_waiting = 1;
     endfunction
 
     function void learn_gen(int g, string where);
@@ -611,6 +622,10 @@ package rdr_reference_pkg;
         if (entries_min(c) >= lim)
           fail($sformatf("%s: tag %04h granted with %0d entries in use, limit %0d", name(), tag, entries_min(c), lim));
       end
+      if (trace) $display("TRACE %0d: %s grants line %0d", e, name(), ln);
+      lines[ln].prev_alloc_e = lines[ln].alloc_e;
+      lines[ln].prev_ent_rel_hi = lines[ln].ent_rel_hi;
+      lines[ln].prev_free_hi = lines[ln].free_hi;
       lines[ln].state = L_WAIT;
       lines[ln].tgen = int'(tag[15:12]);
       lines[ln].code = -1;
@@ -827,6 +842,7 @@ package rdr_reference_pkg;
         if (corrected) ecc_corr.add(offer_start - 6, e, check_only);
       end
       dlv_beats++;
+      if (trace) $display("TRACE %0d: %s delivers line %0d beat %0d", e, name(), ln, bi);
       if (bi == 1) begin
         r.state = L_FREE;
         r.free_lo = e;
@@ -900,9 +916,9 @@ package rdr_reference_pkg;
             r = lines[i];
             if (r.alloc_e < 0) continue;
             if (r.alloc_e <= x && r.ent_rel_lo > x + 5) lo++;
-            if (r.alloc_e <= x + 5 && r.ent_rel_hi > x) hi++;
+            if ((r.alloc_e <= x + 5 && r.ent_rel_hi > x) || (r.prev_alloc_e >= 0 && r.prev_ent_rel_hi > x)) hi++;
             if (r.alloc_e <= x && (r.state != L_FREE || r.free_lo > x + 5)) llo++;
-            if (r.alloc_e <= x + 5 && (r.state != L_FREE || r.free_hi > x)) lhi++;
+            if ((r.alloc_e <= x + 5 && (r.state != L_FREE || r.free_hi > x)) || (r.prev_alloc_e >= 0 && r.prev_free_hi > x)) lhi++;
           end
           e.field(0, 7, lo, hi);
           e.field(16, 7, llo, lhi);
@@ -987,6 +1003,7 @@ package rdr_reference_pkg;
     logic [31:0] data;
     bit          poison;
     int          e;
+    int          x;
   endclass
 
   class stop_ref;
@@ -1470,6 +1487,7 @@ package rdr_reference_pkg;
       res.data = r.resp.data[31:0];
       res.poison = r.resp.poison;
       res.e = r.resp_e;
+      res.x = r.x;
       results.push_back(res);
     endfunction
 

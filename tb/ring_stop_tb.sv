@@ -195,6 +195,7 @@ package ring_stop_tb_pkg;
 
     int           meas_from;
     int           meas_to;
+    int unsigned  trace_writes;
     int           cfg_seq_next;
 
     function new();
@@ -765,6 +766,11 @@ package ring_stop_tb_pkg;
         d_ring_in[d] = ring[d][(E - 33) & 63];
       end
 
+      if (trace && sram_activity_pkg::writes_64x256 != trace_writes) begin
+        $display("TRACE %0d: %0d SRAM writes", E, sram_activity_pkg::writes_64x256 - trace_writes);
+        trace_writes = sram_activity_pkg::writes_64x256;
+      end
+
       // model of the ring
       model.ring_in(E, d_ring_in[CW], d_ring_in[CCW], in_rst);
       if (started) begin
@@ -909,7 +915,8 @@ package ring_stop_tb_pkg;
       while (!got) begin
         @(tick);
         foreach (model.results[i]) begin
-          if (model.results[i].src_stop == src && model.results[i].src_port == srcp && model.results[i].seq == seq) begin
+          if (model.results[i].src_stop == src && model.results[i].src_port == srcp && model.results[i].seq == seq
+              && model.results[i].addr == addr && model.results[i].x > t0) begin
             rdata = model.results[i].data;
             poison = model.results[i].poison;
             model.results.delete(i);
@@ -1055,10 +1062,18 @@ package ring_stop_tb_pkg;
 
     // pass-through traffic for a while, then an uncontended delivery on every port
     task closing_probe();
+      logic [31:0] v;
       fill_pct = 30;
       wait_cycles(60);
       fill_pct = 0;
       for (int p = 0; p < 4; p++) probe(p);
+
+      // nothing may stay allocated once the stop is quiet
+      wait_cycles(20);
+      for (int p = 0; p < 4; p++) begin
+        cfg_read(p, 8'h42, v);
+        if (v !== 32'd0 && !model.sl[p].lines_left_waiting) fail($sformatf("port %0d: OCCUPANCY %08h when quiet", p, v));
+      end
     endtask
 
     task sram_mark();
@@ -1178,6 +1193,7 @@ package ring_stop_tb_pkg;
 
     task run_idle();
       logic [31:0] v;
+      bit poison;
       power_up();
       setup();
       default_policy();
@@ -1196,6 +1212,23 @@ package ring_stop_tb_pkg;
         cfg_read(p, 8'h42, v);
         if (v !== 32'd0) fail($sformatf("idle: OCCUPANCY of port %0d is %08h", p, v));
       end
+
+      // rst_n while every slice is idle still resets their registers
+      phase("rst_n while every slice is idle");
+      for (int p = 0; p < 4; p++) cfg_write(p, 8'h41, 32'(3 + p));
+      cfg_write(-1, 8'h01, 32'd7);
+      cfg_write(-1, 8'h04, 32'h0bad_cafe);
+      cfg_access(1, -1, 8'h3f, 32'd1, 0, v, poison);
+      wait_cycles(80);
+      rst_n_req = 0;
+      wait_cycles(10);
+      rst_n_req = 1;
+      wait_cycles(2);
+      setup();
+      for (int p = 0; p < 4; p++) cfg_read(p, 8'h41, v);
+      cfg_read(-1, 8'h01, v);
+      cfg_read(-1, 8'h03, v);
+      cfg_read(-1, 8'h04, v);
     endtask
 
     task run_one_port();
@@ -1303,25 +1336,33 @@ package ring_stop_tb_pkg;
 
       // four deliveries queued in one cycle: two responses and two last beats
       phase("four deliveries queued in one cycle: two responses and two last beats");
-      for (int delta = -4; delta <= 2; delta++) begin
+      for (int round = 0; round < 12; round++) begin
         logic [15:0] t4 [4];
         int p;
+        int delta;
         int outer;
-        p = (delta + 8) % 4;
+        p = round / 3;
+        delta = round % 3;
         outer = takes_at_r1(p, CW) ? CW : CCW;
         for (int i = 0; i < 4; i++) get_tag(p, t4[i]);
-        for (int i = 0; i < 4; i++) void'(inject_beat(i % 2, data_beat(t4[i], 0, other_stop(), 0), E));
+        for (int i = 0; i < 4; i++) void'(inject_beat(i % 2, data_beat(t4[i], (i == 2) ? 1 : 0, other_stop(), 0), E));
         for (int i = 0; i < 2; i++) void'(inject_beat(i % 2, data_beat(t4[i], 1, other_stop(), 0), E));
         wait_got(p, t4[0], 300);
         wait_got(p, t4[1], 300);
         wait_cycles(W_BEAT);
         queue_resp(t4[2], 3, 0, E + 1);
         queue_resp(t4[3], 3, 1, E + 1);
+
+        // the core holds the deliveries back, so no push can go straight to an empty head
+        ing_mode[p] = 2;
         t = E + 40;
-        void'(inject_beat(outer, data_beat(t4[2], 1, other_stop(), 0), t));
+        // the last beats go to different banks, so they can be written in one cycle
+        void'(inject_beat(outer, data_beat(t4[2], 0, other_stop(), 0), t));
         void'(inject_beat(1 - outer, data_beat(t4[3], 1, other_stop(), 0), t - 1));
         queue_resp(t4[0], 3, 0, t + 2 + delta);
         queue_resp(t4[1], 3, 1, t + 2 + delta);
+        while (E < t + 20) @(tick);
+        ing_mode[p] = 0;
         for (int i = 0; i < 4; i++) wait_free(p, t4[i][5:0], 300);
       end
 
@@ -1845,8 +1886,9 @@ package ring_stop_tb_pkg;
 
       // a deep queue in the SRAMs, built behind the saturation and then released
       phase("a deep queue built behind the saturation and then released");
+      saturate = 1;
       for (int p = 0; p < 4; p++) begin
-        for (int i = 0; i < 10; i++) begin
+        for (int i = 0; i < 16; i++) begin
           line_t l;
           l.b0.data = fresh_data();
           l.b1.data = fresh_data();
@@ -1858,6 +1900,7 @@ package ring_stop_tb_pkg;
         eg_mode[p] = 3;
       end
       wait_cycles(150);
+      $display("reservation: %0d and %0d lines queued behind the saturation", model.pending_lines(CW), model.pending_lines(CCW));
       cfg_send(0, -1, 8'h02, 32'd0, 0);
       saturate = 0;
       wait_cycles(300);
@@ -2005,6 +2048,19 @@ package ring_stop_tb_pkg;
       for (int q = 0; q < 4; q++) ing_mode[q] = 0;
       drain(3000);
       sram_check("backpressure", 0);
+
+      // a response and a beat for every free line are dropped and make no SRAM access
+      phase("a response and a beat for every free line are dropped");
+      sram_mark();
+      for (int q = 0; q < 4; q++) begin
+        for (int ln = 0; ln < 64; ln++) begin
+          queue_resp(mk_tag(model.sl[q].gen, sid, q, ln), urange(0, 3), ln % 2, E + 1);
+          void'(inject_beat((q + ln) % 2, data_beat(mk_tag(model.sl[q].gen, sid, q, ln), ln % 2, other_stop(), 0), E));
+        end
+      end
+      drain(3000);
+      for (int q = 0; q < 4; q++) cfg_read(q, 8'h43, v);
+      sram_check("stale arrivals", 1);
       closing_probe();
     endtask
 
