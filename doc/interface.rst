@@ -450,7 +450,9 @@ released.
 ------------------
 
 The stop's registers (``cfg_addr`` 0x00 to 0x3f) are listed below. Counters
-saturate and are cleared by any write.
+saturate and are cleared by any write. A line counts as queued in
+``QUEUE_STATUS`` from the cycle after the queue's arbiter grants it until the
+cycle after its last beat is inserted into the ring.
 
 =======  ===================  ======  ==========  =========================================
 Addr     Name                 Access  Reset       Bits
@@ -481,7 +483,10 @@ Addr     Name                   Access  Reset              Bits
 0x46     ``EGRESS_ERRORS``      RO, W0  0                  15:0 egress beats dropped
 =======  =====================  ======  =================  ======================================
 
-``DROPS`` counts up to four events a cycle. Addresses 0x47 to 0x7f, and 0x05
+``DROPS`` counts up to four events a cycle. ``ECC_CORRECTED`` counts a beat
+with a single error in either half, in a data bit or a check bit, and no
+uncorrectable half. ``ECC_UNCORRECTABLE`` counts a beat with an uncorrectable
+half. Both count when the beat is corrected, before the core takes it. Addresses 0x47 to 0x7f, and 0x05
 to 0x3f, are not listed and are refused.
 
 9 Reset and modes
