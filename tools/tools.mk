@@ -73,7 +73,7 @@ sim:
 
 .PHONY: abstract-port_slice
 abstract-port_slice:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  RESULTS_DIR=$(call flow_results,port_slice) VIEW_SOURCE=3_3_place_gp SDC_FILE=constraints/port_slice.sdc \
 	  SRAM_LIB_DIR=$(SRAM_LIB_DIR) CORNER=$$corner timeout 600 $(PNR) -exit -threads $(THREADS) flow/scripts/write_views.tcl \
 	    > build/flow/port_slice/views_$$corner.log 2>&1 || { tail -20 build/flow/port_slice/views_$$corner.log; exit 1; }; \
