@@ -88,8 +88,7 @@ set_load 10 [all_outputs]
 #   cfg_ inputs      configuration decoder, centre column      90 um    250
 #   cresp_outer_     edge register, near end region           150 um    250
 #   cresp_inner_     edge register, far end region            450 um    450
-#   rst_n, ring_     reset registers at the spine crossing    330 um    300
-#   straps           strap register, centre column            350 um    400
+#   resets, straps   reset and strap registers, centre column 350 um    400
 #   core_ inputs     core port budget and port-band buffer      4 um    450
 #   test inputs      test ports, trees across the strip                 450
 #   rx_hold          extraction at R1 and R2, taken bit       250 um    550
@@ -136,12 +135,8 @@ if {$::sdc_mode eq "shift"} {
   slice_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}] 250
   slice_outputs [get_ports cfg_rdata*] 450
 
-  # Both resets also mask the core handshake outputs within the cycle, so
-  # their share is held to the reset registers' repeated route.
-  slice_inputs [get_ports {rst_n ring_rst_n}] 300
-
-  # straps
-  slice_inputs [get_ports {stop_id* port_id*}] 400
+  # resets and straps
+  slice_inputs [get_ports {rst_n ring_rst_n stop_id* port_id*}] 400
 
   # test ports
   slice_inputs [get_ports {scan_en scan_in* mbist_mode mbist_start}] 450

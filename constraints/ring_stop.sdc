@@ -64,12 +64,13 @@ if {$::sdc_mode eq "all"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set ring_inputs   [get_ports {ring_cw_in_beat* ring_ccw_in_beat*}]
+# ring_rst_n falls under the specification's ring_* budget, like the beats
+set ring_inputs   [get_ports {ring_cw_in_beat* ring_ccw_in_beat* ring_rst_n}]
 set ring_outputs  [get_ports {ring_cw_out_beat* ring_ccw_out_beat*}]
 set cresp_inputs  [get_ports {cresp_west_* cresp_east_*}]
 set core_inputs   [get_ports -filter "direction == input" {core0_* core1_* core2_* core3_*}]
 set core_outputs  [get_ports -filter "direction == output" {core0_* core1_* core2_* core3_*}]
-set other_inputs  [get_ports {stop_id* rst_n ring_rst_n scan_en scan_in* mbist_mode mbist_start}]
+set other_inputs  [get_ports {stop_id* rst_n scan_en scan_in* mbist_mode mbist_start}]
 set other_outputs [get_ports {scan_out* mbist_done mbist_fail}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

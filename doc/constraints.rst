@@ -39,7 +39,7 @@ Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``.
 =================================  =========  ==========  ========
 Ports                              Input      Output      Load
 =================================  =========  ==========  ========
-``ring_*``                         550 ps     550 ps      10 fF
+``ring_*``, with ``ring_rst_n``     550 ps     550 ps      10 fF
 ``cresp_*``                        500 ps     none
 ``core*``, straps, resets, test    400 ps     400 ps      5 fF
 every port in shift                4000 ps    4000 ps     5 fF
@@ -83,8 +83,8 @@ Ports                                    Top-level source or sink               
 ``cfg_addr``, ``cfg_wdata``
 ``cresp_outer_*``                        edge register, near end region              150 um    250 ps
 ``cresp_inner_*``                        edge register, far end region               450 um    450 ps
-``rst_n``, ``ring_rst_n``                reset registers at the spine crossing       330 um    300 ps
-``stop_id``, ``port_id``                 strap register, tie cells                   350 um    400 ps
+``rst_n``, ``ring_rst_n``,              reset and strap registers, centre column    350 um    400 ps
+``stop_id``, ``port_id``
 core port inputs                         core budget and port-band buffer            4 um      450 ps
 ``scan_en``, ``scan_in``,                test ports, trees across the strip                    450 ps
 ``mbist_mode``, ``mbist_start``
@@ -113,14 +113,11 @@ longest route of the strip at about 450 um, where 60 ps and about 400 ps of
 repeated route give 450 ps. The slice registers the response at its pins, so
 it needs little of the remaining 520 ps.
 
-``rst_n`` and ``ring_rst_n`` come from the top's two reset registers and are
-also gated straight onto the core handshake outputs (``core_egress_ready``,
-``core_ingress_valid``, ``core_tag_ready``), so that no port accepts a
-transfer in a cycle in which its logic is in reset. That path runs from the
-reset register through the slice to the core port in one cycle, so the
-reset's share is held to 300 ps, the reset registers sit at the spine
-crossing, and the slice places both reset pins below its handshake pins.
-This leaves the slice 970 - 300 - 450 = 220 ps for the feedthrough.
+``rst_n``, ``ring_rst_n`` and the straps come from the top's reset and strap
+registers in the centre column and reach the far slices' pins over about
+350 um, which takes 400 ps. The slice registers its handshake outputs, and
+the top masks them with its reset registers on the way to the port, so no
+reset path runs through the slice.
 
 Core port budgets are the specification's 400 ps plus 50 ps for the port-band
 buffer between the top's port and the slice's pin.

@@ -46,13 +46,7 @@ output_ns = [0.0, 0.55]
 load_ff = 10.0
 
 [[timing.port]]
-name = ["rst_n", "ring_rst_n"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.30]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["stop_id*", "port_id*"]
+name = ["rst_n", "ring_rst_n", "stop_id*", "port_id*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"

@@ -44,7 +44,7 @@ model = ["tb/sram_activity_pkg.sv", "models/fakeram7_64x21.v"]
 name = "port_slice"
 lef = "build/flow/port_slice/results/asap7/port_slice/base/port_slice.lef"
 gds = "build/flow/port_slice/results/asap7/port_slice/base/6_final.gds"
-lib = { slow = "build/flow/port_slice/results/asap7/port_slice/base/port_slice_slow.lib", fast = "build/flow/port_slice/results/asap7/port_slice/base/port_slice_fast.lib" }
+lib = { slow = "build/flow/port_slice/results/asap7/port_slice/base/port_slice_slow.lib", typical = "build/flow/port_slice/results/asap7/port_slice/base/port_slice_typical.lib", fast = "build/flow/port_slice/results/asap7/port_slice/base/port_slice_fast.lib" }
 report = "build/signoff/port_slice/report.json"
 
 # ----------------------------------------------------------------------------

@@ -25,12 +25,8 @@ place_pin_row $ports bottom M5 [expr {$end + 1.0}] 4
 # clock at the middle, the trunk's tap
 place_pin_row fab_clk bottom M5 [expr {$slice_width / 2}] 1
 
-# Both resets also mask the core handshake outputs within the cycle, so they
-# sit below the handshake pins, between the channel and bank 1's far side.
-place_pin_row {rst_n ring_rst_n} bottom M5 [expr {($channel_end + $bank1_end) / 2}] 2
-
-# configuration, straps and test ports, next to the inner end
-set ports [ports_in_order {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rdata* stop_id* port_id* scan_en mbist_mode mbist_start mbist_done mbist_fail scan_in* scan_out*}]
+# configuration, resets, straps and test ports, next to the inner end
+set ports [ports_in_order {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rdata* rst_n ring_rst_n stop_id* port_id* scan_en mbist_mode mbist_start mbist_done mbist_fail scan_in* scan_out*}]
 set length [pin_row_length [llength $ports] M5 2]
 place_pin_row $ports bottom M5 [expr {$slice_width - 4.0 - $length}] 2
 

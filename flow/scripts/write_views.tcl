@@ -2,14 +2,14 @@
 # write_views.tcl  Slice abstract and one corner's timing view
 # ============================================================================
 
-# laypnr -exit write_views.tcl, with RESULTS_DIR, CORNER (slow or fast),
+# laypnr -exit write_views.tcl, with RESULTS_DIR, CORNER (slow, typical or fast),
 # SRAM_LIB_DIR and VIEW_SOURCE (a stage such as 3_3_place_gp) in the
 # environment. One corner is loaded per session, so that the fast view keeps
 # the fast clock-to-output.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(CORNER)
-set process  [dict get {slow SS fast FF} $corner]
+set process  [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir  $platform/lib/NLDM
 
 foreach vt {R L} {
