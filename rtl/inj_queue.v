@@ -18,6 +18,9 @@ module inj_queue (
   input  wire [3:0]     slice_dir,
   input  wire [1279:0]  slice_beat,
   output wire [3:0]     slice_ready,
+  input  wire [3:0]     slice_served,
+  output wire [3:0]     slice_room,
+  input  wire [3:0]     slice_follow,
   input  wire           cfg_valid,
   input  wire           cfg_dir,
   input  wire [319:0]   cfg_beat,
@@ -55,6 +58,8 @@ module inj_queue (
   wire [4:0]    request_valid;
   wire [1599:0] request_beat;
   wire [4:0]    transfer;
+  wire [3:0]    follow_transfer;
+  wire          follow_grant;
   reg  [4:0]    ready_q;
 
   assign request_valid = {cfg_valid & (cfg_dir == direction),
@@ -63,6 +68,11 @@ module inj_queue (
   assign transfer      = request_valid & ready_q;
   assign slice_ready   = ready_q[3:0];
   assign cfg_ready     = ready_q[4];
+
+  // While both queues hold room for a slice, its ready stays high past the
+  // end of a line, and its next beat 0 is granted in the cycle it transfers
+  assign follow_transfer = request_valid[3:0] & slice_follow & ~ready_q[3:0];
+  assign follow_grant    = |follow_transfer;
 
   // ==========================================================================
   // Write buffer entries
@@ -108,13 +118,17 @@ module inj_queue (
   wire [4:0] pick_any;
   wire [4:0] grant_onehot;
   wire       grant;
+  wire       arbiter_grant;
   wire       grant_entry;
   wire       slots_available;
   wire [2:0] grant_index;
   reg  [4:0] rotate_mask;
+  reg  [3:0] room_q;
+  reg        room_entry;
 
-  // A requester that is already being served waits for its line to finish
-  assign request = request_valid & ~ready_q & {5{~grant_block}};
+  // A requester that is already being served waits for its line to finish,
+  // and a following slice needs no request
+  assign request = request_valid & ~ready_q & {1'b1, ~slice_follow} & {5{~grant_block}};
 
   always @(*) begin
     case (round_robin)
@@ -130,9 +144,11 @@ module inj_queue (
   assign pick_masked     = request_masked & ~(request_masked - 5'd1);
   assign pick_any        = request & ~(request - 5'd1);
   assign slots_available = ~alloc_lines[6];
-  assign grant           = (|request) & (|entry_available) & slots_available & ring_reset_n;
-  assign grant_onehot    = {5{grant}} & ((|request_masked) ? pick_masked : pick_any);
-  assign grant_entry     = ~entry_available[0];
+  assign arbiter_grant   = (|request) & (|entry_available) & slots_available & ring_reset_n & ~follow_grant;
+  assign grant           = arbiter_grant | follow_grant;
+  assign grant_onehot    = follow_grant ? {1'b0, follow_transfer}
+                         : {5{arbiter_grant}} & ((|request_masked) ? pick_masked : pick_any);
+  assign grant_entry     = follow_grant ? room_entry : ~entry_available[0];
   assign grant_index     = {grant_onehot[4],
                             grant_onehot[3] | grant_onehot[2],
                             grant_onehot[3] | grant_onehot[1]};
@@ -144,6 +160,45 @@ module inj_queue (
       round_robin <= (grant_index == 3'd4) ? 3'd0 : grant_index + 3'd1;
     end
   end
+
+  // ==========================================================================
+  // Room held for the next line of a lone slice
+  // ==========================================================================
+
+  // Room is one entry and one slot that are still free next cycle, held
+  // for the only slice whose ready is high while no other requester of
+  // this queue waits. The slot count keeps one line in hand, so that a
+  // grant in the same cycle cannot take the last slot.
+  wire       room_free;
+  wire       room_slot;
+  wire [3:0] room_next;
+
+  assign room_free = grant ? (&entry_available) : (|entry_available);
+  assign room_slot = ~alloc_lines[6] & ~(&alloc_lines[5:0]);
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_room
+      assign room_next[i] = (slice_served == (4'd1 << i))
+                          & ~(|(request & ~(5'd1 << i)))
+                          & room_free
+                          & room_slot
+                          & ~grant_block
+                          & ring_reset_n;
+    end
+  endgenerate
+
+  // entry left free next cycle
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      room_q     <= 4'd0;
+      room_entry <= 1'b0;
+    end else begin
+      room_q     <= room_next;
+      room_entry <= grant ? ~grant_entry : ~entry_available[0];
+    end
+  end
+
+  assign slice_room = room_q;
 
   // tx_ready rises the cycle after the grant and falls after the last beat
   generate
@@ -268,8 +323,12 @@ module inj_queue (
   generate
     for (i = 0; i < 2; i = i + 1) begin : g_entry
       wire [4:0] owner;
+      wire       follow_load;
 
-      assign owner            = entry_owner[i];
+      // A free entry selects the following slice, whose beat 0 can arrive
+      // with its grant
+      assign owner            = entry_filling[i] ? entry_owner[i] : {1'b0, slice_follow};
+      assign follow_load      = follow_grant & (room_entry == i);
       assign entry_filling[i] = entry_busy[i] & ~(&entry_arrived[i]);
       assign entry_arrive[i]  = entry_filling[i] & (|(owner & transfer));
       assign entry_last[i]    = entry_arrived[i][0] | entry_single[i];
@@ -289,7 +348,7 @@ module inj_queue (
                             | owned_store[3]
                             | owned_store[4];
 
-      assign place_load[2*i]   = entry_arrive[i] & ~entry_arrived[i][0];
+      assign place_load[2*i]   = (entry_arrive[i] & ~entry_arrived[i][0]) | follow_load;
       assign place_load[2*i+1] = entry_arrive[i] & entry_arrived[i][0];
 
       // The entry is handed to the next line in the cycle its last beat
@@ -313,7 +372,7 @@ module inj_queue (
           entry_owner[i]   <= grant_onehot;
           entry_slot[i]    <= alloc_slot;
           entry_single[i]  <= grant_single;
-          entry_arrived[i] <= {grant_single, 1'b0};
+          entry_arrived[i] <= {grant_single, follow_grant};
           entry_left[i]    <= {grant_single, 1'b0};
         end else begin
           if (entry_frees[i]) begin
@@ -376,6 +435,7 @@ module inj_queue (
   wire       bypass;
   wire       read;
   wire       fetch_last;
+  reg        header_pending;
   wire [3:0] bypass_place;
 
   // Each entry keeps a flag for busy and holding the fetch line, so the
@@ -404,6 +464,16 @@ module inj_queue (
     end
   endgenerate
 
+  // A line granted as its beat 0 transfers has that beat in the write
+  // buffer a cycle before its header row is written, so the fetch waits
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      header_pending <= 1'b0;
+    end else begin
+      header_pending <= follow_grant & ((fetch & fetch_last) ? alloc_at_after : alloc_at_fetch);
+    end
+  end
+
   assign fetch_match = entry_at_fetch;
   assign fetch_in_entry = |fetch_match;
   assign fetch_entry    = fetch_match[1];
@@ -418,6 +488,7 @@ module inj_queue (
   // without SRAM read data.
   assign fetch       = (alloc_lines != 7'd0)
                      & (head_count != 3'd4)
+                     & ~header_pending
                      & ((fetch_held & ~read_pending) | fetch_stored)
                      & ~bist_select;
   assign bypass      = fetch & fetch_held;

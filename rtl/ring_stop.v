@@ -389,6 +389,9 @@ module ring_stop (
 
   wire [3:0]   cw_slice_ready;
   wire [3:0]   ccw_slice_ready;
+  wire [3:0]   cw_slice_room;
+  wire [3:0]   ccw_slice_room;
+  wire [3:0]   slice_follow;
   wire         cw_head_valid;
   wire [319:0] cw_head_beat;
   wire         cw_head_pop;
@@ -410,8 +413,11 @@ module ring_stop (
   wire [553:0] ccw_bist_read_data;
   wire         bist_active;
 
-  assign tx_ready    = cw_slice_ready | ccw_slice_ready;
-  assign bist_active = cw_bist_select | ccw_bist_select;
+  // The next line's direction is unknown, so a slice's ready stays high
+  // past a line only while both queues hold room for it
+  assign slice_follow = cw_slice_room & ccw_slice_room;
+  assign tx_ready     = cw_slice_ready | ccw_slice_ready | slice_follow;
+  assign bist_active  = cw_bist_select | ccw_bist_select;
 
   inj_queue u_cw_queue (
     .clk             (fab_clk),
@@ -423,6 +429,9 @@ module ring_stop (
     .slice_dir       (tx_dir),
     .slice_beat      (tx_beat),
     .slice_ready     (cw_slice_ready),
+    .slice_served    (tx_ready),
+    .slice_room      (cw_slice_room),
+    .slice_follow    (slice_follow),
     .cfg_valid       (response_valid),
     .cfg_dir         (response_dir),
     .cfg_beat        (response_beat),
@@ -450,6 +459,9 @@ module ring_stop (
     .slice_dir       (tx_dir),
     .slice_beat      (tx_beat),
     .slice_ready     (ccw_slice_ready),
+    .slice_served    (tx_ready),
+    .slice_room      (ccw_slice_room),
+    .slice_follow    (slice_follow),
     .cfg_valid       (response_valid),
     .cfg_dir         (response_dir),
     .cfg_beat        (response_beat),
