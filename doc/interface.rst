@@ -283,7 +283,8 @@ slice numbers them beat 0 and beat 1. Both beats carry the same
 ``coreN_egress_tag``, which is the tag of the requester at the destination.
 The slice generates the check bits, sets ``src_stop`` and ``src_port``, and
 queues the line for the direction of section 4.5. The port accepts one beat
-per cycle when the ring has room.
+per cycle when the ring has room and no other port sends at the same time
+(section 11.2 gives the rate when several ports send).
 
 A line whose tag names a stop above 11 is accepted and dropped, and counted in
 ``EGRESS_ERRORS``.
@@ -644,6 +645,15 @@ an edge at which ``tx_valid`` and ``tx_ready`` are both high. The slice offers
 beat 0 and then beat 1 of a line, and once beat 0 has been taken the top keeps
 ``tx_ready`` for that slice until beat 1 has been taken, so the two beats of a
 line are never separated by another requester's beat in the same queue.
+
+While one slice is the only requester, both queues hold a write-buffer entry
+and a line slot for it, and its ``tx_ready`` stays high past the end of a
+line. Its next line is then granted in the cycle in which its beat 0 is taken,
+so a lone slice sends one beat per cycle. A second requester ends the hold
+from the next cycle, and the arbiter moves on without a dead cycle. Two slices
+that send in opposite directions at the same time get about two beats in
+three cycles each, because each queue holds room for one following slice
+only.
 
 ``cfg_rdata`` is valid in the cycle after ``cfg_valid`` and holds the
 register's value after the access. Each slice has its own ``cfg_valid``.
