@@ -25,7 +25,14 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 if {![info exists ::env(NO_ROUTE)]} {
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file ${out}_congestion.rpt -verbose
+  save_image -width 1200 -display_option {{Heat Maps/Routing Congestion} true} ${out}_congestion.png
 }
 
-save_image -width 1600 ${out}.png
-save_image -width 1600 -display_option {{Heat Maps/Routing Congestion} true} ${out}_congestion.png
+# The grid's straps would hide the cells, and this session is not saved, so
+# they are taken out before the placement picture.
+foreach net {VDD VSS} {
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+}
+save_image -width 1200 ${out}.png
