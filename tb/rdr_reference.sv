@@ -34,6 +34,8 @@ package rdr_reference_pkg;
   localparam int LINES         = 64;
   localparam int LOOP_SLOTS    = 36;
   localparam int DRAIN_CYCLES  = 256;
+  localparam int STAGE_DEPTH   = 6;
+  localparam int GEN_STEP      = 320;
   localparam int INF           = 32'h3fff_ffff;
 
   localparam int KIND_DATA     = 0;
@@ -403,6 +405,8 @@ package rdr_reference_pkg;
     int           tag_limit_edge;
     bit           tag_limit_set;
     int           drain_end;
+    int           gen_count;
+    int           gen_count_e;
     bit           in_reset;
     int           reset_k0;
     int           reset_k;
@@ -439,6 +443,7 @@ package rdr_reference_pkg;
     int           ext_bank [$];
     int           hold_cycle [32];
     bit           hold_val [32];
+    int           hold_pending [$];
 
     // figures
     int           lat_max;
@@ -547,16 +552,24 @@ package rdr_reference_pkg;
       prev_xfer = 0;
     endfunction
 
+    // the count rises by GEN_STEP at each generation advance and falls by one a cycle
+    function void count_advance(int k);
+      gen_count = imax(0, gen_count - (k - gen_count_e)) + GEN_STEP;
+      gen_count_e = k;
+    endfunction
+
     function void reset_end(int k);
       in_reset = 0;
       reset_k = k;
       gen = (gen + 1) % 16;
-      drain_end = k + DRAIN_CYCLES;
+      count_advance(k);
+      drain_end = imax(k + DRAIN_CYCLES, k + gen_count - GEN_STEP);
     endfunction
 
     // rst_n ending into memory test advances the generation too
-    function void gen_advance();
+    function void gen_advance(int k);
       gen = (gen + 1) % 16;
+      count_advance(k);
     endfunction
 
     function void ring_reset();
@@ -656,15 +669,17 @@ package rdr_reference_pkg;
       end
     endfunction
 
-    // rx_hold needs more than STAGE_DEPTH - 2 beats for one bank, so at least two
+    // rx_hold needs more than STAGE_DEPTH - 1 beats of one bank not yet written
     function bit hold_possible(int x);
       int n [2];
       n[0] = 0;
       n[1] = 0;
       foreach (ext_cycle[i]) if (ext_cycle[i] >= x - HOLD_WINDOW && ext_cycle[i] < x) n[ext_bank[i]]++;
-      return n[0] >= 2 || n[1] >= 2;
+      return n[0] >= STAGE_DEPTH || n[1] >= STAGE_DEPTH;
     endfunction
 
+    // both channels of one cycle must agree; a hold is judged once every
+    // extraction before it is known, after both directions of the edge
     function void hold_decision(int x, bit held);
       int i;
       i = x & 31;
@@ -674,9 +689,17 @@ package rdr_reference_pkg;
       end else begin
         hold_cycle[i] = x;
         hold_val[i] = held;
+        if (held) hold_pending.push_back(x);
       end
-      if (held && !hold_possible(x))
-        fail($sformatf("%s: beat left on the ring in cycle %0d with no staged beats to justify rx_hold", name(), x));
+    endfunction
+
+    function void judge_holds();
+      while (hold_pending.size() > 0) begin
+        int x;
+        x = hold_pending.pop_front();
+        if (!hold_possible(x))
+          fail($sformatf("%s: beat left on the ring in cycle %0d with too few staged beats to justify rx_hold", name(), x));
+      end
     endfunction
 
     // a data beat taken from the ring in cycle x
@@ -839,7 +862,7 @@ package rdr_reference_pkg;
                          name(), ln, bi, $countones(data ^ exp), lowest_set(data ^ exp)));
         if (poison !== r.got_beat[bi].poison)
           fail($sformatf("%s: line %0d beat %0d poison %0b, expected %0b", name(), ln, bi, poison, r.got_beat[bi].poison));
-        if (corrected) ecc_corr.add(offer_start - 6, e, check_only);
+        if (corrected) ecc_corr.add(offer_start - 6, e, 0);
       end
       dlv_beats++;
       if (trace) $display("TRACE %0d: %s delivers line %0d beat %0d", e, name(), ln, bi);
@@ -1019,6 +1042,9 @@ package rdr_reference_pkg;
     // source dimension is a power of two because Verilator 5.046 loses queue
     // contents on push_back through a bounds-checked index
     pend_line     q [2][8][$];
+    int           done_acc [2][$];
+    int           done_acc_last [2][$];
+    int           done_e [2][$];
     int           open_src [2];
     int           eg_beat [4];
     pend_line     eg_line [4];
@@ -1039,6 +1065,7 @@ package rdr_reference_pkg;
     cfg_req       creqs [$];
     cfg_result    results [$];
     cfg_req       dec_last;
+    cfg_req       creq_now;
     bit           in_reset;
     int           reset_k0;
     int           reset_k;
@@ -1148,8 +1175,8 @@ package rdr_reference_pkg;
       foreach (sl[p]) sl[p].reset_end(k);
     endfunction
 
-    function void gen_advance();
-      foreach (sl[p]) sl[p].gen_advance();
+    function void gen_advance(int k);
+      foreach (sl[p]) sl[p].gen_advance(k);
     endfunction
 
     // ring reset: the ring, the queues and the reservations are lost
@@ -1239,6 +1266,29 @@ package rdr_reference_pkg;
         eg_line[p].acc_e[1] = e;
       end
       eg_beat[p] = 1 - bi;
+    endfunction
+
+    // lines that may count as queued at a read in [x + 1, x + 4]: accepted by then
+    // and not inserted completely before x
+    function int queued_max(int d, int x);
+      int n;
+      n = 0;
+      for (int s = 0; s < 5; s++)
+        for (int i = 0; i < q[d][s].size(); i++)
+          if (!q[d][s][i].lost_ok && q[d][s][i].acc_e[0] <= x + 4 && q[d][s][i].creq != creq_now) n++;
+      foreach (done_e[d][i]) if (done_e[d][i] >= x - 1 && done_acc[d][i] <= x + 4) n++;
+      return n;
+    endfunction
+
+    // lines certainly granted by then (accepted long before) and not yet inserted completely
+    function int queued_min(int d, int x);
+      int n;
+      n = 0;
+      for (int s = 0; s < 5; s++)
+        for (int i = 0; i < q[d][s].size(); i++)
+          if (!q[d][s][i].lost_ok && line_ready_e(q[d][s][i]) + 20 <= x && q[d][s][i].creq != creq_now) n++;
+      foreach (done_e[d][i]) if (done_e[d][i] > x + 5 && done_acc_last[d][i] + 20 <= x) n++;
+      return n;
     endfunction
 
     function int pending_lines(int d);
@@ -1332,6 +1382,14 @@ package rdr_reference_pkg;
       starve_reported[d] = 0;
       if (meas_on) meas_ins[d]++;
       if (l.sent == l.nbeats) begin
+        done_acc[d].push_back(l.acc_e[0]);
+        done_acc_last[d].push_back(line_ready_e(l));
+        done_e[d].push_back(r2c);
+        while (done_e[d].size() > 0 && done_e[d][0] < r2c - 100) begin
+          void'(done_acc[d].pop_front());
+          void'(done_acc_last[d].pop_front());
+          void'(done_e[d].pop_front());
+        end
         void'(q[d][s].pop_front());
         open_src[d] = -1;
       end else begin
@@ -1420,6 +1478,7 @@ package rdr_reference_pkg;
     function void evaluate(cfg_req r);
       cfg_expect e;
       e = new();
+      creq_now = r;
       if ((r.addr >> 6) == 0) begin
         case (r.addr & 63)
           REG_STOP_INFO: begin
@@ -1432,8 +1491,8 @@ package rdr_reference_pkg;
           end
           REG_QUEUE_STATUS: begin
             e.name = "QUEUE_STATUS";
-            e.field(0, 7, 0, pending_lines(CW) + 2);
-            e.field(16, 7, 0, pending_lines(CCW) + 2);
+            e.field(0, 7, queued_min(CW, r.x), queued_max(CW, r.x));
+            e.field(16, 7, queued_min(CCW, r.x), queued_max(CCW, r.x));
           end
           REG_CFG_ERRORS: begin
             int lo;

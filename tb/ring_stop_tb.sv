@@ -776,6 +776,7 @@ package ring_stop_tb_pkg;
       if (started) begin
         model.ring_out(E, CW, out_b[CW]);
         model.ring_out(E, CCW, out_b[CCW]);
+        for (int p = 0; p < 4; p++) model.sl[p].judge_holds();
         model.purge_lost(E);
         model.cfg_step(E);
       end
@@ -794,7 +795,7 @@ package ring_stop_tb_pkg;
       end
       if (rst_n_req && !rst_n_prev) begin
         if (mbist_mode_req) begin
-          model.gen_advance();
+          model.gen_advance(E);
         end else begin
           rst_k = E;
           model.reset_end(E);
@@ -1154,6 +1155,7 @@ package ring_stop_tb_pkg;
 
     task run_workload();
       int n;
+      int h0;
       power_up();
       setup();
       default_policy();
@@ -1162,6 +1164,7 @@ package ring_stop_tb_pkg;
       traffic(4'hf, 1, 1);
       wait_cycles(600);
       meas_from = E;
+      h0 = model.holds;
       model.meas_on = 1;
       wait_cycles(1500);
       for (int p = 0; p < 4; p++) eg_dest_mode[p] = 1;
@@ -1169,6 +1172,7 @@ package ring_stop_tb_pkg;
       model.meas_on = 0;
       meas_to = E;
       n = meas_to - meas_from;
+      $display("workload: rx_hold left %0d beats on the ring", model.holds - h0);
       $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
       $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
       for (int d = 0; d < 2; d++) begin
