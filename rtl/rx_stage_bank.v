@@ -117,10 +117,32 @@ module rx_stage_bank #(
     end
   end
 
+  // Place numbers are four bits wide, so the selects are written as muxes
+  // over the places that exist. A number past the last place reads zero.
+  reg [5:0]   head_line_mux;
+  reg [5:0]   head_entry_mux;
+  reg [274:0] write_beat_mux;
+  integer     select;
+
+  always @(*) begin
+    head_line_mux  = 6'd0;
+    head_entry_mux = 6'd0;
+    write_beat_mux = 275'd0;
+    for (select = 0; select < DEPTH; select = select + 1) begin
+      if ({28'd0, read_place_q} == select) begin
+        head_line_mux  = lines[select * 6 +: 6];
+        head_entry_mux = entries[select * 6 +: 6];
+      end
+      if ({28'd0, flight_place_q} == select) begin
+        write_beat_mux = beats[select * 275 +: 275];
+      end
+    end
+  end
+
   assign head_valid = (count_q > {3'd0, in_flight_q});
-  assign head_line  = lines[read_place_q * 6 +: 6];
-  assign head_entry = entries[read_place_q * 6 +: 6];
-  assign write_beat = beats[flight_place_q * 275 +: 275];
+  assign head_line  = head_line_mux;
+  assign head_entry = head_entry_mux;
+  assign write_beat = write_beat_mux;
   assign occupancy  = count_q;
 
 endmodule

@@ -186,6 +186,11 @@ module tag_tracker #(
   wire [2*ENTRIES-1:0] entry_codes;
   wire [2*ENTRIES-1:0] entry_accepted;
   wire [2*ENTRIES-1:0] entry_written;
+  wire [63:0]          entry_valid_all;
+  wire [63:0]          entry_resp_all;
+  wire [127:0]         entry_codes_all;
+  wire [127:0]         entry_accepted_all;
+  wire [127:0]         entry_written_all;
   reg  [6:0]           entries_q;
   reg  [6:0]           lines_q;
   reg                  tag_ready_q;
@@ -228,6 +233,15 @@ module tag_tracker #(
   endgenerate
 
   assign entry_taken = entry_valid | grant_entry_onehot;
+
+  // Entry numbers are six bits wide whatever TRACKER_ENTRIES is, so the
+  // entry vectors are read through copies padded to 64 entries. An index
+  // past the last entry then reads zero rather than an unknown.
+  assign entry_valid_all    = {{(64 - ENTRIES){1'b0}}, entry_valid};
+  assign entry_resp_all     = {{(64 - ENTRIES){1'b0}}, entry_resp};
+  assign entry_codes_all    = {{(128 - 2 * ENTRIES){1'b0}}, entry_codes};
+  assign entry_accepted_all = {{(128 - 2 * ENTRIES){1'b0}}, entry_accepted};
+  assign entry_written_all  = {{(128 - 2 * ENTRIES){1'b0}}, entry_written};
 
   // lowest free entry
   integer scan_entry;
@@ -334,8 +348,8 @@ module tag_tracker #(
       assign entry     = map_entries[query_line[channel] * 6 +: 6];
 
       // An entry stops waiting for beats after a retry with no line.
-      assign waiting = !entry_accepted[entry * 2 + beat_index[channel]]
-                     & !(entry_resp[entry] & (entry_codes[entry * 2 +: 2] == `RDR_CODE_RETRY));
+      assign waiting = !entry_accepted_all[entry * 2 + beat_index[channel]]
+                     & !(entry_resp_all[entry] & (entry_codes_all[entry * 2 +: 2] == `RDR_CODE_RETRY));
 
       if (channel == 0) begin : g_first
         assign duplicate = 1'b0;
@@ -371,11 +385,11 @@ module tag_tracker #(
 
       assign resp_entry[edge_index]    = entry;
       assign resp_has[edge_index]      = has_entry;
-      assign resp_written[edge_index]  = entry_written[entry * 2 +: 2] | written_now(entry);
-      assign resp_accepted[edge_index] = entry_accepted[entry * 2 +: 2] | accepted_now(entry);
+      assign resp_written[edge_index]  = entry_written_all[entry * 2 +: 2] | written_now(entry);
+      assign resp_accepted[edge_index] = entry_accepted_all[entry * 2 +: 2] | accepted_now(entry);
 
       assign resp_take[edge_index] = resp_valid_q[edge_index] & !drain_prev_q & (resp_gen_q[edge_index] == gen_q)
-                                   & has_entry & !entry_resp[entry] & !duplicate;
+                                   & has_entry & !entry_resp_all[entry] & !duplicate;
       assign resp_drop[edge_index] = resp_valid_q[edge_index] & !resp_take[edge_index];
 
       // a retry with no line waits only for beats already accepted
@@ -399,7 +413,7 @@ module tag_tracker #(
       wire       complete;
 
       assign entry = commit_entry[bank];
-      assign code  = entry_codes[entry * 2 +: 2];
+      assign code  = entry_codes_all[entry * 2 +: 2];
 
       if (bank == 0) begin : g_first
         assign duplicate = 1'b0;
@@ -409,14 +423,14 @@ module tag_tracker #(
 
       // An entry with a retry and no line accepts no more beats, so its
       // registered accepted bits are complete.
-      assign commit_written[bank]  = entry_written[entry * 2 +: 2] | written_now(entry);
-      assign commit_accepted[bank] = entry_accepted[entry * 2 +: 2];
+      assign commit_written[bank]  = entry_written_all[entry * 2 +: 2] | written_now(entry);
+      assign commit_accepted[bank] = entry_accepted_all[entry * 2 +: 2];
 
       assign complete = (code == `RDR_CODE_RETRY)
                       ? (commit_written[bank] == commit_accepted[bank])
                       : (commit_written[bank] == 2'b11);
 
-      assign commit_done[bank]      = write_valid[bank] & entry_valid[entry] & entry_resp[entry]
+      assign commit_done[bank]      = write_valid[bank] & entry_valid_all[entry] & entry_resp_all[entry]
                                     & complete & !duplicate;
       assign commit_deliver[bank]   = commit_done[bank] & code[1];
       assign commit_line_free[bank] = commit_done[bank] & !code[1];
