@@ -90,8 +90,8 @@ EQ_LIBS   = $(foreach vt,RVT LVT,$(foreach kind,AO_$(vt)_SS_nldm_211120 INVBUF_$
               OA_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123 SIMPLE_$(vt)_SS_nldm_211120,asap7sc7p5t_$(kind)))
 SLICE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/port_slice.json'))['files']))")
 
-.PHONY: eqcheck-port_slice
-eqcheck-port_slice:
+.PHONY: equiv-port_slice test-placement-gate
+equiv-port_slice:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in/lib
 	for lib in $(EQ_LIBS); do \
@@ -106,3 +106,12 @@ eqcheck-port_slice:
 	cp -r build/flow/port_slice/synth/stages $(EQ_DIR)/in/stages
 	cp tools/eqcheck_port_slice.yaml $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && timeout 4000 $(EQUIV) --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Placement gate test, after place-port_slice
+# ----------------------------------------------------------------------------
+
+test-placement-gate:
+	timeout 900 $(PNR) -exit -threads $(THREADS) tests/test_placement_gate.tcl \
+	  > build/flow/port_slice/gate_test.log 2>&1 || { tail -20 build/flow/port_slice/gate_test.log; exit 1; }
+	grep -q 'TEST PASS' build/flow/port_slice/gate_test.log
