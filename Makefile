@@ -22,7 +22,7 @@ help:
 	@echo "make model            protocol models (outside CI)"
 	@echo "make views            project Liberty views of the SRAMs"
 	@echo "make place-LEVEL      synthesis and the flow through global placement"
-	@echo "make eqcheck-port_slice  placed slice netlist against its RTL"
+	@echo "make equiv-port_slice  placed slice netlist against its RTL"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -58,3 +58,21 @@ early-ring_stop: views
 check-floorplan:
 	python3 scripts/check_floorplan.py port_slice $(call flow_results,port_slice)
 	python3 tests/test_check_floorplan.py $(call flow_results,port_slice)
+
+# ----------------------------------------------------------------------------
+# Layout pictures of the placed levels
+# ----------------------------------------------------------------------------
+
+PICTURE_LEFS_ring_stop = $(call flow_results,port_slice)/port_slice.lef
+PICTURE_LAYER_port_slice = M6
+PICTURE_LAYER_ring_stop  = M7
+
+picture-%:
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$(call flow_results,$*)/3_3_place_gp.def NO_ROUTE=1 \
+	  MAX_ROUTING_LAYER=$(PICTURE_LAYER_$*) EXTRA_LEFS="$(PICTURE_LEFS_$*)" \
+	  openroad -threads 2 -exit flow/scripts/place_picture.tcl > build/flow/$*/picture.log 2>&1
+
+congestion-%:
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$(call flow_results,$*)/3_3_place_gp.def \
+	  MAX_ROUTING_LAYER=$(PICTURE_LAYER_$*) EXTRA_LEFS="$(PICTURE_LEFS_$*)" \
+	  openroad -threads 4 -exit flow/scripts/place_picture.tcl > build/flow/$*/congestion.log 2>&1

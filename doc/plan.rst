@@ -370,7 +370,8 @@ Port bands             length x 4      0, 0 and 0, 144      core port buffers
 =====================  ==============  ===================  ============================================
 
 The strip is therefore 701 x 148 um, about 4.7 to 1, with an area of
-0.104 mm2. The sizes are derived in the sections that follow.
+0.104 mm2. The sizes are derived in the sections that follow, and section 7.6
+gives the sizes that the first synthesis and placement settled.
 
 7.2 Slice
 ---------
@@ -465,6 +466,33 @@ M4 tracks. The top's ring and response pins are on the short edges, and
 each core's port pins are on the long edge at that core's position. The
 floorplan check script holds the placed design to these sides, layers and
 orientations, to the utilization and to the keep-outs.
+
+7.6 Sizes after the first placement
+-----------------------------------
+
+The first synthesis and placement changed the plan in four places. The
+figures below come from the placement at commit 80c8008, which the run
+records describe.
+
+* The slice's own logic synthesizes to about 28,000 cells, 8,065 of them
+  flip-flops, against the estimate of 24,000. The receive path holds 70% of
+  the flip-flops. With a 40 um logic channel its staging spilled past the
+  bank 1 row, and the congestion estimate overflowed by 10,900. The floorplan
+  script now sizes the channel by the receive path's share of the cells, 136
+  to 138 um, and the slice is 269.784 x 55.080 um at 51.9% start
+  utilization.
+* The slice's M6 straps are 10.8 um apart, so that the inner rx bus crosses
+  the bank 1 row between them.
+* The strip is 741.096 x 147.960 um, 5.01 to 1. The spine is 29.16 um and
+  each port band 4.32 um, both multiples of the 2.16 um grid on which the rows
+  and the M4 and M5 tracks of every slice orientation agree.
+* R3 cannot sit in the end region. The insertion at R2 decides the slot in
+  the cycle it arrives, and with R3 at the edge the path from a slice's
+  ``rx_hold`` through the insertion mux to R3 missed by 96 ps. The
+  placement holds R3 in the spine between a quarter and 0.6 of the way from
+  the centre column to the edge, where both that path and the one from R3 to
+  the ring output meet. R1 and the edge response registers stay in the end
+  regions.
 
 8 Power grid
 ============

@@ -29,6 +29,7 @@ step() {
 # SRAM views and their tests
 step views          make views
 step test_views     make test-views
+step test_models    make test-sram-models
 
 # RTL, bench and mutants
 step function       make function
@@ -36,7 +37,8 @@ step mutants        make mutants
 
 # slice through global placement, equivalence, early checks
 step place_slice    make place-port_slice
-step equiv_slice    make eqcheck-port_slice
+step equiv_slice    make equiv-port_slice
+step gate_test      make test-placement-gate
 step early_slice    make early-port_slice
 step floorplan      make check-floorplan
 

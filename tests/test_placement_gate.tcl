@@ -2,7 +2,7 @@
 # test_placement_gate.tcl  Placement gate on damaged slice layouts
 # ============================================================================
 
-# laypnr -exit tests/test_placement_gate.tcl, from the project's root, after
+# Run by the router from the project's root (make test-placement-gate), after
 # the slice's flow. The gate must pass on the placed slice and fail on each
 # damage below, with the fault it names.
 

@@ -2,7 +2,7 @@
 # write_views.tcl  Slice abstract and one corner's timing view
 # ============================================================================
 
-# laypnr -exit write_views.tcl, with RESULTS_DIR, CORNER (slow, typical or fast),
+# Run by the router (make abstract-port_slice), with RESULTS_DIR, CORNER (slow, typical or fast),
 # SRAM_LIB_DIR and VIEW_SOURCE (a stage such as 3_3_place_gp) in the
 # environment. One corner is loaded per session, so that the fast view keeps
 # the fast clock-to-output.
