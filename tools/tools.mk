@@ -62,8 +62,13 @@ SIM_TOP   ?= ring_stop_tb
 SIM_SEED  ?= 1
 
 .PHONY: sim
+SIM_TEST  ?= workload
+SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# The clock gate wrapper instantiates the kit's ICG cell, whose model comes
+# from the kit's cell library.
 sim:
-	$(SIM) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+	$(SIM) sim -f $(SIM_FILES) -v $(SIM_CELLS) --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST)
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
