@@ -1,0 +1,26 @@
+=======================
+Scarba-RDR Run Table
+=======================
+
+The runs that decided something are listed below, oldest first. Setup slack
+is at the slow corner with ideal clocks, 5% OCV and 30 ps of uncertainty,
+after the flow's repair before the clock tree, and hold is with ideal clocks.
+Overflow is the global-route congestion estimate on the placed cells. Area is
+the outline. A dash means that the stage gives no such figure. A commit
+marked "work tree" is the state just before the named commit, which was not
+kept.
+
+===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
+Commit               Level       Stage        Cells           WNS ps  TNS ps  Hold   Overflow  DRC  Area (um)        Record
+===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
+b081a65              port_slice  synthesis    28,621 at 32    -       -       -      -         -    -                first_synthesis.rst
+                                              30,204 at 48
+                                              31,225 at 64
+2cb2a96              ring_stop   synthesis    26,196          -       -       -      -         -    -                first_synthesis.rst
+work tree, ff83618   port_slice  placement    29,226          -       -       -      10,900    -    275.8 x 55.1     first_placement.rst
+work tree, 455c139   ring_stop   placement    -               +34     0       -      7,517     -    741.1 x 148.0    first_placement.rst
+80c8008              port_slice  placement    32,562 placed   +17.8   0       +2.8   572       -    269.8 x 55.1     first_placement.rst
+80c8008              ring_stop   placement    58,936 placed   +45.3   0       +0.4   5,309     -    741.1 x 148.0    first_placement.rst
+5064533              port_slice  placement    -               +37.8   0       +2.7   -         -    269.8 x 55.1     slice_equivalence.rst
+5064533              port_slice  equivalence  -               -       -       -      -         -    -                slice_equivalence.rst
+===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
