@@ -44,10 +44,11 @@ names are used by every constraint, configuration and run.
 1.4 Status
 ----------
 
-The RTL is not yet frozen. No figure in this plan has been measured yet.
+The RTL is not yet frozen. Both levels have been synthesized and placed,
+and the figures measured so far are given with the commit that produced them.
 Planned sizes are derived below from the kit's data and the planned cell
-counts, and are derived again from the first synthesis. Figures that are still
-open are marked "to be measured".
+counts, and section 7.6 gives what the first placement changed. Figures that
+are still open are marked "to be measured".
 
 2 Units and pipelines
 =====================
@@ -547,17 +548,20 @@ accesses. The standard-cell power of the workload is to be measured. IR maps at
 9 Sizing parameter
 ==================
 
-``TRACKER_ENTRIES`` sets the entries of one port's tracker. It is planned at
-48, and the specification accepts 32 to 64. The value is fixed once cells are
-counted at the first synthesis, and ``TAG_LIMIT`` can lower the entries in use
-at run time.
+``TRACKER_ENTRIES`` sets the entries of one port's tracker. It was planned at
+48, and the specification accepts 32 to 64. The first synthesis counted
+28,621 cells for a slice at 32 entries, 30,204 at 48 and 31,225 at 64, so it
+is set to 32, the value nearest the estimate of 24,000 cells (first synthesis
+record). ``TAG_LIMIT`` can lower the entries in use at run time.
 
 A port's throughput goal is 0.96 x ``TRACKER_ENTRIES`` / 96 lines a cycle,
 measured with combined responses 96 cycles after the grant. A port moves one
 beat a cycle, so it delivers at most 0.5 lines a cycle. The goal therefore
 cannot be met above 50 entries, and the range that can pass is 32 to 50. At 48
 entries the goal is 0.48 lines a cycle, which allows a tag to be held about
-four cycles beyond the 96-cycle response for the tracker's own pipeline.
+four cycles beyond the 96-cycle response for the tracker's own pipeline. At 32
+entries the goal is 0.32 lines a cycle, and an entry is held for the response
+delay plus three cycles, so a port can reach 32 / 99 = 0.323.
 
 10 Budgets and measured figures
 ===============================
@@ -567,13 +571,13 @@ four cycles beyond the 96-cycle response for the tracker's own pipeline.
 
 The planned cell counts are listed below.
 
-=====================  ==================  ==============
+=====================  ==================  ==========================================
 Level                  Planned cells       Measured
-=====================  ==================  ==============
-Slice                  24,000              to be measured
-Top, own logic         17,000 to 20,000    to be measured
-Stop, as placed        113,000             to be measured
-=====================  ==================  ==============
+=====================  ==================  ==========================================
+Slice                  24,000              28,127 synthesized, 32,562 placed (80c8008)
+Top, own logic         17,000 to 20,000    25,739 synthesized, 58,936 placed (80c8008)
+Stop, as placed        113,000             about 189,000 (80c8008)
+=====================  ==================  ==========================================
 
 The tracker, the staging and the ECC are the largest units of the slice. The
 top holds about 9,000 flip-flops in its ring registers, buffers and line

@@ -34,6 +34,7 @@ step test_models    make test-sram-models
 # RTL, bench and mutants
 step function       make function
 step mutants        make mutants
+step bench_faults   make bench-faults
 
 # slice through global placement, equivalence, early checks
 step place_slice    make place-port_slice
