@@ -7,8 +7,12 @@ Scarba-RDR Ring Stop Design Review
 
 The plan was checked before design work by working concrete failing cases
 through it, and each fault below was fixed in the plan and in the interface
-specification. RV-17 to RV-20 come from a second check of the fixed plan. A
-serious finding names at least one test, model or run that covers it. Bench
+specification. RV-17 to RV-20 come from a second check of the fixed plan,
+and RV-21 to RV-33 from a check of the specification's later changes (the
+generation and its count, the discard in reset, delivery priority, the
+injection bypass and held room, the reset masks and the tracker size). A
+serious finding names at least one test, model or run that covers it, or is
+marked open. Bench
 run names are those of the top-level testbench, and the three models run
 with ``make model``.
 
@@ -201,3 +205,99 @@ with ``make model``.
        staging depth and the hold rule are derived again in the pipeline
        model with that priority.
      - pipeline model, responses run, same_bank run
+   * - RV-21
+     - The bound on a stale beat's age, 4,704 cycles, leaves out the wait
+       for a reservation. With ``RESERVE_WAIT`` at 32 a full remote queue
+       drains in about 8,800 cycles, and ``RESERVE_WAIT`` 0 gives no bound,
+       so 16 quick resets can still bring a stale generation back.
+     - serious
+     - Open. The count's step is to be derived from the worst queue wait
+       with ``RESERVE_WAIT`` limited (about 700 for a limit of 32), and the
+       count saturated at 16 steps.
+     - open, resets run to be extended
+   * - RV-22
+     - ``ring_rst_n`` alone clears the generation without a drain window,
+       so an old tag's beat can match a new tag, and entries whose beats
+       were not lost stop matching.
+     - serious
+     - Open. The generation and its count are to be cleared only when both
+       resets are low.
+     - open, resets run to be extended
+   * - RV-23
+     - Responses are broadcast to every slice, so a response matched by line
+       and generation alone could release another port's line.
+     - serious
+     - Already handled. A slice ignores responses whose tag names another
+       stop or port, and does not count them. The specification now says so.
+     - responses run, which sends responses for every port; a directed case
+       with one line outstanding in two slices is not written yet
+   * - RV-24
+     - The slice's root gate list had no term for the drain window, so an
+       idle slice would stop counting it.
+     - serious
+     - Already handled in the RTL, whose gate stays open while the window
+       or the count is open. The plan's list now names it.
+     - idle run, resets run
+   * - RV-25
+     - A core that holds beat 1 of a line across ``rst_n`` sees it taken as
+       beat 0 of a new line after the poisoned completion.
+     - serious
+     - A core withdraws the rest of a half-sent line when ``rst_n`` falls.
+       This is a rule for the core, stated in the interface
+       specification.
+     - resets run, which checks the poisoned completion; the rule on the
+       core is not checked
+   * - RV-26
+     - Ingress beat 0 taken at the edge that samples ``rst_n`` low is never
+       followed by beat 1.
+     - minor
+     - The core discards such a line. Stated in the specification.
+     - resets run
+   * - RV-27
+     - A discarded beat that carries another stop's reservation must keep it,
+       or that stop starves.
+     - minor
+     - Already so in the RTL. Stated in the specification.
+     - reservation run
+   * - RV-28
+     - ``ring_rst_n`` at one stop alone clears other stops' reservations as
+       they pass, and they never reserve again.
+     - serious if ``ring_rst_n`` is used at one stop alone
+     - Open. ``ring_rst_n`` is asserted at every stop together. A
+       reservation timeout is to be added.
+     - open
+   * - RV-29
+     - A configuration request discarded in reset gets no response.
+     - minor
+     - Stated in the specification. The requester times out.
+     - resets run
+   * - RV-30
+     - ``QUEUE_STATUS`` read after ``rst_n`` with lines still queued.
+     - minor
+     - Already so in the RTL, which clears it with ``ring_rst_n`` only.
+       Stated in the specification.
+     - config run
+   * - RV-31
+     - A core that waits long between beat 0 and beat 1 holds the queue
+       of that direction for its line, and the held room needs room in both
+       queues, so a lone slice drops to two beats in three cycles when the
+       other queue is full.
+     - minor
+     - A core offers beat 1 as soon as beat 0 is taken (stated). The rate
+       with the other queue full is open.
+     - open
+   * - RV-32
+     - The port throughput goal of 0.96 x entries / 96 is below the plain
+       proportion of the requirements (entries / 96), and an entry is held
+       three cycles past its 96-cycle response.
+     - serious
+     - Open. At 32 entries the bench measures 0.3200 lines a cycle, which
+       meets the specification's limit and is 0.96 of 32 / 96.
+     - port_peak run
+   * - RV-33
+     - The plan's positions and the R3 placement were those of the 701 um
+       strip with R3 at the edge.
+     - minor
+     - The plan and the interface specification now place R3 in the spine
+       and say which positions are still the planned ones.
+     - slice and top placement runs

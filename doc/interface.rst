@@ -195,7 +195,8 @@ response, in any order and from either ring direction.
 ------------
 
 Each direction has three ring registers. For clockwise traffic R1 is at the
-west edge, R2 in the centre and R3 at the east edge. The counter-clockwise
+west edge, R2 in the centre and R3 in the spine between R2 and the east
+edge. The counter-clockwise
 ring is the mirror image. A beat sampled at ``ring_cw_in_beat`` at edge k is
 in R1 in cycle k, in R2 in cycle k+1, in R3 in cycle k+2, and is sampled by
 the next stop at edge k+3. The ring transit is therefore 3 cycles.
@@ -225,6 +226,9 @@ its slot.
 While the stop is in reset (``rst_n`` low, section 9) or in memory test mode,
 every data beat and configuration beat addressed to ``stop_id`` is discarded
 as it moves from R1 to R2, whatever its port, so that its slot becomes free.
+A discarded beat keeps its reservation, as an extracted beat does. A
+configuration request discarded so, or taken at the edge that samples
+``rst_n`` low, gets no response, and its requester must time out.
 
 4.3 Insertion
 -------------
@@ -279,7 +283,11 @@ behind it is in reset (section 9).
 ----------
 
 A core sends a line as two consecutive transfers on ``coreN_egress_*``. The
-slice numbers them beat 0 and beat 1. Both beats carry the same
+slice numbers them beat 0 and beat 1. A core offers beat 1 as soon as beat 0
+is taken, because the queue of that direction takes no other line until
+then. When the stop's ``rst_n`` falls after beat 0 of a line was taken and
+before beat 1, the core withdraws the rest of that line, and the slice
+completes it (section 9.1). Both beats carry the same
 ``coreN_egress_tag``, which is the tag of the requester at the destination.
 The slice generates the check bits, sets ``src_stop`` and ``src_port``, and
 queues the line for the direction of section 4.5. The port accepts one beat
@@ -321,7 +329,9 @@ every expected beat have arrived. The line holds the data until the core has
 taken the last beat of the delivery, so a line is never granted again before
 its own delivery is complete.
 
-A beat or response is matched to its entry by its line. It is accepted when
+Every slice sees every combined response, and a response whose tag names
+another stop or another port is ignored and not counted. A beat or response
+for this slice is matched to its entry by its line. It is accepted when
 the line has an entry in this slice that is waiting for it, its ``gen``
 equals the slice's generation, and the drain window is over. Otherwise it is
 dropped and counted in ``DROPS``. A beat is received once it is written into
@@ -460,7 +470,8 @@ Addr     Name                 Access  Reset       Bits
 =======  ===================  ======  ==========  =========================================
 0x00     ``STOP_INFO``        RO      n/a         3:0 ``stop_id``
 0x01     ``RESERVE_WAIT``     RW      32          7:0 cycles before reserving, 0 never reserves
-0x02     ``QUEUE_STATUS``     RO      0           6:0 clockwise lines queued, 22:16 counter-clockwise
+0x02     ``QUEUE_STATUS``     RO      0           6:0 clockwise lines queued, 22:16 counter-clockwise,
+                                                  cleared by ``ring_rst_n`` only
 0x03     ``CFG_ERRORS``       RO, W0  0           15:0 requests refused
 0x04     ``SCRATCH``          RW      0           31:0 free for software
 =======  ===================  ======  ==========  =========================================
@@ -471,18 +482,18 @@ Addr     Name                 Access  Reset       Bits
 The registers of each slice (``cfg_addr`` 0x40 to 0x7f) are listed below.
 Counters saturate and are cleared by any write.
 
-=======  =====================  ======  =================  ======================================
-Addr     Name                   Access  Reset              Bits
-=======  =====================  ======  =================  ======================================
-0x40     ``PORT_INFO``          RO      n/a                1:0 port, 15:8 ``TRACKER_ENTRIES``,
-                                                           19:16 generation
-0x41     ``TAG_LIMIT``          RW      ``TRACKER_ENTRIES``  6:0 most entries in use
-0x42     ``OCCUPANCY``          RO      0                  6:0 entries in use, 22:16 lines in use
-0x43     ``DROPS``              RO, W0  0                  15:0 beats and responses dropped
-0x44     ``ECC_CORRECTED``      RO, W0  0                  15:0 ingress beats corrected
-0x45     ``ECC_UNCORRECTABLE``  RO, W0  0                  15:0 ingress beats with errors left
-0x46     ``EGRESS_ERRORS``      RO, W0  0                  15:0 egress beats dropped
-=======  =====================  ======  =================  ======================================
+=======  =====================  ======  =====================  ======================================
+Addr     Name                   Access  Reset                  Bits
+=======  =====================  ======  =====================  ======================================
+0x40     ``PORT_INFO``          RO      n/a                    1:0 port, 15:8 ``TRACKER_ENTRIES``,
+                                                               19:16 generation
+0x41     ``TAG_LIMIT``          RW      ``TRACKER_ENTRIES``    6:0 most entries in use
+0x42     ``OCCUPANCY``          RO      0                      6:0 entries in use, 22:16 lines in use
+0x43     ``DROPS``              RO, W0  0                      15:0 beats and responses dropped
+0x44     ``ECC_CORRECTED``      RO, W0  0                      15:0 ingress beats corrected
+0x45     ``ECC_UNCORRECTABLE``  RO, W0  0                      15:0 ingress beats with errors left
+0x46     ``EGRESS_ERRORS``      RO, W0  0                      15:0 egress beats dropped
+=======  =====================  ======  =====================  ======================================
 
 ``DROPS`` counts up to four events a cycle. ``ECC_CORRECTED`` counts a beat
 with a single error in either half, in a data bit or a check bit, and no
@@ -504,7 +515,8 @@ register is low, and in those cycles every core port's ready and
 low is an ordinary transfer. An egress beat taken then is sent (a beat 0 is
 completed by a poisoned beat 1), a tag granted then is forgotten by the reset
 tracker and its generation is stale, and an ingress beat taken then is
-delivered. When ``rst_n`` is sampled high at edge k after being low, the
+delivered. A line whose beat 0 was taken at that edge is not completed, and
+the core discards it. When ``rst_n`` is sampled high at edge k after being low, the
 logic runs from cycle k. Registered ready signals can therefore first be high
 in cycle k+1.
 
@@ -571,7 +583,8 @@ controllers are out of reset once ``rst_n`` is high. A rising edge of
 eight once the injection path is empty, and each slice's four at once.
 ``mbist_done`` rises when all have finished and stays high, with
 ``mbist_fail`` high if any read differed, until the next ``rst_n``. The test
-takes fewer than 2,000 cycles. Leaving the mode needs ``rst_n`` low, after
+takes fewer than 2,000 cycles from the cycle in which the injection path is
+empty. Leaving the mode needs ``rst_n`` low, after
 which the drain window of section 9.2 applies. No test pattern is ever
 delivered to a core.
 

@@ -62,7 +62,7 @@ The units of the top level are listed below.
 Unit                       Function
 =========================  ===================================================================
 Ring pipeline              three registers per direction (R1 at the entry edge, R2 in the
-                           centre column, R3 at the exit edge)
+                           centre column, R3 in the spine towards the exit edge)
 Extraction                 marks beats taken by a slice as they move from R1 to R2 or leave
                            R2, and discards beats addressed to the stop while it is in reset
                            or memory test
@@ -92,8 +92,8 @@ the slot it empties can be refilled from the queue in the same cycle. The
 insertion mux and the reservation update sit on the path from R2 to R3.
 
 A line from a slice passes the slice's ``tx_`` port into the write buffer of
-its direction. While the SRAM of that direction holds nothing, beats go
-straight from the write buffer to the head buffer. Otherwise the write buffer
+its direction. Whenever the next beat in queue order is still in the write
+buffer, it goes straight to the head buffer. Otherwise the write buffer
 writes only the bank that the head buffer's read is not using, so the queue
 sustains one write and one read a cycle. The arbiter grants whole lines and
 moves to the next requester without a dead cycle. Once beat 0 of a line is
@@ -252,6 +252,8 @@ a valid response at either response input       its entry may be in this slice
 ``rst_n`` or ``ring_rst_n`` low, or low in      synchronous reset needs clock edges
 the cycle before
 ``mbist_mode`` high                             the memory test runs on the gated clock
+drain window open, or generation count above    the window is counted on the gated clock
+zero
 ==============================================  ============================================
 
 The enable is formed from the slice's input pins and its own status flags, so
@@ -485,8 +487,10 @@ records describe.
 * The slice's M6 straps are 10.8 um apart, so that the inner rx bus crosses
   the bank 1 row between them.
 * The strip is 741.096 x 147.960 um, 5.01 to 1. The spine is 29.16 um and
-  each port band 4.32 um, both multiples of the 2.16 um grid on which the rows
-  and the M4 and M5 tracks of every slice orientation agree.
+  each port band 4.32 um, chosen so that the origin of every slice copy falls
+  on the 2.16 um grid on which the rows and the M4 and M5 tracks of every
+  orientation agree. The positions in section 4.1 are still those of the
+  planned 701 um strip.
 * R3 cannot sit in the end region. The insertion at R2 decides the slot in
   the cycle it arrives, and with R3 at the edge the path from a slice's
   ``rx_hold`` through the insertion mux to R3 missed by 96 ps. The
