@@ -23,4 +23,6 @@ work tree, 455c139   ring_stop   placement    -               +34     0       - 
 80c8008              ring_stop   placement    58,936 placed   +45.3   0       +0.4   5,309     -    741.1 x 148.0    first_placement.rst
 5064533              port_slice  placement    -               +37.8   0       +2.7   -         -    269.8 x 55.1     slice_equivalence.rst
 5064533              port_slice  equivalence  -               -       -       -      -         -    -                slice_equivalence.rst
+af5485e              port_slice  equivalence  -               -       -       -      -         -    -                slice_equivalence.rst
+cfbd9f0              port_slice  placement    -               +29.1   0       +1.2   -         -    269.8 x 55.1     ci_rehearsal.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
