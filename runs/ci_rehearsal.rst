@@ -22,12 +22,12 @@ SRAM views and test       1 s        views equal the kit's timing
 SRAM model test           8 s        both simulators, the altered model fails
 Lock, design, bench       51 s       twelve runs pass
 Mutants                   716 s      27 of 30 caught, 18 of 20 in control
-Slice to placement        47 s       setup +29.1 ps, hold +1.2 ps (ideal)
+Slice to placement        47 s       28,187 cells, setup +29.1 ps, hold +1.2
 Slice equivalence         12 s       placed netlist equal to the RTL
 Placement gate test       2 s        passes clean, fails each damaged copy
 Slice early sign-off      280 s      lock, taps, exceptions, constraints, SDC
 Floorplan check           3 s        passes, fails both damaged copies
-Top synthesis             7 s        25,706 cells estimated
+Top synthesis             7 s        25,729 cells, 10,114 flip-flops
 Top early sign-off        113 s      lock, exceptions, constraints, SDC
 ========================  =========  ==========================================
 
