@@ -1282,6 +1282,65 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // Lines 0 to 38 wait for their deliveries, so the next tag takes line 39
+    // and entry 0. A response at the inner edge releases the entry, the next
+    // tag gives it to line 40, and a beat still addressed to line 39 must be
+    // dropped.
+    task entry_reuse();
+      logic [15:0] held [4];
+      logic [15:0] next [4];
+      int t0;
+      phase("an entry released at the inner edge, granted again to another line");
+      code_w = '{0, 0, 0, 100};
+      auto_resp = 1;
+      for (int p = 0; p < 4; p++) begin
+        ing_mode[p] = 2;
+        tag_mode[p] = 3;
+        tag_left[p] = 39;
+      end
+      t0 = E;
+      for (int p = 0; p < 4; p++) begin
+        while (tag_left[p] > 0 || model.sl[p].dq.size() < 39) begin
+          @(tick);
+          if (E > t0 + 2000) begin
+            fail($sformatf("core %0d: lines 0 to 38 not all waiting for delivery", p));
+            return;
+          end
+        end
+      end
+      wait_cycles(W_BEAT);
+
+      for (int p = 0; p < 4; p++) begin
+        get_tag(p, held[p]);
+        if (held[p][5:0] != 6'd39) fail($sformatf("core %0d: tag %04h granted, expected line 39", p, held[p]));
+        void'(inject_beat(p % 2, data_beat(held[p], 0, other_stop(), 0), E));
+        void'(inject_beat(1 - p % 2, data_beat(held[p], 1, other_stop(), 0), E));
+      end
+      for (int p = 0; p < 4; p++) wait_got(p, held[p], 300);
+      wait_cycles(W_BEAT);
+      for (int p = 0; p < 4; p++) queue_resp(held[p], 3, 1 - p % 2, E + 1);
+      wait_cycles(8);
+
+      // line 40 takes the entry; the late beat names line 39
+      for (int p = 0; p < 4; p++) begin
+        get_tag(p, next[p]);
+        if (next[p][5:0] != 6'd40) fail($sformatf("core %0d: tag %04h granted, expected line 40", p, next[p]));
+        void'(inject_beat(p % 2, data_beat(held[p], p / 2, other_stop(), 0), E));
+      end
+      wait_cycles(W_BEAT);
+      for (int p = 0; p < 4; p++) begin
+        void'(inject_beat(1 - p % 2, data_beat(next[p], 0, other_stop(), 0), E));
+        void'(inject_beat(p % 2, data_beat(next[p], 1, other_stop(), 0), E));
+      end
+      for (int p = 0; p < 4; p++) wait_got(p, next[p], 300);
+      wait_cycles(W_BEAT);
+      for (int p = 0; p < 4; p++) queue_resp(next[p], 3, p % 2, E + 1);
+      wait_cycles(4);
+      for (int p = 0; p < 4; p++) ing_mode[p] = 0;
+      for (int p = 0; p < 4; p++) wait_free(p, 40, 600);
+      default_policy();
+    endtask
+
     // latency, retries and ordering
     task run_responses();
       logic [15:0] ta;
@@ -1292,6 +1351,7 @@ package ring_stop_tb_pkg;
       power_up();
       setup();
       default_policy();
+      entry_reuse();
 
       // mixed codes, data before and after, either order, both directions
       phase("mixed codes, data before and after, either order, both directions");
