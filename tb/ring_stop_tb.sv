@@ -1282,6 +1282,132 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // Up to four deliveries queued in one cycle, at successive places of the
+    // delivery queue. The test starts from reset with the cores holding ready
+    // low, and three spaced lines first fill the reads that the port holds,
+    // so every later line takes a place, from place 0 on. In an event, lines
+    // A and B get their responses at both edges in one cycle, and lines C and
+    // D, whose responses are in, get their last beats (beat 0 on the outer
+    // channel, beat 1 on the inner one) in that same cycle.
+    task delivery_bursts();
+      // the single line moves the later events by one place
+      int          sizes [8] = '{4, 4, 3, 3, 3, 4, 1, 3};
+      logic [15:0] tags [4][$];
+      logic [15:0] tg;
+      int          t0;
+      int          n;
+      phase("up to four deliveries queued in one cycle at successive places of the queue");
+      for (int p = 0; p < 4; p++) ing_mode[p] = 2;
+      for (int i = 0; i < 3; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          get_tag(p, tg);
+          void'(inject_beat(CW, data_beat(tg, 0, other_stop(), 0), E));
+          void'(inject_beat(CCW, data_beat(tg, 1, other_stop(), 0), E));
+          wait_got(p, tg, 300);
+          queue_resp(tg, 3, p % 2, E + 1);
+        end
+        wait_cycles(6);
+      end
+
+      // every event's lines, granted at once
+      n = 0;
+      foreach (sizes[e]) n += sizes[e];
+      for (int p = 0; p < 4; p++) begin
+        tag_mode[p] = 3;
+        tag_left[p] = n;
+      end
+      t0 = E;
+      for (int p = 0; p < 4; p++) begin
+        while (tag_left[p] > 0) begin
+          @(tick);
+          if (E > t0 + 600) begin
+            fail($sformatf("core %0d: event lines not granted", p));
+            return;
+          end
+        end
+        tag_mode[p] = 0;
+        for (int ln = 3; ln < 3 + n; ln++) tags[p].push_back(txn[p][ln].tag);
+      end
+
+      // lines A and B receive both beats, line C beat 1 and line D beat 0
+      for (int p = 0; p < 4; p++) begin
+        int k;
+        k = 0;
+        foreach (sizes[e]) begin
+          for (int j = 0; j < sizes[e]; j++) begin
+            if (j < 2) begin
+              void'(inject_beat(CW, data_beat(tags[p][k], 0, other_stop(), 0), E));
+              void'(inject_beat(CCW, data_beat(tags[p][k], 1, other_stop(), 0), E));
+            end else begin
+              void'(inject_beat(j % 2, data_beat(tags[p][k], 3 - j, other_stop(), 0), E));
+            end
+            k++;
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        int k;
+        k = 0;
+        foreach (sizes[e]) begin
+          for (int j = 0; j < sizes[e]; j++) begin
+            t0 = E;
+            while (!model.sl[p].lines[tags[p][k][5:0]].got[(j == 2) ? 1 : 0]
+                   || (j < 2 && !model.sl[p].lines[tags[p][k][5:0]].got[1])) begin
+              @(tick);
+              if (E > t0 + 400) begin
+                fail($sformatf("core %0d: beats of tag %04h not received", p, tags[p][k]));
+                return;
+              end
+            end
+            k++;
+          end
+        end
+      end
+      wait_cycles(W_BEAT);
+      for (int p = 0; p < 4; p++) begin
+        int k;
+        k = 0;
+        foreach (sizes[e]) begin
+          for (int j = 0; j < sizes[e]; j++) begin
+            if (j >= 2) queue_resp(tags[p][k], 3, k % 2, E + 1);
+            k++;
+          end
+        end
+      end
+      wait_cycles(30);
+
+      // the events, two cycles apart between slices
+      t0 = E + 40;
+      begin
+        int k [4] = '{0, 0, 0, 0};
+        foreach (sizes[e]) begin
+          for (int p = 0; p < 4; p++) begin
+            int t;
+            int outer;
+            t = t0 + 10 * e + 2 * p;
+            outer = takes_at_r1(p, CW) ? CW : CCW;
+            queue_resp(tags[p][k[p]], 3, p % 2, t + 1);
+            if (sizes[e] > 1) queue_resp(tags[p][k[p] + 1], 3, 1 - p % 2, t + 1);
+            if (sizes[e] > 3) void'(inject_beat(1 - outer, data_beat(tags[p][k[p] + 3], 1, other_stop(), 0), t - 1));
+            if (sizes[e] > 2) void'(inject_beat(outer, data_beat(tags[p][k[p] + 2], 0, other_stop(), 0), t));
+            k[p] += sizes[e];
+          end
+        end
+      end
+      while (E < t0 + 10 * $size(sizes) + 20) @(tick);
+      for (int p = 0; p < 4; p++) ing_mode[p] = 0;
+      t0 = E;
+      for (int p = 0; p < 4; p++) begin
+        while (model.sl[p].dq.size() > 0 || model.sl[p].cur_line >= 0) begin
+          @(tick);
+          if (E > t0 + 600) begin
+            fail($sformatf("core %0d: deliveries not completed", p));
+            return;
+          end
+        end
+      end
+    endtask
+
     // Lines 0 to 38 wait for their deliveries, so the next tag takes line 39
     // and entry 0. A response at the inner edge releases the entry, the next
     // tag gives it to line 40, and a beat still addressed to line 39 must be
@@ -1351,6 +1477,7 @@ package ring_stop_tb_pkg;
       power_up();
       setup();
       default_policy();
+      delivery_bursts();
       entry_reuse();
 
       // mixed codes, data before and after, either order, both directions
