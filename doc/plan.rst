@@ -491,6 +491,13 @@ records describe.
   on the 2.16 um grid on which the rows and the M4 and M5 tracks of every
   orientation agree. The positions in section 4.1 are still those of the
   planned 701 um strip.
+* The top's congestion estimate overflowed by 5,806 with that spine, because
+  beside the end regions it also carries two slices' rx_outer buses, and
+  beside the centre column the rx_inner buses, about 1,300 wires where
+  section 7.3 counted 700. The spine is now 37.8 um and the channels
+  11.664 um, the placement legalizes the top's repair buffers off the slices
+  and SRAMs, and the strip is 754.056 x 156.600 um (4.82 to 1). The estimate
+  fell to 899 overflows at +60.9 ps of placed setup slack.
 * R3 cannot sit in the end region. The insertion at R2 decides the slot in
   the cycle it arrives, and with R3 at the edge the path from a slice's
   ``rx_hold`` through the insertion mux to R3 missed by 96 ps. The

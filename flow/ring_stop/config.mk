@@ -74,6 +74,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY         = 0.64
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/ring_stop/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
+export POST_REPAIR_TCL       = $(FLOW_DIR)/ring_stop/legalize.tcl
 export SCAN_CHAINS           = 48
 export SCAN_SLICE_CHAINS     = 10
 export SLICE_SCAN_ORDER      = $(SLICE_VIEWS)/scan_chains.txt

@@ -18,12 +18,16 @@ set slice_master [[ord::get_db] findMaster port_slice]
 set slice_width  [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-# 16 rows, 108 rows
+# 16 rows, 140 rows. Beside the end regions the spine carries both rings
+# and the rx_outer buses of two slices, and beside the centre column both
+# rings and the rx_inner buses, about 1,300 wires either way, which 29.16 um
+# could not take.
 set band_height  4.32
-set spine_height 29.16
-# 28 and 14 times 0.432 um
+set spine_height 37.8
+# 28 and 27 times 0.432 um; the channels give the rx_inner buses room to
+# turn out of the spine to the slices' inner-end pins
 set end_width     12.096
-set channel_width 6.048
+set channel_width 11.664
 # 382.5 times 0.432 um, for the 0.216 um of the slice width
 set column_width  165.24
 

@@ -9,6 +9,9 @@ source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+if {[info exists ::env(POST_REPAIR_TCL)]} {
+  source $::env(POST_REPAIR_TCL)
+}
 global_connect
 
 source $::env(FLOW_DIR)/scripts/check_placed.tcl
