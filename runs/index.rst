@@ -27,4 +27,6 @@ af5485e              port_slice  equivalence  -               -       -       - 
 cfbd9f0              port_slice  placement    -               +29.1   0       +1.2   -         -    269.8 x 55.1     ci_rehearsal.rst
 53652da              ring_stop   placement    -               +33.1   0       +1.4   5,806     -    742.8 x 148.0    top_congestion.rst
 714309b              ring_stop   placement    -               +60.9   0       +3.4   899       -    754.1 x 156.6    top_congestion.rst
+56d9394              port_slice  placement    32,132 placed   +29.1   0       +1.2   -         -    270.6 x 55.1     first_placement.rst
+56d9394              ring_stop   placement    58,231 placed   +60.9   0       +3.4   -         -    754.1 x 156.6    top_congestion.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
