@@ -1533,7 +1533,7 @@ package ring_stop_tb_pkg;
         int delta;
         int outer;
         p = round / 3;
-        delta = round % 3;
+        delta = round % 3 - 1;
         outer = takes_at_r1(p, CW) ? CW : CCW;
         for (int i = 0; i < 4; i++) get_tag(p, t4[i]);
         for (int i = 0; i < 4; i++) void'(inject_beat(i % 2, data_beat(t4[i], (i == 2) ? 1 : 0, other_stop(), 0), E));
