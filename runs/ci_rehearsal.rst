@@ -54,9 +54,28 @@ No.    Place                   Change
 110    delivery_queue.v:160    one write condition of slot 19 inverted
 =====  ======================  ===============================================
 
-4 What was not checked
+4 Run at commit 5a4277f
+=======================
+
+The same run on a fresh clone of commit 5a4277f, with the bench's own fault
+test added and new bench phases aimed at the survivors above, passed every
+step in about 19 minutes and ended with ``ci: 13 passed, 0 failed``. The
+mutant check caught 28 of 30 over all modules and 20 of 20 in control logic.
+The bench figures were unchanged. Mutants 26, 101 and 110 are now caught by
+phases of the ``responses`` run: an entry released by an inner-edge response
+and given to another line while a late beat still names the old line, and
+three and four deliveries queued in one cycle at every place of the delivery
+queue.
+
+Two survive. Mutant 13 forces bit 1 of a line's destination stop in the
+egress path, but that value only feeds the test for a stop above 11, which
+reads bits 3 and 2 alone, so no input can show it. Mutant 23 holds one header
+row's clock gate enable high, and the extra edges load the same header value
+that the grant wrote, so no output changes. Neither reasoning has a proof.
+
+5 What was not checked
 ======================
 
-The bench's own fault test was added to CI after this run (commit fda0855).
-The top is not placed in CI. The early runs judge constraints and taps only,
-with ideal clocks and no parasitics.
+The first run did not include the bench's own fault test (added in commit
+fda0855). The top is not placed in CI. The early runs judge constraints and
+taps only, with ideal clocks and no parasitics.

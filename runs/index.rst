@@ -29,4 +29,5 @@ cfbd9f0              port_slice  placement    -               +29.1   0       +1
 714309b              ring_stop   placement    -               +60.9   0       +3.4   899       -    754.1 x 156.6    top_congestion.rst
 56d9394              port_slice  placement    32,132 placed   +29.1   0       +1.2   -         -    270.6 x 55.1     first_placement.rst
 56d9394              ring_stop   placement    58,231 placed   +60.9   0       +3.4   -         -    754.1 x 156.6    top_congestion.rst
+5a4277f              port_slice  placement    -               +29.1   0       +1.2   -         -    270.6 x 55.1     ci_rehearsal.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================

@@ -20,7 +20,7 @@ The design is **not signed off**. Both levels are synthesized at full size and
 placed on the designed floorplan, with placed slow-corner timing inside the
 period. Clock trees, routing, GDS and the sign-off runs of the first full pass
 are not done yet, so every sign-off target below that needs a routed layout is
-open. The RTL is not frozen. The figures below come from commit cfbd9f0 (bench
+open. The RTL is not frozen. The figures below come from commit 5a4277f (bench
 and CI checks) and commit 56d9394 (synthesis and placement).
 
 ## Targets and results
@@ -30,14 +30,14 @@ with the commit and run that produced it. Run records are in `runs/`.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Ring throughput, clockwise | at least 31.9 GB/s | 31.97 GB/s | cfbd9f0, bench `workload` |
-| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | cfbd9f0, bench `workload` |
-| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | cfbd9f0, bench `port_peak` |
-| Response to first beat | at most 7 cycles | 6 cycles | cfbd9f0, every bench run |
-| Ring transit | at most 4 cycles | 3 cycles | cfbd9f0, every bench run |
+| Ring throughput, clockwise | at least 31.9 GB/s | 31.97 GB/s | 5a4277f, bench `workload` |
+| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | 5a4277f, bench `workload` |
+| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | 5a4277f, bench `port_peak` |
+| Response to first beat | at most 7 cycles | 6 cycles | 5a4277f, every bench run |
+| Ring transit | at most 4 cycles | 3 cycles | 5a4277f, every bench run |
 | One core's egress | one beat a cycle | 1.000 beats a cycle for a lone port, about 0.67 each for two ports sending in opposite directions | 4c4fe5d, a directed test that is not in the repository; the bench does not measure it yet |
-| No SRAM enable while idle | none | none seen | cfbd9f0, bench `idle` |
-| SRAM enables equal accesses under load | equal | equal over each run | cfbd9f0, bench `workload` |
+| No SRAM enable while idle | none | none seen | 5a4277f, bench `idle` |
+| SRAM enables equal accesses under load | equal | equal over each run | 5a4277f, bench `workload` |
 | Setup, slow corner, placed slice | slack at least 0 (placement goal: -50 ps) | +29.1 ps, TNS 0, ideal clocks | 56d9394, `make place-port_slice` |
 | Setup, slow corner, placed top | slack at least 0 (placement goal: -50 ps) | +60.9 ps, TNS 0, ideal clocks | 56d9394, `make place-ring_stop` |
 | Setup and hold, SS and FF, routed, OCV | slack at least 0 | not measured (no routed layout yet) | |
@@ -54,11 +54,11 @@ The checks that CI runs at every landing gave the results below.
 
 | Check | Result | Commit, run |
 |---|---|---|
-| Lock, design and bench (`signoff --only lock,design,bench`) | pass, twelve runs | cfbd9f0, clean-clone CI run |
-| Mutants | 27 of 30 caught, 18 of 20 in control logic (bars 85% and 70%) | cfbd9f0, clean-clone CI run |
-| Placed slice netlist against its RTL | proved equal, with the glitch rule off | cfbd9f0, clean-clone CI run |
-| Early sign-off of both levels (constraints, exceptions, taps) | pass | cfbd9f0, clean-clone CI run |
-| Floorplan and scan targets of the placed slice | pass, and fails on both damaged copies | cfbd9f0, clean-clone CI run |
+| Lock, design and bench (`signoff --only lock,design,bench`) | pass, twelve runs | 5a4277f, clean-clone CI run |
+| Mutants | 28 of 30 caught, 20 of 20 in control logic (bars 85% and 70%); the two survivors change no output | 5a4277f, clean-clone CI run |
+| Placed slice netlist against its RTL | proved equal, with the glitch rule off | 5a4277f, clean-clone CI run |
+| Early sign-off of both levels (constraints, exceptions, taps) | pass | 5a4277f, clean-clone CI run |
+| Floorplan and scan targets of the placed slice | pass, and fails on both damaged copies | 5a4277f, clean-clone CI run |
 
 `TRACKER_ENTRIES` is 32, the value in the accepted range of 32 to 64 that
 comes nearest the estimate of 24,000 cells a slice (28,621 cells at 32, 30,204
@@ -84,8 +84,9 @@ entries, because the receive staging and the ingress correction dominate.
   entries / 96, is not met (RV-32).
 - The false path to ``scan_out`` in the functional and memory-test modes rests
   on the scan protocol, with a written reason and no proof.
-- Mutants that the bench does not catch are listed in the run records, and
-  each gets a directed test.
+- Two mutants survive: one changes a bit that the stop-range test never
+  reads, and one only adds clock edges to a header row that rewrite its
+  value. The run record gives the reasoning; neither has a proof.
 
 ## Using the repository
 
