@@ -37,8 +37,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets this list after the design's settings and bars the SDFH
 # and ICG cells, which repair must be free to size here. DFFHQx4 has no scan
-# twin, and latch, asynchronous and negative-edge cells stay barred.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# twin, and latch, asynchronous and negative-edge cells stay barred. The DC
+# clock gates need 85 to 95 ps of enable setup at SS against 46 to 55 ps for
+# the others, which the root gate's enable from the core pins cannot spare.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*
 
 # ----------------------------------------------------------------------------
 # Floorplan

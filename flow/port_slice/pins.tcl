@@ -5,10 +5,15 @@
 source $::env(FLOW_DIR)/scripts/pin_rows.tcl
 source $::env(FLOW_DIR)/port_slice/plan.tcl
 
-# Pins on M5 keep one M5 spacing (0.024 um) plus half a pin off each strap
-# pair, so that pdngen takes the straps to both long edges.
-set keep_from [expr {$m5_strap_offset - 0.036}]
-set keep_to   [expr {$m5_strap_offset + 2 * $m5_strap_width + $m5_strap_spacing + 0.036}]
+# Pins on M5 keep the wide-metal spacing (0.072 um) and one more track off
+# each strap pair, so that pdngen takes the straps to the edge rails. The
+# offset is the first strap's centre. At 0.072 um from a pin pdngen still
+# stopped the VSS straps one row short, and the core edge's rail dropped
+# 1.36% between two straps that did reach it.
+set pair_from [expr {$m5_strap_offset - $m5_strap_width / 2.0}]
+set pair_to   [expr {$pair_from + 2 * $m5_strap_width + $m5_strap_spacing}]
+set keep_from [expr {$pair_from - 0.072 - 0.048 - 0.012}]
+set keep_to   [expr {$pair_to + 0.072 + 0.048 + 0.012}]
 dict set ::pin_keepout M5 [list $m5_strap_pitch $keep_from $keep_to]
 
 # Long edges take M5 and short edges M4 only, so that the MX and MY copies
