@@ -74,6 +74,17 @@ place_pin_row $ports top M5 [expr {$bank1_end + 1.0}] 3
 # ring tap from R2 and far edge response, on every second track
 set ports [ports_in_order {rx_inner_beat* cresp_inner_valid cresp_inner_code* cresp_inner_tag*}]
 set start [expr {($slice_height - [pin_row_length [llength $ports] M4 2]) / 2}]
-place_pin_row $ports right M4 $start 2
+set end [place_pin_row $ports right M4 $start 2]
+
+# The slice's own wires keep M3 and M5 clear beside the row. With a via
+# under or over a pin, the abstract's obstructions shut six pins of each
+# mirrored copy in, and the top's router found no access to them.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach layer {M3 M5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round(($slice_width - 0.4) * $dbu)}] [expr {round(($start - 0.5) * $dbu)}] \
+    [expr {round($slice_width * $dbu)}] [expr {round(($end + 0.5) * $dbu)}]
+}
 
 check_pins_placed
