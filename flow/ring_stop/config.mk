@@ -44,8 +44,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/ring_stop/setRC.tcl
 
 # The platform sets this list after the design's settings and bars the SDFH
 # and ICG cells, which repair must be free to size here. DFFHQx4 has no scan
-# twin, and latch, asynchronous and negative-edge cells stay barred.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# twin, and latch, asynchronous and negative-edge cells stay barred. The DC
+# clock gates need about 40 ps more enable setup than the others.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -78,6 +79,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 export POST_REPAIR_TCL       = $(FLOW_DIR)/ring_stop/legalize.tcl
 export SCAN_CHAINS           = 48
 export SCAN_SLICE_CHAINS     = 10
+# chains keep the flops of one clock gate together within 40 rows
+export SCAN_ORDER_BY_CLOCK   = 4
 export SLICE_SCAN_ORDER      = $(SLICE_VIEWS)/scan_chains.txt
 
 export SKIP_REPORT_METRICS   = 1
@@ -91,6 +94,7 @@ export SKIP_REPORT_METRICS   = 1
 # mean clock arrival. The flow clears SDC_FILE by then.
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_done.tcl
+export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC              = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 20

@@ -108,7 +108,23 @@ foreach chain $chain_order {
   }
   set members [lsort -real -index 1 $members]
   set members [lsort -integer -index 0 $members]
-  dict set stripes $chain [lmap member $members { lindex $member 2 }]
+  set order [lmap member $members { lindex $member 2 }]
+
+  # Where a level asks for it, the flops behind one clock gate follow each
+  # other within a window of bands, groups in the order in which the walk
+  # meets them. Shift paths between gated branches carry their skew, and at
+  # the top two thirds of the hold buffers sat on scan inputs. The window
+  # keeps the chains from sweeping a whole stripe for each group.
+  if {[info exists ::env(SCAN_ORDER_BY_CLOCK)]} {
+    set groups [dict create]
+    foreach inst $order {
+      set box [$inst getBBox]
+      set window [expr {int(([$box yMin] + [$box getDY] / 2) / ($band * $dbu)) / $::env(SCAN_ORDER_BY_CLOCK)}]
+      dict lappend groups "$window [[[$inst findITerm CLK] getNet] getName]" $inst
+    }
+    set order [concat {*}[dict values $groups]]
+  }
+  dict set stripes $chain $order
   set first [expr {$last + 1}]
 }
 
