@@ -57,3 +57,16 @@ hold_in_region east_r3 [expr {$column_end + 0.25 * $reach}] $spine_y [expr {$col
 hold_in_region west_r3 [expr {$column_start - 0.6 * $reach}] $spine_y [expr {$column_start - 0.25 * $reach}] $spine_top {
   {u_ccw_lane\.(r3_|u_r3_gate)}
 }
+
+# R2 of each lane feeds the inner-end pins of the two slices past the centre
+# column, whose root gate enables take the beat's header after 370 ps inside
+# the slice. Unheld, the clockwise R2 was placed at the column's west edge,
+# 230 um from its pins, and missed by 155 ps at global routing. Held in the
+# 60 um beside the channel, the buses overflowed global routing at the
+# slices' corners, so the regions stop 20 um short of the column's edge.
+hold_in_region east_r2 [expr {$column_end - 100.0}] $spine_y [expr {$column_end - 20.0}] $spine_top {
+  {u_cw_lane\.(r2_|u_r2_gate)}
+}
+hold_in_region west_r2 [expr {$column_start + 20.0}] $spine_y [expr {$column_start + 100.0}] $spine_top {
+  {u_ccw_lane\.(r2_|u_r2_gate)}
+}
