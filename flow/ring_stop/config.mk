@@ -110,6 +110,13 @@ export POST_DETAIL_ROUTE_TCL  = $(PROJECT)/tools/route_eco.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl
 
 # The kit's SRAMs have an abstract and no layout. The slices' layout is
-# merged in from the slice's own GDS.
+# merged in from a copy of the slice's own GDS whose via cells are renamed,
+# since the merge would otherwise join them with the top's vias of the same
+# name and draw both inside the slice.
 export GDS_ALLOW_EMPTY        = fakeram7_.*
-export ADDITIONAL_GDS         = $(SLICE_VIEWS)/6_final.gds
+SLICE_GDS                     = $(BUILD)/slice_gds/port_slice.gds
+export ADDITIONAL_GDS         = $(SLICE_GDS)
+
+$(SLICE_GDS): $(SLICE_VIEWS)/6_final.gds $(FLOW_DIR)/scripts/rename_gds_vias.py
+	mkdir -p $(dir $@)
+	python3 $(FLOW_DIR)/scripts/rename_gds_vias.py $< $@ port_slice_
