@@ -51,11 +51,14 @@ report = "build/signoff/port_slice/report.json"
 # Test logic added by the flow
 # ----------------------------------------------------------------------------
 
+# The hold on the slices' scan_in pins is for the comparison only. In
+# function they carry the last top flop of their chain, which a slice ignores
+# while its scan_en is 0.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_slice[*].u_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops become scan flops after the floorplan and the 48 chains, 40 of them through the slices, are stitched by placement after global placement"
+reason = "flip-flops become scan flops after the floorplan, and the 48 chains are stitched by placement after global placement. Chains 0 to 39 pass about 76 top flops before they enter a slice, so the stitch drives each of the 40 slice scan_in pins from a top flop where the RTL ties it to a scan_in port. The slice reads those pins only while scan_en is 1, as its own equivalence and RTL proofs show with its scan ports free."
 
 # ----------------------------------------------------------------------------
 # Power
