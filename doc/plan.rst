@@ -283,6 +283,9 @@ writes.
 
 Every gate is the ICG cell behind the ``clock_gate`` wrapper, with its test
 enable on ``scan_en``, so all gates are transparent in scan shift. The kit's
+DC variants of the cell are barred at both levels, because they need 85 to
+95 ps of enable setup at SS against 46 to 55 ps for the others, which the
+root gate's enable from the pins cannot spare. The kit's
 stock flow settings exclude the ICG and scan flip-flop cells, so the project's
 synthesis settings allow the SDFH and ICG cells again.
 
@@ -363,7 +366,10 @@ swapped to scan cells after the floorplan, and chains are ordered by placement
 after global placement. The top has 48 chains. Chains 0 to 39 run through a
 segment of top flip-flops and then through one of the ten chains of a slice,
 as in the interface specification, section 10. Chains 40 to 47 hold top
-flip-flops only.
+flip-flops only. In the top, the flip-flops behind one clock gate follow each
+other within windows of 40 rows, so that few shift paths cross between
+gated branches and their skew. Ordered by location alone, two thirds of the
+top's hold buffers sat on scan inputs (Second Pass run record, section 3.1).
 
 No chain may exceed 1,000 flip-flops. With about 9,000 top flip-flops spread
 over 48 chains, a top segment is about 190 long, so a slice chain may hold
@@ -585,6 +591,28 @@ below. The run records describe each failure and its fix.
   overflows), and the 12.096 um end regions could not turn the ring pins
   beside the slices into the spine. The strip is 802.008 x 156.600 um,
   5.12 to 1, with slices of 270.216 x 55.080 um.
+
+7.8 Changes of the second pass
+------------------------------
+
+The second pass changed the floorplan in the places listed below. The Second
+Pass run record describes each failure and its fix.
+
+* The slice's M5 pins keep the wide-metal spacing of M5 (0.072 um) and one
+  more track off each strap pair, so a pin centre stays 0.132 um off a pair.
+  At 0.072 um pdngen stopped the VSS straps one row short of the core edge,
+  and that row's rail dropped 1.36% between the two points that fed it.
+* Routing obstructions on M3 and M5 cover the 0.4 um beside the slice's
+  inner-end pin row. With vias under and over some of those pins, the
+  abstract closed six pins of each mirrored slice in, and the top's router
+  found no access to them.
+* Each lane's R2 registers are held in an 80 um region of the centre column
+  on the side of the slices they feed, ending 20 um short of the column's
+  edge. The clockwise R2 had been placed 230 um from its slice pins.
+* The slices are merged into the top's GDS from a copy of the slice's GDS
+  whose via cells are renamed. Both levels name their vias by cut pattern
+  alone, and the merge joined the top's via cells with the slice's, which
+  drew the union of both enclosures inside the slice.
 
 8 Power grid
 ============

@@ -120,3 +120,6 @@ export ADDITIONAL_GDS         = $(SLICE_GDS)
 $(SLICE_GDS): $(SLICE_VIEWS)/6_final.gds $(FLOW_DIR)/scripts/rename_gds_vias.py
 	mkdir -p $(dir $@)
 	python3 $(FLOW_DIR)/scripts/rename_gds_vias.py $< $@ port_slice_
+
+# The final stage merges through this target without the file's own rule.
+do-gds-merged: $(SLICE_GDS)
