@@ -292,37 +292,42 @@ synthesis settings allow the SDFH and ICG cells again.
 4.4 Trees as built
 ------------------
 
-The trees of the first full pass are built by the flow's tree builder, with
-the wires estimated on M5. The SRAMs' clock pins are taken off the clock net
-before the tree is built and hung afterwards on the nearest net of their own
-tree that drives registers, so that an SRAM is clocked with the registers
-that feed and read it. The figures below come from the tree builder's
-reports of the runs named.
+The trees are built by the flow's tree builder, with the wires estimated on
+M5. The SRAMs' clock pins are taken off the clock net before the tree is
+built. In the slice each is then hung on the nearest net of its own tree
+that drives registers. In the top each gets its own BUFx12f at the pin, fed
+from the net above that leaf, because a leaf wire run on to the macro
+clocked it about 115 ps after its registers. The figures below come from
+the tree builder's reports of the runs named, and the hold buffers are
+those left in the final netlist.
 
 ==========================  ========================  ==========================
-Figure                      Slice (69c7960)           Top (4878131)
+Figure                      Slice (7a0f47d)           Top (a189eeb)
 ==========================  ========================  ==========================
 Sinks                       8,074                     10,118, the four slice
                                                       clock pins among them
-Tree cells                  381 buffers, 346 at       364 buffers, 299 at
+Tree cells                  408 buffers, 356 at       540 buffers, 439 at
                             the leaves                the leaves
-Levels from the clock pin   5 to 6                    5 to 13
-Insertion delay             240.6 to 262.0 ps         269.2 to 558.9 ps
-Skew at the sinks           21.4 ps                   289.6 ps, slice clock
+Levels from the clock pin   5 to 8                    5 to 16
+Insertion delay             267.2 to 287.2 ps         269.7 to 588.0 ps
+Skew at the sinks           20.0 ps                   318.3 ps, slice clock
                                                       pins included
-Largest slew at a register  45.1 ps                   76.3 ps
-Hold buffers added          6,998                     9,639
+Largest slew at a register  45.6 ps                   82.5 ps
+Hold buffers                8,267                     13,753
 ==========================  ========================  ==========================
 
 In the slice the root gate sits at the clock pin and the group gates below
 it, as section 4.2 describes, and the leaf clusters hold up to 32 sinks within
 40 um. The top's tree is the tree builder's own. It balances the slices'
-clock pins by the insertion delay that the slices' timing views state, about
-260 ps, so that the top's registers sit about that much later than the slice
-pins. The planned trunk of section 4.1 from the north-edge root along the
-spine is not built yet, and the top's tree reaches 13 levels. The skew at the
-port registers and the latencies across both levels are measured by the
-sign-off runs and the flat timing script.
+clock pins by the insertion delay that the slices' timing views state (in
+the slow view of 7a0f47d, 186 ps to the earliest register and 351 ps to the
+latest at the smallest input slew), so that the top's registers sit that
+much later than the slice pins. On routed wires the top's registers come out later than that, so the
+paths from the core ports to the slices' root gate enables miss setup (Second
+Pass run record, section 3.3). The planned trunk of section 4.1 from the
+north-edge root along the spine is not built yet. The skew at the port
+registers and the latencies across both levels are measured by the sign-off
+runs and the flat timing script.
 
 5 Reset
 =======
