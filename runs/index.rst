@@ -9,6 +9,8 @@ with ideal clocks. For a routing, setup and hold are the flow's final report
 on extracted wires at the slow corner with the built tree, or the router's
 own figures after its routed repair where the final extraction refused the
 layout (stage "route est."), and DRC is the router's count of markers.
+Stage "global rt." gives the flow's figures at global routing after its
+repair, and a sign-off row the command's worst setup at SS and hold at FF.
 Overflow is the global-route congestion estimate on the placed cells. Area is
 the outline. A dash means that the stage gives no such figure. A commit
 marked "work tree" is the state just before the named commit, which was not
@@ -49,4 +51,10 @@ f52df4c              ring_stop   routing      -               -       -       - 
 4878131              ring_stop   route est.   63,175 own      +1.2    0       +3.3   6,237     40   802.0 x 156.6    first_full_pass.rst
 4878131              ring_stop   sign-off     -               -       -       -      -         -    -                first_full_pass.rst
 00a26b3              port_slice  routing      -               -21.0   -48.8   +9.4   -         0    270.2 x 55.1     first_full_pass.rst
+1e69c14              port_slice  routing      -               +3.7    0       +13.1  -         -    270.2 x 55.1     second_pass.rst
+7a0f47d              port_slice  routing      -               +10.8   0       +10.5  -         0    270.2 x 55.1     second_pass.rst
+7a0f47d              port_slice  sign-off     -               +25.4   0       +8.9   -         0    270.2 x 55.1     second_pass.rst
+94be260              ring_stop   global rt.   -               -117.6  -3,790  -      -         -    802.0 x 156.6    second_pass.rst
+a189eeb              ring_stop   routing      57,024 own      -56.4   -853    +7.9   -         49   802.0 x 156.6    second_pass.rst
+a189eeb              ring_stop   sign-off     -               -38.2   -394    -5.1   -         -    802.0 x 156.6    second_pass.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================

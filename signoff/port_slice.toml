@@ -1,6 +1,9 @@
 # Port slice partition: sign-off configuration
 include = ["signoff/port_slice.limits.toml", "signoff/port_slice.coverage.toml"]
 design = "designs/port_slice.json"
+# The constraint audits took over an hour on a machine shared with the top's
+# runs, past the default time-out.
+patience = 3
 
 [files]
 synth = "build/flow/port_slice/synth/port_slice.v"

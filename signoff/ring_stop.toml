@@ -1,7 +1,8 @@
 # Ring stop top level: sign-off configuration
 include = ["signoff/ring_stop.limits.toml", "signoff/ring_stop.coverage.toml"]
 design = "design.json"
-patience = 2
+# The top's constraint audits run past two hours when DRC shares the machine.
+patience = 4
 
 [files]
 synth = "build/flow/ring_stop/synth/ring_stop.v"
