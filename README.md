@@ -10,33 +10,36 @@ with 24 SRAM macros in all.
 
 ![Routed ring stop](doc/ring_stop_route.png)
 
-The picture shows the routed top of commit 4878131 on M7 and below: the four
+The picture shows the routed top of commit a189eeb on M7 and below: the four
 slices at the corners, the spine between them, and the centre column with the
 injection-queue macros.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through clock
-tree synthesis, routing, the routed timing repair, fill and the GDS merge, and
-the sign-off command has run on each (first full pass, run record
-`runs/first_full_pass.rst`). The slice's run (69c7960) passes 26 checks,
-timing at every mode and corner among them, and fails its VSS drop and the
-record of its figures. The top's run (4878131) meets hold everywhere and setup
-but for two paths, passes the gate-level, bench, coverage, placement, grid,
-crossing and parasitic checks, and fails structure, LVS, equivalence, the RTL
-proof, slew, two slack items and routing; its drop, DRC, mutant and constraint
-checks had not finished when this README was written. Every miss stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. Both levels go from a clean checkout to GDS
+(`make signoff`), and the sign-off command has run on each in the second
+pass (run record `runs/second_pass.rst`).
 
-The RTL is frozen at commit 47f6522 (plan, section 1.4). From now on an RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
+- The slice (layout of 7a0f47d) passes 23 checks of its whole run, timing
+  in every mode and corner, its supply drop (0.29% against 0.6%), DRC, LVS,
+  equivalence, the RTL proof, gate-level simulation and mutants among them.
+  The run ends SIGNOFF FAIL because its four constraint audits (sdc,
+  exceptions, clocks, constrained) ran past their one-hour time-out on a
+  machine shared with the top's runs. SLICE_AUDIT
+- The top (layout of a189eeb) fails. Its whole run was stopped by the
+  kernel's out-of-memory killer during the routing check, with DRC and the
+  constraint audits running beside it, after 21 of its checks had finished;
+  the remaining checks then ran as separate runs (`--only`). It meets setup
+  and hold everywhere except three groups of paths: setup misses by 38.2 ps
+  at SS from the core ports into the slices' root gate enables, the slices'
+  timing view states a minimum period of 1,023.8 ps, and hold misses by
+  5.1 ps at FF on four ring inputs. TOP_REST
 
-The figures below come from the sign-off runs of the slice at 69c7960 and the
-top at 4878131, from the project's scripts on those final netlists, and from
-the clean-clone CI run at 00a26b3 (bench, coverage, mutants). Commits after
-these change documents, constraints and flow scripts that the next runs will
-use (section Open items); the RTL has not changed since 47f6522.
+Every miss stands in `signoff/pending` with its figure and cause.
+
+The RTL is frozen at commit 47f6522 (plan, section 1.4) and has not changed
+since. An RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Targets and results
 
@@ -45,42 +48,44 @@ with the commit and run that produced it. Run records are in `runs/`.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Ring throughput, clockwise | at least 31.9 GB/s | 31.97 GB/s | 00a26b3, CI bench `workload` |
-| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | 00a26b3, CI bench `workload` |
-| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | 00a26b3, CI bench `port_peak` |
-| Response to first beat | at most 7 cycles | 6 cycles | 00a26b3, every bench run |
-| Ring transit | at most 4 cycles | 3 cycles | 00a26b3, every bench run |
+| Ring throughput, clockwise | at least 31.9 GB/s | 31.97 GB/s | 5b4bc26, CI rehearsal, bench `workload` |
+| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | 5b4bc26, CI rehearsal, bench `workload` |
+| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | 5b4bc26, CI rehearsal, bench `port_peak` |
+| Response to first beat | at most 7 cycles | 6 cycles | 5b4bc26, every bench run |
+| Ring transit | at most 4 cycles | 3 cycles | 5b4bc26, every bench run |
 | One core's egress | one beat a cycle | 1.000 beats a cycle for a lone port, about 0.67 each for two ports sending in opposite directions | 4c4fe5d, a directed test that is not in the repository; the bench does not measure it yet |
-| No SRAM enable while idle | none | none seen, on the RTL and on both final netlists | 00a26b3 bench `idle`; 69c7960 sign-off gatesim of the slice |
+| No SRAM enable while idle | none | none seen, on the RTL and on both final netlists | bench `idle`; gatesim of both levels' sign-off runs |
 | SRAM enables equal accesses under load | equal | equal over each run, RTL and netlists | as above |
-| Setup at SS with OCV, hold at SS and FF, slice | slack at least 0, every mode | met in all 54 items (func, shift, mbist at SS and FF) | 69c7960, sign-off of the slice |
-| Setup and hold, top | slack at least 0, every mode | 50 of 54 items met: hold met in every mode and corner; setup misses by 96 ps from `scan_in[3]` to a chain's first SI pin in func and mbist at SS (taken out of those modes by d732809, not yet rerun), and the slices' view states a minimum period of 1,009.1 ps | 4878131, sign-off of the top |
-| Flat timing across both levels | slack at least 0 | func and mbist met at SS (+15.0 ps setup, +26.1 ps hold) and FF (+9.2 ps hold); shift not timed flat; estimate, on an earlier top with a stand-in extraction | top of 2f68e79 and slice of 8f30587, `make flat-timing` |
-| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 69c7960 slice and 4878131 top, `make vt-gating` |
+| Setup at SS with OCV, hold at SS and FF, slice | slack at least 0, every mode | met in all 54 items: setup +25.4 ps at SS, hold +8.9 ps at FF | 7a0f47d layout, slice sign-off |
+| Setup and hold, top | slack at least 0, every mode | setup -38.2 ps at SS (26 endpoints, into the slices' root gate enables), hold -5.1 ps at FF (4 ring inputs), minimum period -23.8 ps on the slices' view; 47 of 54 items met | a189eeb layout, top sign-off |
+| Flat timing across both levels | slack at least 0 | FLAT_RESULT | FLAT_RUN |
+| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 7a0f47d slice and a189eeb top, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.98% of the slice's, 97.39% of the top's own, 99.36% of the whole stop's | as above |
-| Idle standard-cell power | at most 15% of full load | 4.4% (2.79 of 62.83 mW at TT) | as above, `make power-ratio`; estimate: top wires from placement, SRAM views typical only |
-| One port at full load | at most 40% of full load | 30.8% of standard-cell power, 32.2% of total (25.85 of 80.15 mW) | as above |
-| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | slice VDD passes and VSS drops 2.80% at full load (limit 0.6%), 1.36% with the pins kept off the straps; top not finished in its sign-off run; the summed maps fail on edge rails (section Open items) | 69c7960 sign-off, 00a26b3 slice-only power and drop run; `make ir-maps` on earlier layouts |
-| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808 flip-flops) and all 48 top chains (883 and 884, through the slices) shift | 69c7960 and 4878131, `make gatesim` |
-| No control output unknown after reset | none | none in 1,327 cycles from an unknown state | 4878131 netlists, `make four-state` |
-| March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | 4878131 netlists, `make bist-netlist` |
-| Cells | about 24,000 a slice, 17,000 top, 113,000 placed | 28,174 a slice and 25,761 for the top's own logic after synthesis; 41,086 a slice and 63,175 top cells routed, 227,519 in the stop | 69c7960 and 4878131 |
-| Outline | strip about 5:1, slice at 52% start utilization | top 802.008 x 156.600 um (5.12:1, 0.1256 mm2), slice 270.216 x 55.080 um (0.01488 mm2) at 52% start utilization | 69c7960, floorplan |
+| Idle standard-cell power | at most 15% of full load | 3.4% (2.85 of 85.03 mW at TT) | as above, `make power-ratio` with the flow's extraction of both levels; SRAM views typical only |
+| One port at full load | at most 40% of full load | 30.1% of standard-cell power, 31.4% of total (32.10 of 102.38 mW) | as above |
+| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | slice 0.29% (2.03 mV on VSS, 2.02 mV on VDD, limit 0.6%); IR_TOP | 7a0f47d slice sign-off; IR_TOP_RUN |
+| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808 flip-flops) and all 48 top chains (883 and 884, through the slices) shift | 7a0f47d and a189eeb netlists, `make gatesim` |
+| No control output unknown after reset | none | none in 1,327 cycles from an unknown state | as above, `make four-state` |
+| March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above, `make bist-netlist` |
+| Cells | about 24,000 a slice, 17,000 top, 113,000 placed | 28,170 a slice and 25,712 for the top's own logic after synthesis; 42,059 a slice and 57,024 top cells routed, 225,260 in the stop (taps and fill left out) | 7a0f47d and a189eeb |
+| Outline | strip about 5:1, slice at 52% start utilization | top 802.008 x 156.600 um (5.12:1, 0.1256 mm2), slice 270.216 x 55.080 um (0.01488 mm2) at 52% start utilization | 7a0f47d, floorplan |
 
-The checks that CI runs at every landing gave the results below.
+The checks that CI runs at every landing gave the results below in a
+clean-clone rehearsal of `.ci/run` at 5b4bc26, which took 17 minutes 42
+seconds on a machine shared with the sign-off runs.
 
-| Check | Result | Commit, run |
-|---|---|---|
-| Lock, design and bench (`signoff --only lock,design,bench`) | pass, twelve runs | 00a26b3, clean-clone CI run |
-| Coverage | 100% of lines, 99.7% of branches at the top (only the `CFG_ERRORS` saturation is not reached), two exclusions with reasons; 100% and 100% in the slice | 00a26b3, clean-clone CI run; slice sign-off of 69c7960 |
-| Mutants | 27 of 30 caught, 20 of 20 in control logic (bars 85% and 70%); three survive | 00a26b3, clean-clone CI run |
-| Bench fault tests | the bench fails on every planted port fault and on an extra SRAM access after reset | 00a26b3, clean-clone CI run |
-| Placed slice netlist against its RTL | proved equal, with the glitch rule off | 00a26b3, clean-clone CI run |
-| Early sign-off of both levels (constraints, exceptions, taps) | pass | 00a26b3, clean-clone CI run |
-| Floorplan and scan targets of the placed slice | pass, and fails on both damaged copies | 00a26b3, clean-clone CI run |
+| Check | Result |
+|---|---|
+| Lock, design and bench (`signoff --only lock,design,bench`) | pass, twelve runs |
+| Coverage | 100% of lines, 99.7% of branches at the top (only the `CFG_ERRORS` saturation is not reached), two exclusions with reasons; 100% and 100% in the slice's sign-off |
+| Mutants | 27 of 30 caught, 20 of 20 in control logic (bars 85% and 70%); three survive |
+| Bench fault tests | the bench fails on every planted port fault and on an extra SRAM access after reset |
+| Placed slice netlist against its RTL | proved equal, with the glitch rule off |
+| Early sign-off of both levels (constraints, exceptions, taps) | pass |
+| Floorplan and scan targets of the placed slice | pass, and fails on both damaged copies |
 
-The clean-clone CI run at 00a26b3 took 30 minutes on a machine shared with
-other runs, over the 20 minutes aimed at; mutants take 13 of them.
+The mutants now run beside the other CI steps, which took CI from 30 to
+under 18 minutes.
 
 `TRACKER_ENTRIES` is 32, the value in the accepted range of 32 to 64 that
 comes nearest the estimate of 24,000 cells a slice (28,621 cells at 32, 30,204
@@ -89,29 +94,41 @@ entries, because the receive staging and the ingress correction dominate.
 
 ## Open items
 
-- The top's sign-off misses are listed in `signoff/pending`: dead repair buffers without a driver (structure), the slice cell in the merged GDS not drawn as its library (lvs), the slice scan_in pins rewired by the top's stitching (equiv, rtl), 66 undecided head-place bits (rtl), five clock pins at 331 ps of slew (electrical), and the setup and minimum period misses above.
-- The slice's VSS drops 2.80% against its 0.6%, at the rows along the die
-  edges, where the M5 straps stopped short of the rails under the pin rows.
-  With the pins kept off the straps (00a26b3) a slice-only run measured
-  1.36%. The project's drop maps at 1.25 times load show the same edge rails
-  in both levels and fail far over 3%.
-- The slice's root clock gate sees the clock about 280 ps ahead of its
-  registers, so every wake path from a pin is tight. The slice of 69c7960
-  meets it by 15 ps at sign-off; with the pins moved by 00a26b3 the flow's
-  report gives -21 ps from `core_egress_valid`. Capturing the core requests
-  ahead of the gate, as the responses are, is the next change.
-- The top's clock tree is the tree builder's own, 13 levels deep, with 9,639
-  hold buffers. The planned trunk along the spine (plan, section 4.1) is not
-  built.
-- The top's routing leaves 40 router markers, among them shorts, so the
-  flow's own extraction refuses the layout and the run has no flow timing
-  report on extracted wires; the sign-off command extracts for itself.
-- Flat timing cannot time scan shift, and its figures come from an earlier
-  top with a stand-in extraction.
-- The stop is larger than planned: 41,086 cells a slice and 63,175 in the
-  top after routing, 227,519 in all against 113,000. Hold buffers on the scan
-  paths (6,998 in each slice and 9,639 in the top) and the buffers on the
-  long buses make most of the difference.
+- Top setup into the slices' root gate enables (-38.2 ps at SS). The root
+  gate sees the clock at the slice's clock pin, about 300 ps ahead of the
+  slice's registers, and once routed the top's registers sit later than
+  the slices' registers that the tree balanced on estimated wires, so the
+  core ports' input delay, which counts from the top's mean register
+  arrival, leaves too little. Delaying the slices' clock pins at the tree
+  step cost 1,947 more hold buffers and stopped global routing. The next
+  steps are the planned trunk (plan, section 4.1), or capturing the core
+  requests ahead of the root gate as the responses are (an RTL change).
+- The slices' timing view states a minimum period of 1,023.8 ps that the
+  slice's own timing does not give (989.2 ps in the same session); the
+  cause is not found.
+- Hold at FF misses by 5.1 ps on four ring inputs in the top, where the
+  flow's final report met it by 7.9 ps; the routed repair's 3 ps margin is
+  too small for the sign-off extraction.
+- The top's router leaves 49 markers (38 spacing, 8 shorts, 3 LEF rules).
+  Most are vias that the top drops on the slices' core-edge M5 pins, which
+  are 0.084 um deep, so the via's enclosure reaches the slice's own metal,
+  and jogs of neighbouring nets on the one M6 track of the spine-edge pin
+  rows (run record `runs/top_routing.rst`). Pins at least 0.118 um deep
+  would take a via on a track in every orientation.
+- The top carries 13,753 hold buffers and each slice 8,267. The top's scan
+  chains now keep the flip-flops of one clock gate together, which took two
+  thirds of the top's hold buffers off the scan inputs; the slice still
+  orders its chains by location alone.
+- The stop is larger than planned: 42,059 cells a slice and 57,024 in the
+  top after routing, 225,260 in all against 113,000. Hold buffers (8,267 in
+  each slice and 13,753 in the top) and the buffers on the long buses make
+  most of the difference.
+- The top's equivalence and RTL proof hold the slices' `scan_in` pins at 0,
+  because the top's stitch drives them from top flip-flops where the RTL
+  ties them to ports. A wrong stitch there is caught by the scan shift
+  simulation, not by the proof. Stitching each slice first in its chain
+  would remove the hold.
+- Flat timing cannot time scan shift.
 - The age bound of the generation count assumes that every beat is taken on
   its first pass; a held or reserved beat that is left on the ring can break
   it (RV-37, open).
@@ -150,7 +167,10 @@ tool runs each step.
 | `make picture-ring_stop` | the layout picture |
 
 The test command is `make ci`. It ends with a line `ci: N passed, N failed`.
-`make signoff` ends with `signoff: N passed, N failed`.
+`make signoff` ends with `signoff: N passed, N failed`. A whole sign-off run
+of the top needs most of the machine's 47 GB when DRC runs beside the
+routing check; run the top's checks at fewer cores, or in parts with
+`--only`, when other work shares the machine.
 
 ## Documents
 
