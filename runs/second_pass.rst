@@ -156,3 +156,84 @@ M7 only. A run that accepted the global router's first result with its
 overflow (``-allow_congestion``) left 172 markers after detailed routing,
 88 of them shorts, against 50 for the same design without, so the flow
 keeps the router's stop on congestion.
+
+4 Sign-off
+==========
+
+4.1 Slice
+---------
+
+The slice of 7a0f47d ran whole at 891a66e (``signoff run
+signoff/port_slice.toml -j 4 --record``), beside the top's layout runs. It
+passed 23 checks and ended SIGNOFF FAIL on its four constraint audits, each
+of which ran past its one-hour time-out on the shared machine. Its figures
+went to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR sdc          0 of 1 items passed, 8859 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   SIGNOFF FAIL port_slice (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions
+
+==========================  ==========================  ==========================
+Figure                      First pass (69c7960)        Second pass (7a0f47d)
+==========================  ==========================  ==========================
+Setup at SS                 +14.95 ps                   +25.4 ps
+Hold at FF                  +11.46 ps                   +8.9 ps
+VSS drop                    2.80% (limit 0.6%)          0.29%
+Power at TT                 11.19 mW                    11.24 mW
+Placed cells                41,086                      42,059
+==========================  ==========================  ==========================
+
+The audits were then given three times the time-out (``patience = 3``) and
+run on their own (section 4.3).
+
+4.2 Top
+-------
+
+The top of a189eeb started a whole run at 2442634 with nine cores for DRC.
+After 21 checks had reported, the kernel's out-of-memory killer stopped the
+run's main process (14.4 GB) during the routing check, while DRC windows and
+the constraint audits ran beside it. The remaining checks then ran as
+separate runs (``--only``), each with its own output folder: DRC alone;
+routing, lvs and mutants; power, ir, levels, goals and faults; bench and
+goals; and the four constraint audits. The results are below.
+
+=============  ==============  ================================================
+Check          Result          Figure or cause
+=============  ==============  ================================================
+structure      pass            no dead buffers
+lvs            pass            the slice cell in the merged GDS matches its own
+equiv, rtl     pass            33 decoder points rest on random runs
+gatesim        pass            24 of 24
+electrical     pending row     the slew row is no longer needed
+slack          fail            setup -38.2 ps at SS into the slices' root gate
+                               enables, hold -5.1 ps at FF on four ring inputs,
+                               minimum period -23.8 ps on the slices' view
+drc            fail            two M6 spacing markers at the spine edge of
+                               slice 3, on 260 of 1,296 windows
+routing        fail            22 markers in six rules
+power          pass            82.8 mW at TT
+ir             pass            VDD 0.93%, VSS 1.13% (limit 1.8%)
+mutants        pass            as in CI
+levels         fail            the slice's whole run says FAIL
+=============  ==============  ================================================
+
+The hold miss is new. The flow's final report met hold by 7.9 ps with the
+routed repair's 3 ps margin, and the sign-off extraction at FF takes more
+than that. The routing markers and their causes are described in the run
+record of the top's routing faults, section 4; the eight M5 shorts of this
+layout are new, against the obstruction of section 2.3, which the top's vias
+onto the inner-end M4 pins reach.
+
+4.3 Not run or not finished
+---------------------------
+
+No whole run of either level has passed. The top's figures are not in
+``runs/signoff.csv``, because its checks ran in parts. The constraint audits
+of both levels and the top's goals are given in the README with the run
+that made them, and those still running when this record was written are
+named there as not finished.

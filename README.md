@@ -33,7 +33,11 @@ pass (run record `runs/second_pass.rst`).
   and hold everywhere except three groups of paths: setup misses by 38.2 ps
   at SS from the core ports into the slices' root gate enables, the slices'
   timing view states a minimum period of 1,023.8 ps, and hold misses by
-  5.1 ps at FF on four ring inputs. TOP_REST
+  5.1 ps at FF on four ring inputs. It passes structure, LVS, equivalence,
+  the RTL proof, gate-level simulation, mutants, power (82.8 mW at TT), its
+  supply drop (VDD 0.93%, VSS 1.13% against 1.8%) and its goals; it fails
+  DRC (two M6 spacing markers), routing (22 markers) and the levels check,
+  since the slice's whole run says FAIL. TOP_AUDIT
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -63,7 +67,7 @@ with the commit and run that produced it. Run records are in `runs/`.
 | Flip-flops behind clock gates | at least 90% | 99.98% of the slice's, 97.39% of the top's own, 99.36% of the whole stop's | as above |
 | Idle standard-cell power | at most 15% of full load | 3.4% (2.85 of 85.03 mW at TT) | as above, `make power-ratio` with the flow's extraction of both levels; SRAM views typical only |
 | One port at full load | at most 40% of full load | 30.1% of standard-cell power, 31.4% of total (32.10 of 102.38 mW) | as above |
-| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | slice 0.29% (2.03 mV on VSS, 2.02 mV on VDD, limit 0.6%); IR_TOP | 7a0f47d slice sign-off; IR_TOP_RUN |
+| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | slice 0.29% (2.03 mV on VSS, 2.02 mV on VDD, limit 0.6%); top 1.13% on VSS and 0.93% on VDD (limit 1.8%), with the bumps as sources; the project's summed maps at 1.25 times load do not run on these layouts (section Open items) | 7a0f47d slice sign-off; a189eeb top, `--only power,ir` |
 | Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808 flip-flops) and all 48 top chains (883 and 884, through the slices) shift | 7a0f47d and a189eeb netlists, `make gatesim` |
 | No control output unknown after reset | none | none in 1,327 cycles from an unknown state | as above, `make four-state` |
 | March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above, `make bist-netlist` |
@@ -109,12 +113,20 @@ entries, because the receive staging and the ingress correction dominate.
 - Hold at FF misses by 5.1 ps on four ring inputs in the top, where the
   flow's final report met it by 7.9 ps; the routed repair's 3 ps margin is
   too small for the sign-off extraction.
-- The top's router leaves 49 markers (38 spacing, 8 shorts, 3 LEF rules).
-  Most are vias that the top drops on the slices' core-edge M5 pins, which
-  are 0.084 um deep, so the via's enclosure reaches the slice's own metal,
-  and jogs of neighbouring nets on the one M6 track of the spine-edge pin
-  rows (run record `runs/top_routing.rst`). Pins at least 0.118 um deep
-  would take a via on a track in every orientation.
+- The top's routing check finds 22 markers (the router counted 49). Eight
+  are M5 shorts where the top's vias onto the slices' inner-end M4 pins
+  reach the M5 obstruction that the slice keeps beside those pins; the
+  merged layout has no metal there and LVS traces no short, but the
+  abstract's obstruction counts. Twelve are end-of-line faults at the
+  slices' spine-edge pins, among them jogs of neighbouring nets on the one
+  M6 track of that pin row, which DRC also finds (two M6 spacing markers).
+  The run record `runs/top_routing.rst` traces the earlier layout's faults
+  to vias on the slices' long-edge M5 pins, which are 0.084 um deep; pins
+  at least 0.118 um deep would take a via on a track in every orientation.
+- `make ir-maps` does not run on these layouts: the workload activity of
+  the netlist runs names the slice instance by its flattened name, and the
+  script annotates no pin of the slice. The sign-off command's own drop
+  checks pass at both levels.
 - The top carries 13,753 hold buffers and each slice 8,267. The top's scan
   chains now keep the flip-flops of one clock gate together, which took two
   thirds of the top's hold buffers off the scan inputs; the slice still
