@@ -62,7 +62,7 @@ with the commit and run that produced it. Run records are in `runs/`.
 | SRAM enables equal accesses under load | equal | equal over each run, RTL and netlists | as above |
 | Setup at SS with OCV, hold at SS and FF, slice | slack at least 0, every mode | met in all 54 items: setup +25.4 ps at SS, hold +8.9 ps at FF | 7a0f47d layout, slice sign-off |
 | Setup and hold, top | slack at least 0, every mode | setup -38.2 ps at SS (26 endpoints, into the slices' root gate enables), hold -5.1 ps at FF (4 ring inputs), minimum period -23.8 ps on the slices' view; 47 of 54 items met | a189eeb layout, top sign-off |
-| Flat timing across both levels | slack at least 0 | FLAT_RESULT | FLAT_RUN |
+| Flat timing across both levels | slack at least 0 | fails: in func and mbist setup -36.5 ps at SS (R3 to a ring output port) and hold -28.2 ps at SS and -26.6 ps at FF (ring and response inputs); in the flat netlist the top's constraints take the mean clock arrival over the registers of both levels; clock skew 160.2 ps and insertion 431 to 672 ps at SS, 112.3 ps of skew at the slice-boundary port registers; shift not timed flat | a189eeb top and 7a0f47d slice, sign-off netlists and extraction, `make flat-timing` |
 | SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 7a0f47d slice and a189eeb top, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.98% of the slice's, 97.39% of the top's own, 99.36% of the whole stop's | as above |
 | Idle standard-cell power | at most 15% of full load | 3.4% (2.85 of 85.03 mW at TT) | as above, `make power-ratio` with the flow's extraction of both levels; SRAM views typical only |
