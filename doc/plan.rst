@@ -49,8 +49,8 @@ reason from a report, a review or a failing test, written in its commit. Both
 levels have been taken to GDS and through the sign-off command once, and the
 figures measured so far are given with the commit that produced them. Planned
 sizes are derived below from the kit's data and the planned cell counts,
-section 7.6 gives what the first placement changed and section 7.7 what the
-first routing changed.
+section 7.6 gives what the first placement changed, section 7.7 what the
+first routing changed and section 7.8 what the second pass changed.
 
 2 Units and pipelines
 =====================

@@ -229,11 +229,17 @@ record of the top's routing faults, section 4; the eight M5 shorts of this
 layout are new, against the obstruction of section 2.3, which the top's vias
 onto the inner-end M4 pins reach.
 
+The top's four constraint audits, run on their own with the time-out of
+the configuration at 2442634, pass: sdc (29 items), constrained (26),
+clocks (15) and exceptions (3), in 8,670 s. The clock latency is 586 ps at
+SS, the skew 73.0 ps, and the skew at the 1,334 port registers 38.1 ps
+against 50 ps. The goals, run with the bench, pass (5 items).
+
 4.3 Not run or not finished
 ---------------------------
 
 No whole run of either level has passed. The top's figures are not in
-``runs/signoff.csv``, because its checks ran in parts. The constraint audits
-of both levels and the top's goals are given in the README with the run
-that made them, and those still running when this record was written are
-named there as not finished.
+``runs/signoff.csv``, because its checks ran in parts. The slice's audits,
+run again alone with three times the time-out, finished in function and
+shift after 76 minutes; the memory-test audit was still running when this
+record was written, so the four checks are not judged.

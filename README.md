@@ -25,7 +25,10 @@ pass (run record `runs/second_pass.rst`).
   equivalence, the RTL proof, gate-level simulation and mutants among them.
   The run ends SIGNOFF FAIL because its four constraint audits (sdc,
   exceptions, clocks, constrained) ran past their one-hour time-out on a
-  machine shared with the top's runs. SLICE_AUDIT
+  machine shared with the top's runs. Run again on their own with three
+  times the time-out, the function and shift audits finished in 76 minutes,
+  and the memory-test audit was still running when this README was
+  written, so the four checks are not judged.
 - The top (layout of a189eeb) fails. Its whole run was stopped by the
   kernel's out-of-memory killer during the routing check, with DRC and the
   constraint audits running beside it, after 21 of its checks had finished;
@@ -37,7 +40,10 @@ pass (run record `runs/second_pass.rst`).
   the RTL proof, gate-level simulation, mutants, power (82.8 mW at TT), its
   supply drop (VDD 0.93%, VSS 1.13% against 1.8%) and its goals; it fails
   DRC (two M6 spacing markers), routing (22 markers) and the levels check,
-  since the slice's whole run says FAIL. TOP_AUDIT
+  since the slice's whole run says FAIL. Its four constraint audits, run on
+  their own, pass (sdc, constrained, clocks and exceptions), with a clock
+  latency of 586 ps at SS, 73.0 ps of skew and 38.1 ps of skew at the port
+  registers against 50 ps.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -123,6 +129,10 @@ entries, because the receive staging and the ingress correction dominate.
   The run record `runs/top_routing.rst` traces the earlier layout's faults
   to vias on the slices' long-edge M5 pins, which are 0.084 um deep; pins
   at least 0.118 um deep would take a via on a track in every orientation.
+- The slice's constraint audits have not finished a judged run since the
+  first pass: they ran past their time-out while the top's runs shared the
+  machine, and the time-out is now three times longer. The next whole slice
+  run, on a quiet machine, settles them and the top's levels check.
 - `make ir-maps` does not run on these layouts: the workload activity of
   the netlist runs names the slice instance by its flattened name, and the
   script annotates no pin of the slice. The sign-off command's own drop
