@@ -308,6 +308,13 @@ granted when the number of entries in use is below both ``TRACKER_ENTRIES``
 and ``TAG_LIMIT``, a line is free, and the drain window of section 9.2 is
 over.
 
+An entry is held from its grant until its release, which follows the
+combined response by three cycles when every beat has arrived. With combined
+responses 96 cycles after the grant, a port sustains ``TRACKER_ENTRIES`` / 99
+lines a cycle, which exceeds the required ``TRACKER_ENTRIES`` / 100
+(0.96 x ``TRACKER_ENTRIES`` / 96, which allows four cycles of the stop's own
+pipeline beyond the fabric's 96).
+
 5.4 Ingress
 -----------
 

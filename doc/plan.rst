@@ -680,13 +680,20 @@ is set to 32, the value nearest the estimate of 24,000 cells (first synthesis
 record). ``TAG_LIMIT`` can lower the entries in use at run time.
 
 A port's throughput goal is 0.96 x ``TRACKER_ENTRIES`` / 96 lines a cycle,
-measured with combined responses 96 cycles after the grant. A port moves one
-beat a cycle, so it delivers at most 0.5 lines a cycle. The goal therefore
-cannot be met above 50 entries, and the range that can pass is 32 to 50. At 48
-entries the goal is 0.48 lines a cycle, which allows a tag to be held about
-four cycles beyond the 96-cycle response for the tracker's own pipeline. At 32
-entries the goal is 0.32 lines a cycle, and an entry is held for the response
-delay plus three cycles, so a port can reach 32 / 99 = 0.323.
+measured with combined responses 96 cycles after the grant. The 96 cycles are
+the fabric's response time from the grant at the core port to the combined
+response at the stop's edge. The stop's own pipeline comes on top of them:
+the response register at the edge, the tracker's response register, the
+release of the entry and the grant register of the next tag. An entry
+therefore cycles in at most 96 + 4 = 100 cycles, and
+``TRACKER_ENTRIES`` / 100 = 0.96 x ``TRACKER_ENTRIES`` / 96 is the rate that
+a port must sustain. The design holds an entry for the response delay plus
+three cycles, so a port can reach 32 / 99 = 0.323 lines a cycle at 32
+entries, and the bench's port run measures 0.3200 against the goal of 0.32.
+
+A port moves one beat a cycle, so it delivers at most 0.5 lines a cycle. The
+goal therefore cannot be met above 50 entries, and the range that can pass is
+32 to 50.
 
 10 Budgets and measured figures
 ===============================
