@@ -109,6 +109,11 @@ export HOLD_SLACK_MARGIN      = 15
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT)/tools/route_eco.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl
 
+# Sign-off's fast-corner extraction gave the ring inputs' hold paths 6.5 to
+# 7.0 ps less slack than the flow's (a189eeb), so the routed repair keeps
+# 12 ps: the difference and the flow's own 3 ps and some to spare.
+export ROUTE_HOLD_MARGIN      = 12
+
 # The kit's SRAMs have an abstract and no layout. The slices' layout is
 # merged in from a copy of the slice's own GDS whose via cells are renamed,
 # since the merge would otherwise join them with the top's vias of the same
