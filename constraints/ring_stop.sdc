@@ -82,7 +82,11 @@ set core_outputs  [get_ports -filter "direction == output" {core0_* core1_* core
 set other_inputs  [get_ports {stop_id* rst_n scan_en scan_in* mbist_mode mbist_start}]
 set other_outputs [get_ports {scan_out* mbist_done mbist_fail}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with sdc_views set and no drivers,
+# because write_timing_model would count the driver into every arc.
+if {![info exists ::sdc_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 $ring_outputs
 set_load 5 $core_outputs
 set_load 5 $other_outputs
