@@ -23,6 +23,7 @@ export FLOW_HOME
 
 include tools/gatesim.mk
 include tools/analysis.mk
+include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
