@@ -318,6 +318,38 @@ delivery. The data is corrected. ``coreN_ingress_poison`` is high when the
 beat's ``poison`` bit was set on the ring or its check bits show an
 uncorrectable error.
 
+5.5 Clock gating and wake
+-------------------------
+
+Each slice stops its own clock when it has no work: no line in use, no beat,
+response or egress beat in flight, no drain window, and no core valid or
+configuration access in the previous cycle. Registers on the free-running
+clock capture the core ports' valid signals, ``cfg_valid``, arriving beats
+and combined responses, and restart the clock in the next cycle. While the
+clock of slice N is stopped, ``coreN_egress_ready`` and ``coreN_tag_ready``
+are low, so no transfer is lost. Beats and responses are captured in the
+cycle in which they arrive, as on a running slice.
+
+When ``coreN_egress_valid`` or ``coreN_tag_valid`` rises in cycle j on a
+stopped slice, that port's ready is low in cycle j and can be high from cycle
+j+1, so the first transfer takes place at edge j+2 at the earliest. The wake
+latency is therefore one cycle. A core that holds valid as section 5.1
+requires needs no other rule. The slice keeps its clock running in every
+cycle that follows a cycle with either valid high, so only the first request
+after an idle period waits.
+
+The wake latency of each kind of event is listed below.
+
+================================  ============  ================================================
+Event on a stopped slice          Wake latency  Effect
+================================  ============  ================================================
+``coreN_egress_valid`` rises      1 cycle       ``coreN_egress_ready`` can be high from cycle j+1
+``coreN_tag_valid`` rises         1 cycle       ``coreN_tag_ready`` can be high from cycle j+1
+``cfg_valid`` (section 11.2)      none          the access takes place in the next cycle, as on
+                                                a running slice
+beat or combined response         none          captured at once, as on a running slice
+================================  ============  ================================================
+
 6 Slice operation
 =================
 
@@ -713,10 +745,14 @@ The top's edge registers raise a slice's ``cresp_outer_valid`` or
 slice's port, while tag and code go to every slice. The slice still compares
 the tag and ignores any other. The slice captures a response in registers
 clocked ahead of its root clock gate, and the gate opens in the next cycle on
-their valid flag.
+their valid flag. Beats addressed to the slice are captured in the same way.
 
-``cfg_rdata`` is valid in the cycle after ``cfg_valid`` and holds the
-register's value after the access. Each slice has its own ``cfg_valid``.
+A slice registers ``cfg_valid`` ahead of its root clock gate and makes the
+access in the next cycle, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+as they are then. The top holds these three from the cycle of ``cfg_valid``
+to the next access. ``cfg_rdata`` is valid two cycles after ``cfg_valid`` and
+holds the register's value after the access. Each slice has its own
+``cfg_valid``.
 
 ``mbist_done`` and ``mbist_fail`` of each slice are registered and collected
 by the top's controller.
