@@ -246,11 +246,11 @@ Condition                                       Reason
 any line in use, or any entry allocated         a delivery or a response is still owed
 any input register, staging place, delivery     work is in flight inside the slice
 queue or pipeline stage holds something
-a valid rx beat for this slice at R1 or R2      the beat is captured at the next edge
+a beat in the slice's rx input registers        the tracker looks it up in this cycle
 a response in the response registers            its entry may be in this slice
 ``core_egress_valid`` or ``core_tag_valid``     tags are requested by the core, so a
-                                                request wakes the slice
-``cfg_valid``                                   a register access needs the clock
+high in the cycle before                        request wakes the slice
+``cfg_valid`` high in the cycle before          the slice makes the access in this cycle
 ``rst_n`` or ``ring_rst_n`` low, or low in      synchronous reset needs clock edges
 the cycle before
 ``mbist_mode`` high                             the memory test runs on the gated clock
@@ -259,13 +259,16 @@ zero
 ==============================================  ============================================
 
 The gate sees the clock about 280 ps ahead of the registers behind it, so
-only the input pins and the response flag reach its enable directly. The
+only the top's two reset registers and registers on the clock ahead of the
+gate reach its enable directly. The
 status flags act through a register that also holds the gate open for one
 cycle after the last cause, which is enough because a flag can only rise at
-an edge that something arriving or an earlier flag opened. An arrival in one
-cycle is therefore captured at the next edge. The response registers run on
-the clock ahead of the gate, on a branch that the tree balances with the
-rest, and wake the gate in the cycle after a response arrives. A grant raises
+an edge that something arriving or an earlier flag opened. The response
+registers, the rx input registers and the registers of the core valid
+signals and ``cfg_valid`` run on the clock ahead of the gate, on a branch that
+the tree balances with the rest, and wake the gate in the cycle after an
+arrival. Core ready is held low while the gate is closed, so a request after
+an idle period waits one cycle. A grant raises
 the line count at an edge after which the gate may close, which is harmless
 because the grant is complete. The slice never offers a tag on its own,
 because a standing offer would hold the gate open in idle.

@@ -217,8 +217,12 @@ module cfg_decoder (
     endcase
   end
 
-  // slice bus, rdata valid the cycle after cfg_valid
+  // Slice bus. A slice takes the access one cycle after cfg_valid, from
+  // its own register of cfg_valid and the fields held here, so rdata is
+  // valid two cycles after cfg_valid. The fields change only at the next
+  // slice access, which waits for this one's response.
   reg  [3:0]  slice_valid_q;
+  reg         slice_sent_q;
   reg         slice_wait;
   reg         slice_write_q;
   reg  [5:0]  slice_addr_q;
@@ -265,6 +269,7 @@ module cfg_decoder (
       request_valid <= 1'b0;
       checked_valid <= 1'b0;
       slice_valid_q <= 4'd0;
+      slice_sent_q  <= 1'b0;
       slice_wait    <= 1'b0;
     end else begin
       if (take) begin
@@ -275,7 +280,8 @@ module cfg_decoder (
       request_valid <= take;
       checked_valid <= request_valid;
       slice_valid_q <= {4{slice_access}} & (4'd1 << access_port);
-      slice_wait    <= |slice_valid_q;
+      slice_sent_q  <= |slice_valid_q;
+      slice_wait    <= slice_sent_q;
     end
   end
 

@@ -6,6 +6,7 @@
 
 module egress_path (
   input  wire         clk,
+  input  wire         free_clk,
   input  wire         scan_en,
   input  wire         ring_reset_n,
   input  wire         stop_reset_n,
@@ -26,6 +27,7 @@ module egress_path (
   output wire [319:0] tx_beat,
   output wire         tx_dir,
 
+  input  wire         awake_next,
   output wire         error_event,
   output wire         busy
 );
@@ -171,11 +173,14 @@ module egress_path (
   assign ready_accept = push_bad | !((count_q == 2'd1) & !pop);
   assign ready_idle   = (count_idle != 2'd2) & !(complete_request & !complete);
 
-  always @(posedge clk) begin
+  // Ready runs on the clock ahead of the slice's root gate and is high only
+  // in a cycle in which the gate is open. While the gate is closed it takes
+  // nothing, so the queue it reads stays as it is.
+  always @(posedge free_clk) begin
     if (!ring_reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= logic_reset_n & (accept ? ready_accept : ready_idle);
+      ready_q <= logic_reset_n & awake_next & (accept ? ready_accept : ready_idle);
     end
   end
 

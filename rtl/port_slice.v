@@ -77,28 +77,38 @@ module port_slice #(
   // ==========================================================================
 
   wire slice_clk;
+  wire woken;
   wire arriving;
   wire busy;
+  wire awake_next;
   reg  awake_q;
+  reg  request_q;
+  reg  cfg_pending_q;
 
   wire tracker_busy;
   wire receive_busy;
   wire egress_busy;
-  wire beat_arriving;
+  wire beat_pending;
   wire response_pending;
 
-  // Only the pins and the tracker's response flag reach the gate's enable
-  // directly, because the gate sees the clock ahead of every register
-  // behind it. The slice's own busy flags take effect through awake_q,
-  // which is enough because they can only rise at an edge at which
-  // something arrived or they were already set. A response is captured by
-  // the tracker's registers ahead of the gate, and wakes the slice from
-  // there in the next cycle.
-  assign arriving = !rst_n | !ring_rst_n | mbist_mode
-                  | response_pending | beat_arriving
-                  | core_egress_valid | core_tag_valid | cfg_valid;
+  // The gate sees the clock ahead of every register behind it, so no core,
+  // configuration or ring pin reaches its enable. Requests, configuration
+  // accesses, beats and responses are captured by registers ahead of the
+  // gate, which open it in the next cycle. Only the two reset registers of
+  // the top reach the enable directly, because the slice must be reset at
+  // the first edge of a reset of any length. The slice's own busy flags
+  // take effect through awake_q, which is enough because they can only rise
+  // at an edge at which the gate was open. So does mbist_mode, which
+  // changes only while rst_n holds the gate open.
+  always @(posedge fab_clk) begin
+    request_q     <= core_egress_valid | core_tag_valid;
+    cfg_pending_q <= cfg_valid;
+  end
 
-  assign busy = tracker_busy | receive_busy | egress_busy;
+  assign woken    = response_pending | beat_pending | request_q | cfg_pending_q;
+  assign arriving = !rst_n | !ring_rst_n | woken;
+
+  assign busy = tracker_busy | receive_busy | egress_busy | mbist_mode;
 
   clock_gate u_root_gate (
     .clk         (fab_clk),
@@ -110,6 +120,13 @@ module port_slice #(
   always @(posedge slice_clk) begin
     awake_q <= arriving | busy;
   end
+
+  // The ready registers of the core ports run ahead of the gate and rise
+  // only for a cycle in which the gate will be open, so that no transfer is
+  // taken at an edge the slice does not see. A valid raised on a stopped
+  // slice therefore sees ready from the next cycle.
+  assign awake_next = core_egress_valid | core_tag_valid | cfg_valid | woken
+                    | (awake_q & busy);
 
   // ==========================================================================
   // Straps
@@ -189,6 +206,7 @@ module port_slice #(
     .entries_in_use    (entries_in_use),
     .lines_in_use      (lines_in_use),
     .drop_count        (drop_count),
+    .awake_next        (awake_next),
     .response_pending  (response_pending),
     .busy              (tracker_busy)
   );
@@ -210,6 +228,7 @@ module port_slice #(
     .STAGE_DEPTH (STAGE_DEPTH)
   ) u_receive (
     .clk                 (slice_clk),
+    .free_clk            (fab_clk),
     .scan_en             (scan_en),
     .stop_reset_n        (rst_n),
     .logic_reset_n       (logic_reset_n),
@@ -246,7 +265,7 @@ module port_slice #(
     .bank_read_data      (bank_read_data),
     .corrected_event     (corrected_event),
     .uncorrectable_event (uncorrectable_event),
-    .beat_arriving       (beat_arriving),
+    .beat_pending        (beat_pending),
     .busy                (receive_busy)
   );
 
@@ -258,6 +277,7 @@ module port_slice #(
 
   egress_path u_egress (
     .clk           (slice_clk),
+    .free_clk      (fab_clk),
     .scan_en       (scan_en),
     .ring_reset_n  (ring_rst_n),
     .stop_reset_n  (rst_n),
@@ -273,6 +293,7 @@ module port_slice #(
     .tx_ready      (tx_ready),
     .tx_beat       (tx_beat),
     .tx_dir        (tx_dir),
+    .awake_next    (awake_next),
     .error_event   (egress_error_event),
     .busy          (egress_busy)
   );
@@ -288,7 +309,7 @@ module port_slice #(
     .scan_en             (scan_en),
     .reset_n             (logic_reset_n),
     .port_id             (port_id_q),
-    .cfg_valid           (cfg_valid),
+    .cfg_valid           (cfg_pending_q),
     .cfg_write           (cfg_write),
     .cfg_addr            (cfg_addr),
     .cfg_wdata           (cfg_wdata),

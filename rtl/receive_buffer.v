@@ -8,6 +8,7 @@ module receive_buffer #(
   parameter STAGE_DEPTH = 6
 ) (
   input  wire           clk,
+  input  wire           free_clk,
   input  wire           scan_en,
   input  wire           stop_reset_n,
   input  wire           logic_reset_n,
@@ -57,7 +58,7 @@ module receive_buffer #(
 
   output wire           corrected_event,
   output wire           uncorrectable_event,
-  output wire           beat_arriving,
+  output wire           beat_pending,
   output wire           busy
 );
 
@@ -82,6 +83,11 @@ module receive_buffer #(
   assign tap[0] = rx_outer_beat;
   assign tap[1] = rx_inner_beat;
 
+  // The input registers run on the clock ahead of the slice's root gate,
+  // so that a beat is captured while the slice sleeps, and in_valid_q opens
+  // the gate for the tracker's lookup in the next cycle. hold_q is low
+  // whenever the gate is closed, because it keeps the slice busy.
+
   genvar channel;
   generate
     for (channel = 0; channel < 2; channel = channel + 1) begin : g_input
@@ -98,7 +104,7 @@ module receive_buffer #(
       assign extract[channel]   = addressed[channel] & !hold_q;
 
       clock_gate u_gate (
-        .clk         (clk),
+        .clk         (free_clk),
         .enable      (extract[channel]),
         .test_enable (scan_en),
         .gated_clk   (input_clk)
@@ -119,7 +125,7 @@ module receive_buffer #(
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     if (!logic_reset_n) begin
       in_valid_q <= 2'b00;
     end else begin
@@ -127,8 +133,8 @@ module receive_buffer #(
     end
   end
 
-  assign beat_valid    = in_valid_q;
-  assign beat_arriving = |addressed;
+  assign beat_valid   = in_valid_q;
+  assign beat_pending = |in_valid_q;
 
   // ==========================================================================
   // Staging, one queue per bank

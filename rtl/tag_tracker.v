@@ -57,6 +57,7 @@ module tag_tracker #(
   output wire [6:0]  entries_in_use,
   output wire [6:0]  lines_in_use,
   output wire [2:0]  drop_count,
+  input  wire        awake_next,
   output wire        response_pending,
   output wire        busy
 );
@@ -702,11 +703,20 @@ module tag_tracker #(
 
   always @(posedge clk) begin
     if (!logic_reset_n) begin
-      tag_ready_q <= 1'b0;
-      tag_line_q  <= 6'd0;
+      tag_line_q <= 6'd0;
     end else begin
-      tag_ready_q <= ready_next;
-      tag_line_q  <= line_next;
+      tag_line_q <= line_next;
+    end
+  end
+
+  // The offer runs on the clock ahead of the slice's root gate and is high
+  // only in a cycle in which the gate is open. While the gate is closed
+  // nothing is granted, so the state it reads stays as it is.
+  always @(posedge free_clk) begin
+    if (!logic_reset_n) begin
+      tag_ready_q <= 1'b0;
+    end else begin
+      tag_ready_q <= ready_next & awake_next;
     end
   end
 
