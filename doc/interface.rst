@@ -645,6 +645,11 @@ shift     1            0               10 ns
 mbist     0            1               1.0 ns
 ========  ===========  ==============  ===================
 
+In shift, every SRAM of the stop is disabled. Its chip enable and write
+enable are held low while ``scan_en`` is high, so shifting neither reads nor
+writes a macro and the SRAM contents are kept. Memory test runs with
+``scan_en`` low and is not affected.
+
 9.4 Memory test
 ---------------
 

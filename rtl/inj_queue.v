@@ -580,6 +580,7 @@ module inj_queue (
 
       sram_beat_bank u_bank (
         .clk             (clk),
+        .scan_en         (scan_en),
         .enable          (enable),
         .write           (bank_write[i]),
         .address         (address),

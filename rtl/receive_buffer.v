@@ -285,6 +285,7 @@ module receive_buffer #(
 
       sram_beat_bank u_bank (
         .clk             (clk),
+        .scan_en         (scan_en),
         .enable          (command_enable_q[bank]),
         .write           (command_write_q[bank]),
         .address         (address_q),

@@ -4,6 +4,7 @@
 
 module sram_beat_bank (
   input  wire         clk,
+  input  wire         scan_en,
 
   // functional port
   input  wire         enable,
@@ -26,9 +27,13 @@ module sram_beat_bank (
   wire [5:0]   ram_address;
   wire [276:0] ram_write_data;
 
+  // Scan shift fills the registers that drive the macros with chain data,
+  // so both enables are held low while scan_en is high. Memory test runs
+  // with scan_en low.
+  assign ram_enable     = !scan_en & (bist_select ? bist_enable : enable);
+  assign ram_write      = !scan_en & (bist_select ? bist_write  : write);
+
   // test mux
-  assign ram_enable     = bist_select ? bist_enable     : enable;
-  assign ram_write      = bist_select ? bist_write      : write;
   assign ram_address    = bist_select ? bist_address    : address;
   assign ram_write_data = bist_select ? bist_write_data : write_data;
 
