@@ -333,7 +333,8 @@ cycle in which they arrive, as on a running slice.
 When ``coreN_egress_valid`` or ``coreN_tag_valid`` rises in cycle j on a
 stopped slice, that port's ready is low in cycle j and can be high from cycle
 j+1, so the first transfer takes place at edge j+2 at the earliest. The wake
-latency is therefore one cycle. A core that holds valid as section 5.1
+latency is therefore one cycle. If the port could accept when the slice
+stopped, its ready is high in cycle j+1. A core that holds valid as section 5.1
 requires needs no other rule. The slice keeps its clock running in every
 cycle that follows a cycle with either valid high, so only the first request
 after an idle period waits.
