@@ -147,13 +147,6 @@ if {$::sdc_mode eq "shift"} {
 # Exceptions
 # ----------------------------------------------------------------------------
 
-# scan_out carries shift data only. The tester samples it while scan_en is
-# high and nothing reads it in function or memory test, so its paths are
-# timed in shift mode alone.
-# Timed without it at SS on the routed slice of 7a0f47d, the slice's
-# scan_out meets its 300 ps budget with 261.5 ps to spare in func and mbist.
-# It stays because the top's scan_out misses its budget without it (see
-# ring_stop.sdc).
-if {$::sdc_mode in {func mbist all}} {
-  set_false_path -to [get_ports scan_out*]
-}
+# scan_out is timed in every mode. Its paths run from the last flop of a
+# chain through buffers only, and meet the port budget at the functional
+# period.

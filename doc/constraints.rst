@@ -145,31 +145,20 @@ case analysis on                func, shift, mbist   sets the mode
 ``mbist_mode``
 multicycle 10 from              all                  scan_en changes only between shift and capture and
 ``scan_en``                                          is timed at the shift clock in shift mode
-false path to ``scan_out``      func, mbist, all     nothing reads scan_out outside shift, where its
-                                                     paths are timed, and the top misses its budget
-                                                     without it
+multicycle 10 from              all (top)            scan_in reaches only the chain heads' scan muxes,
+``scan_in``                                          which take it in shift mode alone
+false path from ``scan_in``     func, mbist (top)    scan_en is held at 0 by case analysis, so every
+                                                     chain head takes D (Q = SE ? SI : D) and SI never
+                                                     reaches its state
 ==============================  ===================  ====================================================
 
-The false path to ``scan_out`` rests on the test protocol. The tester
-samples ``scan_out`` only while ``scan_en`` is high (Scarba-RDR Ring Stop Data
-Router Interface, section 10), and no logic of the stop reads it. Timed without the exception
-at SS, in func and in mbist, the paths give the slacks below. The slice was
-timed on its routed layout of 7a0f47d with the flow's extraction, and the top
-on its routed layout of a189eeb with the slice's slow timing view. Both modes
-give the same figures.
-
-==========  =========  ===========  ==========
-Level       Budget     Setup slack  Hold slack
-==========  =========  ===========  ==========
-port_slice  300 ps     +261.5 ps    +103.2 ps
-ring_stop   400 ps     -63.2 ps     +61.7 ps
-==========  =========  ===========  ==========
-
-The top's worst path runs from the end of a chain in slice 3 to
-``scan_out[32]``. It takes 517 ps in the slice's view and 386 ps in two
-buffers and the top's wiring, with slews above 230 ps, because the flow's
-mode carries the same exception and the router has never repaired these
-paths at the functional period. The exception stays until a top layout meets
-the budget without it.
+``scan_out`` is timed in every mode at its port budget. Its paths run from
+the last flop of a chain through buffers only. An earlier false path to
+``scan_out`` in func and mbist had no proof and was removed. Timed without it
+at SS, the routed slice of 7a0f47d met its 300 ps budget by 261.5 ps, and
+the routed top of a189eeb missed its 400 ps budget by 63.2 ps from the end of
+a chain in slice 3 to ``scan_out[32]``, because the flow's mode had carried
+the exception and the router had never repaired those two buffers (slews
+above 230 ps). The flow now repairs them like any other output path.
 
 There is no other false path, clock group or disabled arc.
