@@ -225,11 +225,14 @@ counter-clockwise one stays on the ring. A configuration response (``kind``
 its slot.
 
 While the stop is in reset (``rst_n`` low, section 9) or in memory test mode,
-every data beat and configuration beat addressed to ``stop_id`` is discarded
-as it moves from R1 to R2, whatever its port, so that its slot becomes free.
-A discarded beat keeps its reservation, as an extracted beat does. A
-configuration request discarded so, or taken at the edge that samples
-``rst_n`` low, gets no response, and its requester must time out.
+the stop extracts no data beat, and every configuration beat addressed to
+``stop_id`` is discarded as it moves from R1 to R2, whatever its port, so that
+its slot becomes free. A discarded beat keeps its reservation, as an extracted
+beat does. A configuration request discarded so, or taken at the edge that
+samples ``rst_n`` low, gets no response, and its requester must time out. Data
+beats addressed to the stop stay on the ring in those cycles and are extracted
+by the rule above once the stop runs again, because a tag granted before the
+reset may still wait for them (section 9.2).
 
 4.3 Insertion
 -------------
@@ -335,7 +338,8 @@ another stop or another port is ignored and not counted. A beat or response
 for this slice is matched to its entry by its line. It is accepted when
 the line has an entry in this slice that is waiting for it, its ``gen``
 equals the slice's generation, and the drain window is over. Otherwise it is
-dropped and counted in ``DROPS``. A beat is received once it is written into
+dropped and counted in ``DROPS``. In reset and in the drain window the rule of
+section 9.2 applies instead. A beat is received once it is written into
 the receive buffer, and a dropped beat makes no SRAM access.
 
 The outcomes of a response are listed below.
@@ -517,20 +521,21 @@ in the same cycle. The logic is in reset in every cycle in which the reset
 register is low, and in those cycles every core port's ready and
 ``coreN_ingress_valid`` are low. A transfer at the edge that samples ``rst_n``
 low is an ordinary transfer. An egress beat taken then is sent (a beat 0 is
-completed by a poisoned beat 1), a tag granted then is forgotten by the reset
-tracker and its generation is stale, and an ingress beat taken then is
-delivered. A line whose beat 0 was taken at that edge is not completed, and
-the core discards it. When ``rst_n`` is sampled high at edge k after being low, the
-logic runs from cycle k. Registered ready signals can therefore first be high
-in cycle k+1.
+completed by a poisoned beat 1), a tag granted then is held by the tracker as
+in section 9.2, and an ingress beat taken then is delivered. A line whose beat
+0 was taken at that edge is not completed, and the core discards it. When
+``rst_n`` is sampled high at edge k after being low, the logic runs from cycle
+k. Registered ready signals can therefore first be high in cycle k+1.
 
 While ``rst_n`` is low the following hold.
 
-* The ring registers keep passing beats through, and the stop extracts
-  nothing for its cores and discards the beats addressed to it (section 4.2).
-* The slices' trackers, receive buffers, staging, deliveries, counters and
-  configuration registers are reset. Every core port's ready is low, and no
-  ingress beat is offered.
+* The ring registers keep passing beats through. The stop extracts no data
+  beat and discards the configuration beats addressed to it (section 4.2).
+* Each slice's tracker keeps the entries that wait for a response or a beat,
+  with their lines, and still takes combined responses for them (section
+  9.2). The rest of the tracker, the receive buffer, staging, deliveries,
+  counters and configuration registers are reset. Every core port's ready is
+  low, and no ingress beat is offered.
 * The configuration decoder is reset and takes no request.
 * The egress path beyond the core port and the injection path (write
   buffers, queues, head buffers, insertion and reservations) keep running, so
@@ -539,68 +544,115 @@ While ``rst_n`` is low the following hold.
   line with a beat 1 of zero data, valid check bits and ``poison`` set.
 
 ``ring_rst_n`` clears the valid bits of R1, R2 and R3 and every reservation,
-the egress path and the injection path. It is asserted with ``rst_n`` at
-power-up of the whole chip and at no other time, because both resets together
-clear the generation (section 9.2) while cores elsewhere may still owe lines
-for tags of the old one. Asserted alone, it loses the beats on the ring and in the queues,
-while core egress ready stays low, and entries that wait for lost beats stay
-allocated until the next ``rst_n``. The slices' generation numbers and their
-counts (section 9.2) are cleared only when ``rst_n`` and ``ring_rst_n`` are
-sampled low at the same edge. ``ring_rst_n`` alone leaves them, because it
-opens no drain window, and entries granted before it keep their tags.
+the egress path and the injection path, so it loses the beats on the ring and
+in the queues. It must be asserted at every stop of the ring in the same
+cycles, together with ``rst_n``, and only at power-up of the whole chip, when
+no core owes a line and no stop waits for one. Sampled low together with
+``rst_n`` at one edge, it also clears each slice's generation and its held
+entries (section 9.2). Asserted at every stop at once, it clears every
+stop's reservation flag together with every marked slot, so no stop is left
+holding a reservation whose mark was removed, and every stop reserves again
+when its head waits. Asserted at one stop alone, it would clear the marks of
+other stops' reservations as they pass its registers while those stops still
+count them as held, and they would never reserve again. A lost beat would also
+keep a held entry, and so the drain window of section 9.2, open for good.
 
 9.2 Generation and drain window
 -------------------------------
 
-Each slice has a 4-bit generation number, cleared when both resets are low
-(section 9.1) and advanced by one each time ``rst_n`` ends. Granted tags carry
-it in bits 15:12. For 256 cycles after ``rst_n`` ends, from cycle k to cycle
-k+255 of section 9.1, the tracker grants no tag and drops every beat and
-response present at the slice's pins, and ``coreN_tag_ready`` first rises in
-cycle k+256. The generation also advances when ``rst_n`` ends to enter memory
-test.
+Each slice has a 4-bit generation number, cleared when both resets are
+sampled low at the same edge and advanced by one each time ``rst_n`` ends,
+also when it ends to enter memory test. Granted tags carry it in bits 15:12.
 
-A generation number repeats after 16 resets, so the window must also outlast
-the oldest beat or response that can still reach the slice. Its worst age is
-derived below from the sizes of the ring and the queues, with
-``RESERVE_WAIT`` at its largest value of 32.
+An entry that waits for its combined response or for a beat when ``rst_n``
+falls is held through the reset, and so is its line. This includes the entry
+of a tag granted at the edge that samples ``rst_n`` low. A line held only for
+a delivery is released, because the core has forgotten its tag. While
+``rst_n`` is low and in the drain window below, a combined response or data
+beat is taken by the held entry of its line if that entry still waits for it,
+whatever its generation. It is matched by its line alone, it is not written
+into the receive buffer and nothing is delivered, and it is not counted in
+``DROPS``. A held entry is settled when it has its response and, for codes 1,
+2 and 3, both beats. Every other beat or response present at the slice's pins
+in the window is dropped and counted.
 
-The head beat of a queue that finds no free slot is inserted at most
-``RESERVE_WAIT`` + 48 cycles after the beat before it, 80 cycles at 32. It may
-reserve once it has waited ``RESERVE_WAIT`` cycles, counted from the cycle
-after that insertion or after it reached the head. A slot that it can reserve
-reaches R2 in that cycle or one of the next 11, because each of the 11 other
-stops holds at most one reservation in that direction, and its reservations
-pass this stop at most once in 36 cycles. The reserved slot returns one ring
-loop of 36 cycles later.
+The drain window begins in cycle k of section 9.1. It lasts at least 256
+cycles, to cycle k+255, and then until every held entry is settled. The
+tracker grants no tag in the window. When the window ends, the held entries
+are released with their lines, and after that the rule of section 6.1
+applies, including the generation compare. Counting edges,
+``coreN_tag_ready`` first rises in the later of cycle k+256 and cycle x+4,
+where x is the cycle in which the last awaited beat is extracted (section 4.2)
+or the edge at which the top samples the last awaited response at
+``cresp_*``. A new ``rst_n`` in the window starts a new window and keeps the
+held entries.
 
-A line that asks to enter a full queue is inserted after at most 142 beats: 64
-lines x 2 beats in the queue and 4 beats in the head buffer ahead of it, 4
-lines that the round-robin arbiter grants before it, and its own 2 beats, so
-142 x 80 = 11,360 cycles. Before that, the line can wait in its slice behind
-an earlier line for the other direction. That line needs one of the next 5
-slots of its queue, and a slot is freed for every 2 beats inserted, so it is
-granted within 10 insertions, 800 cycles. The line is offered at the supplying
-port within the 96 cycles of the combined response, and it reaches its slice
-at most 37 cycles after its insertion (one ring loop and the slice's input
-register). A beat or response can therefore be 96 + 800 + 11,360 + 37 = 12,293
-cycles old. This assumes that every beat is taken on its first pass, since a
-beat that its slice leaves on the ring under ``rx_hold`` returns one loop
-later.
+A line is therefore granted again only when every message of its previous tag
+has reached the slice. A tag's entry is released only once its response and
+every beat its code promises have arrived, both in normal operation and as a
+held entry. Each tag gets exactly one response and the beats its code promises
+(section 3.5), and no message addressed to the stop is lost in reset: data
+beats stay on the ring, and responses are still taken. No message of an
+earlier tag of a line can then arrive once the line is granted again, however
+long it waited in a queue or how many times it passed its slice on the ring,
+and however many resets came in between. The generation compare is not needed
+for this and is kept as a check of the tags that cores return.
 
-Each slice keeps a count that falls by one each cycle down to zero. In the
-cycle in which the generation advances (cycle k of section 9.1) the count
-falls by one and then rises by 840, to at most 16 x 840 = 13,440. The window
-also lasts in every cycle in which this count is above 840, so that after a
-count of 13,440 in cycle k ``coreN_tag_ready`` first rises in cycle k+12,600.
-Between a grant and a later arrival that is accepted, 16 advances then span at
-least 15 x 840 = 12,600 cycles, more than the worst age, so a stale tag can
-never match a current one. The limit of 16 steps is the lowest that keeps this
-span. A single reset is not lengthened by this rule, and any number of resets
-in quick succession keep the window open for at most 12,600 cycles after the
-last of them ends.
+The window is longer than 256 cycles only when a held entry still waits for a
+message at cycle k+255. A tag's line is offered at the supplying port within
+96 cycles of the combined response, and its beats then wait in the injection
+queue of another stop and on the ring. When every beat is taken at its first
+pass, a beat is at most 12,293 cycles old, from 96 + 800 + 11,360 + 37 cycles
+for the response, the line held in its slice behind the other direction, 142
+insertions of 80 cycles in a full queue with ``RESERVE_WAIT`` at 32, and the
+last ring loop. A beat that its slice leaves on the ring under ``rx_hold``, a
+configuration request that meets a busy decoder and a reserved slot that
+returns still full can each add a loop of 36 cycles, and nothing bounds how
+often. Such delays lengthen the window and never let a stale beat land.
 
-9.3 Modes
+9.3 Stale beat under the generation count
+-----------------------------------------
+
+Before the held entries, the drain window lasted 256 cycles, or longer only
+while a leaky count of 840 cycles per generation advance was above 840. That
+rule relied on every message being at most 12,600 cycles old, the span of 15
+advances. The case below breaks it with a beat that waits longer, about 12,800
+cycles from the grant of T to step 7, which the delays listed at the end of
+section 9.2 allow. It is written as a bench test, with the bench standing for
+the other stops and the combined response network. Slice 0 of the stop is used, ``RESERVE_WAIT`` is 32, and the count is
+zero at the start. The steps are listed below, with t the cycle of the grant.
+
+=====  ==================  ============================================================
+Step   Cycle               Action at the ports
+=====  ==================  ============================================================
+1      t                   core 0 is granted a tag T with line 0 and generation G
+2      t+20                combined response for T with code 2
+3      t+30                beat 0 of T (data A0) enters at ``ring_cw_in_beat``, the
+                           bench keeps beat 1 of T (data A1) back
+4      t+100+300i          ``rst_n`` low for 4 cycles, for i = 0 to 15, so 16 pulses
+                           at a spacing of 300 cycles; the last ends at edge k16
+5      k16+8,000           core 0 raises ``core0_tag_valid`` and holds it until it is
+                           granted a tag T2
+6      grant of T2 + 20    combined response for T2 with code 2
+7      k16+8,200           beat 1 of T (data A1, generation G, line 0) enters
+8      grant of T2 + 200   beats 0 and 1 of T2 (data B0, B1) enter
+=====  ==================  ============================================================
+
+Under the count, each advance adds 840 and 300 cycles leak between pulses, so
+the count is 840 + 15 x 540 = 8,940 after the last pulse and the window ends
+in cycle k16+8,100. T2 is then granted with line 0 and generation G, the same
+tag as T. Beat 1 of T is taken at step 7 as beat 1 of T2, beat 1 of T2 is
+dropped and counted at step 8, and core 0 receives B0 and A1 for T2 with valid
+check bits.
+
+With the held entries, T is held from the first pulse, waiting for beat 1, and
+no tag is granted after the pulses. Step 5 finds ``coreN_tag_ready`` low, and
+beat 1 of T is taken at step 7 by the held entry without a count in
+``DROPS``. ``core0_tag_ready`` then first rises 4 cycles after the cycle in
+which that beat is extracted, T2 is granted with line 0 and generation G, and
+core 0 receives B0 and B1 for T2.
+
+9.4 Modes
 ---------
 
 The block has three modes, set by the test inputs as listed below.
@@ -613,7 +665,7 @@ shift     1            0               10 ns
 mbist     0            1               1.0 ns
 ========  ===========  ==============  ===================
 
-9.4 Memory test
+9.5 Memory test
 ---------------
 
 ``mbist_mode`` may change only while ``rst_n`` is low. While it is high, the

@@ -38,7 +38,7 @@ configuration decoder, the reset registers and the clock root.
 ``fab_clk`` is the only clock. It runs at 1.0 GHz in function and in memory
 test, and at 100 MHz in scan shift. Nothing in function is asynchronous. The
 three modes ``func``, ``shift`` and ``mbist`` are set by ``scan_en`` and
-``mbist_mode`` as in the interface specification, section 9.3, and the same
+``mbist_mode`` as in the interface specification, section 9.4, and the same
 names are used by every constraint, configuration and run.
 
 1.4 Status
@@ -114,7 +114,8 @@ Egress path                core handshake, ECC generation, header, direction cho
 Tag grant                  grants the lowest free line when an entry is free and the drain
                            window is over
 Tracker                    ``TRACKER_ENTRIES`` entries, 64 lines, generation number, drain
-                           window, response outcomes, delivery queue, ``DROPS``
+                           window with held entries, response outcomes, delivery queue,
+                           ``DROPS``
 Receive input              input registers of both rx channels and of both response inputs,
                            the extraction decision and the ``rx_hold`` register
 Staging                    ``STAGE_DEPTH`` places for each bank, filled from either channel
@@ -254,8 +255,7 @@ a response in the response registers            its entry may be in this slice
 ``rst_n`` or ``ring_rst_n`` low, or low in      synchronous reset needs clock edges
 the cycle before
 ``mbist_mode`` high                             the memory test runs on the gated clock
-drain window open, or generation count above    the window is counted on the gated clock
-zero
+drain window open                               the window is counted on the gated clock
 ==============================================  ============================================
 
 The gate sees the clock about 280 ps ahead of the registers behind it, so
@@ -339,21 +339,23 @@ in the same cycle. Both resets are asserted together at power-up across the
 whole ring.
 
 ``rst_n`` alone resets the stop's own logic. The ring registers keep passing
-beats, and beats addressed to the stop are discarded so that their slots are
-freed. The egress path beyond the core port and the injection path keep
-running, so lines already accepted still leave. A line that was half sent when
-``rst_n`` fell is completed with a poisoned beat 1. ``ring_rst_n`` alone
-clears the ring's valid and reservation bits and the egress and injection
-paths, and keeps the slices' generation numbers. The full rules are in the
+beats, configuration beats addressed to the stop are discarded, and data beats
+addressed to it stay on the ring until the stop runs again. The egress path
+beyond the core port and the injection path keep running, so lines already
+accepted still leave. A line that was half sent when ``rst_n`` fell is
+completed with a poisoned beat 1. ``ring_rst_n`` is asserted only with
+``rst_n``, at every stop together at power-up, and clears the ring's valid and
+reservation bits and the egress and injection paths. The full rules are in the
 interface specification, section 9.1.
 
 Each slice keeps a 4-bit generation number that advances at the end of every
 ``rst_n`` and is cleared only when both resets are low. Granted tags carry it.
-For 256 cycles after ``rst_n`` ends the tracker grants nothing and drops every
-arrival, and after that it still drops arrivals of another generation. A leaky
-count keeps the window open after resets in quick succession, so that 16
-generation advances always take longer than the oldest beat can be in flight,
-and a stale line is not delivered (interface specification, section 9.2).
+An entry that waits for a response or a beat when ``rst_n`` falls is held with
+its line through the reset and takes its own messages by line. The drain
+window after ``rst_n`` lasts 256 cycles and then until every held entry has its
+response and promised beats, and only then are the held lines granted again.
+A line is so never granted while a message of its previous tag can still
+arrive, whatever the message's delay (interface specification, section 9.2).
 
 Memory test is entered and left only through ``rst_n``. While ``mbist_mode``
 is high the functional logic is held in reset, so no test pattern is ever
