@@ -90,7 +90,9 @@ Ports                                 Input      Output
 ====================================  =========  ==========
 
 ``stop_id`` must be constant while ``rst_n`` is high and in the cycle before
-``rst_n`` rises, because each slice copies it into a register of its own.
+``rst_n`` rises, because each slice copies it into a register of its own. It
+may change only while both resets are low, because entries held through
+``rst_n`` alone (section 9.2) still compare it with the tags of responses.
 
 3 Formats
 =========
@@ -574,7 +576,8 @@ whatever its generation. It is matched by its line alone, it is not written
 into the receive buffer and nothing is delivered, and it is not counted in
 ``DROPS``. A held entry is settled when it has its response and, for codes 1,
 2 and 3, both beats. Every other beat or response present at the slice's pins
-in the window is dropped and counted.
+in the window is dropped and counted. Held entries and their lines are not
+counted in ``OCCUPANCY``.
 
 The drain window begins in cycle k of section 9.1. It lasts at least 256
 cycles, to cycle k+255, and then until every held entry is settled. The
