@@ -7,6 +7,7 @@
 module cresp_bcast (
   input  wire        clk,
   input  wire        stop_rst_n,
+  input  wire        ring_rst_n,
   input  wire        scan_en,
   input  wire [3:0]  stop_id,
 
@@ -46,9 +47,10 @@ module cresp_bcast (
   assign west_port = {4{west_ours}} & (4'b0001 << west_tag[`RDR_TAG_PORT]);
   assign east_port = {4{east_ours}} & (4'b0001 << east_tag[`RDR_TAG_PORT]);
 
-  // valid flags by slice
+  // Responses still pass in reset, because the slices' held entries wait
+  // for them.
   always @(posedge clk) begin
-    if (!stop_rst_n) begin
+    if (!stop_rst_n & !ring_rst_n) begin
       west_valid_r <= 4'b0000;
       east_valid_r <= 4'b0000;
     end else begin

@@ -83,13 +83,17 @@ module ring_lane (
   assign r1_dest_port = r1_payload[`RDR_DEST_PORT];
   assign r1_kind      = r1_payload[`RDR_KIND];
   assign r1_here      = r1_valid & (r1_dest_stop == stop_id);
-  assign r1_taken     = (r1_kind == `RDR_KIND_DATA)
+  assign r1_taken     = stop_run
+                      & (r1_kind == `RDR_KIND_DATA)
                       & (r1_dest_port[0] == outer_side)
                       & ~hold_outer[r1_dest_port[1]];
 
-  // While the stop is in reset every beat for it is dropped, so that its
-  // slot is freed. A configuration response for this stop has no consumer.
-  assign r1_discard = r1_here & (~stop_run | (r1_kind == `RDR_KIND_CFG_RSP) | r1_taken);
+  // While the stop is in reset its configuration beats are dropped to free
+  // their slots, but its data beats stay on the ring, because entries held
+  // through the reset still wait for them. A configuration response for
+  // this stop has no consumer.
+  assign r1_discard = r1_here & ((~stop_run & (r1_kind != `RDR_KIND_DATA))
+                               | (r1_kind == `RDR_KIND_CFG_RSP) | r1_taken);
 
   // ==========================================================================
   // R2

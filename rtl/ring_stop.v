@@ -140,6 +140,7 @@ module ring_stop (
   cresp_bcast u_cresp (
     .clk          (fab_clk),
     .stop_rst_n   (stop_rst_n),
+    .ring_rst_n   (ring_reset_n),
     .scan_en      (scan_en),
     .stop_id      (stop_number),
     .west_valid   (cresp_west_valid),

@@ -88,8 +88,9 @@ module tag_tracker #(
                      & (cresp_inner_tag[`RDR_TAG_STOP] == stop_id)
                      & (cresp_inner_tag[`RDR_TAG_PORT] == port_id);
 
+  // Responses are still taken in reset, for the held entries.
   always @(posedge free_clk) begin
-    if (!logic_reset_n) begin
+    if (!ring_reset_n & !stop_reset_n) begin
       resp_valid_q <= 2'b00;
     end else begin
       resp_valid_q <= {inner_match, outer_match};
@@ -118,18 +119,16 @@ module tag_tracker #(
   // Generation and drain window
   // ==========================================================================
 
-  localparam [13:0] ADVANCE_COST = 14'd840;
-  localparam [13:0] DEBT_LIMIT   = 14'd13440;
-
   reg  [3:0]  gen_q;
   reg         was_reset_q;
   reg  [8:0]  drain_count_q;
   reg         drain_prev_q;
-  reg  [13:0] debt_q;
+  reg         unsettled_q;
   wire        advance;
   wire        full_reset;
-  wire [13:0] debt_leaked;
-  wire [13:0] debt_raised;
+  wire        holding;
+  wire        all_settled;
+  wire        clear_held;
   wire        draining;
   wire        draining_next;
 
@@ -140,8 +139,7 @@ module tag_tracker #(
 
   assign advance = stop_reset_n & was_reset_q;
 
-  // The ring reset alone keeps the generation, because it opens no drain
-  // window and tags granted before it are still current.
+  // both resets together, allowed only at power-up
   assign full_reset = !ring_reset_n & !stop_reset_n;
 
   always @(posedge clk) begin
@@ -152,28 +150,26 @@ module tag_tracker #(
     end
   end
 
-  // A leaky count rises by 840 at each advance, to at most 16 steps, and
-  // falls by one a cycle. The window stays open while it is above 840, so
-  // 16 advances between a grant and a later arrival span at least 12,600
-  // cycles, longer than any stale beat can take to arrive.
-  assign debt_leaked = (debt_q != 14'd0) ? debt_q - 14'd1 : 14'd0;
-  assign debt_raised = debt_leaked + ADVANCE_COST;
+  // Entries that wait at rst_n are held through the reset and the window,
+  // take their own messages by line whatever the generation, and are
+  // released together once all are settled. The window stays open until
+  // then, so no line is granted while a message of its last tag can arrive.
+  assign holding    = !logic_reset_n | drain_prev_q;
+  assign clear_held = holding & all_settled;
 
   always @(posedge clk) begin
     if (full_reset) begin
-      debt_q <= 14'd0;
-    end else if (advance) begin
-      debt_q <= (debt_raised > DEBT_LIMIT) ? DEBT_LIMIT : debt_raised;
+      unsettled_q <= 1'b0;
     end else begin
-      debt_q <= debt_leaked;
+      unsettled_q <= holding & !all_settled;
     end
   end
 
   // Arrivals are registered once before the tracker sees them, so the
   // window is applied one cycle late to match the slice pins. The count
   // register holds the previous cycle's count, hence the extra one.
-  assign draining      = !drain_count_q[8] | (debt_q > ADVANCE_COST + 14'd1);
-  assign draining_next = (!drain_count_q[8] && (drain_count_q[7:0] != 8'hff)) | (debt_q > ADVANCE_COST + 14'd2);
+  assign draining      = !drain_count_q[8] | unsettled_q;
+  assign draining_next = (!drain_count_q[8] && (drain_count_q[7:0] != 8'hff)) | unsettled_q;
 
   always @(posedge clk) begin
     if (!logic_reset_n) begin
@@ -199,6 +195,7 @@ module tag_tracker #(
   wire [2*ENTRIES-1:0] entry_codes;
   wire [2*ENTRIES-1:0] entry_accepted;
   wire [2*ENTRIES-1:0] entry_written;
+  wire [ENTRIES-1:0]   entry_settled;
   wire [63:0]          entry_valid_all;
   wire [63:0]          entry_resp_all;
   wire [127:0]         entry_codes_all;
@@ -372,7 +369,7 @@ module tag_tracker #(
 
       assign query_entry[channel] = entry;
       assign query_has[channel]   = has_entry;
-      assign query_take[channel]  = beat_valid[channel] & !drain_prev_q & (query_gen[channel] == gen_q)
+      assign query_take[channel]  = beat_valid[channel] & (holding | (query_gen[channel] == gen_q))
                                   & has_entry & waiting & !(duplicate & query_take[0]);
       assign query_drop[channel]  = beat_valid[channel] & !query_take[channel];
     end
@@ -401,7 +398,7 @@ module tag_tracker #(
       assign resp_written[edge_index]  = entry_written_all[entry * 2 +: 2] | written_now(entry);
       assign resp_accepted[edge_index] = entry_accepted_all[entry * 2 +: 2] | accepted_now(entry);
 
-      assign resp_take[edge_index] = resp_valid_q[edge_index] & !drain_prev_q & (resp_gen_q[edge_index] == gen_q)
+      assign resp_take[edge_index] = resp_valid_q[edge_index] & (holding | (resp_gen_q[edge_index] == gen_q))
                                    & has_entry & !entry_resp_all[entry] & !duplicate;
       assign resp_drop[edge_index] = resp_valid_q[edge_index] & !resp_take[edge_index];
 
@@ -410,7 +407,7 @@ module tag_tracker #(
                       ? (resp_written[edge_index] == resp_accepted[edge_index])
                       : (resp_written[edge_index] == 2'b11);
 
-      assign resp_done[edge_index]      = resp_take[edge_index] & complete;
+      assign resp_done[edge_index]      = resp_take[edge_index] & complete & !holding;
       assign resp_deliver[edge_index]   = resp_done[edge_index] & resp_code_q[edge_index][1];
       assign resp_line_free[edge_index] = resp_done[edge_index] & !resp_code_q[edge_index][1];
     end
@@ -444,7 +441,7 @@ module tag_tracker #(
                       : (commit_written[bank] == 2'b11);
 
       assign commit_done[bank]      = write_valid[bank] & entry_valid_all[entry] & entry_resp_all[entry]
-                                    & complete & !duplicate;
+                                    & complete & !duplicate & !holding;
       assign commit_deliver[bank]   = commit_done[bank] & code[1];
       assign commit_line_free[bank] = commit_done[bank] & !code[1];
     end
@@ -466,7 +463,8 @@ module tag_tracker #(
     for (row_group = 0; row_group < ROW_GROUPS; row_group = row_group + 1) begin : g_row_gate
       wire touched;
 
-      assign touched = !logic_reset_n
+      assign touched = full_reset
+                     | (clear_held & (|entry_valid_all[row_group * 8 +: 8]))
                      | (grant_q & (grant_entry_q[5:3] == row_group))
                      | (resp_valid_q[0] & resp_has[0] & (resp_entry[0][5:3] == row_group))
                      | (resp_valid_q[1] & resp_has[1] & (resp_entry[1][5:3] == row_group))
@@ -512,10 +510,10 @@ module tag_tracker #(
       reg [1:0] written_q;
 
       always @(posedge row_clk[row / 8]) begin
-        if (!logic_reset_n) begin
+        if (full_reset) begin
           valid_q <= 1'b0;
         end else begin
-          valid_q <= granted | (valid_q & !released);
+          valid_q <= granted | (valid_q & !released & !clear_held);
         end
       end
 
@@ -539,6 +537,9 @@ module tag_tracker #(
       assign entry_codes[row * 2 +: 2]    = code_q;
       assign entry_accepted[row * 2 +: 2] = accepted_q;
       assign entry_written[row * 2 +: 2]  = written_q;
+
+      // a held entry needs its response and the beats its code promises
+      assign entry_settled[row] = !valid_q | (resp_q & ((code_q == `RDR_CODE_RETRY) | (accepted_q == 2'b11)));
     end
   endgenerate
 
@@ -564,13 +565,16 @@ module tag_tracker #(
                             | (commit_line_free[1] & (commit_line[1] == line))
                             | (release_valid & (release_line == line));
 
+      // A line held only for its delivery is freed by rst_n, because the
+      // core has forgotten the tag.
       always @(posedge clk) begin
-        if (!logic_reset_n) begin
+        if (full_reset) begin
           map_has_q[line] <= 1'b0;
           busy_q[line]    <= 1'b0;
         end else begin
-          map_has_q[line] <= granted | (map_has_q[line] & !entry_released);
-          busy_q[line]    <= granted | (busy_q[line] & !line_released);
+          map_has_q[line] <= granted | (map_has_q[line] & !entry_released & !clear_held);
+          busy_q[line]    <= granted | (busy_q[line] & !line_released & !clear_held
+                                        & (logic_reset_n | map_has_q[line]));
         end
       end
     end
@@ -720,12 +724,13 @@ module tag_tracker #(
 
   assign tag_ready      = tag_ready_q;
   assign tag_id         = tag_id_q;
-  assign beat_accept    = query_take;
+  assign all_settled    = &entry_settled;
+  assign beat_accept    = query_take & {2{!holding}};
   assign beat_entry     = {query_entry[1], query_entry[0]};
   assign generation     = gen_q;
   assign entries_in_use = entries_q;
   assign lines_in_use   = lines_q;
   assign drop_count     = drop_count_q;
-  assign busy           = (lines_q != 7'd0) | draining | (debt_q != 14'd0) | (|resp_valid_q) | (drop_count_q != 3'd0);
+  assign busy           = (lines_q != 7'd0) | draining | (|resp_valid_q) | (drop_count_q != 3'd0);
 
 endmodule
