@@ -2,22 +2,28 @@
 -- messages.m  Tag tracker message protocol of one port
 -- ============================================================================
 
--- Model size
+-- Model size and scheme
 --   GENS is the range of gen[3:0]. MAX_AGE is the number of generation
---   advances a message may live through before it leaves the system. A message
---   that outlives GENS advances comes back with the slice's own generation.
+--   advances a message may live through before it leaves the system, and 0
+--   lets a message live for any number. A message that outlives GENS
+--   advances comes back with the slice's own generation. HELD 1 holds the
+--   waiting entries through rst_n and ends the drain window only when they
+--   are settled. HELD 0 is the earlier rule, in which rst_n forgets them and
+--   the window ends at an unknown time.
 const
   LINES   : 2;
   ENTRIES : 2;
   GENS    : 4;
-  MAX_AGE : 3;
+  MAX_AGE : 0;
+  HELD    : 1;
   NET     : 6;
 
 type
   line_t  : 0..LINES-1;
   beat_t  : 0..1;
   code_t  : 0..3;
-  age_t   : 0..GENS;
+  age_t   : 0..GENS-1;
+  life_t  : 0..GENS;
   slot_t  : scalarset(NET);
   count_t : 0..LINES;
 
@@ -26,14 +32,17 @@ type
   lstate_t: enum { L_FREE, L_WAIT, L_DELIVER };
 
   -- Message in flight. The generation is not stored: a message's generation
-  -- is the slice's current one minus age, so the gen compare passes exactly
-  -- when age is a multiple of GENS.
+  -- is the slice's current one minus age, modulo GENS, so the gen compare
+  -- passes exactly when age is 0. stale marks a message whose tag was
+  -- granted before an advance, and life counts advances up to MAX_AGE.
   msg_t : record
-    kind : kind_t;
-    line : line_t;
-    beat : beat_t;
-    code : code_t;
-    age  : age_t;
+    kind  : kind_t;
+    line  : line_t;
+    beat  : beat_t;
+    code  : code_t;
+    age   : age_t;
+    stale : boolean;
+    life  : life_t;
   end;
 
   entry_t : record
@@ -63,14 +72,22 @@ var
 -- Network and entry queries
 function gen_match(age : age_t) : boolean;
 begin
-  return age % GENS = 0;
+  return age = 0;
 end;
 
--- A stale message that cannot live to the wrap is dropped whatever it holds,
--- so its fields are cleared to keep the state space small.
-function stale_blank(age : age_t) : boolean;
+-- Under the earlier rule a stale message that cannot live to the wrap is
+-- dropped whatever it holds, so its fields are cleared to keep the state
+-- space small. Held entries match stale messages by line, so they keep them.
+function stale_blank(stale : boolean) : boolean;
 begin
-  return age > 0 & MAX_AGE < GENS;
+  return stale & HELD = 0 & MAX_AGE > 0 & MAX_AGE < GENS;
+end;
+
+-- A held entry has its response and every beat that its code promises
+function settled(l : line_t) : boolean;
+begin
+  return lines[l].state != L_WAIT
+       | (lines[l].resp & (lines[l].code = 0 | (lines[l].written[0] & lines[l].written[1])));
 end;
 
 function free_slots() : 0..NET;
@@ -97,15 +114,20 @@ begin
   return n;
 end;
 
-procedure send(kind : kind_t; line : line_t; beat : beat_t; code : code_t; age : age_t);
+procedure send(kind : kind_t; line : line_t; beat : beat_t; code : code_t;
+               age : age_t; stale : boolean; life : life_t);
 var done : boolean;
 begin
   done := false;
   for s : slot_t do
     if !done & isundefined(net[s].kind) then
-      net[s].kind := kind;
-      net[s].age  := age;
-      if !stale_blank(age) then
+      net[s].kind  := kind;
+      net[s].age   := age;
+      net[s].stale := stale;
+      if MAX_AGE > 0 then
+        net[s].life := life;
+      end;
+      if !stale_blank(stale) then
         net[s].line := line;
         net[s].beat := beat;
         net[s].code := code;
@@ -179,8 +201,10 @@ begin
   assert !core_owned[g] "line granted twice before its delivery completed";
   for s : slot_t do
     if !isundefined(net[s].kind) then
-      if net[s].age = 0 then
+      if !net[s].stale then
         assert net[s].line != g "message of an earlier use of the line still in flight at grant";
+      elsif HELD = 1 then
+        assert net[s].line != g "message of a tag from before a reset still in flight at grant";
       end;
     end;
   end;
@@ -188,7 +212,7 @@ begin
   lines[g].state := L_WAIT;
   core_owned[g] := true;
   core_beats[g] := 0;
-  send(REQ, g, 0, 0, 0);
+  send(REQ, g, 0, 0, 0, false, 0);
 end;
 
 -- Fabric resolves a request into one response and the beats its code promises
@@ -198,21 +222,24 @@ rule "combined response"
   free_slots() >= (expects_beats(code) ? 2 : 0)
 ==>
 var l : line_t;
-    a : age_t;
+    m : msg_t;
 begin
-  a := net[s].age;
+  m := net[s];
+  if MAX_AGE = 0 then
+    m.life := 0;
+  end;
   net[s].kind := RESP;
-  if stale_blank(a) then
+  if stale_blank(m.stale) then
     if expects_beats(code) then
-      send(BEAT, 0, 0, 0, a);
-      send(BEAT, 0, 0, 0, a);
+      send(BEAT, 0, 0, 0, m.age, m.stale, m.life);
+      send(BEAT, 0, 0, 0, m.age, m.stale, m.life);
     end;
   else
-    l := net[s].line;
+    l := m.line;
     net[s].code := code;
     if expects_beats(code) then
-      send(BEAT, l, 0, 0, a);
-      send(BEAT, l, 1, 0, a);
+      send(BEAT, l, 0, 0, m.age, m.stale, m.life);
+      send(BEAT, l, 1, 0, m.age, m.stale, m.life);
     end;
   end;
 end;
@@ -231,7 +258,7 @@ begin
 
   if phase = RUN & gen_match(m.age) then
     l := m.line;
-    assert m.age = 0 "stale-generation message accepted after the generation wrapped";
+    assert !m.stale "stale-generation message accepted after the generation wrapped";
     if m.kind = RESP then
       assert lines[l].state = L_WAIT & !lines[l].resp "unexpected combined response";
       lines[l].resp := true;
@@ -247,6 +274,20 @@ begin
       lines[l].written[m.beat] := true;
     end;
     settle(l);
+  elsif phase != RUN & HELD = 1 then
+    -- held entries take their own messages by line, whatever the generation
+    l := m.line;
+    if lines[l].state = L_WAIT then
+      assert m.stale | phase = IN_RESET "message of a current tag in the drain window";
+      if m.kind = RESP then
+        if !lines[l].resp then
+          lines[l].resp := true;
+          lines[l].code := m.code;
+        end;
+      elsif !lines[l].written[m.beat] & !(lines[l].resp & lines[l].code = 0) then
+        lines[l].written[m.beat] := true;
+      end;
+    end;
   end;
 end;
 end;
@@ -286,7 +327,9 @@ rule "rst_n asserted"
 begin
   phase := IN_RESET;
   for l : line_t do
-    clear_entry(l);
+    if HELD = 0 | lines[l].state != L_WAIT then
+      clear_entry(l);
+    end;
     core_owned[l] := false;
     undefine core_beats[l];
   end;
@@ -303,11 +346,15 @@ begin
   phase := DRAIN;
   for s : slot_t do
     if !isundefined(net[s].kind) then
-      if net[s].age >= MAX_AGE then
+      if MAX_AGE > 0 & net[s].life >= MAX_AGE then
         undefine net[s];
       else
-        net[s].age := net[s].age + 1;
-        if stale_blank(net[s].age) then
+        net[s].age   := (net[s].age + 1) % GENS;
+        net[s].stale := true;
+        if MAX_AGE > 0 then
+          net[s].life := net[s].life + 1;
+        end;
+        if stale_blank(net[s].stale) then
           undefine net[s].line;
           undefine net[s].beat;
           undefine net[s].code;
@@ -317,11 +364,17 @@ begin
   end;
 end;
 
+-- The held entries are released when the window ends
 rule "drain window ends"
-  phase = DRAIN
+  phase = DRAIN & (HELD = 0 | forall l : line_t do settled(l) endforall)
 ==>
 begin
   phase := RUN;
+  for l : line_t do
+    if lines[l].state = L_WAIT then
+      clear_entry(l);
+    end;
+  end;
 end;
 
 rule "no further resets"
@@ -351,9 +404,9 @@ invariant "delivery queue holds only delivering lines"
     i < dq_count -> lines[dq[i]].state = L_DELIVER
   endforall;
 
-invariant "held line is owned by the core"
+invariant "a line in use outside reset and the window is owned by the core"
   forall l : line_t do
-    lines[l].state != L_FREE -> core_owned[l]
+    (phase = RUN & lines[l].state != L_FREE) -> core_owned[l]
   endforall;
 
 invariant "a delivering line has both beats"

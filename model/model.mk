@@ -15,7 +15,9 @@ MODEL_CC      ?= cc
 MODEL_RUNS := \
   messages|messages|-|pass; \
   messages_one_entry|messages|ENTRIES=1|pass; \
-  messages_wrap|messages|MAX_AGE=4|stale-generation message accepted; \
+  messages_count|messages|HELD=0 MAX_AGE=3|pass; \
+  messages_wrap|messages|HELD=0 MAX_AGE=4|stale-generation message accepted; \
+  messages_passes|messages|HELD=0|stale-generation message accepted; \
   pipeline|pipeline|-|pass; \
   pipeline_hold_one_later|pipeline|HOLD=5|pass; \
   pipeline_hold_late|pipeline|HOLD=6|staging overflow; \
