@@ -35,16 +35,23 @@ exactly one combined response of any of the four codes and into exactly the
 beats that the code promises. Beats and responses arrive in any order, which
 covers both ring directions, data from memory that overtakes its response and
 cache data that arrives after it. The stop's ``rst_n`` can assert in any
-state. It clears the tracker, and the ring discards every beat and response
-that arrives for the stop while it is asserted. When ``rst_n`` ends the
-generation advances, and the drain window drops every arrival until it ends
-after an unknown time.
+state. It frees the lines held for delivery and keeps every entry that waits
+for a message. In reset and in the drain window a held entry takes its own
+response and beats by line, whatever their generation, and the window ends
+only when every held entry has its response and the beats its code promises
+(interface specification, section 9.2). When ``rst_n`` ends the generation
+advances. With ``HELD`` at 0 the model follows the earlier rule instead, in
+which ``rst_n`` clears the tracker, every arrival in reset or in the window is
+dropped, and the window ends after an unknown time.
 
 A message does not store its generation. It stores its age, the number of
-generation advances since its tag was granted, so the slice's generation
-compare passes exactly when the age is a multiple of the number of
-generations. The grant, response, beat and reset rules follow the
-specification's tracker rules without change.
+generation advances since its tag was granted modulo the number of
+generations, so the slice's generation compare passes exactly when the age is
+0, and a flag that marks a message whose tag was granted before an advance.
+No message leaves the network except by arriving, so a message may wait
+through any number of advances. With ``MAX_AGE`` above 0 a message instead
+leaves after that many advances, which is how the earlier rule's time bound is
+modelled.
 
 1.2 Size
 --------
@@ -58,7 +65,8 @@ Receive-buffer lines (``LINES``)     2          two tags can be open at once
 Tracker entries (``ENTRIES``)        2, and 1   the run with 1 binds the entry limit
 Messages in flight (``NET``)         6          requests, responses and beats
 Generations (``GENS``)               4          the design has 16, see 1.6
-Longest message life (``MAX_AGE``)   3          generation advances, see 1.6
+Longest message life (``MAX_AGE``)   0          no limit, see 1.6
+Held entries (``HELD``)              1          0 for the earlier rule
 ===================================  =========  ====================================
 
 1.3 Properties
@@ -75,6 +83,7 @@ Check          Rule
 =============  ================================================================
 Ownership      a line is granted only when the core holds no tag on it
 Ownership      no message of an earlier use of a line is in flight at its grant
+Ownership      no message of a tag from before a reset is in flight at a grant
 Data           a message whose generation wrapped to the current one never lands
 Data           a line is queued for delivery only with both beats written
 Order          the core takes beat 0 then beat 1 of each queued line, in queue order
@@ -93,10 +102,21 @@ The results of ``make model`` are listed below.
 ======================  ======================  ==========  ========================================
 Run                     States                  Time        Outcome
 ======================  ======================  ==========  ========================================
-``messages``            317,768                 30 s        no error
-``messages_one_entry``  67,530                  7 s         no error
+``messages``            15,114                  2 s         no error
+``messages_one_entry``  1,158                   below 1 s   no error
+``messages_count``      317,768                 44 s        no error (earlier rule, life of 3)
 ``messages_wrap``       stopped                 below 1 s   finds ``stale_gen_wrap`` as required
+``messages_passes``     stopped                 below 1 s   finds ``stale_gen_wrap`` as required
 ======================  ======================  ==========  ========================================
+
+``messages_count``, ``messages_wrap`` and ``messages_passes`` run the earlier
+rule (``HELD`` 0) with a life of 3 advances, of 4, and without limit. The
+earlier rule holds only while every message dies within one advance fewer
+than there are generations, and the held entries hold without that bound.
+Two changes were seen to fail before these runs were kept: a window that ends
+without waiting for the held entries is caught at the next grant by the
+ownership check, and a held entry is seen to take a message two advances old.
+The figures are those of the runs at commit 1ded554.
 
 1.5 Counterexample
 ------------------
@@ -123,7 +143,12 @@ stalls one beat for a tag of this stop in a remote queue, pulses ``rst_n`` 16
 times at the shortest spacing, and checks that the beat is dropped and
 counted. The specification later settled the bound at 12,293 cycles with
 ``RESERVE_WAIT`` held to 1 to 32, and the count's step at 840 cycles
-(interface specification, section 9.2).
+(interface specification, section 9.2). That bound holds only when every
+beat is taken at its first pass, and nothing bounds how often a beat is left
+on the ring or a reserved slot returns full. ``messages_passes`` shows the
+same wrap with no bound on the life. The specification now holds each
+waiting entry through ``rst_n`` instead, and section 9.3 of the interface
+specification gives the failing case of the count as a bench test.
 
 1.6 Limits
 ----------
@@ -136,12 +161,13 @@ The model leaves out the following:
   number except the point of wrap.
 - more than one port or stop, tags of other ports, and configuration
   accesses.
-- cycle timing, the count of 256 cycles and the response-to-beat latency. The
-  drain window ends at an unknown time.
+- cycle timing, the count of 256 cycles and the response-to-beat latency.
+  Under the earlier rule the drain window ends at an unknown time, and with
+  held entries at an unknown time after they are settled.
 - ECC, the poison bit, and the poisoned beat 1 that a supplying slice sends
   when its ``rst_n`` cuts a line. That beat is an ordinary beat 1 here.
 - ``ring_rst_n`` other than as the initial state, in which the whole ring is
-  empty.
+  empty. The specification allows it only then.
 
 1.7 Decisions
 -------------
@@ -151,13 +177,15 @@ The model rests on these decisions, which the specification should state:
 - A retry releases the core's tag when the slice releases the line. The core
   learns of the retry from the combined response and asks for a new tag.
 - ``rst_n`` abandons every granted tag and any delivery in progress. The core
-  must treat every tag granted before the reset as lost.
+  must treat every tag granted before the reset as lost. The slice keeps the
+  waiting entries until their messages have arrived.
 - The fabric sends exactly one response and exactly the promised beats. A
   beat for a tag whose response is 2'b00 is an error of the fabric.
-- A stale message (wrong generation, or any message in the drain window) is
-  dropped and counted and never checked further.
-- Responses and beats that reach the stop while ``rst_n`` is asserted are
-  discarded, and the ring slot of a beat is freed.
+- A stale message (wrong generation, or a message in the drain window that no
+  held entry waits for) is dropped and counted and never checked further.
+- Responses that reach the stop while ``rst_n`` is asserted are taken by the
+  held entries. Beats stay on the ring until the stop runs again, which the
+  model covers by letting them arrive at any time.
 - Lines are granted lowest index first, and the delivery queue is in the order
   in which lines became complete.
 

@@ -151,9 +151,10 @@ entries, because the receive staging and the ingress correction dominate.
   simulation, not by the proof. Stitching each slice first in its chain
   would remove the hold.
 - Flat timing cannot time scan shift.
-- The age bound of the generation count assumes that every beat is taken on
-  its first pass; a held or reserved beat that is left on the ring can break
-  it (RV-37, open).
+- After a reset that leaves a tag waiting, the slice grants nothing until
+  that tag's last beat or response arrives, which has no bound when beats are
+  left on the ring again and again (RV-37). The bench's reference model does
+  not yet hold entries through `rst_n`, so its resets and mbist runs fail.
 - Two cores sending in opposite directions at the same time get about two
   beats in three cycles each, and a lone core gets two beats in three cycles
   when the other direction's queue is full (RV-31).
