@@ -229,3 +229,16 @@ ir-maps:
 .PHONY: test-ir-maps
 test-ir-maps:
 	tclsh tests/test_ir_maps.tcl $(IR_SOURCES) $(ANALYSIS_DIR)/tests/ir
+
+# ----------------------------------------------------------------------------
+# Placed cells by class and hold buffers by endpoint
+# ----------------------------------------------------------------------------
+
+# CELL_DB names another routed database of the level, such as a kept run's.
+.PHONY: $(addprefix cell-classes-,$(LEVELS))
+$(addprefix cell-classes-,$(LEVELS)): cell-classes-%:
+	mkdir -p $(ANALYSIS_DIR)
+	CELL_DB=$(or $(CELL_DB),$(call flow_results,$*)/6_final.odb) CELL_DETAIL=$(ANALYSIS_DIR)/$*_hold_buffers.txt \
+	  timeout 1200 $(PNR) -exit scripts/cell_classes.tcl > $(ANALYSIS_DIR)/$*_cell_classes.log 2>&1 \
+	  || { tail -20 $(ANALYSIS_DIR)/$*_cell_classes.log; exit 1; }
+	grep -E '^(cells|hold) ' $(ANALYSIS_DIR)/$*_cell_classes.log
