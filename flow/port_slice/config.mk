@@ -40,7 +40,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # twin, and latch, asynchronous and negative-edge cells stay barred. The DC
 # clock gates need 85 to 95 ps of enable setup at SS against 46 to 55 ps for
 # the others, which the root gate's enable from the core pins cannot spare.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*
+# The weak xp cells are barred by family so that hold repair may use the
+# kit's delay cells (HB1xp67 to HB4xp67), which give about 2.5 times the
+# delay of a BUFx2 for 1.4 times its area. Synthesis still bars them all.
+XP_CELLS = A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -69,6 +73,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 export SCAN_CHAINS           = 10
+# chains keep the flops of one clock gate together within 40 rows
+export SCAN_ORDER_BY_CLOCK   = 4
 
 export SKIP_REPORT_METRICS   = 1
 
@@ -91,6 +97,18 @@ export SETUP_SLACK_MARGIN     = 20
 export CTS_CLUSTER_SIZE       = 32
 export CTS_CLUSTER_DIAMETER   = 40
 export HOLD_SLACK_MARGIN      = 15
+
+# One buffer at the clock pin drives the root gate and the free tree, so
+# that the slice's timing does not hang on the slew that the top delivers.
+export CLOCK_PORT             = fab_clk
+export CLOCK_PIN_BUFFER       = BUFx12f_ASAP7_75t_R
+
+# Each SRAM clock pin gets its own buffer, fed from the root's tree two
+# buffers below the root gate. The SRAMs are then clocked 30 to 60 ps ahead
+# of the staging registers that write them, which covers their 50 ps input
+# hold; their read paths have over 300 ps of setup slack at SS.
+export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_DEPTH       = 2
 
 # ----------------------------------------------------------------------------
 # Routing and GDS
