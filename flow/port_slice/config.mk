@@ -104,9 +104,10 @@ export CLOCK_PORT             = fab_clk
 export CLOCK_PIN_BUFFER       = BUFx12f_ASAP7_75t_R
 
 # Each SRAM clock pin gets its own buffer, fed from the root's tree two
-# buffers below the root gate. The SRAMs are then clocked 30 to 60 ps ahead
-# of the staging registers that write them, which covers their 50 ps input
-# hold; their read paths have over 300 ps of setup slack at SS.
+# buffers below the root gate. The SRAMs are then clocked a little ahead of
+# the staging registers that write them, and their 50 ps input hold is met
+# without buffers. Their inputs keep over 120 ps of setup slack at SS, and
+# their read paths gain.
 export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_DEPTH       = 2
 
