@@ -294,26 +294,33 @@ synthesis settings allow the SDFH and ICG cells again.
 
 The trees are built by the flow's tree builder, with the wires estimated on
 M5. The SRAMs' clock pins are taken off the clock net before the tree is
-built. In the slice each is then hung on the nearest net of its own tree
-that drives registers. In the top each gets its own BUFx12f at the pin, fed
-from the net above that leaf, because a leaf wire run on to the macro
-clocked it about 115 ps after its registers. The figures below come from
-the tree builder's reports of the runs named, and the hold buffers are
-those left in the final netlist.
+built, and each then gets its own BUFx12f at the pin. In the top that
+buffer is fed from the net above the nearest register leaf, because a leaf
+wire run on to the macro clocked it about 115 ps after its registers. In
+the slice it is fed from the branch two buffers below the root gate, so
+that each SRAM is clocked a little ahead of the staging registers that
+write it and meets its 50 ps input hold without hold buffers. The slice's
+clock pin drives the root gate and the response branch beside it through
+one BUFx12f, so that the slew that the top delivers acts on a common path
+and the slow view states the slice's own minimum period (Hold Buffers run
+record, section 5). The figures below come from the tree builder's reports
+of the runs named, and the hold buffers are those left in the final
+netlist.
 
 ==========================  ========================  ==========================
-Figure                      Slice (7a0f47d)           Top (a189eeb)
+Figure                      Slice (46a6d6a)           Top (a189eeb)
 ==========================  ========================  ==========================
 Sinks                       8,074                     10,118, the four slice
                                                       clock pins among them
-Tree cells                  408 buffers, 356 at       540 buffers, 439 at
-                            the leaves                the leaves
-Levels from the clock pin   5 to 8                    5 to 16
-Insertion delay             267.2 to 287.2 ps         269.7 to 588.0 ps
-Skew at the sinks           20.0 ps                   318.3 ps, slice clock
+Tree cells                  417 buffers, 364 at       540 buffers, 439 at
+                            the leaves, and the pin   the leaves
+                            and SRAM buffers
+Levels from the clock pin   5 to 7                    5 to 16
+Insertion delay             269.4 to 287.9 ps         269.7 to 588.0 ps
+Skew at the sinks           18.5 ps                   318.3 ps, slice clock
                                                       pins included
-Largest slew at a register  45.6 ps                   82.5 ps
-Hold buffers                8,267                     13,753
+Largest slew at a register  45.8 ps                   82.5 ps
+Hold buffers                1,435                     13,753
 ==========================  ========================  ==========================
 
 In the slice the root gate sits at the clock pin and the group gates below
@@ -371,10 +378,11 @@ swapped to scan cells after the floorplan, and chains are ordered by placement
 after global placement. The top has 48 chains. Chains 0 to 39 run through a
 segment of top flip-flops and then through one of the ten chains of a slice,
 as in the interface specification, section 10. Chains 40 to 47 hold top
-flip-flops only. In the top, the flip-flops behind one clock gate follow each
-other within windows of 40 rows, so that few shift paths cross between
+flip-flops only. At both levels the flip-flops behind one clock gate follow
+each other within windows of 40 rows, so that few shift paths cross between
 gated branches and their skew. Ordered by location alone, two thirds of the
-top's hold buffers sat on scan inputs (Second Pass run record, section 3.1).
+top's hold buffers and 4,772 of the slice's 8,267 sat on scan inputs
+(Second Pass run record, section 3.1, Hold Buffers run record, section 3.1).
 
 No chain may exceed 1,000 flip-flops. With about 9,000 top flip-flops spread
 over 48 chains, a top segment is about 190 long, so a slice chain may hold
@@ -694,19 +702,29 @@ delay plus three cycles, so a port can reach 32 / 99 = 0.323.
 10.1 Cells
 ----------
 
-The planned cell counts are listed below.
+The specification's cell counts are estimates made before the RTL (about
+24,000 a slice and 17,000 of the top's own, 113,000 as placed). The plan
+takes the synthesized counts in their place, because the logic that sets
+them is what the function needs. The slice's receive staging and ingress
+correction hold 70% of its 8,074 flip-flops, and its count barely moves with
+``TRACKER_ENTRIES`` (section 9). The top holds 10,114 flip-flops in its ring
+pipelines, queues and line headers. The planned and measured counts are
+listed below. The top's routed count is that of a189eeb, which still carries
+13,753 hold buffers.
 
-=====================  ==================  ==========================================
-Level                  Planned cells       Measured
-=====================  ==================  ==========================================
-Slice                  24,000              28,174 synthesized, 41,086 routed (69c7960)
-Top, own logic         17,000 to 20,000    25,761 synthesized, 63,175 routed (4878131)
-Stop, as placed        113,000             227,519 routed (69c7960 and 4878131)
-=====================  ==================  ==========================================
+=====================  ==============  ===================================================
+Level                  Planned cells   Measured
+=====================  ==============  ===================================================
+Slice                  28,200          28,174 synthesized (040c8c0), 35,064 routed
+                                       (46a6d6a)
+Top, own logic         25,700          25,712 synthesized, 57,036 routed (a189eeb)
+Stop, as placed        138,500         197,292 routed (slices of 46a6d6a, top of a189eeb)
+=====================  ==============  ===================================================
 
-The tracker, the staging and the ECC are the largest units of the slice. The
-top holds about 9,000 flip-flops in its ring registers, buffers and line
-headers, which may bring its own logic nearer 20,000 cells.
+Layout adds the clock trees, the port and repair buffers and the hold
+buffers, 6,890 cells in the slice of 46a6d6a (24%). The synthesized counts
+move with each RTL change. The tracker, the staging and the ECC are the
+largest units of the slice.
 
 10.2 Bench figures
 ------------------

@@ -57,4 +57,7 @@ f52df4c              ring_stop   routing      -               -       -       - 
 94be260              ring_stop   global rt.   -               -117.6  -3,790  -      -         -    802.0 x 156.6    second_pass.rst
 a189eeb              ring_stop   routing      57,024 own      -56.4   -853    +7.9   -         49   802.0 x 156.6    second_pass.rst
 a189eeb              ring_stop   sign-off     -               -38.2   -394    -5.1   -         -    802.0 x 156.6    second_pass.rst
+work tree, 46a6d6a   port_slice  routing      35,138 placed   +22.7   0       +11.4  -         0    270.2 x 55.1     hold_buffers.rst
+46a6d6a              port_slice  routing      35,064 placed   +11.5   0       +12.0  -         0    270.2 x 55.1     hold_buffers.rst
+46a6d6a              port_slice  sign-off     -               +12.8   0       +4.8   -         -    270.2 x 55.1     hold_buffers.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
