@@ -219,14 +219,18 @@ build and is not taken by the changes. Hold meets by 4.8 ps at FF (8.9 ps on
 through its port buffer, which repair had turned into an HB1xp67, and one
 HB2xp67.
 
+Structure, placement, routing and equivalence pass as well (run
+``build/signoff/port_slice.hold2``; antenna is not applicable on this kit),
+with a cell area of 5,745.4 um2.
+
 7 Not run
 =========
 
 The top was not rebuilt on the new slice, so its hold buffers, its minimum
 period check and its flat timing with these slices are not measured. The
-slice's whole sign-off (equivalence, crossings, DRC, LVS, drop and the
-constraint audits) was not run, and neither were the netlist equivalence
-target, the four-state run and the memory test on the new netlist. The SRAM
+slice's whole sign-off (crossings, DRC, LVS, power, drop, the bench runs and
+the constraint audits) was not run, and neither were the four-state run and
+the memory test on the new netlist. The SRAM
 clock source is chosen by depth in the tree, not by timing, so a tree of
 other depth needs the setting checked again. The top reads the slice's new
 chain lengths (807 and 808 flip-flops) at its next stitch.
