@@ -45,8 +45,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/ring_stop/setRC.tcl
 # The platform sets this list after the design's settings and bars the SDFH
 # and ICG cells, which repair must be free to size here. DFFHQx4 has no scan
 # twin, and latch, asynchronous and negative-edge cells stay barred. The DC
-# clock gates need about 40 ps more enable setup than the others.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*
+# clock gates need about 40 ps more enable setup than the others. The weak
+# xp cells are barred by family so that hold repair may use the kit's delay
+# cells (HB1xp67 to HB4xp67), as in the slice. Synthesis still bars them all.
+XP_CELLS = A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) SDFL* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx*DC_ASAP7*
 
 # ----------------------------------------------------------------------------
 # Floorplan
