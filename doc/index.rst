@@ -23,9 +23,7 @@ Document                Content
                         leaves out
 ``constraints.rst``     constraints by mode, clock and interface, with the reasons
                         for every exception
-``integration.rst``     hand-off views, workloads, power figures and IR maps for
-                        processor integration
+``integration.rst``     datasheet for chip integration: outline, pins, clock, port
+                        budgets, resets, test, power grid, workload power, hand-off
+                        views and what was not analysed
 ======================  ==============================================================
-
-The models, constraints and integration documents are added as that work
-lands.

@@ -1,0 +1,708 @@
+==============================================
+Scarba-RDR Ring Stop Integration Datasheet
+==============================================
+
+1 Block
+=======
+
+1.1 Function
+------------
+
+``ring_stop`` is the data router of one four-core stop on the processor's
+bidirectional data ring, in ASAP7 at 1.0 GHz on the single clock
+``fab_clk``. It passes a 320-bit beat a cycle in each ring direction, takes
+the beats addressed to its four cores, inserts their outgoing lines into
+free slots and holds early data in a speculative receive buffer until the
+combined response for its tag is clean. The ports, formats and registers are
+specified in the interface specification (doc/interface.rst).
+
+The block is placed as a strip between the north and south core rows, with
+its long side east to west. It contains four copies of the partition
+``port_slice``, one for each core, and 24 SRAM macros. The clockwise ring
+enters at the west edge and leaves at the east edge, the counter-clockwise
+ring does the reverse, and a combined-response input arrives at each short
+edge. Cores 0 and 1 connect on the north edge and cores 2 and 3 on the south
+edge.
+
+1.2 Outline
+-----------
+
+The outline of each level is listed below. The top's outline is the die area
+of the routed layout of a189eeb, and the slice's outline is the frozen one of
+the slice outline script (5,004 sites by 204 rows), which the routed slice of
+7a0f47d also has.
+
+==============  ======================  ==============  ======================
+Level           Outline (um)            Area (um2)      Area goal (um2)
+==============  ======================  ==============  ======================
+``ring_stop``   802.008 x 156.600       125,594.4       at most 125,595
+``port_slice``  270.216 x 55.080        14,883.5        at most 14,884
+==============  ======================  ==============  ======================
+
+The strip is 5.12 to 1. The top routes signals on M2 to M7 and builds its
+supply grid on M7 to M9. Each slice routes signals on M2 to M6, and its
+abstract carries its own shapes on M1 to M6 as obstructions, grown until
+they merge, with its pins left open.
+
+1.3 Floorplan
+-------------
+
+The regions of the strip are listed below, from the floorplan script of the
+top (flow/ring_stop/plan.tcl), with the slice positions of the routed DEF of
+a189eeb. The origin is the strip's lower left corner.
+
+================  =================  ==================  ====================================
+Region            Lower left (um)    Size (um)           Content
+================  =================  ==================  ====================================
+West end region   0, 0               16.416 x 156.600    clockwise R1, counter-clockwise R3,
+                                                         west response register and pins
+Slice 0 (R0)      16.416, 97.200     270.216 x 55.080    core 0
+Slice 2 (MX)      16.416, 4.320      270.216 x 55.080    core 2
+West channels     286.632, 4.320     11.664 wide         top buffers at the slices' inner ends
+Centre column     298.296, 0         205.416 x 156.600   eight queue macros, R2, arbiters,
+                                                         configuration decoder, clock root
+East channels     503.712, 4.320     11.664 wide         as the west channels
+Slice 1 (MY)      515.376, 97.200    270.216 x 55.080    core 1
+Slice 3 (R180)    515.376, 4.320     270.216 x 55.080    core 3
+East end region   785.592, 0         16.416 x 156.600    counter-clockwise R1, clockwise R3,
+                                                         east response register and pins
+Spine             0, 59.400          802.008 x 37.800    ring buses, repeaters, response
+                                                         broadcast
+Port bands        0, 0 and 0,        802.008 x 4.320     core port buffers
+                  152.280
+================  =================  ==================  ====================================
+
+A north slice has its spine edge to the south and its core edge to the
+north, and a south slice is mirrored about the x axis. Slices 1 and 3 are
+mirrored about the y axis, so every slice has its outer end at the strip's
+short edge and its inner end at the centre column.
+
+1.4 Status of the figures
+-------------------------
+
+The block is not signed off. The views and figures of this datasheet come
+from the routed top of commit a189eeb, built on the routed slice of commit
+7a0f47d. The open items of that layout are listed in the README and in
+signoff/pending. Two RTL changes landed after those layouts and are not in
+them.
+
+* 1d079c7 wakes each slice from registers ahead of its root clock gate, which
+  adds one cycle of wake latency to the first core request after an idle
+  period (interface specification, section 5.5).
+* cc9e66d holds every SRAM's chip and write enables low while ``scan_en`` is
+  high.
+
+The top's clock tree is also being rebuilt with the trunk of the plan,
+section 4.1. Every figure below names its layout and run, and the
+figures of sections 3, 7 and 8 are to be replaced by those of the next
+layouts.
+
+2 Pins
+======
+
+2.1 Pins by edge and layer
+--------------------------
+
+The block has 3,662 signal pins and the two supply pins ``VDD`` and ``VSS``.
+The signal pins are counted below by edge and layer. The count was taken
+with a short script over the PINS section of the routed DEF of a189eeb,
+which assigns each pin to the die edge that its placed location lies on.
+
+=========  =====  =====  ==================================================
+Edge       Layer  Pins   Ports
+=========  =====  =====  ==================================================
+West       M4     659    ``ring_cw_in_beat``, ``ring_ccw_out_beat``,
+                         ``cresp_west_*``
+East       M4     659    ``ring_ccw_in_beat``, ``ring_cw_out_beat``,
+                         ``cresp_east_*``
+North      M5     1,226  ``core0_*``, ``core1_*`` (559 each), ``fab_clk``,
+                         resets, ``stop_id``, scan and memory test (108)
+South      M5     1,118  ``core2_*``, ``core3_*`` (559 each)
+=========  =====  =====  ==================================================
+
+The short edges carry their pins on M4 and the long edges on M5, which is
+also the rule inside the slices, so a mirrored slice keeps its pins on the
+top's tracks. Each short edge uses every second M4 track.
+
+2.2 Pin rows
+------------
+
+The span of each pin row is listed below, taken from the same DEF. A core's
+pins lie straight across the port band from the matching pins of its slice.
+
+=======================================  ======  =================================
+Pin row                                  Edge    Span (um)
+=======================================  ======  =================================
+Ring and response, west                  West    y 46.668 to 109.836
+Ring and response, east                  East    y 46.668 to 109.836
+``core0_*``                              North   x 146.748 to 279.084
+``core1_*``                              North   x 522.924 to 655.260
+``core2_*``                              South   x 146.748 to 279.084
+``core3_*``                              South   x 522.924 to 655.260
+``scan_in``, ``scan_out``                North   x 389.820 to 398.940
+``fab_clk``                              North   x 401.004
+Resets, ``stop_id``, ``scan_en``,        North   x 403.020 to 403.980
+``mbist_*``
+=======================================  ======  =================================
+
+The short-edge rows are centred on the spine, which runs from y 59.4 to
+97.2 um. The test, reset and clock pins sit over the middle of the centre
+column.
+
+2.3 Partition pins
+------------------
+
+The slice abstract is handed off with the block. Its 1,667 signal pins were
+counted in the same way from the routed DEF of the slice of 7a0f47d, and are
+listed below for the unmirrored slice (R0).
+
+===========  =====  =====  ================================================
+Slice edge   Layer  Pins   Ports
+===========  =====  =====  ================================================
+Core edge    M5     559    ``core_egress_*``, ``core_ingress_*``,
+(north)                    ``core_tag_*``
+Spine edge   M5     769    ``rx_outer_beat``, ``cresp_outer_*``, ``tx_*``,
+(south)                    ``rx_hold``, ``cfg_*``, ``fab_clk``, resets,
+                           straps, scan and memory test
+Inner end    M4     339    ``rx_inner_beat``, ``cresp_inner_*``
+(east)
+Outer end    none   0
+(west)
+===========  =====  =====  ================================================
+
+3 Clock
+=======
+
+3.1 Clock pin
+-------------
+
+``fab_clk`` enters on M5 at x 401.004 um on the north edge, over the middle
+of the centre column. It runs at 1.0 GHz in the functional and memory-test
+modes and at 100 MHz in scan shift. It is the only clock, and every register
+is clocked on its rising edge. The block's own trees reach every register
+and every SRAM of both levels, so the chip's tree drives the pin alone.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The clock insertion delays that the chip's clock tree must balance to are
+listed below, per corner. They are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the block's timing views, as written by
+``make handoff`` on the a189eeb layout, for the rising edge at the pin. The
+spread is the latest less the earliest arrival. These figures come from the
+tree of layout a189eeb and will be replaced once the tree is rebuilt with
+its trunk.
+
+==============================  =============  ==========  ==========  ========
+Corner                          Input slew     Earliest    Latest      Spread
+                                (ps)           (ps)        (ps)        (ps)
+==============================  =============  ==========  ==========  ========
+slow (SS, 0.63 V, 100 C)        0              432.7       623.1       190.3
+slow                            40             447.0       637.2       190.3
+typical (TT, 0.70 V, 25 C)      0              334.1       459.5       125.4
+typical                         40             346.1       471.5       125.4
+fast (FF, 0.77 V, 0 C)          0              270.3       367.1       96.9
+fast                            40             279.4       376.2       96.8
+==============================  =============  ==========  ==========  ========
+
+The same layout was measured in two other ways, listed below. The sign-off
+constraint audit times the top alone, with the slices as their timing views.
+The flat timing script times the final netlists of both levels together, on
+the sign-off extraction.
+
+===================================  ================================  ==========================
+Figure                               Value                             Run
+===================================  ================================  ==========================
+Clock latency, top alone             586 ps at SS, 436 ps at TT,       a189eeb, sign-off
+                                     349 ps at FF                      constraint audits
+Clock skew, top alone                73.0 ps                           as above
+Skew at the 1,334 port registers     38.1 ps (limit 50 ps)             as above
+Insertion, both levels, SS           431.3 to 672.1 ps, skew 160.2 ps  a189eeb and 7a0f47d,
+                                                                       ``make flat-timing``
+Insertion, both levels, FF           268.8 to 394.0 ps, skew 75.0 ps   as above
+Port register skew, both levels      112.3 ps at SS, 63.7 ps at FF     as above
+===================================  ================================  ==========================
+
+The flat figures, which count every register of both levels on the
+sign-off extraction, reach 49 ps later than the timing view at SS. The
+difference is not yet explained. The port budgets of section 4 count from
+the mean clock arrival at the registers, so the chip's timing must align the
+clocks of the ring neighbours and the cores with that arrival, or take the
+difference out of the budgets. The hand-off SDC refers the port delays to
+the clock pin of the register ``u_ccw_queue.g_row[44].row_q[0]``, which the
+constraints chose at the mean arrival.
+
+The slow timing view states a minimum period of 1,021.5 ps on ``fab_clk``.
+The slices' slow view of 7a0f47d states 1,023.8 ps, which the slice's own
+timing does not give (989.2 ps in the session that writes the view), and
+the cause is not found (Second Pass run record, section 2.4). A chip-level
+timing run on these views will therefore report the period as missed.
+
+4 Port budgets
+==============
+
+4.1 Budgets by mode
+-------------------
+
+The port budgets are the specification's. Each is the time outside the block,
+counted from the mean clock arrival at the block's registers, with 30 ps of
+setup and 10 ps of hold uncertainty and 5% derates inside the block. They are
+listed below by mode, as set in constraints/ring_stop.sdc.
+
+=============================  ============  ============  ========  ========
+Ports                          func, mbist   func, mbist   shift     Load
+                               input         output        in, out   (fF)
+=============================  ============  ============  ========  ========
+``ring_*_in_beat``,            550 ps        550 ps        4,000 ps  10
+``ring_*_out_beat``,
+``ring_rst_n``
+``cresp_west_*``,              500 ps        none          4,000 ps  none
+``cresp_east_*``
+``core*``                      400 ps        400 ps        4,000 ps  5
+``rst_n``, ``stop_id``,        400 ps        400 ps        4,000 ps  5
+``scan_*``, ``mbist_*``
+=============================  ============  ============  ========  ========
+
+The minimum input and output delay is 0 ps on every port. Every input,
+``fab_clk`` included, is driven by ``BUFx4_ASAP7_75t_R`` in the SDC. In
+function and memory test ``scan_in`` is a false path, because ``scan_en`` is
+held low and the chain heads take their D inputs (timing constraints,
+section 4). The constraints time ``ring_rst_n`` at the ring's 550 ps, while
+the interface specification (section 2.2) lists the resets at 400 ps, so the
+chip should deliver ``ring_rst_n`` within 400 ps.
+
+4.2 Assumptions about the neighbours
+------------------------------------
+
+The budgets assume the placement of the neighbours that is listed below.
+
+============================  =======================================================
+Neighbour                     Assumption
+============================  =======================================================
+Next and previous stop        a core pitch away along the ring, with
+                              ``ring_*_out_beat`` of one stop driving
+                              ``ring_*_in_beat`` of the next, and the route and the
+                              other stop's own path sharing the 550 ps
+Combined-response network     presents each response at one of the two short edges
+                              within 500 ps of the clock edge, and each tag's
+                              response arrives once, on one edge
+Cores                         on the long edge at the position of their slice, with
+                              400 ps for the core's own path and route on every port
+Test and reset sources        within 400 ps of the clock edge at the block's pins
+============================  =======================================================
+
+The ring budget splits the cycle between two stops. With 550 ps outside each
+stop, a stop keeps up to 450 ps of its output path and 450 ps of its input
+path, so the route between two neighbouring stops, with its repeaters, has
+about 100 ps at SS when both stops use their whole share. The hand-off timing
+views give the block's actual times at each pin, and the chip-level timing
+should use them rather than the budgets.
+
+4.3 Port timing of layout a189eeb
+---------------------------------
+
+The known misses at the block's ports are listed below. They concern the
+chip team because they sit on its interfaces.
+
+==========================================  ===================  ==========================
+Miss                                        Figure               Run
+==========================================  ===================  ==========================
+Setup from ``coreN_egress_valid`` and       -38.2 ps at SS,      a189eeb, sign-off
+``coreN_tag_valid`` into the slices' root   26 endpoints
+gate enables
+Hold at four ring inputs, the worst         -5.1 ps at FF        as above
+``ring_ccw_in_beat[11]``
+Flat setup, R3 to a ring output             -36.5 ps at SS       a189eeb and 7a0f47d,
+                                                                 ``make flat-timing``
+Flat hold at ring and response inputs       -28.2 ps at SS,      as above
+                                            -26.6 ps at FF
+==========================================  ===================  ==========================
+
+In the RTL, 1d079c7 takes the core ports off the root gate enables by
+registering the core valid signals ahead of the gate, and 04e4e71 raises the
+routed repair's hold margin to 12 ps for the sign-off extraction. Both take
+effect in the next layouts.
+
+5 Resets
+========
+
+5.1 Reset inputs
+----------------
+
+Both resets are synchronous and active low, and the clock must run while they
+are low. Each is sampled into one register at the top, which drives every
+unit and slice, so the whole stop enters and leaves reset in the same cycle.
+The two resets are listed below, with the full rules in the interface
+specification, section 9.
+
+================  =========================================  ======================
+Reset             Clears                                     Asserted
+================  =========================================  ======================
+``rst_n``         the stop's own logic, the slices'          at power-up and at any
+                  trackers, buffers, counters and            time after, alone
+                  configuration registers
+``ring_rst_n``    the valid and reservation bits of R1, R2   only at power-up of the
+                  and R3, the egress and injection paths     whole chip, with
+                                                             ``rst_n``
+================  =========================================  ======================
+
+While ``rst_n`` is low the ring keeps passing beats, the beats addressed to
+the stop are discarded so that their slots are freed, and lines already
+accepted from the cores still leave. Every core port's ready and
+``coreN_ingress_valid`` are low.
+
+5.2 Release order
+-----------------
+
+At power-up the sequence below is the one that the top-level testbench
+applies and checks. The specification requires only that both resets are
+sampled low at one edge together, which clears the slices' generation
+numbers. Other release orders were not tested.
+
+======  =========================================================================
+Step    Action
+======  =========================================================================
+1       Start ``fab_clk`` with ``rst_n`` and ``ring_rst_n`` low, ``mbist_mode`` and
+        ``mbist_start`` low, and ``stop_id`` at the stop's number.
+2       Hold both resets low for eight cycles.
+3       Release ``ring_rst_n``.
+4       Release ``rst_n`` four cycles later.
+======  =========================================================================
+
+When ``rst_n`` is sampled high at edge k, the logic runs from cycle k, and a
+registered ready can first be high in cycle k+1. For 256 cycles after the
+release the tracker grants no tag and drops every arrival, so
+``coreN_tag_ready`` first rises in cycle k+256. After resets in quick
+succession the window can last up to 12,600 cycles after the last of them
+(interface specification, section 9.2).
+
+``stop_id`` must be constant while ``rst_n`` is high and in the cycle before
+``rst_n`` rises. ``mbist_mode`` may change only while ``rst_n`` is low, so
+memory test is entered and left through ``rst_n``.
+
+6 Modes and test
+================
+
+6.1 Modes
+---------
+
+The block has three modes, set by two inputs as listed below. The mode names
+are those of the constraint files and the hand-off SDC.
+
+========  ===========  ==============  ===========  ===========================
+Mode      ``scan_en``  ``mbist_mode``  Period       Use
+========  ===========  ==============  ===========  ===========================
+func      0            0               1.0 ns       function
+shift     1            0               10 ns        scan shift
+mbist     0            1               1.0 ns       March C- test of the SRAMs
+========  ===========  ==============  ===========  ===========================
+
+6.2 Scan chains
+---------------
+
+Every flip-flop is a mux-D scan flip-flop, and every clock gate is
+transparent while ``scan_en`` is high. The chains of layout a189eeb are listed
+below, from the scan order files of the routed top and the routed slice of
+7a0f47d.
+
+============  ======  ============================================  ===========
+Chains        Count   Content                                       Length
+============  ======  ============================================  ===========
+0 to 39       40      76 to 78 top flip-flops, then chain c mod 10  883 or 884
+                      of slice c / 10 (807 or 808 flip-flops)
+40 to 47      8       top flip-flops only                           883
+============  ======  ============================================  ===========
+
+The top has 10,114 flip-flops of its own on its chains and each slice 8,074,
+42,410 in all. Each chain has its own ``scan_in`` and ``scan_out`` pin. The
+longest chain holds 884 flip-flops against the specification's 1,000.
+
+Shift runs at 100 MHz with ``scan_en`` high and ``mbist_mode`` low, and every
+port has 4 ns of the 10 ns period outside the block. ``scan_en`` must change
+only between shift and capture, with idle cycles around the change, since it
+is timed at the shift clock. A capture cycle has ``scan_en`` low and is
+covered by the functional timing. In the RTL since cc9e66d the SRAMs are
+disabled in shift and keep their contents. The netlists of 7a0f47d and
+a189eeb predate that change, and in them shift can enable and write the
+receive-buffer SRAMs from the shifted contents.
+
+The scan shift simulation of ``make gatesim`` on the final netlists of
+7a0f47d and a189eeb shifted a pattern through every chain, 984 shifts at
+10 ns for the top, and all 48 top chains and all 10 slice chains passed. No
+test patterns have been generated, so there is no fault coverage figure.
+
+6.3 Memory test port
+--------------------
+
+The memory test port is listed below.
+
+=================  =====  ==========================================================
+Port               Dir    Function
+=================  =====  ==========================================================
+``mbist_mode``     in     memory test mode, changed only while ``rst_n`` is low
+``mbist_start``    in     a rising edge starts the test of all 24 SRAMs
+``mbist_done``     out    high when every controller has finished, until the next
+                          ``rst_n``
+``mbist_fail``     out    high with ``mbist_done`` if any read differed
+=================  =====  ==========================================================
+
+The sequence is to hold ``rst_n`` low, raise ``mbist_mode``, release
+``rst_n``, raise ``mbist_start`` and wait for ``mbist_done``. Each slice's
+controller tests its four macros at once, and the top's controller tests its
+eight queue macros once the injection path is empty. While ``mbist_mode`` is
+high the functional logic is held in reset, and no test pattern reaches a
+core. Leaving the mode needs ``rst_n`` low, after which the drain window of
+section 5.2 applies.
+
+The memory test on the final netlists of 7a0f47d and a189eeb (``make
+gatesim``) raised ``mbist_done`` 647 cycles after the edge that sampled
+``mbist_start``, against the specification's 2,000, with ``mbist_fail`` low.
+It made 3,840 writes and 3,840 reads of each kind of macro, as expected.
+
+7 Power grid
+============
+
+7.1 Grid
+--------
+
+Each slice brings ``VDD`` and ``VSS`` out on M6 straps over its whole area,
+and the top builds its grid on M7, M8 and M9 over them. The straps are listed
+below from the grid scripts of both levels.
+
+=======  =====  ==========================  ======  =======================
+Level    Layer  Use                         Width   Pitch of each rail
+                                            (um)    (um)
+=======  =====  ==========================  ======  =======================
+Slice    M1/M2  cell rails                  0.018   0.54
+Slice    M5     straps over the rows        0.120   5.4
+Slice    M6     supply pins of the slice    0.288   10.8
+Top      M1/M2  cell rails, top rows        0.018   0.54
+Top      M7     straps onto slice M6        0.544   5.4
+Top      M8     straps                      1.600   10.8
+Top      M9     bump straps                 1.600   50.0
+=======  =====  ==========================  ======  =======================
+
+The top's M7 straps drop onto the slices' M6 straps, and in the top's own
+regions via stacks join the cell rails to M7. The queue SRAMs of the centre
+column get M5 and M6 straps of their own, which join their M4 rails to M7.
+
+7.2 Bumps
+---------
+
+The bumps sit on the M9 straps at a 50 um pitch, ``VDD`` and ``VSS``
+alternating 25 um apart. ``VDD`` straps are at x = 49.2 + 50 n um and
+``VSS`` straps at x = 24.2 + 50 n um (n = 0 to 15). The sign-off
+configuration of the top (signoff/ring_stop.toml) models three rows of bumps
+at y = 24, 74 and 124 um, 48 bumps a rail and 96 in all, each as three
+feed points spread over the pad's 16 um footprint.
+
+7.3 IR drop share
+-----------------
+
+Static drop is analysed hierarchically, the top with each slice as a load at
+its M6 pins and each slice with its pins held at the supply. This follows
+the practice of IC Power Distribution Challenges, section 2.1, in which the
+top grid feeds the blocks and each block's current is abstracted from logic
+simulation. The specification's limit of 3% per rail at 1.25 times full-load
+power is shared between the levels as listed below (plan, section 8.2).
+
+=======  ==========================  ===========================
+Level    Share at 1.25 x full load   Limit at measured full load
+=======  ==========================  ===========================
+Top      2.25%                       1.8%
+Slice    0.75%                       0.6%
+Sum      3.0%                        2.4%
+=======  ==========================  ===========================
+
+The measured drops are listed below. The first two rows are the sign-off
+command's static drop at TT (0.70 V) with the currents of its own power
+check. The last row is computed here by scaling both levels by 1.25, as
+static drop scales with current, and adding them, which assumes that the
+worst spots of the two levels coincide. It is an estimate, because the
+project's summed maps at 1.25 times load (``make ir-maps``) do not run on
+these layouts.
+
+=====================  ===============  ===============  ========  ==========================
+Level                  VDD              VSS              Limit     Run
+=====================  ===============  ===============  ========  ==========================
+Top                    0.93% (6.5 mV)   1.13% (7.9 mV)   1.8%      a189eeb, sign-off
+                                                                   ``--only power,ir``
+Slice                  0.29% (2.0 mV)   0.29% (2.0 mV)   0.6%      7a0f47d, slice sign-off
+Sum at 1.25 x load     1.53%            1.77%            3.0%      computed from the rows
+(estimate)                                                         above
+=====================  ===============  ===============  ========  ==========================
+
+The sign-off power check that set these currents gave 82.8 mW for the top
+at TT (a189eeb) and 11.24 mW for the slice (7a0f47d). It averages over the
+whole bench run of 4,458.5 ns, including the cycles before and after the
+full-load window, so it lies below the full-load figure of section 8.
+
+The worst spots of the same runs are listed below.
+
+=======  =====  ================================  ==============================================
+Level    Rail   Location (um)                     Description
+=======  =====  ================================  ==============================================
+Top      VSS    636.4, 156.6                      north port band of core 1, hold and output
+                                                  buffers on the die edge
+Top      VDD    16.8, 60.2                        west end of the spine beside the end region,
+                                                  clock leaf buffers
+Slice    VSS    141.7, 24.8 (slice coordinates)   the slice's clock root buffer in the logic
+                                                  channel
+Slice    VDD    180.5, 20.8 (slice coordinates)   clock buffers beside the bank 1 64x256
+                                                  macro
+=======  =====  ================================  ==============================================
+
+8 Workloads and power
+=====================
+
+8.1 Workloads
+-------------
+
+The three workloads of the specification are runs of the top-level
+testbench. Each is measured over a window of steady activity, listed below.
+
+============  ==================================================  ===============
+Workload      Traffic                                             Window
+============  ==================================================  ===============
+``idle``      configured, clock running, ring empty               800 cycles
+``one_port``  one port at its full-load rate, the others idle     1,500 cycles
+``workload``  both ring directions full, every beat extracted     3,000 cycles
+              here and its slot refilled, spread evenly over
+              the four ports
+============  ==================================================  ===============
+
+8.2 Power
+---------
+
+The last measured power of each workload is listed below. It comes from
+``make power-ratio`` on the final netlists of the 7a0f47d slice and the
+a189eeb top, with the flow's extraction of both levels, at TT. These
+figures are to be replaced by the final run of the workloads on the next
+layouts, which will also give the sign-off corner and the split by level.
+
+============  ============  ============  ============  ===============  ===============
+Workload      Standard      SRAMs         Total         Standard cells,  Total, share
+              cells (mW)    (mW)          (mW)          share of full    of full load
+============  ============  ============  ============  ===============  ===============
+``workload``  85.03         17.35         102.38        100%             100%
+``one_port``  25.58         6.52          32.10         30.1%            31.4%
+``idle``      2.85          3.09          5.95          3.4%             5.8%
+============  ============  ============  ============  ===============  ===============
+
+The specification limits idle standard-cell power to 15% of full load and
+one port to 40%, and both are met in this run. All SRAM figures are
+estimates, since they rest on the project's views of the kit's typical-only
+macros, which charge 3.0 pJ per access of a 64x256 macro and 0.4 pJ per
+access of a 64x21 macro. The 3.09 mW in idle is the leakage of those views,
+which is the same in every run. The activity of the idle run leaves 37.1% of
+the net time unknown against 8.9% in the full-load run, and how much of that
+time would toggle is not known, so the idle figure may be low.
+
+9 SRAM enables
+==============
+
+An SRAM's chip enable is asserted only in a cycle in which the macro is read
+or written, and the memory test drives the enables through the wrapper's test
+mux only in the memory-test mode. An idle stop therefore enables no SRAM, and
+under load each enable is an access. The enables counted in the runs of
+section 8 are listed below for the slices' 64x256 macros, summed over the
+four slices.
+
+============  ========  ========  =========  ==================================
+Workload      Writes    Reads     Enables    Run
+============  ========  ========  =========  ==================================
+``idle``      0         0         0          bench ``idle`` on the RTL and both
+                                             final netlists
+``one_port``  856       818       1,674      ``make power-ratio``, 7a0f47d and
+                                             a189eeb
+``workload``  7,376     6,846     14,222     as above
+============  ========  ========  =========  ==================================
+
+The 64x21 macros see the same writes and reads as the 64x256 macros beside
+them. The testbench checks both rules on the RTL and on the final netlists
+of 7a0f47d and a189eeb (README, target table). In shift the RTL since
+cc9e66d holds every enable low (section 6.2).
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views below into build/handoff, each from the
+final routed database of its level and each in a session of its own. The
+manifest build/handoff/manifest.tsv lists every view with its source
+database, the commit and the step that wrote it. The views in use were
+written by ``make handoff`` on the a189eeb top and the 7a0f47d slice, from a
+work tree ahead of 9d86567 (the manifest records 04e4e71 with uncommitted
+changes).
+
+===================================  ==================================================
+File                                 How it is written
+===================================  ==================================================
+``port_slice/port_slice.lef``        abstract of the routed slice, with its signal
+                                     and supply pins and obstructions on M1 to M6
+``port_slice/port_slice_slow.lib``,  timing model of the routed slice with its routed
+``_typical.lib``, ``_fast.lib``      parasitics, one session per corner, from the
+                                     slice's constraints read alone and without input
+                                     drivers, source latency 0
+``ring_stop/ring_stop.gds``          merged GDS of the top, the four slices merged
+                                     from a copy of the slice's GDS with renamed via
+                                     cells, the SRAMs as empty named cells
+``ring_stop/ring_stop.v``            final netlist of the top, with the slices and
+                                     SRAMs as instances
+``ring_stop/ring_stop.lef``          abstract of the top, 3,664 pins with ``VDD`` and
+                                     ``VSS``, obstructions on M1 to M9
+``ring_stop/ring_stop_slow.spef``,   one extraction each with the kit's rules, which
+``_typical.spef``, ``_fast.spef``    hold a single corner, so the three files carry the
+                                     same parasitics and differ only in the last digits
+                                     of some values
+``ring_stop/ring_stop_slow.lib``,    timing model of the top in function mode on that
+``_typical.lib``, ``_fast.lib``      corner's SPEF and slice view, without input
+                                     drivers, source latency 0
+``ring_stop/ring_stop.func.sdc``,    each mode's constraints read on the built tree and
+``.shift.sdc``, ``.mbist.sdc``       written out expanded, with the port delays
+                                     referenced to the mean-arrival register and the
+                                     input drivers kept
+===================================  ==================================================
+
+The timing views are written without the input drivers, because the timing
+model would otherwise count the driver into every arc. The top's timing views
+hold the functional mode only, and the shift and memory-test modes are given
+by their SDC files. The SRAMs have no
+layout in the kit, so their cells in the GDS are empty, and their LEF
+abstracts come from the kit. The timing of every SRAM arc rests on the kit's
+typical corner at all three corners, with a derate of 10% each way in the
+constraints.
+
+11 Not analysed
+===============
+
+The items below were not analysed, or rest on estimates, on the layouts of
+7a0f47d and a189eeb.
+
+================================  =======================================================
+Item                              Status
+================================  =======================================================
+Crosstalk                         no noise or crosstalk analysis was run, on the spine's
+                                  ring buses or elsewhere
+Electromigration                  the drop runs report the grid's currents (largest
+                                  3.54 mA on the top's VDD) but no current density was
+                                  checked (IC Power Distribution Challenges, section 2.2)
+Dynamic drop and decoupling       only static drop was analysed, and the decap cells that
+                                  fill the empty rows (168,966 in the top of a189eeb)
+                                  were not checked against any need
+On-chip variation                 flat derates of 5% on cells and nets, and 10% on the
+                                  SRAMs, and no variation by depth or distance
+Parasitic corners                 one extraction serves every corner
+SRAM timing and power             typical-only views, so every SRAM arc and every SRAM
+                                  power figure is an estimate
+Summed drop at 1.25 x load        ``make ir-maps`` does not run on these layouts, and the
+                                  sum of section 7.3 is a scaled estimate
+Bumps and package                 bumps are ideal sources at their footprints, and no
+                                  package resistance or inductance is modelled
+Power at the sign-off corner      not yet measured
+Scan                              shift is simulated on every chain, but no patterns
+                                  or fault coverage exist, and flat timing of shift
+                                  cannot run
+Sign-off                          neither level has a passing whole run, and the top
+                                  fails slack, DRC (two M6 markers) and routing (22
+                                  markers), as listed in signoff/pending
+================================  =======================================================
