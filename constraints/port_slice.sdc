@@ -60,6 +60,14 @@ if {$::sdc_mode eq "all"} {
   set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
+# mbist_mode changes only while rst_n is low, and not in the last ten cycles
+# before rst_n rises. Every sign-off mode holds it by case analysis, and the
+# flow's mode gives it ten functional cycles too.
+if {$::sdc_mode eq "all"} {
+  set_multicycle_path -setup 10 -from [get_ports mbist_mode]
+  set_multicycle_path -hold 9 -from [get_ports mbist_mode]
+}
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

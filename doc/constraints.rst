@@ -145,6 +145,9 @@ case analysis on                func, shift, mbist   sets the mode
 ``mbist_mode``
 multicycle 10 from              all                  scan_en changes only between shift and capture and
 ``scan_en``                                          is timed at the shift clock in shift mode
+multicycle 10 from              all                  mbist_mode changes only while rst_n is low and not
+``mbist_mode``                                       in the last ten cycles before rst_n rises; every
+                                                     sign-off mode holds it by case analysis
 multicycle 10 from              all (top)            scan_in reaches only the chain heads' scan muxes,
 ``scan_in``                                          which take it in shift mode alone
 false path from ``scan_in``     func, mbist (top)    scan_en is held at 0 by case analysis, so every

@@ -716,7 +716,8 @@ writes a macro and the SRAM contents are kept. Memory test runs with
 9.5 Memory test
 ---------------
 
-``mbist_mode`` may change only while ``rst_n`` is low. While it is high, the
+``mbist_mode`` may change only while ``rst_n`` is low, and not in the last ten
+cycles before ``rst_n`` rises. While it is high, the
 functional logic is held in reset as in section 9.1, and the memory test
 controllers are out of reset once ``rst_n`` is high. A rising edge of
 ``mbist_start`` starts a March C- test of every SRAM of the stop: the top's
