@@ -291,9 +291,24 @@ before beat 1, the core withdraws the rest of that line, and the slice
 completes it (section 9.1). Both beats carry the same
 ``coreN_egress_tag``, which is the tag of the requester at the destination.
 The slice generates the check bits, sets ``src_stop`` and ``src_port``, and
-queues the line for the direction of section 4.5. The port accepts one beat
-per cycle when the ring has room and no other port sends at the same time
-(section 11.2 gives the rate when several ports send).
+queues the line for the direction of section 4.5.
+
+The egress rate of a port is N / (eN - e1 + 1), where e1 to eN are the edges
+of N transfers in a row and the core holds ``coreN_egress_valid`` high from
+e1 to eN. The rate is 1, that is a transfer at every edge from e1 to eN, when
+all of the following hold from e1 to eN:
+
+* every line of the port goes in one direction,
+* a free slot reaches R2 of that direction in every cycle,
+* no other port and no configuration response send in that direction,
+* the stop is out of reset and out of memory test mode.
+
+The rate holds whatever the other direction's queue holds, a full queue
+included, and whatever other ports send in the other direction, so two ports
+that send in opposite directions on free slots accept one beat per cycle
+each. A port that was idle before e1 reaches the rate from its first
+transfer. Section 11.2 gives the cost of a change of direction and of ports
+that share a direction.
 
 A line whose tag names a stop above 11 is accepted and dropped, and counted in
 ``EGRESS_ERRORS``.
