@@ -52,6 +52,11 @@ module egress_path (
   wire        pop;
   wire        room;
   wire        push;
+  wire        enqueue;
+  wire        bypass;
+  wire        tx_free;
+  wire        push_dir;
+  wire [15:0] push_tag;
   wire [3:0]  push_stop;
   wire        push_bad;
   wire [ENTRY_W-1:0] push_entry;
@@ -73,7 +78,8 @@ module egress_path (
   assign room             = (count_q != 2'd2) | pop;
   assign complete         = complete_request & room;
 
-  assign push_stop  = accept ? egress_tag[`RDR_TAG_STOP] : last_tag_q[`RDR_TAG_STOP];
+  assign push_tag   = accept ? egress_tag : last_tag_q;
+  assign push_stop  = push_tag[`RDR_TAG_STOP];
   assign push_bad   = (push_stop >= `RDR_STOPS);
   assign push       = (accept | complete) & !push_bad;
   assign push_entry = accept ? {egress_poison, beat_q, egress_tag, egress_data}
@@ -113,36 +119,55 @@ module egress_path (
     end
   end
 
+  // hops clockwise to the destination
+  wire [4:0] distance_raw;
+  wire [3:0] distance;
+
+  assign distance_raw = {1'b0, push_stop} - {1'b0, stop_id};
+  assign distance     = distance_raw[4] ? distance_raw[3:0] + 4'd12 : distance_raw[3:0];
+  assign push_dir     = (distance > 4'd6) | ((distance == 4'd6) & push_tag[0]);
+
   // ==========================================================================
   // Two-place queue
   // ==========================================================================
 
+  // A beat that finds the queue empty and the ring register free goes
+  // straight to the ring register, which hides the top's grant cycle from
+  // the core after an idle period.
+  assign tx_free = !tx_valid_q | tx_ready;
+  assign bypass  = push & (count_q == 2'd0) & tx_free;
+  assign enqueue = push & !bypass;
+
   wire [2*ENTRY_W-1:0] places;
   wire [ENTRY_W-1:0]   head;
+  wire [1:0]           place_dir;
 
   genvar place;
   generate
     for (place = 0; place < 2; place = place + 1) begin : g_place
       wire               place_clk;
       reg  [ENTRY_W-1:0] entry_q;
+      reg                dir_q;
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (push & (tail_q == place)),
+        .enable      (enqueue & (tail_q == place)),
         .test_enable (scan_en),
         .gated_clk   (place_clk)
       );
 
       always @(posedge place_clk) begin
         entry_q <= push_entry;
+        dir_q   <= push_dir;
       end
 
       assign places[place * ENTRY_W +: ENTRY_W] = entry_q;
+      assign place_dir[place]                   = dir_q;
     end
   endgenerate
 
   assign head       = head_q ? places[ENTRY_W +: ENTRY_W] : places[0 +: ENTRY_W];
-  assign pop        = (count_q != 2'd0) & (!tx_valid_q | tx_ready);
+  assign pop        = (count_q != 2'd0) & tx_free;
 
   always @(posedge clk) begin
     if (!ring_reset_n) begin
@@ -150,11 +175,11 @@ module egress_path (
       head_q  <= 1'b0;
       tail_q  <= 1'b0;
     end else begin
-      count_q <= count_q + {1'b0, push} - {1'b0, pop};
+      count_q <= count_q + {1'b0, enqueue} - {1'b0, pop};
       if (pop) begin
         head_q <= !head_q;
       end
-      if (push) begin
+      if (enqueue) begin
         tail_q <= !tail_q;
       end
     end
@@ -183,20 +208,28 @@ module egress_path (
   // Beat assembly
   // ==========================================================================
 
+  wire [ENTRY_W-1:0] source;
   wire [255:0] head_data;
   wire [15:0]  head_tag;
   wire         head_beat;
   wire         head_poison;
   wire [17:0]  check;
-  wire [4:0]   distance_raw;
-  wire [3:0]   distance;
   wire         direction;
+  wire         next_ready;
+  wire         next_dir;
   wire [45:0]  header;
 
-  assign head_data   = head[255:0];
-  assign head_tag    = head[271:256];
-  assign head_beat   = head[272];
-  assign head_poison = head[273];
+  assign source      = bypass ? push_entry : head;
+  assign head_data   = source[255:0];
+  assign head_tag    = source[271:256];
+  assign head_beat   = source[272];
+  assign head_poison = source[273];
+  assign direction   = bypass ? push_dir : place_dir[head_q];
+
+  // The beat queued behind the one that moves to the ring register, which
+  // the top needs a cycle ahead to hold room for a line in its direction
+  assign next_ready = (count_q == 2'd2) | ((count_q == 2'd1) & enqueue & pop);
+  assign next_dir   = (count_q == 2'd2) ? place_dir[!head_q] : push_dir;
 
   ecc_encode_128 u_encode_low (
     .data  (head_data[127:0]),
@@ -208,14 +241,11 @@ module egress_path (
     .check (check[17:9])
   );
 
-  // hops clockwise to the destination
-  assign distance_raw = {1'b0, head_tag[`RDR_TAG_STOP]} - {1'b0, stop_id};
-  assign distance     = distance_raw[4] ? distance_raw[3:0] + 4'd12 : distance_raw[3:0];
-  assign direction    = (distance > 4'd6) | ((distance == 4'd6) & head_tag[0]);
-
   assign header = {2'b00,
                    4'd0,
-                   8'd0,
+                   6'd0,
+                   next_dir,
+                   next_ready,
                    4'd0,
                    1'b0,
                    head_poison,
@@ -242,10 +272,10 @@ module egress_path (
       tx_valid_q <= 1'b0;
       tx_dir_q   <= 1'b0;
     end else begin
-      if (!tx_valid_q | tx_ready) begin
-        tx_valid_q <= (count_q != 2'd0);
+      if (tx_free) begin
+        tx_valid_q <= pop | bypass;
       end
-      if (pop) begin
+      if (pop | bypass) begin
         tx_dir_q <= direction;
       end
     end
@@ -253,7 +283,7 @@ module egress_path (
 
   clock_gate u_tx_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (pop | bypass),
     .test_enable (scan_en),
     .gated_clk   (tx_clk)
   );

@@ -20,7 +20,6 @@ module inj_queue (
   output wire [3:0]     slice_ready,
   input  wire [3:0]     slice_served,
   output wire [3:0]     slice_room,
-  input  wire [3:0]     slice_follow,
   input  wire           cfg_valid,
   input  wire           cfg_dir,
   input  wire [319:0]   cfg_beat,
@@ -69,9 +68,10 @@ module inj_queue (
   assign slice_ready   = ready_q[3:0];
   assign cfg_ready     = ready_q[4];
 
-  // While both queues hold room for a slice, its ready stays high past the
-  // end of a line, and its next beat 0 is granted in the cycle it transfers
-  assign follow_transfer = request_valid[3:0] & slice_follow & ~ready_q[3:0];
+  // While the queue holds room for a slice, its ready stays high for a
+  // cycle past the end of a line, and its next beat 0 is granted in the
+  // cycle it transfers
+  assign follow_transfer = request_valid[3:0] & room_q & ~ready_q[3:0];
   assign follow_grant    = |follow_transfer;
 
   // ==========================================================================
@@ -128,7 +128,7 @@ module inj_queue (
 
   // A requester that is already being served waits for its line to finish,
   // and a following slice needs no request
-  assign request = request_valid & ~ready_q & {1'b1, ~slice_follow} & {5{~grant_block}};
+  assign request = request_valid & ~ready_q & {1'b1, ~room_q} & {5{~grant_block}};
 
   always @(*) begin
     case (round_robin)
@@ -166,26 +166,32 @@ module inj_queue (
   // ==========================================================================
 
   // Room is one entry and one slot that are still free next cycle, held
-  // for the only slice whose ready is high while no other requester of
-  // this queue waits. The slot count keeps one line in hand, so that a
-  // grant in the same cycle cannot take the last slot.
+  // for a slice whose beat 1 transfers with its next beat 0 named for this
+  // direction, while no other requester of this queue waits. The slot
+  // count keeps one line in hand, so that a grant in the same cycle cannot
+  // take the last slot.
   wire       room_free;
   wire       room_slot;
+  wire       room_open;
+  wire [3:0] room_claim;
   wire [3:0] room_next;
 
   assign room_free = grant ? (&entry_available) : (|entry_available);
   assign room_slot = ~alloc_lines[6] & ~(&alloc_lines[5:0]);
+  assign room_open = room_free & room_slot & ~(|request) & ~grant_block & ring_reset_n;
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_room
-      assign room_next[i] = (slice_served == (4'd1 << i))
-                          & ~(|(request & ~(5'd1 << i)))
-                          & room_free
-                          & room_slot
-                          & ~grant_block
-                          & ring_reset_n;
+      assign room_claim[i] = slice_valid[i]
+                           & slice_served[i]
+                           & slice_beat[i*320 + `RDR_BEAT]
+                           & slice_beat[i*320 + `RDR_TX_NEXT_READY]
+                           & (slice_beat[i*320 + `RDR_TX_NEXT_DIR] == direction);
     end
   endgenerate
+
+  // lowest slice first when two claim the room
+  assign room_next = {4{room_open}} & room_claim & ~(room_claim - 4'd1);
 
   // entry left free next cycle
   always @(posedge clk) begin
@@ -327,7 +333,7 @@ module inj_queue (
 
       // A free entry selects the following slice, whose beat 0 can arrive
       // with its grant
-      assign owner            = entry_filling[i] ? entry_owner[i] : {1'b0, slice_follow};
+      assign owner            = entry_filling[i] ? entry_owner[i] : {1'b0, room_q};
       assign follow_load      = follow_grant & (room_entry == i);
       assign entry_filling[i] = entry_busy[i] & ~(&entry_arrived[i]);
       assign entry_arrive[i]  = entry_filling[i] & (|(owner & transfer));

@@ -414,9 +414,8 @@ module ring_stop (
   wire [553:0] ccw_bist_read_data;
   wire         bist_active;
 
-  // The next line's direction is unknown, so a slice's ready stays high
-  // past a line only while both queues hold room for it
-  assign slice_follow = cw_slice_room & ccw_slice_room;
+  // a slice's next line is held room in the queue of its direction only
+  assign slice_follow = cw_slice_room | ccw_slice_room;
   assign tx_ready     = cw_slice_ready | ccw_slice_ready | slice_follow;
   assign bist_active  = cw_bist_select | ccw_bist_select;
 
@@ -432,7 +431,6 @@ module ring_stop (
     .slice_ready     (cw_slice_ready),
     .slice_served    (tx_ready),
     .slice_room      (cw_slice_room),
-    .slice_follow    (slice_follow),
     .cfg_valid       (response_valid),
     .cfg_dir         (response_dir),
     .cfg_beat        (response_beat),
@@ -462,7 +460,6 @@ module ring_stop (
     .slice_ready     (ccw_slice_ready),
     .slice_served    (tx_ready),
     .slice_room      (ccw_slice_room),
-    .slice_follow    (slice_follow),
     .cfg_valid       (response_valid),
     .cfg_dir         (response_dir),
     .cfg_beat        (response_beat),
