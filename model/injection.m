@@ -11,6 +11,9 @@
 --   BYPASS      0 bypasses only while the SRAM holds no beat, 1 bypasses
 --               whenever the next beat in queue order is still in the
 --               write buffer
+--   HOLD        1 holds room for a requester whose line ended, so its next
+--               beat 0 is taken in the following cycle without a request,
+--               0 makes every line wait a cycle for its grant
 const
   REQUESTERS : 3;
   MASKS      : 8;
@@ -19,6 +22,7 @@ const
   HEAD_BEATS : 4;
   SATURATE   : 0;
   BYPASS     : 1;
+  HOLD       : 1;
   LIST       : WB_LINES + SRAM_LINES + HEAD_BEATS / 2 + 1;
 
 type
@@ -43,6 +47,8 @@ var
   count    : len_t;
   rr_next  : req_t;
   started  : boolean;
+  waited   : array [req_t] of boolean;
+  held     : array [req_t] of boolean;
 
 -- Queries over the line list
 function wb_lines() : len_t;
@@ -141,6 +147,9 @@ var offer     : array [req_t] of boolean;
     r         : req_t;
     accepted  : 0..REQUESTERS;
     bits      : 0..MASKS-1;
+    took      : array [req_t] of boolean;
+    line_done : array [req_t] of boolean;
+    holding   : boolean;
 begin
   bits := mask;
   for k : req_t do
@@ -234,6 +243,10 @@ begin
 
   -- Beats from the requesters into their write-buffer lines
   accepted := 0;
+  for k : req_t do
+    took[k] := false;
+    line_done[k] := false;
+  end;
   for i : idx_t do
     if i < count then
       r := queue[i].req;
@@ -243,6 +256,8 @@ begin
           if b = 0 | queue[i].loc[0] != PENDING then
             queue[i].loc[b] := WBUF;
             moved := true;
+            took[r] := true;
+            line_done[r] := b = 1;
             accepted := accepted + 1;
           end;
         end;
@@ -251,21 +266,59 @@ begin
   end;
   assert accepted <= 2 "more than two beats into the write buffer in one cycle";
 
-  -- Round-robin grant of whole lines, taking beat 0 in the grant cycle
+  -- Grants of whole lines, taking beat 0 in the grant cycle: a requester
+  -- with held room first, then round robin among those whose request was
+  -- seen a cycle earlier
+  granted := false;
+  for k : req_t do
+    if !granted & held[k] & offer[k] & !took[k] & !in_wb(k) then
+      assert wb_lines() < WB_LINES & count < LIST "held room taken";
+      queue[count].req := k;
+      queue[count].loc[0] := WBUF;
+      queue[count].loc[1] := PENDING;
+      queue[count].addr := false;
+      count := count + 1;
+      accepted := accepted + 1;
+      took[k] := true;
+      rr_next := (k + 1) % REQUESTERS;
+      granted := true;
+    end;
+  end;
   for k : 0..WB_LINES-1 do
     if wb_lines() < WB_LINES & count < LIST then
       granted := false;
       for step : 0..REQUESTERS-1 do
         r := (rr_next + step) % REQUESTERS;
-        if !granted & offer[r] & !in_wb(r) & accepted < 2 then
+        if !granted & waited[r] & offer[r] & !took[r] & !in_wb(r) & accepted < 2 then
           queue[count].req := r;
           queue[count].loc[0] := WBUF;
           queue[count].loc[1] := PENDING;
           queue[count].addr := false;
           count := count + 1;
           accepted := accepted + 1;
+          took[r] := true;
           rr_next := (r + 1) % REQUESTERS;
           granted := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- Requests left waiting, and room held for the next cycle for one
+  -- requester whose line ended while no other request waits
+  for k : req_t do
+    waited[k] := offer[k] & !took[k] & !in_wb(k);
+  end;
+  holding := false;
+  for k : req_t do
+    held[k] := false;
+    if HOLD = 1 & !holding & line_done[k] & wb_lines() < WB_LINES & count < LIST then
+      held[k] := true;
+      holding := true;
+      for j : req_t do
+        if j != k & waited[j] then
+          held[k] := false;
+          holding := false;
         end;
       end;
     end;
@@ -279,6 +332,10 @@ begin
   count := 0;
   rr_next := 0;
   started := false;
+  for k : req_t do
+    waited[k] := false;
+    held[k] := false;
+  end;
 end;
 
 -- Properties

@@ -26,7 +26,9 @@ MODEL_RUNS := \
   pipeline_two_sources_hold5|pipeline|HOLD=5 NORMAL=1|pass; \
   injection|injection|-|pass; \
   injection_full|injection|REQUESTERS=5 MASKS=32 SATURATE=1|pass; \
-  injection_full_plan|injection|REQUESTERS=5 MASKS=32 SATURATE=1 BYPASS=0|no beat inserted
+  injection_full_plan|injection|REQUESTERS=5 MASKS=32 SATURATE=1 BYPASS=0|no beat inserted; \
+  injection_lone|injection|REQUESTERS=1 MASKS=2 SATURATE=1|pass; \
+  injection_lone_no_hold|injection|REQUESTERS=1 MASKS=2 SATURATE=1 HOLD=0|no beat inserted
 
 .PHONY: model model-clean
 
