@@ -52,9 +52,6 @@ module egress_path (
   wire        pop;
   wire        room;
   wire        push;
-  wire        enqueue;
-  wire        bypass;
-  wire        tx_free;
   wire        push_dir;
   wire [15:0] push_tag;
   wire [3:0]  push_stop;
@@ -131,13 +128,6 @@ module egress_path (
   // Two-place queue
   // ==========================================================================
 
-  // A beat that finds the queue empty and the ring register free goes
-  // straight to the ring register, which hides the top's grant cycle from
-  // the core after an idle period.
-  assign tx_free = !tx_valid_q | tx_ready;
-  assign bypass  = push & (count_q == 2'd0) & tx_free;
-  assign enqueue = push & !bypass;
-
   wire [2*ENTRY_W-1:0] places;
   wire [ENTRY_W-1:0]   head;
   wire [1:0]           place_dir;
@@ -151,7 +141,7 @@ module egress_path (
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (enqueue & (tail_q == place)),
+        .enable      (push & (tail_q == place)),
         .test_enable (scan_en),
         .gated_clk   (place_clk)
       );
@@ -167,7 +157,7 @@ module egress_path (
   endgenerate
 
   assign head       = head_q ? places[ENTRY_W +: ENTRY_W] : places[0 +: ENTRY_W];
-  assign pop        = (count_q != 2'd0) & tx_free;
+  assign pop        = (count_q != 2'd0) & (!tx_valid_q | tx_ready);
 
   always @(posedge clk) begin
     if (!ring_reset_n) begin
@@ -175,11 +165,11 @@ module egress_path (
       head_q  <= 1'b0;
       tail_q  <= 1'b0;
     end else begin
-      count_q <= count_q + {1'b0, enqueue} - {1'b0, pop};
+      count_q <= count_q + {1'b0, push} - {1'b0, pop};
       if (pop) begin
         head_q <= !head_q;
       end
-      if (enqueue) begin
+      if (push) begin
         tail_q <= !tail_q;
       end
     end
@@ -208,28 +198,17 @@ module egress_path (
   // Beat assembly
   // ==========================================================================
 
-  wire [ENTRY_W-1:0] source;
   wire [255:0] head_data;
   wire [15:0]  head_tag;
   wire         head_beat;
   wire         head_poison;
   wire [17:0]  check;
-  wire         direction;
-  wire         next_ready;
-  wire         next_dir;
   wire [45:0]  header;
 
-  assign source      = bypass ? push_entry : head;
-  assign head_data   = source[255:0];
-  assign head_tag    = source[271:256];
-  assign head_beat   = source[272];
-  assign head_poison = source[273];
-  assign direction   = bypass ? push_dir : place_dir[head_q];
-
-  // The beat queued behind the one that moves to the ring register, which
-  // the top needs a cycle ahead to hold room for a line in its direction
-  assign next_ready = (count_q == 2'd2) | ((count_q == 2'd1) & enqueue & pop);
-  assign next_dir   = (count_q == 2'd2) ? place_dir[!head_q] : push_dir;
+  assign head_data   = head[255:0];
+  assign head_tag    = head[271:256];
+  assign head_beat   = head[272];
+  assign head_poison = head[273];
 
   ecc_encode_128 u_encode_low (
     .data  (head_data[127:0]),
@@ -243,9 +222,7 @@ module egress_path (
 
   assign header = {2'b00,
                    4'd0,
-                   6'd0,
-                   next_dir,
-                   next_ready,
+                   8'd0,
                    4'd0,
                    1'b0,
                    head_poison,
@@ -272,18 +249,41 @@ module egress_path (
       tx_valid_q <= 1'b0;
       tx_dir_q   <= 1'b0;
     end else begin
-      if (tx_free) begin
-        tx_valid_q <= pop | bypass;
+      if (!tx_valid_q | tx_ready) begin
+        tx_valid_q <= (count_q != 2'd0);
       end
-      if (pop | bypass) begin
-        tx_dir_q <= direction;
+      if (pop) begin
+        tx_dir_q <= place_dir[head_q];
       end
+    end
+  end
+
+  // The beat at the head of the queue is named to the top with its
+  // direction a cycle before it can reach the ring register, so that the
+  // queue of that direction can hold room for it.
+  reg  next_ready_q;
+  reg  next_dir_q;
+  wire next_queued;
+  wire next_ready;
+  wire next_dir;
+
+  assign next_queued = (count_q == 2'd2) | ((count_q == 2'd1) & !pop);
+  assign next_ready  = next_queued | push;
+  assign next_dir    = next_queued ? place_dir[head_q ^ pop] : push_dir;
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      next_ready_q <= 1'b0;
+      next_dir_q   <= 1'b0;
+    end else begin
+      next_ready_q <= next_ready;
+      next_dir_q   <= next_dir;
     end
   end
 
   clock_gate u_tx_gate (
     .clk         (clk),
-    .enable      (pop | bypass),
+    .enable      (pop),
     .test_enable (scan_en),
     .gated_clk   (tx_clk)
   );
@@ -293,7 +293,7 @@ module egress_path (
   end
 
   assign tx_valid     = tx_valid_q;
-  assign tx_beat      = tx_beat_q;
+  assign tx_beat      = {tx_beat_q[319:308], next_dir_q, next_ready_q, tx_beat_q[305:0]};
   assign tx_dir       = tx_dir_q;
   assign error_event  = error_q;
   assign busy         = (count_q != 2'd0) | tx_valid_q | error_q | complete_pending_q;

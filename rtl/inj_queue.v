@@ -166,10 +166,10 @@ module inj_queue (
   // ==========================================================================
 
   // Room is one entry and one slot that are still free next cycle, held
-  // for a slice whose beat 1 transfers with its next beat 0 named for this
-  // direction, while no other requester of this queue waits. The slot
-  // count keeps one line in hand, so that a grant in the same cycle cannot
-  // take the last slot.
+  // for a slice that names its next beat 0 for this direction, either with
+  // the transfer of its beat 1 or while it offers nothing, and only while
+  // no other requester of this queue waits. The slot count keeps one line
+  // in hand, so that a grant in the same cycle cannot take the last slot.
   wire       room_free;
   wire       room_slot;
   wire       room_open;
@@ -182,11 +182,10 @@ module inj_queue (
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_room
-      assign room_claim[i] = slice_valid[i]
-                           & slice_served[i]
-                           & slice_beat[i*320 + `RDR_BEAT]
-                           & slice_beat[i*320 + `RDR_TX_NEXT_READY]
-                           & (slice_beat[i*320 + `RDR_TX_NEXT_DIR] == direction);
+      assign room_claim[i] = slice_beat[i*320 + `RDR_TX_NEXT_READY]
+                           & (slice_beat[i*320 + `RDR_TX_NEXT_DIR] == direction)
+                           & (slice_valid[i] ? (slice_served[i] & slice_beat[i*320 + `RDR_BEAT])
+                                             : ~slice_served[i]);
     end
   endgenerate
 

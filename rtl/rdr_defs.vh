@@ -27,8 +27,8 @@
 `define RDR_CFG_SEQ       317:314
 `define RDR_RESERVED      319:318
 
-// A slice's beat 1 on tx_beat names the beat 0 queued behind it in two
-// bits of cfg_addr, which a data beat does not use
+// A slice names the next beat of its queue and that beat's direction on
+// tx_beat, in two bits of cfg_addr that a data beat does not use
 `define RDR_TX_NEXT_READY 306
 `define RDR_TX_NEXT_DIR   307
 
