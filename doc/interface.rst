@@ -296,19 +296,20 @@ queues the line for the direction of section 4.5.
 The egress rate of a port is N / (eN - e1 + 1), where e1 to eN are the edges
 of N transfers in a row and the core holds ``coreN_egress_valid`` high from
 e1 to eN. The rate is 1, that is a transfer at every edge from e1 to eN, when
-all of the following hold from e1 to eN:
+all of the following hold for each direction that the port's lines take:
 
-* every line of the port goes in one direction,
-* a free slot reaches R2 of that direction in every cycle,
-* no other port and no configuration response send in that direction,
-* the stop is out of reset and out of memory test mode.
+* a free slot reaches R2 of that direction in every cycle from e1 to eN,
+* the queue of that direction is empty at e1,
+* no other port and no configuration response send in that direction from
+  e1 to eN,
 
-The rate holds whatever the other direction's queue holds, a full queue
-included, and whatever other ports send in the other direction, so two ports
-that send in opposite directions on free slots accept one beat per cycle
-each. A port that was idle before e1 reaches the rate from its first
-transfer. Section 11.2 gives the cost of a change of direction and of ports
-that share a direction.
+and the stop is out of reset and out of memory test mode. The rate holds
+whether or not the port's lines change direction, whatever the queue of a
+direction that they do not take holds (a full queue included), and whatever
+other ports send in that direction. Two ports that send in opposite
+directions on free slots therefore accept one beat per cycle each. A port
+that was idle before e1 reaches the rate from its first transfer. Ports that
+share a direction share its slots (section 11.2).
 
 A line whose tag names a stop above 11 is accepted and dropped, and counted in
 ``EGRESS_ERRORS``.
@@ -675,7 +676,8 @@ Port                           Dir    Width  Content
 ``rx_hold``                    out    1      leave this slice's beats on the ring
 ``tx_valid``                   out    1      an outgoing beat is offered
 ``tx_ready``                   in     1      the top takes it
-``tx_beat``                    out    320    the beat, header and check bits complete
+``tx_beat``                    out    320    the beat, header and check bits complete, and the
+                                             slice's next beat in two ``cfg_addr`` bits (11.2)
 ``tx_dir``                     out    1      0 clockwise, 1 counter-clockwise
 ``cresp_outer_valid``          in     1      outer edge's registered response, to this port
 ``cresp_outer_tag``            in     16
@@ -714,14 +716,33 @@ beat 0 and then beat 1 of a line, and once beat 0 has been taken the top keeps
 ``tx_ready`` for that slice until beat 1 has been taken, so the two beats of a
 line are never separated by another requester's beat in the same queue.
 
-While one slice is the only requester, both queues hold a write-buffer entry
-and a line slot for it, and its ``tx_ready`` stays high past the end of a
-line. Its next line is then granted in the cycle in which its beat 0 is taken,
-so a lone slice sends one beat per cycle. A second requester ends the hold
-from the next cycle, and the arbiter moves on without a dead cycle. Two slices
-that send in opposite directions at the same time get about two beats in
-three cycles each, because each queue holds room for one following slice
-only.
+A data beat does not use its ``cfg_addr`` field, so on ``tx_beat`` the slice
+uses two of its bits to name the next beat of its own queue, the one that
+will enter its ring register next. The bits are listed below. Both are
+registered and hold in every cycle, also while ``tx_valid`` is low, and the
+top never passes them into the ring.
+
+=========  ======  ==========================================================
+Beat bit   Field   Meaning on ``tx_beat``
+=========  ======  ==========================================================
+306        next    a beat waits at the head of the slice's queue
+307        dir     that beat's direction, 0 clockwise, 1 counter-clockwise
+=========  ======  ==========================================================
+
+A queue holds room, a write-buffer entry and a line slot that are still free
+in the next cycle, for a slice that names a next beat in the queue's
+direction while no other requester of the queue waits, in either of two
+cases: the slice's beat 1 is taken in that cycle, or the slice offers nothing
+and its ``tx_ready`` is low. Its ``tx_ready`` is then high in the next cycle,
+and the beat 0 that it offers there is granted in the cycle in which it is
+taken. A queue holds room for one slice a cycle, the lowest-numbered when
+several name it, and any other line waits a cycle for the arbiter's grant. A
+lone slice and two slices that send in opposite directions therefore send one
+beat per cycle, across changes of direction and beside a full queue of the
+other direction, and a slice that starts after an idle period finds
+``tx_ready`` high in the first cycle of its ``tx_valid``. A second requester
+of a queue ends its room from the next cycle, and the arbiter moves on
+without a dead cycle.
 
 The top's edge registers raise a slice's ``cresp_outer_valid`` or
 ``cresp_inner_valid`` only for a response whose tag names this stop and that

@@ -99,7 +99,10 @@ buffer, it goes straight to the head buffer. Otherwise the write buffer
 writes only the bank that the head buffer's read is not using, so the queue
 sustains one write and one read a cycle. The arbiter grants whole lines and
 moves to the next requester without a dead cycle. Once beat 0 of a line is
-taken, ``tx_ready`` of that slice stays high until beat 1 is taken.
+taken, ``tx_ready`` of that slice stays high until beat 1 is taken. Each
+slice names the next beat of its queue and that beat's direction a cycle
+ahead, so the queue of that direction can hold room for it and grant its
+line in the cycle in which its beat 0 is taken.
 
 2.2 Slice
 ---------

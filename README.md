@@ -154,9 +154,6 @@ entries, because the receive staging and the ingress correction dominate.
 - The age bound of the generation count assumes that every beat is taken on
   its first pass; a held or reserved beat that is left on the ring can break
   it (RV-37, open).
-- Two cores sending in opposite directions at the same time get about two
-  beats in three cycles each, and a lone core gets two beats in three cycles
-  when the other direction's queue is full (RV-31).
 - The port throughput goal is met at the specification's limit (0.96 of
   entries / 96) with no margin; the plain proportion of the requirements,
   entries / 96, is not met (RV-32).
