@@ -324,9 +324,14 @@ The model rests on these decisions:
 
 ``model/injection.m`` holds the injection queue of one ring direction. A
 write buffer of two lines takes up to two beats a cycle from two different
-requesters, beat 0 then beat 1 of each line. An arbiter grants whole lines
-round robin, and a write-buffer line that empties in a cycle takes the next
-requester's beat 0 in the same cycle. The SRAM pair holds beat b of each line
+requesters, beat 0 then beat 1 of each line, and at most one beat from each
+requester a cycle. An arbiter grants whole lines round robin to requesters
+whose request it saw a cycle earlier, as the registered ``tx_ready`` of the
+top allows, and a write-buffer line that empties in a cycle takes the next
+requester's beat 0 in the same cycle. A requester whose beat 1 enters the
+write buffer has room held for the next cycle when a write-buffer line and a
+list place will still be free and no other request waits, and its next
+beat 0 is then taken without a request. The SRAM pair holds beat b of each line
 in bank b, with one access per bank per cycle. A four-beat head buffer takes
 the next beat in queue order by an SRAM read or by a bypass from the write
 buffer, and the write buffer writes its oldest beat only to a bank that the
@@ -340,15 +345,15 @@ in the SRAM, in the head buffer or sent.
 
 The size of the runs is given in the table below.
 
-==============================  ===========================  ======================
-Parameter                       General run                  Saturated runs
-==============================  ===========================  ======================
-Requesters                      3                            5
-Write buffer                    2 lines                      2 lines
-SRAM                            2 lines                      2 lines
-Head buffer                     4 beats                      4 beats
-Requester offers, free slots    free inputs every cycle      always
-==============================  ===========================  ======================
+==============================  ===========================  ======================  ======================
+Parameter                       General run                  Saturated runs          Lone runs
+==============================  ===========================  ======================  ======================
+Requesters                      3                            5                       1
+Write buffer                    2 lines                      2 lines                 2 lines
+SRAM                            2 lines                      2 lines                 2 lines
+Head buffer                     4 beats                      4 beats                 4 beats
+Requester offers, free slots    free inputs every cycle      always                  always
+==============================  ===========================  ======================  ======================
 
 3.3 Properties
 --------------
@@ -365,6 +370,10 @@ Order          lines leave in grant order, so also in grant order per requester
 Rate           with every slot free and every requester offering, a beat is
                inserted in every cycle after the first (the design review,
                case DR-6)
+Rate           the same for a lone requester, which needs the held room
+               (the design review, RV-31)
+No loss        a requester with held room finds a write-buffer line and a
+               list place for its beat 0
 Deadlock       from every state, the queue can drain
 =============  ================================================================
 
@@ -375,28 +384,32 @@ sides of the queue.
 3.4 Results
 -----------
 
-The results of ``make model`` are listed below.
+The results of ``make model`` on the model of commit 5380e49 are listed
+below.
 
-=========================  ========  ===========  ============================================
-Run                        States    Time         Outcome
-=========================  ========  ===========  ============================================
-``injection``              44,884    24 s         no error
-``injection_full``         15        below 1 s    no error
-``injection_full_plan``    4         below 1 s    finds ``inj_bypass_split_line`` as required
-=========================  ========  ===========  ============================================
+==========================  ========  ===========  ============================================
+Run                         States    Time         Outcome
+==========================  ========  ===========  ============================================
+``injection``               185,093   96 s         no error
+``injection_full``          17        below 1 s    no error
+``injection_full_plan``     5         below 1 s    finds ``inj_bypass_split_line`` as required
+``injection_lone``          6         below 1 s    no error
+``injection_lone_no_hold``  6         below 1 s    finds ``inj_lone_no_hold`` as required
+==========================  ========  ===========  ============================================
 
-The saturated runs have a single path, because every input is fixed.
+The saturated and lone runs have a single path, because every input is
+fixed.
 
 3.5 Counterexample
 ------------------
 
 ``inj_bypass_split_line`` (run ``injection_full_plan``, bypass only while the
-SRAM holds no beat). In the first cycle two lines are granted and both beat
-0s enter the write buffer. In the second, line A's beat 0 bypasses to the
-head buffer, and line B's beat 0 is written to bank 0, which no read uses. In
-the third the SRAM is no longer empty, so line A's beat 1 cannot bypass and
-is written to bank 1. In the fourth the head buffer is empty and a free slot
-passes unfilled. The same happens whenever a line's beats straddle the moment
+SRAM holds no beat). The first cycle shows the requests. In the second two
+lines are granted and both beat 0s enter the write buffer. In the third, line
+A's beat 0 bypasses to the head buffer, and line B's beat 0 is written to
+bank 0, which no read uses. In the fourth the SRAM is no longer empty, so
+line A's beat 1 cannot bypass and is written to bank 1. In the fifth the head
+buffer is empty and a free slot passes unfilled. The same happens whenever a line's beats straddle the moment
 the SRAM becomes non-empty, so at full load the queue loses slots as in the
 design review, case DR-6.
 
@@ -408,6 +421,16 @@ this rule the runs ``injection`` and ``injection_full`` pass. The bench test
 starts from an empty queue with all four slices and the configuration decoder
 offering lines to one direction and every slot free, and checks that a beat
 is inserted in every cycle from the first insertion on.
+
+``inj_lone_no_hold`` (run ``injection_lone_no_hold``, no held room). A lone
+requester offers in every cycle. Its request is seen in the first cycle, its
+beat 0 is taken in the second and its beat 1 in the third. In the fourth its
+next request waits for the grant, so it brings two beats in every three
+cycles after the first line, and once the head buffer has run dry a free slot
+passes unfilled. With the held room (run ``injection_lone``) its next beat 0
+is taken in the cycle after each beat 1, and a beat is inserted in every
+cycle. The bench run with two ports that send in opposite directions checks
+the same rate at the ports.
 
 3.6 Limits
 ----------
@@ -425,6 +448,11 @@ The model leaves out the following:
 - ``rst_n``, the poisoned beat 1 and memory BIST. The queue is reset only by
   ``ring_rst_n``.
 - the line headers and the beat contents, which move with their beats.
+- the other direction's queue and the slices. A slice names the direction of
+  its next beat a cycle ahead, and room is held only in that direction's
+  queue, so one queue sees a requester whose next line it takes. The room
+  held for a slice that names its first beat after an idle period is left
+  out, and such a line waits for its request as any other.
 
 3.7 Decisions
 -------------
