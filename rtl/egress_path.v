@@ -54,6 +54,8 @@ module egress_path (
   wire        pop;
   wire        room;
   wire        push;
+  wire        push_dir;
+  wire [15:0] push_tag;
   wire [3:0]  push_stop;
   wire        push_bad;
   wire [ENTRY_W-1:0] push_entry;
@@ -75,7 +77,8 @@ module egress_path (
   assign room             = (count_q != 2'd2) | pop;
   assign complete         = complete_request & room;
 
-  assign push_stop  = accept ? egress_tag[`RDR_TAG_STOP] : last_tag_q[`RDR_TAG_STOP];
+  assign push_tag   = accept ? egress_tag : last_tag_q;
+  assign push_stop  = push_tag[`RDR_TAG_STOP];
   assign push_bad   = (push_stop >= `RDR_STOPS);
   assign push       = (accept | complete) & !push_bad;
   assign push_entry = accept ? {egress_poison, beat_q, egress_tag, egress_data}
@@ -115,18 +118,28 @@ module egress_path (
     end
   end
 
+  // hops clockwise to the destination
+  wire [4:0] distance_raw;
+  wire [3:0] distance;
+
+  assign distance_raw = {1'b0, push_stop} - {1'b0, stop_id};
+  assign distance     = distance_raw[4] ? distance_raw[3:0] + 4'd12 : distance_raw[3:0];
+  assign push_dir     = (distance > 4'd6) | ((distance == 4'd6) & push_tag[0]);
+
   // ==========================================================================
   // Two-place queue
   // ==========================================================================
 
   wire [2*ENTRY_W-1:0] places;
   wire [ENTRY_W-1:0]   head;
+  wire [1:0]           place_dir;
 
   genvar place;
   generate
     for (place = 0; place < 2; place = place + 1) begin : g_place
       wire               place_clk;
       reg  [ENTRY_W-1:0] entry_q;
+      reg                dir_q;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -137,9 +150,11 @@ module egress_path (
 
       always @(posedge place_clk) begin
         entry_q <= push_entry;
+        dir_q   <= push_dir;
       end
 
       assign places[place * ENTRY_W +: ENTRY_W] = entry_q;
+      assign place_dir[place]                   = dir_q;
     end
   endgenerate
 
@@ -193,9 +208,6 @@ module egress_path (
   wire         head_beat;
   wire         head_poison;
   wire [17:0]  check;
-  wire [4:0]   distance_raw;
-  wire [3:0]   distance;
-  wire         direction;
   wire [45:0]  header;
 
   assign head_data   = head[255:0];
@@ -212,11 +224,6 @@ module egress_path (
     .data  (head_data[255:128]),
     .check (check[17:9])
   );
-
-  // hops clockwise to the destination
-  assign distance_raw = {1'b0, head_tag[`RDR_TAG_STOP]} - {1'b0, stop_id};
-  assign distance     = distance_raw[4] ? distance_raw[3:0] + 4'd12 : distance_raw[3:0];
-  assign direction    = (distance > 4'd6) | ((distance == 4'd6) & head_tag[0]);
 
   assign header = {2'b00,
                    4'd0,
@@ -251,8 +258,31 @@ module egress_path (
         tx_valid_q <= (count_q != 2'd0);
       end
       if (pop) begin
-        tx_dir_q <= direction;
+        tx_dir_q <= place_dir[head_q];
       end
+    end
+  end
+
+  // The beat at the head of the queue is named to the top with its
+  // direction a cycle before it can reach the ring register, so that the
+  // queue of that direction can hold room for it.
+  reg  next_ready_q;
+  reg  next_dir_q;
+  wire next_queued;
+  wire next_ready;
+  wire next_dir;
+
+  assign next_queued = (count_q == 2'd2) | ((count_q == 2'd1) & !pop);
+  assign next_ready  = next_queued | push;
+  assign next_dir    = next_queued ? place_dir[head_q ^ pop] : push_dir;
+
+  always @(posedge clk) begin
+    if (!ring_reset_n) begin
+      next_ready_q <= 1'b0;
+      next_dir_q   <= 1'b0;
+    end else begin
+      next_ready_q <= next_ready;
+      next_dir_q   <= next_dir;
     end
   end
 
@@ -268,7 +298,7 @@ module egress_path (
   end
 
   assign tx_valid     = tx_valid_q;
-  assign tx_beat      = tx_beat_q;
+  assign tx_beat      = {tx_beat_q[319:308], next_dir_q, next_ready_q, tx_beat_q[305:0]};
   assign tx_dir       = tx_dir_q;
   assign error_event  = error_q;
   assign busy         = (count_q != 2'd0) | tx_valid_q | error_q | complete_pending_q;

@@ -153,11 +153,7 @@ entries, because the receive staging and the ingress correction dominate.
 - Flat timing cannot time scan shift.
 - After a reset that leaves a tag waiting, the slice grants nothing until
   that tag's last beat or response arrives, which has no bound when beats are
-  left on the ring again and again (RV-37). The bench's reference model does
-  not yet hold entries through `rst_n`, so its resets and mbist runs fail.
-- Two cores sending in opposite directions at the same time get about two
-  beats in three cycles each, and a lone core gets two beats in three cycles
-  when the other direction's queue is full (RV-31).
+  left on the ring again and again (RV-37).
 - The port throughput goal is met at the specification's limit (0.96 of
   entries / 96) with no margin; the plain proportion of the requirements,
   entries / 96, is not met (RV-32).
