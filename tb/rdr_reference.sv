@@ -77,6 +77,7 @@ package rdr_reference_pkg;
   // extractions, and the reservation's pipeline.
   localparam int W_BEAT        = 40;
   localparam int GRANT_SLACK   = 4;
+  localparam int RETRY_MATCH   = 0;
   localparam int T_READY       = 12;
   localparam int HOLD_WINDOW   = 24;
   localparam int RES_SLACK     = 6;
@@ -724,6 +725,21 @@ package rdr_reference_pkg;
       if (x < reset_k0 || in_reset_at(x)) return;
       ok = x >= drain_end && entry_waiting(ln) && int'(b.gen) == gen && !lines[ln].got[bi]
            && (lines[ln].code < 0 || lines[ln].code > 0);
+      // A retry with no line sampled at edge k meets beats extracted up to
+      // cycle k in the tracker no later than itself, so those are still
+      // written, and the line is freed once they are.
+      if (!ok && x >= drain_end && lines[ln].state == L_FREE && lines[ln].code == 0 && x <= lines[ln].resp_k + RETRY_MATCH
+          && lines[ln].alloc_e >= 0 && lines[ln].alloc_e <= x && int'(b.gen) == gen && lines[ln].tgen == gen
+          && !lines[ln].got[bi]) begin
+        if (trace) $display("TRACE %0d: %s takes line %0d beat %0d gen %0d: accepted ahead of its retry", x, name(), ln, bi, b.gen);
+        lines[ln].got[bi] = 1;
+        lines[ln].got_x[bi] = x;
+        lines[ln].got_beat[bi] = b;
+        lines[ln].ent_rel_hi = imax(lines[ln].ent_rel_hi, x + W_BEAT);
+        lines[ln].free_hi = imax(lines[ln].free_hi, x + W_BEAT);
+        acc_beats++;
+        return;
+      end
       if (trace) $display("TRACE %0d: %s takes line %0d beat %0d gen %0d: %s", x, name(), ln, bi, b.gen, ok ? "accepted" : "dropped");
       if (!ok) begin
         drops.add(x, x + W_BEAT, 0);
@@ -1094,6 +1110,7 @@ package rdr_reference_pkg;
     int           passes;
     int           reservations;
     int           ins_count [2];
+    int           lines_done [2];
     int           holds;
     int           taken_reserved;
     int           passed_reserved;
@@ -1397,6 +1414,7 @@ package rdr_reference_pkg;
       starve_reported[d] = 0;
       if (meas_on) meas_ins[d]++;
       if (l.sent == l.nbeats) begin
+        lines_done[d]++;
         done_acc[d].push_back(l.acc_e[0]);
         done_acc_last[d].push_back(line_ready_e(l));
         done_e[d].push_back(r2c);

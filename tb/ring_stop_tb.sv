@@ -3,6 +3,47 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// ============================================================================
+// Clock gate activity
+// ============================================================================
+
+// Every clock gate cell of the RTL gets a monitor that counts the edges it
+// passes. The gates are found by cell, so the bench names nothing inside
+// the design, and a netlist whose gates are other cells is not watched.
+package clock_gate_activity_pkg;
+
+  string       gate_name [$];
+  int unsigned gate_edges [$];
+
+  function automatic int gate_register(string name);
+    gate_name.push_back(name);
+    gate_edges.push_back(0);
+    return gate_name.size() - 1;
+  endfunction
+
+endpackage
+
+module clock_gate_monitor (
+  input wire CLK,
+  input wire ENA,
+  input wire SE,
+  input wire GCLK
+);
+
+  import clock_gate_activity_pkg::*;
+
+  int index = -1;
+
+  initial index = gate_register($sformatf("%m"));
+
+  always @(posedge GCLK) begin
+    if (index >= 0) gate_edges[index] = gate_edges[index] + 1;
+  end
+
+endmodule
+
+bind ICGx2_ASAP7_75t_R clock_gate_monitor u_gate_monitor (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
 package ring_stop_tb_pkg;
 
   import rdr_reference_pkg::*;
@@ -198,6 +239,14 @@ package ring_stop_tb_pkg;
     int           meas_to;
     int unsigned  trace_writes;
     int           cfg_seq_next;
+    localparam int RETRY_TRIALS = 20;
+
+    // clock gate activity since the last mark
+    int unsigned  gate_base [$];
+    int           gate_lines_base [2];
+    int           gate_beat0 [4];
+    int           gate_beats [4];
+    int           gate_cuts;
 
     function new();
       rot_hops = '{1, 7, 2, 8, 3, 9, 4, 10, 5, 11, 6, 6};
@@ -733,6 +782,8 @@ package ring_stop_tb_pkg;
         end
         if (eg_xfer) begin
           if (started) model.egress_accept(E, p, eg_d[p][eg_bi[p]], eg_t[p], eg_p[p][eg_bi[p]]);
+          if (eg_bi[p] == 0) gate_beat0[p]++;
+          if (int'(eg_t[p][11:8]) < STOPS) gate_beats[p]++;
           if (eg_bi[p] == 1) begin
             eg_busy[p] = 0;
             eg_lines_sent[p]++;
@@ -794,6 +845,7 @@ package ring_stop_tb_pkg;
 
       // reset edges
       if (!rst_n_req && rst_n_prev) begin
+        gate_cuts++;
         rst_k0 = E;
         rst_k = INF;
         model.reset_begin(E);
@@ -828,6 +880,7 @@ package ring_stop_tb_pkg;
       if (ring_rst_n_req && !ring_rst_n_prev) begin
         ring_k = E;
         model.tol_hi = E + 3;
+        gate_mark();
       end
       if (!rst_n_req && !ring_rst_n_req) model.full_reset(E);
       blackout = !ring_rst_n_req;
@@ -1129,6 +1182,102 @@ package ring_stop_tb_pkg;
         fail($sformatf("SRAM %s: %0d writes and %0d reads, expected %0d and %0d", where, w, r, acc, dlv));
     endtask
 
+    // ========================================================================
+    // Clock gating
+    // ========================================================================
+
+    function void gate_mark();
+      gate_base.delete();
+      foreach (clock_gate_activity_pkg::gate_edges[i]) gate_base.push_back(clock_gate_activity_pkg::gate_edges[i]);
+      for (int d = 0; d < 2; d++) gate_lines_base[d] = model.lines_done[d];
+      for (int p = 0; p < 4; p++) begin
+        gate_beat0[p] = 0;
+        gate_beats[p] = 0;
+      end
+      gate_cuts = 0;
+    endfunction
+
+    function int gate_opened(int i);
+      if (i < gate_base.size()) return int'(clock_gate_activity_pkg::gate_edges[i] - gate_base[i]);
+      return int'(clock_gate_activity_pkg::gate_edges[i]);
+    endfunction
+
+    function bit name_has(string name, string part);
+      for (int i = 0; i + part.len() <= name.len(); i++) if (name.substr(i, i + part.len() - 1) == part) return 1;
+      return 0;
+    endfunction
+
+    // slice number of a gate inside g_slice[N], or -1
+    function int gate_slice(string name);
+      for (int p = 0; p < 4; p++) if (name_has(name, $sformatf("g_slice[%0d]", p))) return p;
+      return -1;
+    endfunction
+
+    // Gates whose loads the ports show: a header row of an injection queue
+    // loads once for each line granted to its slot, and slots are used in
+    // turn, so no row loads more often than one line in 64 of its queue,
+    // rounded up, plus one for lines granted and not yet sent. The egress
+    // path loads its tag register on every beat 0 it takes and one of its
+    // two places on every beat it queues.
+    function void gate_check(string where);
+      int rows;
+      int tags;
+      int places [4];
+      int place_gates;
+      rows = 0;
+      tags = 0;
+      place_gates = 0;
+      for (int p = 0; p < 4; p++) places[p] = 0;
+      foreach (clock_gate_activity_pkg::gate_name[i]) begin
+        string name;
+        int    opened;
+        int    p;
+        name = clock_gate_activity_pkg::gate_name[i];
+        opened = gate_opened(i);
+        p = gate_slice(name);
+        if (name_has(name, "_queue.g_row[")) begin
+          int d;
+          int limit;
+          d = name_has(name, "u_ccw_queue") ? CCW : CW;
+          limit = (model.lines_done[d] - gate_lines_base[d] + 63) / 64 + 1;
+          rows++;
+          if (opened > limit)
+            fail($sformatf("%s: clock gate %s opened %0d times for %0d lines queued, at most %0d expected",
+                           where, name, opened, model.lines_done[d] - gate_lines_base[d], limit));
+        end else if (p >= 0 && name_has(name, "u_egress.u_last_tag_gate")) begin
+          tags++;
+          if (opened != gate_beat0[p])
+            fail($sformatf("%s: clock gate %s opened %0d times for %0d first beats taken", where, name, opened, gate_beat0[p]));
+        end else if (p >= 0 && name_has(name, "u_egress.g_place[")) begin
+          place_gates++;
+          places[p] += opened;
+        end
+      end
+      if (place_gates > 0) begin
+        for (int p = 0; p < 4; p++) begin
+          if (places[p] < gate_beats[p] || places[p] > gate_beats[p] + gate_cuts)
+            fail($sformatf("%s: egress place gates of slice %0d opened %0d times for %0d beats queued",
+                           where, p, places[p], gate_beats[p]));
+        end
+      end
+      $display("clock gates %s: %0d watched, %0d header rows, %0d egress tag and %0d egress place gates checked",
+               where, clock_gate_activity_pkg::gate_name.size(), rows, tags, place_gates);
+    endfunction
+
+    // no gate may pass an edge while the stop has nothing to do
+    function void gate_idle_check(string where);
+      int open_gates;
+      open_gates = 0;
+      foreach (clock_gate_activity_pkg::gate_name[i]) begin
+        if (gate_opened(i) > 0) begin
+          open_gates++;
+          if (open_gates <= 10)
+            $display("%s: clock gate %s passed %0d edges", where, clock_gate_activity_pkg::gate_name[i], gate_opened(i));
+        end
+      end
+      if (open_gates > 0) fail($sformatf("%s: %0d clock gates passed edges while the stop was idle", where, open_gates));
+    endfunction
+
     // ==========================================================================
     // Runs
     // ==========================================================================
@@ -1210,15 +1359,25 @@ package ring_stop_tb_pkg;
     task run_idle();
       logic [31:0] v;
       bit poison;
+      int quiet;
       power_up();
       setup();
       default_policy();
       closing_probe();
       drain(1000);
+      gate_check("before idle");
       sram_mark();
       meas_from = E;
-      wait_cycles(800);
+
+      // the slices' clocks run until the generation count of the power-up
+      // reset has run out, and every gate is closed from then on
+      quiet = model.sl[0].gen_count_e + model.sl[0].gen_count + 2;
+      if (quiet > meas_from + 400) fail($sformatf("bench: generation count runs until edge %0d, too late for the idle window", quiet));
+      while (E < quiet) @(tick);
+      gate_mark();
+      while (E < meas_from + 800) @(tick);
       meas_to = E;
+      gate_idle_check("idle");
       $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
       $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
       if (sram_activity_pkg::enables_64x256 != base_en256 || sram_activity_pkg::enables_64x21 != base_en21)
@@ -2345,6 +2504,48 @@ package ring_stop_tb_pkg;
       foreach (tags[i]) wait_free(p, tags[i][5:0], 1500);
     endtask
 
+    // A retry with no line for a tag whose beat 0 still waits in staging,
+    // behind four beat 0s of other lines: the entry lives on until that beat
+    // is written, and beat 1, arriving after the response, must be dropped
+    // and make no SRAM access. The response and beat 1 are swept over the
+    // cycles in which beat 0 waits, with beat 1 on either channel.
+    task retry_while_staged(int p);
+      logic [15:0] fill [4];
+      logic [15:0] tg;
+      logic [31:0] v;
+      int          outer;
+      int          inner;
+      int          t;
+      phase($sformatf("retries with no line while beat 0 waits in staging, port %0d", p));
+      outer = takes_at_r1(p, CW) ? CW : CCW;
+      inner = 1 - outer;
+      auto_resp = 0;
+      for (int trial = 0; trial < RETRY_TRIALS; trial++) begin
+        int dr;
+        int db;
+        int channel;
+        dr = 1 + trial % 5;
+        db = 1 + (trial / 5) % 2;
+        channel = (trial / 10) % 2;
+        for (int i = 0; i < 4; i++) get_tag(p, fill[i]);
+        get_tag(p, tg);
+        t = E + 40;
+        void'(inject_beat(outer, data_beat(fill[0], 0, other_stop(), 0), t));
+        void'(inject_beat(inner, data_beat(fill[1], 0, other_stop(), 0), t - 1));
+        void'(inject_beat(outer, data_beat(fill[2], 0, other_stop(), 0), t + 1));
+        void'(inject_beat(inner, data_beat(fill[3], 0, other_stop(), 0), t));
+        void'(inject_beat(outer, data_beat(tg, 0, other_stop(), 0), t + 2));
+        queue_resp(tg, 0, trial % 2, t + dr);
+        void'(inject_beat(channel ? inner : outer, data_beat(tg, 1, other_stop(), 0), t + dr + db - channel));
+        while (E < t + 12) @(tick);
+        for (int i = 0; i < 4; i++) queue_resp(fill[i], 0, i % 2, E + 1);
+        wait_free(p, tg[5:0], 200);
+        for (int i = 0; i < 4; i++) wait_free(p, fill[i][5:0], 200);
+        wait_cycles(4);
+      end
+      cfg_read(p, 8'h43, v);
+    endtask
+
     task run_same_bank();
       int h0;
       power_up();
@@ -2359,6 +2560,8 @@ package ring_stop_tb_pkg;
         $display("same_bank: port %0d, %0d beats left on the ring by rx_hold", p, model.holds - h0);
       end
       if (model.holds == 0) fail("the aligned bursts never raised rx_hold");
+      retry_while_staged(0);
+      retry_while_staged(3);
       wait_cycles(20);
       sram_check("same_bank", 1);
       closing_probe();
@@ -2442,6 +2645,7 @@ package ring_stop_tb_pkg;
 
     function void finish_run();
       done = 1;
+      if (n_errors == 0) gate_check("end of run");
       if (n_errors == 0 && model.cresp_latency_count() == 0) fail("no uncontended response was measured");
       if (n_errors == 0 && model.passes == 0) fail("no beat passed through the stop");
       $display("activity: %0d insertions, %0d beats held on the ring, %0d reservations made, %0d slots reserved by other stops passed and %0d emptied, %0d requests left to a busy decoder",
