@@ -165,6 +165,7 @@ package ring_stop_tb_pkg;
     line_t   stop_q [2][16][$];
     int      fill_pct;
     bit      saturate;
+    bit      saturate_dir [2];
     bit      blackout;
     bit      lose_to_me;
     int      serial;
@@ -240,6 +241,17 @@ package ring_stop_tb_pkg;
     int unsigned  trace_writes;
     int           cfg_seq_next;
     localparam int RETRY_TRIALS = 20;
+    localparam int RATE_LINES   = 64;
+    localparam int WAKE_CYCLES  = 1;
+    localparam int FULL_LINES   = 72;
+
+    // egress rate and wake measurements
+    bit           rate_on;
+    int           rate_first [4];
+    int           rate_last [4];
+    int           rate_beats [4];
+    int           wake_egress [4];
+    int           wake_tag [4];
 
     // clock gate activity since the last mark
     int unsigned  gate_base [$];
@@ -412,10 +424,10 @@ package ring_stop_tb_pkg;
         return 1;
       end
       // each of the ten hops that can send fillers adds about a tenth of fill_pct
-      if (j >= 2 && (saturate || int'(rnd() % 1000) < fill_pct)) begin
+      if (j >= 2 && (saturate || saturate_dir[d] || int'(rnd() % 1000) < fill_pct)) begin
         int m;
         int kind;
-        m = saturate ? 1 : urange(1, j - 1);
+        m = (saturate || saturate_dir[d]) ? 1 : urange(1, j - 1);
         kind = chance(80) ? KIND_DATA : urange(1, 3);
         nb = filler(d, s, m, 0, kind);
         if (kind == KIND_DATA) begin
@@ -743,6 +755,7 @@ package ring_stop_tb_pkg;
         tag_hold[p] = want && !tag_xfer[p];
         if (started) model.sl[p].tag_cycle(c, want, o_tag_ready[p]);
         if (tag_xfer[p]) begin
+          if (wake_tag[p] < 0) wake_tag[p] = E;
           grants[p]++;
           last_tag[p] = o_tag_id[p];
           if (tag_mode[p] == 2) tag_next[p] = E + tag_period[p];
@@ -783,6 +796,12 @@ package ring_stop_tb_pkg;
         if (eg_xfer) begin
           if (started) model.egress_accept(E, p, eg_d[p][eg_bi[p]], eg_t[p], eg_p[p][eg_bi[p]]);
           if (eg_bi[p] == 0) gate_beat0[p]++;
+          if (wake_egress[p] < 0) wake_egress[p] = E;
+          if (rate_on) begin
+            if (rate_beats[p] == 0) rate_first[p] = E;
+            rate_last[p] = E;
+            rate_beats[p]++;
+          end
           if (int'(eg_t[p][11:8]) < STOPS) gate_beats[p]++;
           if (eg_bi[p] == 1) begin
             eg_busy[p] = 0;
@@ -1183,6 +1202,57 @@ package ring_stop_tb_pkg;
     endtask
 
     // ========================================================================
+    // Egress rate
+    // ========================================================================
+
+    // n lines with valid held and no gaps, all in direction d
+    function void egress_lines(int p, int n, int d);
+      for (int i = 0; i < n; i++) begin
+        line_t l;
+        int    hop;
+        hop = (d == CW) ? urange(1, 5) : urange(7, 11);
+        l.b0.data = fresh_data();
+        l.b1.data = fresh_data();
+        l.b0.poison = 0;
+        l.b1.poison = 0;
+        eg_script[p].push_back(l);
+        eg_script_tag[p].push_back(mk_tag(urange(0, 15), (sid + hop) % STOPS, urange(0, 3), urange(0, 63)));
+      end
+      eg_gap_pct[p] = 0;
+      eg_mode[p] = 3;
+    endfunction
+
+    task egress_wait(int mask, int limit, string what);
+      int t0;
+      t0 = E;
+      for (int p = 0; p < 4; p++) begin
+        while (mask[p] && (eg_script[p].size() > 0 || eg_busy[p])) begin
+          @(tick);
+          if (E > t0 + limit) begin
+            fail($sformatf("%s: core %0d still sending after %0d cycles", what, p, limit));
+            return;
+          end
+        end
+      end
+    endtask
+
+    function void rate_start();
+      for (int p = 0; p < 4; p++) rate_beats[p] = 0;
+      rate_on = 1;
+    endfunction
+
+    // beats taken over the edges from the first transfer to the last, both counted
+    function real rate_of(int p);
+      if (rate_beats[p] == 0) return 0.0;
+      return real'(rate_beats[p]) / real'(rate_last[p] - rate_first[p] + 1);
+    endfunction
+
+    function void rate_report(int p, string what);
+      $display("one_port: %s, port %0d took %0d beats in %0d cycles, %0.4f a cycle", what, p, rate_beats[p],
+               rate_last[p] - rate_first[p] + 1, rate_of(p));
+    endfunction
+
+    // ========================================================================
     // Clock gating
     // ========================================================================
 
@@ -1356,6 +1426,37 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // Egress and tag valid rise on every port in cycle j, with every clock
+    // gate closed. Ready must be low in cycle j and high from cycle j+1, so
+    // each port's first transfers take place at edge j+2, and the model
+    // sees every line inserted exactly once.
+    task wake_check();
+      int j;
+      phase("egress and tag requests in the first cycle after a long idle period");
+      auto_resp = 1;
+      for (int p = 0; p < 4; p++) begin
+        wake_egress[p] = -1;
+        wake_tag[p] = -1;
+      end
+      j = E;
+      for (int p = 0; p < 4; p++) begin
+        egress_lines(p, 2, (p % 2 == 0) ? CW : CCW);
+        tag_mode[p] = 3;
+        tag_left[p] = 1;
+      end
+      wait_cycles(WAKE_CYCLES + 8);
+      for (int p = 0; p < 4; p++) begin
+        if (wake_egress[p] != j + 1 + WAKE_CYCLES)
+          fail($sformatf("core %0d: egress_valid rose in cycle %0d after idle, first beat taken at edge %0d, expected %0d",
+                         p, j, wake_egress[p], j + 1 + WAKE_CYCLES));
+        if (wake_tag[p] != j + 1 + WAKE_CYCLES)
+          fail($sformatf("core %0d: tag_valid rose in cycle %0d after idle, tag granted at edge %0d, expected %0d",
+                         p, j, wake_tag[p], j + 1 + WAKE_CYCLES));
+      end
+      egress_wait(4'hf, 200, "lines after idle");
+      for (int p = 0; p < 4; p++) tag_mode[p] = 0;
+    endtask
+
     task run_idle();
       logic [31:0] v;
       bit poison;
@@ -1383,6 +1484,8 @@ package ring_stop_tb_pkg;
       if (sram_activity_pkg::enables_64x256 != base_en256 || sram_activity_pkg::enables_64x21 != base_en21)
         fail($sformatf("idle: %0d SRAM enables while idle",
                        (sram_activity_pkg::enables_64x256 - base_en256) + (sram_activity_pkg::enables_64x21 - base_en21)));
+      wake_check();
+      drain(1000);
       for (int p = 0; p < 4; p++) begin
         cfg_read(p, 8'h42, v);
         if (v !== 32'd0) fail($sformatf("idle: OCCUPANCY of port %0d is %08h", p, v));
@@ -1423,6 +1526,40 @@ package ring_stop_tb_pkg;
       $display("one_port: %0d lines delivered, %0d sent", model.sl[1].lines_delivered, eg_lines_sent[1]);
       drain(2000);
       sram_check("one_port", 0);
+
+      // two ports sending in opposite directions on free ring slots
+      phase("ports 0 and 1 sending in opposite directions, valid held");
+      rate_start();
+      egress_lines(0, RATE_LINES, CW);
+      egress_lines(1, RATE_LINES, CCW);
+      egress_wait(4'b0011, 1000, "opposite directions");
+      rate_on = 0;
+      rate_report(0, "clockwise beside port 1");
+      rate_report(1, "counter-clockwise beside port 0");
+      $display("FIGURE port_egress_beats_per_cycle %0.4f", (rate_of(0) < rate_of(1)) ? rate_of(0) : rate_of(1));
+      drain(2000);
+
+      // a lone port while the other direction's queue is full: the ring
+      // takes no counter-clockwise beat from this stop but by reservation,
+      // so more lines are sent than the queue holds
+      phase("a lone port while the counter-clockwise queue is full");
+      saturate_dir[CCW] = 1;
+      wait_cycles(40);
+      egress_lines(1, FULL_LINES, CCW);
+      egress_wait(4'b0010, 3000, "counter-clockwise queue filling");
+      $display("one_port: %0d lines queued counter-clockwise", model.pending_lines(CCW));
+      if (model.pending_lines(CCW) < 64)
+        fail($sformatf("bench: the counter-clockwise queue holds %0d lines, not 64", model.pending_lines(CCW)));
+      rate_start();
+      egress_lines(2, RATE_LINES, CW);
+      egress_wait(4'b0100, 1000, "lone port");
+      rate_on = 0;
+      rate_report(2, "clockwise alone, counter-clockwise queue full");
+      if (rate_of(2) < 1.0)
+        fail($sformatf("port 2 alone took %0d beats in %0d cycles with the other direction's queue full",
+                       rate_beats[2], rate_last[2] - rate_first[2] + 1));
+      saturate_dir[CCW] = 0;
+      drain(3000);
       closing_probe();
     endtask
 
