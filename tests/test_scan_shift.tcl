@@ -6,6 +6,8 @@
 #
 # One flop of a chain takes its SI from the input of the flop before it.
 # The run must end in SCAN SHIFT FAIL and name that chain, and no other.
+# Then one SRAM takes its ce_in from a scan flop's output, and the run must
+# fail and name that SRAM.
 
 lassign $argv level netlist order slice_netlist slice_order
 set work build/gatesim/test-scan-$level
@@ -32,10 +34,27 @@ set failed [catch {exec make --no-print-directory scan-shift-$level {*}$settings
 puts $output
 
 set failing_chains [regexp -all -inline -line {^scan shift: chain +\d+ .*: FAIL} $output]
+set status 0
 if {$failed && [regexp -line {^SCAN SHIFT FAIL} $output] && [llength $failing_chains] == 1
     && [regexp "chain +$chain length" [lindex $failing_chains 0]]} {
   puts "TEST PASS: the scan shift run fails on $level with chain $chain broken at flop $position"
 } else {
   puts "TEST FAIL: the scan shift run did not fail on chain $chain alone"
-  exit 1
+  set status 1
 }
+
+# an SRAM enabled from a toggling flop
+set report [exec tclsh tests/scan_enable_sram.tcl $netlist $work/enabled.v]
+puts $report
+regexp {^scan sram: (\S+) takes} $report -> sram
+set settings [lreplace $settings 1 1 NETLIST_$level=$work/enabled.v]
+set failed [catch {exec make --no-print-directory scan-shift-$level {*}$settings 2>@1} output]
+puts $output
+if {$failed && [regexp -line {^SCAN SHIFT FAIL} $output]
+    && [string first "$sram ce_in" $output] >= 0} {
+  puts "TEST PASS: the scan shift run fails on $level with $sram enabled in shift"
+} else {
+  puts "TEST FAIL: the scan shift run did not report $sram enabled in shift"
+  set status 1
+}
+exit $status

@@ -130,11 +130,25 @@ module scan_shift_tb;
       errors++;
       $display("scan shift: the longest chain holds %0d flops, over %0d", longest_seen, MAX_LENGTH);
     end
-    if (errors == 0 && flop_errors == 0) begin
-      $display("SCAN SHIFT PASS: %s, %0d chains, longest %0d flops", MODULE, CHAINS, longest_seen);
+
+    // no SRAM may be enabled or written while scan_en is high
+    if (sram_shift_pkg::macros == 0) begin
+      errors++;
+      $display("scan shift: no SRAM stand-in in the netlist, the enables were not watched");
+    end else if (sram_shift_pkg::rises > 0) begin
+      errors++;
+      $display("scan shift: %0d SRAM enable events during shift in %0d macros, first %s",
+               sram_shift_pkg::rises, sram_shift_pkg::macros, sram_shift_pkg::first_rise);
     end else begin
-      $display("SCAN SHIFT FAIL: %s, %0d chain errors in %0d chains, %0d flops out of place",
-               MODULE, errors, CHAINS, flop_errors);
+      $display("scan shift: %0d SRAM macros, ce_in and we_in low throughout", sram_shift_pkg::macros);
+    end
+
+    if (errors == 0 && flop_errors == 0) begin
+      $display("SCAN SHIFT PASS: %s, %0d chains, longest %0d flops, %0d SRAM macros disabled",
+               MODULE, CHAINS, longest_seen, sram_shift_pkg::macros);
+    end else begin
+      $display("SCAN SHIFT FAIL: %s, %0d chain errors in %0d chains, %0d flops out of place, %0d SRAM enable events",
+               MODULE, errors, CHAINS, flop_errors, sram_shift_pkg::rises);
       $error("scan shift failed");
     end
     $finish;
