@@ -59,7 +59,7 @@ $(GATESIM_DIR)/cells.v: scripts/gatesim/cell_models.tcl $(wildcard $(GATESIM_CEL
 # ----------------------------------------------------------------------------
 
 # SRAM stand-ins with unknown read data take the macros' place, since shift
-# loads no flop from a macro.
+# loads no flop from a macro. They fail the run if an enable rises in shift.
 scan-shift-port_slice scan-shift-ring_stop: scan-shift-%: $(GATESIM_DIR)/cells.v
 	rm -rf $(GATESIM_DIR)/scan-$*
 	mkdir -p $(GATESIM_DIR)/scan-$*
