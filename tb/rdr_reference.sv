@@ -52,6 +52,7 @@ package rdr_reference_pkg;
   localparam int L_FREE        = 0;
   localparam int L_WAIT        = 1;
   localparam int L_DLV         = 2;
+  localparam int L_HELD        = 3;
 
   localparam int SRC_DECODER   = 4;
 
@@ -426,6 +427,7 @@ package rdr_reference_pkg;
     int           dlv_beats;
     int           drop_count;
     bit           lines_left_waiting;
+    int           held_settled;
 
     // ingress port state
     bit           prev_valid;
@@ -477,6 +479,7 @@ package rdr_reference_pkg;
       for (int i = 0; i < 32; i++) hold_cycle[i] = -INF;
       lat_max = 0;
       ready_since = INF;
+      held_settled = -INF;
     endfunction
 
     function string name();
@@ -534,7 +537,19 @@ package rdr_reference_pkg;
       in_reset = 1;
       reset_k0 = k0;
       reset_k = INF;
+      drain_end = INF;
       foreach (lines[i]) begin
+        // an entry that waits for its response or a beat is held through
+        // the reset with its line, and left out of OCCUPANCY
+        if (lines[i].state == L_WAIT && lines[i].ent_rel_lo == INF
+            && (lines[i].code < 0 || !lines[i].got[0] || !lines[i].got[1])) begin
+          if (trace) $display("TRACE %0d: %s holds line %0d through rst_n", k0, name(), i);
+          lines[i].state = L_HELD;
+          lines[i].ent_rel_lo = k0;
+          lines[i].ent_rel_hi = k0;
+          continue;
+        end
+        if (lines[i].state == L_HELD) continue;
         if (lines[i].state != L_FREE || lines[i].alloc_e >= 0) begin
           lines[i].state = L_FREE;
           lines[i].free_lo = k0;
@@ -568,7 +583,49 @@ package rdr_reference_pkg;
       reset_k = k;
       gen = (gen + 1) % 16;
       count_advance(k);
-      drain_end = imax(k + DRAIN_CYCLES, k + gen_count - GEN_STEP);
+      held_check();
+    endfunction
+
+    function bit held_waiting(int ln);
+      return lines[ln].state == L_HELD && (lines[ln].code < 0 || (lines[ln].code > 0 && !(lines[ln].got[0] && lines[ln].got[1])));
+    endfunction
+
+    // The window lasts 256 cycles from the end of rst_n and then until
+    // every held entry is settled; tag_ready first rises 4 cycles after the
+    // last awaited message. The held lines are released as it ends.
+    function void held_check();
+      int end_cycle;
+      if (in_reset) return;
+      foreach (lines[i]) if (held_waiting(i)) begin
+        drain_end = INF;
+        return;
+      end
+      end_cycle = imax(reset_k + DRAIN_CYCLES, held_settled + 4);
+      drain_end = end_cycle;
+      foreach (lines[i]) begin
+        if (lines[i].state == L_HELD) begin
+          lines[i].state = L_FREE;
+          lines[i].free_lo = end_cycle;
+          lines[i].free_hi = end_cycle;
+        end
+      end
+    endfunction
+
+    // a message for a held entry that still waits for it, whatever its
+    // generation: taken without a count, written nowhere
+    function bit held_take(int ln, int bi, int code, int x);
+      if (!held_waiting(ln)) return 0;
+      if (bi >= 0) begin
+        if (lines[ln].got[bi] || lines[ln].code == 0) return 0;
+        lines[ln].got[bi] = 1;
+      end else begin
+        if (lines[ln].code >= 0) return 0;
+        lines[ln].code = code;
+      end
+      if (trace) $display("TRACE %0d: %s held line %0d takes its %s", x, name(), ln, (bi >= 0) ? $sformatf("beat %0d", bi) : "response");
+      held_settled = imax(held_settled, x);
+      held_check();
+      return 1;
     endfunction
 
     // rst_n ending into memory test advances the generation too
@@ -584,6 +641,14 @@ package rdr_reference_pkg;
 
     // both resets sampled low at edge k clear the generation and its count
     function void full_reset(int k);
+      foreach (lines[i]) begin
+        if (lines[i].state == L_HELD) begin
+          lines[i].state = L_FREE;
+          lines[i].free_lo = k;
+          lines[i].free_hi = k;
+        end
+      end
+      held_settled = -INF;
       gen = 0;
       gen_known = 1;
       gen_count = 0;
@@ -722,6 +787,7 @@ package rdr_reference_pkg;
       ln = int'(b.line);
       bi = int'(b.beat);
       note_extraction(x, bi);
+      if (held_take(ln, bi, -1, x)) return;
       if (x < reset_k0 || in_reset_at(x)) return;
       ok = x >= drain_end && entry_waiting(ln) && int'(b.gen) == gen && !lines[ln].got[bi]
            && (lines[ln].code < 0 || lines[ln].code > 0);
@@ -761,6 +827,7 @@ package rdr_reference_pkg;
       if (int'(tag[11:8]) != stop_id || int'(tag[7:6]) != port) return;
       ln = int'(tag[5:0]);
       t = k + 2;
+      if (held_take(ln, -1, code, k)) return;
       if (in_reset_at(k - 1) && k != reset_k) return;
       if (in_reset_at(k) || in_reset_at(k + 1) || in_reset_at(t)) return;
       ok = k >= drain_end && entry_waiting(ln) && lines[ln].code < 0 && int'(tag[15:12]) == gen;
@@ -967,7 +1034,7 @@ package rdr_reference_pkg;
             if (r.alloc_e < 0) continue;
             if (r.alloc_e <= x && r.ent_rel_lo > x + 5) lo++;
             if ((r.alloc_e <= x + 5 && r.ent_rel_hi > x) || (r.prev_alloc_e >= 0 && r.prev_ent_rel_hi > x)) hi++;
-            if (r.alloc_e <= x && (r.state != L_FREE || r.free_lo > x + 5)) llo++;
+            if (r.alloc_e <= x && r.state != L_HELD && (r.state != L_FREE || r.free_lo > x + 5)) llo++;
             if ((r.alloc_e <= x + 5 && (r.state != L_FREE || r.free_hi > x)) || (r.prev_alloc_e >= 0 && r.prev_free_hi > x)) lhi++;
           end
           e.field(0, 7, lo, hi);
@@ -1619,6 +1686,7 @@ package rdr_reference_pkg;
       bit data_me;
       bit cfg_me;
       bit rsp_me;
+      bit rst_x;
       bit must_take;
       bit must_pass;
       bit conflict;
@@ -1659,8 +1727,11 @@ package rdr_reference_pkg;
       other_res = (b.res_flag === 1'b1) && int'(b.res_stop) != stop_id;
       own_res = (b.res_flag === 1'b1) && int'(b.res_stop) == stop_id;
 
-      must_pass = (b.valid === 1'b1) && (!to_me || (cfg_me && conflict && !rst));
-      must_take = rsp_me || ((data_me || cfg_me) && rst)
+      // in reset a data beat for this stop stays on the ring, since a held
+      // entry may wait for it; the slice's extraction cycle decides
+      rst_x = takes_at_r1(p, d) ? rst : rst_next;
+      must_pass = (b.valid === 1'b1) && (!to_me || (cfg_me && conflict && !rst) || (data_me && rst_x));
+      must_take = rsp_me || (cfg_me && rst)
                   || (cfg_me && !conflict && !rst && !rst_next && !decoder_maybe_busy(c + 1));
 
       is_pass = (b.valid === 1'b1) && (o.valid === 1'b1) && same_except_res(o, b);
@@ -1713,22 +1784,15 @@ package rdr_reference_pkg;
       taken = (b.valid === 1'b1) && !is_pass;
 
       // slice extraction and rx_hold
-      if (data_me && !rst) begin
-        bit at_r1;
-        at_r1 = takes_at_r1(p, d);
-        x = at_r1 ? c : c + 1;
-        if (at_r1 || !rst_next) begin
-          sl[p].hold_decision(x, is_pass);
-          if (is_pass) holds++;
-          if (!is_pass) begin
-            sl[p].beat_in(x, b);
-            if (meas_on) meas_ext[d]++;
-          end
-        end else if (!is_pass) begin
-          sl[p].note_extraction(x, int'(b.beat));
+      if (data_me && !rst_x) begin
+        x = takes_at_r1(p, d) ? c : c + 1;
+        sl[p].hold_decision(x, is_pass);
+        if (is_pass) holds++;
+        if (!is_pass) begin
+          sl[p].beat_in(x, b);
+          if (meas_on) meas_ext[d]++;
         end
       end
-      if (data_me && rst && !is_pass && meas_on) meas_ext[d]++;
 
       // configuration decoder
       if (cfg_me && !rst && !rst_next && !conflict && !is_pass) cfg_take(c + 1, b);

@@ -2131,6 +2131,80 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // Beat 1 of a tag kept back on the ring through sixteen quick rst_n
+    // pulses, then sent after the next tag of its line is requested. The
+    // entry waits for that beat through every pulse, so no tag may be
+    // granted before the beat has arrived, the beat is taken without a
+    // count, and the next tag's line delivers its own data. A window that
+    // only counts cycles would grant the same tag again and deliver the old
+    // beat 1 with the new beat 0.
+    task stale_beat_after_resets();
+      logic [15:0] first;
+      logic [15:0] second;
+      logic [31:0] v;
+      beat_s       old_beat1;
+      int          t;
+      int          k16;
+      int          id;
+      int          first_ready;
+      int          g0;
+      phase("beat 1 of a tag kept back through sixteen quick rst_n pulses");
+      all_quiet();
+      auto_resp = 0;
+      while (E < model.sl[0].gen_count_e + model.sl[0].gen_count + 2) @(tick);
+
+      // the tag, its response and beat 0
+      get_tag(0, first);
+      t = txn[0][first[5:0]].grant_e;
+      if (first[5:0] != 6'd0) fail($sformatf("core 0: first tag %04h does not name line 0", first));
+      queue_resp(first, 2, 0, t + 20);
+      void'(inject_beat(CW, data_beat(first, 0, other_stop(), 0), t + 30));
+      old_beat1 = data_beat(first, 1, other_stop(), 0);
+
+      // sixteen pulses 300 cycles apart
+      for (int i = 0; i < 16; i++) begin
+        while (E < t + 100 + 300 * i) @(tick);
+        rst_n_req = 0;
+        wait_cycles(4);
+        rst_n_req = 1;
+      end
+      wait_cycles(1);
+      k16 = rst_k;
+
+      // the next request, and the old beat 1 200 cycles later
+      while (E < k16 + 8000) @(tick);
+      id = inject_beat(CW, old_beat1, k16 + 8200);
+      g0 = grants[0];
+      tag_mode[0] = 3;
+      tag_left[0] = 1;
+      first_ready = -1;
+      while (grants[0] == g0) begin
+        @(tick);
+        if (first_ready < 0 && o_tag_ready[0]) first_ready = E - 1;
+        if (E > k16 + 9000) begin
+          fail("core 0: no tag granted 800 cycles after the held beat was sent");
+          return;
+        end
+      end
+      tag_mode[0] = 0;
+      second = last_tag[0];
+      expect_arrival(id, k16 + 8200, "beat 1 of the held tag");
+      $display("resets: tag %04h held through 16 pulses, beat 1 at edge %0d, tag_ready first high in cycle %0d, tag %04h granted",
+               first, k16 + 8200, first_ready, second);
+      if (first_ready != k16 + 8200 + 4)
+        fail($sformatf("core 0: tag_ready first high in cycle %0d, expected %0d, 4 cycles after the held beat",
+                       first_ready, k16 + 8200 + 4));
+
+      // the new tag's own line is delivered
+      g0 = E;
+      queue_resp(second, 2, 0, g0 + 20);
+      void'(inject_beat(CW, data_beat(second, 0, other_stop(), 0), g0 + 200));
+      void'(inject_beat(CCW, data_beat(second, 1, other_stop(), 0), g0 + 200));
+      wait_free(0, second[5:0], 600);
+      cfg_read(0, 8'h43, v);
+      auto_resp = 1;
+    endtask
+
     task run_resets();
       int first_ids [3];
       logic [15:0] old_tags [$];
@@ -2142,6 +2216,7 @@ package ring_stop_tb_pkg;
       power_up();
       setup();
       default_policy();
+      stale_beat_after_resets();
       code_w = '{5, 5, 30, 60};
       rdelay_lo = 10;
       rdelay_hi = 60;
@@ -2354,10 +2429,10 @@ package ring_stop_tb_pkg;
       end
     endtask
 
-    // Twenty rst_n pulses in quick succession. The count stops at 16 steps,
-    // so the window ends exactly 12,600 cycles after the last pulse. Stale
-    // beats and responses for port 0 on both channels and both edges, four a
-    // cycle, are dropped meanwhile and take DROPS to its limit.
+    // Twenty rst_n pulses in quick succession with no entry waiting, so the
+    // window ends 256 cycles after the last pulse however many came before.
+    // Stale beats and responses for port 0 on both channels and both edges,
+    // four a cycle, are dropped and take DROPS to its limit.
     task reset_pulses();
       logic [31:0] v;
       logic [15:0] stale;
@@ -2374,8 +2449,6 @@ package ring_stop_tb_pkg;
         wait_cycles(3);
       end
       k = rst_k;
-      if (model.sl[0].gen_count != GEN_LIMIT)
-        fail($sformatf("bench: generation count %0d after the pulses, not at its limit", model.sl[0].gen_count));
       for (int p = 0; p < 4; p++) begin
         tag_mode[p] = 3;
         tag_left[p] = 1;
@@ -2401,9 +2474,9 @@ package ring_stop_tb_pkg;
       end
       $display("resets: after twenty pulses tag_ready rose %0d cycles after the last one; %0d drops at port 0",
                first_ready - k, model.sl[0].drop_count - drops0);
-      if (first_ready - k != 16 * GEN_STEP - GEN_STEP)
+      if (first_ready - k != DRAIN_CYCLES)
         fail($sformatf("port 0: tag_ready first high %0d cycles after twenty quick resets, expected %0d",
-                       first_ready - k, 16 * GEN_STEP - GEN_STEP));
+                       first_ready - k, DRAIN_CYCLES));
       wait_cycles(100);
       cfg_read(0, 8'h43, v);
       if (v !== 32'h0000_ffff) fail($sformatf("port 0: DROPS %08h after more than 65,535 drops", v));
@@ -2413,13 +2486,12 @@ package ring_stop_tb_pkg;
       drain(2000);
     endtask
 
-    // rst_n and ring_rst_n low together clear the generation and its count,
-    // so a count left by earlier pulses does not lengthen the next window
+    // rst_n and ring_rst_n low together clear the generation
     task both_resets();
       logic [31:0] v;
       int          k;
       int          first_ready;
-      phase("both resets together after quick pulses: generation and count cleared");
+      phase("both resets together after quick pulses: generation cleared");
       for (int i = 0; i < 3; i++) begin
         rst_n_req = 0;
         wait_cycles(2);
@@ -2824,7 +2896,7 @@ package ring_stop_tb_pkg;
       sid = (stop_for(test_name) + seed - 1) % STOPS;
       case (test_name)
         "workload": max_cycles = 12000;
-        "resets":   max_cycles = 32000;
+        "resets":   max_cycles = 48000;
         default:    max_cycles = 9000;
       endcase
       model = new(sid);
