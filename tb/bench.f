@@ -24,3 +24,4 @@ rtl/cfg_decoder.v
 rtl/stop_mbist.v
 rtl/ring_stop.v
 tb/ring_stop_tb.sv
+tb/clock_gate_monitor.sv
