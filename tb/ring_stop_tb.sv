@@ -1454,9 +1454,10 @@ package ring_stop_tb_pkg;
       sram_mark();
       meas_from = E;
 
-      // the slices' clocks run until the generation count of the power-up
-      // reset has run out, and every gate is closed from then on
-      quiet = model.sl[0].gen_count_e + model.sl[0].gen_count + 2;
+      // A slice may keep its clock running for up to 840 cycles after the
+      // power-up reset, while a generation count runs down, and every gate
+      // must be closed from then on.
+      quiet = rst_k + 842;
       if (quiet > meas_from + 400) fail($sformatf("bench: generation count runs until edge %0d, too late for the idle window", quiet));
       while (E < quiet) @(tick);
       gate_mark();
