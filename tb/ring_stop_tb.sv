@@ -3,6 +3,25 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// ============================================================================
+// Clock gate activity
+// ============================================================================
+
+// Filled by tb/clock_gate_monitor.sv, which the simulator's file list adds
+// and the sign-off bench leaves out; without it no gate is watched.
+package clock_gate_activity_pkg;
+
+  string       gate_name [$];
+  int unsigned gate_edges [$];
+
+  function automatic int gate_register(string name);
+    gate_name.push_back(name);
+    gate_edges.push_back(0);
+    return gate_name.size() - 1;
+  endfunction
+
+endpackage
+
 package ring_stop_tb_pkg;
 
   import rdr_reference_pkg::*;
@@ -124,6 +143,7 @@ package ring_stop_tb_pkg;
     line_t   stop_q [2][16][$];
     int      fill_pct;
     bit      saturate;
+    bit      saturate_dir [2];
     bit      blackout;
     bit      lose_to_me;
     int      serial;
@@ -198,6 +218,25 @@ package ring_stop_tb_pkg;
     int           meas_to;
     int unsigned  trace_writes;
     int           cfg_seq_next;
+    localparam int RETRY_TRIALS = 20;
+    localparam int RATE_LINES   = 64;
+    localparam int WAKE_CYCLES  = 1;
+    localparam int FULL_LINES   = 72;
+
+    // egress rate and wake measurements
+    bit           rate_on;
+    int           rate_first [4];
+    int           rate_last [4];
+    int           rate_beats [4];
+    int           wake_egress [4];
+    int           wake_tag [4];
+
+    // clock gate activity since the last mark
+    int unsigned  gate_base [$];
+    int           gate_lines_base [2];
+    int           gate_beat0 [4];
+    int           gate_beats [4];
+    int           gate_cuts;
 
     function new();
       rot_hops = '{1, 7, 2, 8, 3, 9, 4, 10, 5, 11, 6, 6};
@@ -363,10 +402,10 @@ package ring_stop_tb_pkg;
         return 1;
       end
       // each of the ten hops that can send fillers adds about a tenth of fill_pct
-      if (j >= 2 && (saturate || int'(rnd() % 1000) < fill_pct)) begin
+      if (j >= 2 && (saturate || saturate_dir[d] || int'(rnd() % 1000) < fill_pct)) begin
         int m;
         int kind;
-        m = saturate ? 1 : urange(1, j - 1);
+        m = (saturate || saturate_dir[d]) ? 1 : urange(1, j - 1);
         kind = chance(80) ? KIND_DATA : urange(1, 3);
         nb = filler(d, s, m, 0, kind);
         if (kind == KIND_DATA) begin
@@ -694,6 +733,7 @@ package ring_stop_tb_pkg;
         tag_hold[p] = want && !tag_xfer[p];
         if (started) model.sl[p].tag_cycle(c, want, o_tag_ready[p]);
         if (tag_xfer[p]) begin
+          if (wake_tag[p] < 0) wake_tag[p] = E;
           grants[p]++;
           last_tag[p] = o_tag_id[p];
           if (tag_mode[p] == 2) tag_next[p] = E + tag_period[p];
@@ -733,6 +773,14 @@ package ring_stop_tb_pkg;
         end
         if (eg_xfer) begin
           if (started) model.egress_accept(E, p, eg_d[p][eg_bi[p]], eg_t[p], eg_p[p][eg_bi[p]]);
+          if (eg_bi[p] == 0) gate_beat0[p]++;
+          if (wake_egress[p] < 0) wake_egress[p] = E;
+          if (rate_on) begin
+            if (rate_beats[p] == 0) rate_first[p] = E;
+            rate_last[p] = E;
+            rate_beats[p]++;
+          end
+          if (int'(eg_t[p][11:8]) < STOPS) gate_beats[p]++;
           if (eg_bi[p] == 1) begin
             eg_busy[p] = 0;
             eg_lines_sent[p]++;
@@ -794,6 +842,7 @@ package ring_stop_tb_pkg;
 
       // reset edges
       if (!rst_n_req && rst_n_prev) begin
+        gate_cuts++;
         rst_k0 = E;
         rst_k = INF;
         model.reset_begin(E);
@@ -828,6 +877,7 @@ package ring_stop_tb_pkg;
       if (ring_rst_n_req && !ring_rst_n_prev) begin
         ring_k = E;
         model.tol_hi = E + 3;
+        gate_mark();
       end
       if (!rst_n_req && !ring_rst_n_req) model.full_reset(E);
       blackout = !ring_rst_n_req;
@@ -1129,6 +1179,159 @@ package ring_stop_tb_pkg;
         fail($sformatf("SRAM %s: %0d writes and %0d reads, expected %0d and %0d", where, w, r, acc, dlv));
     endtask
 
+    // ========================================================================
+    // Egress rate
+    // ========================================================================
+
+    // n lines with valid held and no gaps, all in direction d
+    function void egress_lines(int p, int n, int d);
+      for (int i = 0; i < n; i++) begin
+        line_t l;
+        int    hop;
+        hop = (d == CW) ? urange(1, 5) : urange(7, 11);
+        l.b0.data = fresh_data();
+        l.b1.data = fresh_data();
+        l.b0.poison = 0;
+        l.b1.poison = 0;
+        eg_script[p].push_back(l);
+        eg_script_tag[p].push_back(mk_tag(urange(0, 15), (sid + hop) % STOPS, urange(0, 3), urange(0, 63)));
+      end
+      eg_gap_pct[p] = 0;
+      eg_mode[p] = 3;
+    endfunction
+
+    task egress_wait(int mask, int limit, string what);
+      int t0;
+      t0 = E;
+      for (int p = 0; p < 4; p++) begin
+        while (mask[p] && (eg_script[p].size() > 0 || eg_busy[p])) begin
+          @(tick);
+          if (E > t0 + limit) begin
+            fail($sformatf("%s: core %0d still sending after %0d cycles", what, p, limit));
+            return;
+          end
+        end
+      end
+    endtask
+
+    function void rate_start();
+      for (int p = 0; p < 4; p++) rate_beats[p] = 0;
+      rate_on = 1;
+    endfunction
+
+    // beats taken over the edges from the first transfer to the last, both counted
+    function real rate_of(int p);
+      if (rate_beats[p] == 0) return 0.0;
+      return real'(rate_beats[p]) / real'(rate_last[p] - rate_first[p] + 1);
+    endfunction
+
+    function void rate_report(int p, string what);
+      $display("one_port: %s, port %0d took %0d beats in %0d cycles, %0.4f a cycle", what, p, rate_beats[p],
+               rate_last[p] - rate_first[p] + 1, rate_of(p));
+    endfunction
+
+    // ========================================================================
+    // Clock gating
+    // ========================================================================
+
+    function void gate_mark();
+      gate_base.delete();
+      foreach (clock_gate_activity_pkg::gate_edges[i]) gate_base.push_back(clock_gate_activity_pkg::gate_edges[i]);
+      for (int d = 0; d < 2; d++) gate_lines_base[d] = model.lines_done[d];
+      for (int p = 0; p < 4; p++) begin
+        gate_beat0[p] = 0;
+        gate_beats[p] = 0;
+      end
+      gate_cuts = 0;
+    endfunction
+
+    function int gate_opened(int i);
+      if (i < gate_base.size()) return int'(clock_gate_activity_pkg::gate_edges[i] - gate_base[i]);
+      return int'(clock_gate_activity_pkg::gate_edges[i]);
+    endfunction
+
+    function bit name_has(string name, string part);
+      for (int i = 0; i + part.len() <= name.len(); i++) if (name.substr(i, i + part.len() - 1) == part) return 1;
+      return 0;
+    endfunction
+
+    // slice number of a gate inside g_slice[N], or -1
+    function int gate_slice(string name);
+      for (int p = 0; p < 4; p++) if (name_has(name, $sformatf("g_slice[%0d]", p))) return p;
+      return -1;
+    endfunction
+
+    // Gates whose loads the ports bound: a header row of an injection queue
+    // loads once for each line granted to its slot, and slots are used in
+    // turn, so no row loads more often than one line in 64 of its queue,
+    // rounded up, plus one for lines granted and not yet sent. The egress
+    // path loads its tag register at most once per beat 0 it takes, and its
+    // two places at most once per beat it queues, a beat 1 that completes a
+    // line cut by rst_n included.
+    function void gate_check(string where);
+      int rows;
+      int tags;
+      int places [4];
+      int place_gates;
+      rows = 0;
+      tags = 0;
+      place_gates = 0;
+      for (int p = 0; p < 4; p++) places[p] = 0;
+      if (clock_gate_activity_pkg::gate_name.size() == 0) begin
+        $display("clock gates %s: no gate monitor in this build, gating not checked", where);
+        return;
+      end
+      foreach (clock_gate_activity_pkg::gate_name[i]) begin
+        string name;
+        int    opened;
+        int    p;
+        name = clock_gate_activity_pkg::gate_name[i];
+        opened = gate_opened(i);
+        p = gate_slice(name);
+        if (name_has(name, "_queue.g_row[")) begin
+          int d;
+          int limit;
+          d = name_has(name, "u_ccw_queue") ? CCW : CW;
+          limit = (model.lines_done[d] - gate_lines_base[d] + 63) / 64 + 1;
+          rows++;
+          if (opened > limit)
+            fail($sformatf("%s: clock gate %s opened %0d times for %0d lines queued, at most %0d expected",
+                           where, name, opened, model.lines_done[d] - gate_lines_base[d], limit));
+        end else if (p >= 0 && name_has(name, "u_egress.u_last_tag_gate")) begin
+          tags++;
+          if (opened > gate_beat0[p])
+            fail($sformatf("%s: clock gate %s opened %0d times for %0d first beats taken", where, name, opened, gate_beat0[p]));
+        end else if (p >= 0 && name_has(name, "u_egress.g_place[")) begin
+          place_gates++;
+          places[p] += opened;
+        end
+      end
+      if (place_gates > 0) begin
+        for (int p = 0; p < 4; p++) begin
+          if (places[p] > gate_beats[p] + gate_cuts)
+            fail($sformatf("%s: egress place gates of slice %0d opened %0d times for %0d beats queued",
+                           where, p, places[p], gate_beats[p]));
+        end
+      end
+      $display("clock gates %s: %0d watched, %0d header rows, %0d egress tag and %0d egress place gates checked",
+               where, clock_gate_activity_pkg::gate_name.size(), rows, tags, place_gates);
+    endfunction
+
+    // no gate may pass an edge while the stop has nothing to do
+    function void gate_idle_check(string where);
+      int open_gates;
+      open_gates = 0;
+      if (clock_gate_activity_pkg::gate_name.size() == 0) return;
+      foreach (clock_gate_activity_pkg::gate_name[i]) begin
+        if (gate_opened(i) > 0) begin
+          open_gates++;
+          if (open_gates <= 10)
+            $display("%s: clock gate %s passed %0d edges", where, clock_gate_activity_pkg::gate_name[i], gate_opened(i));
+        end
+      end
+      if (open_gates > 0) fail($sformatf("%s: %0d clock gates passed edges while the stop was idle", where, open_gates));
+    endfunction
+
     // ==========================================================================
     // Runs
     // ==========================================================================
@@ -1207,23 +1410,67 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // Egress and tag valid rise on every port in cycle j, with every clock
+    // gate closed. Ready must be low in cycle j and high from cycle j+1, so
+    // each port's first transfers take place at edge j+2, and the model
+    // sees every line inserted exactly once.
+    task wake_check();
+      int j;
+      phase("egress and tag requests in the first cycle after a long idle period");
+      auto_resp = 1;
+      for (int p = 0; p < 4; p++) begin
+        wake_egress[p] = -1;
+        wake_tag[p] = -1;
+      end
+      j = E;
+      for (int p = 0; p < 4; p++) begin
+        egress_lines(p, 2, (p % 2 == 0) ? CW : CCW);
+        tag_mode[p] = 3;
+        tag_left[p] = 1;
+      end
+      wait_cycles(WAKE_CYCLES + 8);
+      for (int p = 0; p < 4; p++) begin
+        if (wake_egress[p] != j + 1 + WAKE_CYCLES)
+          fail($sformatf("core %0d: egress_valid rose in cycle %0d after idle, first beat taken at edge %0d, expected %0d",
+                         p, j, wake_egress[p], j + 1 + WAKE_CYCLES));
+        if (wake_tag[p] != j + 1 + WAKE_CYCLES)
+          fail($sformatf("core %0d: tag_valid rose in cycle %0d after idle, tag granted at edge %0d, expected %0d",
+                         p, j, wake_tag[p], j + 1 + WAKE_CYCLES));
+      end
+      egress_wait(4'hf, 200, "lines after idle");
+      for (int p = 0; p < 4; p++) tag_mode[p] = 0;
+    endtask
+
     task run_idle();
       logic [31:0] v;
       bit poison;
+      int quiet;
       power_up();
       setup();
       default_policy();
       closing_probe();
       drain(1000);
+      gate_check("before idle");
       sram_mark();
       meas_from = E;
-      wait_cycles(800);
+
+      // A slice may keep its clock running for up to 840 cycles after the
+      // power-up reset, while a generation count runs down, and every gate
+      // must be closed from then on.
+      quiet = rst_k + 842;
+      if (quiet > meas_from + 400) fail($sformatf("bench: generation count runs until edge %0d, too late for the idle window", quiet));
+      while (E < quiet) @(tick);
+      gate_mark();
+      while (E < meas_from + 800) @(tick);
       meas_to = E;
+      gate_idle_check("idle");
       $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
       $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
       if (sram_activity_pkg::enables_64x256 != base_en256 || sram_activity_pkg::enables_64x21 != base_en21)
         fail($sformatf("idle: %0d SRAM enables while idle",
                        (sram_activity_pkg::enables_64x256 - base_en256) + (sram_activity_pkg::enables_64x21 - base_en21)));
+      wake_check();
+      drain(1000);
       for (int p = 0; p < 4; p++) begin
         cfg_read(p, 8'h42, v);
         if (v !== 32'd0) fail($sformatf("idle: OCCUPANCY of port %0d is %08h", p, v));
@@ -1264,6 +1511,40 @@ package ring_stop_tb_pkg;
       $display("one_port: %0d lines delivered, %0d sent", model.sl[1].lines_delivered, eg_lines_sent[1]);
       drain(2000);
       sram_check("one_port", 0);
+
+      // two ports sending in opposite directions on free ring slots
+      phase("ports 0 and 1 sending in opposite directions, valid held");
+      rate_start();
+      egress_lines(0, RATE_LINES, CW);
+      egress_lines(1, RATE_LINES, CCW);
+      egress_wait(4'b0011, 1000, "opposite directions");
+      rate_on = 0;
+      rate_report(0, "clockwise beside port 1");
+      rate_report(1, "counter-clockwise beside port 0");
+      $display("FIGURE port_egress_beats_per_cycle %0.4f", (rate_of(0) < rate_of(1)) ? rate_of(0) : rate_of(1));
+      drain(2000);
+
+      // a lone port while the other direction's queue is full: the ring
+      // takes no counter-clockwise beat from this stop but by reservation,
+      // so more lines are sent than the queue holds
+      phase("a lone port while the counter-clockwise queue is full");
+      saturate_dir[CCW] = 1;
+      wait_cycles(40);
+      egress_lines(1, FULL_LINES, CCW);
+      egress_wait(4'b0010, 3000, "counter-clockwise queue filling");
+      $display("one_port: %0d lines queued counter-clockwise", model.pending_lines(CCW));
+      if (model.pending_lines(CCW) < 64)
+        fail($sformatf("bench: the counter-clockwise queue holds %0d lines, not 64", model.pending_lines(CCW)));
+      rate_start();
+      egress_lines(2, RATE_LINES, CW);
+      egress_wait(4'b0100, 1000, "lone port");
+      rate_on = 0;
+      rate_report(2, "clockwise alone, counter-clockwise queue full");
+      if (rate_of(2) < 1.0)
+        fail($sformatf("port 2 alone took %0d beats in %0d cycles with the other direction's queue full",
+                       rate_beats[2], rate_last[2] - rate_first[2] + 1));
+      saturate_dir[CCW] = 0;
+      drain(3000);
       closing_probe();
     endtask
 
@@ -1834,6 +2115,80 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // Beat 1 of a tag kept back on the ring through sixteen quick rst_n
+    // pulses, then sent after the next tag of its line is requested. The
+    // entry waits for that beat through every pulse, so no tag may be
+    // granted before the beat has arrived, the beat is taken without a
+    // count, and the next tag's line delivers its own data. A window that
+    // only counts cycles would grant the same tag again and deliver the old
+    // beat 1 with the new beat 0.
+    task stale_beat_after_resets();
+      logic [15:0] first;
+      logic [15:0] second;
+      logic [31:0] v;
+      beat_s       old_beat1;
+      int          t;
+      int          k16;
+      int          id;
+      int          first_ready;
+      int          g0;
+      phase("beat 1 of a tag kept back through sixteen quick rst_n pulses");
+      all_quiet();
+      auto_resp = 0;
+      while (E < model.sl[0].gen_count_e + model.sl[0].gen_count + 2) @(tick);
+
+      // the tag, its response and beat 0
+      get_tag(0, first);
+      t = txn[0][first[5:0]].grant_e;
+      if (first[5:0] != 6'd0) fail($sformatf("core 0: first tag %04h does not name line 0", first));
+      queue_resp(first, 2, 0, t + 20);
+      void'(inject_beat(CW, data_beat(first, 0, other_stop(), 0), t + 30));
+      old_beat1 = data_beat(first, 1, other_stop(), 0);
+
+      // sixteen pulses 300 cycles apart
+      for (int i = 0; i < 16; i++) begin
+        while (E < t + 100 + 300 * i) @(tick);
+        rst_n_req = 0;
+        wait_cycles(4);
+        rst_n_req = 1;
+      end
+      wait_cycles(1);
+      k16 = rst_k;
+
+      // the next request, and the old beat 1 200 cycles later
+      while (E < k16 + 8000) @(tick);
+      id = inject_beat(CW, old_beat1, k16 + 8200);
+      g0 = grants[0];
+      tag_mode[0] = 3;
+      tag_left[0] = 1;
+      first_ready = -1;
+      while (grants[0] == g0) begin
+        @(tick);
+        if (first_ready < 0 && o_tag_ready[0]) first_ready = E - 1;
+        if (E > k16 + 9000) begin
+          fail("core 0: no tag granted 800 cycles after the held beat was sent");
+          return;
+        end
+      end
+      tag_mode[0] = 0;
+      second = last_tag[0];
+      expect_arrival(id, k16 + 8200, "beat 1 of the held tag");
+      $display("resets: tag %04h held through 16 pulses, beat 1 at edge %0d, tag_ready first high in cycle %0d, tag %04h granted",
+               first, k16 + 8200, first_ready, second);
+      if (first_ready != k16 + 8200 + 4)
+        fail($sformatf("core 0: tag_ready first high in cycle %0d, expected %0d, 4 cycles after the held beat",
+                       first_ready, k16 + 8200 + 4));
+
+      // the new tag's own line is delivered
+      g0 = E;
+      queue_resp(second, 2, 0, g0 + 20);
+      void'(inject_beat(CW, data_beat(second, 0, other_stop(), 0), g0 + 200));
+      void'(inject_beat(CCW, data_beat(second, 1, other_stop(), 0), g0 + 200));
+      wait_free(0, second[5:0], 600);
+      cfg_read(0, 8'h43, v);
+      auto_resp = 1;
+    endtask
+
     task run_resets();
       int first_ids [3];
       logic [15:0] old_tags [$];
@@ -1845,6 +2200,7 @@ package ring_stop_tb_pkg;
       power_up();
       setup();
       default_policy();
+      stale_beat_after_resets();
       code_w = '{5, 5, 30, 60};
       rdelay_lo = 10;
       rdelay_hi = 60;
@@ -2057,10 +2413,10 @@ package ring_stop_tb_pkg;
       end
     endtask
 
-    // Twenty rst_n pulses in quick succession. The count stops at 16 steps,
-    // so the window ends exactly 12,600 cycles after the last pulse. Stale
-    // beats and responses for port 0 on both channels and both edges, four a
-    // cycle, are dropped meanwhile and take DROPS to its limit.
+    // Twenty rst_n pulses in quick succession with no entry waiting, so the
+    // window ends 256 cycles after the last pulse however many came before.
+    // Stale beats and responses for port 0 on both channels and both edges,
+    // four a cycle, are dropped and take DROPS to its limit.
     task reset_pulses();
       logic [31:0] v;
       logic [15:0] stale;
@@ -2077,8 +2433,6 @@ package ring_stop_tb_pkg;
         wait_cycles(3);
       end
       k = rst_k;
-      if (model.sl[0].gen_count != GEN_LIMIT)
-        fail($sformatf("bench: generation count %0d after the pulses, not at its limit", model.sl[0].gen_count));
       for (int p = 0; p < 4; p++) begin
         tag_mode[p] = 3;
         tag_left[p] = 1;
@@ -2104,9 +2458,9 @@ package ring_stop_tb_pkg;
       end
       $display("resets: after twenty pulses tag_ready rose %0d cycles after the last one; %0d drops at port 0",
                first_ready - k, model.sl[0].drop_count - drops0);
-      if (first_ready - k != 16 * GEN_STEP - GEN_STEP)
+      if (first_ready - k != DRAIN_CYCLES)
         fail($sformatf("port 0: tag_ready first high %0d cycles after twenty quick resets, expected %0d",
-                       first_ready - k, 16 * GEN_STEP - GEN_STEP));
+                       first_ready - k, DRAIN_CYCLES));
       wait_cycles(100);
       cfg_read(0, 8'h43, v);
       if (v !== 32'h0000_ffff) fail($sformatf("port 0: DROPS %08h after more than 65,535 drops", v));
@@ -2116,13 +2470,12 @@ package ring_stop_tb_pkg;
       drain(2000);
     endtask
 
-    // rst_n and ring_rst_n low together clear the generation and its count,
-    // so a count left by earlier pulses does not lengthen the next window
+    // rst_n and ring_rst_n low together clear the generation
     task both_resets();
       logic [31:0] v;
       int          k;
       int          first_ready;
-      phase("both resets together after quick pulses: generation and count cleared");
+      phase("both resets together after quick pulses: generation cleared");
       for (int i = 0; i < 3; i++) begin
         rst_n_req = 0;
         wait_cycles(2);
@@ -2345,6 +2698,48 @@ package ring_stop_tb_pkg;
       foreach (tags[i]) wait_free(p, tags[i][5:0], 1500);
     endtask
 
+    // A retry with no line for a tag whose beat 0 still waits in staging,
+    // behind four beat 0s of other lines: the entry lives on until that beat
+    // is written, and beat 1, arriving after the response, must be dropped
+    // and make no SRAM access. The response and beat 1 are swept over the
+    // cycles in which beat 0 waits, with beat 1 on either channel.
+    task retry_while_staged(int p);
+      logic [15:0] fill [4];
+      logic [15:0] tg;
+      logic [31:0] v;
+      int          outer;
+      int          inner;
+      int          t;
+      phase($sformatf("retries with no line while beat 0 waits in staging, port %0d", p));
+      outer = takes_at_r1(p, CW) ? CW : CCW;
+      inner = 1 - outer;
+      auto_resp = 0;
+      for (int trial = 0; trial < RETRY_TRIALS; trial++) begin
+        int dr;
+        int db;
+        int channel;
+        dr = 1 + trial % 5;
+        db = 1 + (trial / 5) % 2;
+        channel = (trial / 10) % 2;
+        for (int i = 0; i < 4; i++) get_tag(p, fill[i]);
+        get_tag(p, tg);
+        t = E + 40;
+        void'(inject_beat(outer, data_beat(fill[0], 0, other_stop(), 0), t));
+        void'(inject_beat(inner, data_beat(fill[1], 0, other_stop(), 0), t - 1));
+        void'(inject_beat(outer, data_beat(fill[2], 0, other_stop(), 0), t + 1));
+        void'(inject_beat(inner, data_beat(fill[3], 0, other_stop(), 0), t));
+        void'(inject_beat(outer, data_beat(tg, 0, other_stop(), 0), t + 2));
+        queue_resp(tg, 0, trial % 2, t + dr);
+        void'(inject_beat(channel ? inner : outer, data_beat(tg, 1, other_stop(), 0), t + dr + db - channel));
+        while (E < t + 12) @(tick);
+        for (int i = 0; i < 4; i++) queue_resp(fill[i], 0, i % 2, E + 1);
+        wait_free(p, tg[5:0], 200);
+        for (int i = 0; i < 4; i++) wait_free(p, fill[i][5:0], 200);
+        wait_cycles(4);
+      end
+      cfg_read(p, 8'h43, v);
+    endtask
+
     task run_same_bank();
       int h0;
       power_up();
@@ -2359,6 +2754,8 @@ package ring_stop_tb_pkg;
         $display("same_bank: port %0d, %0d beats left on the ring by rx_hold", p, model.holds - h0);
       end
       if (model.holds == 0) fail("the aligned bursts never raised rx_hold");
+      retry_while_staged(0);
+      retry_while_staged(3);
       wait_cycles(20);
       sram_check("same_bank", 1);
       closing_probe();
@@ -2442,6 +2839,7 @@ package ring_stop_tb_pkg;
 
     function void finish_run();
       done = 1;
+      if (n_errors == 0) gate_check("end of run");
       if (n_errors == 0 && model.cresp_latency_count() == 0) fail("no uncontended response was measured");
       if (n_errors == 0 && model.passes == 0) fail("no beat passed through the stop");
       $display("activity: %0d insertions, %0d beats held on the ring, %0d reservations made, %0d slots reserved by other stops passed and %0d emptied, %0d requests left to a busy decoder",
@@ -2482,7 +2880,7 @@ package ring_stop_tb_pkg;
       sid = (stop_for(test_name) + seed - 1) % STOPS;
       case (test_name)
         "workload": max_cycles = 12000;
-        "resets":   max_cycles = 32000;
+        "resets":   max_cycles = 48000;
         default:    max_cycles = 9000;
       endcase
       model = new(sid);
