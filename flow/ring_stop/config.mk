@@ -89,12 +89,21 @@ export SKIP_REPORT_METRICS   = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Timing repair after the tree runs in cts_done.tcl, once the constraints
+# The trunk from the root to the taps is built by hand (plan section 4.1),
+# with the SRAMs on taps of their own, and the tree builder runs below the
+# taps. The taps are then matched, the slices' by the insertion delay that
+# their timing view states. Timing repair runs last, once the constraints
 # are read again with the tree built, so that port delays count from the
 # mean clock arrival. The flow clears SDC_FILE by then.
-export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_done.tcl
-export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_R
+export PRE_CTS_TCL            = $(FLOW_DIR)/ring_stop/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/ring_stop/clock_taps.tcl
+export SLICE_VIEWS
+export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_R
+export CLOCK_TRUNK_STEP       = 130
+export CLOCK_TAP_BUFFER       = BUFx12f_ASAP7_75t_R
+export CLOCK_PAD_BUFFER       = BUFx4f_ASAP7_75t_R
+export CLOCK_TAP_TOLERANCE    = 6
+export CLOCK_TAP_PADS         = 24
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC              = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 20
@@ -107,7 +116,7 @@ export HOLD_SLACK_MARGIN      = 15
 # The last misses are repaired on the routed database with extracted wires,
 # by a script of the tools' own commands.
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT)/tools/route_eco.tcl
-export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/ring_stop/final_report.tcl
 
 # The kit's SRAMs have an abstract and no layout. The slices' layout is
 # merged in from a copy of the slice's own GDS whose via cells are renamed,
