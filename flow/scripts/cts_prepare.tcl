@@ -4,7 +4,8 @@
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers around them. Their clock pins leave the net
-# here and join the register tree in cts_done.tcl.
+# here and join the register tree in sram_clocks.tcl, or a tap of their
+# own where a level builds its clock trunk.
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

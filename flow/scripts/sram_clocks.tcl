@@ -44,7 +44,6 @@ proc net_driver_location {net} {
   return {}
 }
 
-set ::sram_leaf [dict create]
 foreach entry $::sram_clocks {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -52,11 +51,6 @@ foreach entry $::sram_clocks {
   set box [$inst getBBox]
   set pin_x [$box xMin]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[info exists ::env(SRAM_CLOCK_BUFFER)]} {
-    set box [[$inst findITerm clk] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
 
   set best $root
   set best_distance -1
@@ -71,50 +65,6 @@ foreach entry $::sram_clocks {
       set best_distance $distance
     }
   }
-  if {![info exists ::env(SRAM_CLOCK_BUFFER)]} {
-    [$inst findITerm clk] connect $best
-    puts "cts_done: $inst_name clock on [$best getName]"
-  }
-  dict set ::sram_leaf $inst_name $best
-}
-
-# ----------------------------------------------------------------------------
-# SRAM clock buffers
-# ----------------------------------------------------------------------------
-
-# Where a level names a buffer, each SRAM clock pin gets its own, fed from
-# the net above its leaf and placed at the pin, so that the SRAM is clocked
-# with the registers around it. Hung on the leaf itself, the top's SRAMs
-# were clocked about 115 ps after them behind a long leaf wire, and their
-# 50 ps input hold took thousands of hold buffers.
-if {[info exists ::env(SRAM_CLOCK_BUFFER)]} {
-  set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-  dict for {inst_name leaf} $::sram_leaf {
-    set inst [$block findInst $inst_name]
-    set clock_pin [$inst findITerm clk]
-    set source $leaf
-    foreach pin [$leaf getITerms] {
-      if {![$pin isOutputSignal]} {
-        continue
-      }
-      foreach term [[$pin getInst] getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-          set source [$term getNet]
-        }
-      }
-    }
-    set name [string map {\\ {} [ _ ] _ . _} $inst_name]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
-    set net [odb::dbNet_create $block clknet_sram_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    set box [$clock_pin getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts "cts_done: $inst_name clock through [$buffer getName] from [$source getName]"
-  }
-  global_connect
-  detailed_placement
+  [$inst findITerm clk] connect $best
+  puts "cts_done: $inst_name clock on [$best getName]"
 }
