@@ -213,25 +213,48 @@ derate to these views.
 4.1 Distribution
 ----------------
 
-``fab_clk`` enters at the middle of the north edge, in the centre column. A
-trunk runs south to the spine and then east and west along it. It feeds both
-end regions, the centre column and the clock pin of each slice, which sits at
-the middle of the slice's spine edge. The trunk is balanced to the registers,
-with each slice's own insertion delay counted at its clock pin, so that the
-port registers of both levels see the clock near its mean arrival. The planned
-distances from the root at the spine crossing are listed below.
+``fab_clk`` enters at the middle of the north edge, in the centre column, and
+its root buffer stands at the port. A trunk of buffers runs south from the
+root to a hub at the middle line of the spine, and from the hub west and east
+along that line to the clock pins of the slices, which sit at the middle of
+each slice's spine edge. Two repeaters on each side, 124.5 um apart, carry
+the trunk from the hub to the slices' pins, and the last of them drives the
+two pins of its side and nothing else. The trunk runs on M6 along the spine
+and M7 across it, at twice the width and spacing of those layers.
 
-============================  =========================  ==============
-Sink                          Position (x, y in um)      Distance (um)
-============================  =========================  ==============
-Slice 0 and 2 clock pins      137, 89 and 137, 59        about 230
-Slice 1 and 3 clock pins      564, 89 and 564, 59        about 230
-West end region (R1, R3)      6, 74                      about 345
-East end region (R1, R3)      695, 74                    about 345
-============================  =========================  ==============
+The other sinks hang from branches of the trunk, each of which ends in a tap
+buffer at the middle of the sinks that it feeds. The tree builder builds the
+trees below the taps, from the deepest clock gates up, so that each level is
+balanced against the trees that already stand behind its gates. The taps are
+listed below with the positions of the first trunk build.
 
-The root lies at 350.5, 74. Skew and insertion delay across both levels are to
-be measured on the final netlists.
+==========================  ==================================  ======================  ==========================
+Tap                         Sinks                               Position (x, y in um)   Fed from
+==========================  ==================================  ======================  ==========================
+``slice0``, ``slice2``      clock pins of slices 0 and 2        152.1, 97.2 and 59.4    last west repeater
+``slice1``, ``slice3``      clock pins of slices 1 and 3        649.9, 97.2 and 59.4    last east repeater
+``column_nw`` to            registers and clock gates of each   middle of the           column branch of the hub
+``column_se``               quarter of the centre column        quarter's sinks
+``west_spine``,             R3 of each lane, in the spine       222.2, 93.8 and         branch at the first
+``east_spine``              between column and end region       593.5, 92.9             repeater of the side
+``west_end``, ``east_end``  R1 and the edge response registers  14.8, 83.4 and          branch at the first
+                                                                785.7, 87.1             repeater of the side
+``sram_cw0_data`` and the   one SRAM clock pin each             at the pin              SRAM branch of the hub
+other seven SRAM taps                                                                   for its half
+==========================  ==================================  ======================  ==========================
+
+The slices are reached first, because their own trees are the longest. Once
+the trees below the taps are built, every other tap is delayed by buffers
+ahead of its tap buffer until the mean late arrival at its sinks at the slow
+corner equals that of the slices' registers, within 6 ps or the part of a
+buffer that would overshoot. A slice's registers count as clocked at the
+arrival at its pin plus the middle of the insertion delays that its slow
+timing view states, at the slew at the pin, with the 5% late derate of the
+top's own cells. For the view of 7a0f47d that middle is 279 ps at the pin
+slew of about 57 ps that the trunk gives (197 ps to the earliest register
+and 361 ps to the latest).
+The SRAMs are matched to the registers in the same way. The matched
+arrivals are measured on the routed layout in section 4.4.
 
 4.2 Slice root gate
 -------------------
@@ -292,42 +315,47 @@ synthesis settings allow the SDFH and ICG cells again.
 4.4 Trees as built
 ------------------
 
-The trees are built by the flow's tree builder, with the wires estimated on
-M5. The SRAMs' clock pins are taken off the clock net before the tree is
-built. In the slice each is then hung on the nearest net of its own tree
-that drives registers. In the top each gets its own BUFx12f at the pin, fed
-from the net above that leaf, because a leaf wire run on to the macro
-clocked it about 115 ps after its registers. The figures below come from
-the tree builder's reports of the runs named, and the hold buffers are
-those left in the final netlist.
+The trees below the taps and the slice's own tree are built by the flow's
+tree builder, with the wires estimated on M5. The SRAMs' clock pins are
+taken off the clock net before the tree is built. In the slice each is then
+hung on the nearest net of its own tree that drives registers, and in the
+top each has a tap of its own (section 4.1). The figures below come from the
+tree builder's reports and the tap matching of the runs named, and the hold
+buffers are those left in the final netlist. The top's figures before the
+trunk are those of the second pass.
 
-==========================  ========================  ==========================
-Figure                      Slice (7a0f47d)           Top (a189eeb)
-==========================  ========================  ==========================
-Sinks                       8,074                     10,118, the four slice
-                                                      clock pins among them
-Tree cells                  408 buffers, 356 at       540 buffers, 439 at
-                            the leaves                the leaves
-Levels from the clock pin   5 to 8                    5 to 16
-Insertion delay             267.2 to 287.2 ps         269.7 to 588.0 ps
-Skew at the sinks           20.0 ps                   318.3 ps, slice clock
-                                                      pins included
-Largest slew at a register  45.6 ps                   82.5 ps
-Hold buffers                8,267                     13,753
-==========================  ========================  ==========================
+==========================  ====================  ====================  ======================
+Figure                      Slice (7a0f47d)       Top, second pass      Top with the trunk
+                                                  (a189eeb)             (42e7cd2)
+==========================  ====================  ====================  ======================
+Sinks                       8,074                 10,118, the four      8 trees below taps,
+                                                  slice clock pins      4 slice pins, 8 SRAMs
+                                                  among them
+Tree cells                  408 buffers, 356 at   540 buffers, 439 at   11 trunk, 16 tap and
+                            the leaves            the leaves            171 matching buffers,
+                                                                        628 below the taps
+Levels from the clock pin   5 to 8                5 to 16               4 buffers to the slice
+                                                                        pins, up to 6 below a
+                                                                        tap
+Insertion delay, late at    267.2 to 287.2 ps     269.7 to 588.0 ps     531.8 to 552.6 ps at
+SS, tree step                                                           the taps' registers
+Skew at the sinks           20.0 ps               318.3 ps, slice       20.8 ps between taps,
+                                                  clock pins included   up to 11.7 ps in a tap
+Largest slew at a register  45.6 ps               82.5 ps               39.8 ps
+Hold buffers                8,267                 13,753                8,620
+==========================  ====================  ====================  ======================
 
 In the slice the root gate sits at the clock pin and the group gates below
-it, as section 4.2 describes, and the leaf clusters hold up to 32 sinks within
-40 um. The top's tree is the tree builder's own. It balances the slices'
-clock pins by the insertion delay that the slices' timing views state (in
-the slow view of 7a0f47d, 186 ps to the earliest register and 351 ps to the
-latest at the smallest input slew), so that the top's registers sit that
-much later than the slice pins. On routed wires the top's registers come out later than that, so the
-paths from the core ports to the slices' root gate enables miss setup (Second
-Pass run record, section 3.3). The planned trunk of section 4.1 from the
-north-edge root along the spine is not built yet. The skew at the port
-registers and the latencies across both levels are measured by the sign-off
-runs and the flat timing script.
+it, as section 4.2 describes, and the leaf clusters hold up to 32 sinks
+within 40 um. In the top the slices' clock pins lead the top's registers by
+the slices' stated insertion delay, so that the registers of both levels
+sit at one mean arrival on the tree step's estimate. On the routed layout
+the trunk's long wires come out slower than that estimate, and the taps
+spread over 90 ps at SS: the end regions are 30 to 50 ps after the slices
+and the column 25 to 45 ps before them (Top Clock Trunk run record, section
+4). In the flat timing of that layout the means of the port registers on
+the two sides of the slice pins lie 1.4 ps apart at SS, and the skew at
+those registers is 91.7 ps at SS and 94.8 ps at FF.
 
 5 Reset
 =======

@@ -57,4 +57,7 @@ f52df4c              ring_stop   routing      -               -       -       - 
 94be260              ring_stop   global rt.   -               -117.6  -3,790  -      -         -    802.0 x 156.6    second_pass.rst
 a189eeb              ring_stop   routing      57,024 own      -56.4   -853    +7.9   -         49   802.0 x 156.6    second_pass.rst
 a189eeb              ring_stop   sign-off     -               -38.2   -394    -5.1   -         -    802.0 x 156.6    second_pass.rst
+42e7cd2              ring_stop   global rt.   -               -6.4    -17     -      -         -    802.0 x 156.6    clock_trunk.rst
+42e7cd2              ring_stop   route est.   -               +1.1    -       -9.9   -         52   802.0 x 156.6    clock_trunk.rst
+42e7cd2              ring_stop   sign-off     -               -7.6    -61     -8.9   -         -    802.0 x 156.6    clock_trunk.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
