@@ -60,4 +60,7 @@ a189eeb              ring_stop   sign-off     -               -38.2   -394    -5
 work tree, 46a6d6a   port_slice  routing      35,138 placed   +22.7   0       +11.4  -         0    270.2 x 55.1     hold_buffers.rst
 46a6d6a              port_slice  routing      35,064 placed   +11.5   0       +12.0  -         0    270.2 x 55.1     hold_buffers.rst
 46a6d6a              port_slice  sign-off     -               +12.8   0       +4.8   -         -    270.2 x 55.1     hold_buffers.rst
+42e7cd2              ring_stop   global rt.   -               -6.4    -17     -      -         -    802.0 x 156.6    clock_trunk.rst
+42e7cd2              ring_stop   route est.   -               +1.1    -       -9.9   -         52   802.0 x 156.6    clock_trunk.rst
+42e7cd2              ring_stop   sign-off     -               -7.6    -61     -8.9   -         -    802.0 x 156.6    clock_trunk.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
