@@ -222,9 +222,11 @@ with ``make model``.
        behind the other direction and the wait for a slot to mark also
        count. The step is 840, so 15 steps are 12,600 cycles, and the count
        is limited to 16 steps (interface specification, section 9.2). The
-       bound assumes that each beat is taken on its first pass.
-     - resets run (twenty quick pulses), config and reservation runs
-       (``RESERVE_WAIT`` range). The worst age is derived, not simulated.
+       bound assumes that each beat is taken on its first pass. This is
+       superseded by the held entries of RV-37: no age bound or count is
+       used for correctness any more, and ``RESERVE_WAIT`` keeps its range.
+     - message model runs ``messages`` and ``messages_count``; config and
+       reservation runs (``RESERVE_WAIT`` range)
    * - RV-22
      - ``ring_rst_n`` alone clears the generation without a drain window,
        so an old tag's beat can match a new tag, and entries whose beats
@@ -274,9 +276,14 @@ with ``make model``.
      - ``ring_rst_n`` at one stop alone clears other stops' reservations as
        they pass, and they never reserve again.
      - serious if ``ring_rst_n`` is used at one stop alone
-     - Open. ``ring_rst_n`` is asserted at every stop together. A
-       reservation timeout is to be added.
-     - open
+     - ``ring_rst_n`` is asserted at every stop in the same cycles, only
+       together with ``rst_n`` and only at power-up (interface
+       specification, section 9.1). Every reservation flag and mark is then
+       cleared at once, so no stop keeps a reservation whose mark was
+       removed. No timeout is added, since the held entries of RV-37 need
+       the same rule.
+     - a rule for the chip; the bench asserts that ``ring_rst_n`` is low
+       only while ``rst_n`` is low
    * - RV-29
      - A configuration request discarded in reset gets no response.
      - minor
@@ -294,16 +301,25 @@ with ``make model``.
        queues, so a lone slice drops to two beats in three cycles when the
        other queue is full.
      - minor
-     - A core offers beat 1 as soon as beat 0 is taken (stated). The rate
-       with the other queue full is open.
-     - open
+     - Each slice names the head of its egress queue and its direction on
+       ``tx_beat`` bits 306 and 307 (interface specification, section
+       11.2). A queue holds room only for a slice that names a beat for its
+       direction, at the slice's beat 1 or while it is idle, so two ports
+       sending in opposite directions and a lone port beside a full queue
+       move one beat a cycle (section 5.2).
+     - one_port run (``port_egress_beats_per_cycle`` 1.0, lone port with
+       the counter-clockwise queue full); model runs ``injection_lone`` and
+       ``injection_lone_no_hold``
    * - RV-32
      - The port throughput goal of 0.96 x entries / 96 is below the plain
        proportion of the requirements (entries / 96), and an entry is held
        three cycles past its 96-cycle response.
      - serious
-     - Open. At 32 entries the bench measures 0.3200 lines a cycle, which
-       meets the specification's limit and is 0.96 of 32 / 96.
+     - The goal counts the stop's own response path, release and grant on
+       top of the fabric's 96-cycle response: 0.96 x entries / 96 is
+       entries / 100, four cycles of the stop's pipeline (plan, section 9;
+       interface specification, section 5.3). The design holds an entry for
+       99 cycles, and at 32 entries the bench measures 0.3200 lines a cycle.
      - port_peak run
    * - RV-33
      - The plan's positions and the R3 placement were those of the 701 um
@@ -379,12 +395,19 @@ with ``make model``.
        over the bound, so nine such loops among the 152 insertions and the
        final arrival break it. Nothing bounds how often a beat is left.
      - serious
-     - Open. The passes that a beat can be left on the ring need a bound,
-       for example a reserved header bit that marks a beat left once, which
-       its slice must then take, with ``STAGE_DEPTH`` derived again in the
-       pipeline model. The step is then derived with that bound.
-     - open; the bench counts beats held on the ring and reserved slots
-       passed, but no run measures a beat's age
+     - An entry that waits for its response or a beat when ``rst_n`` falls
+       is held with its line through the reset, takes its own messages by
+       line whatever their generation, and the drain window lasts until
+       every held entry has its response and the beats its code promises.
+       Data beats for a stop in reset or memory test stay on the ring, and
+       responses are captured in reset, so none is lost. A line is granted
+       again only after every message of its previous tag, for any delay or
+       number of passes, and the leaky count is removed (interface
+       specification, sections 9.1 to 9.3).
+     - message model runs ``messages`` (no life limit, passes),
+       ``messages_passes`` and ``messages_wrap`` (the earlier rule's
+       failure found); resets run (the stale beat after sixteen quick
+       resets of section 9.3)
    * - RV-38
      - ``rst_n`` and ``ring_rst_n`` are asserted together at a stop in
        mid-traffic, which the specification does not forbid. The generation
