@@ -26,7 +26,8 @@ R0, R180, MY, MX = "N", "S", "FN", "FS"
 
 TARGETS = {
     "port_slice": {
-        "start_utilization": (0.50, 0.52),
+        "outline": (270.216, 55.080),
+        "start_utilization": 0.55,
         "placed_utilization": 0.70,
         "chains": 10,
         "routing": ("M2", "M6"),
@@ -268,14 +269,18 @@ def check_slice(targets, die, components, pins, sizes, boxes, results):
     if not on_grid(width, SITE) or not on_grid(width, 0.048, 0.024):
         miss(f"slice width {width} is not whole sites 0.024 um over the 0.048 um pitch")
 
+    # the outline is frozen, so the start utilization follows the netlist
+    frozen_width, frozen_height = targets["outline"]
+    if abs(width - frozen_width) > 0.0005 or abs(height - frozen_height) > 0.0005:
+        miss(f"slice outline {width:.3f} x {height:.3f} um is not the frozen {frozen_width:.3f} x {frozen_height:.3f} um")
+
     # start utilization from the synthesized netlist
     netlist = os.path.join(results, "1_2_yosys.v")
     area = sum(sizes[cell][0] * sizes[cell][1] for cell in read_netlist_cells(netlist) if cell in sizes)
     start = area / (width * height)
-    low, high = targets["start_utilization"]
     print(f"start utilization {start:.3f}")
-    if not low <= start <= high:
-        miss(f"start utilization {start:.3f} outside {low} to {high}")
+    if start > targets["start_utilization"]:
+        miss(f"start utilization {start:.3f} over {targets['start_utilization']}")
 
     # macros: bank 0 at the outer end facing inward, bank 1 facing the
     # channel, both against the core edge with rows below
