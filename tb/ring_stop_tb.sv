@@ -145,7 +145,6 @@ package ring_stop_tb_pkg;
     bit      saturate;
     bit      saturate_dir [2];
     bit      blackout;
-    bit      lose_to_me;
     int      serial;
     int      pool_min_hop;
 
@@ -461,9 +460,6 @@ package ring_stop_tb_pkg;
         b.res_flag = 1'b0;
         if (own) env_res[d][s] = 0;
       end
-
-      // around a ring reset the ring loses what it carries to this stop
-      if (j == 11 && lose_to_me && b.valid === 1'b1 && int'(b.dest_stop) == sid && b.kind == 2'(KIND_DATA)) b.valid = 1'b0;
       ring[d][idx] = b;
     endfunction
 
@@ -2189,13 +2185,50 @@ package ring_stop_tb_pkg;
       auto_resp = 1;
     endtask
 
+    // Entries still waiting get their missing beats, and code 3 where no
+    // response is on its way, so that no entry is held through the next rst_n.
+    task complete_waiting();
+      logic [31:0] v;
+      int sent;
+      phase("entries left waiting complete under their own tags");
+      sent = 0;
+      for (int p = 0; p < 4; p++) begin
+        for (int ln = 0; ln < 64; ln++) begin
+          line_rec     r;
+          logic [15:0] tag;
+          bit          pending;
+          r = model.sl[p].lines[ln];
+          if (!model.sl[p].entry_waiting(ln)) continue;
+          tag = mk_tag(r.tgen, sid, p, ln);
+          for (int bi = 0; bi < 2; bi++) begin
+            if (!r.got[bi]) void'(inject_beat((ln + bi) % 2, data_beat(tag, bi, other_stop(), 0), E + sent));
+          end
+          pending = 0;
+          for (int side = 0; side < 2; side++) begin
+            for (int i = 0; i < rq[side].size(); i++) if (rq[side][i].tag == tag) pending = 1;
+          end
+          if (r.code < 0 && !pending) queue_resp(tag, 3, ln % 2, E + 40 + sent);
+          sent++;
+        end
+      end
+      $display("resets: %0d entries left waiting completed", sent);
+      wait_cycles(300);
+      for (int p = 0; p < 4; p++) begin
+        for (int ln = 0; ln < 64; ln++) begin
+          if (model.sl[p].lines[ln].state != L_FREE)
+            fail($sformatf("port %0d: line %0d not completed by its missing beats", p, ln));
+        end
+        cfg_read(p, 8'h42, v);
+        if (v !== 32'd0) fail($sformatf("port %0d: OCCUPANCY %08h after the waiting entries completed", p, v));
+      end
+    endtask
+
     task run_resets();
       int first_ids [3];
       logic [15:0] old_tags [$];
       logic [31:0] v;
       int k;
       int g;
-      int gen_before [4];
       beat_s a;
       power_up();
       setup();
@@ -2294,61 +2327,11 @@ package ring_stop_tb_pkg;
       wait_cycles(120);
       for (int p = 0; p < 4; p++) cfg_read(p, 8'h43, v);
 
-      // ring_rst_n alone in mid-traffic; lost beats keep their entries
-      phase("ring_rst_n alone in mid-traffic; lost beats keep their entries");
-      auto_resp = 1;
-      traffic(4'hf, 2, 2);
-      wait_cycles(100);
-      for (int p = 0; p < 4; p++) begin
-        cfg_read(p, 8'h40, v);
-        gen_before[p] = int'(v[19:16]);
-      end
-      wait_cycles(100);
-      for (int p = 0; p < 4; p++) begin
-        tag_mode[p] = 0;
-        eg_mode[p] = 0;
-      end
-      wait_cycles(10);
-      resp_hold = 1;
-      lose_to_me = 1;
-      wait_cycles(6);
-      ring_rst_n_req = 0;
-      wait_cycles(8);
-      k = E + 3;
-      a.cfg_seq = 4'd11;
-      a.cfg_addr = 8'h40;
-      a = with_check(a);
-      void'(inject_beat(CW, a, k + 1));
-      ring_rst_n_req = 1;
-      while (E < k) @(tick);
-      lose_to_me = 0;
-      for (int p = 0; p < 4; p++) eg_mode[p] = 1;
-      wait_cycles(6);
-      resp_hold = 0;
-      for (int p = 0; p < 4; p++) for (int ln = 0; ln < 64; ln++) txn[p][ln].active = 0;
-      pool[CW].delete();
-      pool[CCW].delete();
-      wait_cycles(20);
-      for (int p = 0; p < 4; p++) begin
-        cfg_read(p, 8'h40, v);
-        if (int'(v[19:16]) != gen_before[p])
-          fail($sformatf("port %0d: generation %0d after the ring reset alone, %0d before it", p, v[19:16], gen_before[p]));
-        cfg_read(p, 8'h42, v);
-      end
+      drain(2000);
       complete_waiting();
-      traffic(4'hf, 2, 2);
-      wait_cycles(200);
-      all_quiet();
-      wait_cycles(200);
-      for (int p = 0; p < 4; p++) for (int ln = 0; ln < 64; ln++) txn[p][ln].active = 0;
-      rq[0].delete();
-      rq[1].delete();
-      pool[CW].delete();
-      pool[CCW].delete();
-      for (int p = 0; p < 4; p++) cfg_read(p, 8'h42, v);
 
-      // the next rst_n clears the entries left waiting, and the registers of idle slices
-      phase("the next rst_n clears the entries left waiting, and the registers of idle slices");
+      // the next rst_n clears the registers of idle slices
+      phase("the next rst_n clears the registers of idle slices");
       for (int p = 0; p < 4; p++) cfg_write(p, 8'h41, 32'(5 + p));
       cfg_write(-1, 8'h01, 32'd9);
       cfg_write(-1, 8'h04, 32'h5a5a_0001);
@@ -2371,46 +2354,6 @@ package ring_stop_tb_pkg;
       both_resets();
       drain(2000);
       closing_probe();
-    endtask
-
-    // Entries granted before a ring reset keep their tags, so the beats that
-    // the ring lost, sent again, complete them. Lines still without a
-    // response get code 3, unless one is already on its way.
-    task complete_waiting();
-      logic [31:0] v;
-      int sent;
-      phase("entries granted before the ring reset complete under their own tags");
-      sent = 0;
-      for (int p = 0; p < 4; p++) begin
-        for (int ln = 0; ln < 64; ln++) begin
-          line_rec     r;
-          logic [15:0] tag;
-          bit          pending;
-          r = model.sl[p].lines[ln];
-          if (!model.sl[p].entry_waiting(ln)) continue;
-          tag = mk_tag(r.tgen, sid, p, ln);
-          for (int bi = 0; bi < 2; bi++) begin
-            if (!r.got[bi]) void'(inject_beat((ln + bi) % 2, data_beat(tag, bi, other_stop(), 0), E + sent));
-          end
-          pending = 0;
-          for (int side = 0; side < 2; side++) begin
-            for (int i = 0; i < rq[side].size(); i++) if (rq[side][i].tag == tag) pending = 1;
-          end
-          if (r.code < 0 && !pending) queue_resp(tag, 3, ln % 2, E + 40 + sent);
-          sent++;
-        end
-      end
-      $display("resets: %0d entries granted before the ring reset completed afterwards", sent);
-      if (sent == 0) fail("bench: no entry was left waiting by the ring reset");
-      wait_cycles(300);
-      for (int p = 0; p < 4; p++) begin
-        for (int ln = 0; ln < 64; ln++) begin
-          if (model.sl[p].lines[ln].state != L_FREE)
-            fail($sformatf("port %0d: line %0d not completed by beats sent after the ring reset", p, ln));
-        end
-        cfg_read(p, 8'h42, v);
-        if (v !== 32'd0) fail($sformatf("port %0d: OCCUPANCY %08h after the lost beats were sent again", p, v));
-      end
     endtask
 
     // Twenty rst_n pulses in quick succession with no entry waiting, so the
@@ -2512,7 +2455,10 @@ package ring_stop_tb_pkg;
 
     task run_mbist();
       int t0;
+      int mode_hold;
       logic [31:0] v;
+      // cycles from a change of mbist_mode to the end of rst_n
+      if (!$value$plusargs("mbist_mode_hold=%d", mode_hold)) mode_hold = 10;
       power_up();
       setup();
       default_policy();
@@ -2526,7 +2472,7 @@ package ring_stop_tb_pkg;
       rst_n_req = 0;
       wait_cycles(2);
       mbist_mode_req = 1;
-      wait_cycles(6);
+      wait_cycles(mode_hold);
       rst_n_req = 1;
       for (int p = 0; p < 4; p++) tag_mode[p] = 1;
       for (int p = 0; p < 4; p++) void'(inject_beat(p % 2, data_beat({4'(model.sl[p].gen), 4'(sid), 2'(p), 6'd1}, 0, other_stop(), 0), E + 5));
@@ -2561,7 +2507,7 @@ package ring_stop_tb_pkg;
       rst_n_req = 0;
       wait_cycles(4);
       mbist_mode_req = 0;
-      wait_cycles(4);
+      wait_cycles(mode_hold);
       if (o_mbist_done !== 1'b0) fail("mbist_done still high in reset after the test");
       rst_n_req = 1;
       wait_cycles(2);
@@ -3062,6 +3008,30 @@ module ring_stop_tb;
   always @(posedge fab_clk) begin
     edges = edges + 1;
     if (env != null) ->env.tick;
+  end
+
+  // reset and mode rules of the bench's own stimulus
+  // The timing constraints give mbist_mode ten cycles to settle, so rst_n
+  // must stay low for ten edges after the edge that samples a new mode.
+  int   rule_edge = 0;
+  int   mode_edge = -1000;
+  logic mode_prev = 1'b0;
+  logic rst_prev = 1'b0;
+
+  always @(posedge fab_clk) begin
+    rule_edge = rule_edge + 1;
+    if (mbist_mode !== mode_prev) begin
+      if (rst_n !== 1'b0)
+        fail($sformatf("bench: mbist_mode changed to %b at edge %0d with rst_n high", mbist_mode, rule_edge));
+      mode_edge = rule_edge;
+    end
+    if (rst_n === 1'b1 && rst_prev !== 1'b1 && rule_edge - mode_edge < 10)
+      fail($sformatf("bench: rst_n rose at edge %0d, %0d cycles after mbist_mode changed, at least 10 needed",
+                     rule_edge, rule_edge - mode_edge));
+    if (ring_rst_n !== 1'b1 && rst_n !== 1'b0)
+      fail($sformatf("bench: ring_rst_n low at edge %0d with rst_n high", rule_edge));
+    mode_prev = mbist_mode;
+    rst_prev = rst_n;
   end
 
   // inputs change and outputs are sampled at the falling edge, away from the rising one
