@@ -428,6 +428,8 @@ package rdr_reference_pkg;
     int           drop_count;
     bit           lines_left_waiting;
     int           held_settled;
+    int           stray_k [LINES];
+    int           stray_code [LINES];
 
     // ingress port state
     bit           prev_valid;
@@ -480,6 +482,7 @@ package rdr_reference_pkg;
       lat_max = 0;
       ready_since = INF;
       held_settled = -INF;
+      for (int i = 0; i < LINES; i++) stray_k[i] = -INF;
     endfunction
 
     function string name();
@@ -538,6 +541,28 @@ package rdr_reference_pkg;
       reset_k0 = k0;
       reset_k = INF;
       drain_end = INF;
+
+      // responses that reach the tracker in reset
+      // A response sampled at edge k0-1 or k0 is at the tracker at k0+1 or
+      // k0+2, when its entry is already held. The held entry takes it
+      // whatever its generation, and nothing is delivered or counted.
+      foreach (lines[i]) begin
+        if (lines[i].alloc_e < 0 || lines[i].state == L_HELD) continue;
+        if (lines[i].state == L_WAIT && lines[i].code < 0 && stray_k[i] >= k0 - 1 && stray_k[i] > lines[i].alloc_e) begin
+          lines[i].code = stray_code[i];
+          lines[i].resp_k = stray_k[i];
+          drop_count--;
+        end else if (!(lines[i].code >= 0 && lines[i].resp_k >= k0 - 1 && !lines[i].started
+                       && (lines[i].state == L_WAIT || lines[i].state == L_DLV || lines[i].state == L_FREE))) begin
+          continue;
+        end
+        if (trace) $display("TRACE %0d: %s held line %0d takes the response of edge %0d in reset", k0, name(), i, lines[i].resp_k);
+        lines[i].state = L_HELD;
+        lines[i].ent_rel_lo = k0;
+        lines[i].ent_rel_hi = k0;
+        held_settled = imax(held_settled, lines[i].resp_k);
+      end
+
       foreach (lines[i]) begin
         // an entry that waits for its response or a beat is held through
         // the reset with its line, and left out of OCCUPANCY
@@ -833,6 +858,8 @@ package rdr_reference_pkg;
       ok = k >= drain_end && entry_waiting(ln) && lines[ln].code < 0 && int'(tag[15:12]) == gen;
       if (trace) $display("TRACE %0d: %s response %04h code %0d: %s", k, name(), tag, code, ok ? "accepted" : "dropped");
       if (!ok) begin
+        stray_k[ln] = k;
+        stray_code[ln] = code;
         // the edge register may or may not have been reset at edge k
         drops.add(t - 1, t + 1, k == reset_k);
         drop_count++;

@@ -2223,6 +2223,77 @@ package ring_stop_tb_pkg;
       end
     endtask
 
+    // Responses for entries held through rst_n, sampled at the edges around
+    // both ends of the reset. Every tag has both beats before the reset, so
+    // its response is the last message it waits for, and the last response
+    // comes 300 cycles after the reset ends. A response sampled at edge k0-1
+    // reaches the tracker in reset, so the one with the previous generation
+    // is taken too.
+    task held_responses_at_edges();
+      logic [15:0] tags [8];
+      logic [15:0] sent;
+      int          codes [8];
+      int          when [8];
+      int          k0;
+      int          k;
+      int          g0;
+      int          first_ready;
+      logic [15:0] next;
+      logic [31:0] v;
+      phase("combined responses for held entries at the reset edges");
+      codes = '{2, 3, 2, 1, 0, 2, 3, 2};
+      for (int i = 0; i < 8; i++) begin
+        get_tag(0, tags[i]);
+        void'(inject_beat(CW, data_beat(tags[i], 0, other_stop(), 0), E));
+        void'(inject_beat(CCW, data_beat(tags[i], 1, other_stop(), 0), E));
+      end
+      for (int i = 0; i < 8; i++) wait_got(0, tags[i], 400);
+      wait_cycles(W_BEAT + 4);
+
+      // responses at k0-2 to k0 and k-2 to k, and the last one at k+300,
+      // in edge order on each side
+      k0 = E + 20;
+      k = k0 + 20;
+      when = '{k0 - 2, k0 - 1, k0 - 1, k0, k - 2, k - 1, k, k + 300};
+      for (int i = 0; i < 8; i++) begin
+        sent = tags[i];
+        if (i == 2) sent[15:12] = sent[15:12] - 4'd1;
+        queue_resp(sent, codes[i], i % 2, when[i]);
+      end
+      while (E < k0 - 1) @(tick);
+      rst_n_req = 0;
+      while (E < k - 1) @(tick);
+      rst_n_req = 1;
+      g0 = grants[0];
+      tag_mode[0] = 3;
+      tag_left[0] = 1;
+      first_ready = -1;
+      while (grants[0] == g0) begin
+        @(tick);
+        if (first_ready < 0 && o_tag_ready[0]) first_ready = E - 1;
+        if (E > k + 1000) begin
+          fail("core 0: no tag granted 1,000 cycles after the reset");
+          return;
+        end
+      end
+      tag_mode[0] = 0;
+      next = last_tag[0];
+      $display("resets: responses for 8 held entries at edges %0d to %0d, rst_n low from %0d to %0d, tag_ready first high in cycle %0d",
+               when[0], when[7], k0, k, first_ready);
+      if (first_ready != when[7] + 4)
+        fail($sformatf("core 0: tag_ready first high in cycle %0d, expected %0d, 4 cycles after the last held response",
+                       first_ready, when[7] + 4));
+
+      // nothing delivered or counted, and the next tag completes
+      cfg_read(0, 8'h43, v);
+      if (v !== 32'd0) fail($sformatf("port 0: DROPS %08h after responses taken by held entries", v));
+      queue_resp(next, 0, 0, E + 5);
+      wait_free(0, next[5:0], 200);
+      cfg_read(0, 8'h42, v);
+      if (v !== 32'd0) fail($sformatf("port 0: OCCUPANCY %08h after the held entries were released", v));
+      auto_resp = 1;
+    endtask
+
     task run_resets();
       int first_ids [3];
       logic [15:0] old_tags [$];
@@ -2329,6 +2400,7 @@ package ring_stop_tb_pkg;
 
       drain(2000);
       complete_waiting();
+      held_responses_at_edges();
 
       // the next rst_n clears the registers of idle slices
       phase("the next rst_n clears the registers of idle slices");
