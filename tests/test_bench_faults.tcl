@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Each case runs one bench run on the ring stop wrapped in
-# tests/cases/bench_fault_top.sv with one fault switched on; the run must end
-# in BENCH FAIL. The same build without a fault must pass.
+# tests/cases/bench_fault_top.sv with one fault switched on, or with stimulus
+# that breaks the interface's reset rules, and the run must end in BENCH FAIL
+# with the error named. The same build without a fault must pass. The build
+# has the clock gate monitor, so the idle run checks every gate.
 package require json
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -20,6 +22,8 @@ set cases {
   {+fault_tag_line     responses BENCH\ FAIL}
   {+fault_egress_stuck one_port  BENCH\ FAIL}
   {+fault_cresp_late   idle      BENCH\ FAIL}
+  {+fault_gate_open    idle      {BENCH FAIL*clock gates passed edges while the stop was idle}}
+  {+mbist_mode_hold=6  mbist     {BENCH FAIL*cycles after mbist_mode changed}}
 }
 
 # ----------------------------------------------------------------------------
@@ -40,7 +44,7 @@ foreach path [dict get $design files] {
 }
 set bench_files [dict get $design bench files]
 set sources [list models/fakeram7_64x256.v models/fakeram7_64x21.v {*}[lrange $bench_files 0 end-1] \
-  {*}$rtl_files tests/cases/bench_fault_top.sv [lindex $bench_files end]]
+  {*}$rtl_files tests/cases/bench_fault_top.sv [lindex $bench_files end] tb/clock_gate_monitor.sv]
 
 if {[catch {exec verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     -Irtl --top-module ring_stop_tb -Mdir $work/obj -v $kit_cells {*}$sources > $work/build.log 2>@1} message]} {

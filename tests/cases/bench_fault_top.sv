@@ -183,6 +183,7 @@ module ring_stop (
   reg fault_tag_line;
   reg fault_egress_stuck;
   reg fault_cresp_late;
+  reg fault_gate_open;
 
   initial begin
     fault_ring_bit = $test$plusargs("fault_ring_bit");
@@ -190,6 +191,12 @@ module ring_stop (
     fault_tag_line = $test$plusargs("fault_tag_line");
     fault_egress_stuck = $test$plusargs("fault_egress_stuck");
     fault_cresp_late = $test$plusargs("fault_cresp_late");
+    fault_gate_open = $test$plusargs("fault_gate_open");
+  end
+
+  // slice 2's root clock gate is held open
+  initial begin
+    if (fault_gate_open) force u_stop.g_slice[2].u_slice.u_root_gate.enable = 1'b1;
   end
 
   // passing beats lose two data bits
