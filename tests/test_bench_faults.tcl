@@ -23,6 +23,7 @@ set cases {
   {+fault_egress_stuck one_port  BENCH\ FAIL}
   {+fault_cresp_late   idle      BENCH\ FAIL}
   {+fault_gate_open    idle      {BENCH FAIL*clock gates passed edges while the stop was idle}}
+  {+fault_row_gate_open workload {BENCH FAIL*g_row?6?.u_row_gate*opened*lines queued*}}
   {+mbist_mode_hold=6  mbist     {BENCH FAIL*cycles after mbist_mode changed}}
 }
 

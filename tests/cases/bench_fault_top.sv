@@ -184,6 +184,7 @@ module ring_stop (
   reg fault_egress_stuck;
   reg fault_cresp_late;
   reg fault_gate_open;
+  reg fault_row_gate_open;
 
   initial begin
     fault_ring_bit = $test$plusargs("fault_ring_bit");
@@ -192,11 +193,20 @@ module ring_stop (
     fault_egress_stuck = $test$plusargs("fault_egress_stuck");
     fault_cresp_late = $test$plusargs("fault_cresp_late");
     fault_gate_open = $test$plusargs("fault_gate_open");
+    fault_row_gate_open = $test$plusargs("fault_row_gate_open");
   end
 
   // slice 2's root clock gate is held open
   initial begin
     if (fault_gate_open) force u_stop.g_slice[2].u_slice.u_root_gate.enable = 1'b1;
+  end
+
+  // Header row 6 of the clockwise injection queue loads whenever the slot
+  // pointer names it, written or not, which only adds clock edges. Verilator
+  // evaluates a forced expression once, so the force is made again at every
+  // change of the pointer.
+  always @(u_stop.u_cw_queue.header_slot) begin
+    if (fault_row_gate_open) force u_stop.u_cw_queue.g_row[6].u_row_gate.enable = (u_stop.u_cw_queue.header_slot == 6'd6);
   end
 
   // passing beats lose two data bits
