@@ -201,6 +201,25 @@ if {[catch { read_sdc $sdc } message]} {
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# Ports freed of the mode's case analysis. A clock gate whose test enable
+# is held at 1 passes no edge in this timer, so shift is timed with scan_en
+# free at the shift period, which times the capture paths along with it.
+set free {}
+if {[info exists ::env(FLAT_FREE_PORTS)]} {
+  set free $::env(FLAT_FREE_PORTS)
+}
+foreach name $free {
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    stop "port $name to free is not in $top"
+  }
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+    stop "port $name to free is held by no case analysis in $sdc"
+  }
+  unset_case_analysis $port
+  puts "flat: $name left free of case analysis"
+}
 elapsed constraints
 set clock [lindex [all_clocks] 0]
 set clock_name [get_name $clock]

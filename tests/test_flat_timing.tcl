@@ -3,9 +3,9 @@
 # ============================================================================
 
 # tclsh tests/test_flat_timing.tcl SLICE_NETLIST SLICE_SPEF WORK_DIR, from the
-# project's root (make test-flat-timing). Each case runs make flat-timing in
-# functional mode at the slow corner with one input damaged, and must fail
-# with the fault that it names.
+# project's root (make test-flat-timing). Each case runs make flat-timing at
+# the slow corner, in functional mode unless it says otherwise, with one
+# input damaged, and must fail with the fault that it names.
 
 if {[llength $argv] != 3} {
   puts stderr "usage: tclsh test_flat_timing.tcl SLICE_NETLIST SLICE_SPEF WORK_DIR"
@@ -63,6 +63,13 @@ check spef_net_removed "loaded drivers without full parasitics" FLAT_SLICE_SPEF=
 # every buffer and inverter of the slice at its weakest size
 damaged $slice_netlist $cases/flat_weak_buffers.sed $work/port_slice.v
 check weak_buffers "setup slack -" FLAT_SLICE_NETLIST=$work/port_slice.v
+
+# shift with scan_en held at 1, where the clock gates pass no edge
+check shift_held "registers get no edge of fab_clk" FLAT_MODES=shift FLAT_FREE_shift=
+
+# a port to free that the design lacks, or that no case analysis holds
+check free_unknown "port scan_enable to free is not in ring_stop" FLAT_MODES=shift FLAT_FREE_shift=scan_enable
+check free_unheld "port mbist_start to free is held by no case analysis" FLAT_FREE_func=mbist_start
 
 puts [expr {$failed ? "TEST FAIL" : "TEST PASS"}]
 exit [expr {$failed ? 1 : 0}]
