@@ -6,11 +6,15 @@ set idle_limit     0.15
 set one_port_limit 0.40
 set annotated_min  0.95
 
-if {[llength $argv] != 1} {
-  puts stderr "usage: tclsh power_ratio.tcl RUN_DIR"
+# With "shown" after the folder, the ratios are printed and not judged, as
+# at a corner other than the typical one.
+if {[llength $argv] ni {1 2} || ([llength $argv] == 2 && [lindex $argv 1] ne "shown")} {
+  puts stderr "usage: tclsh power_ratio.tcl RUN_DIR ?shown?"
   exit 2
 }
 set run_dir [lindex $argv 0]
+set judged [expr {[llength $argv] == 1}]
+set level_tolerance 0.005
 
 # ----------------------------------------------------------------------------
 # Figures of each run
@@ -36,13 +40,15 @@ foreach run {workload idle one_port} {
   close $handle
 
   set complete 1
-  foreach key {stdcell_mw macro_mw total_mw annotated_pins unannotated_pins design parasitics} {
+  foreach key {corner stdcell_mw macro_mw total_mw top_stdcell_mw top_macro_mw block_stdcell_mw block_macro_mw
+               annotated_pins unannotated_pins design parasitics} {
     if {![dict exists $values $key]} {
       lappend failures "$run: no $key in $path"
       set complete 0
     }
   }
-  foreach key {stdcell_mw macro_mw total_mw annotated_pins unannotated_pins} {
+  foreach key {stdcell_mw macro_mw total_mw top_stdcell_mw top_macro_mw block_stdcell_mw block_macro_mw
+               annotated_pins unannotated_pins} {
     if {[dict exists $values $key] && ![string is double -strict [dict get $values $key]]} {
       lappend failures "$run: $key is not a number in $path"
       set complete 0
@@ -59,6 +65,15 @@ foreach run {workload idle one_port} {
   if {[dict get $values stdcell_mw] <= 0 || [dict get $values total_mw] <= 0} {
     lappend failures "$run: no power"
     continue
+  }
+
+  # the levels must add up to the whole, or a leaf was lost or counted twice
+  foreach kind {stdcell macro} {
+    set whole [dict get $values ${kind}_mw]
+    set parts [expr {[dict get $values top_${kind}_mw] + [dict get $values block_${kind}_mw]}]
+    if {abs($parts - $whole) > $level_tolerance * max($whole, 1e-3)} {
+      lappend failures [format "%s: %s power of the levels adds up to %.3f mW, not %.3f mW" $run $kind $parts $whole]
+    }
   }
   dict set figures $run $values
 }
@@ -90,23 +105,24 @@ proc show {value} {
   return [format "%.1f%%" [expr {100.0 * $value}]]
 }
 
-# Every run must come from the same design and parasitics
+# Every run must come from the same design, parasitics and corner
 set designs {}
 dict for {run values} $figures {
-  lappend designs "[dict get $values design], [dict get $values parasitics]"
+  lappend designs "[dict get $values design], [dict get $values parasitics], [dict get $values corner]"
 }
 set designs [lsort -unique $designs]
 if {[llength $designs] > 1} {
-  lappend failures "the runs come from different designs or parasitics: [join $designs {; }]"
+  lappend failures "the runs come from different designs, parasitics or corners: [join $designs {; }]"
 }
+set corner [expr {[dict size $figures] ? [dict get [lindex [dict values $figures] 0] corner] : "unknown"}]
 
-puts "Power at the typical corner from simulated activity, design [join $designs {; }]"
-puts [format "%-10s %14s %11s %11s %16s %13s" \
-  Workload "Std cells mW" "Macros mW" "Total mW" "Std / full load" "Total / full"]
+puts "Power in mW at $corner from simulated activity, [join $designs {; }]"
+puts [format "%-10s %11s %11s %11s %11s %11s %11s %11s %11s %11s" Workload "Top cells" "Top SRAMs" \
+  "Slice cells" "Slice SRAMs" "Cells" "SRAMs" "Total" "Cells/full" "Total/full"]
 foreach run {workload idle one_port} {
-  puts [format "%-10s %14s %11s %11s %16s %13s" $run \
-    [cell $run stdcell_mw] [cell $run macro_mw] [cell $run total_mw] \
-    [show [ratio $run stdcell_mw]] [show [ratio $run total_mw]]]
+  puts [format "%-10s %11s %11s %11s %11s %11s %11s %11s %11s %11s" $run \
+    [cell $run top_stdcell_mw] [cell $run top_macro_mw] [cell $run block_stdcell_mw] [cell $run block_macro_mw] \
+    [cell $run stdcell_mw] [cell $run macro_mw] [cell $run total_mw] [show [ratio $run stdcell_mw]] [show [ratio $run total_mw]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -118,14 +134,18 @@ set checks [list \
   one_port stdcell_mw $one_port_limit "one-port standard-cell power" \
   one_port total_mw   $one_port_limit "one-port total power" \
 ]
+set prefix [expr {$judged ? "power_ratio" : "power_ratio: $corner, not judged"}]
 foreach {run key limit what} $checks {
   set value [ratio $run $key]
   if {$value eq ""} {
     lappend failures "$what: no ratio"
-  } elseif {$value > $limit} {
-    lappend failures [format "%s is %.1f%% of full load, limit %.0f%%" $what [expr {100.0 * $value}] [expr {100.0 * $limit}]]
+    continue
+  }
+  set text [format "%s is %.1f%% of full load, limit %.0f%%" $what [expr {100.0 * $value}] [expr {100.0 * $limit}]]
+  if {$value > $limit && $judged} {
+    lappend failures $text
   } else {
-    puts [format "power_ratio: %s is %.1f%% of full load, limit %.0f%%" $what [expr {100.0 * $value}] [expr {100.0 * $limit}]]
+    puts "$prefix: $text"
   }
 }
 
@@ -135,4 +155,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "power_ratio: PASS"
+puts "power_ratio: [expr {$judged ? "PASS" : "$corner figures complete"}]"

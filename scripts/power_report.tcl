@@ -67,72 +67,144 @@ puts "power_report: parasitics $parasitics"
 report_parasitic_annotation
 
 # ----------------------------------------------------------------------------
+# Leaf instances by level
+# ----------------------------------------------------------------------------
+
+# Each leaf is counted in the top or in one of the block's instances, as a
+# standard cell or a macro (the SRAMs), so that every run can be split by
+# level. A block's instances are found by their module.
+set block ""
+if {[info exists env(POWER_BLOCK)]} {
+  set block $env(POWER_BLOCK)
+}
+set block_instances {}
+foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
+  set module [get_property $cell ref_name]
+  if {$block ne "" && ($module eq $block || [string match ${block}_* $module])} {
+    lappend block_instances [get_full_name $cell]
+  }
+}
+if {$block ne "" && ![llength $block_instances]} {
+  fail "no instance of $block in $env(POWER_TOP)"
+}
+set parts [concat top $block_instances]
+
+# Macros by master, since a cell linked from Liberty alone is no macro to
+# the timer's instance properties
+set macro_cells {fakeram*}
+if {[info exists env(POWER_MACRO_CELLS)] && $env(POWER_MACRO_CELLS) ne ""} {
+  set macro_cells $env(POWER_MACRO_CELLS)
+}
+set leaves [dict create]
+foreach part $parts {
+  dict set leaves "$part stdcell" {}
+  dict set leaves "$part macro" {}
+}
+foreach cell [get_cells -hierarchical -quiet -filter "is_hierarchical == 0" *] {
+  set name [get_full_name $cell]
+  set part top
+  foreach inst $block_instances {
+    if {[string first "$inst/" $name] == 0} {
+      set part $inst
+      break
+    }
+  }
+  set kind stdcell
+  foreach pattern $macro_cells {
+    if {[string match $pattern [get_property $cell ref_name]]} {
+      set kind macro
+    }
+  }
+  dict lappend leaves "$part $kind" $cell
+}
+set counts {}
+foreach part $parts {
+  lappend counts "$part [llength [dict get $leaves "$part stdcell"]] cells, [llength [dict get $leaves "$part macro"]] macros"
+}
+puts "power_report: [join $counts {; }]"
+set scene [lindex [sta::scenes] 0]
+
+# ----------------------------------------------------------------------------
 # Power of each run
 # ----------------------------------------------------------------------------
 
 # Standard-cell power is every group but the macros and pads, so the clock
-# tree and its gates count as standard cells. With several scopes (the
-# slices of a top simulated from its RTL) the linked level is annotated from
-# each in turn, and their powers are added.
+# tree and its gates count as standard cells.
 set group_names {Sequential Combinational Clock Macro Pad Total}
+set corner [expr {[info exists env(POWER_CORNER)] ? $env(POWER_CORNER) : "TT"}]
 foreach {run saif} $env(POWER_RUNS) {
   need_file $saif
   set groups [dict create]
-  foreach group $group_names {
-    dict set groups $group 0.0
+  read_saif -scope $env(POWER_SCOPE) $saif
+
+  set activity_file [file join $env(POWER_OUT) $run.activity.rpt]
+  set power_file    [file join $env(POWER_OUT) $run.power.rpt]
+  report_activity_annotation > $activity_file
+  report_power -digits 6 > $power_file
+
+  set handle [open $activity_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^saif\s+(\d+)} $text -> annotated]} {
+    fail "$run: no SAIF annotation count in $activity_file"
   }
-  set annotated 0
   set unannotated 0
-  set index 0
-  foreach scope $env(POWER_SCOPE) {
-    read_saif -scope $scope $saif
+  regexp -line {^unannotated\s+(\d+)} $text -> unannotated
 
-    set suffix ""
-    if {[llength $env(POWER_SCOPE)] > 1} {
-      set suffix ".scope$index"
+  set handle [open $power_file]
+  set text [read $handle]
+  close $handle
+  foreach group $group_names {
+    if {![regexp -line "^${group}\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> internal switching leakage total]} {
+      fail "$run: no $group row in $power_file"
     }
-    set activity_file [file join $env(POWER_OUT) $run$suffix.activity.rpt]
-    set power_file    [file join $env(POWER_OUT) $run$suffix.power.rpt]
-    report_activity_annotation > $activity_file
-    report_power -digits 6 > $power_file
-    incr index
-
-    set handle [open $activity_file]
-    set text [read $handle]
-    close $handle
-    if {![regexp -line {^saif\s+(\d+)} $text -> count]} {
-      fail "$run: no SAIF annotation count in $activity_file"
-    }
-    incr annotated $count
-    if {[regexp -line {^unannotated\s+(\d+)} $text -> count]} {
-      incr unannotated $count
-    }
-
-    set handle [open $power_file]
-    set text [read $handle]
-    close $handle
-    foreach group $group_names {
-      if {![regexp -line "^${group}\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> internal switching leakage total]} {
-        fail "$run: no $group row in $power_file"
-      }
-      dict set groups $group [expr {[dict get $groups $group] + $total * 1e3}]
-    }
+    dict set groups $group [expr {$total * 1e3}]
   }
   set macro_mw   [dict get $groups Macro]
   set total_mw   [dict get $groups Total]
   set stdcell_mw [expr {[dict get $groups Sequential] + [dict get $groups Combinational] + [dict get $groups Clock]}]
 
+  # by level
+  set level [dict create]
+  foreach part $parts {
+    foreach kind {stdcell macro} {
+      set sum 0.0
+      foreach cell [dict get $leaves "$part $kind"] {
+        set sum [expr {$sum + [lindex [sta::instance_power $cell $scene] 3]}]
+      }
+      dict set level $part $kind [expr {$sum * 1e3}]
+    }
+  }
+
   set figures [open [file join $env(POWER_OUT) $run.figures] w]
+  puts $figures [format "%-18s %s" corner $corner]
   puts $figures [format "%-18s %.6f" stdcell_mw $stdcell_mw]
   puts $figures [format "%-18s %.6f" macro_mw $macro_mw]
   puts $figures [format "%-18s %.6f" pad_mw [dict get $groups Pad]]
   puts $figures [format "%-18s %.6f" total_mw $total_mw]
+  puts $figures [format "%-18s %.6f" top_stdcell_mw [dict get $level top stdcell]]
+  puts $figures [format "%-18s %.6f" top_macro_mw [dict get $level top macro]]
+  set block_std 0.0
+  set block_macro 0.0
+  set index 0
+  foreach inst $block_instances {
+    set std [dict get $level $inst stdcell]
+    set macro [dict get $level $inst macro]
+    puts $figures [format "%-18s %.6f" block${index}_stdcell_mw $std]
+    puts $figures [format "%-18s %.6f" block${index}_macro_mw $macro]
+    set block_std [expr {$block_std + $std}]
+    set block_macro [expr {$block_macro + $macro}]
+    incr index
+  }
+  puts $figures [format "%-18s %.6f" block_stdcell_mw $block_std]
+  puts $figures [format "%-18s %.6f" block_macro_mw $block_macro]
   puts $figures [format "%-18s %d" annotated_pins $annotated]
   puts $figures [format "%-18s %d" unannotated_pins $unannotated]
-  puts $figures [format "%-18s %s" design "$env(POWER_TOP)x[llength $env(POWER_SCOPE)]"]
+  puts $figures [format "%-18s %s" design "$env(POWER_TOP)+${block}x[llength $block_instances]"]
   puts $figures [format "%-18s %s" saif $saif]
   puts $figures [format "%-18s %s" parasitics [string map {" " ""} $parasitics]]
   close $figures
-  puts [format "power_report: %-10s standard cells %.3f mW, macros %.3f mW, total %.3f mW, %d pins annotated, %d not" \
-    $run $stdcell_mw $macro_mw $total_mw $annotated $unannotated]
+  puts [format "power_report: %-10s %s standard cells %.3f mW (top %.3f, %s %.3f), macros %.3f mW (top %.3f, %s %.3f), total %.3f mW, %d pins annotated, %d not" \
+    $run $corner $stdcell_mw [dict get $level top stdcell] $block $block_std \
+    $macro_mw [dict get $level top macro] $block $block_macro $total_mw $annotated $unannotated]
 }

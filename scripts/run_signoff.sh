@@ -42,6 +42,7 @@ step scan_shift_top     make scan-shift-ring_stop
 step four_state         make four-state
 step bist_netlist       make bist-netlist
 step flat_timing        make flat-timing
+step workloads          make workloads
 step power_ratio        make power-ratio
 step vt_gating          make vt-gating
 step ir_maps            make ir-maps

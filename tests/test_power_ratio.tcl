@@ -68,8 +68,16 @@ check workload_unannotated fail "less than 95%" \
   [list tclsh scripts/power_ratio.tcl [run_folder workload_unannotated workload workload_unannotated]]
 check idle_unparsed fail "stdcell_mw is not a number" \
   [list tclsh scripts/power_ratio.tcl [run_folder idle_unparsed idle idle_unparsed]]
-check mixed_parasitics fail "different designs or parasitics" \
+check mixed_parasitics fail "different designs, parasitics or corners" \
   [list tclsh scripts/power_ratio.tcl [run_folder mixed_parasitics one_port one_port_no_parasitics]]
+check mixed_corners fail "different designs, parasitics or corners" \
+  [list tclsh scripts/power_ratio.tcl [run_folder mixed_corners idle idle_other_corner]]
+check levels_apart fail "stdcell power of the levels adds up to 32.500 mW, not 40.000 mW" \
+  [list tclsh scripts/power_ratio.tcl [run_folder levels_apart workload workload_levels_apart]]
+check shown_over pass "not judged: idle standard-cell power is 16.0% of full load" \
+  [list tclsh scripts/power_ratio.tcl [run_folder shown_over idle idle_over] shown]
+check shown_missing fail "idle: no figures" \
+  [list tclsh scripts/power_ratio.tcl [run_folder shown_missing idle] shown]
 
 # ----------------------------------------------------------------------------
 # Activity file
