@@ -6,7 +6,7 @@
 # inputs in IR_* environment variables. IR_POWER is the table of
 # instance_power.tcl, and IR_MACRO_MW gives MASTER=mW pairs that replace it
 # for each instance of a macro or block. IR_SOURCES is "pins", which holds
-# the top layer of the grid at the supply, or a sign-off configuration whose
+# the level's supply pins at the supply, or a sign-off configuration whose
 # [power] table lists the feed points.
 
 proc stop {message} {
@@ -29,7 +29,7 @@ set out     [input IR_OUT]
 set images  [input IR_IMAGES]
 set macros  [expr {[info exists ::env(IR_MACRO_MW)] ? $::env(IR_MACRO_MW) : ""}]
 file mkdir $out $images
-foreach path [concat [input IR_LEFS] [input IR_LIB] [input IR_DEF] [input IR_RC] [input IR_POWER]] {
+foreach path [concat [input IR_LEFS] [input IR_DEF] [input IR_RC] [input IR_POWER]] {
   if {![file readable $path]} {
     stop "$path can't be read"
   }
@@ -45,10 +45,39 @@ if {$sources ne "pins" && ![file readable $sources]} {
 foreach lef $::env(IR_LEFS) {
   read_lef $lef
 }
-read_liberty $::env(IR_LIB)
 read_def $::env(IR_DEF)
-source $::env(IR_RC)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Sheet and via resistance from the wire values of IR_RC (kOhm per um of
+# minimum width, kOhm per cut), set on the layers themselves. No Liberty is
+# read and IR_RC is not sourced: with cells linked to a timing view, the
+# solver gave drops of 30% on this grid that did not scale with the load.
+proc rc_values {path} {
+  set values [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> included]} {
+      set values [dict merge $values [rc_values [subst $included]]]
+    } elseif {[regexp {^\s*set_layer_rc\s+-(?:layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
+      dict set values $layer $kohms
+    }
+  }
+  close $handle
+  return $values
+}
+set microns [$tech getDbUnitsPerMicron]
+dict for {name kohms} [rc_values $::env(IR_RC)] {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    stop "IR_RC names layer $name, which the technology lacks"
+  }
+  if {[$layer getType] eq "CUT"} {
+    $layer setResistance [expr {$kohms * 1e3}]
+  } else {
+    $layer setResistance [expr {$kohms * 1e3 * [$layer getWidth] / double($microns)}]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Power of each instance
@@ -101,9 +130,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set total [expr {$total + $watts}]
-  if {$watts > 0} {
-    set_pdnsim_inst_power -inst $name -power [expr {$watts * $scale}]
-  }
+  psm::set_inst_power $inst [sta::cmd_scene] [expr {$watts * $scale}]
 }
 if {$unknown} {
   stop "$unknown instances of the layout are not in $::env(IR_POWER)"
@@ -136,15 +163,29 @@ proc heat_map {net path} {
   }
 }
 
+# Instances of a hardened block, whose pins are loads of this level
+set block_names {}
+if {[info exists ::env(IR_BLOCK)] && $::env(IR_BLOCK) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(IR_BLOCK)} {
+      lappend block_names [$inst getName]
+    }
+  }
+  if {![llength $block_names]} {
+    stop "no instance of $::env(IR_BLOCK) in $::env(IR_DEF)"
+  }
+}
+
 set results {}
+set block_results {}
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $volts : 0.0}]
   set voltages $out/$net.voltage.csv
   file delete $voltages
 
   if {$sources eq "pins"} {
-    set feed "the top layer of the grid at the supply"
-    set status [catch { analyze_power_grid -net $net -source_type FULL -voltage_file $voltages } message]
+    set feed "its pins at the supply"
+    set status [catch { analyze_power_grid -net $net -voltage_file $voltages } message]
   } else {
     set vsrc $out/$net.vsrc
     set handle [open $sources]
@@ -181,6 +222,10 @@ foreach net {VDD VSS} {
   gets $handle header
   set worst -1.0
   set count 0
+  set block_worst [dict create]
+  foreach name $block_names {
+    dict set block_worst $name -1.0
+  }
   while {[gets $handle line] >= 0} {
     set fields [split $line ,]
     set voltage [lindex $fields end]
@@ -191,6 +236,10 @@ foreach net {VDD VSS} {
     if {$drop > $worst} {
       set worst $drop
       set where "[lindex $fields 0] at [lindex $fields 3], [lindex $fields 4] um"
+    }
+    set name [string trim [lindex $fields 0]]
+    if {[dict exists $block_worst $name] && $drop > [dict get $block_worst $name]} {
+      dict set block_worst $name $drop
     }
     incr count
   }
@@ -203,6 +252,15 @@ foreach net {VDD VSS} {
     $level $net [expr {$worst * 1e3}] $percent $volts $where $count $feed]
   lappend results [format "%s %s %.3f %.2f" $level $net $percent [expr {$worst * 1e3}]]
 
+  # worst drop at the pins of each block instance, where its own drop adds
+  dict for {name drop} $block_worst {
+    if {$drop < 0} {
+      stop "$net: no voltage at the pins of $name"
+    }
+    puts [format "ir: %s %s at %s %.2f mV, %.3f%%" $level $net $name [expr {$drop * 1e3}] [expr {100.0 * $drop / $volts}]]
+    lappend block_results [format "%s %s %.3f %.2f" $name $net [expr {100.0 * $drop / $volts}] [expr {$drop * 1e3}]]
+  }
+
   heat_map $net $images/${level}_$net.png
 }
 
@@ -210,6 +268,12 @@ set handle [open $out/drop.txt w]
 puts $handle [format "# %s at %.2f times %.3f mW" $level $scale [expr {$total * 1e3}]]
 puts $handle [join $results \n]
 close $handle
+if {[llength $block_names]} {
+  set handle [open $out/blocks.txt w]
+  puts $handle "# drop at the pins of each $::env(IR_BLOCK) instance, % of the supply and mV"
+  puts $handle [join $block_results \n]
+  close $handle
+}
 set handle [open $out/power_mw.txt w]
 puts $handle [format %.6f [expr {$total * 1e3}]]
 close $handle
