@@ -47,6 +47,10 @@ FLAT_PARASITICS    ?= extracted
 FLAT_KIT_slow       = SS
 FLAT_KIT_fast       = FF
 
+# Ports freed of a mode's case analysis: in shift, the clock gates' test
+# enable, which held at 1 passes no clock edge in the timer
+FLAT_FREE_shift    ?= scan_en
+
 ifeq ($(FLAT_PARASITICS),estimated)
 FLAT_TOP_NETLIST   ?= $(call flow_results,ring_stop)/3_3_place_gp.v
 FLAT_SLICE_NETLIST ?= $(call flow_results,port_slice)/3_3_place_gp.v
@@ -122,7 +126,7 @@ $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
 	FLAT_LIBS="$(call kit_libs,$(FLAT_KIT_$(lastword $(subst _, ,$*))),$(FLAT_VTS)) $(SRAM_VIEWS)" \
 	FLAT_PHYSICAL_CELLS="TAPCELL_* FILLER* DECAP*" FLAT_CONSTANT_CELLS="TIEHI* TIELO*" \
 	FLAT_PORT_FANOUT=$(FLAT_PORT_FANOUT) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) \
-	FLAT_SDC=constraints/ring_stop.$(firstword $(subst _, ,$*)).sdc \
+	FLAT_SDC=constraints/ring_stop.$(firstword $(subst _, ,$*)).sdc FLAT_FREE_PORTS="$(FLAT_FREE_$(firstword $(subst _, ,$*)))" \
 	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(FLAT_DIR)/$* \
 	  timeout $(FLAT_TIMEOUT) $(FLAT_TIMER) -threads 1 -exit $(FLAT_DIR)/inputs/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || { grep -h 'FLAT FAIL' $(FLAT_DIR)/$*.log || tail -3 $(FLAT_DIR)/$*.log; exit 1; }
@@ -136,17 +140,20 @@ test-flat-timing:
 # Static drop maps of both levels at 1.25 times full load
 # ----------------------------------------------------------------------------
 
-# The router's timer gives each instance its power, with the bench's
-# workload activity once make power-ratio has written it, else a toggle
-# rate on every input. The SRAMs draw the plan's full-load figures instead:
-# 3.0 and 0.4 mW per access a cycle, half an access a cycle in a slice and
-# one in the queues. OpenROAD then solves each rail from the DEF, the slice
-# held at its M6 pins and the top fed at the bumps of its sign-off
-# configuration, with each slice a load of its own measured power.
+# The router's timer gives each instance its power, from the bench's
+# workload activity (make workloads), or with IR_ACTIVITY=RATE from a toggle
+# rate on every input, as a trial. The SRAMs draw the plan's full-load
+# figures instead: 3.0 and 0.4 mW per access a cycle, half an access a cycle
+# in a slice and one in the queues. OpenROAD then solves each rail from the
+# DEF: each slice with its own activity, held at its M6 pins, and the top
+# fed at the bumps of its sign-off configuration, with every slice a load of
+# the highest slice power.
 IR_DIR          ?= $(ANALYSIS_DIR)/ir
 IR_IMAGES       ?= build/ir
 IR_SCALE        ?= 1.25
 IR_LIMIT_PCT    ?= 3.0
+IR_TOP_SHARE    ?= 2.25
+IR_SLICE_SHARE  ?= 0.75
 IR_VOLTS        ?= 0.7
 IR_SOURCE_SIZE  ?= 1.6
 IR_TIMEOUT      ?= 1800
@@ -157,41 +164,52 @@ IR_TOP_DEF      ?= $(call signoff_def,ring_stop)
 IR_SLICE_SPEF   ?= $(subst %,TT,$(call signoff_spef,port_slice))
 IR_TOP_SPEF     ?= $(subst %,TT,$(call signoff_spef,ring_stop))
 IR_SLICE_LEF    ?= $(call flow_results,port_slice)/port_slice.lef
-IR_ACTIVITY     ?= $(if $(wildcard $(POWER_DIR)/runs/workload.saif),$(POWER_DIR)/runs/workload.saif,0.5)
+IR_ACTIVITY     ?= $(POWER_DIR)/runs/workload.saif
 IR_TOP_SCOPE    ?= $(SIM_TOP)/dut
-IR_SLICE_SCOPE  ?= $(SIM_TOP)/dut/g_slice[0]/u_slice
+IR_SLICES       ?= 0 1 2 3
 IR_SLICE_MACROS ?= fakeram7_64x256=1.5 fakeram7_64x21=0.2
 IR_TOP_MACROS   ?= fakeram7_64x256=3.0 fakeram7_64x21=0.4
 IR_SOURCES      ?= signoff/ring_stop.toml
+IR_MAP_COLOURS  ?= 32
+
+# The netlist run names each slice by its flattened instance name, an
+# escaped identifier in the activity file (g_slice\[0\]\.u_slice). The
+# reader drops the escapes, so the scope is the plain name, one level below
+# the top's and without the RTL's generate scope.
+ir_slice_scope   = $(SIM_TOP)/dut/g_slice[$(1)].u_slice
 
 IR_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
           $(KIT_LEFS)/fakeram7_64x256.lef $(KIT_LEFS)/fakeram7_64x21.lef
 
-# one level: power of each instance, then both rails
+# $(call ir_level,LEVEL,NAME,SPEF,SCOPE,MACROS,SOURCES): power of each
+# instance of LEVEL with the activity under SCOPE, then both rails, in
+# $(IR_DIR)/NAME
 define ir_level
+	mkdir -p $(IR_DIR)/$(2)
 	LOAD_LEFS="$(IR_LEFS) $(if $(filter ring_stop,$(1)),$(IR_DIR)/inputs/port_slice.lef)" \
 	LOAD_LIBS="$(call kit_libs,TT,$(IR_VTS)) $(SRAM_VIEWS)" LOAD_DEF=$(IR_DIR)/inputs/$(1).def \
-	LOAD_SDC=constraints/$(1).func.sdc LOAD_SPEF=$(if $(2),$(IR_DIR)/inputs/$(1).spef) \
+	LOAD_SDC=constraints/$(1).func.sdc LOAD_SPEF=$(if $(3),$(IR_DIR)/inputs/$(1).spef) \
 	LOAD_RC=$(if $(filter ring_stop,$(1)),flow/ring_stop/setRC.tcl,$(FLOW_HOME)/platforms/asap7/setRC.tcl) \
-	LOAD_ACTIVITY=$(if $(findstring /,$(IR_ACTIVITY)),$(IR_DIR)/inputs/activity$(suffix $(IR_ACTIVITY)),$(IR_ACTIVITY)) LOAD_SCOPE="$(3)" LOAD_OUT=$(IR_DIR)/$(1)/power.tsv \
-	  timeout $(IR_TIMEOUT) $(PNR) -exit -threads $(IR_THREADS) $(IR_DIR)/inputs/instance_power.tcl > $(IR_DIR)/$(1)/power.log 2>&1 \
-	  || { grep 'FAIL' $(IR_DIR)/$(1)/power.log || tail -5 $(IR_DIR)/$(1)/power.log; exit 1; }
-	grep '^load:' $(IR_DIR)/$(1)/power.log
-	QT_QPA_PLATFORM=offscreen IR_LEVEL=$(1) \
+	LOAD_ACTIVITY=$(if $(findstring /,$(IR_ACTIVITY)),$(IR_DIR)/inputs/activity$(suffix $(IR_ACTIVITY)),$(IR_ACTIVITY)) LOAD_SCOPE='$(4)' LOAD_OUT=$(IR_DIR)/$(2)/power.tsv \
+	  timeout $(IR_TIMEOUT) $(PNR) -exit -threads $(IR_THREADS) $(IR_DIR)/inputs/instance_power.tcl > $(IR_DIR)/$(2)/power.log 2>&1 \
+	  || { grep 'FAIL' $(IR_DIR)/$(2)/power.log || tail -5 $(IR_DIR)/$(2)/power.log; exit 1; }
+	grep '^load:' $(IR_DIR)/$(2)/power.log
+	QT_QPA_PLATFORM=offscreen IR_LEVEL=$(2) IR_BLOCK=$(if $(filter ring_stop,$(1)),port_slice) \
 	IR_LEFS="$(IR_LEFS) $(if $(filter ring_stop,$(1)),$(IR_DIR)/inputs/port_slice.lef)" \
-	IR_LIB=$(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz IR_DEF=$(IR_DIR)/inputs/$(1).def \
-	IR_RC=flow/ring_stop/setRC.tcl IR_POWER=$(IR_DIR)/$(1)/power.tsv IR_MACRO_MW="$(4)" \
-	IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) IR_SOURCES=$(5) IR_SOURCE_SIZE=$(IR_SOURCE_SIZE) \
-	IR_OUT=$(IR_DIR)/$(1) IR_IMAGES=$(IR_IMAGES) \
-	  timeout $(IR_TIMEOUT) openroad -exit -threads $(IR_THREADS) $(IR_DIR)/inputs/ir_map.tcl > $(IR_DIR)/$(1)/drop.log 2>&1 \
-	  || { grep 'FAIL' $(IR_DIR)/$(1)/drop.log || tail -5 $(IR_DIR)/$(1)/drop.log; exit 1; }
-	grep '^ir:' $(IR_DIR)/$(1)/drop.log
+	IR_DEF=$(IR_DIR)/inputs/$(1).def \
+	IR_RC=flow/ring_stop/setRC.tcl IR_POWER=$(IR_DIR)/$(2)/power.tsv IR_MACRO_MW="$(5)" \
+	IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) IR_SOURCES=$(6) IR_SOURCE_SIZE=$(IR_SOURCE_SIZE) \
+	IR_OUT=$(IR_DIR)/$(2) IR_IMAGES=$(IR_IMAGES) \
+	  timeout $(IR_TIMEOUT) openroad -exit -threads $(IR_THREADS) $(IR_DIR)/inputs/ir_map.tcl > $(IR_DIR)/$(2)/drop.log 2>&1 \
+	  || { grep 'FAIL' $(IR_DIR)/$(2)/drop.log || tail -5 $(IR_DIR)/$(2)/drop.log; exit 1; }
+	grep '^ir:' $(IR_DIR)/$(2)/drop.log
+
 endef
 
 .PHONY: ir-maps
 ir-maps:
-	rm -rf $(IR_DIR) $(addprefix $(IR_IMAGES)/,port_slice_VDD.png port_slice_VSS.png ring_stop_VDD.png ring_stop_VSS.png)
-	mkdir -p $(IR_DIR)/inputs $(IR_DIR)/port_slice $(IR_DIR)/ring_stop $(IR_IMAGES)
+	rm -rf $(IR_DIR) $(IR_IMAGES)/port_slice_*.png $(IR_IMAGES)/ring_stop_*.png
+	mkdir -p $(IR_DIR)/inputs $(IR_IMAGES)
 	@for file in $(IR_SLICE_DEF) $(IR_TOP_DEF) $(IR_SLICE_LEF) $(IR_SLICE_SPEF) $(IR_TOP_SPEF) $(IR_SOURCES) \
 	  $(if $(findstring /,$(IR_ACTIVITY)),$(IR_ACTIVITY)); do \
 	  [ -f $$file ] || { echo "ir-maps: missing input $$file"; exit 1; }; \
@@ -204,24 +222,13 @@ ir-maps:
 	$(if $(IR_TOP_SPEF),cp $(IR_TOP_SPEF) $(IR_DIR)/inputs/ring_stop.spef)
 	$(if $(findstring /,$(IR_ACTIVITY)),cp $(IR_ACTIVITY) $(IR_DIR)/inputs/activity$(suffix $(IR_ACTIVITY)))
 	cp scripts/instance_power.tcl scripts/ir_map.tcl $(IR_DIR)/inputs/
-	$(call ir_level,port_slice,$(IR_SLICE_SPEF),$(IR_SLICE_SCOPE),$(IR_SLICE_MACROS),pins)
-	$(call ir_level,ring_stop,$(IR_TOP_SPEF),$(IR_TOP_SCOPE),$(IR_TOP_MACROS) port_slice=$$(cat $(IR_DIR)/port_slice/power_mw.txt),$(IR_SOURCES))
-	@awk -v limit=$(IR_LIMIT_PCT) -v scale=$(IR_SCALE) ' \
-	  /^#/ { next } { drop[$$1, $$2] = $$3; mv[$$1, $$2] = $$4 } \
-	  END { \
-	    printf "Worst static drop at %.2f times full load, %% of the supply (mV)\n", scale; \
-	    printf "%-5s %16s %16s %16s  %s\n", "rail", "ring_stop", "port_slice", "sum", "limit " limit "%"; \
-	    failed = 0; \
-	    for (i = 1; i <= 2; i++) { \
-	      net = i == 1 ? "VDD" : "VSS"; \
-	      if (!((("ring_stop", net) in drop) && (("port_slice", net) in drop))) { print net " FAIL: no figure"; failed = 1; continue } \
-	      sum = drop["ring_stop", net] + drop["port_slice", net]; \
-	      result = sum > limit ? "FAIL" : "PASS"; if (sum > limit) failed = 1; \
-	      printf "%-5s %7.3f (%5.1f) %7.3f (%5.1f) %7.3f (%5.1f)  %s\n", net, drop["ring_stop", net], mv["ring_stop", net], \
-	        drop["port_slice", net], mv["port_slice", net], sum, mv["ring_stop", net] + mv["port_slice", net], result; \
-	    } \
-	    exit failed }' $(IR_DIR)/ring_stop/drop.txt $(IR_DIR)/port_slice/drop.txt | tee $(IR_DIR)/summary.txt; \
-	  exit $${PIPESTATUS[0]}
+	$(foreach index,$(IR_SLICES),$(call ir_level,port_slice,port_slice_$(index),$(IR_SLICE_SPEF),$(call ir_slice_scope,$(index)),$(IR_SLICE_MACROS),pins))
+	$(call ir_level,ring_stop,ring_stop,$(IR_TOP_SPEF),$(IR_TOP_SCOPE),$(IR_TOP_MACROS) port_slice=$$(sort -g $(IR_DIR)/port_slice_*/power_mw.txt | tail -1),$(IR_SOURCES))
+	for image in $(IR_IMAGES)/port_slice_*.png $(IR_IMAGES)/ring_stop_*.png; do \
+	  convert $$image -colors $(IR_MAP_COLOURS) $$image || exit 1; \
+	done
+	@tclsh scripts/ir_summary.tcl $(IR_DIR) $(IR_LIMIT_PCT) $(IR_TOP_SHARE) $(IR_SLICE_SHARE) $(IR_SCALE) \
+	  | tee $(IR_DIR)/summary.txt; exit $${PIPESTATUS[0]}
 	@echo "ir-maps: activity $(IR_ACTIVITY); maps in $(IR_IMAGES); inputs in $(IR_DIR)/inputs.txt"
 
 # the drop check must fail on a missing layout, foreign activity and a top
