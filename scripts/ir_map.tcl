@@ -51,8 +51,9 @@ set tech [ord::get_db_tech]
 
 # Sheet and via resistance from the wire values of IR_RC (kOhm per um of
 # minimum width, kOhm per cut), set on the layers themselves. No Liberty is
-# read and IR_RC is not sourced: with cells linked to a timing view, the
-# solver gave drops of 30% on this grid that did not scale with the load.
+# read, IR_RC is not sourced and each instance's power goes straight to the
+# solver: with a timing view read and the power set through the timer, the
+# slice dropped 30% whatever its load.
 proc rc_values {path} {
   set values [dict create]
   set handle [open $path]
