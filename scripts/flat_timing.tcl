@@ -111,6 +111,35 @@ foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
 if {![llength $instances]} {
   stop "$top has no linked instance of $block"
 }
+# Pins of every flip-flop to hold by case analysis once the constraints are
+# read (SE=1 in shift), so that with scan_en free at the clock gates the
+# flip-flops still take their scan inputs and no functional path into D is
+# timed
+set register_case_pins {}
+if {[info exists ::env(FLAT_REGISTER_CASE)]} {
+  foreach setting $::env(FLAT_REGISTER_CASE) {
+    if {![regexp {^(\w+)=([01])$} $setting -> pin_name value]} {
+      stop "FLAT_REGISTER_CASE entry $setting is not PIN=0 or PIN=1"
+    }
+    set pins {}
+    foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+      set inst [$clock_pin instance]
+      if {[get_property $inst is_clock_gate]} {
+        continue
+      }
+      set pin [get_pins -quiet [get_full_name $inst]/$pin_name]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      stop "no flip-flop has a pin $pin_name"
+    }
+    lappend register_case_pins $value $pins
+    puts "flat: $pin_name to be held at $value on [llength $pins] flip-flops"
+  }
+}
+
 elapsed link
 puts "flat: $top with [llength $instances] instances of $block: [join $instances {, }]"
 
@@ -204,7 +233,7 @@ if {$::clock_tree_built} {
 
 # Ports freed of the mode's case analysis. A clock gate whose test enable
 # is held at 1 passes no edge in this timer, so shift is timed with scan_en
-# free at the shift period, which times the capture paths along with it.
+# free at the shift period.
 set free {}
 if {[info exists ::env(FLAT_FREE_PORTS)]} {
   set free $::env(FLAT_FREE_PORTS)
@@ -219,6 +248,10 @@ foreach name $free {
   }
   unset_case_analysis $port
   puts "flat: $name left free of case analysis"
+}
+
+foreach {value pins} $register_case_pins {
+  set_case_analysis $value $pins
 }
 elapsed constraints
 set clock [lindex [all_clocks] 0]

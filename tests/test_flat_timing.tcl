@@ -71,5 +71,9 @@ check shift_held "registers get no edge of fab_clk" FLAT_MODES=shift FLAT_FREE_s
 check free_unknown "port scan_enable to free is not in ring_stop" FLAT_MODES=shift FLAT_FREE_shift=scan_enable
 check free_unheld "port mbist_start to free is held by no case analysis" FLAT_FREE_func=mbist_start
 
+# flip-flop pins to hold that are malformed or that no flip-flop has
+check register_case_value "entry SE=2 is not PIN=0 or PIN=1" FLAT_MODES=shift FLAT_REGISTER_CASE_shift=SE=2
+check register_case_pin "no flip-flop has a pin SEN" FLAT_MODES=shift FLAT_REGISTER_CASE_shift=SEN=1
+
 puts [expr {$failed ? "TEST FAIL" : "TEST PASS"}]
 exit [expr {$failed ? 1 : 0}]
