@@ -48,8 +48,10 @@ FLAT_KIT_slow       = SS
 FLAT_KIT_fast       = FF
 
 # Ports freed of a mode's case analysis: in shift, the clock gates' test
-# enable, which held at 1 passes no clock edge in the timer
+# enable, which held at 1 passes no clock edge in the timer. The flip-flops'
+# own scan enables are held at 1 in its place.
 FLAT_FREE_shift    ?= scan_en
+FLAT_REGISTER_CASE_shift ?= SE=1
 
 ifeq ($(FLAT_PARASITICS),estimated)
 FLAT_TOP_NETLIST   ?= $(call flow_results,ring_stop)/3_3_place_gp.v
@@ -127,6 +129,7 @@ $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
 	FLAT_PHYSICAL_CELLS="TAPCELL_* FILLER* DECAP*" FLAT_CONSTANT_CELLS="TIEHI* TIELO*" \
 	FLAT_PORT_FANOUT=$(FLAT_PORT_FANOUT) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	FLAT_SDC=constraints/ring_stop.$(firstword $(subst _, ,$*)).sdc FLAT_FREE_PORTS="$(FLAT_FREE_$(firstword $(subst _, ,$*)))" \
+	FLAT_REGISTER_CASE="$(FLAT_REGISTER_CASE_$(firstword $(subst _, ,$*)))" \
 	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(FLAT_DIR)/$* \
 	  timeout $(FLAT_TIMEOUT) $(FLAT_TIMER) -threads 1 -exit $(FLAT_DIR)/inputs/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || { grep -h 'FLAT FAIL' $(FLAT_DIR)/$*.log || tail -3 $(FLAT_DIR)/$*.log; exit 1; }
