@@ -253,6 +253,26 @@ foreach name $free {
 foreach {value pins} $register_case_pins {
   set_case_analysis $value $pins
 }
+
+# Checks left out at a pin of every flip-flop (D in shift). The timer keeps
+# a scan flip-flop's checks at D with its scan enable held at 1, though the
+# cell then captures its scan input alone.
+if {[info exists ::env(FLAT_REGISTER_UNCHECKED)] && $::env(FLAT_REGISTER_UNCHECKED) ne ""} {
+  set pin_name $::env(FLAT_REGISTER_UNCHECKED)
+  set count 0
+  foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$clock_pin instance]
+    if {[get_property $inst is_clock_gate] || [get_pins -quiet [get_full_name $inst]/$pin_name] eq ""} {
+      continue
+    }
+    set_disable_timing -to $pin_name $inst
+    incr count
+  }
+  if {!$count} {
+    stop "no flip-flop has a pin $pin_name to leave unchecked"
+  }
+  puts "flat: checks at $pin_name left out on $count flip-flops"
+}
 elapsed constraints
 set clock [lindex [all_clocks] 0]
 set clock_name [get_name $clock]

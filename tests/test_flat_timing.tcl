@@ -75,5 +75,8 @@ check free_unheld "port mbist_start to free is held by no case analysis" FLAT_FR
 check register_case_value "entry SE=2 is not PIN=0 or PIN=1" FLAT_MODES=shift FLAT_REGISTER_CASE_shift=SE=2
 check register_case_pin "no flip-flop has a pin SEN" FLAT_MODES=shift FLAT_REGISTER_CASE_shift=SEN=1
 
+# a flip-flop pin to leave unchecked that no flip-flop has
+check register_unchecked "no flip-flop has a pin DX to leave unchecked" FLAT_MODES=shift FLAT_REGISTER_UNCHECKED_shift=DX
+
 puts [expr {$failed ? "TEST FAIL" : "TEST PASS"}]
 exit [expr {$failed ? 1 : 0}]
