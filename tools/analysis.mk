@@ -49,9 +49,11 @@ FLAT_KIT_fast       = FF
 
 # Ports freed of a mode's case analysis: in shift, the clock gates' test
 # enable, which held at 1 passes no clock edge in the timer. The flip-flops'
-# own scan enables are held at 1 in its place.
-FLAT_FREE_shift    ?= scan_en
-FLAT_REGISTER_CASE_shift ?= SE=1
+# own scan enables are held at 1 in its place, and their checks at D, which
+# shift never captures, are left out.
+FLAT_FREE_shift               ?= scan_en
+FLAT_REGISTER_CASE_shift      ?= SE=1
+FLAT_REGISTER_UNCHECKED_shift ?= D
 
 ifeq ($(FLAT_PARASITICS),estimated)
 FLAT_TOP_NETLIST   ?= $(call flow_results,ring_stop)/3_3_place_gp.v
@@ -130,6 +132,7 @@ $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
 	FLAT_PORT_FANOUT=$(FLAT_PORT_FANOUT) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	FLAT_SDC=constraints/ring_stop.$(firstword $(subst _, ,$*)).sdc FLAT_FREE_PORTS="$(FLAT_FREE_$(firstword $(subst _, ,$*)))" \
 	FLAT_REGISTER_CASE="$(FLAT_REGISTER_CASE_$(firstword $(subst _, ,$*)))" \
+	FLAT_REGISTER_UNCHECKED="$(FLAT_REGISTER_UNCHECKED_$(firstword $(subst _, ,$*)))" \
 	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(FLAT_DIR)/$* \
 	  timeout $(FLAT_TIMEOUT) $(FLAT_TIMER) -threads 1 -exit $(FLAT_DIR)/inputs/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || { grep -h 'FLAT FAIL' $(FLAT_DIR)/$*.log || tail -3 $(FLAT_DIR)/$*.log; exit 1; }
