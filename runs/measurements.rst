@@ -302,8 +302,10 @@ missing layout, foreign activity, and the top fed by one bump a rail,
 which failed at 87.2% on VDD) and ``make test-flat-timing`` (9 cases,
 among them shift with ``scan_en`` held, which gives registers no edge).
 The case of a flip-flop pin to leave unchecked that no flip-flop has was
-added after that run and failed as it should when run on its own. The gatesim
-tests were not run.
+added after that run and failed as it should when run on its own. The
+unchanged netlist simulations' tests (``make test-gatesim``) also pass: a
+broken chain in each level, an unknown control output and a stuck SRAM
+bit each fail their run.
 
 The func and mbist sessions ran with the flat script of 4556f75, before
 the shift settings were added, which do not touch those modes. The SRAM
