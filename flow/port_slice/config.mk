@@ -52,6 +52,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/port_slice/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/port_slice/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/port_slice/pin_access.tcl
 
 # The macros are placed by hand. The macro placer still runs and leaves a
 # soft blockage of this halo round each macro; its stock 10 um would fill

@@ -19,6 +19,12 @@ dict set ::pin_keepout M5 [list $m5_strap_pitch $keep_from $keep_to]
 # Long edges take M5 and short edges M4 only, so that the MX and MY copies
 # keep every pin on a track of the top.
 
+# Long-edge pins are 0.12 um deep. A via from M6 needs an M6 track inside
+# the pin with 0.027 um of M5 on either side, and at the least depth
+# (0.084 um) the top's M6 grid left some orientations without one. At the
+# via's 0.054 um plus one M6 pitch every copy has a track in every pin.
+dict set ::pin_depth M5 0.12
+
 # ----------------------------------------------------------------------------
 # Spine edge (y = 0)
 # ----------------------------------------------------------------------------
@@ -36,20 +42,24 @@ place_pin_row $ports bottom M5 [expr {$end + 1.0}] 4
 # clock at the middle, the trunk's tap
 place_pin_row fab_clk bottom M5 [expr {$slice_width / 2}] 1
 
+# The top reaches these two rows over the slice's corner from M7, and
+# neighbours on every third track jogged towards each other on the one M6
+# track inside their pins, 0.034 um apart against M6's 0.048 um end-of-line
+# keep-out. Every fourth track leaves at least 0.074 um between two jogs.
+
 # configuration, resets, straps and test ports, next to the inner end
 set ports [ports_in_order {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rdata* rst_n ring_rst_n stop_id* port_id* scan_en mbist_mode mbist_start mbist_done mbist_fail scan_in* scan_out*}]
-set length [pin_row_length [llength $ports] M5 3]
+set length [pin_row_length [llength $ports] M5 4]
 set config_start [expr {$slice_width - 1.0 - $length}]
-place_pin_row $ports bottom M5 $config_start 3
+place_pin_row $ports bottom M5 $config_start 4
 
 # Outgoing beats leave beside them, straight into the spine that takes
 # them to the queues. On the inner end with the rx_inner bus they took
 # every M4 track of the edge, and the top's router found more nets than
-# tracks there. Both rows take every third M5 track, as the core pins do,
-# since at every second the router's M4 stubs met again.
+# tracks there. At every second M5 track the router's M4 stubs met again.
 set ports [ports_in_order {tx_valid tx_ready tx_dir tx_beat*}]
-set length [pin_row_length [llength $ports] M5 3]
-place_pin_row $ports bottom M5 [expr {$config_start - 1.0 - $length}] 3
+set length [pin_row_length [llength $ports] M5 4]
+place_pin_row $ports bottom M5 [expr {$config_start - 1.0 - $length}] 4
 
 # ----------------------------------------------------------------------------
 # Core edge (y = height)

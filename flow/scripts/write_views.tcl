@@ -46,5 +46,34 @@ write_timing_model $::env(RESULTS_DIR)/port_slice_$corner.lib
 # blocks each layer over the whole die also covers the pins, and the top's
 # router found no access to any of them (DRT-0073).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 10 $::env(RESULTS_DIR)/port_slice.lef
+  # The slice's routing obstructions beside its pins hold no metal, and
+  # are left out so that the top's vias onto the pins may use that room.
+  # Written into the abstract, they met the top's vias onto the inner-end
+  # M4 pins as M5 shorts that the merged layout does not have.
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set lef_file $::env(RESULTS_DIR)/port_slice.lef
+  write_abstract_lef -bloat_factor 10 $lef_file
+
+  # The merged M6 obstructions stand for signal wires of the least width,
+  # since the M6 straps are written again as the supply pins. Taken as wide
+  # metal they asked the top's wires for 0.072 um of room where the merged
+  # layout needs 0.032 um, and the top's router left a spacing fault there.
+  set m6_width [expr {double([[[ord::get_db_tech] findLayer M6] getWidth]) \
+    / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  set split [string first "\n  OBS\n" $text]
+  if {$split < 0} {
+    error "no obstructions in $lef_file"
+  }
+  set obstructions [string range $text $split end]
+  if {[regsub {\n(\s*)LAYER M6 ;} $obstructions "\n\\1LAYER M6 DESIGNRULEWIDTH $m6_width ;" obstructions] != 1} {
+    error "no M6 obstruction in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel "[string range $text 0 [expr {$split - 1}]]$obstructions"
+  close $channel
 }
