@@ -26,6 +26,7 @@ help:
 	@echo "make layout-LEVEL     synthesis and the flow to GDS; finish-LEVEL from the placed database"
 	@echo "make signoff          both levels to GDS, sign-off and the project's measurements"
 	@echo "make gatesim          scan shift, four-state and memory test runs on the final netlists"
+	@echo "make workloads        activity of the idle, one-port and full-load runs on the final netlists"
 	@echo "make flat-timing power-ratio vt-gating ir-maps   the project's measurements"
 	@echo "make handoff          hand-off views of both levels into build/handoff"
 
