@@ -1,9 +1,10 @@
 # Port slice partition: sign-off configuration
 include = ["signoff/port_slice.limits.toml", "signoff/port_slice.coverage.toml"]
 design = "designs/port_slice.json"
-# The constraint audits took over an hour on a machine shared with the top's
-# runs, past the default time-out.
-patience = 3
+# Each mode's constraint audit took 68 to 90 minutes at SS on a machine
+# shared with the top's runs (a516e6f), so every time-out is six times the
+# default.
+patience = 6
 
 [files]
 synth = "build/flow/port_slice/synth/port_slice.v"
