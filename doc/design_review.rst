@@ -426,3 +426,123 @@ with ``make model``.
        grant after power-up by 12,600 cycles.
      - resets run (both resets together after quick pulses); the rule on
        the chip is not checked
+
+2 Closure findings
+==================
+
+The first full pass left both levels routed and signed off once, with the
+slice layout of 7a0f47d and the top layout of a189eeb. Its misses and the
+findings of the review that followed are listed below, each with its fix at
+the cause and the run or test that covers it. The run records named are in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CL-1
+     - Setup missed by 38.2 ps at SS on 26 endpoints from
+       ``coreN_egress_valid`` and ``coreN_tag_valid`` into the slices' root
+       gate enables, because the gate sees the clock about 280 ps ahead of
+       the registers and the pins reached its enable directly.
+     - serious
+     - The core valid inputs, ``cfg_valid`` and the rx input registers are
+       captured on the free branch ahead of the gate, which opens on them in
+       the next cycle. The core ready registers run ahead of the gate and
+       rise only for a cycle in which it is open. The wake latency is one
+       cycle (interface specification, section 5.5), and the configuration
+       access is made one cycle after ``cfg_valid`` (section 11.2). Only the
+       two reset registers reach the enable, since a reset must act at its
+       first edge.
+     - idle run (requests in the first cycle after an idle window, first
+       transfer at edge j+2); the idle gate check; Closure RTL run record
+   * - CL-2
+     - Egress moved two beats in three cycles for two ports sending in
+       opposite directions, and for a lone port beside a full queue (RV-31).
+     - serious
+     - See RV-31: each slice names the head of its egress queue, and a queue
+       holds room only for a slice that names a beat for its direction.
+     - one_port run (``port_egress_beats_per_cycle`` 1.0 against the goal
+       of 1.0, lone port with the counter-clockwise queue full)
+   * - CL-3
+     - Scan shift enabled and wrote the SRAMs from the chains' contents
+       (4,520 enables in 2,000 cycles of an RTL run with random inputs).
+     - serious
+     - The SRAM wrapper holds chip and write enables low while ``scan_en``
+       is high (interface specification, section 9.4).
+     - scan shift simulation of the netlists (``make gatesim``), which fails
+       on a netlist with one SRAM enable fed from a scan flop
+   * - CL-4
+     - A stale beat could match a new tag after quick resets, since nothing
+       bounds how often a beat is left on the ring (RV-37, RV-21).
+     - serious
+     - See RV-37: waiting entries are held through ``rst_n`` and the drain
+       window lasts until every held entry is settled. RV-28 is settled by
+       specifying ``ring_rst_n`` only together with ``rst_n`` at power-up.
+     - message model runs; resets run with the stale beat of section 9.3 and
+       responses for held entries at the reset edges
+   * - CL-5
+     - Three mutants survived: the stop-range bit, a gate enable that only
+       adds clock edges, and the beat after a retry without a line while an
+       earlier beat waits.
+     - minor
+     - The retry case is run by ``same_bank`` (20 trials on ports 0 and 3)
+       and kills its mutant. The changed RTL no longer draws a stop-range
+       mutant. A header row's gate held open only adds clock edges and
+       survives in sign-off's mutant check, whose bench cannot carry a gate
+       monitor. The design stays as it is.
+     - mutant check 29 of 30 and 20 of 20 in control logic; the bench's
+       gate count catches the survivor under the simulator
+       (``+fault_row_gate_open`` in ``make bench-faults``)
+   * - CL-6
+     - The false path to ``scan_out`` in func and mbist had no proof.
+     - minor
+     - Removed at both levels. The slice met its budget by 261.5 ps without
+       it. The top missed by 63.2 ps through two buffers that the flow had
+       never repaired, because its own mode carried the exception, and the
+       flow now repairs them.
+     - sign-off slack in func and mbist at both levels (constraints
+       document, section 4)
+   * - CL-7
+     - RV-32, the port throughput goal of 0.96 x entries / 96.
+     - minor
+     - Derived in the plan (section 9) and the interface specification
+       (section 5.3). See RV-32.
+     - port_peak run
+   * - CL-9
+     - The slice's slow view stated a minimum period of 1,023.8 ps against
+       989.2 ps in its own timing, and the top read it as a 23.8 ps miss at
+       each slice clock pin.
+     - serious
+     - The view writer states the period at the largest clock slew of its
+       tables (313.5 ps). The clock pin drove the root gate and the free
+       tree's first buffer directly, and that buffer slows far more with
+       slew than the gate, with no common path to credit. One BUFx12f at
+       the pin now drives both (``CLOCK_PIN_BUFFER``), and the slow view of
+       46a6d6a states 988.5 ps, equal to the slice's own timing.
+     - Hold Buffers run record, section 5; the top's min-period check
+   * - CL-10
+     - Hold missed by 5.1 ps at FF on four ring inputs, where the routed
+       repair kept 3 ps.
+     - serious
+     - Sign-off's extraction gave these paths 6.5 to 7.0 ps less slack than
+       the flow's. The routed repair of the top keeps 12 ps
+       (``ROUTE_HOLD_MARGIN``).
+     - Closure RTL run record, section 2; the top's slack check
+   * - CL-11
+     - 8,267 hold buffers in each slice and 13,753 in the top, about 47,000
+       of the stop's 225,260 cells, twice the plan.
+     - serious
+     - In the slice, scan chains are ordered by clock gate, each SRAM is
+       clocked from two levels below the root gate through its own buffer,
+       and the kit's HB delay cells are freed for repair (synthesis still
+       bars them), which left 1,435 hold buffers (46a6d6a). The top frees
+       the delay cells too, and its trunk (CL-8) removes most of its port
+       buffers. The plan's counts follow synthesis (28,200 a slice, 25,700
+       for the top).
+     - Hold Buffers run record; ``make cell-classes-LEVEL``

@@ -170,7 +170,8 @@ set tap_nets [dict create]
 set tap_buffer [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)]
 foreach {name box} $taps {
   if {![dict exists $tap_sinks $name]} {
-    error "clock trunk: tap $name has no sinks"
+    puts "clock trunk: tap $name has no sinks and is left out"
+    continue
   }
   set x 0.0
   set y 0.0
