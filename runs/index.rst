@@ -57,4 +57,6 @@ f52df4c              ring_stop   routing      -               -       -       - 
 94be260              ring_stop   global rt.   -               -117.6  -3,790  -      -         -    802.0 x 156.6    second_pass.rst
 a189eeb              ring_stop   routing      57,024 own      -56.4   -853    +7.9   -         49   802.0 x 156.6    second_pass.rst
 a189eeb              ring_stop   sign-off     -               -38.2   -394    -5.1   -         -    802.0 x 156.6    second_pass.rst
+1da9696              port_slice  routing      -               +17.6   0       +10.5  -         0    270.2 x 55.1     top_pins.rst
+1da9696              ring_stop   routing      -               -18.7   -149    +3.6   -         0    802.0 x 156.6    top_pins.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
