@@ -1,4 +1,5 @@
-================Scarba-RDR Run Table
+=======================
+Scarba-RDR Run Table
 =======================
 
 The runs that decided something are listed below, oldest first. For a
@@ -62,7 +63,6 @@ work tree, 46a6d6a   port_slice  routing      35,138 placed   +22.7   0       +1
 42e7cd2              ring_stop   global rt.   -               -6.4    -17     -      -         -    802.0 x 156.6    clock_trunk.rst
 42e7cd2              ring_stop   route est.   -               +1.1    -       -9.9   -         52   802.0 x 156.6    clock_trunk.rst
 42e7cd2              ring_stop   sign-off     -               -7.6    -61     -8.9   -         -    802.0 x 156.6    clock_trunk.rst
-=======
 1da9696              port_slice  routing      -               +17.6   0       +10.5  -         0    270.2 x 55.1     top_pins.rst
 1da9696              ring_stop   routing      -               -18.7   -149    +3.6   -         0    802.0 x 156.6    top_pins.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
