@@ -116,6 +116,13 @@ export HOLD_SLACK_MARGIN      = 15
 # Routing and GDS
 # ----------------------------------------------------------------------------
 
+# The global router stops with GRT-0116 at some thousands of overflowing
+# tracks, about 0.05% of its resource, in the channels beside the slices'
+# inner ends next to the spine. The top of 1da9696 went on with 11,037 such
+# tracks and routed with no marker, so global routing may end congested and
+# detailed routing resolves it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # The last misses are repaired on the routed database with extracted wires,
 # by a script of the tools' own commands.
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT)/tools/route_eco.tcl
