@@ -119,3 +119,67 @@ proc tap_table {title} {
     puts [format "clock taps: %-16s %9d %5d %10.1f %10.1f %8.1f" $name $count $pads $tap $arrival $spread]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Matching buffers
+# ----------------------------------------------------------------------------
+
+# A matching buffer goes in at the tap's pin, and the one that drives the
+# pin comes out. Both are done on the database, with the tap buffer's bar
+# on changes lifted for the while.
+proc tap_pad_add {name} {
+  lassign [dict get $::clock_taps $name] kind pin_name
+  set block [ord::get_db_block]
+  set pin [$block findITerm $pin_name]
+  set box [$pin getBBox]
+  set index 0
+  while {[$block findInst clock_pad_${name}_$index] ne "NULL"} {
+    incr index
+  }
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)] clock_pad_${name}_$index]
+  set net [odb::dbNet_create $block clock_pad_${name}_${index}_net]
+  $net setSigType CLOCK
+  set source [$pin getNet]
+  set tap [$pin getInst]
+  set held [$tap isDoNotTouch]
+  $tap setDoNotTouch 0
+  $pin disconnect
+  [$pad findITerm A] connect $source
+  [$pad findITerm Y] connect $net
+  $pin connect $net
+  $tap setDoNotTouch $held
+  $pad setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $pad setPlacementStatus PLACED
+  $pad setDoNotTouch 1
+}
+
+# 0 if no matching buffer drives the pin
+proc tap_pad_remove {name} {
+  lassign [dict get $::clock_taps $name] kind pin_name
+  set block [ord::get_db_block]
+  set net [[$block findITerm $pin_name] getNet]
+  set pad ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set pad [$pin getInst]
+    }
+  }
+  if {$pad eq "" || ![string match clock_pad_* [$pad getName]]} {
+    return 0
+  }
+  set source [[$pad findITerm A] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      set tap [$pin getInst]
+      set held [$tap isDoNotTouch]
+      $tap setDoNotTouch 0
+      $pin disconnect
+      $pin connect $source
+      $tap setDoNotTouch $held
+    }
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  return 1
+}

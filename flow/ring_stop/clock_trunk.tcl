@@ -231,12 +231,15 @@ foreach entry $::sram_clocks {
 # ----------------------------------------------------------------------------
 
 # The trunk runs on M6 along the spine and M7 across it, at twice the
-# width and spacing, which halves its resistance and coupling. The trees
-# below the taps keep the tree builder's own rule on their upper nets: the
-# global router gives such rules up where the channels beside the slices'
-# inner ends run short of tracks, and with none to give up it stopped there
-# with 74 gcell edges short.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# spacing, which halves its coupling. The kit allows no wire on M6 and M7
+# between the least width (32 nm) and 160 nm, so the detailed router wrote
+# a rule of twice the width as least-width wire without the rule's spacing,
+# on every trunk net, while the tree step's estimate took the wider wire.
+# The trees below the taps keep the tree builder's own rule on their upper
+# nets: the global router gives such rules up where the channels beside the
+# slices' inner ends run short of tracks, and with none to give up it
+# stopped there with 74 gcell edges short.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunk_nets [concat $trunk_nets $::clock_trunk_branches]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]

@@ -116,6 +116,18 @@ export HOLD_SLACK_MARGIN      = 15
 # Routing and GDS
 # ----------------------------------------------------------------------------
 
+# The taps are matched again on the global routes, after this step's
+# repair, since the clock tree step's estimate of the trunk's long wires
+# misses the routed ones by 20 to 40 ps. The routed repair then follows the
+# matched clock.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/ring_stop/clock_trunk_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ring_stop/clock_rematch.tcl
+
+# The router clears its last short gcell edges beside the slices' inner
+# ends by giving up clock nets' rules, one round at a time, and ran out of
+# rounds at the flow's 30 with 66 edges short.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
 # The last misses are repaired on the routed database with extracted wires,
 # by a script of the tools' own commands.
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT)/tools/route_eco.tcl
