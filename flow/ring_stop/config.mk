@@ -117,8 +117,8 @@ export HOLD_SLACK_MARGIN      = 15
 # ----------------------------------------------------------------------------
 
 # The taps are matched again on the global routes, after this step's
-# repair, since the clock tree step's estimate of the trunk's long wires
-# misses the routed ones by 20 to 40 ps. The routed repair then follows the
+# repair, since the clock tree step's estimate misses the routed taps by 5
+# to 42 ps, unevenly between taps. The routed repair then follows the
 # matched clock.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/ring_stop/clock_trunk_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ring_stop/clock_rematch.tcl
