@@ -219,3 +219,185 @@ also tracks wires poorly across corners: at FF the top's registers spread
 96 ps against 98 ps at SS. The eight SRAM taps take 14 matching buffers
 each, since their branch leaves the hub; a branch from the column's own
 matched chain would save most of them.
+
+7 Trunk Rule and Matching on Global Routes
+==========================================
+
+7.1 Runs
+--------
+
+The scripts of 42649fa were run from the same placement (040c8c0, slice
+views of 7a0f47d, which are those of the old slice): the clock tree step
+and global routing once for each change below, then
+``make finish-ring_stop THREADS=4`` from the kept global routing, and the
+sign-off command with ``--only slack,clocks``
+(``build/signoff/ring_stop.trunk3``). The figures before are those of
+42e7cd2 (``build/signoff/ring_stop.trunk1``).
+
+7.2 Cause
+---------
+
+The trunk's rule asked for twice the width on M6 and M7. The kit's width
+table for these layers allows 32 nm, then 160 nm and wider, so the detailed
+router built no trunk wire at the rule's width. Its report on 42e7cd2 says
+so, and every trunk segment in that ``6_final.def`` is marked ``TAPER``.
+
+.. code-block:: text
+
+   Wires of wide rules on M6 M7 keep the least width and are written as
+   taper, without the rule's spacing, since the cuts under them have to be
+   as wide as the metal, or the layer's table of widths lacks theirs.
+   2194 um of the wire of nets with a non-default rule are written as TAPER.
+
+The estimate at the clock tree step prices a net by its rule, so it timed
+the trunk at half the resistance that was built. With the width taken out
+of the rule, and nothing else changed, the slices' clock pins moved from
+248 ps to 291 ps (late, SS) at that step, which is most of the 54 to 60 ps
+by which they came out later once routed in section 4. The global router's
+report of rules given up, which section 4 took for the cause, is the
+smaller part. The router gives up the rules of clock nets that cross the
+crowded gcell edges beside the slices' inner ends until none is short. In
+every run, with either rule, it gave up those of 7 of the 11 trunk nets in
+its first rounds (hub, column, ``west_1``, both branches and both SRAM
+branches) and that of ``east_1`` in a later incremental route.
+
+7.3 Fix
+-------
+
+The trunk's rule is now twice the spacing at the least width
+(``create_ndr -spacing {M6:M7 *2}``), which the detailed router can build,
+and the estimate prices the wire that is built. ``flow/ring_stop/
+clock_trunk_route.tcl`` runs before global routing and stops the flow if a
+trunk net has lost its rule by then (seen to fail with the rule taken off
+``clock_trunk_west_2_net``). Holding the trunk nets first with a length
+limit did not keep their rules, and global routing then ended with 66
+gcell edges short, as it also did without the limit: the router needed
+more rounds to give up rules, and now gets 60 (``GLOBAL_ROUTE_ARGS``),
+after which it gives up 95, 6 and 1 rules and finishes.
+
+``flow/ring_stop/clock_rematch.tcl`` runs after global routing and its
+repair. It times the taps on the global routes
+(``estimate_parasitics -global_routing``), and moves every tap but the
+slices to the slices' mean, adding matching buffers at an early tap's pin
+and taking them from a late one, in two rounds, each closed by detailed
+placement and an incremental global route.
+
+7.4 Taps
+--------
+
+Each tap's late arrival at SS is listed below, as in section 4: at the
+clock tree step after its repair (``4_1_cts.log``), on the global routes
+before and after the second matching (``5_1_grt.log``), and on the routed
+layout with the sign-off extraction at SS. The flow's own final report did
+not run (section 7.6), so the routed column was timed from
+``build/signoff/ring_stop.trunk3/parasitics/SS.spef`` by
+``clock_tap_table.tcl`` in a session of its own. Pads are those of the
+kept layout.
+
+===================  ====  =========  =========  =========  =========  ======
+Tap                  Pads  Tree step  Global     Matched    Routed     Spread
+                                      routes     again                 routed
+===================  ====  =========  =========  =========  =========  ======
+column_nw            8     583.5      612.9      590.2      563.3      26.6
+column_ne            8     588.2      620.4      598.7      565.7      20.1
+column_sw            10    601.0      630.2      585.2      558.6      6.0
+column_se            10    595.7      615.9      592.4      570.5      5.1
+west_spine           7     596.3      614.5      595.6      563.9      6.3
+east_spine           7     593.1      615.0      593.3      558.6      15.4
+west_end             4     583.2      602.8      585.6      557.1      11.9
+east_end             5     580.3      600.1      601.3      575.6      4.7
+slice0, slice2       0     587.7      601.2      603.6      570.5      -
+slice1, slice3       0     586.0      579.6      581.6      563.0      -
+8 SRAM taps          15    586.5 to   591.2 to   591.9 to   577.0 to   -
+                           591.6      599.2      598.5      581.5
+===================  ====  =========  =========  =========  =========  ======
+
+Routed, the registers' taps and the slices lie within 18.5 ps of each
+other (557.1 to 575.6 ps), and the SRAMs up to 6 ps after them, where
+42e7cd2 spread over 90 ps. The tree step's estimate now misses the routed
+taps by 5 to 42 ps, all in one direction, and the matched global routes
+come out 15 to 35 ps later than routed. The second matching took one or
+two buffers from every column and spine tap and from ``west_end``, and none
+from ``east_end`` or the SRAMs. It could
+not close the 22 ps between the west and east slices on the global routes,
+since the slices have no matching buffers. Routed, the two sides are 7.5 ps
+apart.
+
+The detailed router built the trunk at its rule on 342 of its 346 M6 and M7
+segments, against none of about 1,100 in 42e7cd2, whose trunk stepped
+between tracks every few microns. Of all rule wire in the layout it wrote
+63 um as taper, against 2,194 um.
+
+7.5 Before and after
+--------------------
+
+The figures of 42e7cd2 and of this build are listed below. Routed repair
+figures are from ``5_2_route.log`` (the flow's extraction), sign-off figures
+from the sign-off command's ``slack`` check.
+
+=======================================  ====================  ====================
+Figure                                   Trunk (42e7cd2)       Trunk rule fixed
+                                                               (42649fa)
+=======================================  ====================  ====================
+Routed taps, late at SS (sign-off        555.7 to 646.0 ps     557.1 to 581.5 ps
+extraction), SRAMs included
+Routed taps without the SRAMs            555.7 to 646.0 ps     557.1 to 575.6 ps
+Trunk M6 and M7 segments at the rule     0 of 1,097            342 of 346
+Rule wire written as taper               2,194 um              63 um
+Global routing: worst setup after        -6.4 ps               -63.3 ps
+repair
+Routed, before the routed repair         not recorded          -8.4 ps setup
+Routed repair: setup and hold            +1.1 and -9.9 ps      +4.3 and +9.3 ps
+Detailed routing violations left         52                    55
+Hold buffers in the final netlist        8,620                 5,519
+Matching buffers                         171                   179
+Sign-off: setup at SS                    -7.6 ps, 17           -4.9 ps, 1 endpoint
+                                         endpoints, -61 ps
+Sign-off: output setup at SS             +78.9 ps              -11.5 ps, 4
+                                                               endpoints, -30 ps
+Sign-off: hold at FF                     -8.9 ps, 365          -0.9 ps, 1 endpoint
+                                         endpoints, -882 ps
+Sign-off: minimum period at the slice    -23.8 ps              -23.8 ps
+pins (slice view, SS)
+=======================================  ====================  ====================
+
+The tap spread at the ring inputs was what sign-off hold missed on: the end
+regions now sit within 10 ps of the slices' mean, and hold at FF misses by
+0.9 ps at one ring input (``ring_ccw_in_beat[36]``), where it missed by
+8.9 ps at 365. Setup at SS misses by 4.9 ps on the same kind of path as
+before, from slice 3's ``rx_hold`` to R3 in the east spine stretch. A new miss
+appears at the outputs: slice 1's ``scan_out[3]`` reaches ``scan_out[13]``
+11.5 ps late in function and memory test, through an unbuffered wire of
+21 fF at the slice pin (148 ps of slew, 650 ps from the slice's clock
+pin).
+
+7.6 Not run or open
+-------------------
+
+The flow's final report stopped again: its extraction refused 8 faults of
+the layout, among the 55 violations that detailed routing left at the
+slices' inner-end pins. The routed figures above come from the routed
+repair and from the sign-off extraction. Flat timing was not run, nor the
+tap table at FF.
+
+The repair at global routing inserted no buffer. Every round of buffering
+was taken back, and the repair went from -166 ps to -63.3 ps. The same
+step on the same placement with the scripts of 34f8340 (width rule, no
+second matching) went from -193 ps to -15.1 ps, removing 2,213 buffers and
+inserting 4,247. The cause was not found. The routed
+repair recovered setup to +4.3 ps on the flow's extraction, but the
+unbuffered slice output above is likely a result of it.
+
+The global router still gives up the trunk's rule on 8 of its 11 nets to
+clear the channels beside the slices' inner ends, and may then price those
+nets at least spacing, while the detailed router builds the rule on all of
+them. This may account for part of the 15 to 35 ps by which the global
+routes are later than the routed layout. The slices have no matching buffers, so
+their 22 ps between west and east on the global routes could not be
+matched out (7.5 ps routed).
+
+The sign-off ``clocks`` check (port skew and clock slew) was still
+running when this record was written, and is not judged here.
+
+The build used the placement of 040c8c0 and the slice views of 7a0f47d,
+not the RTL and slice merged at 34f8340.
