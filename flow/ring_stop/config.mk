@@ -116,12 +116,21 @@ export HOLD_SLACK_MARGIN      = 15
 # Routing and GDS
 # ----------------------------------------------------------------------------
 
-# The global router stops with GRT-0116 at some thousands of overflowing
-# tracks, about 0.05% of its resource, in the channels beside the slices'
-# inner ends next to the spine. The top of 1da9696 went on with 11,037 such
-# tracks and routed with no marker, so global routing may end congested and
-# detailed routing resolves it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The taps are matched again on the global routes, after this step's
+# repair, since the clock tree step's estimate misses the routed taps by 5
+# to 42 ps, unevenly between taps. The routed repair then follows the
+# matched clock.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/ring_stop/clock_trunk_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ring_stop/clock_rematch.tcl
+
+# The router clears its last short gcell edges beside the slices' inner
+# ends by giving up clock nets' rules, one round at a time, and ran out of
+# rounds at the flow's 30 with 66 edges short. With the closure RTL it
+# stopped with GRT-0116 at 4,620 overflowing tracks (0.05% of its
+# resource) in the same channels, where the top of 1da9696 went on with
+# 11,037 and routed with no marker, so global routing may also end
+# congested and detailed routing resolves it.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # The last misses are repaired on the routed database with extracted wires,
 # by a script of the tools' own commands.
