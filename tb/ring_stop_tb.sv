@@ -177,6 +177,7 @@ package ring_stop_tb_pkg;
     bit           tag_hold [4];
     int           grants [4];
     logic [15:0]  last_tag [4];
+    int           last_grant_e [4];
 
     int           eg_mode [4];
     int           eg_period [4];
@@ -732,6 +733,7 @@ package ring_stop_tb_pkg;
           if (wake_tag[p] < 0) wake_tag[p] = E;
           grants[p]++;
           last_tag[p] = o_tag_id[p];
+          last_grant_e[p] = E;
           if (tag_mode[p] == 2) tag_next[p] = E + tag_period[p];
           if (tag_mode[p] == 3) tag_left[p]--;
           if (started) model.sl[p].grant(E, o_tag_id[p]);
@@ -1544,6 +1546,40 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // A core that holds tag_valid on a quiet slice is granted a tag at
+    // every edge until every entry is in use. The responses come 96 cycles
+    // after each grant, so no entry is released during the burst.
+    task tag_burst(int p);
+      int g0;
+      int n;
+      int first;
+      int t0;
+      phase($sformatf("core %0d granted a tag at every edge until its entries are in use", p));
+      n = model.sl[p].te;
+      g0 = grants[p];
+      first = -1;
+      peak_mode = 1;
+      auto_resp = 1;
+      tag_left[p] = n;
+      tag_mode[p] = 3;
+      t0 = E;
+      while (grants[p] < g0 + n) begin
+        @(tick);
+        if (grants[p] == g0 + 1) first = last_grant_e[p];
+        if (E > t0 + 600) begin
+          fail($sformatf("core %0d: %0d of %0d tags granted in 600 cycles", p, grants[p] - g0, n));
+          break;
+        end
+      end
+      tag_mode[p] = 0;
+      $display("port_peak: core %0d granted %0d tags from edge %0d to edge %0d", p, grants[p] - g0, first, last_grant_e[p]);
+      if (grants[p] == g0 + n && last_grant_e[p] - first != n - 1)
+        fail($sformatf("core %0d: %0d tags granted over %0d edges with entries and lines free, expected %0d",
+                       p, n, last_grant_e[p] - first + 1, n));
+      drain(2000);
+      peak_mode = 0;
+    endtask
+
     task run_port_peak();
       int p;
       int l0;
@@ -1552,6 +1588,7 @@ package ring_stop_tb_pkg;
       power_up();
       setup();
       default_policy();
+      tag_burst(0);
       p = 2;
       cfg_read(p, 8'h40, v);
       $display("FIGURE tracker_entries %0d", v[15:8]);
