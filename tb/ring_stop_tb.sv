@@ -1794,6 +1794,40 @@ package ring_stop_tb_pkg;
     endtask
 
     // latency, retries and ordering
+    // Lines 0 to 52 wait for their deliveries behind a core that is not
+    // ready, so the next tag takes line 53. Its code 1 response comes first,
+    // then beat 1 and last beat 0, whose write releases the line. The next
+    // tag must take line 53 again, the lowest free line.
+    task high_line_code_1(int p);
+      logic [15:0] tag;
+      logic [15:0] held [$];
+      phase($sformatf("core %0d: line 53 released by the write of beat 0 after a code 1 response", p));
+      auto_resp = 0;
+      ing_mode[p] = 2;
+      for (int i = 0; i < 53; i++) begin
+        get_tag(p, tag);
+        if (int'(tag[5:0]) != i) fail($sformatf("core %0d: tag %04h granted, expected line %0d", p, tag, i));
+        void'(inject_beat(i % 2, data_beat(tag, 0, other_stop(), 0), E));
+        void'(inject_beat(1 - i % 2, data_beat(tag, 1, other_stop(), 0), E));
+        queue_resp(tag, 3, i % 2, E + 30);
+        held.push_back(tag);
+      end
+      get_tag(p, tag);
+      if (int'(tag[5:0]) != 53) fail($sformatf("core %0d: tag %04h granted, expected line 53", p, tag));
+      queue_resp(tag, 1, 0, E + 2);
+      void'(inject_beat(CW, data_beat(tag, 1, other_stop(), 0), E + 40));
+      void'(inject_beat(CCW, data_beat(tag, 0, other_stop(), 0), E + 80));
+      wait_free(p, 53, 400);
+      wait_cycles(10);
+      get_tag(p, tag);
+      if (int'(tag[5:0]) != 53)
+        fail($sformatf("core %0d: tag %04h granted with lines 0 to 52 in use, expected line 53", p, tag));
+      queue_resp(tag, 0, 1, E + 2);
+      ing_mode[p] = 0;
+      for (int i = 0; i < held.size(); i++) wait_free(p, int'(held[i][5:0]), 2000);
+      auto_resp = 1;
+    endtask
+
     task run_responses();
       logic [15:0] ta;
       logic [15:0] tb;
@@ -1930,6 +1964,8 @@ package ring_stop_tb_pkg;
         wait_cycles(120);
         cfg_read(p, 8'h42, v);
       end
+      drain(2000);
+      high_line_code_1(0);
       drain(2000);
       sram_check("responses", 0);
       closing_probe();
