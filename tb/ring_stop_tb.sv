@@ -2180,6 +2180,28 @@ package ring_stop_tb_pkg;
       wait_cycles(200);
       drain(2000);
       for (int p = 0; p < 4; p++) cfg_read(p, 8'h42, v);
+
+      // 1,040 lines for stops above 11 take the count to 2,080 (0x820)
+      phase("EGRESS_ERRORS counting past 2,047 dropped beats");
+      cfg_write(0, 8'h46, 32'd0);
+      for (int i = 0; i < 1040; i++) begin
+        line_t l;
+        l.b0.data = fresh_data();
+        l.b1.data = fresh_data();
+        l.b0.poison = 0;
+        l.b1.poison = 0;
+        eg_script[0].push_back(l);
+        eg_script_tag[0].push_back(mk_tag(urange(0, 15), urange(12, 15), urange(0, 3), urange(0, 63)));
+      end
+      eg_gap_pct[0] = 0;
+      eg_mode[0] = 3;
+      egress_wait(4'b0001, 4000, "lines for stops above 11");
+      eg_mode[0] = 0;
+      wait_cycles(10);
+      cfg_read(0, 8'h46, v);
+      if (v !== 32'd2080) fail($sformatf("port 0: EGRESS_ERRORS %08h after 2,080 dropped beats", v));
+      cfg_write(0, 8'h46, 32'd0);
+      cfg_read(0, 8'h46, v);
       sram_check("config", 0);
       closing_probe();
     endtask
@@ -2972,6 +2994,7 @@ package ring_stop_tb_pkg;
       case (test_name)
         "workload": max_cycles = 12000;
         "resets":   max_cycles = 48000;
+        "config":   max_cycles = 12000;
         default:    max_cycles = 9000;
       endcase
       model = new(sid);
