@@ -2389,6 +2389,49 @@ package ring_stop_tb_pkg;
       auto_resp = 1;
     endtask
 
+    // A tag on line 1 is held through a pulse of rst_n while line 0 waits
+    // for a delivery, which the reset cancels. Once the window ends, the
+    // next tag takes line 0, and a beat that names line 1 with the current
+    // generation has no entry and must be dropped and counted.
+    task held_line_forgotten();
+      logic [15:0] first;
+      logic [15:0] held;
+      logic [15:0] next;
+      logic [15:0] stray;
+      logic [31:0] v;
+      phase("a beat for a line whose held entry was released with the window");
+      ing_mode[0] = 2;
+      get_tag(0, first);
+      void'(inject_beat(CW, data_beat(first, 0, other_stop(), 0), E));
+      void'(inject_beat(CCW, data_beat(first, 1, other_stop(), 0), E));
+      queue_resp(first, 3, 0, E + 30);
+      wait_got(0, first, 400);
+      wait_cycles(60);
+      get_tag(0, held);
+      if (held[5:0] != 6'd1) fail($sformatf("core 0: tag %04h granted with line 0 waiting for its delivery, expected line 1", held));
+      wait_cycles(10);
+      rst_n_req = 0;
+      wait_cycles(4);
+      rst_n_req = 1;
+      queue_resp(held, 0, 1, E + 20);
+      ing_mode[0] = 0;
+      wait_drain_window();
+      wait_cycles(10);
+
+      get_tag(0, next);
+      if (next[5:0] != 6'd0) fail($sformatf("core 0: tag %04h granted after the window, expected line 0", next));
+      stray = mk_tag(int'(next[15:12]), sid, 0, 1);
+      void'(inject_beat(CW, data_beat(stray, 0, other_stop(), 0), E + 2));
+      wait_cycles(80);
+      cfg_read(0, 8'h43, v);
+      if (v !== 32'd1) fail($sformatf("port 0: DROPS %08h after a beat for line 1, which has no tag", v));
+      void'(inject_beat(CW, data_beat(next, 0, other_stop(), 0), E));
+      void'(inject_beat(CCW, data_beat(next, 1, other_stop(), 0), E));
+      queue_resp(next, 3, 1, E + 30);
+      wait_free(0, 0, 400);
+      auto_resp = 1;
+    endtask
+
     task run_resets();
       int first_ids [3];
       logic [15:0] old_tags [$];
@@ -2496,6 +2539,7 @@ package ring_stop_tb_pkg;
       drain(2000);
       complete_waiting();
       held_responses_at_edges();
+      held_line_forgotten();
 
       // the next rst_n clears the registers of idle slices
       phase("the next rst_n clears the registers of idle slices");
