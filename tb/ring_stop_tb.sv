@@ -1828,6 +1828,73 @@ package ring_stop_tb_pkg;
       auto_resp = 1;
     endtask
 
+    // A code 0 response for tag T reaches the tracker in the cycle in which
+    // a beat 0 of T is accepted on the outer channel, behind four beats 0
+    // of other tags, while deliveries keep bank 0 busy with reads. The beat
+    // is written after the response, and T's entry and line must stay in use
+    // until then. The next tag would otherwise take T's entry, and the late
+    // write would count as its beat 0.
+    task retry_meets_beat(int p);
+      logic [15:0] d [$];
+      logic [15:0] ahead [$];
+      logic [15:0] tag;
+      logic [15:0] next;
+      int          k;
+      int          g0;
+      int          id;
+      phase($sformatf("core %0d: a code 0 response in the cycle of a beat of its own tag", p));
+      auto_resp = 0;
+      ing_mode[p] = 2;
+      for (int i = 0; i < 8; i++) begin
+        get_tag(p, tag);
+        void'(inject_beat(CW, data_beat(tag, 0, other_stop(), 0), E));
+        void'(inject_beat(CCW, data_beat(tag, 1, other_stop(), 0), E));
+        queue_resp(tag, 3, i % 2, E + 30);
+        d.push_back(tag);
+      end
+      wait_cycles(80);
+      cfg_write(p, 8'h41, 32'd5);
+      get_tag(p, tag);
+      for (int i = 0; i < 4; i++) begin
+        logic [15:0] a;
+        get_tag(p, a);
+        ahead.push_back(a);
+      end
+      k = E + 60;
+      for (int i = 0; i < 4; i++) void'(inject_beat(i % 2, data_beat(ahead[i], 0, other_stop(), 0), k - 2 + i / 2));
+      id = inject_beat(CW, data_beat(tag, 0, other_stop(), 0), k);
+      queue_resp(tag, 0, 0, k);
+      while (E < k - 8) @(tick);
+      ing_mode[p] = 0;
+      g0 = grants[p];
+      tag_left[p] = 1;
+      tag_mode[p] = 3;
+      while (grants[p] == g0) begin
+        @(tick);
+        if (E > k + 400) begin
+          fail($sformatf("core %0d: no tag granted after a code 0 response", p));
+          break;
+        end
+      end
+      tag_mode[p] = 0;
+      next = last_tag[p];
+      expect_arrival(id, k, "beat 0 of the retried tag");
+      $display("responses: tag %04h retried at edge %0d with its beat 0, tag %04h granted at edge %0d", tag, k, next, last_grant_e[p]);
+      queue_resp(next, 2, 1, E + 10);
+      void'(inject_beat(CCW, data_beat(next, 1, other_stop(), 0), E + 20));
+      void'(inject_beat(CW, data_beat(next, 0, other_stop(), 0), E + 150));
+      for (int i = 0; i < 4; i++) begin
+        void'(inject_beat(1 - i % 2, data_beat(ahead[i], 1, other_stop(), 0), E + 30 + i));
+        queue_resp(ahead[i], 3, i % 2, E + 60 + i);
+      end
+      wait_got(p, next, 400);
+      wait_free(p, next[5:0], 400);
+      for (int i = 0; i < 4; i++) wait_free(p, ahead[i][5:0], 400);
+      for (int i = 0; i < 8; i++) wait_free(p, d[i][5:0], 400);
+      cfg_write(p, 8'h41, 32'(model.sl[p].te));
+      auto_resp = 1;
+    endtask
+
     task run_responses();
       logic [15:0] ta;
       logic [15:0] tb;
@@ -1966,6 +2033,8 @@ package ring_stop_tb_pkg;
       end
       drain(2000);
       high_line_code_1(0);
+      drain(2000);
+      retry_meets_beat(0);
       drain(2000);
       sram_check("responses", 0);
       closing_probe();
@@ -3036,10 +3105,11 @@ package ring_stop_tb_pkg;
       trace = $test$plusargs("trace");
       sid = (stop_for(test_name) + seed - 1) % STOPS;
       case (test_name)
-        "workload": max_cycles = 12000;
-        "resets":   max_cycles = 48000;
-        "config":   max_cycles = 12000;
-        default:    max_cycles = 9000;
+        "workload":  max_cycles = 12000;
+        "resets":    max_cycles = 48000;
+        "config":    max_cycles = 12000;
+        "responses": max_cycles = 12000;
+        default:     max_cycles = 9000;
       endcase
       model = new(sid);
       live = 1;
