@@ -514,6 +514,22 @@ runs/.
      - Derived in the plan (section 9) and the interface specification
        (section 5.3). See RV-32.
      - port_peak run
+   * - CL-8
+     - The top's tree was the tree builder's own: 5 to 16 levels, insertion
+       270 to 588 ps and 318 ps across its sinks, and 112 ps of skew at the
+       slice-boundary port registers in the flat netlist. The planned trunk
+       was not built.
+     - serious
+     - A buffered trunk runs from the root at the north edge to the spine and
+       along it to the slices' clock pins, with taps for the column quarters,
+       the spine, the end regions and each SRAM, and the tree builder below
+       the taps (``flow/ring_stop/clock_trunk.tcl``). The taps are matched to
+       the slices' stated insertion at the tree step and again on the global
+       routes (``clock_rematch.tcl``). The trunk's rule is spacing only,
+       since the kit has no 64 nm wire on M6 and M7, and a check stops the
+       flow if a trunk net has lost it. Routed, the taps lie within 24.4 ps
+       at SS, against 90 ps before the second matching.
+     - Top Clock Trunk run record; the top's slack and clocks checks
    * - CL-9
      - The slice's slow view stated a minimum period of 1,023.8 ps against
        989.2 ps in its own timing, and the top read it as a 23.8 ps miss at
@@ -546,3 +562,18 @@ runs/.
        buffers. The plan's counts follow synthesis (28,200 a slice, 25,700
        for the top).
      - Hold Buffers run record; ``make cell-classes-LEVEL``
+   * - CL-12
+     - The top's routing check found 22 markers and DRC two M6.S.2 markers,
+       all where the top's wires meet the slices. Vias onto 0.084 um M5 pins
+       had no M6 track inside in some orientations, vias onto the inner-end
+       M4 pins met an M5 routing keep-out that the abstract wrote as metal,
+       spine-edge neighbours three tracks apart jogged into each other on one
+       M6 track, and merged abstract obstructions counted as wide metal.
+     - serious
+     - Long-edge M5 pins are 0.12 um deep, with M4 and M6 kept clear over
+       them after the power grid. The spine-edge configuration and outgoing
+       rows take every fourth track. The abstract leaves out the slice's
+       routing keep-outs and gives its M6 obstructions the least width
+       (1da9696).
+     - Slice Pins and Abstract run record; the top's routing check of
+       1da9696 found no marker

@@ -63,7 +63,10 @@ $(addprefix place-,$(LEVELS)): place-%: synth-%
 # When the final report stops, as laypnr's extraction does on a layout with
 # shorts, the GDS is still merged from the final DEF for the sign-off run,
 # and the target fails.
+# The later stages' results are removed first, since make would otherwise
+# keep a clock tree or route built with earlier settings.
 $(addprefix finish-,$(LEVELS)): finish-%:
+	rm -f $(foreach stage,4_ 5_ 6_,$(call flow_results,$*)/$(stage)*)
 	$(call flow_make,$*) -o $(CURDIR)/$(call flow_results,$*)/3_3_place_gp.odb finish \
 	  > build/flow/$*/finish.log 2>&1 || { tail -30 build/flow/$*/finish.log; \
 	  $(call flow_make,$*) $(foreach stage,3_3_place_gp.odb 6_final.def 6_final.odb 6_final.v,-o $(CURDIR)/$(call flow_results,$*)/$(stage)) \
