@@ -577,3 +577,25 @@ runs/.
        (1da9696).
      - Slice Pins and Abstract run record; the top's routing check of
        1da9696 found no marker
+   * - CL-13
+     - The slice's constraint audits timed out on a shared machine, and the
+       top's whole run was stopped by the out-of-memory killer with DRC
+       beside its routing check.
+     - serious
+     - The slice runs with six times the default time-outs, from the audits'
+       measured 68 to 90 minutes. The slice's whole run of this pass ran
+       with only the top's layout and CI beside it, not alone. The top's
+       whole run was not made in this pass (Closure Sign-off run record).
+     - Closure Sign-off run record; ``runs/signoff.csv``
+   * - CL-14
+     - The project's own measurements did not all reach a judged result:
+       ``make ir-maps`` annotated no slice pin, and flat timing could not
+       time scan shift.
+     - serious
+     - The activity scope names each slice plainly, the drop maps are solved
+       from layer resistances with the power set per instance, and each
+       slice is drawn with its own activity. Flat shift timing leaves
+       ``scan_en`` free at the clock gates and holds each flip-flop's scan
+       enable at 1, with the checks at D left out. Power is split by level,
+       standard cells and SRAMs apart, at TT and SS.
+     - Measurements run record; the scripts' tests in ``tests/``

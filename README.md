@@ -16,40 +16,34 @@ injection-queue macros.
 
 ## Status
 
-The design is **not signed off**. Both levels go from a clean checkout to GDS
-(`make signoff`), and the sign-off command has run on each in the second
-pass (run record `runs/second_pass.rst`).
+The design is **not signed off**, and release 1.0 has not been cut. The
+closure pass changed the RTL once (run record `runs/closure_rtl.rst`), built
+the top's clock trunk, rebuilt the slice's pins and abstract, and cut the
+hold buffers. Its figures come from the commits named below.
 
-- The slice (layout of 7a0f47d) passes 23 checks of its whole run, timing
-  in every mode and corner, its supply drop (0.29% against 0.6%), DRC, LVS,
-  equivalence, the RTL proof, gate-level simulation and mutants among them.
-  The run ends SIGNOFF FAIL because its four constraint audits (sdc,
-  exceptions, clocks, constrained) ran past their one-hour time-out on a
-  machine shared with the top's runs. Run again on their own with three
-  times the time-out, the function and shift audits finished in 76 minutes,
-  and the memory-test audit was still running when this README was
-  written, so the four checks are not judged.
-- The top (layout of a189eeb) fails. Its whole run was stopped by the
-  kernel's out-of-memory killer during the routing check, with DRC and the
-  constraint audits running beside it, after 21 of its checks had finished;
-  the remaining checks then ran as separate runs (`--only`). It meets setup
-  and hold everywhere except three groups of paths: setup misses by 38.2 ps
-  at SS from the core ports into the slices' root gate enables, the slices'
-  timing view states a minimum period of 1,023.8 ps, and hold misses by
-  5.1 ps at FF on four ring inputs. It passes structure, LVS, equivalence,
-  the RTL proof, gate-level simulation, mutants, power (82.8 mW at TT), its
-  supply drop (VDD 0.93%, VSS 1.13% against 1.8%) and its goals; it fails
-  DRC (two M6 spacing markers), routing (22 markers) and the levels check,
-  since the slice's whole run says FAIL. Its four constraint audits, run on
-  their own, pass (sdc, constrained, clocks and exceptions), with a clock
-  latency of 586 ps at SS, 73.0 ps of skew and 38.1 ps of skew at the port
-  registers against 50 ps.
+- The slice (layout of a516f7a, whole sign-off run at 5c7a8f6 with
+  `--record`) passes 27 checks: timing in every mode and corner (setup
+  +17.7 ps at SS, hold +10.8 ps at FF), the four constraint audits, DRC,
+  LVS, equivalence, the RTL proof, gate-level simulation, coverage, power
+  (10.61 mW at TT), its drop and its area goal (14,883 um2). It fails only
+  the mutant check, 25 of 30 against a bar of 26. The bench has since been
+  given a test for each of the five survivors (89296bf), each shown failing
+  on its mutant by hand, and the slice's mutant check is being run again.
+- The top has no whole run in this pass. The sign-off figures of the closure
+  come from separate checks (`--only`) of the layouts named in the table
+  below. With the trunk, setup at SS was -4.9 ps on one endpoint and hold at
+  FF -0.9 ps on one, against -38.2 ps and -5.1 ps at a189eeb. The routing
+  check of the top of 1da9696 found no marker, against 22. DRC of the top
+  with the new slice pins was not judged.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-The RTL is frozen at commit 47f6522 (plan, section 1.4) and has not changed
-since. An RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+The RTL changed once in this pass, in one batch (run record
+`runs/closure_rtl.rst`): the slices wake from registers ahead of their root
+gates, the egress queues hold room by direction, the SRAMs are disabled in
+scan shift, and waiting tracker entries are held through `rst_n`. An RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Targets and results
 
@@ -58,113 +52,77 @@ with the commit and run that produced it. Run records are in `runs/`.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Ring throughput, clockwise | at least 31.9 GB/s | 31.97 GB/s | 5b4bc26, CI rehearsal, bench `workload` |
-| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | 5b4bc26, CI rehearsal, bench `workload` |
-| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | 5b4bc26, CI rehearsal, bench `port_peak` |
-| Response to first beat | at most 7 cycles | 6 cycles | 5b4bc26, every bench run |
-| Ring transit | at most 4 cycles | 3 cycles | 5b4bc26, every bench run |
-| One core's egress | one beat a cycle | 1.000 beats a cycle for a lone port, about 0.67 each for two ports sending in opposite directions | 4c4fe5d, a directed test that is not in the repository; the bench does not measure it yet |
-| No SRAM enable while idle | none | none seen, on the RTL and on both final netlists | bench `idle`; gatesim of both levels' sign-off runs |
-| SRAM enables equal accesses under load | equal | equal over each run, RTL and netlists | as above |
-| Setup at SS with OCV, hold at SS and FF, slice | slack at least 0, every mode | met in all 54 items: setup +25.4 ps at SS, hold +8.9 ps at FF | 7a0f47d layout, slice sign-off |
-| Setup and hold, top | slack at least 0, every mode | setup -38.2 ps at SS (26 endpoints, into the slices' root gate enables), hold -5.1 ps at FF (4 ring inputs), minimum period -23.8 ps on the slices' view; 47 of 54 items met | a189eeb layout, top sign-off |
-| Flat timing across both levels | slack at least 0 | fails: in func and mbist setup -36.5 ps at SS (R3 to a ring output port) and hold -28.2 ps at SS and -26.6 ps at FF (ring and response inputs); in the flat netlist the top's constraints take the mean clock arrival over the registers of both levels; clock skew 160.2 ps and insertion 431 to 672 ps at SS, 112.3 ps of skew at the slice-boundary port registers; shift not timed flat | a189eeb top and 7a0f47d slice, sign-off netlists and extraction, `make flat-timing` |
-| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 7a0f47d slice and a189eeb top, `make vt-gating` |
+| Ring throughput, clockwise | at least 31.9 GB/s | 31.98 GB/s | f8c7751, CI rehearsal, bench `workload` |
+| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | f8c7751, CI rehearsal, bench `workload` |
+| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | f8c7751, CI rehearsal, bench `port_peak` |
+| One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | f8c7751, CI rehearsal, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
+| Response to first beat | at most 7 cycles | 6 cycles | f8c7751, every bench run |
+| Ring transit | at most 4 cycles | 3 cycles | f8c7751, every bench run |
+| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the RTL with random inputs | f8c7751, bench; the netlist check of scan shift waits for the final netlists |
+| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | a516f7a layout, slice whole run |
+| Setup and hold, top | slack at least 0, every mode | setup -4.9 ps at SS (one endpoint, slice 3 `rx_hold` to R3), hold -0.9 ps at FF (one ring input), output setup -11.5 ps at `scan_out[13]`, minimum period -23.8 ps from the earlier slice view | 42649fa layout (trunk matched on the global routes, on the RTL and slice of 7a0f47d), `--only slack,clocks` |
+| Flat timing across both levels | slack at least 0 | fails: func and mbist setup -36.5 ps at SS, hold -28.2 ps at SS and -26.6 ps at FF; shift setup +3,102 ps, hold +27.0 ps at SS and -2.6 ps at FF (one chain head) | a189eeb top and 7a0f47d slice, `make flat-timing` (Measurements run record) |
+| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | a189eeb and 7a0f47d, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.98% of the slice's, 97.39% of the top's own, 99.36% of the whole stop's | as above |
-| Idle standard-cell power | at most 15% of full load | 3.4% (2.85 of 85.03 mW at TT) | as above, `make power-ratio` with the flow's extraction of both levels; SRAM views typical only |
-| One port at full load | at most 40% of full load | 30.1% of standard-cell power, 31.4% of total (32.10 of 102.38 mW) | as above |
-| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | slice 0.29% (2.03 mV on VSS, 2.02 mV on VDD, limit 0.6%); top 1.13% on VSS and 0.93% on VDD (limit 1.8%), with the bumps as sources; the project's summed maps at 1.25 times load do not run on these layouts (section Open items) | 7a0f47d slice sign-off; a189eeb top, `--only power,ir` |
-| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808 flip-flops) and all 48 top chains (883 and 884, through the slices) shift | 7a0f47d and a189eeb netlists, `make gatesim` |
-| No control output unknown after reset | none | none in 1,327 cycles from an unknown state | as above, `make four-state` |
-| March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above, `make bist-netlist` |
-| Cells | about 24,000 a slice, 17,000 top, 113,000 placed | 28,170 a slice and 25,712 for the top's own logic after synthesis; 42,059 a slice and 57,024 top cells routed, 225,260 in the stop (taps and fill left out) | 7a0f47d and a189eeb |
-| Outline | strip about 5:1, slice at 52% start utilization | top 802.008 x 156.600 um (5.12:1, 0.1256 mm2), slice 270.216 x 55.080 um (0.01488 mm2) at 52% start utilization | 7a0f47d, floorplan |
+| Idle standard-cell power | at most 15% of full load | 3.4% at TT (5.3% at SS) | a189eeb and 7a0f47d, `make workloads power-ratio` |
+| One port at full load | at most 40% of full load | 30.2% of standard-cell power, 31.5% of total at TT; full load 100.1 mW (82.8 mW standard cells, 17.3 mW SRAMs) | as above |
+| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed worst 1.71% on VDD and 2.06% on VSS; top 1.31% and 1.65%, slice about 0.41% | as above, `make ir-maps` |
+| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes (a516f7a); top VDD 0.93%, VSS 1.13% | slice whole run; a189eeb top |
+| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808) and all 48 top chains (883 and 884) shift | 7a0f47d and a189eeb netlists, `make gatesim` |
+| March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above |
+| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers, against 8,267 in the first pass) | a516f7a slice, `make cell-classes-port_slice`; d7003e7 synthesis |
+| Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | slice whole run goal; floorplan |
 
-The checks that CI runs at every landing gave the results below in a
-clean-clone rehearsal of `.ci/run` at 5b4bc26, which took 17 minutes 42
-seconds on a machine shared with the sign-off runs.
+The checks that CI runs at every landing passed in a clean-clone rehearsal
+of `.ci/run` at f8c7751 (`ci: 14 passed, 0 failed`, about 20 minutes on a
+machine shared with the layout runs).
 
 | Check | Result |
 |---|---|
-| Lock, design and bench (`signoff --only lock,design,bench`) | pass, twelve runs |
-| Coverage | 100% of lines, 99.7% of branches at the top (only the `CFG_ERRORS` saturation is not reached), two exclusions with reasons; 100% and 100% in the slice's sign-off |
-| Mutants | 27 of 30 caught, 20 of 20 in control logic (bars 85% and 70%); three survive |
-| Bench fault tests | the bench fails on every planted port fault and on an extra SRAM access after reset |
-| Placed slice netlist against its RTL | proved equal, with the glitch rule off |
-| Early sign-off of both levels (constraints, exceptions, taps) | pass |
-| Floorplan and scan targets of the placed slice | pass, and fails on both damaged copies |
-
-The mutants now run beside the other CI steps, which took CI from 30 to
-under 18 minutes.
+| Lock, design and bench | pass, twelve runs, egress goal met |
+| Coverage | 100% of lines, 99.74% of branches at the top |
+| Mutants of the top's draw | 29 of 30 caught, 20 of 20 in control logic; the survivor only adds clock edges to a header row and is caught by the bench's gate count under the simulator |
+| Bench fault tests | every planted fault fails the bench, a gate held open and a short `mbist_mode` hold among them |
+| Placed slice netlist against its RTL | proved equal |
+| Early sign-off of both levels | pass |
+| Floorplan and scan targets of the placed slice | pass, and fails on each damaged copy, a wider outline among them |
 
 `TRACKER_ENTRIES` is 32, the value in the accepted range of 32 to 64 that
-comes nearest the estimate of 24,000 cells a slice (28,621 cells at 32, 30,204
-at 48, 31,225 at 64 in the first synthesis). The count barely moves with the
-entries, because the receive staging and the ingress correction dominate.
+comes nearest the estimate of 24,000 cells a slice. The count barely moves
+with the entries, because the receive staging and the ingress correction
+dominate.
 
 ## Open items
 
-- Top setup into the slices' root gate enables (-38.2 ps at SS). The root
-  gate sees the clock at the slice's clock pin, about 300 ps ahead of the
-  slice's registers, and once routed the top's registers sit later than
-  the slices' registers that the tree balanced on estimated wires, so the
-  core ports' input delay, which counts from the top's mean register
-  arrival, leaves too little. Delaying the slices' clock pins at the tree
-  step cost 1,947 more hold buffers and stopped global routing. The next
-  steps are the planned trunk (plan, section 4.1), or capturing the core
-  requests ahead of the root gate as the responses are (an RTL change).
-- The slices' timing view states a minimum period of 1,023.8 ps that the
-  slice's own timing does not give (989.2 ps in the same session); the
-  cause is not found.
-- Hold at FF misses by 5.1 ps on four ring inputs in the top, where the
-  flow's final report met it by 7.9 ps; the routed repair's 3 ps margin is
-  too small for the sign-off extraction.
-- The top's routing check finds 22 markers (the router counted 49). Eight
-  are M5 shorts where the top's vias onto the slices' inner-end M4 pins
-  reach the M5 obstruction that the slice keeps beside those pins; the
-  merged layout has no metal there and LVS traces no short, but the
-  abstract's obstruction counts. Twelve are end-of-line faults at the
-  slices' spine-edge pins, among them jogs of neighbouring nets on the one
-  M6 track of that pin row, which DRC also finds (two M6 spacing markers).
-  The run record `runs/top_routing.rst` traces the earlier layout's faults
-  to vias on the slices' long-edge M5 pins, which are 0.084 um deep; pins
-  at least 0.118 um deep would take a via on a track in every orientation.
-- The slice's constraint audits have not finished a judged run since the
-  first pass: they ran past their time-out while the top's runs shared the
-  machine, and the time-out is now three times longer. The next whole slice
-  run, on a quiet machine, settles them and the top's levels check.
-- `make ir-maps` does not run on these layouts: the workload activity of
-  the netlist runs names the slice instance by its flattened name, and the
-  script annotates no pin of the slice. The sign-off command's own drop
-  checks pass at both levels.
-- The top carries 13,753 hold buffers and each slice 8,267. The top's scan
-  chains now keep the flip-flops of one clock gate together, which took two
-  thirds of the top's hold buffers off the scan inputs; the slice still
-  orders its chains by location alone.
-- The stop is larger than planned: 42,059 cells a slice and 57,024 in the
-  top after routing, 225,260 in all against 113,000. Hold buffers (8,267 in
-  each slice and 13,753 in the top) and the buffers on the long buses make
-  most of the difference.
+- The top has no whole sign-off run of the closure pass and no record in
+  `runs/signoff.csv`. The last top layout of this pass combines the closure
+  RTL, the new slice and the trunk; its checks had not run when this README
+  was written.
+- Top setup and hold on the trunk layout of 42649fa miss by 4.9 ps and
+  0.9 ps on one endpoint each, and `scan_out[13]` misses its output budget
+  by 11.5 ps on an unbuffered wire. The top's minimum period check read the
+  slice view of 7a0f47d; the slice's clock pin buffer brings the view to
+  988.5 ps (Hold Buffers run record).
+- DRC of the top has not been judged with the new slice pins (the two M6
+  spacing markers of a189eeb lie in the pin row that was changed).
+- The slice's mutant check failed at 25 of 30 in its whole run; the five
+  survivors now have bench tests, and the check's rerun is not recorded.
+- Flat timing misses on the a189eeb top (setup -36.5 ps, hold -28.2 ps at SS
+  and -26.6 ps at FF in func and mbist, hold -2.6 ps at FF in shift). It has
+  not been run on the trunk layouts.
+- The measurements (flat timing, workloads and power, drop maps, gate-level
+  simulations) ran on the a189eeb top and 7a0f47d slice, not on the closure
+  layouts, so the scan-shift check of the SRAM enables has not yet run on a
+  netlist of the closure RTL.
+- A lost message (a ring reset at one stop alone, which the specification
+  now forbids, or a fabric fault) stops a slice's grants after `rst_n` until
+  power-up, since the drain window waits for every held entry (RV-37).
 - The top's equivalence and RTL proof hold the slices' `scan_in` pins at 0,
   because the top's stitch drives them from top flip-flops where the RTL
   ties them to ports. A wrong stitch there is caught by the scan shift
-  simulation, not by the proof. Stitching each slice first in its chain
-  would remove the hold.
-- Flat timing cannot time scan shift.
-- After a reset that leaves a tag waiting, the slice grants nothing until
-  that tag's last beat or response arrives, which has no bound when beats are
-  left on the ring again and again (RV-37).
-- The port throughput goal is met at the specification's limit (0.96 of
-  entries / 96) with no margin; the plain proportion of the requirements,
-  entries / 96, is not met (RV-32).
-- Scan shift enables and writes the receive-buffer SRAMs from the shifted
-  flip-flop contents, since `scan_en` does not gate their enables.
-- The false path to `scan_out` in the functional and memory-test modes rests
-  on the scan protocol, with a written reason and no proof.
-- Three mutants survive the top's draw; one changes a bit that the
-  stop-range test never reads, one only adds clock edges to a header row,
-  and one needs a beat after a retry without a line while an earlier beat
-  waits to be written.
+  simulation, not by the proof.
+- Release 1.0 is not cut: `make handoff` builds every view (4 minutes on the
+  a189eeb top), but no layout of this pass is signed off.
 
 ## Using the repository
 
@@ -182,6 +140,8 @@ tool runs each step.
 | `make layout-port_slice abstract-port_slice layout-ring_stop` | both levels to GDS, with the slice's LEF and timing views between them |
 | `make gatesim` | scan shift through every chain of both final netlists, the four-state reset run and the memory test on the final netlists (`make test-gatesim` runs their tests) |
 | `make flat-timing`, `make power-ratio`, `make vt-gating`, `make ir-maps` | flat timing across both levels, the idle and one-port power ratios, the SLVT and gating shares, and the drop maps at 1.25 times load (each has a `test-` target) |
+| `make workloads` | the activity of the idle, one-port and full-load bench runs on the final netlists, which `make power-ratio` and `make ir-maps` read |
+| `make handoff` | the hand-off views of both levels into `build/handoff`, with a manifest of source database, commit and step |
 | `make model` | the protocol models (outside CI, about 12 minutes) |
 | `make picture-ring_stop` | the layout picture |
 
@@ -196,4 +156,5 @@ routing check; run the top's checks at fewer cores, or in parts with
 The specification is in `doc/`: the interface (`doc/interface.rst`), the
 plan with its floorplan and clocking (`doc/plan.rst`), the design review
 table (`doc/design_review.rst`), the protocol models (`doc/models.rst`) and
-the constraints (`doc/constraints.rst`).
+the constraints (`doc/constraints.rst`). The integration notes for the chip
+team are in `doc/integration.rst`.
