@@ -27,8 +27,9 @@ hold buffers. Its figures come from the commits named below.
   LVS, equivalence, the RTL proof, gate-level simulation, coverage, power
   (10.61 mW at TT), its drop and its area goal (14,883 um2). It fails only
   the mutant check, 25 of 30 against a bar of 26. The bench has since been
-  given a test for each of the five survivors (89296bf), each shown failing
-  on its mutant by hand, and the slice's mutant check is being run again.
+  given a test for each of the five survivors (89296bf), and the slice's
+  mutant check, run again on its own at 261f5b4, passes with 29 of 30 and
+  19 of 20 in control logic.
 - The top has no whole run in this pass. The sign-off figures of the closure
   come from separate checks (`--only`) of the layouts named in the table
   below. With the trunk, setup at SS was -4.9 ps on one endpoint and hold at
@@ -105,8 +106,10 @@ dominate.
   988.5 ps (Hold Buffers run record).
 - DRC of the top has not been judged with the new slice pins (the two M6
   spacing markers of a189eeb lie in the pin row that was changed).
-- The slice's mutant check failed at 25 of 30 in its whole run; the five
-  survivors now have bench tests, and the check's rerun is not recorded.
+- The slice's whole run of a516f7a ends FAIL on its mutant check (25 of
+  30), which passes when run again with the new bench tests (29 of 30), so
+  the top's levels check, which reads the slice's whole run, fails until the
+  slice is run whole again.
 - Flat timing misses on the a189eeb top (setup -36.5 ps, hold -28.2 ps at SS
   and -26.6 ps at FF in func and mbist, hold -2.6 ps at FF in shift). It has
   not been run on the trunk layouts.
