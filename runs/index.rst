@@ -65,4 +65,6 @@ work tree, 46a6d6a   port_slice  routing      35,138 placed   +22.7   0       +1
 42e7cd2              ring_stop   sign-off     -               -7.6    -61     -8.9   -         -    802.0 x 156.6    clock_trunk.rst
 1da9696              port_slice  routing      -               +17.6   0       +10.5  -         0    270.2 x 55.1     top_pins.rst
 1da9696              ring_stop   routing      -               -18.7   -149    +3.6   -         0    802.0 x 156.6    top_pins.rst
+a516f7a              port_slice  routing      36,274 placed   +6.7    0       +11.5  -         0    270.2 x 55.1     closure_signoff.rst
+a516f7a              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     closure_signoff.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
