@@ -10,9 +10,11 @@ with 24 SRAM macros in all.
 
 ![Routed ring stop](doc/ring_stop_route.png)
 
-The picture shows the routed top of commit a189eeb on M7 and below: the four
-slices at the corners, the spine between them, and the centre column with the
-injection-queue macros.
+The picture shows the routed top of commit 42649fa, the clock trunk's layout
+with the RTL and slice of 7a0f47d, on M7 and below: the four slices at the
+corners, the spine between them, and the centre column with the
+injection-queue macros. It was drawn with `make picture-ring_stop` from that
+layout's DEF and reduced to 48 colours.
 
 ## Status
 
