@@ -516,21 +516,26 @@ Sum      3.0%                        2.4%
 
 The measured drops are listed below. The first two rows are the sign-off
 command's static drop at TT (0.70 V) with the currents of its own power
-check. The last row is computed here by scaling both levels by 1.25, as
-static drop scales with current, and adding them, which assumes that the
-worst spots of the two levels coincide. It is an estimate, because the
-project's summed maps at 1.25 times load (``make ir-maps``) do not run on
-these layouts.
+check. The last rows come from ``make ir-maps`` on the workload's activity
+at 1.25 times full load, each slice solved on its own and the top with each
+slice a load of the highest slice power, and the worst drops of both levels
+added (Measurements run record, section 4).
 
 =====================  ===============  ===============  ========  ==========================
 Level                  VDD              VSS              Limit     Run
 =====================  ===============  ===============  ========  ==========================
-Top                    0.93% (6.5 mV)   1.13% (7.9 mV)   1.8%      a189eeb, sign-off
+Top, sign-off load     0.93% (6.5 mV)   1.13% (7.9 mV)   1.8%      a189eeb, sign-off
                                                                    ``--only power,ir``
-Slice                  0.29% (2.0 mV)   0.29% (2.0 mV)   0.6%      7a0f47d, slice sign-off
-Sum at 1.25 x load     1.53%            1.77%            3.0%      computed from the rows
-(estimate)                                                         above
+Slice, sign-off load   passes           passes           0.6%      a516f7a, slice whole run
+Top, 1.25 x load       1.307%           1.650%           2.25%     a189eeb, ``make ir-maps``
+Slice, 1.25 x load     0.406%           0.407%           0.75%     7a0f47d, ``make ir-maps``
+Sum, 1.25 x load       1.713%           2.057%           3.0%      as above
 =====================  ===============  ===============  ========  ==========================
+
+The slice's worst position in the top is slice 0 on VDD (1.673% at its
+worst point, the slice's share 24%) and slice 1 on VSS (1.548%, share 26%).
+Small maps of the top and of the slices in their worst positions are in
+``runs/ir/``.
 
 The sign-off power check that set these currents gave 82.8 mW for the top
 at TT (a189eeb) and 11.24 mW for the slice (7a0f47d). It averages over the
@@ -574,29 +579,51 @@ Workload      Traffic                                             Window
 8.2 Power
 ---------
 
-The last measured power of each workload is listed below. It comes from
+The power of each workload is listed below by level, standard cells and
+SRAMs apart, in milliwatts at TT. It comes from ``make workloads`` and
 ``make power-ratio`` on the final netlists of the 7a0f47d slice and the
-a189eeb top, with the flow's extraction of both levels, at TT. These
-figures are to be replaced by the final run of the workloads on the next
-layouts, which will also give the sign-off corner and the split by level.
+a189eeb top, with the sign-off extraction of each level (Measurements run
+record, section 3). These are not the closure layouts, and the figures are
+to be replaced by the workloads' run on the released layouts.
 
-============  ============  ============  ============  ===============  ===============
-Workload      Standard      SRAMs         Total         Standard cells,  Total, share
-              cells (mW)    (mW)          (mW)          share of full    of full load
-============  ============  ============  ============  ===============  ===============
-``workload``  85.03         17.35         102.38        100%             100%
-``one_port``  25.58         6.52          32.10         30.1%            31.4%
-``idle``      2.85          3.09          5.95          3.4%             5.8%
-============  ============  ============  ============  ===============  ===============
+==========  =========  =========  ==========  ==========  ========  ========  ========
+Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
+            cells      SRAMs      cells       SRAMs
+==========  =========  =========  ==========  ==========  ========  ========  ========
+workload    44.451     1.031      38.329      16.279      82.779    17.310    100.089
+idle        1.843      1.031      0.999       2.062       2.842     3.094     5.935
+one_port    14.473     1.031      10.506      5.477       24.979    6.508     31.487
+==========  =========  =========  ==========  ==========  ========  ========  ========
 
-The specification limits idle standard-cell power to 15% of full load and
-one port to 40%, and both are met in this run. All SRAM figures are
-estimates, since they rest on the project's views of the kit's typical-only
-macros, which charge 3.0 pJ per access of a 64x256 macro and 0.4 pJ per
-access of a 64x21 macro. The 3.09 mW in idle is the leakage of those views,
-which is the same in every run. The activity of the idle run leaves 37.1% of
-the net time unknown against 8.9% in the full-load run, and how much of that
-time would toggle is not known, so the idle figure may be low.
+The same runs at SS, the sign-off corner, are listed below in milliwatts.
+
+==========  =========  =========  ==========  ==========  ========  ========  ========
+Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
+            cells      SRAMs      cells       SRAMs
+==========  =========  =========  ==========  ==========  ========  ========  ========
+workload    36.047     1.031      31.198      16.273      67.246    17.304    84.550
+idle        1.862      1.031      1.711       2.062       3.572     3.094     6.666
+one_port    11.949     1.031      9.152       5.476       21.100    6.507     27.607
+==========  =========  =========  ==========  ==========  ========  ========  ========
+
+The ratios against the specification's limits are judged at TT and are
+listed below, with SS for comparison.
+
+=================================  ======  ======  ======  ======
+Ratio to full load                 Limit   TT      SS      Result
+=================================  ======  ======  ======  ======
+Idle, standard cells               15%     3.4%    5.3%    pass
+One port, standard cells           40%     30.2%   31.4%   pass
+One port, total                    40%     31.5%   32.7%   pass
+=================================  ======  ======  ======  ======
+
+Every SRAM figure is an estimate. The project's views of the kit's
+typical-only macros charge 3.0 pJ an access of a 64x256 macro and 0.4 pJ an
+access of a 64x21 macro, and the SS figures of the SRAMs are the typical
+ones. The top's eight queue SRAMs draw only their leakage in every window,
+so no workload wrote a line into a queue deep enough to reach them. The
+activity of the idle run leaves 37% of the net time unknown, against 9% in
+the full-load run, so the idle figure may be low.
 
 9 SRAM enables
 ==============
@@ -694,11 +721,11 @@ On-chip variation                 flat derates of 5% on cells and nets, and 10% 
 Parasitic corners                 one extraction serves every corner
 SRAM timing and power             typical-only views, so every SRAM arc and every SRAM
                                   power figure is an estimate
-Summed drop at 1.25 x load        ``make ir-maps`` does not run on these layouts, and the
-                                  sum of section 7.3 is a scaled estimate
+Summed drop at 1.25 x load        ``make ir-maps`` ran on the a189eeb top and 7a0f47d slice,
+                                  not on the closure layouts
 Bumps and package                 bumps are ideal sources at their footprints, and no
                                   package resistance or inductance is modelled
-Power at the sign-off corner      not yet measured
+Power at the sign-off corner      measured on the a189eeb top and 7a0f47d slice only
 Scan                              shift is simulated on every chain, but no patterns
                                   or fault coverage exist, and flat timing of shift
                                   cannot run
