@@ -83,7 +83,7 @@ Ports                                    Top-level source or sink               
 ``cfg_addr``, ``cfg_wdata``
 ``cresp_outer_*``                        edge register, near end region              150 um    250 ps
 ``cresp_inner_*``                        edge register, far end region               450 um    450 ps
-``rst_n``, ``ring_rst_n``,              reset and strap registers, centre column    350 um    400 ps
+``rst_n``, ``ring_rst_n``,               reset and strap registers, centre column    350 um    400 ps
 ``stop_id``, ``port_id``
 core port inputs                         core budget and port-band buffer            4 um      450 ps
 ``scan_en``, ``scan_in``,                test ports, trees across the strip                    450 ps
