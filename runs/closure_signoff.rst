@@ -69,17 +69,61 @@ since, so the top's levels check still reads FAIL.
 2 Top
 =====
 
-No whole run of the top was made in this pass. The last top layout combines
-the closure RTL, the slice of a516f7a and the trunk of 42649fa. Its first
-attempt stopped at global routing (GRT-0116 at 4,620 overflowing tracks),
-its second was ended by the flow's 60-minute time-out in the routed hold
-repair, with 1,118 endpoints inside the 12 ps margin, and its third ran from
-the global routes at bab328f. That make target kept the tree step of the
-first attempt, which had built the trunk with its earlier rule of double
-width, and ``make finish-LEVEL`` now removes the later stages' results
-first. The top's figures of this pass come from separate checks of the
-trunk layouts (Top Clock Trunk run record) and of the slice pins' top
-(Slice Pins and Abstract run record).
+No whole run of the top was made in this pass. The closure top combines the
+closure RTL, the slice of a516f7a and the trunk. It was synthesized and
+placed at 5c7a8f6. Its first attempt stopped at global routing (GRT-0116 at
+4,620 overflowing tracks), and its second was ended by the flow's 60-minute
+time-out in the routed hold repair, with 1,118 endpoints inside the 12 ps
+margin. The third ran from the second's global routes, matched on them at
+bab328f, to GDS. That make target had kept the tree step of the first
+attempt, which built the trunk with its earlier rule of double width, and
+``make finish-LEVEL`` now removes the later stages' results first. The
+routed repair found 2,145 hold endpoints inside its 12 ps margin and added
+2,573 hold cells, which detailed routing then cleared from 3,370 markers.
+
+The checks run on this layout (``--only``, ``build/signoff/ring_stop``) are
+listed below.
+
+==============  ===================================================
+Check           Result
+==============  ===================================================
+size            pass
+structure       pass
+placement       pass
+grid            pass
+macros          pass
+parasitics      pass
+corners         pass
+power           pass
+lvs             pass
+electrical      fail, 7 slews over 320 ps behind hold cells at SS
+slack           fail, 47 of 55 items
+==============  ===================================================
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.063621 ns, core2_egress_tag[11] to g_slice[2].u_slice/core_egress_tag[11];
+        320 of 25273 endpoints miss
+   fail hold/func/FF: -0.012662 ns, ring_cw_in_beat[249] to u_cw_lane.r1_payload[249]$_DFF_P_/D;
+        273 of 25273 endpoints miss
+   fail output_setup/func/SS: -0.011503 ns, g_slice[3].u_slice/scan_out[0] to scan_out[30]
+
+The worst setup path takes the core port's 400 ps input budget from the
+top's register mean, then six HB1 hold cells (215 ps) that the routed repair
+put on the input, and meets a setup of 185.5 ps at the slice's pin in the
+slice's view of a516f7a. Since the wake change, the core inputs reach both
+the wake registers ahead of the root gate and the gated registers behind
+it, and the cause of the hold repair on these inputs was not traced in
+this pass. The centre column's queue paths miss by about 40 ps. The slices'
+minimum period now passes, so the view of the clock pin buffer is read as
+intended.
+
+The placed cells of this top, from ``make cell-classes-ring_stop``, are
+26,123 logic, 595 clock tree, 18,638 repair and 8,540 hold buffers, 53,896
+in all, and the stop holds 198,992 placed cells with four slices of 36,274.
+The best top of the pass remains the trunk layout of 42649fa, with the RTL
+and slice of 7a0f47d (Top Clock Trunk run record, section 7): setup -4.9 ps
+and hold -0.9 ps on one endpoint each.
 
 3 CI
 ====

@@ -67,4 +67,6 @@ work tree, 46a6d6a   port_slice  routing      35,138 placed   +22.7   0       +1
 1da9696              ring_stop   routing      -               -18.7   -149    +3.6   -         0    802.0 x 156.6    top_pins.rst
 a516f7a              port_slice  routing      36,274 placed   +6.7    0       +11.5  -         0    270.2 x 55.1     closure_signoff.rst
 a516f7a              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     closure_signoff.rst
+bab328f              ring_stop   routing      53,896 placed   -69.0   -6,051  +0.9   -         0    802.0 x 156.6    closure_signoff.rst
+bab328f              ring_stop   sign-off     -               -63.6   -8,152  -12.7  -         -    802.0 x 156.6    closure_signoff.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================

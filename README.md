@@ -32,12 +32,19 @@ hold buffers. Its figures come from the commits named below.
   given a test for each of the five survivors (89296bf), and the slice's
   mutant check, run again on its own at 261f5b4, passes with 29 of 30 and
   19 of 20 in control logic.
-- The top has no whole run in this pass. The sign-off figures of the closure
-  come from separate checks (`--only`) of the layouts named in the table
-  below. With the trunk, setup at SS was -4.9 ps on one endpoint and hold at
-  FF -0.9 ps on one, against -38.2 ps and -5.1 ps at a189eeb. The routing
-  check of the top of 1da9696 found no marker, against 22. DRC of the top
-  with the new slice pins was not judged.
+- The top has no whole run in this pass. Its closure layout (bab328f,
+  placed at 5c7a8f6, with the closure RTL, the slice of a516f7a and the
+  trunk) passes structure, placement, grid, macros, parasitics, corners,
+  power and LVS in separate checks, and fails slack (setup -63.6 ps at SS
+  on 320 endpoints, hold -12.7 ps at FF on 273, `scan_out` -11.5 ps) and
+  seven slew limits. Its worst paths run from the core egress inputs into
+  the slices, where the routed repair strung six hold cells (215 ps) on the
+  inputs against a setup of 185.5 ps in the slice's view, and its tree step
+  still built the trunk with the earlier rule. The best top of the pass is
+  the trunk layout of 42649fa, with the RTL and slice of 7a0f47d: setup
+  -4.9 ps and hold -0.9 ps on one endpoint each. The routing check of the
+  top of 1da9696 found no marker, against 22. DRC of the top with the new
+  slice pins was not judged.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -63,7 +70,7 @@ with the commit and run that produced it. Run records are in `runs/`.
 | Ring transit | at most 4 cycles | 3 cycles | f8c7751, every bench run |
 | No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the RTL with random inputs | f8c7751, bench; the netlist check of scan shift waits for the final netlists |
 | Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | a516f7a layout, slice whole run |
-| Setup and hold, top | slack at least 0, every mode | setup -4.9 ps at SS (one endpoint, slice 3 `rx_hold` to R3), hold -0.9 ps at FF (one ring input), output setup -11.5 ps at `scan_out[13]`, minimum period -23.8 ps from the earlier slice view | 42649fa layout (trunk matched on the global routes, on the RTL and slice of 7a0f47d), `--only slack,clocks` |
+| Setup and hold, top | slack at least 0, every mode | closure top: setup -63.6 ps at SS (320 endpoints, core egress inputs into the slices), hold -12.7 ps at FF (273 ring inputs), `scan_out` output -11.5 ps; best of the pass, trunk layout: setup -4.9 ps and hold -0.9 ps on one endpoint each; the slice clock pins' minimum period now passes | bab328f layout (`--only`, build/signoff/ring_stop); 42649fa layout (RTL and slice of 7a0f47d, `--only slack,clocks`) |
 | Flat timing across both levels | slack at least 0 | fails: func and mbist setup -36.5 ps at SS, hold -28.2 ps at SS and -26.6 ps at FF; shift setup +3,102 ps, hold +27.0 ps at SS and -2.6 ps at FF (one chain head) | a189eeb top and 7a0f47d slice, `make flat-timing` (Measurements run record) |
 | SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | a189eeb and 7a0f47d, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.98% of the slice's, 97.39% of the top's own, 99.36% of the whole stop's | as above |
@@ -73,7 +80,7 @@ with the commit and run that produced it. Run records are in `runs/`.
 | Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes (a516f7a); top VDD 0.93%, VSS 1.13% | slice whole run; a189eeb top |
 | Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808) and all 48 top chains (883 and 884) shift | 7a0f47d and a189eeb netlists, `make gatesim` |
 | March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above |
-| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers, against 8,267 in the first pass) | a516f7a slice, `make cell-classes-port_slice`; d7003e7 synthesis |
+| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers, against 8,267 in the first pass) and 53,896 in the top (8,540 hold buffers, against 13,753), 198,992 in the stop | a516f7a slice and bab328f top, `make cell-classes-LEVEL`; d7003e7 synthesis |
 | Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | slice whole run goal; floorplan |
 
 The checks that CI runs at every landing passed in a clean-clone rehearsal
@@ -98,14 +105,18 @@ dominate.
 ## Open items
 
 - The top has no whole sign-off run of the closure pass and no record in
-  `runs/signoff.csv`. The last top layout of this pass combines the closure
-  RTL, the new slice and the trunk; its checks had not run when this README
-  was written.
-- Top setup and hold on the trunk layout of 42649fa miss by 4.9 ps and
-  0.9 ps on one endpoint each, and `scan_out[13]` misses its output budget
-  by 11.5 ps on an unbuffered wire. The top's minimum period check read the
-  slice view of 7a0f47d; the slice's clock pin buffer brings the view to
-  988.5 ps (Hold Buffers run record).
+  `runs/signoff.csv`.
+- The closure top misses setup by 63.6 ps at the core egress inputs of the
+  slices. Since the wake change the slice's view asks 185.5 ps of setup at
+  `coreN_egress_tag`, and the routed repair strung hold cells on the same
+  inputs; the window that the slice's pins give the top must be measured
+  and narrowed in the slice, and the top's tree step rebuilt with the
+  trunk's spacing-only rule (`make finish-ring_stop` kept an earlier tree
+  step, which the target now prevents). The routed repair's 12 ps hold
+  margin touched 2,145 endpoints and left seven slews over the limit.
+- On the trunk layout of 42649fa setup and hold miss by 4.9 ps and 0.9 ps
+  on one endpoint each, and `scan_out` misses its output budget by 11.5 ps
+  on an unbuffered wire on both top layouts.
 - DRC of the top has not been judged with the new slice pins (the two M6
   spacing markers of a189eeb lie in the pin row that was changed).
 - The slice's whole run of a516f7a ends FAIL on its mutant check (25 of
