@@ -528,8 +528,13 @@ runs/.
        routes (``clock_rematch.tcl``). The trunk's rule is spacing only,
        since the kit has no 64 nm wire on M6 and M7, and a check stops the
        flow if a trunk net has lost it. Routed, the taps lie within 24.4 ps
-       at SS, against 90 ps before the second matching.
-     - Top Clock Trunk run record; the top's slack and clocks checks
+       at SS, against 90 ps before the second matching, and sign-off missed
+       by 4.9 ps (setup) and 0.9 ps (hold) on one endpoint each (42649fa).
+       The closure top of bab328f, whose tree step kept the earlier rule,
+       misses setup by 63.6 ps at the slices' core egress inputs, which is
+       open.
+     - Top Clock Trunk and Closure Sign-off run records; the top's slack
+       check
    * - CL-9
      - The slice's slow view stated a minimum period of 1,023.8 ps against
        989.2 ps in its own timing, and the top read it as a 23.8 ps miss at
