@@ -96,6 +96,7 @@ parasitics      pass
 corners         pass
 power           pass
 lvs             pass
+ir              pass, VDD 0.91% (6.4 mV), VSS 0.77% (5.4 mV)
 electrical      fail, 7 slews over 320 ps behind hold cells at SS
 slack           fail, 47 of 55 items
 ==============  ===================================================

@@ -35,7 +35,8 @@ hold buffers. Its figures come from the commits named below.
 - The top has no whole run in this pass. Its closure layout (bab328f,
   placed at 5c7a8f6, with the closure RTL, the slice of a516f7a and the
   trunk) passes structure, placement, grid, macros, parasitics, corners,
-  power and LVS in separate checks, and fails slack (setup -63.6 ps at SS
+  power, its drop (VDD 0.91%, VSS 0.77%) and LVS in separate checks, and
+  fails slack (setup -63.6 ps at SS
   on 320 endpoints, hold -12.7 ps at FF on 273, `scan_out` -11.5 ps) and
   seven slew limits. Its worst paths run from the core egress inputs into
   the slices, where the routed repair strung six hold cells (215 ps) on the
@@ -77,7 +78,7 @@ with the commit and run that produced it. Run records are in `runs/`.
 | Idle standard-cell power | at most 15% of full load | 3.4% at TT (5.3% at SS) | a189eeb and 7a0f47d, `make workloads power-ratio` |
 | One port at full load | at most 40% of full load | 30.2% of standard-cell power, 31.5% of total at TT; full load 100.1 mW (82.8 mW standard cells, 17.3 mW SRAMs) | as above |
 | Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed worst 1.71% on VDD and 2.06% on VSS; top 1.31% and 1.65%, slice about 0.41% | as above, `make ir-maps` |
-| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes (a516f7a); top VDD 0.93%, VSS 1.13% | slice whole run; a189eeb top |
+| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes (a516f7a); top VDD 0.91% (6.4 mV), VSS 0.77% (5.4 mV) | slice whole run; bab328f top, `--only` |
 | Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808) and all 48 top chains (883 and 884) shift | 7a0f47d and a189eeb netlists, `make gatesim` |
 | March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above |
 | Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers, against 8,267 in the first pass) and 53,896 in the top (8,540 hold buffers, against 13,753), 198,992 in the stop | a516f7a slice and bab328f top, `make cell-classes-LEVEL`; d7003e7 synthesis |
