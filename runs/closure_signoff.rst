@@ -94,9 +94,12 @@ grid            pass
 macros          pass
 parasitics      pass
 corners         pass
-power           pass
+power           pass, 81.0 mW at TT
 lvs             pass
 ir              pass, VDD 0.91% (6.4 mV), VSS 0.77% (5.4 mV)
+routing         pass, no marker
+goals           area goal met (125,594.5 um2); the bench goals have no
+                figure in a run without the bench
 electrical      fail, 7 slews over 320 ps behind hold cells at SS
 slack           fail, 47 of 55 items
 ==============  ===================================================

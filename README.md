@@ -35,17 +35,17 @@ hold buffers. Its figures come from the commits named below.
 - The top has no whole run in this pass. Its closure layout (bab328f,
   placed at 5c7a8f6, with the closure RTL, the slice of a516f7a and the
   trunk) passes structure, placement, grid, macros, parasitics, corners,
-  power, its drop (VDD 0.91%, VSS 0.77%) and LVS in separate checks, and
-  fails slack (setup -63.6 ps at SS
+  power (81.0 mW at TT), its drop (VDD 0.91%, VSS 0.77%), LVS, routing (no
+  marker) and its area goal in separate checks, and fails slack (setup -63.6 ps at SS
   on 320 endpoints, hold -12.7 ps at FF on 273, `scan_out` -11.5 ps) and
   seven slew limits. Its worst paths run from the core egress inputs into
   the slices, where the routed repair strung six hold cells (215 ps) on the
   inputs against a setup of 185.5 ps in the slice's view, and its tree step
   still built the trunk with the earlier rule. The best top of the pass is
   the trunk layout of 42649fa, with the RTL and slice of 7a0f47d: setup
-  -4.9 ps and hold -0.9 ps on one endpoint each. The routing check of the
-  top of 1da9696 found no marker, against 22. DRC of the top with the new
-  slice pins was not judged.
+  -4.9 ps and hold -0.9 ps on one endpoint each. The routing checks of the
+  tops of 1da9696 and bab328f found no marker, against 22 at a189eeb. DRC
+  of the top with the new slice pins was not judged.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
