@@ -109,9 +109,9 @@ dominate.
   `runs/signoff.csv`.
 - The closure top misses setup by 63.6 ps at the core egress inputs of the
   slices. Since the wake change the slice's view asks 185.5 ps of setup at
-  `coreN_egress_tag`, and the routed repair strung hold cells on the same
-  inputs; the window that the slice's pins give the top must be measured
-  and narrowed in the slice, and the top's tree step rebuilt with the
+  `coreN_egress_tag` and a hold of 110 ps at FF (198 ps at SS) after the
+  slice's clock pin, and the routed repair strung hold cells on the same
+  inputs; that window must be narrowed in the slice, and the top's tree step rebuilt with the
   trunk's spacing-only rule (`make finish-ring_stop` kept an earlier tree
   step, which the target now prevents). The routed repair's 12 ps hold
   margin touched 2,145 endpoints and left seven slews over the limit.
