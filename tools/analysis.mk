@@ -143,6 +143,31 @@ test-flat-timing:
 	tclsh tests/test_flat_timing.tcl $(FLAT_SLICE_NETLIST) $(subst %,SS,$(FLAT_SLICE_SPEF)) $(ANALYSIS_DIR)/tests/flat
 
 # ----------------------------------------------------------------------------
+# Clock arrival along the top's trunk at each corner
+# ----------------------------------------------------------------------------
+
+# One session a corner, on the sign-off run's extraction when it has one,
+# else the flow's (which is one extraction for every corner). Each slice's
+# register mean comes from the slice's view of that corner.
+CLOCK_DIR     ?= $(ANALYSIS_DIR)/clock
+CLOCK_CORNERS ?= SS TT FF
+
+.PHONY: clock-latency
+clock-latency:
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	  case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; *) echo "clock-latency: no corner $$corner"; exit 1;; esac; \
+	  spef=$$(echo '$(call signoff_spef,ring_stop)' | sed "s/%/$$corner/"); \
+	  CL_CORNER=$$corner CL_DB=$(call flow_results,ring_stop)/6_final.odb CL_SPEF=$$spef \
+	  CL_SDC=constraints/ring_stop.func.sdc CL_LIBS="$(call kit_libs,$${corner},RVT LVT) $(SRAM_VIEWS)" \
+	  CL_SLICE_VIEW=$(call flow_results,port_slice)/port_slice_$$view.lib CL_OUT=$(CLOCK_DIR)/$$corner.txt \
+	    timeout 900 $(PNR) -exit -threads $(THREADS) scripts/clock_latency.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 \
+	    || { grep -h 'CLOCK FAIL' $(CLOCK_DIR)/$$corner.log || tail -3 $(CLOCK_DIR)/$$corner.log; exit 1; }; \
+	  cat $(CLOCK_DIR)/$$corner.txt; \
+	done
+
+# ----------------------------------------------------------------------------
 # Static drop maps of both levels at 1.25 times full load
 # ----------------------------------------------------------------------------
 
