@@ -23,7 +23,19 @@ foreach name {CL_CORNER CL_DB CL_SPEF CL_SDC CL_LIBS CL_SLICE_VIEW CL_OUT} {
   }
 }
 set corner $::env(CL_CORNER)
-foreach path [concat $::env(CL_DB) $::env(CL_SPEF) $::env(CL_SDC) $::env(CL_LIBS) $::env(CL_SLICE_VIEW)] {
+# CL_SPEF=estimate times the database's global routes on the layer values
+# of CL_RC instead of an extraction, as the flow's matching does.
+set estimate [expr {$::env(CL_SPEF) eq "estimate"}]
+set inputs [concat $::env(CL_DB) $::env(CL_SDC) $::env(CL_LIBS) $::env(CL_SLICE_VIEW)]
+if {$estimate} {
+  if {![info exists ::env(CL_RC)]} {
+    stop "CL_RC is not set"
+  }
+  lappend inputs $::env(CL_RC)
+} else {
+  lappend inputs $::env(CL_SPEF)
+}
+foreach path $inputs {
   if {![file readable $path]} {
     stop "$path can't be read"
   }
@@ -38,7 +50,12 @@ set ::sdc_mode func
 set ::clock_tree_built 1
 read_sdc $::env(CL_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CL_SPEF)
+if {$estimate} {
+  source $::env(CL_RC)
+  estimate_parasitics -global_routing
+} else {
+  read_spef $::env(CL_SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Slice insertion delay from its view
