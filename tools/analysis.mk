@@ -147,10 +147,13 @@ test-flat-timing:
 # ----------------------------------------------------------------------------
 
 # One session a corner, on the sign-off run's extraction when it has one,
-# else the flow's (which is one extraction for every corner). Each slice's
-# register mean comes from the slice's view of that corner.
+# else the flow's (which is one extraction for every corner). With
+# CLOCK_SPEF=estimate the global routes are timed on the flow's layer
+# values instead, as its matching does. Each slice's register mean comes
+# from the slice's view of that corner.
 CLOCK_DIR     ?= $(ANALYSIS_DIR)/clock
 CLOCK_CORNERS ?= SS TT FF
+CLOCK_SPEF    ?= $(call signoff_spef,ring_stop)
 
 .PHONY: clock-latency
 clock-latency:
@@ -158,8 +161,8 @@ clock-latency:
 	mkdir -p $(CLOCK_DIR)
 	@for corner in $(CLOCK_CORNERS); do \
 	  case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; *) echo "clock-latency: no corner $$corner"; exit 1;; esac; \
-	  spef=$$(echo '$(call signoff_spef,ring_stop)' | sed "s/%/$$corner/"); \
-	  CL_CORNER=$$corner CL_DB=$(call flow_results,ring_stop)/6_final.odb CL_SPEF=$$spef \
+	  spef=$$(echo '$(CLOCK_SPEF)' | sed "s/%/$$corner/"); \
+	  CL_CORNER=$$corner CL_DB=$(call flow_results,ring_stop)/6_final.odb CL_SPEF=$$spef CL_RC=flow/ring_stop/setRC.tcl \
 	  CL_SDC=constraints/ring_stop.func.sdc CL_LIBS="$(call kit_libs,$${corner},RVT LVT) $(SRAM_VIEWS)" \
 	  CL_SLICE_VIEW=$(call flow_results,port_slice)/port_slice_$$view.lib CL_OUT=$(CLOCK_DIR)/$$corner.txt \
 	    timeout 900 $(PNR) -exit -threads $(THREADS) scripts/clock_latency.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 \
