@@ -63,8 +63,39 @@ buffers).
 The five mutants that survived were given bench tests (89296bf), each shown
 failing on its mutant made by hand. The mutant check, run again on its own
 at 261f5b4 (``build/signoff/port_slice.mutants2``), then caught 29 of 30 and
-19 of 20 in control logic in 392 seconds. The slice has had no whole run
-since, so the top's levels check still reads FAIL.
+19 of 20 in control logic in 392 seconds.
+
+The same layout (the slice's flow, RTL and constraints are unchanged from
+5c7a8f6 to 4960795) was then judged by a second whole run at 4960795 with
+``signoff run signoff/port_slice.toml -j 4 --record``, with the top's
+layout runs beside it on 4 to 8 threads. It passed in 125 minutes, and
+wrote the same 22 figures to ``runs/signoff.csv`` as the first run, so the
+file did not change.
+
+==============  ==========  =========================================
+Check           Seconds     Result
+==============  ==========  =========================================
+equiv           493         pass, compared with ``scan_en`` at 0
+bench           1,388       pass, 15 of 15
+drc             2,601       pass, on 36 of the die's 168 windows
+gatesim         2,719       pass, 24 of 24
+mutants         3,068       pass, 2 of 2 items
+exceptions      7,462       pass, 3 of 3
+sdc             7,469       pass, 29 of 29
+==============  ==========  =========================================
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3068 s
+           note: survivor 22 (all): rtl/tag_tracker.v:576: u_tracker.clear_held stuck at 0 in '!clear_held'
+           note: survivor 95 (control): rtl/delivery_queue.v:160: u_tracker.u_delivery_queue.write1[56] stuck at 1
+   PASS  slack        54 of 54 items passed, 1058 s
+   SIGNOFF PASS port_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Two mutants of the draw survived, one in each group (the notes above name
+them). The bench of 4960795 does not kill them, so they stay listed as
+weaknesses of the bench (signoff/pending has no row for them, since the
+check passes its 85% bar); they were not traced further in this pass.
 
 2 Top
 =====
