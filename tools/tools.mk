@@ -88,9 +88,14 @@ SIM_TEST  ?= workload
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The clock gate wrapper instantiates the kit's ICG cell, whose model comes
-# from the kit's cell library.
+# from the kit's cell library. Poppy exits 0 after the bench's own verdict,
+# so the target also fails on a log without BENCH PASS.
+SIM_LOG   ?= build/sim/$(SIM_TEST).log
 sim:
-	$(SIM) sim -f $(SIM_FILES) -v $(SIM_CELLS) --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST)
+	mkdir -p $(dir $(SIM_LOG))
+	$(SIM) sim -f $(SIM_FILES) -v $(SIM_CELLS) --top $(SIM_TOP) --seed $(SIM_SEED) +test=$(SIM_TEST) \
+	  > $(SIM_LOG) 2>&1; status=$$?; tail -20 $(SIM_LOG); \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_LOG)
 
 # ----------------------------------------------------------------------------
 # Slice views for the top
