@@ -2458,46 +2458,65 @@ package ring_stop_tb_pkg;
       auto_resp = 1;
     endtask
 
-    // A tag on line 1 is held through a pulse of rst_n while line 0 waits
-    // for a delivery, which the reset cancels. Once the window ends, the
-    // next tag takes line 0, and a beat that names line 1 with the current
-    // generation has no entry and must be dropped and counted.
-    task held_line_forgotten();
-      logic [15:0] first;
-      logic [15:0] held;
-      logic [15:0] next;
-      logic [15:0] stray;
+    // Tags on lines n to 2n-1 are held through a pulse of rst_n while lines
+    // 0 to n-1 wait for deliveries, which the reset cancels. Held tag i has
+    // entry i. Once the window ends, the next n tags take lines 0 to n-1
+    // with entries 0 to n-1, so the map of lines n to 2n-1 still names
+    // entries in use. A beat that names one of those lines with the current
+    // generation has no entry and must be dropped and counted. The calls
+    // with n = 1, 2, 4 to 32 cover lines 1 to 63.
+    task held_lines_forgotten(int n);
+      logic [15:0] tag;
+      logic [15:0] waiting [$];
+      logic [15:0] held [$];
+      logic [15:0] next [$];
       logic [31:0] v;
-      phase("a beat for a line whose held entry was released with the window");
+      phase($sformatf("beats for %0d lines whose held entries were released with the window", n));
+      wait_cycles(10);
       ing_mode[0] = 2;
-      get_tag(0, first);
-      void'(inject_beat(CW, data_beat(first, 0, other_stop(), 0), E));
-      void'(inject_beat(CCW, data_beat(first, 1, other_stop(), 0), E));
-      queue_resp(first, 3, 0, E + 30);
-      wait_got(0, first, 400);
+      for (int i = 0; i < n; i++) begin
+        get_tag(0, tag);
+        if (tag[5:0] != 6'(i)) fail($sformatf("core 0: tag %04h granted, expected line %0d", tag, i));
+        void'(inject_beat(CW, data_beat(tag, 0, other_stop(), 0), E));
+        void'(inject_beat(CCW, data_beat(tag, 1, other_stop(), 0), E));
+        queue_resp(tag, 3, i % 2, E + 30);
+        waiting.push_back(tag);
+      end
+      foreach (waiting[i]) wait_got(0, waiting[i], 400);
       wait_cycles(60);
-      get_tag(0, held);
-      if (held[5:0] != 6'd1) fail($sformatf("core 0: tag %04h granted with line 0 waiting for its delivery, expected line 1", held));
+      for (int i = 0; i < n; i++) begin
+        get_tag(0, tag);
+        if (tag[5:0] != 6'(n + i))
+          fail($sformatf("core 0: tag %04h granted with lines 0 to %0d waiting for delivery, expected line %0d", tag, n - 1, n + i));
+        held.push_back(tag);
+      end
       wait_cycles(10);
       rst_n_req = 0;
       wait_cycles(4);
       rst_n_req = 1;
-      queue_resp(held, 0, 1, E + 20);
+      foreach (held[i]) queue_resp(held[i], 0, i % 2, E + 20 + i / 2);
       ing_mode[0] = 0;
       wait_drain_window();
       wait_cycles(10);
 
-      get_tag(0, next);
-      if (next[5:0] != 6'd0) fail($sformatf("core 0: tag %04h granted after the window, expected line 0", next));
-      stray = mk_tag(int'(next[15:12]), sid, 0, 1);
-      void'(inject_beat(CW, data_beat(stray, 0, other_stop(), 0), E + 2));
-      wait_cycles(80);
+      // the next tags, and one beat for each line of a held tag
+      for (int i = 0; i < n; i++) begin
+        get_tag(0, tag);
+        if (tag[5:0] != 6'(i)) fail($sformatf("core 0: tag %04h granted after the window, expected line %0d", tag, i));
+        next.push_back(tag);
+      end
+      for (int i = 0; i < n; i++)
+        void'(inject_beat(i % 2, data_beat(mk_tag(int'(tag[15:12]), sid, 0, n + i), 0, other_stop(), 0), E + 2));
+      wait_cycles(80 + n);
       cfg_read(0, 8'h43, v);
-      if (v !== 32'd1) fail($sformatf("port 0: DROPS %08h after a beat for line 1, which has no tag", v));
-      void'(inject_beat(CW, data_beat(next, 0, other_stop(), 0), E));
-      void'(inject_beat(CCW, data_beat(next, 1, other_stop(), 0), E));
-      queue_resp(next, 3, 1, E + 30);
-      wait_free(0, 0, 400);
+      if (v !== 32'(n))
+        fail($sformatf("port 0: DROPS %08h after %0d beats for lines %0d to %0d, which have no tag", v, n, n, 2 * n - 1));
+      foreach (next[i]) begin
+        void'(inject_beat(CW, data_beat(next[i], 0, other_stop(), 0), E));
+        void'(inject_beat(CCW, data_beat(next[i], 1, other_stop(), 0), E));
+        queue_resp(next[i], 3, i % 2, E + 30);
+      end
+      for (int i = 0; i < n; i++) wait_free(0, i, 400 + 8 * n);
       auto_resp = 1;
     endtask
 
@@ -2608,7 +2627,7 @@ package ring_stop_tb_pkg;
       drain(2000);
       complete_waiting();
       held_responses_at_edges();
-      held_line_forgotten();
+      for (int n = 1; n <= 32; n *= 2) held_lines_forgotten(n);
 
       // the next rst_n clears the registers of idle slices
       phase("the next rst_n clears the registers of idle slices");
