@@ -1609,22 +1609,22 @@ package ring_stop_tb_pkg;
     endtask
 
     // Up to four deliveries queued in one cycle, at successive places of the
-    // delivery queue. The test starts from reset with the cores holding ready
-    // low, and three spaced lines first fill the reads that the port holds,
-    // so every later line takes a place, from place 0 on. In an event, lines
-    // A and B get their responses at both edges in one cycle, and lines C and
-    // D, whose responses are in, get their last beats (beat 0 on the outer
-    // channel, beat 1 on the inner one) in that same cycle.
-    task delivery_bursts();
+    // delivery queue. The cores hold ready low, and three spaced lines first
+    // fill the reads that the port holds, so every later line takes a place.
+    // Then lead lines are queued one at a time, and the events follow. In an
+    // event, lines A and B get their responses at both edges in one cycle,
+    // and lines C and D, whose responses are in, get their last beats (beat
+    // 0 on the outer channel, beat 1 on the inner one) in that same cycle.
+    task delivery_bursts(int lead);
       // the single line moves the later events by one place
       int          sizes [8] = '{4, 4, 3, 3, 3, 4, 1, 3};
       logic [15:0] tags [4][$];
       logic [15:0] tg;
       int          t0;
       int          n;
-      phase("up to four deliveries queued in one cycle at successive places of the queue");
+      phase($sformatf("up to four deliveries queued in one cycle at successive places of the queue, after %0d lines", lead));
       for (int p = 0; p < 4; p++) ing_mode[p] = 2;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 3 + lead; i++) begin
         for (int p = 0; p < 4; p++) begin
           get_tag(p, tg);
           void'(inject_beat(CW, data_beat(tg, 0, other_stop(), 0), E));
@@ -1652,7 +1652,7 @@ package ring_stop_tb_pkg;
           end
         end
         tag_mode[p] = 0;
-        for (int ln = 3; ln < 3 + n; ln++) tags[p].push_back(txn[p][ln].tag);
+        for (int ln = 3 + lead; ln < 3 + lead + n; ln++) tags[p].push_back(txn[p][ln].tag);
       end
 
       // lines A and B receive both beats, line C beat 1 and line D beat 0
@@ -1904,7 +1904,13 @@ package ring_stop_tb_pkg;
       power_up();
       setup();
       default_policy();
-      delivery_bursts();
+
+      // From reset the events take places 0 to 24. The second call starts
+      // at place 25, so its events take places 32 to 56, and the last one
+      // writes three lines from place 54 into the queue's last group.
+      delivery_bursts(0);
+      wait_cycles(10);
+      delivery_bursts(7);
       entry_reuse();
 
       // mixed codes, data before and after, either order, both directions
