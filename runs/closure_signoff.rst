@@ -92,10 +92,20 @@ sdc             7,469       pass, 29 of 29
    PASS  slack        54 of 54 items passed, 1058 s
    SIGNOFF PASS port_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Two mutants of the draw survived, one in each group (the notes above name
-them). The bench of 4960795 does not kill them, so they stay listed as
-weaknesses of the bench (signoff/pending has no row for them, since the
-check passes its 85% bar); they were not traced further in this pass.
+Two mutants of the draw survived, one in each group (the notes above
+name them). Neither is what its one-line description suggests. Survivor 22
+changes only line 3's copy of the map bit's ``!clear_held`` term, and the
+resets run held a tag on line 1 only. Survivor 95 removes only the
+``packed2`` write of delivery slot 56, so that slot keeps its old line when
+three or four lines are written from place 54 in one cycle. The bench now
+holds tags on lines n to 2n-1 for n = 1, 2, 4 to 32 through an ``rst_n``
+pulse and expects a drop for each held line's beat (8f60713), and runs the
+delivery bursts a second time so that their last event writes three lines
+from place 54 (00a8d6b). Each new case was seen failing on its mutant made
+by hand, in both simulators. The slice's mutant check alone, with the bench
+of 00a8d6b, then caught 30 of 30 and 20 of 20 in control logic; the resets
+run grew from 35,318 to 38,179 cycles and the responses run from 6,803 to
+7,608.
 
 2 Top
 =====
