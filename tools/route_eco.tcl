@@ -12,11 +12,53 @@ if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
 }
 
+# The detailed route is kept as it stands, so that the repair below can be
+# run again from it.
+write_db $::env(RESULTS_DIR)/5_2_route_detailed.odb
+
+# A level may first change its clock on the routed database
+# (ROUTE_CLOCK_TCL in its settings).
+if {[info exists ::env(ROUTE_CLOCK_TCL)] && $::env(ROUTE_CLOCK_TCL) ne ""} {
+  source $::env(ROUTE_CLOCK_TCL)
+}
+
 set_propagated_clock [all_clocks]
 repair_routed_timing \
   -setup_margin 5 \
   -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -more_rounds
+
+# Where detailed routing left markers that no call clears, every round of
+# that repair is undone for them, and its gains with it. The repair is
+# then made in plain rounds instead: repair on extraction, then place and
+# route only the changed cells and nets. The markers stay for the layout
+# check to report.
+set markers [finish_route]
+puts "route eco: $markers router markers left after the routed repair"
+if {$markers > 0 && [catch {
+  set extract_args [list -ext_model_file $::env(RCX_RULES) -for_timing]
+  follow_edits
+  for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics {*}$extract_args
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "route eco: plain round %d from setup %.1f, hold %.1f" $round $setup $hold]
+    if {$setup >= 0 && $hold >= $hold_margin} {
+      break
+    }
+    repair_design
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin $hold_margin
+    set result [follow_edits -detailed -extract_args $extract_args]
+    puts "route eco: plain round $round routed: $result"
+  }
+  global_route -end_incremental
+  set markers [finish_route]
+  puts "route eco: $markers router markers left after the plain rounds"
+  extract_parasitics {*}$extract_args
+} message]} {
+  puts "route eco: ERROR in the plain rounds: $message"
+}
 report_worst_slack -max
 report_worst_slack -min
