@@ -135,6 +135,9 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_ite
 # The last misses are repaired on the routed database with extracted wires,
 # by a script of the tools' own commands.
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT)/tools/route_eco.tcl
+# Before it, the taps are matched once more on the routed trunk with the
+# router's extraction, since the global-route estimate misses it.
+export ROUTE_CLOCK_TCL        = $(FLOW_DIR)/ring_stop/clock_routed_match.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/ring_stop/final_report.tcl
 
 # Sign-off's fast-corner extraction gave the ring inputs' hold paths 6.5 to
