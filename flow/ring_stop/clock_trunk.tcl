@@ -162,7 +162,25 @@ proc trunk_branch {repeaters side x} {
   if {[[ord::get_db_block] findNet clock_trunk_${name}_net] eq "NULL"} {
     lappend ::clock_trunk_branches [trunk_buffer $name $repeater_x [expr {$::spine_middle - 2.0}] $net]
   }
-  return clock_trunk_${name}_net
+  return [list clock_trunk_${name}_net $repeater_x]
+}
+
+# A tap further from its branch buffer than CLOCK_FEED_STEP is reached
+# through repeaters at most that far apart along the spine. Driven over
+# 262 um of bare wire from the branch, the west end tap of bab328f had
+# 124 ps of delay at FF ahead of its first matching buffer, which hardly
+# shrinks from SS to FF as the cells' delays do, so that its registers were
+# clocked late against the column's at FF only, and its ring inputs missed
+# hold there.
+proc tap_feed {name source from_x x} {
+  set count [expr {int(ceil(abs($x - $from_x) / $::env(CLOCK_FEED_STEP))) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set feed_x [expr {$from_x + ($x - $from_x) * $k / ($count + 1)}]
+    set net [trunk_buffer ${name}_feed_$k $feed_x [expr {$::spine_middle - 2.0}] $source]
+    lappend ::clock_trunk_branches $net
+    set source [$net getName]
+  }
+  return $source
 }
 
 # A tap buffer sits at the middle of its sinks.
@@ -185,8 +203,10 @@ foreach {name box} $taps {
   set y [expr {$y / $count / $dbu}]
   switch -glob $name {
     column_* { set source clock_trunk_column_net }
-    west_*   { set source [trunk_branch $repeaters west $x] }
-    east_*   { set source [trunk_branch $repeaters east $x] }
+    west_* - east_* {
+      lassign [trunk_branch $repeaters [lindex [split $name _] 0] $x] source from_x
+      set source [tap_feed $name $source $from_x $x]
+    }
   }
   set net [add_buffer $tap_buffer clock_tap_$name $x $y [$block findNet $source]]
   foreach pin [dict get $tap_sinks $name] {

@@ -103,6 +103,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/ring_stop/clock_taps.tcl
 export SLICE_VIEWS
 export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_R
 export CLOCK_TRUNK_STEP       = 130
+export CLOCK_FEED_STEP        = 65
 export CLOCK_TAP_BUFFER       = BUFx12f_ASAP7_75t_R
 export CLOCK_PAD_BUFFER       = BUFx4f_ASAP7_75t_R
 export CLOCK_TAP_TOLERANCE    = 6
