@@ -248,23 +248,17 @@ foreach entry $::sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Routing rule
+# Routing layers
 # ----------------------------------------------------------------------------
 
-# The trunk runs on M6 along the spine and M7 across it, at twice the
-# spacing, which halves its coupling. The kit allows no wire on M6 and M7
-# between the least width (32 nm) and 160 nm, so the detailed router wrote
-# a rule of twice the width as least-width wire without the rule's spacing,
-# on every trunk net, while the tree step's estimate took the wider wire.
-# The trees below the taps keep the tree builder's own rule on their upper
-# nets: the global router gives such rules up where the channels beside the
-# slices' inner ends run short of tracks, and with none to give up it
-# stopped there with 74 gcell edges short.
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# The trunk runs on M6 along the spine and M7 across it, at the default
+# width and spacing. The kit allows no wire on M6 and M7 between the least
+# width (32 nm) and 160 nm, and a rule of twice the spacing, which the
+# detailed router kept, made no difference to the markers that routing
+# left at the east slices' inner ends. The taps are matched on the routed,
+# extracted trunk (clock_routed_match.tcl), so its coupling is counted
+# there.
 set trunk_nets [concat $trunk_nets $::clock_trunk_branches]
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
 set_net_routing -layers M6-M7 [lmap net $trunk_nets { $net getName }]
 
 # ----------------------------------------------------------------------------

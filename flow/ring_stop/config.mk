@@ -119,9 +119,7 @@ export HOLD_SLACK_MARGIN      = 15
 
 # The taps are matched again on the global routes, after this step's
 # repair, since the clock tree step's estimate misses the routed taps by 5
-# to 42 ps, unevenly between taps. The routed repair then follows the
-# matched clock.
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/ring_stop/clock_trunk_route.tcl
+# to 42 ps, unevenly between taps.
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ring_stop/clock_rematch.tcl
 
 # The router clears its last short gcell edges beside the slices' inner
