@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # Runs are pinned to a thread count and bounded in time.
 THREADS      ?= 4
-FLOW_TIMEOUT ?= 5400
+FLOW_TIMEOUT ?= 9000
 
 RTL_SOURCES  ?= $(filter-out rtl/%.vh,$(wildcard rtl/*.v))
 LEVELS       := port_slice ring_stop
