@@ -69,4 +69,7 @@ a516f7a              port_slice  routing      36,274 placed   +6.7    0       +1
 a516f7a              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     closure_signoff.rst
 bab328f              ring_stop   routing      53,896 placed   -69.0   -6,051  +0.9   -         0    802.0 x 156.6    closure_signoff.rst
 bab328f              ring_stop   sign-off     -               -63.6   -8,152  -12.7  -         -    802.0 x 156.6    closure_signoff.rst
+4960795              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     closure_signoff.rst
+work tree, 022d2be   ring_stop   route est.   -               -41.7   -445    -13.5  11,025    82   802.0 x 156.6    clock_corners.rst
+ded5a39              ring_stop   route est.   -               -45.4   -176    -18.4  11,163    70   802.0 x 156.6    clock_corners.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
