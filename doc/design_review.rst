@@ -525,14 +525,12 @@ runs/.
        the spine, the end regions and each SRAM, and the tree builder below
        the taps (``flow/ring_stop/clock_trunk.tcl``). The taps are matched to
        the slices' stated insertion at the tree step and again on the global
-       routes (``clock_rematch.tcl``). The trunk's rule is spacing only,
-       since the kit has no 64 nm wire on M6 and M7, and a check stops the
-       flow if a trunk net has lost it. Routed, the taps lie within 24.4 ps
-       at SS, against 90 ps before the second matching, and sign-off missed
-       by 4.9 ps (setup) and 0.9 ps (hold) on one endpoint each (42649fa).
-       The closure top of bab328f, whose tree step kept the earlier rule,
-       misses setup by 63.6 ps at the slices' core egress inputs, which is
-       open.
+       routes (``clock_rematch.tcl``). Routed, the taps lay within
+       24.4 ps at SS, against 90 ps before the second matching, and
+       sign-off missed by 4.9 ps (setup) and 0.9 ps (hold) on one endpoint
+       each (42649fa). The closure top of bab328f missed setup by 63.6 ps
+       at the slices' core egress inputs; its cause is CL-15. The trunk
+       now has no rule of its own (CL-17).
      - Top Clock Trunk and Closure Sign-off run records; the top's slack
        check
    * - CL-9
@@ -604,3 +602,47 @@ runs/.
        enable at 1, with the checks at D left out. Power is split by level,
        standard cells and SRAMs apart, at TT and SS.
      - Measurements run record; the scripts' tests in ``tests/``
+   * - CL-15
+     - The closure top of bab328f clocked the slices' registers 63 to 83 ps
+       after its own at SS, TT and FF (``make clock-latency``), so the
+       slices' outputs missed setup into the column and the core egress
+       inputs took six hold cells that then missed setup by 63.6 ps.
+     - serious
+     - The taps had been matched on the global routes, whose estimate read
+       the trunk's two 125 um segments to the slices 45 to 50 ps short and
+       the taps' trees 23 ps long. They are now matched once more on the
+       routed, extracted trunk ahead of the routed repair
+       (``clock_routed_match.tcl``): the slices first to the latest of
+       them, then every other tap to their register mean, with the changed
+       buffers placed and routed by the router. In the routing of run C the
+       matching changed seven buffers and put the taps within 12 ps of the
+       slices' mean of 528.3 ps.
+     - Top Clock Corners run record; the top's slack check
+   * - CL-16
+     - The ring inputs missed hold by 12.7 ps at FF into the west end
+       region's registers on bab328f, behind a routed repair that kept
+       12 ps.
+     - serious
+     - The end tap's first matching buffer was driven over 262 um of bare
+       wire, 124 ps at FF, which does not shrink from SS to FF as the
+       column taps' cells do. The end taps are now fed through repeaters
+       at most 65 um apart (``CLOCK_FEED_STEP``).
+     - Top Clock Corners run record; the top's slack check
+   * - CL-17
+     - Detailed routing of the top leaves markers at the east slices'
+       inner ends, where 64 spine-edge pins of each slice lie in the 16 um
+       next to the corner and the spine's top-row nets pass over the
+       slice's edge: 82 markers in run C, and each routed repair round
+       after it was undone for them. The closure top of bab328f had two
+       there.
+     - serious
+     - Open. A rule of twice the spacing on the trunk, M6 blocked over the
+       slices or at their corners, and half the global-route capacity of M6
+       and M7 along the inner ends were each tried and did not clear it
+       (blocking overflowed global routing 2.2 to 2.6 times). In run F the
+       routed repair kept only the rounds whose routing added no marker
+       (rounds 3 and 9 of the first 11, hold from -18.4 to -6.6 ps); where
+       markers remain after it, the repair now goes on in plain rounds, so
+       that timing is repaired though the markers stay. The remedy left is
+       in the slice: fewer spine-edge pins near the inner-end corner.
+     - Top Clock Corners run record; the top's routing check

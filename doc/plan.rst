@@ -224,7 +224,7 @@ along that line to the clock pins of the slices, which sit at the middle of
 each slice's spine edge. Two repeaters on each side, 124.5 um apart, carry
 the trunk from the hub to the slices' pins, and the last of them drives the
 two pins of its side and nothing else. The trunk runs on M6 along the spine
-and M7 across it, at twice the width and spacing of those layers.
+and M7 across it, at the layers' default width and spacing.
 
 The other sinks hang from branches of the trunk, each of which ends in a tap
 buffer at the middle of the sinks that it feeds. The tree builder builds the
@@ -242,7 +242,8 @@ Tap                         Sinks                               Position (x, y i
 ``west_spine``,             R3 of each lane, in the spine       222.2, 93.8 and         branch at the first
 ``east_spine``              between column and end region       593.5, 92.9             repeater of the side
 ``west_end``, ``east_end``  R1 and the edge response registers  14.8, 83.4 and          branch at the first
-                                                                785.7, 87.1             repeater of the side
+                                                                785.7, 87.1             repeater, then a repeater
+                                                                                        every 65 um or less
 ``sram_cw0_data`` and the   one SRAM clock pin each             at the pin              SRAM branch of the hub
 other seven SRAM taps                                                                   for its half
 ==========================  ==================================  ======================  ==========================
@@ -257,8 +258,13 @@ timing view states, at the slew at the pin, with the 5% late derate of the
 top's own cells. For the view of 7a0f47d that middle is 279 ps at the pin
 slew of about 57 ps that the trunk gives (197 ps to the earliest register
 and 361 ps to the latest).
-The SRAMs are matched to the registers in the same way. The matched
-arrivals are measured on the routed layout in section 4.4.
+The SRAMs are matched to the registers in the same way. The matching is
+made again on the global routes, and once more on the detailed routes with
+the router's extraction before the routed repair, first bringing the four
+slices to the latest of them and then every other tap to the slices'
+register mean, because the global-route estimate of the trunk can be 45 to
+50 ps off (Top Clock Corners run record). The matched arrivals are measured
+on the routed layout in section 4.4.
 
 4.2 Slice root gate
 -------------------
