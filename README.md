@@ -19,42 +19,38 @@ layout's DEF and reduced to 48 colours.
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been cut. The
-closure pass changed the RTL once (run record `runs/closure_rtl.rst`), built
-the top's clock trunk, rebuilt the slice's pins and abstract, and cut the
-hold buffers. Its figures come from the commits named below.
+slice is signed off; the top is not. Figures below name their commit and
+run; run records are in `runs/`.
 
-- The slice (layout of a516f7a, whole sign-off run at 5c7a8f6 with
-  `--record`) passes 27 checks: timing in every mode and corner (setup
-  +17.7 ps at SS, hold +10.8 ps at FF), the four constraint audits, DRC,
-  LVS, equivalence, the RTL proof, gate-level simulation, coverage, power
-  (10.61 mW at TT), its drop and its area goal (14,883 um2). It fails only
-  the mutant check, 25 of 30 against a bar of 26. The bench has since been
-  given a test for each of the five survivors (89296bf), and the slice's
-  mutant check, run again on its own at 261f5b4, passes with 29 of 30 and
-  19 of 20 in control logic.
-- The top has no whole run in this pass. Its closure layout (bab328f,
-  placed at 5c7a8f6, with the closure RTL, the slice of a516f7a and the
-  trunk) passes structure, placement, grid, macros, parasitics, corners,
-  power (81.0 mW at TT), its drop (VDD 0.91%, VSS 0.77%), LVS, routing (no
-  marker) and its area goal in separate checks, and fails slack (setup -63.6 ps at SS
-  on 320 endpoints, hold -12.7 ps at FF on 273, `scan_out` -11.5 ps) and
-  seven slew limits. Its worst paths run from the core egress inputs into
-  the slices, where the routed repair strung six hold cells (215 ps) on the
-  inputs against a setup of 185.5 ps in the slice's view, and its tree step
-  still built the trunk with the earlier rule. The best top of the pass is
-  the trunk layout of 42649fa, with the RTL and slice of 7a0f47d: setup
-  -4.9 ps and hold -0.9 ps on one endpoint each. The routing checks of the
-  tops of 1da9696 and bab328f found no marker, against 22 at a189eeb. DRC
-  of the top with the new slice pins was not judged.
+- The slice is **SIGNOFF PASS**: its whole sign-off run at 4960795 (layout
+  of a516f7a, unchanged since) passed all 28 checks in 125 minutes, with
+  setup +17.7 ps at SS, hold +10.8 ps at FF, 10.61 mW at TT and
+  14,883.5 um2 (`runs/closure_signoff.rst`, `runs/signoff.csv`). Its two
+  surviving mutants have since been given bench tests (8f60713, 00a8d6b),
+  and the mutant check alone then caught 30 of 30.
+- The top has no whole run in this pass. Its closure layout of bab328f
+  missed setup by 63.6 ps and hold by 12.7 ps. The cause was its clock: the
+  taps had been matched on a global-route estimate that read the trunk to
+  the slices 45 to 50 ps short, so the slices' registers were clocked 63 to
+  83 ps after the top's at every corner (`make clock-latency`, run record
+  `runs/clock_corners.rst`). The taps are now matched again on the routed,
+  extracted trunk, the end taps are fed through repeaters, and the trunk
+  has no routing rule of its own (22e7c6d to ded5a39).
+- Detailed routing of the top now leaves markers at the east slices'
+  inner ends (70 in run F, against two on bab328f), where the routed
+  repair's rounds are undone; the repair then goes on in plain rounds.
+  Run F is the committed flow (ded5a39): its routed matching put the taps
+  within 12 ps of the slices' register mean, and its routed repair started
+  from setup -45.4 ps at the `scan_out` ports and hold -18.4 ps at the
+  slices' core egress inputs, on the flow's extraction. It kept two
+  of its first eleven repair rounds (hold -6.6 ps, setup -35.3 ps), was
+  still repairing when this pass ended, and was not judged by sign-off.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-The RTL changed once in this pass, in one batch (run record
-`runs/closure_rtl.rst`): the slices wake from registers ahead of their root
-gates, the egress queues hold room by direction, the SRAMs are disabled in
-scan shift, and waiting tracker entries are held through `rst_n`. An RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
+The RTL has not changed since the closure batch (run record
+`runs/closure_rtl.rst`). An RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Targets and results
 
@@ -63,14 +59,14 @@ with the commit and run that produced it. Run records are in `runs/`.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Ring throughput, clockwise | at least 31.9 GB/s | 31.98 GB/s | f8c7751, CI rehearsal, bench `workload` |
-| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | f8c7751, CI rehearsal, bench `workload` |
+| Ring throughput, clockwise | at least 31.9 GB/s | 31.98 GB/s | 022d2be, CI rehearsal, bench `workload` |
+| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | 022d2be, CI rehearsal, bench `workload` |
 | Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | f8c7751, CI rehearsal, bench `port_peak` |
-| One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | f8c7751, CI rehearsal, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
+| One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | 022d2be, CI rehearsal, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
 | Response to first beat | at most 7 cycles | 6 cycles | f8c7751, every bench run |
 | Ring transit | at most 4 cycles | 3 cycles | f8c7751, every bench run |
 | No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the RTL with random inputs | f8c7751, bench; the netlist check of scan shift waits for the final netlists |
-| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | a516f7a layout, slice whole run |
+| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | a516f7a layout, slice whole runs at 5c7a8f6 and 4960795 (SIGNOFF PASS) |
 | Setup and hold, top | slack at least 0, every mode | closure top: setup -63.6 ps at SS (320 endpoints, core egress inputs into the slices), hold -12.7 ps at FF (273 ring inputs), `scan_out` output -11.5 ps; best of the pass, trunk layout: setup -4.9 ps and hold -0.9 ps on one endpoint each; the slice clock pins' minimum period now passes | bab328f layout (`--only`, build/signoff/ring_stop); 42649fa layout (RTL and slice of 7a0f47d, `--only slack,clocks`) |
 | Flat timing across both levels | slack at least 0 | fails: func and mbist setup -36.5 ps at SS, hold -28.2 ps at SS and -26.6 ps at FF; shift setup +3,102 ps, hold +27.0 ps at SS and -2.6 ps at FF (one chain head) | a189eeb top and 7a0f47d slice, `make flat-timing` (Measurements run record) |
 | SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | a189eeb and 7a0f47d, `make vt-gating` |
@@ -85,8 +81,9 @@ with the commit and run that produced it. Run records are in `runs/`.
 | Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | slice whole run goal; floorplan |
 
 The checks that CI runs at every landing passed in a clean-clone rehearsal
-of `.ci/run` at f8c7751 (`ci: 14 passed, 0 failed`, about 20 minutes on a
-machine shared with the layout runs).
+of `.ci/run` at 022d2be (`ci: 14 passed, 0 failed`, about 20 minutes on a
+machine shared with a top layout run); the later commits change the top's
+flow, tools bounds and documents, which CI does not run.
 
 | Check | Result |
 |---|---|
@@ -105,28 +102,18 @@ dominate.
 
 ## Open items
 
-- The top has no whole sign-off run of the closure pass and no record in
-  `runs/signoff.csv`.
-- The closure top misses setup by 63.6 ps at the core egress inputs of the
-  slices. Since the wake change the slice's view asks 185.5 ps of setup at
-  `coreN_egress_tag` and a hold of 110 ps at FF (198 ps at SS) after the
-  slice's clock pin, and the routed repair strung hold cells on the same
-  inputs; that window must be narrowed in the slice, and the top's tree step rebuilt with the
-  trunk's spacing-only rule (`make finish-ring_stop` kept an earlier tree
-  step, which the target now prevents). The routed repair's 12 ps hold
-  margin touched 2,145 endpoints and left seven slews over the limit.
-- On the trunk layout of 42649fa setup and hold miss by 4.9 ps and 0.9 ps
-  on one endpoint each, and `scan_out` misses its output budget by 11.5 ps
-  on an unbuffered wire on both top layouts.
-- DRC of the top has not been judged with the new slice pins (the two M6
-  spacing markers of a189eeb lie in the pin row that was changed).
-- The slice's whole run of a516f7a ends FAIL on its mutant check (25 of
-  30), which passes when run again with the new bench tests (29 of 30), so
-  the top's levels check, which reads the slice's whole run, fails until the
-  slice is run whole again.
+- The top is not signed off and has no whole run or record of this pass.
+  Its detailed routing leaves markers at the east slices' inner ends (70 in
+  run F), where 64 spine-edge pins of each slice lie in the 16 um beside
+  the corner; a rule of twice the spacing on the trunk, M6 blocked over
+  the slices or their corners, and half the global-route capacity along
+  the inner ends did not clear them (`runs/clock_corners.rst`). The remedy
+  left is in the slice's pin plan, which means a new slice layout and run.
+- The routed repair's 12 ps hold margin is still a blanket margin.
+- DRC of the top has not been judged with the new slice pins.
 - Flat timing misses on the a189eeb top (setup -36.5 ps, hold -28.2 ps at SS
   and -26.6 ps at FF in func and mbist, hold -2.6 ps at FF in shift). It has
-  not been run on the trunk layouts.
+  not been run on the later layouts.
 - The measurements (flat timing, workloads and power, drop maps, gate-level
   simulations) ran on the a189eeb top and 7a0f47d slice, not on the closure
   layouts, so the scan-shift check of the SRAM enables has not yet run on a
@@ -139,7 +126,7 @@ dominate.
   ties them to ports. A wrong stitch there is caught by the scan shift
   simulation, not by the proof.
 - Release 1.0 is not cut: `make handoff` builds every view (4 minutes on the
-  a189eeb top), but no layout of this pass is signed off.
+  a189eeb top), but the top is not signed off.
 
 ## Using the repository
 
