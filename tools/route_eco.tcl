@@ -23,19 +23,24 @@ if {[info exists ::env(ROUTE_CLOCK_TCL)] && $::env(ROUTE_CLOCK_TCL) ne ""} {
 }
 
 set_propagated_clock [all_clocks]
-repair_routed_timing \
-  -setup_margin 5 \
-  -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -more_rounds
 
 # Where detailed routing left markers that no call clears, every round of
-# that repair is undone for them, and its gains with it. The repair is
-# then made in plain rounds instead: repair on extraction, then place and
-# route only the changed cells and nets. The markers stay for the layout
-# check to report.
+# the routed repair is undone for them, and its gains with it: on the top
+# of ded5a39 (run F) it kept 2 of its first 11 rounds in over an hour. The
+# repair is then made in plain rounds instead: repair on extraction, then
+# place and route only the changed cells and nets. The markers stay for
+# the layout check to report.
 set markers [finish_route]
-puts "route eco: $markers router markers left after the routed repair"
+puts "route eco: $markers router markers before the routed repair"
+if {$markers == 0} {
+  repair_routed_timing \
+    -setup_margin 5 \
+    -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -more_rounds
+  set markers [finish_route]
+  puts "route eco: $markers router markers left after the routed repair"
+}
 if {$markers > 0 && [catch {
   set extract_args [list -ext_model_file $::env(RCX_RULES) -for_timing]
   follow_edits
