@@ -178,3 +178,37 @@ A clean-clone rehearsal of ``.ci/run`` at f8c7751 passed all 14 steps
 the slice's audits running beside it. The top's mutant check caught 29 of 30
 and 20 of 20 in control logic, and coverage was 100% of lines and 99.74% of
 branches.
+
+4 Slice again on a new machine
+==============================
+
+The build folder was lost with the machine it was on, so the slice was
+built again from the committed files at 10d308f on a newly laid machine:
+``make views layout-port_slice THREADS=8`` (synthesis to GDS in 3 minutes)
+and ``make abstract-port_slice``. The flow's final report gave setup
++7.2 ps and hold +11.5 ps, with no router marker and 36,270 placed cells
+(36,274 at a516f7a). The whole sign-off run was then made with
+``signoff run signoff/port_slice.toml -j 4``, beside the top's layout runs
+and a CI rehearsal, and passed in 128 minutes:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 1388 s
+   PASS  drc          3 of 3 items passed, 3129 s
+   PASS  mutants      2 of 2 items passed, 3589 s
+   PASS  sdc          29 of 29 items passed, 7674 s
+   PASS  record       24 of 24 items passed, 0 s
+   figures: ... synth_cells=28556 die_area_um2=14883 cell_area_um2=5802.2
+   wire_length_um=3.971e+05 power_mw=10.612 period_ns=1 setup_slack_ns=0.017712
+   hold_slack_ns=0.010833 timed_endpoints=45045 exceptions=6
+   SIGNOFF PASS port_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of the run at 4960795 (setup +17.7 ps at SS, hold
++10.8 ps at FF, 10.61 mW at TT), and the record check found them within
+2% of ``runs/signoff.csv``. The mutant check, with the bench of 00a8d6b,
+caught 100% of both draws. The scan shift simulation of this slice's final
+netlist (``make scan-shift-port_slice``) shifted all 10 chains (806 and
+807 flip-flops) and saw the SRAMs' chip and write enables low throughout.
+
+A clean-clone rehearsal of ``.ci/run`` at 10d308f on the new machine
+passed all 14 steps (``ci: 14 passed, 0 failed``).

@@ -72,4 +72,6 @@ bab328f              ring_stop   sign-off     -               -63.6   -8,152  -1
 4960795              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     closure_signoff.rst
 work tree, 022d2be   ring_stop   route est.   -               -41.7   -445    -13.5  11,025    82   802.0 x 156.6    clock_corners.rst
 ded5a39              ring_stop   route est.   -               -45.4   -176    -18.4  11,163    70   802.0 x 156.6    clock_corners.rst
+10d308f              port_slice  routing      36,270 placed   +7.2    0       +11.5  -         0    270.2 x 55.1     closure_signoff.rst
+10d308f              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     closure_signoff.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
