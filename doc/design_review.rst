@@ -643,6 +643,15 @@ runs/.
        routed repair kept only the rounds whose routing added no marker
        (rounds 3 and 9 of the first 11, hold from -18.4 to -6.6 ps); where
        markers remain after it, the repair now goes on in plain rounds, so
-       that timing is repaired though the markers stay. The remedy left is
-       in the slice: fewer spine-edge pins near the inner-end corner.
-     - Top Clock Corners run record; the top's routing check
+       that timing is repaired though the markers stay. Two more attempts
+       did not clear it: the slice's configuration row on every eighth
+       track failed the slice's own global routing, since the outgoing
+       row then ran 22 um further over bank 1's macros, and soft placement
+       blockages over the channels emptied them but left the window at
+       138% in global routing and 173 markers after detailed routing. The
+       window holds the east slices' inner-end buses turning out of the
+       spine and buffered nets between the column and the spine, over the
+       slice's free tracks at the corner; what is left is a deeper spine
+       or wider channels, which the frozen outlines do not give.
+     - Top Clock Corners and Top Corner Routing run records; the top's
+       routing check

@@ -152,6 +152,16 @@ The run was still in its repair rounds when this pass ended (11 rounds by
 final steps, and its layout was not judged by sign-off. Its figures above
 are the flow's, from ``5_2_route.log``.
 
+It went on past the pass. After its repair rounds it made plain rounds
+(repair on extraction, then routing of the changed cells only): the first
+ended at setup -74.4 ps and hold +1.8 ps with 74 markers, the second at
+-12.1 ps and +1.9 ps with 82 markers and 840 global-route overflows. The
+third was running when the machine was shut down, and the build folder
+with its logs was lost, so these figures come from the log as it was read
+during the run and no layout of run F was judged. The routed repair now
+goes straight to the plain rounds where markers remain (55326ee), and run
+F was made again on the new machine (Top Corner Routing run record).
+
 5 Open
 ======
 

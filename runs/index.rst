@@ -74,4 +74,7 @@ work tree, 022d2be   ring_stop   route est.   -               -41.7   -445    -1
 ded5a39              ring_stop   route est.   -               -45.4   -176    -18.4  11,163    70   802.0 x 156.6    clock_corners.rst
 10d308f              port_slice  routing      36,270 placed   +7.2    0       +11.5  -         0    270.2 x 55.1     closure_signoff.rst
 10d308f              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     closure_signoff.rst
+work tree, 55326ee   ring_stop   route est.   -               -136.0  -869    -5.2   -         173  802.0 x 156.6    corner_routing.rst
+55326ee              ring_stop   route est.   53,389 placed   -14.8   -107    +1.7   -         63   802.0 x 156.6    corner_routing.rst
+55326ee              ring_stop   sign-off     -               -25.2   -798    -16.4  -         -    802.0 x 156.6    corner_routing.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================

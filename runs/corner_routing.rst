@@ -1,0 +1,177 @@
+=====================
+Top Corner Routing
+=====================
+
+1 Question
+==========
+
+Detailed routing of the committed top flow (run F of the Top Clock Corners
+run record, ded5a39) left 70 markers at the east slices' inner ends, 27 of
+them in one window at (521.6, 99.7) um with more nets than tracks, and the
+routed repair's rounds are undone for them. This record measures what the
+top's router puts in that window, and gives two attempts to relieve it and
+the committed flow's run on this session's machine. The slice and the
+top's placement are those of 10d308f; the machine was laid anew, so every
+level was built again from the committed files (slice: synthesis to GDS in
+3 minutes on 8 threads; top: synthesis to global routing in about 20).
+
+2 Measurement
+=============
+
+The top's global routing of 10d308f (``5_1_grt.log``) names the tightest
+area at (519.8, 102.6) to (522.1, 104.9) um, 167% of what detailed routing
+can fill, with 1.4% of the die above 100%. That area lies over slice 1
+(MY), 4.4 to 6.7 um from its inner end and 5.4 to 7.7 um above its spine
+edge, beside the window where detailed routing left its markers.
+
+The slice's abstract leaves room there. Its obstructions, the slice's own
+shapes grown until they merge (``write_views.tcl``), cover the last 20 um
+of the spine edge to a depth of 6 um by 36% on M3, 71% on M4, 37% on M5
+and 47% on M6, so the top's router uses the rest as capacity. The route
+guides of the 185 nets that cross the window x 518 to 524 um, y 100 to
+106 um, read with the routed database's connections (scripts run by hand
+on the build folder, not committed), show:
+
+- 58 nets on slice pins: ``rx_inner_beat`` of slice 1 and slice 3, which
+  turn out of the spine into the channel beside the corner, and some
+  ``cfg_rdata``, ``scan_in``, ``scan_out`` and ``tx_beat`` pins of the
+  rows beside the corner;
+- 127 nets of the top's own logic, most of them between the centre
+  column's edge (x 480 to 500 um) and the stretch of spine under the
+  corner (x 515 to 535 um), on the clockwise injection queue's head places
+  (``u_cw_queue.g_head``, SDFH registers and OA331/OA332 selects).
+
+The placement put 264 cells of ``u_cw_queue.g_head`` into the north-east
+channel (x 503.7 to 515.4 um, beside slice 1's inner end) and 353 into the
+spine from x 503.7 to 535 um. The north-west channel held 2 cells of the
+counter-clockwise queue's head places, the south-west one 168 and the
+spine beside the west corners 350.
+
+3 Attempts
+==========
+
+========  ===========================================  ====================================
+Attempt   Change                                       Result
+========  ===========================================  ====================================
+S         Slice: the spine-edge row of configuration,  The slice's own global routing
+          reset and test pins on every eighth M5       failed (GRT-0116): the outgoing
+          track, not every fourth, to halve the pins   beat row moved 22 um further over
+          in each stretch of the corner                bank 1's macros, and 1,170 nets had
+                                                       to cross the macros' edge at
+                                                       x 214.3 um where the router counts
+                                                       780 tracks; overflow 17,008
+                                                       against 6,556, up to 170% at
+                                                       (212.0, 10.3) um. Stopped there.
+V         Top: soft placement blockages over the four  The channels took no cells, the
+          channels between the column and the slices'  spine beside the east corners 499;
+          inner ends (``regions.tcl``)                 global routing's tightest area the
+                                                       same, at 138% (1.2% of the die
+                                                       above 100%), wire 1,871,469 um
+                                                       against 1,915,980. Detailed routing
+                                                       (29.5 minutes, 8 threads) went from
+                                                       15,932 markers to 47 at best and
+                                                       ended with 173: 22 at (521.94,
+                                                       99.78) um, and a new knot of 29 at
+                                                       x 222.6 um, y 86 to 94 um, in the
+                                                       spine under slice 0. The routed
+                                                       clock matching then read setup
+                                                       -136.0 ps and hold -5.2 ps on the
+                                                       flow's extraction. Stopped there.
+========  ===========================================  ====================================
+
+Neither change is committed. Attempt S shows that the slice's spine edge
+has no room to spread its rows: beyond bank 1 it has 56 um for 428 pins
+at every fourth track, and the outgoing beat row already runs 38 um over
+the macros. Attempt V shows that the channels' cells were not the cause:
+the window filled again with the inner-end buses and the buffered nets
+between the column and the spine, and the cells pushed out of the
+channels crowded the spine instead.
+
+4 Committed flow
+================
+
+The committed flow was then run again from the top's placement
+(``make finish-ring_stop THREADS=8``), with the routed repair changed to go
+straight to its plain rounds where markers remain (55326ee). Its global
+routes equalled those above (1,915,980 um of wire), and every figure up to
+the routed repair equalled those of run F on the earlier machine, so the
+flow repeats exactly. The whole flow took 126 minutes.
+
+==================================  =========  =========  =======  ========
+Step                                Setup ps   Hold ps    Markers  Overflow
+==================================  =========  =========  =======  ========
+detailed routing (65.5 min)         -          -          70       -
+routed clock matching, 4 buffers    -45.4      -18.4      46       0
+plain round 1                       -17.8      +1.7       63       54
+plain round 2                       -142.3     +1.7       49       856
+plain round 3                       -14.8      +1.7       63       620
+==================================  =========  =========  =======  ========
+
+The slacks are the flow's, on its own extraction at SS and FF, from
+``5_2_route.log``. Detailed routing left 27 of its 70 markers at
+(521.59, 99.65) um; after the plain rounds 20 of the 63 lay there, 8 at
+(514.25, 96.94) um at the north-east channel's mouth, and the rest in
+smaller groups, 17 of them shorts on M6 and 7 on M7. The second plain
+round's routing overflowed global routing around the knot, and its setup
+slack fell to -142.3 ps before the third round mended it.
+
+With shorts in the layout, the flow's final extraction refused it (RCX-0577,
+53 faults of the layout, no parasitics kept), so the final report has no
+timing and ``make finish-ring_stop`` failed after merging the GDS from the
+final database, as it is written to do. ``make handoff`` stopped at the
+top's first SPEF for the same reason, after the slice's views and the top's
+GDS, netlist and LEF.
+
+The layout of 55326ee was judged with
+``signoff run signoff/ring_stop.toml -j 8 --only size,structure,placement,grid,macros,parasitics,corners,power,lvs,ir,routing,slack,clocks,electrical,levels,goals``
+(``build/signoff/ring_stop``), beside the measurements of the Closure
+Measurements run record. DRC, the constraint audits' own checks and the
+function checks were left out.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    6 of 6 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 207 s
+   PASS  macros       15 of 15 items passed, 741 s
+   PASS  power        3 of 3 items passed, 956 s
+   PASS  parasitics   3 of 3 items passed, 976 s
+   FAIL  electrical   19 of 20 items passed, 977 s
+           fail pending/slew/*/SS: nothing fails under the pending row ring_stop:electrical:slew/*/SS: remove the row
+   PASS  corners      14 of 14 items passed, 981 s
+   FAIL  slack        46 of 55 items passed, 981 s
+           fail hold/func/TT: -0.001907 ns (at least 0), core1_egress_valid to g_slice[1].u_slice/core_egress_valid; 2 of 25273 endpoints miss
+           fail pending/output_setup/*/SS: nothing fails under the pending row ring_stop:slack:output_setup/*/SS: remove the row
+           fail setup/func/SS: -0.025173 ns (at least 0), g_slice[1].u_slice/tx_beat[41] to u_ccw_queue.g_place[3].place_q[41]$_DFF_P_/D; 79 of 25273 endpoints miss, by 0.7984 ns in all
+           fail hold/func/FF: -0.016427 ns (at least 0), core1_egress_valid to g_slice[1].u_slice/core_egress_valid; 14 of 25273 endpoints miss, by 0.1473 ns in all
+   FAIL  lvs          6 of 7 items passed, 1223 s
+           fail shorts: 25 shorts: net24073 to net24116, net15993 to net5502, _22779_ to net40991 to net5809, _22893_ to net7308, net23140 to net38699 and 20 more
+   PASS  ir           2 of 2 items passed, 1498 s
+
+The same misses stand in shift and mbist. The slew limits and the
+``scan_out`` outputs, open on bab328f, now pass, and their pending rows
+are removed. The setup misses are slice 1's outgoing beats into the
+queues' place registers, whose nets pass the knot at that slice's corner;
+the hold misses are core 1's egress valid input at slice 1's pin. Against
+the closure top of bab328f (setup -63.6 ps on 320 endpoints, hold -12.7 ps
+on 273) the setup miss is a third and covers a quarter of the endpoints,
+and the ring inputs' hold miss is gone.
+
+The routing, clocks, levels and goals checks were still running when this
+record was written; the router's own count of the layout's markers is 63.
+
+5 Open
+======
+
+The knot stands at the same window in every run: the east slices'
+inner-end buses turn out of the spine beside the corner where the
+configuration and outgoing rows meet the spine, and the top's router uses
+the slice's free tracks over the corner for them. Together with runs E2,
+E3 and H of the Top Clock Corners run record (M6 blocked over the slices
+or their corners, half the global-route capacity along the inner ends)
+this is the fifth attempt that did not clear it. What is left is the
+floorplan: a deeper spine or wider channels, which the frozen outlines of
+both levels do not allow without taking the room from the column or the
+end regions, whose own widths were set by earlier overflows (plan,
+sections 7.3 and 7.7).
