@@ -80,22 +80,29 @@ short edge and its inner end at the centre column.
 1.4 Status of the figures
 -------------------------
 
-The block is not signed off. The views and figures of this datasheet come
-from the routed top of commit a189eeb, built on the routed slice of commit
-7a0f47d. The open items of that layout are listed in the README and in
-signoff/pending. Two RTL changes landed after those layouts and are not in
-them.
+The block is not signed off. The slice is signed off (whole sign-off run
+at 10d308f); the top is not: its best layout, that of commit 55326ee, has
+63 router markers and 25 shorts at the east slices' inner-end corners and
+misses setup by 25.2 ps at SS and hold by 16.4 ps at FF (Top Corner
+Routing run record). The open items are listed in the README and in
+signoff/pending.
+
+The power and drop figures of sections 7 and 8 come from the measurements
+on the slice of 10d308f and the top of 55326ee (Closure Measurements run
+record). The pin, clock and port figures of sections 2 to 4 and the worst
+spots of section 7 still come from the routed top of commit a189eeb on the
+slice of commit 7a0f47d, where each is named. Two RTL changes landed after
+those layouts and are in the later ones.
 
 * 1d079c7 wakes each slice from registers ahead of its root clock gate, which
   adds one cycle of wake latency to the first core request after an idle
   period (interface specification, section 5.5).
 * cc9e66d holds every SRAM's chip and write enables low while ``scan_en`` is
-  high.
+  high; the scan shift runs on the final netlists of 10d308f and 55326ee
+  saw every enable low through every shift.
 
-The top's clock tree is also being rebuilt with the trunk of the plan,
-section 4.1. Every figure below names its layout and run, and the
-figures of sections 3, 7 and 8 are to be replaced by those of the next
-layouts.
+The top's hand-off SPEF and timing views are not written, since the
+router's extraction refuses a layout with shorts.
 
 2 Pins
 ======
@@ -519,21 +526,21 @@ command's static drop at TT (0.70 V) with the currents of its own power
 check. The last rows come from ``make ir-maps`` on the workload's activity
 at 1.25 times full load, each slice solved on its own and the top with each
 slice a load of the highest slice power, and the worst drops of both levels
-added (Measurements run record, section 4).
+added (Closure Measurements run record, section 3).
 
 =====================  ===============  ===============  ========  ==========================
 Level                  VDD              VSS              Limit     Run
 =====================  ===============  ===============  ========  ==========================
-Top, sign-off load     0.93% (6.5 mV)   1.13% (7.9 mV)   1.8%      a189eeb, sign-off
-                                                                   ``--only power,ir``
-Slice, sign-off load   passes           passes           0.6%      a516f7a, slice whole run
-Top, 1.25 x load       1.307%           1.650%           2.25%     a189eeb, ``make ir-maps``
-Slice, 1.25 x load     0.406%           0.407%           0.75%     7a0f47d, ``make ir-maps``
-Sum, 1.25 x load       1.713%           2.057%           3.0%      as above
+Top, sign-off load     passes           passes           1.8%      55326ee, sign-off
+                                                                   ``--only``
+Slice, sign-off load   passes           passes           0.6%      10d308f, slice whole run
+Top, 1.25 x load       1.172%           1.056%           2.25%     55326ee, ``make ir-maps``
+Slice, 1.25 x load     0.640%           0.515%           0.75%     10d308f, ``make ir-maps``
+Sum, 1.25 x load       1.812%           1.571%           3.0%      as above
 =====================  ===============  ===============  ========  ==========================
 
-The slice's worst position in the top is slice 0 on VDD (1.673% at its
-worst point, the slice's share 24%) and slice 1 on VSS (1.548%, share 26%).
+The slice's worst position in the top is slice 0 on VDD (1.812% at its
+worst point, the slice's share 35%) and slice 1 on VSS (1.570%, share 33%).
 Small maps of the top and of the slices in their worst positions are in
 ``runs/ir/``.
 
@@ -542,7 +549,9 @@ at TT (a189eeb) and 11.24 mW for the slice (7a0f47d). It averages over the
 whole bench run of 4,458.5 ns, including the cycles before and after the
 full-load window, so it lies below the full-load figure of section 8.
 
-The worst spots of the same runs are listed below.
+The worst spots below are those of the earlier runs on a189eeb and
+7a0f47d (Measurements run record, section 4); they were not read again
+from the maps of the later runs.
 
 =======  =====  ================================  ==============================================
 Level    Rail   Location (um)                     Description
@@ -581,18 +590,18 @@ Workload      Traffic                                             Window
 
 The power of each workload is listed below by level, standard cells and
 SRAMs apart, in milliwatts at TT. It comes from ``make workloads`` and
-``make power-ratio`` on the final netlists of the 7a0f47d slice and the
-a189eeb top, with the sign-off extraction of each level (Measurements run
-record, section 3). These are not the closure layouts, and the figures are
-to be replaced by the workloads' run on the released layouts.
+``make power-ratio`` on the final netlists of the 10d308f slice and the
+55326ee top, with the sign-off extraction of each level (Closure
+Measurements run record, section 2). The top is not signed off, and the
+figures are to be taken again on the released layouts.
 
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    44.451     1.031      38.329      16.279      82.779    17.310    100.089
-idle        1.843      1.031      0.999       2.062       2.842     3.094     5.935
-one_port    14.473     1.031      10.506      5.477       24.979    6.508     31.487
+workload    44.535     1.031      34.489      16.206      79.024    17.238    96.262
+idle        2.122      1.031      0.396       2.062       2.518     3.094     5.612
+one_port    14.103     1.031      9.157       5.558       23.260    6.589     29.849
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The same runs at SS, the sign-off corner, are listed below in milliwatts.
@@ -601,9 +610,9 @@ The same runs at SS, the sign-off corner, are listed below in milliwatts.
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    36.047     1.031      31.198      16.273      67.246    17.304    84.550
-idle        1.862      1.031      1.711       2.062       3.572     3.094     6.666
-one_port    11.949     1.031      9.152       5.476       21.100    6.507     27.607
+workload    36.217     1.031      28.158      16.201      64.374    17.232    81.606
+idle        2.108      1.031      1.145       2.062       3.254     3.094     6.347
+one_port    11.701     1.031      8.031       5.556       19.732    6.587     26.319
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The ratios against the specification's limits are judged at TT and are
@@ -612,9 +621,9 @@ listed below, with SS for comparison.
 =================================  ======  ======  ======  ======
 Ratio to full load                 Limit   TT      SS      Result
 =================================  ======  ======  ======  ======
-Idle, standard cells               15%     3.4%    5.3%    pass
-One port, standard cells           40%     30.2%   31.4%   pass
-One port, total                    40%     31.5%   32.7%   pass
+Idle, standard cells               15%     3.2%    5.1%    pass
+One port, standard cells           40%     29.4%   30.7%   pass
+One port, total                    40%     31.0%   32.3%   pass
 =================================  ======  ======  ======  ======
 
 Every SRAM figure is an estimate. The project's views of the kit's
@@ -622,8 +631,9 @@ typical-only macros charge 3.0 pJ an access of a 64x256 macro and 0.4 pJ an
 access of a 64x21 macro, and the SS figures of the SRAMs are the typical
 ones. The top's eight queue SRAMs draw only their leakage in every window,
 so no workload wrote a line into a queue deep enough to reach them. The
-activity of the idle run leaves 37% of the net time unknown, against 9% in
-the full-load run, so the idle figure may be low.
+activity of the idle run leaves 40% of the net time unknown, and the
+one-port run 46%, against 9% in the full-load run, so those figures may be
+low.
 
 9 SRAM enables
 ==============

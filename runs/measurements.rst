@@ -163,9 +163,10 @@ The top's worst VDD point is a clock buffer at (16.8, 60.2) um by the west
 edge, and its worst VSS point a hold buffer at (636.1, 156.6) um on the
 die's north edge. The slice's worst points are clock tree buffers near
 its middle (180.5, 20.8 and 141.7, 24.8 um). The maps of the top and of the
-slices in their worst positions are committed in ``runs/ir/``
+slices in their worst positions were committed in ``runs/ir/``
 (``ring_stop_VDD.png``, ``ring_stop_VSS.png``, ``port_slice_0_VDD.png``,
-``port_slice_1_VSS.png``). The sign-off command's own drop check of the
+``port_slice_1_VSS.png``); the same files now hold the maps of the closure
+layouts (Closure Measurements run record, section 3). The sign-off command's own drop check of the
 slice gave 0.29% at its lower, unscaled power, in line with the slice's
 0.41% here.
 
