@@ -10,41 +10,48 @@ with 24 SRAM macros in all.
 
 ![Routed ring stop](doc/ring_stop_route.png)
 
-The picture shows the routed top of commit 42649fa, the clock trunk's layout
-with the RTL and slice of 7a0f47d, on M7 and below: the four slices at the
-corners, the spine between them, and the centre column with the
-injection-queue macros. It was drawn with `make picture-ring_stop` from that
-layout's DEF and reduced to 48 colours.
+The picture shows the routed top of commit 55326ee (the committed flow, run
+again on a new machine, with its 63 router markers), on M7 and below: the
+four slices at the corners, the spine between them, and the centre column
+with the injection-queue macros. It was drawn with `make readme-picture`
+from that layout's DEF and reduced to 48 colours.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been cut. The
 slice is signed off; the top is not. Figures below name their commit and
-run; run records are in `runs/`.
+run; run records are in `runs/`. The machine was laid anew in this pass, and
+every level was built again from the committed files.
 
-- The slice is **SIGNOFF PASS**: its whole sign-off run at 4960795 (layout
-  of a516f7a, unchanged since) passed all 28 checks in 125 minutes, with
-  setup +17.7 ps at SS, hold +10.8 ps at FF, 10.61 mW at TT and
-  14,883.5 um2 (`runs/closure_signoff.rst`, `runs/signoff.csv`). Its two
-  surviving mutants have since been given bench tests (8f60713, 00a8d6b),
-  and the mutant check alone then caught 30 of 30.
-- The top has no whole run in this pass. Its closure layout of bab328f
-  missed setup by 63.6 ps and hold by 12.7 ps. The cause was its clock: the
-  taps had been matched on a global-route estimate that read the trunk to
-  the slices 45 to 50 ps short, so the slices' registers were clocked 63 to
-  83 ps after the top's at every corner (`make clock-latency`, run record
-  `runs/clock_corners.rst`). The taps are now matched again on the routed,
-  extracted trunk, the end taps are fed through repeaters, and the trunk
-  has no routing rule of its own (22e7c6d to ded5a39).
-- Detailed routing of the top now leaves markers at the east slices'
-  inner ends (70 in run F, against two on bab328f), where the routed
-  repair's rounds are undone; the repair then goes on in plain rounds.
-  Run F is the committed flow (ded5a39): its routed matching put the taps
-  within 12 ps of the slices' register mean, and its routed repair started
-  from setup -45.4 ps at the `scan_out` ports and hold -18.4 ps at the
-  slices' core egress inputs, on the flow's extraction. It kept two
-  of its first eleven repair rounds (hold -6.6 ps, setup -35.3 ps), was
-  still repairing when this pass ended, and was not judged by sign-off.
+- The slice is **SIGNOFF PASS**: its whole sign-off run at 10d308f, on the
+  new machine, passed all 29 checks in 128 minutes, with setup +17.7 ps at
+  SS, hold +10.8 ps at FF, 10.61 mW at TT, 14,883.5 um2 and all mutants of
+  both draws caught, the same figures as the run at 4960795
+  (`runs/closure_signoff.rst`, section 4; `runs/signoff.csv`).
+- The top is **not signed off**. Its best layout is that of 55326ee, the
+  committed flow: detailed routing leaves 70 markers at the east slices'
+  inner-end corners, where their inner-end buses turn out of the spine
+  beside the configuration and outgoing pin rows, and the routed repair's
+  plain rounds end with 63 markers. Sign-off (`--only` with sixteen layout
+  and timing checks, leaving out DRC, the constraint checks and the
+  function checks; its routing, clocks, levels and goals checks had not
+  ended when this was written) gives setup -25.2 ps at
+  SS (79 endpoints, slice 1's outgoing beats into the queues), hold
+  -16.4 ps at FF and -1.9 ps at TT (core 1's egress valid into slice 1),
+  and 25 shorts in LVS, from the same markers (`runs/corner_routing.rst`).
+  The `scan_out` outputs and the slew limits now pass.
+- Two more remedies for the corner were tried and are not committed: the
+  slice's configuration row at half the pin density failed the slice's
+  own global routing, and soft placement blockages over the channels left
+  173 markers. With the trunk rule, M6 blocks and capacity caps of the
+  Top Clock Corners run record, five attempts have not cleared it; what is
+  left is the floorplan (a deeper spine or wider channels), which the
+  frozen outlines do not give.
+- The measurements ran on these layouts: power ratios, drop maps, SLVT and
+  gating shares, scan shift, the four-state run and the March test pass;
+  flat timing fails (`runs/closure_measurements.rst`). `make handoff`
+  stops at the top's SPEF, since the router's extraction refuses a layout
+  with shorts.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -65,25 +72,26 @@ with the commit and run that produced it. Run records are in `runs/`.
 | One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | 022d2be, CI rehearsal, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
 | Response to first beat | at most 7 cycles | 6 cycles | f8c7751, every bench run |
 | Ring transit | at most 4 cycles | 3 cycles | f8c7751, every bench run |
-| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the RTL with random inputs | f8c7751, bench; the netlist check of scan shift waits for the final netlists |
-| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | a516f7a layout, slice whole runs at 5c7a8f6 and 4960795 (SIGNOFF PASS) |
-| Setup and hold, top | slack at least 0, every mode | closure top: setup -63.6 ps at SS (320 endpoints, core egress inputs into the slices), hold -12.7 ps at FF (273 ring inputs), `scan_out` output -11.5 ps; best of the pass, trunk layout: setup -4.9 ps and hold -0.9 ps on one endpoint each; the slice clock pins' minimum period now passes | bab328f layout (`--only`, build/signoff/ring_stop); 42649fa layout (RTL and slice of 7a0f47d, `--only slack,clocks`) |
-| Flat timing across both levels | slack at least 0 | fails: func and mbist setup -36.5 ps at SS, hold -28.2 ps at SS and -26.6 ps at FF; shift setup +3,102 ps, hold +27.0 ps at SS and -2.6 ps at FF (one chain head) | a189eeb top and 7a0f47d slice, `make flat-timing` (Measurements run record) |
-| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | a189eeb and 7a0f47d, `make vt-gating` |
-| Flip-flops behind clock gates | at least 90% | 99.98% of the slice's, 97.39% of the top's own, 99.36% of the whole stop's | as above |
-| Idle standard-cell power | at most 15% of full load | 3.4% at TT (5.3% at SS) | a189eeb and 7a0f47d, `make workloads power-ratio` |
-| One port at full load | at most 40% of full load | 30.2% of standard-cell power, 31.5% of total at TT; full load 100.1 mW (82.8 mW standard cells, 17.3 mW SRAMs) | as above |
-| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed worst 1.71% on VDD and 2.06% on VSS; top 1.31% and 1.65%, slice about 0.41% | as above, `make ir-maps` |
-| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes (a516f7a); top VDD 0.91% (6.4 mV), VSS 0.77% (5.4 mV) | slice whole run; bab328f top, `--only` |
-| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (807 and 808) and all 48 top chains (883 and 884) shift | 7a0f47d and a189eeb netlists, `make gatesim` |
+| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | f8c7751, bench; 10d308f slice and 55326ee top netlists, `make gatesim` |
+| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | slice whole run at 10d308f on the new machine (SIGNOFF PASS), as at 4960795 |
+| Setup and hold, top | slack at least 0, every mode | setup -25.2 ps at SS (79 endpoints, slice 1's `tx_beat` into the queues' place registers), hold -16.4 ps at FF (14 endpoints) and -1.9 ps at TT (2), from `core1_egress_valid` into slice 1; `scan_out` outputs pass | 55326ee layout, `--only` sign-off run (Top Corner Routing run record) |
+| Flat timing across both levels | slack at least 0 | fails: func and mbist setup -28.8 ps at SS (TNS -4,851 ps, worst a ring input into the east end region); hold +35.2 ps at SS and +10.7 ps at FF in every mode; shift passes | 10d308f slice and 55326ee top, `make flat-timing` (Closure Measurements run record) |
+| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 10d308f slice and 55326ee top, `make vt-gating` |
+| Flip-flops behind clock gates | at least 90% | 99.90% of the slice's, 97.38% of the top's own, 99.30% of the whole stop's | as above |
+| Idle standard-cell power | at most 15% of full load | 3.2% at TT (5.1% at SS) | 10d308f slice and 55326ee top, `make workloads power-ratio` |
+| One port at full load | at most 40% of full load | 29.4% of standard-cell power, 31.0% of total at TT; full load 96.3 mW (79.0 mW standard cells, 17.2 mW SRAMs, the SRAMs estimated) | as above |
+| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed worst 1.81% on VDD and 1.57% on VSS; top 1.17% and 1.06%, slice 0.64% and 0.51% | as above, `make ir-maps` |
+| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes; top passes | slice whole run at 10d308f; 55326ee top, `--only` |
+| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (806 and 807) and all 48 top chains (882 and 883) shift | 10d308f slice and 55326ee top netlists, `make gatesim` |
 | March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above |
-| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers, against 8,267 in the first pass) and 53,896 in the top (8,540 hold buffers, against 13,753), 198,992 in the stop | a516f7a slice and bab328f top, `make cell-classes-LEVEL`; d7003e7 synthesis |
+| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers) and 53,389 in the top (6,408 hold buffers), 198,485 in the stop | 10d308f slice and 55326ee top, `make cell-classes-LEVEL`; d7003e7 synthesis |
 | Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | slice whole run goal; floorplan |
 
 The checks that CI runs at every landing passed in a clean-clone rehearsal
-of `.ci/run` at 022d2be (`ci: 14 passed, 0 failed`, about 20 minutes on a
-machine shared with a top layout run); the later commits change the top's
-flow, tools bounds and documents, which CI does not run.
+of `.ci/run` at 10d308f on the new machine (`ci: 14 passed, 0 failed`, about
+21 minutes beside a top layout run and the slice's sign-off run); the later
+commits change the top's routed repair and documents, which CI does not
+run.
 
 | Check | Result |
 |---|---|
@@ -102,22 +110,32 @@ dominate.
 
 ## Open items
 
-- The top is not signed off and has no whole run or record of this pass.
-  Its detailed routing leaves markers at the east slices' inner ends (70 in
-  run F), where 64 spine-edge pins of each slice lie in the 16 um beside
-  the corner; a rule of twice the spacing on the trunk, M6 blocked over
-  the slices or their corners, and half the global-route capacity along
-  the inner ends did not clear them (`runs/clock_corners.rst`). The remedy
-  left is in the slice's pin plan, which means a new slice layout and run.
+- The top is not signed off and has no whole run. Its detailed routing
+  leaves markers at the east slices' inner-end corners (70 after detailed
+  routing, 63 after the routed repair on 55326ee), where the inner-end
+  buses turn out of the spine beside the slices' configuration and
+  outgoing pin rows and the top's router uses the slice's free tracks over
+  the corner. Five remedies did not clear them (`runs/clock_corners.rst`,
+  `runs/corner_routing.rst`); the slice's spine edge has no room to spread
+  its pins, and a deeper spine or wider channels would need room that the
+  frozen outlines do not give. The markers also stop each routed repair
+  round, so the top's setup and hold misses stay.
+- The top's hold miss at the core egress inputs of slice 1 (-16.4 ps at
+  FF) comes from the slice's input window at those pins: the routed repair
+  meets the 12 ps margin on the flow's extraction only at the cost of
+  setup at SS, and its cause in the slice was not traced.
 - The routed repair's 12 ps hold margin is still a blanket margin.
-- DRC of the top has not been judged with the new slice pins.
-- Flat timing misses on the a189eeb top (setup -36.5 ps, hold -28.2 ps at SS
-  and -26.6 ps at FF in func and mbist, hold -2.6 ps at FF in shift). It has
-  not been run on the later layouts.
-- The measurements (flat timing, workloads and power, drop maps, gate-level
-  simulations) ran on the a189eeb top and 7a0f47d slice, not on the closure
-  layouts, so the scan-shift check of the SRAM enables has not yet run on a
-  netlist of the closure RTL.
+- DRC and the constraint audits of the top were not run on the 55326ee
+  layout.
+- Flat timing on the 55326ee top with the 10d308f slice misses setup by
+  28.8 ps at SS in func and mbist, worst at a ring input into the east end
+  region; hold passes in every mode, while sign-off's timing through the
+  slice's views gives -16.4 ps at the core egress inputs of slice 1, so
+  the slice view's hold at those pins is stricter than its netlist. Neither
+  difference was traced.
+- `make handoff` builds the slice's LEF and timing views and the top's GDS,
+  netlist and LEF from the final databases, and stops at the top's SPEF,
+  since the router's extraction refuses a layout with shorts (RCX-0577).
 - A lost message (a ring reset at one stop alone, which the specification
   now forbids, or a fabric fault) stops a slice's grants after `rst_n` until
   power-up, since the drain window waits for every held entry (RV-37).
@@ -125,8 +143,7 @@ dominate.
   because the top's stitch drives them from top flip-flops where the RTL
   ties them to ports. A wrong stitch there is caught by the scan shift
   simulation, not by the proof.
-- Release 1.0 is not cut: `make handoff` builds every view (4 minutes on the
-  a189eeb top), but the top is not signed off.
+- Release 1.0 is not cut, since the top is not signed off.
 
 ## Using the repository
 
