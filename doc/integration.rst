@@ -544,8 +544,8 @@ worst point, the slice's share 35%) and slice 1 on VSS (1.570%, share 33%).
 Small maps of the top and of the slices in their worst positions are in
 ``runs/ir/``.
 
-The sign-off power check that set these currents gave 82.8 mW for the top
-at TT (a189eeb) and 11.24 mW for the slice (7a0f47d). It averages over the
+The sign-off power check that set these currents gave 80.4 mW for the top
+at TT (55326ee) and 10.61 mW for the slice (10d308f). It averages over the
 whole bench run of 4,458.5 ns, including the cycles before and after the
 full-load window, so it lies below the full-load figure of section 8.
 

@@ -158,8 +158,30 @@ the closure top of bab328f (setup -63.6 ps on 320 endpoints, hold -12.7 ps
 on 273) the setup miss is a third and covers a quarter of the endpoints,
 and the ring inputs' hold miss is gone.
 
-The routing, clocks, levels and goals checks were still running when this
-record was written; the router's own count of the layout's markers is 63.
+The run ended after 79 minutes:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 23 items passed, 2541 s
+           fail rules/Cut_Short/V6: 1 ... _22779_ and net5809 at 522.000 99.920 um
+           fail rules/Lef58EolKeepOut/M6: 12 ... _11177_ and _22779_ at 521.956 99.904 um, ...
+           fail rules/Lef58EolKeepOut/M4: 6 ... _11171_ and net24113 at 518.415 96.240 um, ...
+   PASS  clocks       15 of 15 items passed, 4746 s
+   PASS  levels       1 of 1 items passed, 1 s
+   ERROR goals        1 of 7 items passed, 0 s
+   figures: synth_cells=25717 die_area_um2=1.2559e+05 core_area_um2=1.2559e+05 cell_area_um2=7874.7
+   wire_length_um=1.7212e+06 power_mw=80.381 period_ns=1 setup_slack_ns=-0.025173 hold_slack_ns=-0.016427
+   SIGNOFF FAIL ring_stop (not signed off): 11 passed; failed: lvs, slack, electrical, goals; open: routing; ...
+
+The routing check lists 77 violations in 19 rule items, at the same
+places as the router's markers: over slice 1's inner-end corner
+(x 518 to 522 um, y 96 to 103 um), at the north-east channel's mouth
+(x 514, y 97 um), at the south-east corner (x 520, y 15 um) and at
+x 222.7 um in the west spine. The clocks check passes, with the ports'
+registers near their mean arrival. The goals check errs only on the bench
+figures, which a run without the bench does not measure; the area goal is
+met. The electrical and slack checks fail on the two pending rows that
+nothing fails under any more, besides the timing misses above.
 
 5 Open
 ======

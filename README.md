@@ -34,12 +34,12 @@ every level was built again from the committed files.
   beside the configuration and outgoing pin rows, and the routed repair's
   plain rounds end with 63 markers. Sign-off (`--only` with sixteen layout
   and timing checks, leaving out DRC, the constraint checks and the
-  function checks; its routing, clocks, levels and goals checks had not
-  ended when this was written) gives setup -25.2 ps at
+  function checks; SIGNOFF FAIL, 11 passed) gives setup -25.2 ps at
   SS (79 endpoints, slice 1's outgoing beats into the queues), hold
   -16.4 ps at FF and -1.9 ps at TT (core 1's egress valid into slice 1),
-  and 25 shorts in LVS, from the same markers (`runs/corner_routing.rst`).
-  The `scan_out` outputs and the slew limits now pass.
+  25 shorts in LVS and 77 routing violations, from the same markers
+  (`runs/corner_routing.rst`). The clock check, the `scan_out` outputs and
+  the slew limits pass.
 - Two more remedies for the corner were tried and are not committed: the
   slice's configuration row at half the pin density failed the slice's
   own global routing, and soft placement blockages over the channels left
