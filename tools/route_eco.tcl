@@ -32,7 +32,9 @@ set_propagated_clock [all_clocks]
 # the layout check to report.
 set markers [finish_route]
 puts "route eco: $markers router markers before the routed repair"
+set routed_repair 0
 if {$markers == 0} {
+  set routed_repair 1
   repair_routed_timing \
     -setup_margin 5 \
     -hold_margin $hold_margin \
@@ -64,6 +66,20 @@ if {$markers > 0 && [catch {
   extract_parasitics {*}$extract_args
 } message]} {
   puts "route eco: ERROR in the plain rounds: $message"
+}
+
+# The plain rounds' routing may clear the markers: on the top with the
+# queue heads held in the column, 4 markers before them and none after,
+# with setup at -33.3 ps after the third round. The routed repair then
+# runs after them.
+if {$markers == 0 && !$routed_repair} {
+  repair_routed_timing \
+    -setup_margin 5 \
+    -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -more_rounds
+  set markers [finish_route]
+  puts "route eco: $markers router markers left after the routed repair"
 }
 report_worst_slack -max
 report_worst_slack -min
