@@ -19,6 +19,33 @@ set extract_args [list -ext_model_file $::env(RCX_RULES) -for_timing]
 extract_parasitics {*}$extract_args
 tap_table "routed, extracted"
 
+# The router's extraction reads the trunk's long wires shorter than
+# sign-off's does. On the top with the queue heads held in the column
+# (run H1 of the Top Corner Routing run record), the arrivals at the
+# taps, timed from sign-off's parasitics in one session with the flow's,
+# came later by 22 to 26 ps at the west slices' pins, 11 to 14 ps at the
+# east ones, 14 to 18 ps at the end taps, 4 to 8 ps at the spine taps,
+# 4 to 5 ps at the clockwise SRAM taps and within 2 ps elsewhere, at both
+# SS and FF (the wires' share, which the corner does not change). Each tap
+# is matched on its arrival plus that difference (CLOCK_TAP_BIAS, in ps),
+# so that the taps meet as sign-off reads them.
+set ::clock_tap_bias {}
+if {[info exists ::env(CLOCK_TAP_BIAS)]} {
+  set ::clock_tap_bias $::env(CLOCK_TAP_BIAS)
+}
+proc signoff_arrival {name} {
+  set arrival [tap_arrival $name]
+  set bias 0.0
+  foreach {pattern value} $::clock_tap_bias {
+    if {[string match $pattern $name]} {
+      set bias $value
+      break
+    }
+  }
+  lset arrival 0 [expr {[lindex $arrival 0] + $bias}]
+  return $arrival
+}
+
 set slices [lsearch -all -inline [dict keys $::clock_taps] slice*]
 if {[llength $slices] != 4} {
   error "clock routed match: [llength $slices] slice taps, not 4"
@@ -31,14 +58,14 @@ proc routed_match_round {target} {
       continue
     }
     for {set step 0} {$step < $::env(CLOCK_TAP_PADS)} {incr step} {
-      set gap [expr {$target - [lindex [tap_arrival $name] 0]}]
+      set gap [expr {$target - [lindex [signoff_arrival $name] 0]}]
       if {abs($gap) < $::env(CLOCK_TAP_TOLERANCE)} {
         break
       }
       if {$gap > 0} {
         tap_pad_add $name
         incr changed
-        if {[lindex [tap_arrival $name] 0] - $target > $gap} {
+        if {[lindex [signoff_arrival $name] 0] - $target > $gap} {
           tap_pad_remove $name
           incr changed -1
           break
@@ -48,7 +75,7 @@ proc routed_match_round {target} {
           break
         }
         incr changed
-        if {$target - [lindex [tap_arrival $name] 0] > -$gap} {
+        if {$target - [lindex [signoff_arrival $name] 0] > -$gap} {
           tap_pad_add $name
           incr changed -1
           break
@@ -64,16 +91,16 @@ proc routed_match_round {target} {
 # sides reached their slices' pins 29 ps apart at SS.
 proc slice_match {slices} {
   set changed 0
-  set latest [tcl::mathfunc::max {*}[lmap name $slices { lindex [tap_arrival $name] 0 }]]
+  set latest [tcl::mathfunc::max {*}[lmap name $slices { lindex [signoff_arrival $name] 0 }]]
   foreach name $slices {
     for {set step 0} {$step < $::env(CLOCK_TAP_PADS)} {incr step} {
-      set gap [expr {$latest - [lindex [tap_arrival $name] 0]}]
+      set gap [expr {$latest - [lindex [signoff_arrival $name] 0]}]
       if {$gap < $::env(CLOCK_TAP_TOLERANCE)} {
         break
       }
       tap_pad_add $name
       incr changed
-      if {[lindex [tap_arrival $name] 0] - $latest > $gap} {
+      if {[lindex [signoff_arrival $name] 0] - $latest > $gap} {
         tap_pad_remove $name
         incr changed -1
         break
@@ -86,7 +113,7 @@ proc slice_match {slices} {
 follow_edits
 for {set round 1} {$round <= 2} {incr round} {
   set changed [slice_match $slices]
-  set target [expr {[tcl::mathop::+ {*}[lmap name $slices { lindex [tap_arrival $name] 0 }]] / [llength $slices]}]
+  set target [expr {[tcl::mathop::+ {*}[lmap name $slices { lindex [signoff_arrival $name] 0 }]] / [llength $slices]}]
   puts "clock routed match: round $round, $changed matching buffers at the slices, slices' mean late arrival [format %.1f $target] ps"
   incr changed [routed_match_round $target]
   puts "clock routed match: round $round, $changed matching buffers added or removed"
@@ -108,3 +135,22 @@ for {set round 1} {$round <= 2} {incr round} {
   tap_table "routed, extracted, round $round"
 }
 global_route -end_incremental
+
+# The routed repair that follows times the slices' own checks at their
+# input pins with the clock that sign-off reads at their clock pins, which
+# comes later than the router's extraction gives it (CLOCK_SLICE_LATE, ps,
+# at SS and FF for each slice). A later clock at a slice's pin eases setup
+# there and tightens hold, so the hold uncertainty at the pin is raised by
+# the fast corner's difference and the setup uncertainty lowered by the
+# slow corner's, less 5 ps. The constraints' own uncertainties are 30 ps
+# for setup and 10 ps for hold.
+if {[info exists ::env(CLOCK_SLICE_LATE)]} {
+  foreach {slice slow fast} $::env(CLOCK_SLICE_LATE) {
+    set pin [get_pins "g_slice\\\[$slice\\\].u_slice/fab_clk"]
+    set setup [expr {max(0.0, 30.0 - ($slow - 5.0))}]
+    set hold  [expr {10.0 + $fast}]
+    set_clock_uncertainty -setup $setup $pin
+    set_clock_uncertainty -hold $hold $pin
+    puts [format "clock routed match: slice %d clock pin uncertainty %.1f ps setup, %.1f ps hold" $slice $setup $hold]
+  }
+}

@@ -137,6 +137,14 @@ export POST_DETAIL_ROUTE_TCL  = $(PROJECT)/tools/route_eco.tcl
 # Before it, the taps are matched once more on the routed trunk with the
 # router's extraction, since the global-route estimate misses it.
 export ROUTE_CLOCK_TCL        = $(FLOW_DIR)/ring_stop/clock_routed_match.tcl
+# What sign-off's extraction adds to each tap's arrival against the
+# router's, in ps, the mean of SS and FF on run H1 (Top Corner Routing run
+# record); the matching meets the taps with it added.
+export CLOCK_TAP_BIAS         = slice0 24 slice2 24 slice1 13 slice3 13 west_end 17 east_end 15 west_spine 6 east_spine 7 sram_cw* 5
+# What sign-off reads later than the router at each slice's clock pin, at
+# SS and FF, in ps, on run H9 (Top Corner Routing run record): the routed
+# repair times the slices' input checks with it.
+export CLOCK_SLICE_LATE       = 0 24 20 1 31 27 2 24 20 3 32 27
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/ring_stop/final_report.tcl
 
 # Sign-off's fast-corner extraction gave the ring inputs' hold paths 6.5 to
