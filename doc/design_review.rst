@@ -636,9 +636,10 @@ runs/.
        after it was undone for them. The closure top of bab328f had two
        there.
      - serious
-     - Open. A rule of twice the spacing on the trunk, M6 blocked over the
-       slices or at their corners, and half the global-route capacity of M6
-       and M7 along the inner ends were each tried and did not clear it
+     - Fixed in 3304053. A rule of twice the spacing on the trunk, M6
+       blocked over the slices or at their corners, and half the
+       global-route capacity of M6 and M7 along the inner ends were each
+       tried and did not clear it
        (blocking overflowed global routing 2.2 to 2.6 times). In run F the
        routed repair kept only the rounds whose routing added no marker
        (rounds 3 and 9 of the first 11, hold from -18.4 to -6.6 ps); where
@@ -651,7 +652,26 @@ runs/.
        138% in global routing and 173 markers after detailed routing. The
        window holds the east slices' inner-end buses turning out of the
        spine and buffered nets between the column and the spine, over the
-       slice's free tracks at the corner; what is left is a deeper spine
-       or wider channels, which the frozen outlines do not give.
+       slice's free tracks at the corner. The top's own nets there were
+       those of the clockwise queue's head and the insertion muxes ahead
+       of R3, placed at the channel's mouth between the column and R3.
+       Each head and its muxes are now held in the column beside the
+       spine; the routed top keeps no marker, and sign-off's routing check
+       and LVS pass.
      - Top Clock Corners and Top Corner Routing run records; the top's
        routing check
+   * - CL-18
+     - With the knot gone, the top of 3304053 missed setup by 24.3 ps at
+       SS out of the slices and hold by 20.9 ps at FF into them, where the
+       flow's own timing gave -5.8 and -4.1 ps.
+     - serious
+     - Sign-off's parasitics put the ends of the long trunk 11 to 32 ps
+       later than the router's extraction does, with the same wire totals,
+       and the column's taps within 5 ps. The routed matching now meets
+       the taps as sign-off reads them, and the routed repair times the
+       slices' input checks with that difference at their clock pins:
+       setup -7.5 ps and hold -15.9 ps at f4d19c5. Open: the matching
+       buffers are cells and the trunk is wire, so the slices fall 22 ps
+       further behind the top's registers at FF than at SS, and the core
+       egress inputs cannot meet both corners with delay cells.
+     - Top Corner Routing run record, section 6.3; the top's slack check

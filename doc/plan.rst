@@ -263,8 +263,13 @@ made again on the global routes, and once more on the detailed routes with
 the router's extraction before the routed repair, first bringing the four
 slices to the latest of them and then every other tap to the slices'
 register mean, because the global-route estimate of the trunk can be 45 to
-50 ps off (Top Clock Corners run record). The matched arrivals are measured
-on the routed layout in section 4.4.
+50 ps off (Top Clock Corners run record). On the detailed routes each
+tap's arrival is taken with the difference that sign-off's parasitics add
+to the router's extraction at that tap (11 to 32 ps at the slices' pins,
+14 to 24 ps at the end taps, within 5 ps at the column's taps), and the
+routed repair times the slices' input checks with that difference at
+their clock pins (Top Corner Routing run record, section 6.3). The matched
+arrivals are measured on the routed layout in section 4.4.
 
 4.2 Slice root gate
 -------------------
@@ -667,6 +672,22 @@ Pass run record describes each failure and its fix.
   whose via cells are renamed. Both levels name their vias by cut pattern
   alone, and the merge joined the top's via cells with the slice's, which
   drew the union of both enclosures inside the slice.
+
+7.9 Changes of the closure
+--------------------------
+
+* Each queue's head entries and the insertion muxes ahead of R3 are held
+  in a 60 um region of the column beside the spine, on the side of the
+  slices that the lane feeds, and each lane's R2 region ends where that
+  region begins. Left free, the clockwise head settled at the east
+  channel's mouth over slice 1's inner-end corner, where the top's
+  detailed routing left its markers in every run; held, the routed top
+  keeps no marker (Top Corner Routing run record, section 6).
+* A deeper spine taken from the port bands (2.16 um bands, a 42.12 um
+  spine) shortened the wire by 6% but moved the slices off the M6 grid
+  that they share with the top, since 2.16 um is 33.75 M6 pitches, and the
+  routing then left markers along the south slices' spine edge. The bands
+  stay 4.32 um.
 
 8 Power grid
 ============

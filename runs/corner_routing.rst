@@ -183,8 +183,8 @@ figures, which a run without the bench does not measure; the area goal is
 met. The electrical and slack checks fail on the two pending rows that
 nothing fails under any more, besides the timing misses above.
 
-5 Open
-======
+5 State after five attempts
+===========================
 
 The knot stands at the same window in every run: the east slices'
 inner-end buses turn out of the spine beside the corner where the
@@ -197,3 +197,162 @@ floorplan: a deeper spine or wider channels, which the frozen outlines of
 both levels do not allow without taking the room from the column or the
 end regions, whose own widths were set by earlier overflows (plan,
 sections 7.3 and 7.7).
+
+6 Queue heads held in the column
+================================
+
+6.1 Cause
+---------
+
+A second reading of the placement of 10d308f, by instance name and place
+(scripts run by hand on the build folder, not committed), found what the
+top's own nets in the window connect. Each queue's head (``g_head``, four
+entries of 320 bits, 1,196 cells) and the insertion muxes ahead of R3 (an
+OA331 and an inverter a bit) lay between their inputs in the column and R3
+in the spine: the clockwise head at x 494 to 516 um (median 504 um), y 75
+to 114 um, half of it in the north-east channel and under slice 1's
+corner, and its muxes at x 511 to 547 um. The counter-clockwise head lay
+at x 290 to 314 um, lower in the spine. Between x 503.7 and 550 um the
+placement held 614 head registers, 533 OA331/OA332 muxes and their
+buffers, whose pins and nets filled the corner where the slice's inner-end
+buses turn and its outgoing and configuration rows meet the spine.
+
+``regions.tcl`` now holds each head and its muxes in the column beside the
+spine on the side of the slices that its lane feeds (``east_head``,
+x 439.7 to 499.7 um, y 51.4 to 105.2 um, and its mirror), with each R3
+register's single-fanout input gates three levels deep; the R3 registers
+stay in their own regions. The heads' buses then cross the corner as
+straight wires to R3. The R2 regions end where the head regions begin,
+since the placement check gives a place inside two regions to the one
+written last and failed 1,593 head cells of run H1 for it.
+
+6.2 Runs
+--------
+
+Each run started from the synthesized netlist of 10d308f on a work tree of
+its own and went to GDS unless stopped; detailed routing took 1 to 4
+minutes on 4 to 7 threads, where run F of section 4 took 65, since it
+now ends once its markers lie where it finds more nets than tracks.
+Overflow is global routing's, summed over its congestion report, and the
+corner is the part of it in x 500 to 540 um, y 90 to 115 um.
+
+===  ===========================================  ========  ======  ======  =======  ====================================
+Run  Change against the committed flow            Overflow  Corner  Routed  Repair   Result
+===  ===========================================  ========  ======  ======  =======  ====================================
+F    none (section 4)                             10,980    2,581   70      63       setup -25.2, hold -16.4 ps, 25 shorts
+H1   heads and R3 muxes held in the column        5,999     219     76      0        sign-off: routing and LVS clean,
+                                                                                      1,593 cells failed the placement
+                                                                                      check (regions overlapping), setup
+                                                                                      -50.2, hold -16.8 ps
+H2   H1 and a deeper spine: port bands of         8,018     261     219     230      140 markers beside the clockwise
+     2.16 um, spine of 42.12 um                                                       SRAMs' pin edge; stopped
+H3   H2 with head regions 44 um wide              10,168    275     41      36       markers along the south slices'
+                                                                                      spine edge, whose M6 tracks no
+                                                                                      longer align (2.16 um is 33.75 M6
+                                                                                      pitches)
+H4   H3 and the slice's corner closed on M4 and   9,348     438     200     83       stopped
+     M6 in its abstract
+H5   H1 and the slice's corner closed             8,657     417     -       -        392 markers at the ninth iteration;
+                                                                                      stopped
+H6   H1 and the queues' control registers held    6,307     264     -       -        about 40 markers after 23 minutes;
+     in the column's middle                                                           stopped
+H7   H1 with the R2 regions ending where the      13,840    368     0       0        sign-off: placement, routing and
+     head regions begin                                                               LVS clean, setup -24.3 ps at SS (51
+                                                                                      endpoints), hold -20.9 ps at FF (46)
+                                                                                      and -5.5 ps at TT (4)
+H8   H7 and the queues' control registers held    5,216     201     -       -        about 180 markers at the ninth
+     north of the spine                                                               iteration; stopped
+===  ===========================================  ========  ======  ======  =======  ====================================
+
+"Routed" is the router's count after detailed routing, "Repair" after
+the routed repair. Runs H2 to H4 show that the deeper spine gave shorter
+wire (1.75 against 1.88 million um) but moved the slices off the M6 grid
+that they share with the top, and run H5 that closing the slice's free
+tracks at the corner costs more than it saves. The control registers of
+H6 and H8 made detailed routing slower and were dropped. In run H1 the
+routed clock matching left 4 markers and the plain rounds of the routed
+repair none, at setup -33.3 ps on the flow's extraction, and
+``route_eco.tcl`` now runs the routed repair after the plain rounds once
+they have cleared the markers (3864f26). Run H7 is the committed flow
+(3304053): detailed routing ended with no marker after 183 seconds, and
+the routed repair took setup from -32.2 to -5.8 ps and hold from -12.8 to
+-4.1 ps on the flow's extraction. Sign-off's routing check and LVS found
+nothing on H1 and H7 but the pending rows that no longer had a failure
+under them.
+
+6.3 Clock as sign-off reads it
+------------------------------
+
+With the knot gone, the top's misses were those of the slices'
+boundary: the slices' outgoing valids into the queues' control registers
+(setup) and the core egress inputs into the slices (hold). Timing the
+routed top of H1 from sign-off's parasitics and the flow's in one session
+(scripts run by hand, not committed) gave the same wire totals (the west
+trunk's last net 997 against 992 ohm, 10.7 against 10.2 fF) but later
+arrivals at the long trunk's ends in sign-off's:
+
+==============================  =========  =========
+Clock pin                       SS, ps     FF, ps
+==============================  =========  =========
+west slices (0, 2)              +25.8      +21.9
+east slices (1, 3)              +14.0      +11.5
+end taps                        +16.4 to   +13.8 to
+                                +18.0      +16.5
+spine taps                      +4.5 to    +6.5 to
+                                +7.6       +7.1
+clockwise SRAM taps             +4.2 to    +4.9 to
+                                +4.6       +5.2
+column taps                     -1.1 to    +0.1 to
+                                +1.4       +2.0
+==============================  =========  =========
+
+The flow matched its taps on its own extraction, so that sign-off saw the
+slices late against the column: their outputs lost setup and their inputs
+hold. ``clock_routed_match.tcl`` now matches each tap on its arrival plus
+that difference (``CLOCK_TAP_BIAS``), and times the slices' own input
+checks in the routed repair with the clock that sign-off reads at their
+pins, by a setup uncertainty lowered and a hold uncertainty raised by the
+difference (``CLOCK_SLICE_LATE``, measured on H9, where the slices'
+matching buffers moved the east slices' difference to +31 and +27 ps).
+
+===  ===========================================  =========  =========  ========================================
+Run  Change against H7                            Flow's     Flow's     Sign-off (SS setup, FF and TT hold)
+                                                  setup ps   hold ps
+===  ===========================================  =========  =========  ========================================
+H7   none                                         -5.84      -4.14      -24.3 (51), -20.9 (46), -5.5 (4)
+H9   taps matched on sign-off's reading           -10.54     +1.38      -9.7, -19.6, -6.3
+H10  as H9 with half the difference               -8.35      +2.66      -10.6 (18), -13.0 (12), pass
+H11  H9 and the slices' pin uncertainties         -14.85     +2.12      -7.5 (12), -15.9 (14), -0.02 (1)
+===  ===========================================  =========  =========  ========================================
+
+The flow's figures are its final report, which reads the constraints
+without the pins' uncertainties; counts of missing endpoints in brackets.
+Run H11 is the committed flow (f4d19c5). In every run detailed routing
+and the routed repair ended with no marker, and the placement, routing
+and LVS checks of sign-off passed where they were run (H7, H9, H10, H11).
+Its worst setup path runs from slice 1's ``tx_valid`` to the
+counter-clockwise queue's header bus, and its hold misses are the core
+egress inputs of slices 1 and 3.
+
+``make clock-latency`` on H9 with sign-off's parasitics gave the slices'
+registers 4 to 11 ps after the top's mean at SS (593.5 ps) and 26 to
+32 ps after it at FF (330.2 ps). The matching buffers at the taps are
+cells, whose delay shrinks from SS to FF by half, while most of the
+slices' path is the trunk's wire, which does not; so the slices fall
+behind the top's registers at FF by about 22 ps more than at SS. At a
+core egress input that difference decides: on H11 ``core1_egress_tag[11]``
+has +20.7 ps of setup at SS and -15.9 ps of hold at FF, and a delay cell
+that gives 16 ps at FF takes about 30 ps at SS, so the input's window
+cannot hold both with cells alone.
+
+7 Open
+======
+
+The routing knot is closed: the layouts with the heads held route with no
+marker, and sign-off's routing check and LVS pass on them. The top misses
+setup by 7.5 ps at SS and hold by 15.9 ps at FF on f4d19c5. The hold
+misses need the top's taps to keep their share against the slices across
+corners, which the cell-built matching does not: matching on a blend of
+SS and FF, or matching the slices with buffers on the trunk rather than at
+the taps, are the next steps. They are not made here.
+

@@ -77,4 +77,12 @@ ded5a39              ring_stop   route est.   -               -45.4   -176    -1
 work tree, 55326ee   ring_stop   route est.   -               -136.0  -869    -5.2   -         173  802.0 x 156.6    corner_routing.rst
 55326ee              ring_stop   route est.   53,389 placed   -14.8   -107    +1.7   -         63   802.0 x 156.6    corner_routing.rst
 55326ee              ring_stop   sign-off     -               -25.2   -798    -16.4  -         -    802.0 x 156.6    corner_routing.rst
+work tree, 3304053   ring_stop   routing      -               -33.3   -1,498  +1.2   5,999     0    802.0 x 156.6    corner_routing.rst
+work tree, 3304053   ring_stop   sign-off     -               -50.2   -2,497  -16.8  -         -    802.0 x 156.6    corner_routing.rst
+3304053              ring_stop   routing      -               -5.8    -13     -4.1   13,840    0    802.0 x 156.6    corner_routing.rst
+3304053              ring_stop   sign-off     -               -24.3   -659    -20.9  -         -    802.0 x 156.6    corner_routing.rst
+work tree, f4d19c5   ring_stop   routing      -               -10.5   -18     +1.4   13,840    0    802.0 x 156.6    corner_routing.rst
+work tree, f4d19c5   ring_stop   sign-off     -               -9.7    -47     -19.6  -         -    802.0 x 156.6    corner_routing.rst
+f4d19c5              ring_stop   routing      52,481 placed   -14.9   -163    +2.1   13,840    0    802.0 x 156.6    corner_routing.rst
+f4d19c5              ring_stop   sign-off     -               -7.5    -47     -15.9  -         -    802.0 x 156.6    corner_routing.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
