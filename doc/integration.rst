@@ -28,9 +28,9 @@ edge.
 -----------
 
 The outline of each level is listed below. The top's outline is the die area
-of the routed layout of a189eeb, and the slice's outline is the frozen one of
+of the routed layout of f4d19c5, and the slice's outline is the frozen one of
 the slice outline script (5,004 sites by 204 rows), which the routed slice of
-7a0f47d also has.
+10d308f also has.
 
 ==============  ======================  ==============  ======================
 Level           Outline (um)            Area (um2)      Area goal (um2)
@@ -49,7 +49,7 @@ they merge, with its pins left open.
 
 The regions of the strip are listed below, from the floorplan script of the
 top (flow/ring_stop/plan.tcl), with the slice positions of the routed DEF of
-a189eeb. The origin is the strip's lower left corner.
+f4d19c5. The origin is the strip's lower left corner.
 
 ================  =================  ==================  ====================================
 Region            Lower left (um)    Size (um)           Content
@@ -81,28 +81,25 @@ short edge and its inner end at the centre column.
 -------------------------
 
 The block is not signed off. The slice is signed off (whole sign-off run
-at 10d308f); the top is not: its best layout, that of commit 55326ee, has
-63 router markers and 25 shorts at the east slices' inner-end corners and
-misses setup by 25.2 ps at SS and hold by 16.4 ps at FF (Top Corner
-Routing run record). The open items are listed in the README and in
-signoff/pending.
+at 10d308f). The top is not: its layout of commit f4d19c5 routes with no
+router marker and passes sign-off's routing check and LVS, and misses setup
+by 7.5 ps at SS and hold by 15.9 ps at FF at the slices' boundary (Top
+Corner Routing run record, section 6). The open items are listed in the
+README and in signoff/pending.
 
-The power and drop figures of sections 7 and 8 come from the measurements
-on the slice of 10d308f and the top of 55326ee (Closure Measurements run
-record). The pin, clock and port figures of sections 2 to 4 and the worst
-spots of section 7 still come from the routed top of commit a189eeb on the
-slice of commit 7a0f47d, where each is named. Two RTL changes landed after
-those layouts and are in the later ones.
+The pin, power, drop, scan and memory-test figures come from the slice of
+10d308f and the top of f4d19c5, where each is named. The clock insertion
+and port timing of sections 3.2 and 4.3, the worst spots of section 7 and
+the enable counts of section 9 still come from the routed top of commit
+a189eeb on the slice of commit 7a0f47d, where each is named. Two RTL
+changes landed after those layouts and are in the later ones.
 
 * 1d079c7 wakes each slice from registers ahead of its root clock gate, which
   adds one cycle of wake latency to the first core request after an idle
   period (interface specification, section 5.5).
 * cc9e66d holds every SRAM's chip and write enables low while ``scan_en`` is
-  high; the scan shift runs on the final netlists of 10d308f and 55326ee
+  high; the scan shift runs on the final netlists of 10d308f and f4d19c5
   saw every enable low through every shift.
-
-The top's hand-off SPEF and timing views are not written, since the
-router's extraction refuses a layout with shorts.
 
 2 Pins
 ======
@@ -112,8 +109,9 @@ router's extraction refuses a layout with shorts.
 
 The block has 3,662 signal pins and the two supply pins ``VDD`` and ``VSS``.
 The signal pins are counted below by edge and layer. The count was taken
-with a short script over the PINS section of the routed DEF of a189eeb,
-which assigns each pin to the die edge that its placed location lies on.
+with a short script, run by hand and not committed, over the PINS section
+of the routed DEF of f4d19c5, which assigns each pin to the die edge
+nearest its placed location.
 
 =========  =====  =====  ==================================================
 Edge       Layer  Pins   Ports
@@ -134,18 +132,19 @@ top's tracks. Each short edge uses every second M4 track.
 2.2 Pin rows
 ------------
 
-The span of each pin row is listed below, taken from the same DEF. A core's
-pins lie straight across the port band from the matching pins of its slice.
+The span of each pin row is listed below, taken from the same DEF as the
+pins' placed locations. A core's pins lie straight across the port band
+from the matching pins of its slice.
 
 =======================================  ======  =================================
 Pin row                                  Edge    Span (um)
 =======================================  ======  =================================
 Ring and response, west                  West    y 46.668 to 109.836
 Ring and response, east                  East    y 46.668 to 109.836
-``core0_*``                              North   x 146.748 to 279.084
-``core1_*``                              North   x 522.924 to 655.260
-``core2_*``                              South   x 146.748 to 279.084
-``core3_*``                              South   x 522.924 to 655.260
+``core0_*``                              North   x 146.796 to 279.228
+``core1_*``                              North   x 522.780 to 655.212
+``core2_*``                              South   x 146.796 to 279.228
+``core3_*``                              South   x 522.780 to 655.212
 ``scan_in``, ``scan_out``                North   x 389.820 to 398.940
 ``fab_clk``                              North   x 401.004
 Resets, ``stop_id``, ``scan_en``,        North   x 403.020 to 403.980
@@ -408,35 +407,35 @@ mbist     0            1               1.0 ns       March C- test of the SRAMs
 ---------------
 
 Every flip-flop is a mux-D scan flip-flop, and every clock gate is
-transparent while ``scan_en`` is high. The chains of layout a189eeb are listed
+transparent while ``scan_en`` is high. The chains of layout f4d19c5 are listed
 below, from the scan order files of the routed top and the routed slice of
-7a0f47d.
+10d308f.
 
 ============  ======  ============================================  ===========
 Chains        Count   Content                                       Length
 ============  ======  ============================================  ===========
-0 to 39       40      76 to 78 top flip-flops, then chain c mod 10  883 or 884
-                      of slice c / 10 (807 or 808 flip-flops)
-40 to 47      8       top flip-flops only                           883
+0 to 39       40      76 or 77 top flip-flops, then chain c         882 or 883
+                      mod 10 of slice c / 10 (806 or 807
+                      flip-flops)
+40 to 47      8       top flip-flops only                           882
 ============  ======  ============================================  ===========
 
-The top has 10,114 flip-flops of its own on its chains and each slice 8,074,
-42,410 in all. Each chain has its own ``scan_in`` and ``scan_out`` pin. The
-longest chain holds 884 flip-flops against the specification's 1,000.
+The top has 10,115 flip-flops of its own on its chains and each slice 8,065,
+42,375 in all. Each chain has its own ``scan_in`` and ``scan_out`` pin. The
+longest chain holds 883 flip-flops against the specification's 1,000.
 
 Shift runs at 100 MHz with ``scan_en`` high and ``mbist_mode`` low, and every
 port has 4 ns of the 10 ns period outside the block. ``scan_en`` must change
 only between shift and capture, with idle cycles around the change, since it
 is timed at the shift clock. A capture cycle has ``scan_en`` low and is
-covered by the functional timing. In the RTL since cc9e66d the SRAMs are
-disabled in shift and keep their contents. The netlists of 7a0f47d and
-a189eeb predate that change, and in them shift can enable and write the
-receive-buffer SRAMs from the shifted contents.
+covered by the functional timing. Since cc9e66d the SRAMs are disabled in
+shift and keep their contents.
 
 The scan shift simulation of ``make gatesim`` on the final netlists of
-7a0f47d and a189eeb shifted a pattern through every chain, 984 shifts at
-10 ns for the top, and all 48 top chains and all 10 slice chains passed. No
-test patterns have been generated, so there is no fault coverage figure.
+10d308f and f4d19c5 shifted a pattern through every chain, 983 shifts at
+10 ns for the top, and all 48 top chains and all 10 slice chains passed,
+with every chip and write enable of the 24 SRAMs low throughout. No test
+patterns have been generated, so there is no fault coverage figure.
 
 6.3 Memory test port
 --------------------
@@ -461,7 +460,7 @@ high the functional logic is held in reset, and no test pattern reaches a
 core. Leaving the mode needs ``rst_n`` low, after which the drain window of
 section 5.2 applies.
 
-The memory test on the final netlists of 7a0f47d and a189eeb (``make
+The memory test on the final netlists of 10d308f and f4d19c5 (``make
 gatesim``) raised ``mbist_done`` 647 cycles after the edge that sampled
 ``mbist_start``, against the specification's 2,000, with ``mbist_fail`` low.
 It made 3,840 writes and 3,840 reads of each kind of macro, as expected.
@@ -526,21 +525,25 @@ command's static drop at TT (0.70 V) with the currents of its own power
 check. The last rows come from ``make ir-maps`` on the workload's activity
 at 1.25 times full load, each slice solved on its own and the top with each
 slice a load of the highest slice power, and the worst drops of both levels
-added (Closure Measurements run record, section 3).
+added. The top is that of f4d19c5, the slice that of 10d308f.
 
 =====================  ===============  ===============  ========  ==========================
 Level                  VDD              VSS              Limit     Run
 =====================  ===============  ===============  ========  ==========================
-Top, sign-off load     passes           passes           1.8%      55326ee, sign-off
-                                                                   ``--only``
+Top, sign-off load     passes           passes           1.8%      f4d19c5, top's whole
+                                                                   run
 Slice, sign-off load   passes           passes           0.6%      10d308f, slice whole run
-Top, 1.25 x load       1.172%           1.056%           2.25%     55326ee, ``make ir-maps``
+Top, 1.25 x load       1.233%           1.608%           2.25%     f4d19c5, ``make ir-maps``
 Slice, 1.25 x load     0.640%           0.515%           0.75%     10d308f, ``make ir-maps``
-Sum, 1.25 x load       1.812%           1.571%           3.0%      as above
+Sum, 1.25 x load       1.873%           2.123%           3.0%      as above
 =====================  ===============  ===============  ========  ==========================
 
-The slice's worst position in the top is slice 0 on VDD (1.812% at its
-worst point, the slice's share 35%) and slice 1 on VSS (1.570%, share 33%).
+The sum row adds each level's worst point wherever it lies. The slice's
+worst position in the top is slice 0 on VDD (1.180% at its pins and 0.640%
+of its own, 1.820%, the slice's share 35%) and slice 1 on VSS (1.057% and
+0.514%, 1.571%, share 33%). The top's worst points are at x 447.9 um,
+y 105.6 um, beside the clockwise bank 1 data macro's pin corner, where the
+queue head's cells now stand.
 Small maps of the top and of the slices in their worst positions are in
 ``runs/ir/``.
 
@@ -591,17 +594,17 @@ Workload      Traffic                                             Window
 The power of each workload is listed below by level, standard cells and
 SRAMs apart, in milliwatts at TT. It comes from ``make workloads`` and
 ``make power-ratio`` on the final netlists of the 10d308f slice and the
-55326ee top, with the sign-off extraction of each level (Closure
-Measurements run record, section 2). The top is not signed off, and the
+f4d19c5 top, with the sign-off extraction of each level (the slice's whole
+run and the top's whole run of f4d19c5). The top is not signed off, and the
 figures are to be taken again on the released layouts.
 
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    44.535     1.031      34.489      16.206      79.024    17.238    96.262
-idle        2.122      1.031      0.396       2.062       2.518     3.094     5.612
-one_port    14.103     1.031      9.157       5.558       23.260    6.589     29.849
+workload    44.406     1.031      34.729      16.206      79.135    17.238    96.373
+idle        2.235      1.031      0.396       2.062       2.631     3.094     5.725
+one_port    14.134     1.031      9.191       5.558       23.325    6.589     29.913
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The same runs at SS, the sign-off corner, are listed below in milliwatts.
@@ -610,9 +613,9 @@ The same runs at SS, the sign-off corner, are listed below in milliwatts.
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    36.217     1.031      28.158      16.201      64.374    17.232    81.606
-idle        2.108      1.031      1.145       2.062       3.254     3.094     6.347
-one_port    11.701     1.031      8.031       5.556       19.732    6.587     26.319
+workload    36.099     1.031      28.352      16.201      64.451    17.232    81.682
+idle        2.217      1.031      1.145       2.062       3.363     3.094     6.456
+one_port    11.727     1.031      8.058       5.556       19.785    6.587     26.372
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The ratios against the specification's limits are judged at TT and are
@@ -621,8 +624,8 @@ listed below, with SS for comparison.
 =================================  ======  ======  ======  ======
 Ratio to full load                 Limit   TT      SS      Result
 =================================  ======  ======  ======  ======
-Idle, standard cells               15%     3.2%    5.1%    pass
-One port, standard cells           40%     29.4%   30.7%   pass
+Idle, standard cells               15%     3.3%    5.2%    pass
+One port, standard cells           40%     29.5%   30.7%   pass
 One port, total                    40%     31.0%   32.3%   pass
 =================================  ======  ======  ======  ======
 
