@@ -194,55 +194,53 @@ and every SRAM of both levels, so the chip's tree drives the pin alone.
 The clock insertion delays that the chip's clock tree must balance to are
 listed below, per corner. They are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the block's timing views, as written by
-``make handoff`` on the a189eeb layout, for the rising edge at the pin. The
-spread is the latest less the earliest arrival. These figures come from the
-tree of layout a189eeb and will be replaced once the tree is rebuilt with
-its trunk.
+``make handoff`` on the f4d19c5 layout, for the rising edge at the pin. The
+spread is the latest less the earliest arrival.
 
 ==============================  =============  ==========  ==========  ========
 Corner                          Input slew     Earliest    Latest      Spread
                                 (ps)           (ps)        (ps)        (ps)
 ==============================  =============  ==========  ==========  ========
-slow (SS, 0.63 V, 100 C)        0              432.7       623.1       190.3
-slow                            40             447.0       637.2       190.3
-typical (TT, 0.70 V, 25 C)      0              334.1       459.5       125.4
-typical                         40             346.1       471.5       125.4
-fast (FF, 0.77 V, 0 C)          0              270.3       367.1       96.9
-fast                            40             279.4       376.2       96.8
+slow (SS, 0.63 V, 100 C)        0              461.8       594.8       133.1
+slow                            40             476.3       609.4       133.1
+typical (TT, 0.70 V, 25 C)      0              343.1       438.6       95.4
+typical                         40             355.9       451.3       95.4
+fast (FF, 0.77 V, 0 C)          0              274.2       348.0       73.8
+fast                            40             284.3       358.0       73.7
 ==============================  =============  ==========  ==========  ========
 
-The same layout was measured in two other ways, listed below. The sign-off
-constraint audit times the top alone, with the slices as their timing views.
-The flat timing script times the final netlists of both levels together, on
+The same layout was measured in two other ways, listed below. ``make
+clock-latency`` times the top alone on sign-off's parasitics, with each
+slice's registers at its pin plus the insertion that its view states. The
+flat timing script times the final netlists of both levels together, on
 the sign-off extraction.
 
 ===================================  ================================  ==========================
 Figure                               Value                             Run
 ===================================  ================================  ==========================
-Clock latency, top alone             586 ps at SS, 436 ps at TT,       a189eeb, sign-off
-                                     349 ps at FF                      constraint audits
-Clock skew, top alone                73.0 ps                           as above
-Skew at the 1,334 port registers     38.1 ps (limit 50 ps)             as above
-Insertion, both levels, SS           431.3 to 672.1 ps, skew 160.2 ps  a189eeb and 7a0f47d,
+Mean of the top's 10,123 registers   593.5 ps at SS, 425.7 ps at TT,   f4d19c5, ``make
+                                     330.2 ps at FF                    clock-latency``
+Slices' registers against that mean  +4 to +11 ps at SS, +20 to +26    as above
+                                     ps at TT, +26 to +32 ps at FF
+Insertion, both levels, SS           474.8 to 669.2 ps, skew 109.7 ps  f4d19c5 and 10d308f,
                                                                        ``make flat-timing``
-Insertion, both levels, FF           268.8 to 394.0 ps, skew 75.0 ps   as above
-Port register skew, both levels      112.3 ps at SS, 63.7 ps at FF     as above
+Insertion, both levels, FF           272.5 to 397.5 ps, skew 77.2 ps   as above
+Skew at the slices' boundary         73.1 ps at SS, 69.3 ps at FF      as above
 ===================================  ================================  ==========================
 
-The flat figures, which count every register of both levels on the
-sign-off extraction, reach 49 ps later than the timing view at SS. The
-difference is not yet explained. The port budgets of section 4 count from
-the mean clock arrival at the registers, so the chip's timing must align the
-clocks of the ring neighbours and the cores with that arrival, or take the
+The slices' registers fall behind the top's from SS to FF because the
+top's taps are matched with buffers, whose delay shrinks with the corner,
+while most of the slices' path is the trunk's wire (Top Corner Routing run
+record, section 6.3). The port budgets of section 4 count from the mean
+clock arrival at the registers, so the chip's timing must align the clocks
+of the ring neighbours and the cores with that arrival, or take the
 difference out of the budgets. The hand-off SDC refers the port delays to
-the clock pin of the register ``u_ccw_queue.g_row[44].row_q[0]``, which the
-constraints chose at the mean arrival.
+the clock pin of the register that the constraints choose at the mean
+arrival.
 
-The slow timing view states a minimum period of 1,021.5 ps on ``fab_clk``.
-The slices' slow view of 7a0f47d states 1,023.8 ps, which the slice's own
-timing does not give (989.2 ps in the session that writes the view), and
-the cause is not found (Second Pass run record, section 2.4). A chip-level
-timing run on these views will therefore report the period as missed.
+The slow timing view states a minimum period of 987.5 ps on ``fab_clk``,
+and the slice's slow view of 10d308f 995.6 ps, both within the 1,000 ps
+cycle.
 
 4 Port budgets
 ==============
@@ -304,30 +302,32 @@ about 100 ps at SS when both stops use their whole share. The hand-off timing
 views give the block's actual times at each pin, and the chip-level timing
 should use them rather than the budgets.
 
-4.3 Port timing of layout a189eeb
+4.3 Port timing of layout f4d19c5
 ---------------------------------
 
-The known misses at the block's ports are listed below. They concern the
-chip team because they sit on its interfaces.
+The known misses at the block's ports are listed below, from the top's
+whole sign-off run at 3d55915 and the flat timing of both levels. They
+concern the chip team because they sit on its interfaces.
 
 ==========================================  ===================  ==========================
 Miss                                        Figure               Run
 ==========================================  ===================  ==========================
-Setup from ``coreN_egress_valid`` and       -38.2 ps at SS,      a189eeb, sign-off
-``coreN_tag_valid`` into the slices' root   26 endpoints
-gate enables
-Hold at four ring inputs, the worst         -5.1 ps at FF        as above
-``ring_ccw_in_beat[11]``
-Flat setup, R3 to a ring output             -36.5 ps at SS       a189eeb and 7a0f47d,
-                                                                 ``make flat-timing``
-Flat hold at ring and response inputs       -28.2 ps at SS,      as above
-                                            -26.6 ps at FF
+Hold at the core egress inputs of all four  -15.9 ps at FF,      f4d19c5, sign-off
+slices, worst ``core1_egress_tag[11]``      14 endpoints with
+                                            the next two rows
+Hold at three ``coreN_ingress_ready``       -1.8 to -4.1 ps at   as above
+inputs                                      FF
+Hold at three ``ring_ccw_in_beat`` inputs   -0.4 ps at FF        as above
+Flat setup inside the slices from their     -21.0 ps at SS       f4d19c5 and 10d308f,
+inputs, worst the tracker's busy flags                           ``make flat-timing``
 ==========================================  ===================  ==========================
 
-In the RTL, 1d079c7 takes the core ports off the root gate enables by
-registering the core valid signals ahead of the gate, and 04e4e71 raises the
-routed repair's hold margin to 12 ps for the sign-off extraction. Both take
-effect in the next layouts.
+Flat timing gives the core egress inputs no hold miss (+10.0 ps at FF):
+it refers the input delays to the mean of every register of both levels,
+which lies later than the top's own mean that sign-off uses with the
+slices' views. Setup at the block's ports is met in sign-off; the only
+setup miss (-7.5 ps at SS) is inside the block, from slice 1's
+``tx_valid`` into the queues' control registers.
 
 5 Resets
 ========
@@ -547,8 +547,8 @@ queue head's cells now stand.
 Small maps of the top and of the slices in their worst positions are in
 ``runs/ir/``.
 
-The sign-off power check that set these currents gave 80.4 mW for the top
-at TT (55326ee) and 10.61 mW for the slice (10d308f). It averages over the
+The sign-off power check that set these currents gave 80.3 mW for the top
+at TT (f4d19c5, the top's whole run) and 10.61 mW for the slice (10d308f). It averages over the
 whole bench run of 4,458.5 ns, including the cycles before and after the
 full-load window, so it lies below the full-load figure of section 8.
 
@@ -670,9 +670,9 @@ cc9e66d holds every enable low (section 6.2).
 final routed database of its level and each in a session of its own. The
 manifest build/handoff/manifest.tsv lists every view with its source
 database, the commit and the step that wrote it. The views in use were
-written by ``make handoff`` on the a189eeb top and the 7a0f47d slice, from a
-work tree ahead of 9d86567 (the manifest records 04e4e71 with uncommitted
-changes).
+written by ``make handoff`` on the f4d19c5 top and the 10d308f slice, and
+every view of the list was written; the manifest names the commit at which
+the views were written.
 
 ===================================  ==================================================
 File                                 How it is written
@@ -716,33 +716,30 @@ constraints.
 ===============
 
 The items below were not analysed, or rest on estimates, on the layouts of
-7a0f47d and a189eeb.
+10d308f and f4d19c5.
 
 ================================  =======================================================
 Item                              Status
 ================================  =======================================================
 Crosstalk                         no noise or crosstalk analysis was run, on the spine's
                                   ring buses or elsewhere
-Electromigration                  the drop runs report the grid's currents (largest
-                                  3.54 mA on the top's VDD) but no current density was
+Electromigration                  the drop runs of a189eeb reported the grid's currents
+                                  (largest 3.54 mA on the top's VDD); those of f4d19c5
+                                  write voltages only, and no current density was
                                   checked (IC Power Distribution Challenges, section 2.2)
 Dynamic drop and decoupling       only static drop was analysed, and the decap cells that
-                                  fill the empty rows (168,966 in the top of a189eeb)
-                                  were not checked against any need
+                                  fill the empty rows were not checked against any need
 On-chip variation                 flat derates of 5% on cells and nets, and 10% on the
                                   SRAMs, and no variation by depth or distance
 Parasitic corners                 one extraction serves every corner
 SRAM timing and power             typical-only views, so every SRAM arc and every SRAM
                                   power figure is an estimate
-Summed drop at 1.25 x load        ``make ir-maps`` ran on the a189eeb top and 7a0f47d slice,
-                                  not on the closure layouts
 Bumps and package                 bumps are ideal sources at their footprints, and no
                                   package resistance or inductance is modelled
-Power at the sign-off corner      measured on the a189eeb top and 7a0f47d slice only
 Scan                              shift is simulated on every chain, but no patterns
                                   or fault coverage exist, and flat timing of shift
                                   cannot run
-Sign-off                          neither level has a passing whole run, and the top
-                                  fails slack, DRC (two M6 markers) and routing (22
-                                  markers), as listed in signoff/pending
+Sign-off                          the slice passes its whole run; the top's whole run
+                                  fails slack at the slices' boundary and one clock slew
+                                  limit, as listed in signoff/pending
 ================================  =======================================================

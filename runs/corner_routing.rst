@@ -323,11 +323,13 @@ H7   none                                         -5.84      -4.14      -24.3 (5
 H9   taps matched on sign-off's reading           -10.54     +1.38      -9.7, -19.6, -6.3
 H10  as H9 with half the difference               -8.35      +2.66      -10.6 (18), -13.0 (12), pass
 H11  H9 and the slices' pin uncertainties         -14.85     +2.12      -7.5 (12), -15.9 (14), -0.02 (1)
+H12  H11 with trunk repeaters every 65 um, not    -27.61     +7.59      -25.4 (32), -10.3 (30), pass
+     130, from H11's placement
 ===  ===========================================  =========  =========  ========================================
 
 The flow's figures are its final report, which reads the constraints
 without the pins' uncertainties; counts of missing endpoints in brackets.
-Run H11 is the committed flow (f4d19c5). In every run detailed routing
+Run H11 is the committed flow (f4d19c5); H12 is not committed. In every run detailed routing
 and the routed repair ended with no marker, and the placement, routing
 and LVS checks of sign-off passed where they were run (H7, H9, H10, H11).
 Its worst setup path runs from slice 1's ``tx_valid`` to the
@@ -345,12 +347,58 @@ has +20.7 ps of setup at SS and -15.9 ps of hold at FF, and a delay cell
 that gives 16 ps at FF takes about 30 ps at SS, so the input's window
 cannot hold both with cells alone.
 
+Run H12 tried shorter trunk segments, to give the slices' path more cells
+and less wire. ``make clock-latency`` on it with sign-off's parasitics put
+the slices' registers 5 to 12 ps before the top's mean at SS (614.2 ps)
+and 18 to 23 ps after it at FF (342.0 ps): the whole balance moved by
+about 15 ps, which helped hold and cost setup, but the spread between the
+corners stayed (29 against 22 ps in H11), since the matching buffers at
+the taps still dominate the top's side.
+
+6.4 Whole run of the top
+------------------------
+
+The layout of H11 (f4d19c5) was judged by the top's first whole sign-off
+run, ``signoff run signoff/ring_stop.toml -j 10 --record`` at 3d55915, with
+nothing else on the machine but the measurements below; it took 86
+minutes, 81 of them in DRC, whose deck ran on 260 of the die's 1,296
+windows.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1372 s
+   PASS  routing      6 of 6 items passed, 2627 s
+   OPEN  slack        46 of 54 items passed, 639 s
+   FAIL  clocks       12 of 15 items passed, 4258 s
+           fail slew/func/TT: 61.727 ps (at most 60), u_cw_queue.g_head[2].store_q[52]$_DFF_P_/CLK; 17 of 10115 pins over
+   PASS  drc          3 of 3 items passed, 4880 s
+   PASS  goals        7 of 7 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ring_stop:record: remove the row
+           note: 23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ring_stop (not signed off): 27 passed; failed: clocks, record; open: slack
+
+The function checks (lock, design, bench, coverage, mutants, equivalence,
+RTL proof, gate simulation), the constraint audits (exceptions,
+constrained, sdc), size, structure, placement, grid, macros, parasitics,
+electrical, corners, power (80.3 mW at TT), IR, LVS, routing, DRC, levels
+and goals passed. The record check failed only on the pending row that
+the run made unnecessary, and its 23 figures are now in
+``runs/signoff.csv``. The clock check found a slew of 61.7 ps at TT
+against 60 ps at 17 register clock pins: the clockwise queue's head entry
+2, whose leaf buffer the tree builder placed at (484.2, 50.0) um, about
+15 um from its 21 sinks in the held head region, with 15.8 fF of wire.
+The tree builder put it there at the clock tree step, before any
+legalization; the entries' clock gates see 64 to 66 ps on the tap's net.
+
 7 Open
 ======
 
 The routing knot is closed: the layouts with the heads held route with no
-marker, and sign-off's routing check and LVS pass on them. The top misses
-setup by 7.5 ps at SS and hold by 15.9 ps at FF on f4d19c5. The hold
+marker, and sign-off's routing check, LVS and DRC pass on them. The top
+misses setup by 7.5 ps at SS and hold by 15.9 ps at FF on f4d19c5, and a
+clock slew limit at one head entry's leaf buffer, whose placement in the
+held region needs the tree builder's clusters kept near their sinks. The hold
 misses need the top's taps to keep their share against the slices across
 corners, which the cell-built matching does not: matching on a blend of
 SS and FF, or matching the slices with buffers on the trunk rather than at

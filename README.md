@@ -10,48 +10,49 @@ with 24 SRAM macros in all.
 
 ![Routed ring stop](doc/ring_stop_route.png)
 
-The picture shows the routed top of commit 55326ee (the committed flow, run
-again on a new machine, with its 63 router markers), on M7 and below: the
-four slices at the corners, the spine between them, and the centre column
-with the injection-queue macros. It was drawn with `make readme-picture`
-from that layout's DEF and reduced to 48 colours.
+The picture shows the routed top of commit f4d19c5 (the committed flow, no
+router marker), on M7 and below: the four slices at the corners, the spine
+between them, and the centre column with the injection-queue macros. It was
+drawn with `make readme-picture` from that layout's DEF and reduced to 48
+colours.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been cut. The
 slice is signed off; the top is not. Figures below name their commit and
-run; run records are in `runs/`. The machine was laid anew in this pass, and
-every level was built again from the committed files.
+run; run records are in `runs/`.
 
-- The slice is **SIGNOFF PASS**: its whole sign-off run at 10d308f, on the
-  new machine, passed all 29 checks in 128 minutes, with setup +17.7 ps at
-  SS, hold +10.8 ps at FF, 10.61 mW at TT, 14,883.5 um2 and all mutants of
-  both draws caught, the same figures as the run at 4960795
-  (`runs/closure_signoff.rst`, section 4; `runs/signoff.csv`).
-- The top is **not signed off**. Its best layout is that of 55326ee, the
-  committed flow: detailed routing leaves 70 markers at the east slices'
-  inner-end corners, where their inner-end buses turn out of the spine
-  beside the configuration and outgoing pin rows, and the routed repair's
-  plain rounds end with 63 markers. Sign-off (`--only` with sixteen layout
-  and timing checks, leaving out DRC, the constraint checks and the
-  function checks; SIGNOFF FAIL, 11 passed) gives setup -25.2 ps at
-  SS (79 endpoints, slice 1's outgoing beats into the queues), hold
-  -16.4 ps at FF and -1.9 ps at TT (core 1's egress valid into slice 1),
-  25 shorts in LVS and 77 routing violations, from the same markers
-  (`runs/corner_routing.rst`). The clock check, the `scan_out` outputs and
-  the slew limits pass.
-- Two more remedies for the corner were tried and are not committed: the
-  slice's configuration row at half the pin density failed the slice's
-  own global routing, and soft placement blockages over the channels left
-  173 markers. With the trunk rule, M6 blocks and capacity caps of the
-  Top Clock Corners run record, five attempts have not cleared it; what is
-  left is the floorplan (a deeper spine or wider channels), which the
-  frozen outlines do not give.
-- The measurements ran on these layouts: power ratios, drop maps, SLVT and
-  gating shares, scan shift, the four-state run and the March test pass;
-  flat timing fails (`runs/closure_measurements.rst`). `make handoff`
-  stops at the top's SPEF, since the router's extraction refuses a layout
-  with shorts.
+- The slice is **SIGNOFF PASS**: its whole sign-off run at 10d308f passed
+  all 29 checks in 128 minutes, with setup +17.7 ps at SS, hold +10.8 ps at
+  FF, 10.61 mW at TT, 14,883.5 um2 and all mutants of both draws caught
+  (`runs/closure_signoff.rst`, section 4; `runs/signoff.csv`). The slice
+  has not changed since.
+- The top is **not signed off**. The routing knot at the east slices'
+  inner-end corners is closed: each queue's head and the insertion muxes
+  ahead of R3 are now held in the column (3304053), and the routed top of
+  f4d19c5 keeps no router marker; sign-off's routing check and LVS pass on
+  it. Its first whole sign-off run (3d55915, 86 minutes, `--record`) is
+  **SIGNOFF FAIL** with 27 checks passed, DRC, LVS, routing, power, IR,
+  goals, the function checks and the constraint audits among them; slack
+  is open on its pending rows and the clock check fails on a clock slew of
+  61.7 ps at TT against 60 ps at 17 register pins of one queue-head entry,
+  whose leaf buffer stands 15 um from its sinks (`runs/corner_routing.rst`,
+  section 6.4). Its figures are in `runs/signoff.csv`.
+- The top's remaining misses are at the slices' boundary. Sign-off reads
+  the long clock trunk's ends 11 to 32 ps later than the router's
+  extraction, so the taps are now matched on sign-off's reading (f4d19c5,
+  `runs/corner_routing.rst`, section 6.3): setup -7.5 ps at SS (12
+  endpoints, slice 1's `tx_valid` into a queue's header bus) and hold
+  -15.9 ps at FF (14 endpoints: the slices' core egress inputs, three core
+  ingress ready inputs and three ring inputs by under 0.4 ps) and
+  -0.02 ps at TT (1). At those inputs the window cannot hold both corners
+  with delay cells, since the taps' matching buffers scale with the corner
+  and the trunk's wire does not.
+- The measurements ran on the 10d308f slice and the f4d19c5 top: power
+  ratios, drop maps, SLVT and gating shares, scan shift, the four-state run
+  and the March test pass; flat timing misses setup by 21.0 ps at SS
+  inside the slices and meets hold. `make handoff` now builds every view
+  of both levels, the top's SPEF and timing views among them.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -72,26 +73,26 @@ with the commit and run that produced it. Run records are in `runs/`.
 | One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | 022d2be, CI rehearsal, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
 | Response to first beat | at most 7 cycles | 6 cycles | f8c7751, every bench run |
 | Ring transit | at most 4 cycles | 3 cycles | f8c7751, every bench run |
-| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | f8c7751, bench; 10d308f slice and 55326ee top netlists, `make gatesim` |
+| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | f8c7751, bench; 10d308f slice and f4d19c5 top netlists, `make gatesim` |
 | Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | slice whole run at 10d308f on the new machine (SIGNOFF PASS), as at 4960795 |
-| Setup and hold, top | slack at least 0, every mode | setup -25.2 ps at SS (79 endpoints, slice 1's `tx_beat` into the queues' place registers), hold -16.4 ps at FF (14 endpoints) and -1.9 ps at TT (2), from `core1_egress_valid` into slice 1; `scan_out` outputs pass | 55326ee layout, `--only` sign-off run (Top Corner Routing run record) |
-| Flat timing across both levels | slack at least 0 | fails: func and mbist setup -28.8 ps at SS (TNS -4,851 ps, worst a ring input into the east end region); hold +35.2 ps at SS and +10.7 ps at FF in every mode; shift passes | 10d308f slice and 55326ee top, `make flat-timing` (Closure Measurements run record) |
-| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 10d308f slice and 55326ee top, `make vt-gating` |
+| Setup and hold, top | slack at least 0, every mode | setup -7.5 ps at SS (12 endpoints, slice 1's `tx_valid` into the counter-clockwise queue's header bus), hold -15.9 ps at FF (14 endpoints) and -0.02 ps at TT (1) at the slices' core egress inputs; shift setup passes | f4d19c5 layout, top's whole sign-off run at 3d55915 (Top Corner Routing run record, run H11) |
+| Flat timing across both levels | slack at least 0 | fails: func and mbist setup -21.0 ps at SS (TNS -1,070 ps, inside the slices from their inputs); hold +35.2 ps at SS, +10.0 ps at FF in func and mbist and +4.3 ps in shift; shift setup passes | 10d308f slice and f4d19c5 top, `make flat-timing` |
+| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 10d308f slice and f4d19c5 top, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.90% of the slice's, 97.38% of the top's own, 99.30% of the whole stop's | as above |
-| Idle standard-cell power | at most 15% of full load | 3.2% at TT (5.1% at SS) | 10d308f slice and 55326ee top, `make workloads power-ratio` |
-| One port at full load | at most 40% of full load | 29.4% of standard-cell power, 31.0% of total at TT; full load 96.3 mW (79.0 mW standard cells, 17.2 mW SRAMs, the SRAMs estimated) | as above |
-| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed worst 1.81% on VDD and 1.57% on VSS; top 1.17% and 1.06%, slice 0.64% and 0.51% | as above, `make ir-maps` |
-| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes; top passes | slice whole run at 10d308f; 55326ee top, `--only` |
-| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (806 and 807) and all 48 top chains (882 and 883) shift | 10d308f slice and 55326ee top netlists, `make gatesim` |
+| Idle standard-cell power | at most 15% of full load | 3.3% at TT (5.2% at SS) | 10d308f slice and f4d19c5 top, `make workloads power-ratio` |
+| One port at full load | at most 40% of full load | 29.5% of standard-cell power, 31.0% of total at TT; full load 96.4 mW (79.1 mW standard cells, 17.2 mW SRAMs, the SRAMs estimated) | as above |
+| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed at the worst slice position 1.82% on VDD (slice 0) and 1.57% on VSS (slice 1); worst anywhere in the top 1.23% and 1.61%, in a slice 0.64% and 0.51% | as above, `make ir-maps` |
+| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes; top passes | slice whole run at 10d308f; f4d19c5 top, top's whole sign-off run at 3d55915 |
+| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (806 and 807) and all 48 top chains (882 and 883) shift | 10d308f slice and f4d19c5 top netlists, `make gatesim` |
 | March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above |
-| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers) and 53,389 in the top (6,408 hold buffers), 198,485 in the stop | 10d308f slice and 55326ee top, `make cell-classes-LEVEL`; d7003e7 synthesis |
+| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers) and 52,481 in the top (26,333 logic, 628 clock tree, 17,190 repair, 8,330 hold buffers), 197,577 in the stop | 10d308f slice and f4d19c5 top, `make cell-classes-LEVEL`; d7003e7 synthesis |
 | Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | slice whole run goal; floorplan |
 
 The checks that CI runs at every landing passed in a clean-clone rehearsal
-of `.ci/run` at 10d308f on the new machine (`ci: 14 passed, 0 failed`, about
-21 minutes beside a top layout run and the slice's sign-off run); the later
-commits change the top's routed repair and documents, which CI does not
-run.
+of `.ci/run` at cc9752a (`ci: 14 passed, 0 failed`); the later commits
+change the top's flow scripts, its pending rows and documents. The top's whole
+sign-off run at 3d55915 passed the same function checks: lock, design,
+bench, coverage, mutants, equivalence and the RTL proof.
 
 | Check | Result |
 |---|---|
@@ -110,32 +111,28 @@ dominate.
 
 ## Open items
 
-- The top is not signed off and has no whole run. Its detailed routing
-  leaves markers at the east slices' inner-end corners (70 after detailed
-  routing, 63 after the routed repair on 55326ee), where the inner-end
-  buses turn out of the spine beside the slices' configuration and
-  outgoing pin rows and the top's router uses the slice's free tracks over
-  the corner. Five remedies did not clear them (`runs/clock_corners.rst`,
-  `runs/corner_routing.rst`); the slice's spine edge has no room to spread
-  its pins, and a deeper spine or wider channels would need room that the
-  frozen outlines do not give. The markers also stop each routed repair
-  round, so the top's setup and hold misses stay.
-- The top's hold miss at the core egress inputs of slice 1 (-16.4 ps at
-  FF) comes from the slice's input window at those pins: the routed repair
-  meets the 12 ps margin on the flow's extraction only at the cost of
-  setup at SS, and its cause in the slice was not traced.
-- The routed repair's 12 ps hold margin is still a blanket margin.
-- DRC and the constraint audits of the top were not run on the 55326ee
-  layout.
-- Flat timing on the 55326ee top with the 10d308f slice misses setup by
-  28.8 ps at SS in func and mbist, worst at a ring input into the east end
-  region; hold passes in every mode, while sign-off's timing through the
-  slice's views gives -16.4 ps at the core egress inputs of slice 1, so
-  the slice view's hold at those pins is stricter than its netlist. Neither
-  difference was traced.
-- `make handoff` builds the slice's LEF and timing views and the top's GDS,
-  netlist and LEF from the final databases, and stops at the top's SPEF,
-  since the router's extraction refuses a layout with shorts (RCX-0577).
+- The top is not signed off. Its misses are at the slices' boundary
+  (setup -7.5 ps at SS out of slice 1, hold -15.9 ps at FF into the core
+  egress inputs, f4d19c5). The taps are matched on sign-off's reading of
+  the trunk, but their matching buffers are cells and most of the slices'
+  clock path is the trunk's wire, so the slices' registers fall 22 ps
+  further behind the top's from SS to FF (`make clock-latency`); at the
+  core egress inputs the window then cannot hold both corners with delay
+  cells. Matching on both corners, or on the trunk rather than at the
+  taps, is the next step (`runs/corner_routing.rst`, section 7).
+- The top's clock check fails on a slew of 61.7 ps at TT against 60 ps at
+  17 register clock pins of the clockwise queue's head entry 2, whose leaf
+  buffer the tree builder placed about 15 um from its sinks in the held
+  head region (`signoff/pending`).
+- The routed matching's difference table (`CLOCK_TAP_BIAS`,
+  `CLOCK_SLICE_LATE`) was measured on one layout; the router's extraction
+  and sign-off's agree on the wires' totals and differ on the trunk's
+  delay, and that difference is not explained.
+- Flat timing misses setup by 21.0 ps at SS inside the slices, from their
+  inputs, where sign-off through the slices' views meets setup; flat
+  timing refers the inputs to the mean of both levels' registers.
+- The integration notes' worst drop spots and SRAM enable counts still
+  come from the a189eeb layout, where they say so.
 - A lost message (a ring reset at one stop alone, which the specification
   now forbids, or a fabric fault) stops a slice's grants after `rst_n` until
   power-up, since the drain window waits for every held entry (RV-37).
