@@ -89,8 +89,8 @@ with the commit and run that produced it. Run records are in `runs/`.
 | Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | slice whole run goal; floorplan |
 
 The checks that CI runs at every landing passed in a clean-clone rehearsal
-of `.ci/run` at cc9752a (`ci: 14 passed, 0 failed`); the later commits
-change the top's flow scripts, its pending rows and documents. The top's whole
+of `.ci/run` at 83af8ed (`ci: 14 passed, 0 failed`, about 22 minutes
+beside the hand-off run). The top's whole
 sign-off run at 3d55915 passed the same function checks: lock, design,
 bench, coverage, mutants, equivalence and the RTL proof.
 
