@@ -390,6 +390,12 @@ against 60 ps at 17 register clock pins: the clockwise queue's head entry
 15 um from its 21 sinks in the held head region, with 15.8 fF of wire.
 The tree builder put it there at the clock tree step, before any
 legalization; the entries' clock gates see 64 to 66 ps on the tap's net.
+The clock tree step of f4d19c5 already reports the largest slew at a
+register as 67.2 ps on the north-east column tap and 74.2 ps on the
+south-west one at its own estimate, against a target of 35.7 ps "where the
+rows have room". A trial with head regions 16 um taller on each side of the
+spine (H13, judged at the clock tree step and stopped) made it worse: 73.2
+and 89.8 ps, with 45.8 and 39.4 ps of skew under those taps.
 
 7 Open
 ======
