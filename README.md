@@ -26,9 +26,9 @@ run; run records are in `runs/`.
   all 29 checks in 128 minutes, with setup +17.7 ps at SS, hold +10.8 ps at
   FF, 10.61 mW at TT, 14,883.5 um2 and all mutants of both draws caught
   (`runs/closure_signoff.rst`, section 4; `runs/signoff.csv`). Of the
-  slice's inputs only `tools/route_eco.tcl` has changed since, in a branch
-  that runs only where markers remain before the routed repair, which the
-  slice's routing of 10d308f did not leave.
+  slice's inputs only `tools/route_eco.tcl` has changed since (55326ee,
+  3864f26), in branches that run only where detailed routing leaves
+  markers; the slice was not routed again with them.
 - The top is **not signed off**. The routing knot at the east slices'
   inner-end corners is closed: each queue's head and the insertion muxes
   ahead of R3 are now held in the column (3304053), and the routed top of
