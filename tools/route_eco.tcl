@@ -11,6 +11,12 @@ set hold_margin 3
 if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
 }
+# The setup margin likewise covers the difference at the slow corner
+# (ROUTE_SETUP_MARGIN).
+set setup_margin 5
+if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 
 # The detailed route is kept as it stands, so that the repair below can be
 # run again from it.
@@ -36,7 +42,7 @@ set routed_repair 0
 if {$markers == 0} {
   set routed_repair 1
   repair_routed_timing \
-    -setup_margin 5 \
+    -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -more_rounds
@@ -55,7 +61,7 @@ if {$markers > 0 && [catch {
       break
     }
     repair_design
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     set result [follow_edits -detailed -extract_args $extract_args]
     puts "route eco: plain round $round routed: $result"
@@ -74,7 +80,7 @@ if {$markers > 0 && [catch {
 # runs after them.
 if {$markers == 0 && !$routed_repair} {
   repair_routed_timing \
-    -setup_margin 5 \
+    -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -more_rounds
