@@ -152,6 +152,14 @@ export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/ring_stop/final_report.tcl
 # 12 ps: the difference and the flow's own 3 ps and some to spare.
 export ROUTE_HOLD_MARGIN      = 12
 
+# Sign-off's slow corner gave the slices' outgoing paths into the queues'
+# control registers 13.3 ps less setup slack than the flow's extraction
+# (+5.8 ps in the flow, -7.5 ps in sign-off on f4d19c5): the slices' clock
+# pins arrive later in sign-off's reading of the trunk, which the pins'
+# uncertainty covers only for the slices' input checks. The routed repair
+# keeps 15 ps.
+export ROUTE_SETUP_MARGIN     = 15
+
 # The kit's SRAMs have an abstract and no layout. The slices' layout is
 # merged in from a copy of the slice's own GDS whose via cells are renamed,
 # since the merge would otherwise join them with the top's vias of the same

@@ -5,6 +5,30 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# The regions hold their registers and input cones through global
+# placement. The legalizer and the tree builder keep every cell that is not
+# a member out of a region, inclusive or not: on the layout of f4d19c5 each
+# leaf buffer of the queue heads' gated clocks stood on the head region's
+# edge, 5 to 22 um from its sinks, while the region's cells filled a sixth
+# of it, and one leaf missed sign-off's clock slew limit. Once the members
+# are placed, the regions are dropped, so that repair buffers and the
+# clock tree may stand beside their loads; legalizing moves the members
+# only locally.
+set dropped 0
+foreach group [$block getGroups] {
+  incr dropped [llength [$group getInsts]]
+  odb::dbGroup_destroy $group
+}
+set regions [llength [$block getRegions]]
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "Regions dropped after global placement: $regions, with $dropped members"
+
+# ----------------------------------------------------------------------------
 # Legalizing
 # ----------------------------------------------------------------------------
 

@@ -7,8 +7,10 @@ source $::env(FLOW_DIR)/ring_stop/plan.tcl
 # R1 of each lane and the edge response registers meet the ring and response
 # input budgets only beside their short edge, so they are held in the end
 # regions: the clockwise R1 and the west response at the west edge, and the
-# mirror image at the east edge. Each region is inclusive, so other cells may
-# use its spare room.
+# mirror image at the east edge. The regions hold their members through
+# global placement only: legalize.tcl drops them once the members are
+# placed, since the legalizer and the tree builder keep every other cell
+# out of a region, inclusive or not.
 #
 # R3 cannot sit at the edge. Its slot is decided at R2 in the centre column
 # in the same cycle, from the slices' rx_hold, and with R3 in the end region
