@@ -85,4 +85,8 @@ work tree, f4d19c5   ring_stop   routing      -               -10.5   -18     +1
 work tree, f4d19c5   ring_stop   sign-off     -               -9.7    -47     -19.6  -         -    802.0 x 156.6    corner_routing.rst
 f4d19c5              ring_stop   routing      52,481 placed   -14.9   -163    +2.1   13,840    0    802.0 x 156.6    corner_routing.rst
 f4d19c5              ring_stop   sign-off     -               -7.5    -47     -15.9  -         -    802.0 x 156.6    corner_routing.rst
+50c8538              ring_stop   routing      48,717 placed   -15.9   -99     +12.2  9,682     0    802.0 x 156.6    clock_balance.rst
+50c8538              ring_stop   sign-off     -               +3.9    0       +1.1   -         -    802.0 x 156.6    clock_balance.rst
+work tree, 50c8538   ring_stop   routing      50,465 placed   -17.1   -143    +15.1  9,498     0    802.0 x 156.6    clock_balance.rst
+work tree, 50c8538   ring_stop   sign-off     -               -10.5   -       +14.5  -         -    802.0 x 156.6    clock_balance.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================

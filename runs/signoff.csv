@@ -31,16 +31,16 @@ ring_stop,bench_ring_transit_cycles,3
 ring_stop,bench_tracker_entries,32
 ring_stop,bench_window_from_ns,873
 ring_stop,bench_window_to_ns,3873
-ring_stop,cell_area_um2,7969.76
+ring_stop,cell_area_um2,7604.14
 ring_stop,core_area_um2,125594
 ring_stop,die_area_um2,125594
 ring_stop,excepted_endpoints,96
 ring_stop,exceptions,7
-ring_stop,hold_slack_ns,-0.015924
+ring_stop,hold_slack_ns,0.001062
 ring_stop,period_ns,1
 ring_stop,port_throughput_ratio,0.96
-ring_stop,power_mw,80.3051
-ring_stop,setup_slack_ns,-0.007544
+ring_stop,power_mw,78.1289
+ring_stop,setup_slack_ns,0.003886
 ring_stop,synth_cells,25717
 ring_stop,timed_endpoints,81316
-ring_stop,wire_length_um,1.65717e+06
+ring_stop,wire_length_um,1.56712e+06

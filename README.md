@@ -29,27 +29,17 @@ run; run records are in `runs/`.
   slice's inputs only `tools/route_eco.tcl` has changed since (55326ee,
   3864f26), in branches that run only where detailed routing leaves
   markers; the slice was not routed again with them.
-- The top is **not signed off**. The routing knot at the east slices'
-  inner-end corners is closed: each queue's head and the insertion muxes
-  ahead of R3 are now held in the column (3304053), and the routed top of
-  f4d19c5 keeps no router marker; sign-off's routing check and LVS pass on
-  it. Its first whole sign-off run (3d55915, 86 minutes, `--record`) is
-  **SIGNOFF FAIL** with 27 checks passed, DRC, LVS, routing, power, IR,
-  goals, the function checks and the constraint audits among them; slack
-  is open on its pending rows and the clock check fails on a clock slew of
-  61.7 ps at TT against 60 ps at 17 register pins of one queue-head entry,
-  whose leaf buffer stands 15 um from its sinks (`runs/corner_routing.rst`,
-  section 6.4). Its figures are in `runs/signoff.csv`.
-- The top's remaining misses are at the slices' boundary. Sign-off reads
-  the long clock trunk's ends 11 to 32 ps later than the router's
-  extraction, so the taps are now matched on sign-off's reading (f4d19c5,
-  `runs/corner_routing.rst`, section 6.3): setup -7.5 ps at SS (12
-  endpoints, slice 1's `tx_valid` into a queue's header bus) and hold
-  -15.9 ps at FF (14 endpoints: the slices' core egress inputs, three core
-  ingress ready inputs and three ring inputs by under 0.4 ps) and
-  -0.02 ps at TT (1). At those inputs the window cannot hold both corners
-  with delay cells, since the taps' matching buffers scale with the corner
-  and the trunk's wire does not.
+- The top is **not signed off** yet. On the layout of 50c8538 the
+  placement regions are dropped once their members are placed, so the
+  clock tree's leaf buffers and the repair buffers stand beside their
+  loads (`runs/clock_balance.rst`, run J1). A partial sign-off run on that
+  layout (`--only placement,routing,power,slack --record`) passed all four
+  checks: setup +3.9 ps at SS and hold +1.1 ps at FF in every mode, 78.1 mW
+  at TT; the largest register clock slew at TT in sign-off's timing run is
+  24.9 ps against 60. Its whole run, with DRC, LVS and the clock check, has
+  not been made. The top of f4d19c5 failed its whole run at 3d55915 (setup
+  -7.5 ps, hold -15.9 ps, clock slew 61.7 ps; `runs/corner_routing.rst`,
+  section 6.4).
 - The measurements ran on the 10d308f slice and the f4d19c5 top: power
   ratios, drop maps, SLVT and gating shares, scan shift, the four-state run
   and the March test pass; flat timing misses setup by 21.0 ps at SS
@@ -77,7 +67,7 @@ with the commit and run that produced it. Run records are in `runs/`.
 | Ring transit | at most 4 cycles | 3 cycles | f8c7751, every bench run |
 | No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | f8c7751, bench; 10d308f slice and f4d19c5 top netlists, `make gatesim` |
 | Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | slice whole run at 10d308f on the new machine (SIGNOFF PASS), as at 4960795 |
-| Setup and hold, top | slack at least 0, every mode | setup -7.5 ps at SS (12 endpoints, slice 1's `tx_valid` into the counter-clockwise queue's header bus), hold -15.9 ps at FF (14 endpoints) and -0.02 ps at TT (1) at the slices' core egress inputs; shift setup passes | f4d19c5 layout, top's whole sign-off run at 3d55915 (Top Corner Routing run record, run H11) |
+| Setup and hold, top | slack at least 0, every mode | met in every mode and corner: setup +3.9 ps at SS, hold +1.1 ps at FF, +18.7 ps at TT | 50c8538 layout, partial sign-off run with `--record` (Top Clock Balance run record, run J1) |
 | Flat timing across both levels | slack at least 0 | fails: func and mbist setup -21.0 ps at SS (TNS -1,070 ps, inside the slices from their inputs); hold +35.2 ps at SS, +10.0 ps at FF in func and mbist and +4.3 ps in shift; shift setup passes | 10d308f slice and f4d19c5 top, `make flat-timing` |
 | SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 10d308f slice and f4d19c5 top, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.90% of the slice's, 97.38% of the top's own, 99.30% of the whole stop's | as above |
@@ -113,19 +103,10 @@ dominate.
 
 ## Open items
 
-- The top is not signed off. Its misses are at the slices' boundary
-  (setup -7.5 ps at SS out of slice 1, hold -15.9 ps at FF into the core
-  egress inputs, f4d19c5). The taps are matched on sign-off's reading of
-  the trunk, but their matching buffers are cells and most of the slices'
-  clock path is the trunk's wire, so the slices' registers fall 22 ps
-  further behind the top's from SS to FF (`make clock-latency`); at the
-  core egress inputs the window then cannot hold both corners with delay
-  cells. Matching on both corners, or on the trunk rather than at the
-  taps, is the next step (`runs/corner_routing.rst`, section 7).
-- The top's clock check fails on a slew of 61.7 ps at TT against 60 ps at
-  17 register clock pins of the clockwise queue's head entry 2, whose leaf
-  buffer the tree builder placed about 15 um from its sinks in the held
-  head region (`signoff/pending`).
+- The top's whole sign-off run on the layout of 50c8538 has not been
+  made; at the slices' core inputs the window between setup at SS and hold
+  at FF is about 5 ps wide, and the layout sits inside it by 3.9 and
+  1.1 ps (`runs/clock_balance.rst`).
 - The routed matching's difference table (`CLOCK_TAP_BIAS`,
   `CLOCK_SLICE_LATE`) was measured on one layout; the router's extraction
   and sign-off's agree on the wires' totals and differ on the trunk's
