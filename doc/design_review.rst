@@ -670,8 +670,25 @@ runs/.
        and the column's taps within 5 ps. The routed matching now meets
        the taps as sign-off reads them, and the routed repair times the
        slices' input checks with that difference at their clock pins:
-       setup -7.5 ps and hold -15.9 ps at f4d19c5. Open: the matching
-       buffers are cells and the trunk is wire, so the slices fall 22 ps
-       further behind the top's registers at FF than at SS, and the core
-       egress inputs cannot meet both corners with delay cells.
-     - Top Corner Routing run record, section 6.3; the top's slack check
+       setup -7.5 ps and hold -15.9 ps at f4d19c5. Fixed in 50c8538 with
+       the regions dropped after global placement (CL-19) and 15 ps of
+       setup kept by the routed repair: setup +3.9 ps at SS and hold
+       +1.1 ps at FF in the release run at 4274092. The slices still move
+       against the top's registers by 19 to 31 ps from SS to FF, and the
+       window at the core egress inputs stays about 5 ps wide.
+     - Top Corner Routing run record, section 6.3; Top Clock Balance run
+       record; the top's slack check
+   * - CL-19
+     - The top's clock check found 61.7 ps of slew at TT against 60 ps at
+       one queue-head entry of f4d19c5, whose leaf buffer stood 15 um from
+       its sinks.
+     - serious
+     - The legalizer and the tree builder keep every cell that is not a
+       region's member out of the region, inclusive or not, so all 64 leaf
+       buffers of the head entries stood on the head regions' edges, and
+       repair buffers were kept out too. Fixed in 50c8538: the regions are
+       dropped once their members are placed. The leaves stand within
+       2.6 um of their sinks' centre, and the largest register clock slew
+       at TT is 24.9 ps.
+     - Top Clock Balance run record, sections 2 and 3; the top's clock
+       check

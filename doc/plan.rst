@@ -688,6 +688,19 @@ Pass run record describes each failure and its fix.
   that they share with the top, since 2.16 um is 33.75 M6 pitches, and the
   routing then left markers along the south slices' spine edge. The bands
   stay 4.32 um.
+* The regions hold their members through global placement only, and are
+  dropped before the placement is legalized. The legalizer and the tree
+  builder keep every cell that is not a region's member out of the
+  region, inclusive or not, so the queue heads' clock leaf buffers stood
+  on the head regions' edges, up to 22 um from their sinks, and one entry
+  missed the clock slew limit. Dropped, the leaves stand within 3 um of
+  their sinks, the top needs 48,717 placed cells instead of 52,469, and
+  its sign-off slack is met (Top Clock Balance run record, run J1).
+* Feeding the column's taps over a 124 um detour of trunk wire, so that
+  their path would scale with the corner like the slices', moved the
+  slices' core inputs from a hold margin to a setup miss, and their
+  window between setup at SS and hold at FF stayed about 4 to 5 ps wide
+  (run J2). The column stays fed from the hub.
 
 8 Power grid
 ============
@@ -778,20 +791,20 @@ them is what the function needs. The slice's receive staging and ingress
 correction hold 70% of its 8,074 flip-flops, and its count barely moves with
 ``TRACKER_ENTRIES`` (section 9). The top holds 10,114 flip-flops in its ring
 pipelines, queues and line headers. The planned and measured counts are
-listed below. The top's routed count is that of a189eeb, which still carries
-13,753 hold buffers.
+listed below from the release build of 4274092 (``make cell-classes-LEVEL``).
 
 =====================  ==============  ===================================================
 Level                  Planned cells   Measured
 =====================  ==============  ===================================================
-Slice                  28,200          28,174 synthesized (040c8c0), 35,064 routed
-                                       (46a6d6a)
-Top, own logic         25,700          25,712 synthesized, 57,036 routed (a189eeb)
-Stop, as placed        138,500         197,292 routed (slices of 46a6d6a, top of a189eeb)
+Slice                  28,200          28,556 synthesized, 36,274 routed (2,112 hold
+                                       buffers)
+Top, own logic         25,700          25,717 synthesized, 48,729 routed (16,471 repair
+                                       and 5,599 hold buffers, 613 clock tree)
+Stop, as placed        138,500         193,825 routed
 =====================  ==============  ===================================================
 
 Layout adds the clock trees, the port and repair buffers and the hold
-buffers, 6,890 cells in the slice of 46a6d6a (24%). The synthesized counts
+buffers, 7,718 cells in the slice (27%) and 23,012 in the top (89%). The synthesized counts
 move with each RTL change. The tracker, the staging and the ECC are the
 largest units of the slice.
 
