@@ -28,9 +28,9 @@ edge.
 -----------
 
 The outline of each level is listed below. The top's outline is the die area
-of the routed layout of f4d19c5, and the slice's outline is the frozen one of
-the slice outline script (5,004 sites by 204 rows), which the routed slice of
-10d308f also has.
+of the routed layout of 4274092, the release commit, and the slice's outline
+is the frozen one of the slice outline script (5,004 sites by 204 rows),
+which the routed slice of 4274092 also has.
 
 ==============  ======================  ==============  ======================
 Level           Outline (um)            Area (um2)      Area goal (um2)
@@ -49,7 +49,7 @@ they merge, with its pins left open.
 
 The regions of the strip are listed below, from the floorplan script of the
 top (flow/ring_stop/plan.tcl), with the slice positions of the routed DEF of
-f4d19c5. The origin is the strip's lower left corner.
+4274092. The origin is the strip's lower left corner.
 
 ================  =================  ==================  ====================================
 Region            Lower left (um)    Size (um)           Content
@@ -80,26 +80,34 @@ short edge and its inner end at the centre column.
 1.4 Status of the figures
 -------------------------
 
-The block is not signed off. The slice is signed off (whole sign-off run
-at 10d308f). The top is not: its layout of commit f4d19c5 routes with no
-router marker and passes sign-off's routing check and LVS, and misses setup
-by 7.5 ps at SS and hold by 15.9 ps at FF at the slices' boundary (Top
-Corner Routing run record, section 6). The open items are listed in the
-README and in signoff/pending.
+Release 1.0 is commit 4274092. Its figures come from one ``make signoff``
+from a clean checkout at that commit (the release run), which built both
+levels to GDS, ran the sign-off command on each and the project's
+measurements, and from ``make handoff``, ``make clock-latency`` and ``make
+cell-classes-LEVEL`` on that run's build. The figures of ``make flat-timing``,
+``make workloads``, ``make power-ratio``, ``make vt-gating`` and ``make
+ir-maps`` (sections 3.2, 4.3, 7.3, 8 and 9) were taken with the same
+targets on the build of run J1 of the Top Clock Balance run record, whose
+DEF and netlists equal the release run's byte for byte; the release run's
+own steps of those targets were still running when these notes were
+written. Both levels are signed off: the
+sign-off command's whole run of each level in the release run ended
+SIGNOFF PASS. The open items are listed in the README and in
+signoff/pending.
 
-The pin, power, drop, scan and memory-test figures come from the slice of
-10d308f and the top of f4d19c5, where each is named. The clock insertion
-and port timing of sections 3.2 and 4.3, the worst spots of section 7 and
-the enable counts of section 9 still come from the routed top of commit
-a189eeb on the slice of commit 7a0f47d, where each is named. Two RTL
-changes landed after those layouts and are in the later ones.
+The top's layout of the release run has the same DEF and netlist, byte for
+byte, as run J1 of the Top Clock Balance run record, which was built first
+from the same flow files on a work tree. The slice's is the same as that of
+10d308f, whose slice passed its whole run in an earlier session.
+
+Two RTL changes of the closure are in both layouts.
 
 * 1d079c7 wakes each slice from registers ahead of its root clock gate, which
   adds one cycle of wake latency to the first core request after an idle
   period (interface specification, section 5.5).
 * cc9e66d holds every SRAM's chip and write enables low while ``scan_en`` is
-  high; the scan shift runs on the final netlists of 10d308f and f4d19c5
-  saw every enable low through every shift.
+  high; the scan shift runs on the final netlists of both levels saw every
+  enable low through every shift.
 
 2 Pins
 ======
@@ -110,7 +118,7 @@ changes landed after those layouts and are in the later ones.
 The block has 3,662 signal pins and the two supply pins ``VDD`` and ``VSS``.
 The signal pins are counted below by edge and layer. The count was taken
 with a short script, run by hand and not committed, over the PINS section
-of the routed DEF of f4d19c5, which assigns each pin to the die edge
+of the routed DEF of 4274092, which assigns each pin to the die edge
 nearest its placed location.
 
 =========  =====  =====  ==================================================
@@ -159,8 +167,9 @@ column.
 ------------------
 
 The slice abstract is handed off with the block. Its 1,667 signal pins were
-counted in the same way from the routed DEF of the slice of 7a0f47d, and are
-listed below for the unmirrored slice (R0).
+counted in the same way from the routed DEF of the release run's slice
+(the same counts as on 7a0f47d), and are listed below for the unmirrored
+slice (R0).
 
 ===========  =====  =====  ================================================
 Slice edge   Layer  Pins   Ports
@@ -194,19 +203,19 @@ and every SRAM of both levels, so the chip's tree drives the pin alone.
 The clock insertion delays that the chip's clock tree must balance to are
 listed below, per corner. They are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the block's timing views, as written by
-``make handoff`` on the f4d19c5 layout, for the rising edge at the pin. The
-spread is the latest less the earliest arrival.
+``make handoff`` on the release layout, for the rising edge at the pin.
+The spread is the latest less the earliest arrival.
 
 ==============================  =============  ==========  ==========  ========
 Corner                          Input slew     Earliest    Latest      Spread
                                 (ps)           (ps)        (ps)        (ps)
 ==============================  =============  ==========  ==========  ========
-slow (SS, 0.63 V, 100 C)        0              461.8       594.8       133.1
-slow                            40             476.3       609.4       133.1
-typical (TT, 0.70 V, 25 C)      0              343.1       438.6       95.4
-typical                         40             355.9       451.3       95.4
-fast (FF, 0.77 V, 0 C)          0              274.2       348.0       73.8
-fast                            40             284.3       358.0       73.7
+slow (SS, 0.63 V, 100 C)        0              406.1       552.5       146.4
+slow                            40             420.6       567.0       146.4
+typical (TT, 0.70 V, 25 C)      0              303.4       405.2       101.9
+typical                         40             316.2       418.0       101.8
+fast (FF, 0.77 V, 0 C)          0              243.9       320.2       76.3
+fast                            40             254.0       330.3       76.2
 ==============================  =============  ==========  ==========  ========
 
 The same layout was measured in two other ways, listed below. ``make
@@ -218,29 +227,31 @@ the sign-off extraction.
 ===================================  ================================  ==========================
 Figure                               Value                             Run
 ===================================  ================================  ==========================
-Mean of the top's 10,123 registers   593.5 ps at SS, 425.7 ps at TT,   f4d19c5, ``make
-                                     330.2 ps at FF                    clock-latency``
-Slices' registers against that mean  +4 to +11 ps at SS, +20 to +26    as above
-                                     ps at TT, +26 to +32 ps at FF
-Insertion, both levels, SS           474.8 to 669.2 ps, skew 109.7 ps  f4d19c5 and 10d308f,
-                                                                       ``make flat-timing``
-Insertion, both levels, FF           272.5 to 397.5 ps, skew 77.2 ps   as above
-Skew at the slices' boundary         73.1 ps at SS, 69.3 ps at FF      as above
+Mean of the top's 10,123 registers   545.0 ps at SS, 389.7 ps at TT,   release layout, ``make
+                                     301.7 ps at FF                    clock-latency``
+Slices' registers against that mean  -22.3 to -0.5 ps at SS, -1.7 to   as above
+                                     +12.5 ps at TT, +8.5 to +18.2 ps
+                                     at FF (slices 0 and 2 the
+                                     earlier)
+Insertion, both levels, SS           408.3 to 609.0 ps, skew 123.2 ps  release layout, ``make
+                                                                       flat-timing``
+Insertion, both levels, FF           246.0 to 355.1 ps, skew 64.2 ps   as above
+Skew at the slices' boundary         61.0 ps at SS, 54.8 ps at FF      as above
 ===================================  ================================  ==========================
 
-The slices' registers fall behind the top's from SS to FF because the
-top's taps are matched with buffers, whose delay shrinks with the corner,
-while most of the slices' path is the trunk's wire (Top Corner Routing run
-record, section 6.3). The port budgets of section 4 count from the mean
+The slices' registers still move against the top's by 19 to 31 ps from SS
+to FF, because the top's taps are matched with buffers, whose delay
+shrinks with the corner, while most of the slices' path is the trunk's
+wire (Top Corner Routing run record, section 6.3; Top Clock Balance run
+record, section 3). The port budgets of section 4 count from the mean
 clock arrival at the registers, so the chip's timing must align the clocks
 of the ring neighbours and the cores with that arrival, or take the
 difference out of the budgets. The hand-off SDC refers the port delays to
 the clock pin of the register that the constraints choose at the mean
 arrival.
 
-The slow timing view states a minimum period of 987.5 ps on ``fab_clk``,
-and the slice's slow view of 10d308f 995.6 ps, both within the 1,000 ps
-cycle.
+The slow timing view states a minimum period of 969.7 ps on ``fab_clk``,
+and the slice's slow view 995.6 ps, both within the 1,000 ps cycle.
 
 4 Port budgets
 ==============
@@ -302,32 +313,36 @@ about 100 ps at SS when both stops use their whole share. The hand-off timing
 views give the block's actual times at each pin, and the chip-level timing
 should use them rather than the budgets.
 
-4.3 Port timing of layout f4d19c5
----------------------------------
+4.3 Port timing of the release layout
+-------------------------------------
 
-The known misses at the block's ports are listed below, from the top's
-whole sign-off run at 3d55915 and the flat timing of both levels. They
-concern the chip team because they sit on its interfaces.
+Sign-off meets every port path of the release layout in every mode and at
+every corner. The tightest ports are listed below, from the top's sign-off
+timing of that layout and the flat timing of both levels. They concern the
+chip team because they sit on its interfaces.
 
 ==========================================  ===================  ==========================
-Miss                                        Figure               Run
+Path                                        Figure               Run
 ==========================================  ===================  ==========================
-Hold at the core egress inputs of all four  -15.9 ps at FF,      f4d19c5, sign-off
-slices, worst ``core1_egress_tag[11]``      14 endpoints with
-                                            the next two rows
-Hold at three ``coreN_ingress_ready``       -1.8 to -4.1 ps at   as above
-inputs                                      FF
-Hold at three ``ring_ccw_in_beat`` inputs   -0.4 ps at FF        as above
-Flat setup inside the slices from their     -21.0 ps at SS       f4d19c5 and 10d308f,
-inputs, worst the tracker's busy flags                           ``make flat-timing``
+Hold at the core egress inputs, worst       +1.1 ps at FF        release layout, sign-off
+``core2_egress_tag[11]`` into slice 2
+Setup at the core egress inputs, worst      +3.9 ps at SS        as above
+``core3_egress_tag[11]`` into slice 3
+Flat setup inside the slices from their     -7.4 ps at SS        release layout,
+inputs, worst ``core3_egress_tag[11]`` to                        ``make flat-timing``
+slice 3's egress count                                           (TNS -30.6 ps)
 ==========================================  ===================  ==========================
 
-Flat timing gives the core egress inputs no hold miss (+10.0 ps at FF):
-it refers the input delays to the mean of every register of both levels,
-which lies later than the top's own mean that sign-off uses with the
-slices' views. Setup at the block's ports is met in sign-off; the only
-setup miss (-7.5 ps at SS) is inside the block, from slice 1's
-``tx_valid`` into the queues' control registers.
+The core egress inputs bind both corners: between their setup at SS and
+their hold at FF the window is about 5 ps wide, since the slices' clock
+moves against the top's by 19 to 31 ps from SS to FF (section 3.2). A
+core that launches these inputs earlier than the mean clock arrival at FF,
+or later at SS, takes the margin away. Flat timing refers the input delays
+to the mean of every register of both levels (521.5 ps at SS), which lies
+14.5 ps later than the top's own mean (507.0 ps in the same run) that
+sign-off uses with the slices' views, so its setup at these inputs is
+that much tighter. Its hold is met everywhere (+29.3 ps at SS, +10.8 ps
+at FF in function).
 
 5 Resets
 ========
@@ -407,9 +422,9 @@ mbist     0            1               1.0 ns       March C- test of the SRAMs
 ---------------
 
 Every flip-flop is a mux-D scan flip-flop, and every clock gate is
-transparent while ``scan_en`` is high. The chains of layout f4d19c5 are listed
-below, from the scan order files of the routed top and the routed slice of
-10d308f.
+transparent while ``scan_en`` is high. The chains of the release layout are
+listed below, from the scan order files of the routed top and the routed
+slice.
 
 ============  ======  ============================================  ===========
 Chains        Count   Content                                       Length
@@ -431,8 +446,8 @@ is timed at the shift clock. A capture cycle has ``scan_en`` low and is
 covered by the functional timing. Since cc9e66d the SRAMs are disabled in
 shift and keep their contents.
 
-The scan shift simulation of ``make gatesim`` on the final netlists of
-10d308f and f4d19c5 shifted a pattern through every chain, 983 shifts at
+The scan shift simulation of the release run on the final netlists of both
+levels shifted a pattern through every chain, 983 shifts at
 10 ns for the top, and all 48 top chains and all 10 slice chains passed,
 with every chip and write enable of the 24 SRAMs low throughout. No test
 patterns have been generated, so there is no fault coverage figure.
@@ -460,8 +475,8 @@ high the functional logic is held in reset, and no test pattern reaches a
 core. Leaving the mode needs ``rst_n`` low, after which the drain window of
 section 5.2 applies.
 
-The memory test on the final netlists of 10d308f and f4d19c5 (``make
-gatesim``) raised ``mbist_done`` 647 cycles after the edge that sampled
+The memory test on the final netlists of the release run raised
+``mbist_done`` 647 cycles after the edge that sampled
 ``mbist_start``, against the specification's 2,000, with ``mbist_fail`` low.
 It made 3,840 writes and 3,840 reads of each kind of macro, as expected.
 
@@ -525,48 +540,50 @@ command's static drop at TT (0.70 V) with the currents of its own power
 check. The last rows come from ``make ir-maps`` on the workload's activity
 at 1.25 times full load, each slice solved on its own and the top with each
 slice a load of the highest slice power, and the worst drops of both levels
-added. The top is that of f4d19c5, the slice that of 10d308f.
+added. Both levels are those of the release layout.
 
 =====================  ===============  ===============  ========  ==========================
 Level                  VDD              VSS              Limit     Run
 =====================  ===============  ===============  ========  ==========================
-Top, sign-off load     passes           passes           1.8%      f4d19c5, top's whole
-                                                                   run
-Slice, sign-off load   passes           passes           0.6%      10d308f, slice whole run
-Top, 1.25 x load       1.233%           1.608%           2.25%     f4d19c5, ``make ir-maps``
-Slice, 1.25 x load     0.640%           0.515%           0.75%     10d308f, ``make ir-maps``
-Sum, 1.25 x load       1.873%           2.123%           3.0%      as above
+Top, sign-off load     passes, worst    passes           1.8%      release run, top's
+                       rail 0.850%                                 whole run
+Slice, sign-off load   passes, worst    passes           0.6%      release run, slice's
+                       rail 0.459%                                 whole run
+Top, 1.25 x load       1.180%           1.059%           2.25%     release layout, ``make
+                                                                   ir-maps``
+Slice, 1.25 x load     0.640%           0.515%           0.75%     as above
+Sum, 1.25 x load       1.820%           1.574%           3.0%      as above
 =====================  ===============  ===============  ========  ==========================
 
 The sum row adds each level's worst point wherever it lies. The slice's
 worst position in the top is slice 0 on VDD (1.180% at its pins and 0.640%
-of its own, 1.820%, the slice's share 35%) and slice 1 on VSS (1.057% and
-0.514%, 1.571%, share 33%). The top's worst points are at x 447.9 um,
-y 105.6 um, beside the clockwise bank 1 data macro's pin corner, where the
-queue head's cells now stand.
+of its own, 1.820%, the slice's share 35%) and slice 1 on VSS (1.059% and
+0.514%, 1.573%, share 33%). The top's worst points on both rails are now at
+the slices' supply pins: VDD at slice 0's at (246.6, 122.1) um, VSS at
+slice 1's at (556.9, 121.9) um, the far ends of the slices' M6 straps from
+the spine.
 Small maps of the top and of the slices in their worst positions are in
 ``runs/ir/``.
 
-The sign-off power check that set these currents gave 80.3 mW for the top
-at TT (f4d19c5, the top's whole run) and 10.61 mW for the slice (10d308f). It averages over the
+The sign-off power check that set these currents gave 78.1 mW for the top
+at TT (release run, the top's whole run) and 10.61 mW for the slice (the
+slice's whole run). It averages over the
 whole bench run of 4,458.5 ns, including the cycles before and after the
 full-load window, so it lies below the full-load figure of section 8.
 
-The worst spots below are those of the earlier runs on a189eeb and
-7a0f47d (Measurements run record, section 4); they were not read again
-from the maps of the later runs.
+The worst spots of ``make ir-maps`` on the release layouts are listed
+below.
 
 =======  =====  ================================  ==============================================
 Level    Rail   Location (um)                     Description
 =======  =====  ================================  ==============================================
-Top      VSS    636.4, 156.6                      north port band of core 1, hold and output
-                                                  buffers on the die edge
-Top      VDD    16.8, 60.2                        west end of the spine beside the end region,
-                                                  clock leaf buffers
-Slice    VSS    141.7, 24.8 (slice coordinates)   the slice's clock root buffer in the logic
-                                                  channel
-Slice    VDD    180.5, 20.8 (slice coordinates)   clock buffers beside the bank 1 64x256
-                                                  macro
+Top      VDD    246.6, 122.1                      slice 0's supply pins, at the far end of its
+                                                  M6 straps from the spine
+Top      VSS    556.9, 121.9                      slice 1's supply pins, likewise
+Slice    VDD    42.1, 54.8 (slice coordinates)    the clock buffer of the bank 0 check macro,
+                                                  at the slice's core edge
+Slice    VSS    229.6, 7.6 (slice coordinates)    a repair buffer near the spine edge, toward
+                                                  the inner end
 =======  =====  ================================  ==============================================
 
 8 Workloads and power
@@ -593,18 +610,17 @@ Workload      Traffic                                             Window
 
 The power of each workload is listed below by level, standard cells and
 SRAMs apart, in milliwatts at TT. It comes from ``make workloads`` and
-``make power-ratio`` on the final netlists of the 10d308f slice and the
-f4d19c5 top, with the sign-off extraction of each level (the slice's whole
-run and the top's whole run of f4d19c5). The top is not signed off, and the
-figures are to be taken again on the released layouts.
+``make power-ratio`` on the release layout, on the final netlists of both
+levels with the sign-off extraction of each level (the slice's and the
+top's whole runs).
 
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    44.406     1.031      34.729      16.206      79.135    17.238    96.373
-idle        2.235      1.031      0.396       2.062       2.631     3.094     5.725
-one_port    14.134     1.031      9.191       5.558       23.325    6.589     29.913
+workload    41.800     1.031      34.731      16.206      76.531    17.238    93.769
+idle        2.061      1.031      0.396       2.062       2.457     3.094     5.550
+one_port    13.123     1.031      9.209       5.558       22.332    6.589     28.921
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The same runs at SS, the sign-off corner, are listed below in milliwatts.
@@ -613,9 +629,9 @@ The same runs at SS, the sign-off corner, are listed below in milliwatts.
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    36.099     1.031      28.352      16.201      64.451    17.232    81.682
-idle        2.217      1.031      1.145       2.062       3.363     3.094     6.456
-one_port    11.727     1.031      8.058       5.556       19.785    6.587     26.372
+workload    33.936     1.031      28.353      16.201      62.289    17.232    79.521
+idle        2.028      1.031      1.145       2.062       3.174     3.094     6.267
+one_port    10.873     1.031      8.072       5.556       18.945    6.587     25.533
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The ratios against the specification's limits are judged at TT and are
@@ -624,9 +640,9 @@ listed below, with SS for comparison.
 =================================  ======  ======  ======  ======
 Ratio to full load                 Limit   TT      SS      Result
 =================================  ======  ======  ======  ======
-Idle, standard cells               15%     3.3%    5.2%    pass
-One port, standard cells           40%     29.5%   30.7%   pass
-One port, total                    40%     31.0%   32.3%   pass
+Idle, standard cells               15%     3.2%    5.1%    pass
+One port, standard cells           40%     29.2%   30.4%   pass
+One port, total                    40%     30.8%   32.1%   pass
 =================================  ======  ======  ======  ======
 
 Every SRAM figure is an estimate. The project's views of the kit's
@@ -651,16 +667,16 @@ four slices.
 ============  ========  ========  =========  ==================================
 Workload      Writes    Reads     Enables    Run
 ============  ========  ========  =========  ==================================
-``idle``      0         0         0          bench ``idle`` on the RTL and both
-                                             final netlists
-``one_port``  856       818       1,674      ``make power-ratio``, 7a0f47d and
-                                             a189eeb
-``workload``  7,376     6,846     14,222     as above
+``idle``      0         0         0          bench ``idle`` on the RTL
+``one_port``  870       828       1,698      ``make workloads`` on the release
+                                             layout, the bench's RTL run
+``workload``  7,382     6,824     14,206     as above
 ============  ========  ========  =========  ==================================
 
 The 64x21 macros see the same writes and reads as the 64x256 macros beside
-them. The testbench checks both rules on the RTL and on the final netlists
-of 7a0f47d and a189eeb (README, target table). In shift the RTL since
+them. The testbench checks both rules on the RTL, and the counts above come
+from its RTL runs with the workloads' seed; the netlist runs of the
+workloads end at the window's end and print no count. In shift the RTL since
 cc9e66d holds every enable low (section 6.2).
 
 10 Hand-off views
@@ -669,10 +685,9 @@ cc9e66d holds every enable low (section 6.2).
 ``make handoff`` writes the views below into build/handoff, each from the
 final routed database of its level and each in a session of its own. The
 manifest build/handoff/manifest.tsv lists every view with its source
-database, the commit and the step that wrote it. The views in use were
-written by ``make handoff`` on the f4d19c5 top and the 10d308f slice, and
-every view of the list was written; the manifest names the commit at which
-the views were written.
+database, the commit and the step that wrote it. The views of release 1.0
+were written by ``make handoff`` on the release run's build, and every
+view of the list was written; the manifest names 4274092 for each.
 
 ===================================  ==================================================
 File                                 How it is written
@@ -715,8 +730,8 @@ constraints.
 11 Not analysed
 ===============
 
-The items below were not analysed, or rest on estimates, on the layouts of
-10d308f and f4d19c5.
+The items below were not analysed, or rest on estimates, on the release
+layouts.
 
 ================================  =======================================================
 Item                              Status
@@ -724,8 +739,8 @@ Item                              Status
 Crosstalk                         no noise or crosstalk analysis was run, on the spine's
                                   ring buses or elsewhere
 Electromigration                  the drop runs of a189eeb reported the grid's currents
-                                  (largest 3.54 mA on the top's VDD); those of f4d19c5
-                                  write voltages only, and no current density was
+                                  (largest 3.54 mA on the top's VDD); those of the
+                                  release write voltages only, and no current density was
                                   checked (IC Power Distribution Challenges, section 2.2)
 Dynamic drop and decoupling       only static drop was analysed, and the decap cells that
                                   fill the empty rows were not checked against any need
@@ -739,7 +754,8 @@ Bumps and package                 bumps are ideal sources at their footprints, a
 Scan                              shift is simulated on every chain, but no patterns
                                   or fault coverage exist, and flat timing of shift
                                   cannot run
-Sign-off                          the slice passes its whole run; the top's whole run
-                                  fails slack at the slices' boundary and one clock slew
-                                  limit, as listed in signoff/pending
+Sign-off                          both levels pass their whole runs in the release run
+                                  (SIGNOFF PASS); the project's flat timing of both
+                                  netlists misses setup by 7.4 ps inside the slices
+                                  (signoff/pending)
 ================================  =======================================================
