@@ -68,8 +68,8 @@ reports no register slew above 42 ps on any net, and the largest register
 clock slew at TT in sign-off's timing run is 24.9 ps. The top has 48,717
 placed cells (52,469 on f4d19c5), 7,604 um2 of cells (7,970) and 1.569 m
 of routed wire (1.659 m); detailed routing and the routed repair end with
-no marker. The worst setup path at SS is ``core3_ingress_ready`` into slice
-3 and the worst hold path at FF ``core3_egress_tag[11]`` into slice 3:
+no marker. The worst setup path at SS is ``core3_egress_tag[11]`` into
+slice 3 and the worst hold path at FF ``core2_egress_tag[11]`` into slice 2:
 the slices' core inputs now bind both corners, with about 5 ps between
 them, as they did on f4d19c5 (+20.7 ps of setup at SS against -15.9 ps of
 hold at FF on ``core1_egress_tag[11]``).
@@ -85,7 +85,72 @@ other way, setup -10.5 ps at SS on ``core2_egress_tag[11]`` and hold
 J1's add up to 5.0. The detour moved the balance and did not widen the
 window at the core inputs. It is not committed.
 
-4 Sign-off of the committed flow
-================================
+4 Release run
+=============
 
-Section 4 is written when the whole runs of the committed layout are in.
+Release 1.0 is 4274092. ``make signoff THREADS=12 SIGNOFF_CORES=14`` ran
+from a clean clone of that commit into an empty build folder: the slice
+from synthesis to GDS in 4 minutes, the slice's whole sign-off run in 74
+minutes, the top from synthesis to GDS in 11 minutes, the top's whole
+sign-off run in 73 minutes, then the project's measurements. The slice's
+DEF, LEF and timing views equal those of 10d308f byte for byte, and the
+top's DEF and netlist those of run J1. Before the release the top's
+figures of run J1 were written to runs/signoff.csv by ``signoff run
+signoff/ring_stop.toml --only placement,routing,power,slack --record``
+(4274092), which the release run's record check compared against. Excerpt
+of the top's whole run:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 806 s
+   PASS  ir           2 of 2 items passed, 1364 s
+   PASS  lvs          7 of 7 items passed, 1590 s
+   PASS  mutants      2 of 2 items passed, 1998 s
+   PASS  routing      6 of 6 items passed, 2171 s
+   PASS  drc          3 of 3 items passed, 3611 s
+   PASS  exceptions   3 of 3 items passed, 4393 s
+   PASS  clocks       15 of 15 items passed, 4394 s
+   PASS  constrained  26 of 26 items passed, 4395 s
+   PASS  sdc          29 of 29 items passed, 4403 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ring_stop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and of the slice's:
+
+.. code-block:: text
+
+   SIGNOFF PASS port_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's figures: setup +3.9 ps at SS and hold +1.1 ps at FF in every
+mode, largest register clock slew 26.3 ps at TT, port skew 16.8 ps, clock
+skew 33.5 ps, 78.1 mW at TT, static drop 0.850% at the sign-off load,
+48,717 placed cells, 7,604 um2 of cells, 1.567 m of wire, no DRC or
+router marker, 29 of 30 mutants caught. The slice's: setup +17.7 ps,
+hold +10.8 ps, 10.61 mW, 0.459%, 36,270 placed cells, every mutant caught.
+
+``make handoff``, ``make clock-latency`` and ``make cell-classes-LEVEL``
+on the release run's build gave the same hand-off timing views, clock
+arrivals and cell classes as on run J1's build; the hand-off manifest
+names 4274092 for all 16 views. The release run's scan shift, four-state
+and March test steps passed (48 top chains of up to 883 flip-flops, 10
+slice chains of up to 807, 1,327 four-state cycles, ``mbist_done`` after
+647 cycles). Its flat timing step gave -7.35 ps of setup at SS in
+function, as on J1's build; its other measurement steps were still running
+when this record was written, and the README's and the integration notes'
+figures of flat timing, workloads and power, SLVT and gating shares and
+drop maps come from the same targets on J1's build.
+
+5 Open
+======
+
+The core egress inputs of the slices bind both corners, with about 5 ps
+between setup at SS and hold at FF, and the release layout sits inside
+that window by 3.9 and 1.1 ps. The slices' clock still moves against the
+top's registers by 19 to 31 ps from SS to FF (``make clock-latency`` on
+the release build: the top's register mean 545.0 ps at SS and 301.7 ps
+at FF, the slices' registers 22.3 to 0.5 ps before it at SS and 8.5 to
+18.2 ps after it at FF). A wider window needs the slices' clock path and
+the top's taps to scale alike with the corner; the detour of run J2 moved
+the balance and did not widen it. Flat timing of both netlists misses
+setup by 7.4 ps at SS at the same inputs, since it refers them to the
+mean of both levels' registers.

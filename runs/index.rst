@@ -89,4 +89,6 @@ f4d19c5              ring_stop   sign-off     -               -7.5    -47     -1
 50c8538              ring_stop   sign-off     -               +3.9    0       +1.1   -         -    802.0 x 156.6    clock_balance.rst
 work tree, 50c8538   ring_stop   routing      50,465 placed   -17.1   -143    +15.1  9,498     0    802.0 x 156.6    clock_balance.rst
 work tree, 50c8538   ring_stop   sign-off     -               -10.5   -       +14.5  -         -    802.0 x 156.6    clock_balance.rst
+4274092              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     clock_balance.rst
+4274092              ring_stop   sign-off     -               +3.9    0       +1.1   -         -    802.0 x 156.6    clock_balance.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================

@@ -10,41 +10,52 @@ with 24 SRAM macros in all.
 
 ![Routed ring stop](doc/ring_stop_route.png)
 
-The picture shows the routed top of commit f4d19c5 (the committed flow, no
-router marker), on M7 and below: the four slices at the corners, the spine
-between them, and the centre column with the injection-queue macros. It was
-drawn with `make readme-picture` from that layout's DEF and reduced to 48
+The picture shows the routed top of release 1.0 (commit 4274092, no router
+marker), on M7 and below: the four slices at the corners, the spine between
+them, and the centre column with the injection-queue macros. It was drawn
+with `make readme-picture` from that layout's DEF and reduced to 48
 colours.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**, and release 1.0 has not been cut. The
-slice is signed off; the top is not. Figures below name their commit and
-run; run records are in `runs/`.
+Release 1.0 is commit **4274092**. Its figures come from one `make signoff`
+from a clean checkout at that commit (the release run: both levels built to
+GDS, the sign-off command's whole run on each, and the project's
+measurements), and from `make handoff`, `make clock-latency` and `make
+cell-classes-LEVEL` on that run's build (runs/clock_balance.rst, section 4).
 
-- The slice is **SIGNOFF PASS**: its whole sign-off run at 10d308f passed
-  all 29 checks in 128 minutes, with setup +17.7 ps at SS, hold +10.8 ps at
-  FF, 10.61 mW at TT, 14,883.5 um2 and all mutants of both draws caught
-  (`runs/closure_signoff.rst`, section 4; `runs/signoff.csv`). Of the
-  slice's inputs only `tools/route_eco.tcl` has changed since (55326ee,
-  3864f26), in branches that run only where detailed routing leaves
-  markers; the slice was not routed again with them.
-- The top is **not signed off** yet. On the layout of 50c8538 the
-  placement regions are dropped once their members are placed, so the
-  clock tree's leaf buffers and the repair buffers stand beside their
-  loads (`runs/clock_balance.rst`, run J1). A partial sign-off run on that
-  layout (`--only placement,routing,power,slack --record`) passed all four
-  checks: setup +3.9 ps at SS and hold +1.1 ps at FF in every mode, 78.1 mW
-  at TT; the largest register clock slew at TT in sign-off's timing run is
-  24.9 ps against 60. Its whole run, with DRC, LVS and the clock check, has
-  not been made. The top of f4d19c5 failed its whole run at 3d55915 (setup
-  -7.5 ps, hold -15.9 ps, clock slew 61.7 ps; `runs/corner_routing.rst`,
-  section 6.4).
-- The measurements ran on the 10d308f slice and the f4d19c5 top: power
-  ratios, drop maps, SLVT and gating shares, scan shift, the four-state run
-  and the March test pass; flat timing misses setup by 21.0 ps at SS
-  inside the slices and meets hold. `make handoff` now builds every view
-  of both levels, the top's SPEF and timing views among them.
+Both levels are **signed off**: in the release run the sign-off command's
+whole run of each level ended **SIGNOFF PASS**.
+
+- The top is **SIGNOFF PASS** in the release run: 30 checks passed in 73
+  minutes, among them DRC, LVS, routing, the clock check (largest register
+  clock slew 26.3 ps at TT, port skew 16.8 ps), the constraint audits, IR
+  (0.85% at the sign-off load) and power (78.1 mW at TT); setup +3.9 ps
+  at SS, hold +1.1 ps at FF, in every mode.
+- The slice is **SIGNOFF PASS** in the release run: 29 checks passed in 74
+  minutes, setup +17.7 ps at SS, hold +10.8 ps at FF, 10.61 mW at TT,
+  14,883.5 um2, every mutant caught; its layout is that of 10d308f, byte
+  for byte.
+- The top's layout no longer holds its placement regions past global
+  placement (50c8538): the legalizer and the tree builder had kept every
+  other cell out of them, so the queue heads' clock leaf buffers stood up
+  to 22 um from their sinks and one entry missed the clock slew limit.
+  With the regions dropped the leaves stand beside their sinks, the top
+  needs 48,717 placed cells instead of 52,469, and setup and hold are met
+  (`runs/clock_balance.rst`, run J1, whose layout the release run rebuilt
+  byte for byte).
+- The project's measurements on the release layout: scan shift through
+  every chain of both levels, the four-state run, the March test, the
+  power ratios, the drop maps and the SLVT and gating shares pass; flat
+  timing of both netlists misses setup by 7.4 ps at SS inside the slices,
+  from their core egress inputs (`signoff/pending`). The figures of flat timing, the
+  workloads and power, the SLVT and gating shares and the drop maps were
+  taken with the same make targets on the build of run J1, whose DEF and
+  netlists equal the release run's byte for byte; the release run's own
+  measurement steps were still running when this was written (its flat
+  timing had given the same -7.35 ps at SS in function).
+- A clean-clone rehearsal of `.ci/run` at 4274092 passed (`ci: 14 passed,
+  0 failed`).
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -54,37 +65,37 @@ review or a failing test, written in its commit.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured result,
-with the commit and run that produced it. Run records are in `runs/`.
+The table gives each target of the specification against the measured
+result, with the commit and run that produced it. "Release run" is the run
+of section Release 1.0 at 4274092. Run records are in `runs/`.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Ring throughput, clockwise | at least 31.9 GB/s | 31.98 GB/s | 022d2be, CI rehearsal, bench `workload` |
-| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | 022d2be, CI rehearsal, bench `workload` |
-| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | f8c7751, CI rehearsal, bench `port_peak` |
-| One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | 022d2be, CI rehearsal, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
-| Response to first beat | at most 7 cycles | 6 cycles | f8c7751, every bench run |
-| Ring transit | at most 4 cycles | 3 cycles | f8c7751, every bench run |
-| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | f8c7751, bench; 10d308f slice and f4d19c5 top netlists, `make gatesim` |
-| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | slice whole run at 10d308f on the new machine (SIGNOFF PASS), as at 4960795 |
-| Setup and hold, top | slack at least 0, every mode | met in every mode and corner: setup +3.9 ps at SS, hold +1.1 ps at FF, +18.7 ps at TT | 50c8538 layout, partial sign-off run with `--record` (Top Clock Balance run record, run J1) |
-| Flat timing across both levels | slack at least 0 | fails: func and mbist setup -21.0 ps at SS (TNS -1,070 ps, inside the slices from their inputs); hold +35.2 ps at SS, +10.0 ps at FF in func and mbist and +4.3 ps in shift; shift setup passes | 10d308f slice and f4d19c5 top, `make flat-timing` |
-| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 10d308f slice and f4d19c5 top, `make vt-gating` |
+| Ring throughput, clockwise | at least 31.9 GB/s | 31.98 GB/s | 4274092, release run, bench `workload` |
+| Ring throughput, counter-clockwise | at least 31.9 GB/s | 32.00 GB/s | 4274092, release run, bench `workload` |
+| Port throughput, 96-cycle responses | at least 0.96 x entries / 96 | 0.3200 lines a cycle at 32 entries (ratio 0.960) | 4274092, release run, bench `port_peak` |
+| One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | 4274092, release run, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
+| Response to first beat | at most 7 cycles | 6 cycles | 4274092, release run, every bench run |
+| Ring transit | at most 4 cycles | 3 cycles | 4274092, release run, every bench run |
+| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | 4274092, release run, bench and `make gatesim` steps |
+| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +17.7 ps at SS, hold +10.8 ps at FF | 4274092, release run, slice's whole run (SIGNOFF PASS) |
+| Setup and hold, top | slack at least 0, every mode | met in all 54 items: setup +3.9 ps at SS, hold +1.1 ps at FF and +18.7 ps at TT; shift setup passes | 4274092, release run, top's whole run |
+| Flat timing across both levels | slack at least 0 | fails: func and mbist setup -7.4 ps at SS (TNS -30.6 ps, `core3_egress_tag[11]` into slice 3's egress count); hold +29.3 ps at SS, +10.8 ps at FF in func and mbist, +3.4 ps in shift; shift setup passes | 4274092 release layout, `make flat-timing` |
+| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 4274092 release layout, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.90% of the slice's, 97.38% of the top's own, 99.30% of the whole stop's | as above |
-| Idle standard-cell power | at most 15% of full load | 3.3% at TT (5.2% at SS) | 10d308f slice and f4d19c5 top, `make workloads power-ratio` |
-| One port at full load | at most 40% of full load | 29.5% of standard-cell power, 31.0% of total at TT; full load 96.4 mW (79.1 mW standard cells, 17.2 mW SRAMs, the SRAMs estimated) | as above |
-| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed at the worst slice position 1.82% on VDD (slice 0) and 1.57% on VSS (slice 1); worst anywhere in the top 1.23% and 1.61%, in a slice 0.64% and 0.51% | as above, `make ir-maps` |
-| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice passes; top passes | slice whole run at 10d308f; f4d19c5 top, top's whole sign-off run at 3d55915 |
-| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (806 and 807) and all 48 top chains (882 and 883) shift | 10d308f slice and f4d19c5 top netlists, `make gatesim` |
+| Idle standard-cell power | at most 15% of full load | 3.2% at TT (5.1% at SS) | 4274092 release layout, `make workloads power-ratio` |
+| One port at full load | at most 40% of full load | 29.2% of standard-cell power, 30.8% of total at TT; full load 93.8 mW (76.5 mW standard cells, 17.2 mW SRAMs, the SRAMs estimated) | as above |
+| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed at the worst slice position 1.82% on VDD (slice 0) and 1.57% on VSS (slice 1); worst in the top 1.18% and 1.06%, in a slice 0.64% and 0.51% | 4274092 release layout, `make ir-maps` |
+| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice 0.46%; top 0.85% | 4274092, release run, whole runs |
+| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (806 and 807) and all 48 top chains (882 and 883) shift | 4274092 release layout, `make gatesim` steps |
 | March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | as above |
-| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,788 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers) and 52,481 in the top (26,333 logic, 628 clock tree, 17,190 repair, 8,330 hold buffers), 197,577 in the stop | 10d308f slice and f4d19c5 top, `make cell-classes-LEVEL`; d7003e7 synthesis |
-| Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | slice whole run goal; floorplan |
+| Cells | about 24,000 a slice, 17,000 top (the plan now follows synthesis: 28,200 and 25,700) | 28,556 a slice and 25,717 for the top after synthesis; 36,274 placed in the slice (2,112 hold buffers) and 48,729 in the top (26,046 logic, 613 clock tree, 16,471 repair, 5,599 hold buffers), 193,825 in the stop | 4274092 release build, `make cell-classes-LEVEL` |
+| Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2, frozen), top 802.008 x 156.600 um (125,594.5 um2) | 4274092, release run, goals |
 
 The checks that CI runs at every landing passed in a clean-clone rehearsal
-of `.ci/run` at 83af8ed (`ci: 14 passed, 0 failed`, about 22 minutes
-beside the hand-off run). The top's whole
-sign-off run at 3d55915 passed the same function checks: lock, design,
-bench, coverage, mutants, equivalence and the RTL proof.
+of `.ci/run` at 4274092 (`ci: 14 passed, 0 failed`). The top's whole
+sign-off run in the release run passed the same function checks: lock,
+design, bench, coverage, mutants, equivalence and the RTL proof.
 
 | Check | Result |
 |---|---|
@@ -103,19 +114,21 @@ dominate.
 
 ## Open items
 
-- The top's whole sign-off run on the layout of 50c8538 has not been
-  made; at the slices' core inputs the window between setup at SS and hold
-  at FF is about 5 ps wide, and the layout sits inside it by 3.9 and
-  1.1 ps (`runs/clock_balance.rst`).
+- Flat timing misses setup by 7.4 ps at SS inside the slices, from their
+  core egress inputs, where sign-off through the slices' views meets setup:
+  flat timing refers the inputs to the mean of both levels' registers,
+  14.5 ps later than the top's own mean at SS.
+- The slices' clock still moves against the top's registers by 19 to 31 ps
+  from SS to FF (`make clock-latency`): the taps' matching buffers are
+  cells, and most of the slices' path is the trunk's wire. At the core
+  egress inputs the window between setup at SS and hold at FF is about
+  5 ps wide, and the release layout sits inside it by 3.9 and 1.1 ps. A
+  detour of trunk wire for the column's taps (run J2) moved the balance
+  without widening the window.
 - The routed matching's difference table (`CLOCK_TAP_BIAS`,
-  `CLOCK_SLICE_LATE`) was measured on one layout; the router's extraction
-  and sign-off's agree on the wires' totals and differ on the trunk's
-  delay, and that difference is not explained.
-- Flat timing misses setup by 21.0 ps at SS inside the slices, from their
-  inputs, where sign-off through the slices' views meets setup; flat
-  timing refers the inputs to the mean of both levels' registers.
-- The integration notes' worst drop spots and SRAM enable counts still
-  come from the a189eeb layout, where they say so.
+  `CLOCK_SLICE_LATE`) was measured on an earlier layout; the router's
+  extraction and sign-off's agree on the wires' totals and differ on the
+  trunk's delay, and that difference is not explained.
 - A lost message (a ring reset at one stop alone, which the specification
   now forbids, or a fabric fault) stops a slice's grants after `rst_n` until
   power-up, since the drain window waits for every held entry (RV-37).
@@ -123,7 +136,7 @@ dominate.
   because the top's stitch drives them from top flip-flops where the RTL
   ties them to ports. A wrong stitch there is caught by the scan shift
   simulation, not by the proof.
-- Release 1.0 is not cut, since the top is not signed off.
+- `signoff run --release` was not run on the release.
 
 ## Using the repository
 
