@@ -86,11 +86,10 @@ levels to GDS, ran the sign-off command on each and the project's
 measurements, and from ``make handoff``, ``make clock-latency`` and ``make
 cell-classes-LEVEL`` on that run's build. The figures of ``make flat-timing``,
 ``make workloads``, ``make power-ratio``, ``make vt-gating`` and ``make
-ir-maps`` (sections 3.2, 4.3, 7.3, 8 and 9) were taken with the same
+ir-maps`` (sections 3.2, 4.3, 7.3, 8 and 9) come from the release run's
+own steps of those targets, which gave the same figures as the same
 targets on the build of run J1 of the Top Clock Balance run record, whose
-DEF and netlists equal the release run's byte for byte; the release run's
-own steps of those targets were still running when these notes were
-written. Both levels are signed off: the
+DEF and netlists equal the release run's byte for byte. Both levels are signed off: the
 sign-off command's whole run of each level in the release run ended
 SIGNOFF PASS. The open items are listed in the README and in
 signoff/pending.

@@ -134,11 +134,13 @@ arrivals and cell classes as on run J1's build; the hand-off manifest
 names 4274092 for all 16 views. The release run's scan shift, four-state
 and March test steps passed (48 top chains of up to 883 flip-flops, 10
 slice chains of up to 807, 1,327 four-state cycles, ``mbist_done`` after
-647 cycles). Its flat timing step gave -7.35 ps of setup at SS in
-function, as on J1's build; its other measurement steps were still running
-when this record was written, and the README's and the integration notes'
-figures of flat timing, workloads and power, SLVT and gating shares and
-drop maps come from the same targets on J1's build.
+647 cycles). Its flat timing, workload, power-ratio, vt-gating and
+ir-maps steps gave the same figures as the same targets on J1's build:
+flat setup -7.35 ps at SS in function and memory test (the only failed
+step), full load 93.769 mW at TT, idle 3.2%, one port 29.2% of the
+standard-cell power, summed drop 1.820% on VDD and 1.574% on VSS at 1.25
+times load, SLVT 0%. ``make signoff`` ended ``signoff: 14 passed, 1
+failed``.
 
 5 Open
 ======

@@ -48,12 +48,11 @@ whole run of each level ended **SIGNOFF PASS**.
   every chain of both levels, the four-state run, the March test, the
   power ratios, the drop maps and the SLVT and gating shares pass; flat
   timing of both netlists misses setup by 7.4 ps at SS inside the slices,
-  from their core egress inputs (`signoff/pending`). The figures of flat timing, the
-  workloads and power, the SLVT and gating shares and the drop maps were
-  taken with the same make targets on the build of run J1, whose DEF and
-  netlists equal the release run's byte for byte; the release run's own
-  measurement steps were still running when this was written (its flat
-  timing had given the same -7.35 ps at SS in function).
+  from their core egress inputs (`signoff/pending`). The release run's own
+  measurement steps gave the figures of the table below, the same as the
+  same targets had given on the build of run J1, whose DEF and netlists
+  equal the release run's byte for byte. `make signoff` ended `signoff:
+  14 passed, 1 failed`, the failed step being flat timing.
 - A clean-clone rehearsal of `.ci/run` at 4274092 passed (`ci: 14 passed,
   0 failed`).
 
