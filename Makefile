@@ -20,6 +20,7 @@ help:
 	@echo "make ci               checks run at every landing"
 	@echo "make function         specification, bench and lock checks of the top"
 	@echo "make model            protocol models (outside CI)"
+	@echo "make port-rate        sustained tag rate of one slice (PORT_RATE_ENTRIES, PORT_RATE_DEPTH)"
 	@echo "make views            project Liberty views of the SRAMs"
 	@echo "make place-LEVEL      synthesis and the flow through global placement"
 	@echo "make equiv-port_slice  placed slice netlist against its RTL"
