@@ -97,6 +97,24 @@ sim:
 	  > $(SIM_LOG) 2>&1; status=$$?; tail -20 $(SIM_LOG); \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_LOG)
 
+# Sustained tag rate of one slice, for each entry count in PORT_RATE_ENTRIES.
+# PORT_RATE_DEPTH overrides STAGE_DEPTH when set.
+PORT_RATE_ENTRIES ?= 32 48 64
+PORT_RATE_DEPTH   ?=
+PORT_RATE_SEED    ?= 1
+PORT_RATE_DIR     ?= build/port_rate
+
+.PHONY: port-rate
+port-rate:
+	mkdir -p $(PORT_RATE_DIR)
+	status=0; for entries in $(PORT_RATE_ENTRIES); do \
+	  log=$(PORT_RATE_DIR)/entries_$${entries}$(if $(PORT_RATE_DEPTH),_depth_$(PORT_RATE_DEPTH)).log; \
+	  timeout 300 $(SIM) sim -f tests/port_rate.f -v $(SIM_CELLS) --top port_rate_tb --threads 1 --seed $(PORT_RATE_SEED) \
+	    -G TRACKER_ENTRIES=$$entries $(if $(PORT_RATE_DEPTH),-G STAGE_DEPTH=$(PORT_RATE_DEPTH)) +seed=$(PORT_RATE_SEED) \
+	    > $$log 2>&1; run=$$?; grep '^port rate' $$log; \
+	  if [ $$run -ne 0 ] || ! grep -q '^PORT RATE PASS' $$log; then echo "port rate at $$entries entries failed, log $$log"; status=1; fi; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Slice views for the top
 # ----------------------------------------------------------------------------
