@@ -124,6 +124,7 @@ module port_rate_tb #(
   logic [255:0] line_data [LINES][2];
   bit           line_open [LINES];
   bit           line_beat_seen [LINES][2];
+  int           line_granted [LINES];
 
   int edge_count;
   int grants;
@@ -234,6 +235,7 @@ module port_rate_tb #(
         if (tag[11:8] != STOP || tag[7:6] != PORT) error($sformatf("tag %04h names another port", tag));
         if (line_open[tag[5:0]]) error($sformatf("line %0d granted while open", tag[5:0]));
         line_open[tag[5:0]] = 1'b1;
+        line_granted[tag[5:0]] = edge_count;
         line_beat_seen[tag[5:0]][0] = 1'b0;
         line_beat_seen[tag[5:0]][1] = 1'b0;
         line_data[tag[5:0]][0] = rnd256();
@@ -305,6 +307,12 @@ module port_rate_tb #(
     $display("port rate: beats taken %0d, left on the ring under rx_hold %0d, cycles without tag_ready %0d",
              beats_taken, beats_held, busy_cycles);
     $display("port rate: lines_per_cycle %.4f delivered_per_cycle %.4f goal %.4f", rate, delivered_rate, GOAL);
+    // A line whose beat was lost would hold its entry for good.
+    foreach (line_open[line]) begin
+      if (line_open[line] && edge_count - line_granted[line] > 1000) begin
+        error($sformatf("line %0d granted at edge %0d is not delivered", line, line_granted[line]));
+      end
+    end
     if (rate < GOAL) error($sformatf("%.4f lines a cycle is below the goal of %.4f", rate, GOAL));
     if (failures == 0) begin
       $display("PORT RATE PASS");
