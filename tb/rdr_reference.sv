@@ -1713,7 +1713,6 @@ package rdr_reference_pkg;
       bit data_me;
       bit cfg_me;
       bit rsp_me;
-      bit rst_x;
       bit must_take;
       bit must_pass;
       bit conflict;
@@ -1754,10 +1753,10 @@ package rdr_reference_pkg;
       other_res = (b.res_flag === 1'b1) && int'(b.res_stop) != stop_id;
       own_res = (b.res_flag === 1'b1) && int'(b.res_stop) == stop_id;
 
-      // in reset a data beat for this stop stays on the ring, since a held
-      // entry may wait for it; the slice's extraction cycle decides
-      rst_x = takes_at_r1(p, d) ? rst : rst_next;
-      must_pass = (b.valid === 1'b1) && (!to_me || (cfg_me && conflict && !rst) || (data_me && rst_x));
+      // A data beat for this stop is extracted under the slice's rx_hold in
+      // reset and memory test too, so that its slot is freed. The slice
+      // settles a held entry with it or drops it (beat_in).
+      must_pass = (b.valid === 1'b1) && (!to_me || (cfg_me && conflict && !rst));
       must_take = rsp_me || (cfg_me && rst)
                   || (cfg_me && !conflict && !rst && !rst_next && !decoder_maybe_busy(c + 1));
 
@@ -1767,7 +1766,7 @@ package rdr_reference_pkg;
       if (tol) begin
         // ring reset: anything lost, passing beats may survive; a beat taken
         // before the reset's first cycle was taken for good
-        if (data_me && !rst && !is_pass) begin
+        if (data_me && !is_pass) begin
           x = takes_at_r1(p, d) ? c : c + 1;
           if (x < ring_k0) sl[p].beat_in(x, b);
         end
@@ -1811,7 +1810,7 @@ package rdr_reference_pkg;
       taken = (b.valid === 1'b1) && !is_pass;
 
       // slice extraction and rx_hold
-      if (data_me && !rst_x) begin
+      if (data_me) begin
         x = takes_at_r1(p, d) ? c : c + 1;
         sl[p].hold_decision(x, is_pass);
         if (is_pass) holds++;

@@ -230,6 +230,7 @@ package ring_stop_tb_pkg;
     int           rate_beats [4];
     int           wake_egress [4];
     int           wake_tag [4];
+    logic [15:0]  taken_tags [$];
 
     // clock gate activity since the last mark
     int unsigned  gate_base [$];
@@ -2658,6 +2659,7 @@ package ring_stop_tb_pkg;
       reset_pulses();
       both_resets();
       drain(2000);
+      held_beats_in_test_state(0);
       closing_probe();
     endtask
 
@@ -2758,6 +2760,246 @@ package ring_stop_tb_pkg;
       end
     endtask
 
+    // ========================================================================
+    // Beats for the stop while it is in reset or memory test
+    // ========================================================================
+
+    // A head that waits RESERVE_WAIT cycles reserves the next passing slot,
+    // which returns a loop later, so its direction gets a slot within this
+    // many cycles while lines are queued.
+    localparam int SLOT_GAP = 32 + LOOP_SLOTS + 24;
+
+    // rst_n low, or memory test with its start pulse
+    task test_state_enter(bit mbist);
+      rst_n_req = 0;
+      if (!mbist) return;
+      wait_cycles(2);
+      mbist_mode_req = 1;
+      wait_cycles(12);
+      rst_n_req = 1;
+      wait_cycles(2);
+      mbist_start_req = 1;
+      wait_cycles(1);
+      mbist_start_req = 0;
+    endtask
+
+    task test_state_leave(bit mbist);
+      if (mbist) begin
+        rst_n_req = 0;
+        wait_cycles(4);
+        mbist_mode_req = 0;
+        wait_cycles(12);
+      end
+      rst_n_req = 1;
+      wait_cycles(2);
+    endtask
+
+    // n tags on every port, answered only by the test
+    task take_tags(int n);
+      int g0 [4];
+      int t0;
+      bit waiting;
+      auto_resp = 0;
+      taken_tags.delete();
+      for (int p = 0; p < 4; p++) begin
+        g0[p] = grants[p];
+        tag_left[p] = n;
+        tag_mode[p] = 3;
+      end
+      t0 = E;
+      waiting = 1;
+      while (waiting) begin
+        @(tick);
+        waiting = 0;
+        for (int p = 0; p < 4; p++) begin
+          if (last_grant_e[p] == E) taken_tags.push_back(last_tag[p]);
+          if (grants[p] < g0[p] + n) waiting = 1;
+        end
+        if (waiting && E > t0 + 600) begin
+          fail($sformatf("bench: %0d tags a port not granted in 600 cycles", n));
+          break;
+        end
+      end
+      for (int p = 0; p < 4; p++) tag_mode[p] = 0;
+    endtask
+
+    // both beats from 1 to 5 stops upstream in direction d, and code 3
+    function void supply_held(logic [15:0] tag, int d, bit pooled, int t);
+      int src;
+      src = hop_stop(d, STOPS - urange(1, 5));
+      if (pooled) begin
+        line_t l;
+        l.b0 = data_beat(tag, 0, src, 0);
+        l.b1 = data_beat(tag, 1, src, 0);
+        l.b1.src_port = l.b0.src_port;
+        l.two = 1;
+        l.rel = t;
+        pool[d].push_back(l);
+      end else begin
+        void'(inject_beat(d, data_beat(tag, 0, src, 0), t));
+        void'(inject_beat(d, data_beat(tag, 1, src, 0), t + 1));
+      end
+      queue_resp(tag, 3, urange(0, 1), t + urange(0, 40));
+    endfunction
+
+    // After the stop runs again, every held entry must already be settled,
+    // so each port's tag_ready first rises 256 cycles after the reset.
+    task held_settled_check(string what);
+      int k;
+      int first_ready [4];
+      bit waiting;
+      k = rst_k;
+      auto_resp = 1;
+      for (int p = 0; p < 4; p++) begin
+        first_ready[p] = -1;
+        tag_left[p] = 1;
+        tag_mode[p] = 3;
+      end
+      waiting = 1;
+      while (waiting && E < k + DRAIN_CYCLES + 400) begin
+        @(tick);
+        waiting = 0;
+        for (int p = 0; p < 4; p++) begin
+          if (first_ready[p] < 0 && o_tag_ready[p]) first_ready[p] = E - 1;
+          if (first_ready[p] < 0) waiting = 1;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (first_ready[p] < 0)
+          fail($sformatf("%s: port %0d tag_ready still low %0d cycles after the reset", what, p, DRAIN_CYCLES + 400));
+        else if (first_ready[p] - k != DRAIN_CYCLES)
+          fail($sformatf("%s: port %0d tag_ready first high %0d cycles after the reset, expected %0d with every held entry settled",
+                         what, p, first_ready[p] - k, DRAIN_CYCLES));
+      end
+    endtask
+
+    // lines queued in direction d leave; in memory test mbist_done follows
+    // within 2,000 cycles of the injection path becoming empty
+    task queued_lines_leave(string what, int d, int limit, bit mbist);
+      int t0;
+      int t_empty;
+      t0 = E;
+      while (model.egress_pending() > 0) begin
+        @(tick);
+        if (E > t0 + limit) begin
+          fail($sformatf("%s: %0d lines still queued for direction %0d after %0d cycles", what,
+                         model.pending_lines(d), d, limit));
+          return;
+        end
+      end
+      t_empty = E;
+      if (!mbist) return;
+      while (o_mbist_done !== 1'b1) begin
+        @(tick);
+        if (E > t_empty + 2000) begin
+          fail($sformatf("%s: mbist_done low 2,000 cycles after the injection path became empty", what));
+          return;
+        end
+      end
+      if (o_mbist_fail !== 1'b0) fail($sformatf("%s: memory test reports a fault", what));
+      $display("%s: injection path empty %0d cycles after the window, mbist_done %0d cycles later", what, t_empty - t0, E - t_empty);
+    endtask
+
+    // Every core holds four tags, the other stops keep direction d full and
+    // reserve, and the cores' 16 lines for d wait in its queue. The stop then
+    // enters reset or memory test, and the 32 beats of the held tags arrive
+    // in d. A beat for the stop must not keep its slot, or the stop's own
+    // reservation can be pinned on it: its lines must still get a slot at
+    // least once a loop.
+    task reserve_beside_held_beats(int d, bit mbist);
+      string       what;
+      int          t0;
+      int          last_ins;
+      int          ins0;
+      int          gap_max;
+      bit          reported;
+      what = $sformatf("%s, direction %0d full, reservation beside held beats", mbist ? "memory test" : "rst_n", d);
+      phase(what);
+      take_tags(4);
+      saturate_dir[d] = 1;
+      env_res_pct = 2;
+      for (int p = 0; p < 4; p++) egress_lines(p, 4, d);
+      egress_wait(4'hf, 400, what);
+      wait_cycles(100);
+      test_state_enter(mbist);
+      foreach (taken_tags[i]) supply_held(taken_tags[i], d, 0, E + 4 + 8 * i);
+
+      // 600 cycles with the direction full
+      t0 = E;
+      last_ins = E;
+      ins0 = model.ins_count[d];
+      gap_max = 0;
+      reported = 0;
+      while (E < t0 + 600) begin
+        @(tick);
+        if (model.ins_count[d] != ins0) begin
+          gap_max = imax(gap_max, E - last_ins);
+          ins0 = model.ins_count[d];
+          last_ins = E;
+        end else if (model.pending_lines(d) > 0 && E - last_ins > SLOT_GAP && !reported) begin
+          fail($sformatf("%s: no insertion for %0d cycles with %0d lines queued", what, E - last_ins, model.pending_lines(d)));
+          reported = 1;
+        end
+      end
+      $display("%s: longest wait for a slot %0d cycles, %0d cycles since the last insertion, %0d lines still queued",
+               what, gap_max, E - last_ins, model.pending_lines(d));
+      saturate_dir[d] = 0;
+      env_res_pct = 0;
+      queued_lines_leave(what, d, 600, mbist);
+      test_state_leave(mbist);
+      held_settled_check(what);
+      drain(2000);
+    endtask
+
+    // Every entry of every port is held, the cores' 8 lines for direction d
+    // wait behind a full direction, and the stop enters reset or memory
+    // test. The 256 beats of the held tags then come from 1 to 5 stops
+    // upstream in d, and the other stops stop filling d. Beats for the stop
+    // that kept their slots would fill the direction for good.
+    task direction_of_held_beats(int d, bit mbist);
+      string       what;
+      int          t0;
+      what = $sformatf("%s, direction %0d, beats of every held entry", mbist ? "memory test" : "rst_n", d);
+      phase(what);
+      take_tags(model.sl[0].te);
+      saturate_dir[d] = 1;
+      for (int p = 0; p < 4; p++) egress_lines(p, 2, d);
+      egress_wait(4'hf, 400, what);
+      wait_cycles(20);
+      test_state_enter(mbist);
+      pool_min_hop = 7;
+      foreach (taken_tags[i]) supply_held(taken_tags[i], d, 1, E + i / 2);
+      wait_cycles(20);
+      saturate_dir[d] = 0;
+      queued_lines_leave(what, d, 600, mbist);
+
+      // the other stops' traffic: every supplied beat leaves the ring
+      t0 = E;
+      while (pool[d].size() > 0 || rq[0].size() > 0 || rq[1].size() > 0 || ring_holds_beat_for(d, sid)) begin
+        @(tick);
+        if (E > t0 + 1500) begin
+          fail($sformatf("%s: %0d lines of the other stops still wait for a slot after %0d cycles", what, pool[d].size(), 1500));
+          break;
+        end
+      end
+      pool_min_hop = 1;
+      wait_cycles(40);
+      test_state_leave(mbist);
+      held_settled_check(what);
+      drain(2000);
+    endtask
+
+    function bit ring_holds_beat_for(int d, int s);
+      for (int i = 0; i < 64; i++) if (ring[d][i].valid === 1'b1 && int'(ring[d][i].dest_stop) == s) return 1;
+      for (int st = 0; st < STOPS; st++) if (mid_active[d][st]) return 1;
+      return 0;
+    endfunction
+
+    task held_beats_in_test_state(bit mbist);
+      for (int d = 0; d < 2; d++) reserve_beside_held_beats(d, mbist);
+      for (int d = 0; d < 2; d++) direction_of_held_beats(d, mbist);
+    endtask
+
     task run_mbist();
       int t0;
       int mode_hold;
@@ -2824,6 +3066,7 @@ package ring_stop_tb_pkg;
       wait_cycles(300);
       drain(2000);
       sram_check("after mbist", 1);
+      held_beats_in_test_state(1);
       closing_probe();
     endtask
 
@@ -3131,7 +3374,8 @@ package ring_stop_tb_pkg;
       sid = (stop_for(test_name) + seed - 1) % STOPS;
       case (test_name)
         "workload":  max_cycles = 12000;
-        "resets":    max_cycles = 48000;
+        "resets":    max_cycles = 60000;
+        "mbist":     max_cycles = 20000;
         "config":    max_cycles = 12000;
         "responses": max_cycles = 12000;
         default:     max_cycles = 9000;
