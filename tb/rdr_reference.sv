@@ -1260,10 +1260,11 @@ package rdr_reference_pkg;
       reset_k0 = k0;
       reset_k = INF;
       foreach (sl[p]) sl[p].reset_begin(k0);
-      // an answer not yet built when rst_n falls may be lost
+      // A request at R2 in cycle x is taken at edge x+1, and only one taken
+      // at the edge that samples rst_n low goes unanswered.
       for (int d = 0; d < 2; d++) begin
         for (int i = 0; i < q[d][SRC_DECODER].size(); i++) begin
-          if (q[d][SRC_DECODER][i].acc_e[0] >= k0 - 6) begin
+          if (q[d][SRC_DECODER][i].acc_e[0] >= k0 - 1) begin
             q[d][SRC_DECODER][i].lost_ok = 1;
             q[d][SRC_DECODER][i].lost_until = k0 + 60;
             q[d][SRC_DECODER][i].creq.lost = 1;
@@ -1599,6 +1600,11 @@ package rdr_reference_pkg;
       l.acc_e[0] = x;
       l.acc_e[1] = INF;
       l.creq = r;
+      if (in_reset_at(x + 1)) begin
+        l.lost_ok = 1;
+        l.lost_until = x + 60;
+        r.lost = 1;
+      end
       q[dir][SRC_DECODER].push_back(l);
     endfunction
 

@@ -2111,6 +2111,70 @@ package ring_stop_tb_pkg;
       closing_probe();
     endtask
 
+    // A request at R2 in cycle t is taken at edge t+1 by an idle decoder.
+    // With rst_n sampled low at edge t+2 to t+5 it must still be answered,
+    // exactly once. One taken at edge t+1, the edge that samples rst_n low,
+    // gets no answer.
+    task cfg_taken_before_reset();
+      phase("requests taken one to five edges before the edge that samples rst_n low");
+      for (int wr = 0; wr < 2; wr++) begin
+        for (int offset = 1; offset <= 5; offset++) begin
+          beat_s b;
+          int    src;
+          int    srcp;
+          int    seq;
+          int    addr;
+          int    id;
+          int    arrival;
+          int    answers;
+          string what;
+          int    t0;
+
+          // no other request for the stop on the ring or at the decoder
+          t0 = E;
+          while (ring_holds_beat_for(CW, sid) || ring_holds_beat_for(CCW, sid) || inj_q[CW].size() > 0
+                 || inj_q[CCW].size() > 0) begin
+            @(tick);
+            if (E > t0 + 1000) begin
+              fail("bench: configuration requests still on the ring after 1,000 cycles");
+              break;
+            end
+          end
+          wait_cycles(40);
+          model.results.delete();
+          src = other_stop();
+          srcp = urange(0, 3);
+          seq = cfg_seq_next;
+
+          // RESERVE_WAIT written with its reset value, and STOP_INFO read, give
+          // the same answer whether the access falls before or in the reset
+          addr = wr ? 8'h01 : 8'h00;
+          b = cfg_request(wr, -1, addr, 32'd32, 0, src, srcp);
+          arrival = E + 8;
+          id = inject_beat(CW, b, arrival);
+          what = $sformatf("configuration %s taken at edge t+1, rst_n sampled low at edge t+%0d", wr ? "write" : "read", offset);
+
+          // in R1 at the arrival edge, at R2 in cycle t one cycle later
+          while (E < arrival + 1 + offset - 1) @(tick);
+          rst_n_req = 0;
+          wait_cycles(4);
+          rst_n_req = 1;
+          expect_arrival(id, arrival, what);
+          wait_cycles(200);
+          answers = 0;
+          foreach (model.results[i]) begin
+            if (model.results[i].src_stop == src && model.results[i].src_port == srcp && model.results[i].seq == seq
+                && model.results[i].addr == addr)
+              answers++;
+          end
+          if (offset == 1 && answers != 0) fail($sformatf("%s: %0d answers, expected none", what, answers));
+          if (offset > 1 && answers != 1) fail($sformatf("%s: %0d answers, expected one", what, answers));
+        end
+      end
+      model.results.delete();
+      wait_drain_window();
+    endtask
+
     task run_config();
       logic [31:0] v;
       logic [31:0] s;
@@ -2230,6 +2294,7 @@ package ring_stop_tb_pkg;
       end
       wait_cycles(100);
       model.results.delete();
+      cfg_taken_before_reset();
 
       // writes during traffic
       phase("writes during traffic");
