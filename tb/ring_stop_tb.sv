@@ -637,6 +637,7 @@ package ring_stop_tb_pkg;
           hop = (eg_dir_toggle[p] == 0) ? urange(1, 6) : urange(6, 11);
           if (hop == 6) ln = (ln & 62) | eg_dir_toggle[p];
         end
+        3: hop = urange(1, 11);
         default: hop = urange(0, 11);
       endcase
       return mk_tag(int'(rnd() % 16), (sid + hop) % STOPS, urange(0, 3), ln);
@@ -1370,6 +1371,8 @@ package ring_stop_tb_pkg;
     task run_workload();
       int n;
       int h0;
+      int ext0 [2];
+      int ins0 [2];
       power_up();
       setup();
       default_policy();
@@ -1377,37 +1380,52 @@ package ring_stop_tb_pkg;
       for (int p = 0; p < 4; p++) eg_dest_mode[p] = 0;
       traffic(4'hf, 1, 1);
       wait_cycles(600);
+
+      // rotation of hop counts, then strict alternation of directions
       meas_from = E;
       h0 = model.holds;
       model.meas_on = 1;
       wait_cycles(1500);
       for (int p = 0; p < 4; p++) eg_dest_mode[p] = 1;
       wait_cycles(1500);
+      n = E - meas_from;
+      workload_figures("rotation", "_rotation", model.meas_ext, model.meas_ins, n);
+
+      // every line's destination drawn from the other eleven stops
+      for (int p = 0; p < 4; p++) eg_dest_mode[p] = 3;
+      rdelay_lo = 20;
+      rdelay_hi = 60;
+      wait_cycles(300);
+      ext0 = model.meas_ext;
+      ins0 = model.meas_ins;
+      n = E;
+      wait_cycles(1500);
       model.meas_on = 0;
       meas_to = E;
-      n = meas_to - meas_from;
+      for (int d = 0; d < 2; d++) begin
+        ext0[d] = model.meas_ext[d] - ext0[d];
+        ins0[d] = model.meas_ins[d] - ins0[d];
+      end
+      workload_figures("random destinations", "", ext0, ins0, meas_to - n);
       $display("workload: rx_hold left %0d beats on the ring", model.holds - h0);
       $display("FIGURE window_from_ns %0d", int'(meas_from * period_ns));
       $display("FIGURE window_to_ns %0d", int'(meas_to * period_ns));
-      for (int d = 0; d < 2; d++) begin
-        real   gb;
-        string dname;
-        string fname;
-        if (d == CW) begin
-          dname = "clockwise";
-          fname = "ring_cw_gbytes_per_s";
-        end else begin
-          dname = "counter-clockwise";
-          fname = "ring_ccw_gbytes_per_s";
-        end
-        gb = 32.0 * real'(imin(model.meas_ext[d], model.meas_ins[d])) / real'(n) / period_ns;
-        $display("workload %s: %0d beats extracted, %0d inserted in %0d cycles", dname, model.meas_ext[d], model.meas_ins[d], n);
-        $display("FIGURE %s %0.2f", fname, gb);
-      end
       drain(3000);
       sram_check("workload", 0);
       closing_probe();
     endtask
+
+    // A slot counts once its beat is extracted and the slot refilled here.
+    function void workload_figures(string what, string suffix, int extracted [2], int inserted [2], int n);
+      for (int d = 0; d < 2; d++) begin
+        real   gb;
+        string dname;
+        dname = (d == CW) ? "cw" : "ccw";
+        gb = 32.0 * real'(imin(extracted[d], inserted[d])) / real'(n) / period_ns;
+        $display("workload %s, %s: %0d beats extracted, %0d inserted in %0d cycles", what, dname, extracted[d], inserted[d], n);
+        $display("FIGURE ring_%s%s_gbytes_per_s %0.2f", dname, suffix, gb);
+      end
+    endfunction
 
     // Egress and tag valid rise on every port in cycle j, with every clock
     // gate closed. Ready must be low in cycle j and high from cycle j+1, so
