@@ -230,6 +230,7 @@ module port_slice #(
     .clk                 (slice_clk),
     .free_clk            (fab_clk),
     .scan_en             (scan_en),
+    .ring_reset_n        (ring_rst_n),
     .stop_reset_n        (rst_n),
     .logic_reset_n       (logic_reset_n),
     .stop_id             (stop_id_q),

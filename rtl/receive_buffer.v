@@ -10,6 +10,7 @@ module receive_buffer #(
   input  wire           clk,
   input  wire           free_clk,
   input  wire           scan_en,
+  input  wire           ring_reset_n,
   input  wire           stop_reset_n,
   input  wire           logic_reset_n,
   input  wire [3:0]     stop_id,
@@ -125,8 +126,11 @@ module receive_buffer #(
     end
   endgenerate
 
+  // Beats are still extracted while the logic is in reset, because the
+  // ring frees their slots. The tracker then settles held entries with
+  // them, and nothing is staged.
   always @(posedge free_clk) begin
-    if (!logic_reset_n) begin
+    if (!ring_reset_n) begin
       in_valid_q <= 2'b00;
     end else begin
       in_valid_q <= extract;

@@ -83,15 +83,14 @@ module ring_lane (
   assign r1_dest_port = r1_payload[`RDR_DEST_PORT];
   assign r1_kind      = r1_payload[`RDR_KIND];
   assign r1_here      = r1_valid & (r1_dest_stop == stop_id);
-  assign r1_taken     = stop_run
-                      & (r1_kind == `RDR_KIND_DATA)
+  assign r1_taken     = (r1_kind == `RDR_KIND_DATA)
                       & (r1_dest_port[0] == outer_side)
                       & ~hold_outer[r1_dest_port[1]];
 
-  // While the stop is in reset its configuration beats are dropped to free
-  // their slots, but its data beats stay on the ring, because entries held
-  // through the reset still wait for them. A configuration response for
-  // this stop has no consumer.
+  // Data beats are extracted in reset and memory test too, so that no beat
+  // for this stop keeps its slot. The slice settles held entries with them
+  // and drops the rest. Configuration beats are dropped in reset, and a
+  // configuration response for this stop has no consumer.
   assign r1_discard = r1_here & ((~stop_run & (r1_kind != `RDR_KIND_DATA))
                                | (r1_kind == `RDR_KIND_CFG_RSP) | r1_taken);
 
@@ -146,12 +145,12 @@ module ring_lane (
   assign r2_dest_stop  = r2_payload[`RDR_DEST_STOP];
   assign r2_dest_port  = r2_payload[`RDR_DEST_PORT];
   assign r2_kind       = r2_payload[`RDR_KIND];
-  assign r2_here       = r2_valid & stop_run & (r2_dest_stop == stop_id);
+  assign r2_here       = r2_valid & (r2_dest_stop == stop_id);
   assign r2_data_taken = r2_here
                        & (r2_kind == `RDR_KIND_DATA)
                        & (r2_dest_port[0] != outer_side)
                        & ~hold_inner[r2_dest_port[1]];
-  assign cfg_request   = r2_here
+  assign cfg_request   = r2_here & stop_run
                        & ((r2_kind == `RDR_KIND_CFG_WR) | (r2_kind == `RDR_KIND_CFG_RD));
   assign r2_taken      = r2_data_taken | cfg_take;
 
