@@ -263,8 +263,14 @@ module cfg_decoder (
   assign response_load       = (checked_valid & ~slice_access) | slice_wait;
   assign response_taken      = response_full & response_ready;
 
+  // A request taken before the edge that samples rst_n low is completed
+  // through the reset and answered. One taken at that edge is dropped.
+  wire request_dropped;
+
+  assign request_dropped = request_valid & ~stop_run;
+
   always @(posedge clk) begin
-    if (!stop_run) begin
+    if (!ring_reset_n) begin
       busy          <= 1'b0;
       request_valid <= 1'b0;
       checked_valid <= 1'b0;
@@ -274,11 +280,11 @@ module cfg_decoder (
     end else begin
       if (take) begin
         busy <= 1'b1;
-      end else if (response_load) begin
+      end else if (response_load || request_dropped) begin
         busy <= 1'b0;
       end
       request_valid <= take;
-      checked_valid <= request_valid;
+      checked_valid <= request_valid & stop_run;
       slice_valid_q <= {4{slice_access}} & (4'd1 << access_port);
       slice_sent_q  <= |slice_valid_q;
       slice_wait    <= slice_sent_q;
@@ -313,7 +319,7 @@ module cfg_decoder (
   always @(posedge clk) begin
     if (!ring_reset_n) begin
       response_full <= 1'b0;
-    end else if (response_load && stop_run) begin
+    end else if (response_load) begin
       response_full <= 1'b1;
     end else if (response_taken) begin
       response_full <= 1'b0;
