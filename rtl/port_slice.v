@@ -4,7 +4,7 @@
 
 module port_slice #(
   parameter TRACKER_ENTRIES = 32,
-  parameter STAGE_DEPTH     = 6
+  parameter STAGE_DEPTH     = 8
 ) (
   input  wire         fab_clk,
   input  wire         rst_n,

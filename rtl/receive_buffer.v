@@ -5,7 +5,7 @@
 `include "rdr_defs.vh"
 
 module receive_buffer #(
-  parameter STAGE_DEPTH = 6
+  parameter STAGE_DEPTH = 8
 ) (
   input  wire           clk,
   input  wire           free_clk,

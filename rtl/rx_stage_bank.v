@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rx_stage_bank #(
-  parameter DEPTH = 6
+  parameter DEPTH = 8
 ) (
   input  wire         clk,
   input  wire         scan_en,
