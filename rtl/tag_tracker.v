@@ -304,6 +304,7 @@ module tag_tracker #(
   wire [1:0] query_has;
   wire [1:0] query_take;
   wire [1:0] query_drop;
+  wire [1:0] stage_take;
 
   // ==========================================================================
   // Writes
@@ -373,6 +374,8 @@ module tag_tracker #(
       assign query_take[channel]  = beat_valid[channel] & (holding | (query_gen[channel] == gen_q))
                                   & has_entry & waiting & !(duplicate & query_take[0]);
       assign query_drop[channel]  = beat_valid[channel] & !query_take[channel];
+      assign stage_take[channel]  = beat_valid[channel] & (query_gen[channel] == gen_q)
+                                  & has_entry & waiting & !(duplicate & stage_take[0]);
     end
   endgenerate
 
@@ -735,7 +738,10 @@ module tag_tracker #(
   assign tag_ready      = tag_ready_q;
   assign tag_id         = tag_id_q;
   assign all_settled    = &entry_settled;
-  assign beat_accept    = query_take & {2{!holding}};
+  // Staging follows the window's register alone, which keeps rst_n off the
+  // staging places' clock gates. In the first cycle of a reset it is still
+  // low, and a beat staged then is cleared by the staging's own reset.
+  assign beat_accept    = stage_take & {2{!drain_prev_q}};
   assign beat_entry     = {query_entry[1], query_entry[0]};
   assign generation     = gen_q;
   assign entries_in_use = entries_q;
