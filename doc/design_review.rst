@@ -108,7 +108,8 @@ with ``make model``.
        bound.
      - serious
      - After ``RESERVE_WAIT`` cycles of waiting the stop reserves a slot,
-       which every stop honours, so it gets at least one slot per ring loop.
+       which every stop honours, so it gets a slot in each ring loop in which
+       that slot returns free.
      - reservation run
    * - RV-9
      - A centre column of 95 x 130 um holds 6,471 um2 of macros and about

@@ -390,11 +390,9 @@ Step    Action
 ======  =========================================================================
 
 When ``rst_n`` is sampled high at edge k, the logic runs from cycle k, and a
-registered ready can first be high in cycle k+1. For 256 cycles after the
-release the tracker grants no tag and drops every arrival, so
-``coreN_tag_ready`` first rises in cycle k+256. After resets in quick
-succession the window can last up to 12,600 cycles after the last of them
-(interface specification, section 9.2).
+registered ready can first be high in cycle k+1. The tracker grants no tag
+for at least 256 cycles after the release, and then until every entry held
+through the reset has its messages (interface specification, section 9.2).
 
 ``stop_id`` must be constant while ``rst_n`` is high and in the cycle before
 ``rst_n`` rises. ``mbist_mode`` may change only while ``rst_n`` is low, so

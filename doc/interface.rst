@@ -257,10 +257,12 @@ When the head of a queue has waited ``RESERVE_WAIT`` cycles (1 to 32, default
 R2 that is valid, not extracted here and carries no reservation. A stop holds
 at most one reservation per direction. A stop that extracts a reserved beat
 leaves the slot empty with its reservation. No other stop fills it. When the
-reserved slot returns to the reserving stop, that stop fills it from its queue
-and clears the reservation, or clears the reservation and leaves the slot
-empty if its queue is empty. Each stop therefore gets at least one slot per
-ring loop.
+reserved slot returns free to the reserving stop, that stop fills it from its
+queue and clears the reservation, or clears the reservation and leaves the
+slot empty if its queue is empty. A reserved slot that returns still full
+keeps its reservation and passes on, and the stop fills it on a later loop.
+Each stop therefore gets at least one slot in each ring loop in which its
+reserved slot returns free.
 
 4.5 Direction of outgoing beats
 -------------------------------
@@ -316,15 +318,17 @@ directions on free slots therefore accept one beat per cycle each. A port
 that was idle before e1 reaches the rate from its first transfer. Ports that
 share a direction share its slots (section 11.2).
 
-A line whose tag names a stop above 11 is accepted and dropped, and counted in
-``EGRESS_ERRORS``.
+A line whose tag names a stop above 11 is accepted and dropped, and each of
+its two beats is counted in ``EGRESS_ERRORS``.
 
 5.3 Tag request
 ---------------
 
 A core requests a tag by raising ``coreN_tag_valid``. ``coreN_tag_ready`` is
 high when the slice can grant, and ``coreN_tag_id`` then shows the tag that
-the transfer grants. The tag's line is the lowest-numbered free line. A tag is
+the transfer grants. The tag's line is the lowest-numbered free line. A
+released line can be granted one cycle after its entry, so the grant right
+after a release takes the lowest line that was free before it. A tag is
 granted when the number of entries in use is below both ``TRACKER_ENTRIES``
 and ``TAG_LIMIT``, a line is free, and the drain window of section 9.2 is
 over.
@@ -430,8 +434,11 @@ the beat had been written first.
 The receive buffer has two banks of 64 lines. Bank b holds beat b of every
 line. Each bank does at most one access per cycle. A delivery read has
 priority over a staged write. At most one delivery read is made per cycle,
-beat 0 of a line and then beat 1. A bank that is not read in a cycle writes
-its oldest staged beat, if any.
+beat 0 of a line and then beat 1. A read is decided in the cycle before the
+edge that registers its SRAM address (cycle k+2 for the first beat in section
+6.4), and only while fewer than five beats whose reads were decided are not
+yet taken by the core. A bank writes its oldest staged beat in each cycle in
+which no delivery read of that bank is decided.
 
 6.3 Staging and hold
 --------------------
@@ -439,14 +446,18 @@ its oldest staged beat, if any.
 A slice accepts up to two beats per cycle, one from each rx channel. Beats
 are staged by bank, not by channel, with ``STAGE_DEPTH`` places a bank. When
 both channels bring a beat for the same bank in one cycle, the outer
-channel's beat is the older.
+channel's beat is the older. A beat extracted in cycle j is in the slice's
+input registers in cycle j+1 and, once the tracker accepts it, is staged from
+cycle j+2. It counts as staged until the end of the cycle after its bank
+writes it (section 6.2).
 
 ``rx_hold`` is a register of the slice. It is high in cycle j+1 when, for
 either bank, the beats staged, the beats in the slice's input registers and
 the beats being extracted in cycle j exceed ``STAGE_DEPTH`` - 1.
-``STAGE_DEPTH`` is 6. Staging never overflows, because delivery reads
-alternate between the banks, and at the workload's rate ``rx_hold`` stays low
-with two lines open on a channel. The pipeline model derives both figures
+``STAGE_DEPTH`` is 6, so ``rx_hold`` rises when a bank counts more than 5
+beats. Staging never overflows, because delivery reads alternate between the
+banks, and at the workload's rate ``rx_hold`` stays low with two lines open on
+a channel. The pipeline model derives both figures
 (models document, section on the pipeline model).
 
 6.4 Latency
@@ -502,11 +513,12 @@ register space, 0 for the stop's registers and 1 for the registers of slice
 ``dest_port``. Bits 5:0 select the register. The write data is in data bits
 31:0, and the check bits cover the whole beat's data as in section 3.4.
 
-The decoder corrects a single-bit error in the request's data. It answers
-every request with one configuration response (``kind`` 3) addressed to the
-request's ``src_stop`` and ``src_port``, with ``src_port`` set to the
-request's ``dest_port``, the request's ``cfg_addr`` and ``cfg_seq``, and data
-bits 31:0 holding the register's value after the access. The other data bits
+The decoder corrects a single-bit error in the request's data and ignores the
+request's poison bit. It answers every request with one configuration
+response (``kind`` 3) addressed to the request's ``src_stop`` and
+``src_port``, with ``src_port`` set to the request's ``dest_port``, the
+request's ``cfg_addr`` and ``cfg_seq``, and data bits 31:0 holding the
+register's value after the access. The other data bits
 are zero. The response's ``poison`` is set, its data bits are zero, and nothing is
 written, when the request's data has an uncorrectable error or its address is
 not listed below.
@@ -526,10 +538,12 @@ released.
 The stop's registers (``cfg_addr`` 0x00 to 0x3f) are listed below. Counters
 saturate and are cleared by any write. A line counts as queued in
 ``QUEUE_STATUS`` from the cycle after the queue's arbiter grants it until the
-cycle after its last beat is inserted into the ring. A write to
-``RESERVE_WAIT`` stores its data bits 7:0 limited to 1 to 32, so 0 stores 1
-and 33 to 255 store 32. A read, and the response to a write, return the
-stored value.
+cycle after its last beat is inserted into the ring. A full direction reads
+66 (64 lines in the banks and two in the head buffer). Every stop register
+except ``QUEUE_STATUS`` is reset while the stop is in reset or memory test, so
+``RESERVE_WAIT`` is then 32. A write to ``RESERVE_WAIT`` stores its data bits
+7:0 limited to 1 to 32, so 0 stores 1 and 33 to 255 store 32. A read, and
+the response to a write, return the stored value.
 
 =======  ===================  ======  ==========  =========================================
 Addr     Name                 Access  Reset       Bits
@@ -816,18 +830,21 @@ an edge at which ``tx_valid`` and ``tx_ready`` are both high. The slice offers
 beat 0 and then beat 1 of a line, and once beat 0 has been taken the top keeps
 ``tx_ready`` for that slice until beat 1 has been taken, so the two beats of a
 line are never separated by another requester's beat in the same queue.
+The slice holds ``tx_valid``, ``tx_dir`` and ``tx_beat``, bits 306 and 307
+aside, until the beat is taken.
 
 A data beat does not use its ``cfg_addr`` field, so on ``tx_beat`` the slice
-uses two of its bits to name the next beat of its own queue, the one that
-will enter its ring register next. The bits are listed below. Both are
-registered and hold in every cycle, also while ``tx_valid`` is low, and the
-top never passes them into the ring.
+uses two of its bits to name its next beat. The bits are listed below. Both
+are registered and hold in every cycle, also while ``tx_valid`` is low, and
+the top never passes them into the ring.
 
 =========  ======  ==========================================================
 Beat bit   Field   Meaning on ``tx_beat``
 =========  ======  ==========================================================
-306        next    a beat waits at the head of the slice's queue
-307        dir     that beat's direction, 0 clockwise, 1 counter-clockwise
+306        next    in this cycle the slice holds an outgoing beat that is not
+                   yet on ``tx_beat``
+307        dir     the direction of the oldest such beat, 0 clockwise,
+                   1 counter-clockwise
 =========  ======  ==========================================================
 
 A queue holds room, a write-buffer entry and a line slot that are still free
@@ -858,6 +875,11 @@ as they are then. The top holds these three from the cycle of ``cfg_valid``
 to the next access. ``cfg_rdata`` is valid two cycles after ``cfg_valid`` and
 holds the register's value after the access. Each slice has its own
 ``cfg_valid``.
+
+The slice's ``core_egress_ready``, ``core_tag_ready`` and
+``core_ingress_valid`` can be high in the first cycle in which its ``rst_n``
+is low. The slice takes no transfer then, and the top holds the core ports'
+signals low (section 9.1).
 
 ``mbist_done`` and ``mbist_fail`` of each slice are registered and collected
 by the top's controller.
