@@ -191,9 +191,14 @@ with ``make model``.
        it on the ring. The ring fills with such beats and other stops can no
        longer insert.
      - serious
-     - Beats addressed to a stop in reset or memory test are discarded as
-       they pass, so their slots are freed.
-     - resets run, mbist run
+     - A slice extracts the data beats addressed to it whenever its
+       ``rx_hold`` is low, in reset and memory test too. Such a beat is
+       taken by a held entry that waits for it or dropped, and
+       configuration beats for the stop are discarded, so every slot is
+       freed (interface specification, section 4.2).
+     - resets and mbist runs, with the stop in reset or memory test while
+       its direction is full of beats for it and while its reservation
+       would sit on such a beat
    * - RV-19
      - Resetting a stop throws away lines it has already accepted from its
        cores, so requesters elsewhere wait for them without end.
@@ -400,11 +405,11 @@ with ``make model``.
        is held with its line through the reset, takes its own messages by
        line whatever their generation, and the drain window lasts until
        every held entry has its response and the beats its code promises.
-       Data beats for a stop in reset or memory test stay on the ring, and
-       responses are captured in reset, so none is lost. A line is granted
-       again only after every message of its previous tag, for any delay or
-       number of passes, and the leaky count is removed (interface
-       specification, sections 9.1 to 9.3).
+       Beats and responses for a stop in reset or memory test are still
+       taken by its slices, so none that a held entry waits for is lost. A
+       line is granted again only after every message of its previous tag,
+       for any delay or number of passes, and the leaky count is removed
+       (interface specification, sections 9.1 to 9.3).
      - message model runs ``messages`` (no life limit, passes),
        ``messages_passes`` and ``messages_wrap`` (the earlier rule's
        failure found); resets run (the stale beat after sixteen quick

@@ -358,17 +358,18 @@ specification, section 9.
 ================  =========================================  ======================
 Reset             Clears                                     Asserted
 ================  =========================================  ======================
-``rst_n``         the stop's own logic, the slices'          at power-up and at any
+``rst_n``         the stop's registers, the slices'          at power-up and at any
                   trackers, buffers, counters and            time after, alone
                   configuration registers
 ``ring_rst_n``    the valid and reservation bits of R1, R2   only at power-up of the
-                  and R3, the egress and injection paths     whole chip, with
-                                                             ``rst_n``
+                  and R3, the egress and injection paths,    whole chip, with
+                  the configuration decoder                  ``rst_n``
 ================  =========================================  ======================
 
 While ``rst_n`` is low the ring keeps passing beats, the beats addressed to
-the stop are discarded so that their slots are freed, and lines already
-accepted from the cores still leave. Every core port's ready and
+the stop are still taken off the ring so that their slots are freed
+(interface specification, section 4.2), and lines already accepted from the
+cores still leave. Every core port's ready and
 ``coreN_ingress_valid`` are low.
 
 5.2 Release order

@@ -215,9 +215,10 @@ A data beat (``kind`` 0) with ``valid`` high, ``dest_stop`` equal to
 ``stop_id`` and ``dest_port`` equal to P is extracted by slice P. The two west
 slices (0 and 2) take clockwise beats from R1 and counter-clockwise beats from
 R2. The two east slices (1 and 3) take counter-clockwise beats from R1 and
-clockwise beats from R2. A beat is extracted only in a cycle in which its
-slice's ``rx_hold`` is low (section 6.3). A beat that is not extracted stays
-on the ring and returns after a loop.
+clockwise beats from R2. A beat is extracted whenever its slice's
+``rx_hold`` is low (section 6.3), in reset and in memory test as in normal
+operation. A beat that is not extracted stays on the ring and returns after a
+loop.
 
 Configuration writes and reads (``kind`` 1 and 2) addressed to ``stop_id``
 are extracted at R2 by the configuration decoder (section 8). When both
@@ -227,14 +228,13 @@ counter-clockwise one stays on the ring. A configuration response (``kind``
 its slot.
 
 While the stop is in reset (``rst_n`` low, section 9) or in memory test mode,
-the stop extracts no data beat, and every configuration beat addressed to
-``stop_id`` is discarded as it moves from R1 to R2, whatever its port, so that
-its slot becomes free. A discarded beat keeps its reservation, as an extracted
-beat does. A configuration request discarded so, or taken at the edge that
-samples ``rst_n`` low, gets no response, and its requester must time out. Data
-beats addressed to the stop stay on the ring in those cycles and are extracted
-by the rule above once the stop runs again, because a tag granted before the
-reset may still wait for them (section 9.2).
+every configuration beat addressed to ``stop_id`` is discarded as it moves
+from R1 to R2, whatever its port, so that its slot becomes free. A discarded
+beat keeps its reservation, as an extracted beat does. A request discarded so
+gets no response, and its requester must time out (section 8.1). In those
+cycles the slices write no beat into the receive buffer. A beat that a held
+entry waits for is taken by that entry (section 9.2), and any other is
+dropped without a count, since the counters are reset.
 
 4.3 Insertion
 -------------
@@ -514,23 +514,30 @@ register space, 0 for the stop's registers and 1 for the registers of slice
 31:0, and the check bits cover the whole beat's data as in section 3.4.
 
 The decoder corrects a single-bit error in the request's data and ignores the
-request's poison bit. It answers every request with one configuration
-response (``kind`` 3) addressed to the request's ``src_stop`` and
-``src_port``, with ``src_port`` set to the request's ``dest_port``, the
-request's ``cfg_addr`` and ``cfg_seq``, and data bits 31:0 holding the
-register's value after the access. The other data bits
-are zero. The response's ``poison`` is set, its data bits are zero, and nothing is
+request's poison bit. Outside the reset cases below, it answers every request
+with one configuration response (``kind`` 3) addressed to the request's
+``src_stop`` and ``src_port``, with ``src_port`` set to the request's
+``dest_port``, the request's ``cfg_addr`` and ``cfg_seq``, and data bits 31:0
+holding the register's value after the access. The other data bits are zero.
+The response's ``poison`` is set, its data bits are zero, and nothing is
 written, when the request's data has an uncorrectable error or its address is
-not listed below.
-Such requests are counted in ``CFG_ERRORS``.
+not listed below. Such requests are counted in ``CFG_ERRORS``.
 
 The decoder handles one request at a time. A request that reaches R2 while
 the decoder is busy stays on the ring and is taken on a later loop. A request
 at R2 in cycle t is taken at edge t+1, and its register is accessed no later
 than cycle t+4. A write during traffic affects only what happens from the
-cycle after the access. Lowering
-``TAG_LIMIT`` below the entries in use stops grants until enough entries are
-released.
+cycle after the access. Lowering ``TAG_LIMIT`` below the entries in use stops
+grants until enough entries are released.
+
+The decoder's request pipeline and response register are cleared only by
+``ring_rst_n``. A request taken at an edge before the edge that samples
+``rst_n`` low is completed and answered with one configuration response. A
+request taken at the edge that samples ``rst_n`` low gets no response, and
+while ``rst_n`` is low or the stop is in memory test the decoder takes no
+request (section 4.2). The registers of the stop and its slices are reset in
+those cycles, so a write that completes in reset is answered, but its
+register then holds its reset value.
 
 8.2 Stop registers
 ------------------
@@ -601,14 +608,16 @@ k. Registered ready signals can therefore first be high in cycle k+1.
 
 While ``rst_n`` is low the following hold.
 
-* The ring registers keep passing beats through. The stop extracts no data
-  beat and discards the configuration beats addressed to it (section 4.2).
+* The ring registers keep passing beats through. The slices still extract
+  the data beats addressed to them, and the configuration beats addressed to
+  the stop are discarded (section 4.2).
 * Each slice's tracker keeps the entries that wait for a response or a beat,
-  with their lines, and still takes combined responses for them (section
-  9.2). The rest of the tracker, the receive buffer, staging, deliveries,
-  counters and configuration registers are reset. Every core port's ready is
-  low, and no ingress beat is offered.
-* The configuration decoder is reset and takes no request.
+  with their lines, and still takes combined responses and beats for them
+  (section 9.2). The rest of the tracker, the receive buffer, staging,
+  deliveries, counters and configuration registers are reset. Every core
+  port's ready is low, and no ingress beat is offered.
+* The configuration decoder takes no request, and completes a request
+  already taken as section 8.1 gives.
 * The egress path beyond the core port and the injection path (write
   buffers, queues, head buffers, insertion and reservations) keep running, so
   lines already accepted from cores still leave. When ``rst_n`` falls after
@@ -616,18 +625,19 @@ While ``rst_n`` is low the following hold.
   line with a beat 1 of zero data, valid check bits and ``poison`` set.
 
 ``ring_rst_n`` clears the valid bits of R1, R2 and R3 and every reservation,
-the egress path and the injection path, so it loses the beats on the ring and
-in the queues. It must be asserted at every stop of the ring in the same
-cycles, together with ``rst_n``, and only at power-up of the whole chip, when
-no core owes a line and no stop waits for one. Sampled low together with
-``rst_n`` at one edge, it also clears each slice's generation and its held
-entries (section 9.2). Asserted at every stop at once, it clears every
-stop's reservation flag together with every marked slot, so no stop is left
-holding a reservation whose mark was removed, and every stop reserves again
-when its head waits. Asserted at one stop alone, it would clear the marks of
-other stops' reservations as they pass its registers while those stops still
-count them as held, and they would never reserve again. A lost beat would also
-keep a held entry, and so the drain window of section 9.2, open for good.
+the egress path, the injection path and the configuration decoder, so it
+loses the beats on the ring and in the queues. It must be asserted at every
+stop of the ring in the same cycles, together with ``rst_n``, and only at
+power-up of the whole chip, when no core owes a line and no stop waits for
+one. Sampled low together with ``rst_n`` at one edge, it also clears each
+slice's generation and its held entries (section 9.2). Asserted at every stop
+at once, it clears every stop's reservation flag together with every marked
+slot, so no stop is left holding a reservation whose mark was removed, and
+every stop reserves again when its head waits. Asserted at one stop alone, it
+would clear the marks of other stops' reservations as they pass its registers
+while those stops still count them as held, and they would never reserve
+again. A lost beat would also keep a held entry, and so the drain window of
+section 9.2, open for good.
 
 9.2 Generation and drain window
 -------------------------------
@@ -646,8 +656,9 @@ whatever its generation. It is matched by its line alone, it is not written
 into the receive buffer and nothing is delivered, and it is not counted in
 ``DROPS``. A held entry is settled when it has its response and, for codes 1,
 2 and 3, both beats. Every other beat or response present at the slice's pins
-in the window is dropped and counted. Held entries and their lines are not
-counted in ``OCCUPANCY``.
+is dropped. It is counted in ``DROPS`` in the window, but not while ``rst_n``
+is low, because the counters are then reset. Held entries and their lines are
+not counted in ``OCCUPANCY``.
 
 The drain window begins in cycle k of section 9.1. It lasts at least 256
 cycles, to cycle k+255, and then until every held entry is settled. The
@@ -664,11 +675,11 @@ A line is therefore granted again only when every message of its previous tag
 has reached the slice. A tag's entry is released only once its response and
 every beat its code promises have arrived, both in normal operation and as a
 held entry. Each tag gets exactly one response and the beats its code promises
-(section 3.5), and no message addressed to the stop is lost in reset: data
-beats stay on the ring, and responses are still taken. No message of an
-earlier tag of a line can then arrive once the line is granted again, however
-long it waited in a queue or how many times it passed its slice on the ring,
-and however many resets came in between. The generation compare is not needed
+(section 3.5), and in reset the slices still take beats and responses, so
+none that a held entry waits for is lost. No message of an earlier tag of a
+line can then arrive once the line is granted again, however long it waited
+in a queue or how many times it passed its slice on the ring, and however
+many resets came in between. The generation compare is not needed
 for this and is kept as a check of the tags that cores return.
 
 The window is longer than 256 cycles only when a held entry still waits for a

@@ -183,9 +183,8 @@ The model rests on these decisions, which the specification should state:
   beat for a tag whose response is 2'b00 is an error of the fabric.
 - A stale message (wrong generation, or a message in the drain window that no
   held entry waits for) is dropped and counted and never checked further.
-- Responses that reach the stop while ``rst_n`` is asserted are taken by the
-  held entries. Beats stay on the ring until the stop runs again, which the
-  model covers by letting them arrive at any time.
+- Responses and beats that reach the stop while ``rst_n`` is asserted are
+  taken by the held entries, and the model lets them arrive at any time.
 - Lines are granted lowest index first, and the delivery queue is in the order
   in which lines became complete.
 

@@ -66,8 +66,8 @@ Unit                       Function
 Ring pipeline              three registers per direction (R1 at the entry edge, R2 in the
                            centre column, R3 in the spine towards the exit edge)
 Extraction                 marks beats taken by a slice as they move from R1 to R2 or leave
-                           R2, and discards beats addressed to the stop while it is in reset
-                           or memory test
+                           R2, and discards configuration beats addressed to the stop while
+                           it is in reset or memory test
 Insertion                  fills a free slot at R2 from the head of the queue of that
                            direction, in the cycle the slot arrives
 Reservation                reserves a slot after ``RESERVE_WAIT`` cycles of waiting and
@@ -390,14 +390,14 @@ in the same cycle. Both resets are asserted together at power-up across the
 whole ring.
 
 ``rst_n`` alone resets the stop's own logic. The ring registers keep passing
-beats, configuration beats addressed to the stop are discarded, and data beats
-addressed to it stay on the ring until the stop runs again. The egress path
+beats, configuration beats addressed to the stop are discarded, and its
+slices still extract the data beats addressed to them. The egress path
 beyond the core port and the injection path keep running, so lines already
 accepted still leave. A line that was half sent when ``rst_n`` fell is
 completed with a poisoned beat 1. ``ring_rst_n`` is asserted only with
 ``rst_n``, at every stop together at power-up, and clears the ring's valid and
-reservation bits and the egress and injection paths. The full rules are in the
-interface specification, section 9.1.
+reservation bits, the egress and injection paths and the configuration
+decoder. The full rules are in the interface specification, section 9.1.
 
 Each slice keeps a 4-bit generation number that advances at the end of every
 ``rst_n`` and is cleared only when both resets are low. Granted tags carry it.
