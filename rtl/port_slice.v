@@ -4,7 +4,7 @@
 
 module port_slice #(
   parameter TRACKER_ENTRIES = 32,
-  parameter STAGE_DEPTH     = 6
+  parameter STAGE_DEPTH     = 8
 ) (
   input  wire         fab_clk,
   input  wire         rst_n,
@@ -230,6 +230,7 @@ module port_slice #(
     .clk                 (slice_clk),
     .free_clk            (fab_clk),
     .scan_en             (scan_en),
+    .ring_reset_n        (ring_rst_n),
     .stop_reset_n        (rst_n),
     .logic_reset_n       (logic_reset_n),
     .stop_id             (stop_id_q),
