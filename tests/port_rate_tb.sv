@@ -5,7 +5,7 @@
 
 module port_rate_tb #(
   parameter TRACKER_ENTRIES = 48,
-  parameter STAGE_DEPTH     = 6
+  parameter STAGE_DEPTH     = 0
 );
 
   import rdr_reference_pkg::*;
@@ -61,55 +61,109 @@ module port_rate_tb #(
 
   always #0.5 clk = ~clk;
 
-  port_slice #(
-    .TRACKER_ENTRIES (TRACKER_ENTRIES),
-    .STAGE_DEPTH     (STAGE_DEPTH)
-  ) dut (
-    .fab_clk             (clk),
-    .rst_n               (rst_n),
-    .ring_rst_n          (ring_rst_n),
-    .stop_id             (4'(STOP)),
-    .port_id             (2'(PORT)),
-    .rx_outer_beat       (rx_outer_beat),
-    .rx_inner_beat       (rx_inner_beat),
-    .rx_hold             (rx_hold),
-    .tx_valid            (tx_valid),
-    .tx_ready            (1'b0),
-    .tx_beat             (tx_beat),
-    .tx_dir              (tx_dir),
-    .cresp_outer_valid   (cresp_outer_valid),
-    .cresp_outer_tag     (cresp_outer_tag),
-    .cresp_outer_code    (cresp_outer_code),
-    .cresp_inner_valid   (cresp_inner_valid),
-    .cresp_inner_tag     (cresp_inner_tag),
-    .cresp_inner_code    (cresp_inner_code),
-    .core_egress_valid   (1'b0),
-    .core_egress_ready   (core_egress_ready),
-    .core_egress_data    (256'd0),
-    .core_egress_tag     (16'd0),
-    .core_egress_poison  (1'b0),
-    .core_ingress_valid  (core_ingress_valid),
-    .core_ingress_ready  (1'b1),
-    .core_ingress_data   (core_ingress_data),
-    .core_ingress_line   (core_ingress_line),
-    .core_ingress_beat   (core_ingress_beat),
-    .core_ingress_poison (core_ingress_poison),
-    .core_tag_valid      (core_tag_valid),
-    .core_tag_ready      (core_tag_ready),
-    .core_tag_id         (core_tag_id),
-    .cfg_valid           (1'b0),
-    .cfg_write           (1'b0),
-    .cfg_addr            (6'd0),
-    .cfg_wdata           (32'd0),
-    .cfg_rdata           (cfg_rdata),
-    .scan_en             (1'b0),
-    .scan_in             (10'd0),
-    .scan_out            (scan_out),
-    .mbist_mode          (1'b0),
-    .mbist_start         (1'b0),
-    .mbist_done          (mbist_done),
-    .mbist_fail          (mbist_fail)
-  );
+  // STAGE_DEPTH 0 keeps the slice's own depth
+  generate
+    if (STAGE_DEPTH > 0) begin : g_depth
+      port_slice #(
+        .TRACKER_ENTRIES (TRACKER_ENTRIES),
+        .STAGE_DEPTH     (STAGE_DEPTH)
+      ) dut (
+        .fab_clk             (clk),
+        .rst_n               (rst_n),
+        .ring_rst_n          (ring_rst_n),
+        .stop_id             (4'(STOP)),
+        .port_id             (2'(PORT)),
+        .rx_outer_beat       (rx_outer_beat),
+        .rx_inner_beat       (rx_inner_beat),
+        .rx_hold             (rx_hold),
+        .tx_valid            (tx_valid),
+        .tx_ready            (1'b0),
+        .tx_beat             (tx_beat),
+        .tx_dir              (tx_dir),
+        .cresp_outer_valid   (cresp_outer_valid),
+        .cresp_outer_tag     (cresp_outer_tag),
+        .cresp_outer_code    (cresp_outer_code),
+        .cresp_inner_valid   (cresp_inner_valid),
+        .cresp_inner_tag     (cresp_inner_tag),
+        .cresp_inner_code    (cresp_inner_code),
+        .core_egress_valid   (1'b0),
+        .core_egress_ready   (core_egress_ready),
+        .core_egress_data    (256'd0),
+        .core_egress_tag     (16'd0),
+        .core_egress_poison  (1'b0),
+        .core_ingress_valid  (core_ingress_valid),
+        .core_ingress_ready  (1'b1),
+        .core_ingress_data   (core_ingress_data),
+        .core_ingress_line   (core_ingress_line),
+        .core_ingress_beat   (core_ingress_beat),
+        .core_ingress_poison (core_ingress_poison),
+        .core_tag_valid      (core_tag_valid),
+        .core_tag_ready      (core_tag_ready),
+        .core_tag_id         (core_tag_id),
+        .cfg_valid           (1'b0),
+        .cfg_write           (1'b0),
+        .cfg_addr            (6'd0),
+        .cfg_wdata           (32'd0),
+        .cfg_rdata           (cfg_rdata),
+        .scan_en             (1'b0),
+        .scan_in             (10'd0),
+        .scan_out            (scan_out),
+        .mbist_mode          (1'b0),
+        .mbist_start         (1'b0),
+        .mbist_done          (mbist_done),
+        .mbist_fail          (mbist_fail)
+      );
+    end else begin : g_default
+      port_slice #(
+        .TRACKER_ENTRIES (TRACKER_ENTRIES)
+      ) dut (
+        .fab_clk             (clk),
+        .rst_n               (rst_n),
+        .ring_rst_n          (ring_rst_n),
+        .stop_id             (4'(STOP)),
+        .port_id             (2'(PORT)),
+        .rx_outer_beat       (rx_outer_beat),
+        .rx_inner_beat       (rx_inner_beat),
+        .rx_hold             (rx_hold),
+        .tx_valid            (tx_valid),
+        .tx_ready            (1'b0),
+        .tx_beat             (tx_beat),
+        .tx_dir              (tx_dir),
+        .cresp_outer_valid   (cresp_outer_valid),
+        .cresp_outer_tag     (cresp_outer_tag),
+        .cresp_outer_code    (cresp_outer_code),
+        .cresp_inner_valid   (cresp_inner_valid),
+        .cresp_inner_tag     (cresp_inner_tag),
+        .cresp_inner_code    (cresp_inner_code),
+        .core_egress_valid   (1'b0),
+        .core_egress_ready   (core_egress_ready),
+        .core_egress_data    (256'd0),
+        .core_egress_tag     (16'd0),
+        .core_egress_poison  (1'b0),
+        .core_ingress_valid  (core_ingress_valid),
+        .core_ingress_ready  (1'b1),
+        .core_ingress_data   (core_ingress_data),
+        .core_ingress_line   (core_ingress_line),
+        .core_ingress_beat   (core_ingress_beat),
+        .core_ingress_poison (core_ingress_poison),
+        .core_tag_valid      (core_tag_valid),
+        .core_tag_ready      (core_tag_ready),
+        .core_tag_id         (core_tag_id),
+        .cfg_valid           (1'b0),
+        .cfg_write           (1'b0),
+        .cfg_addr            (6'd0),
+        .cfg_wdata           (32'd0),
+        .cfg_rdata           (cfg_rdata),
+        .scan_en             (1'b0),
+        .scan_in             (10'd0),
+        .scan_out            (scan_out),
+        .mbist_mode          (1'b0),
+        .mbist_start         (1'b0),
+        .mbist_done          (mbist_done),
+        .mbist_fail          (mbist_fail)
+      );
+    end
+  endgenerate
 
   // ==========================================================================
   // Ring slots and responses ahead
@@ -301,7 +355,8 @@ module port_rate_tb #(
 
     rate           = real'(grants) / MEASURED;
     delivered_rate = real'(delivered) / MEASURED;
-    $display("port rate: TRACKER_ENTRIES %0d STAGE_DEPTH %0d seed %0d", TRACKER_ENTRIES, STAGE_DEPTH, seed);
+    $display("port rate: TRACKER_ENTRIES %0d STAGE_DEPTH %0s seed %0d", TRACKER_ENTRIES,
+             (STAGE_DEPTH > 0) ? $sformatf("%0d", STAGE_DEPTH) : "of the RTL", seed);
     $display("port rate: %0d grants and %0d lines delivered in %0d cycles after %0d of warm-up",
              grants, delivered, MEASURED, WARM_UP);
     $display("port rate: beats taken %0d, left on the ring under rx_hold %0d, cycles without tag_ready %0d",
