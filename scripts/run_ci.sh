@@ -74,6 +74,7 @@ background mutants  make mutants
 step function       make function
 step coverage       make coverage
 step bench_faults   make bench-faults
+step port_rate      make port-rate
 
 # slice through global placement, equivalence, early checks
 step place_slice    make place-port_slice
