@@ -34,7 +34,7 @@ package rdr_reference_pkg;
   localparam int LINES         = 64;
   localparam int LOOP_SLOTS    = 36;
   localparam int DRAIN_CYCLES  = 256;
-  localparam int STAGE_DEPTH   = 6;
+  localparam int STAGE_DEPTH   = 8;
   localparam int GEN_STEP      = 840;
   localparam int GEN_LIMIT     = 16 * GEN_STEP;
   localparam int RW_MIN        = 1;
