@@ -2980,7 +2980,7 @@ package ring_stop_tb_pkg;
         end
       end
       if (o_mbist_fail !== 1'b0) fail($sformatf("%s: memory test reports a fault", what));
-      $display("%s: injection path empty %0d cycles after the window, mbist_done %0d cycles later", what, t_empty - t0, E - t_empty);
+      $display("%s: injection path empty after %0d more cycles, mbist_done %0d cycles later", what, t_empty - t0, E - t_empty);
     endtask
 
     // Every core holds four tags, the other stops keep direction d full and
@@ -3007,13 +3007,13 @@ package ring_stop_tb_pkg;
       test_state_enter(mbist);
       foreach (taken_tags[i]) supply_held(taken_tags[i], d, 0, E + 4 + 8 * i);
 
-      // 600 cycles with the direction full
+      // up to 600 cycles with the direction full
       t0 = E;
       last_ins = E;
       ins0 = model.ins_count[d];
       gap_max = 0;
       reported = 0;
-      while (E < t0 + 600) begin
+      while (E < t0 + 600 && model.pending_lines(d) > 0) begin
         @(tick);
         if (model.ins_count[d] != ins0) begin
           gap_max = imax(gap_max, E - last_ins);
@@ -3024,8 +3024,8 @@ package ring_stop_tb_pkg;
           reported = 1;
         end
       end
-      $display("%s: longest wait for a slot %0d cycles, %0d cycles since the last insertion, %0d lines still queued",
-               what, gap_max, E - last_ins, model.pending_lines(d));
+      $display("%s: %0d cycles with the direction full, longest wait for a slot %0d cycles, %0d cycles since the last insertion, %0d lines still queued",
+               what, E - t0, gap_max, E - last_ins, model.pending_lines(d));
       saturate_dir[d] = 0;
       env_res_pct = 0;
       queued_lines_leave(what, d, 600, mbist);
@@ -3054,17 +3054,19 @@ package ring_stop_tb_pkg;
       foreach (taken_tags[i]) supply_held(taken_tags[i], d, 1, E + i / 2);
       wait_cycles(20);
       saturate_dir[d] = 0;
+      t0 = E;
       queued_lines_leave(what, d, 600, mbist);
 
       // the other stops' traffic: every supplied beat leaves the ring
-      t0 = E;
       while (pool[d].size() > 0 || rq[0].size() > 0 || rq[1].size() > 0 || ring_holds_beat_for(d, sid)) begin
         @(tick);
         if (E > t0 + 1500) begin
-          fail($sformatf("%s: %0d lines of the other stops still wait for a slot after %0d cycles", what, pool[d].size(), 1500));
+          fail($sformatf("%s: %0d lines of the other stops still wait for a slot 1,500 cycles after the block ended",
+                         what, pool[d].size()));
           break;
         end
       end
+      $display("%s: the other stops' beats left the ring by %0d cycles after the block ended", what, E - t0);
       pool_min_hop = 1;
       wait_cycles(40);
       test_state_leave(mbist);
