@@ -22,8 +22,8 @@ module port_rate_tb #(
   localparam int MEASURED       = 6000;
   localparam int SCHEDULE       = 256;
 
-  // Every grant must be answered before the port is judged, and a port can
-  // not beat its 0.5 lines a cycle.
+  // 0.96 x entries / 96, capped at 0.48 because a port delivers at most one
+  // line every two cycles
   localparam real GOAL = (0.96 * TRACKER_ENTRIES / 96.0 < 0.48) ? 0.96 * TRACKER_ENTRIES / 96.0 : 0.48;
 
   // ==========================================================================
