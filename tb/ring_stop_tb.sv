@@ -2148,7 +2148,7 @@ package ring_stop_tb_pkg;
           string what;
           int    t0;
 
-          // no other request for the stop on the ring or at the decoder
+          // no other beat for the stop on the ring or waiting to enter it
           t0 = E;
           while (ring_holds_beat_for(CW, sid) || ring_holds_beat_for(CCW, sid) || inj_q[CW].size() > 0
                  || inj_q[CCW].size() > 0) begin
@@ -2172,8 +2172,9 @@ package ring_stop_tb_pkg;
           id = inject_beat(CW, b, arrival);
           what = $sformatf("configuration %s taken at edge t+1, rst_n sampled low at edge t+%0d", wr ? "write" : "read", offset);
 
-          // in R1 at the arrival edge, at R2 in cycle t one cycle later
-          while (E < arrival + 1 + offset - 1) @(tick);
+          // R1 in the arrival cycle and R2 in cycle t after it, so rst_n
+          // is sampled low at edge arrival + 1 + offset
+          while (E < arrival + offset) @(tick);
           rst_n_req = 0;
           wait_cycles(4);
           rst_n_req = 1;
