@@ -97,13 +97,20 @@ set_load 10 [all_outputs]
 #   cresp_outer_     edge register, near end region           150 um    250
 #   cresp_inner_     edge register, far end region            450 um    450
 #   resets, straps   reset and strap registers, centre column 350 um    400
-#   core_ inputs     core port budget and port-band buffer      4 um    450
+#   core_ inputs     core port budget and port-band buffer      4 um    490
 #   test inputs      test ports, trees across the strip                 450
 #   rx_hold          extraction at R1 and R2, taken bit       250 um    550
 #   tx_ outputs      arbiter and write-buffer mux             90 um    450
 #   core_ outputs    core port budget and port-band buffer      4 um    450
 #   cfg_rdata        decoder response mux                      90 um    450
-#   test outputs     memory test collector, scan chain                  300
+#   test outputs     memory test collector                              300
+#   scan_out         top's scan ports, centre column          400 um    700
+#
+# The core inputs also take a hold budget of -40 ps. The top meets setup at
+# SS and hold at FF on them only inside a narrow window, because the slice's
+# early registers (ready and request, ahead of the root gate) set the setup
+# arc and its late ones behind the tree set the hold arc. The extra 40 ps
+# each way keep the first paths short and pad the second inside the slice.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival fab_clk]
@@ -136,7 +143,9 @@ if {$::sdc_mode eq "shift"} {
   slice_inputs [get_ports cresp_inner_*] 450
 
   # core port
-  slice_inputs [get_ports -filter "direction == input" core_*] 450
+  set core_inputs [get_ports -filter "direction == input" core_*]
+  set_input_delay {*}$outside -max 490 $core_inputs
+  set_input_delay {*}$outside -min -40 $core_inputs
   slice_outputs [get_ports -filter "direction == output" core_*] 450
 
   # configuration
@@ -148,7 +157,8 @@ if {$::sdc_mode eq "shift"} {
 
   # test ports
   slice_inputs [get_ports {scan_en scan_in* mbist_mode mbist_start}] 450
-  slice_outputs [get_ports {scan_out* mbist_done mbist_fail}] 300
+  slice_outputs [get_ports {mbist_done mbist_fail}] 300
+  slice_outputs [get_ports scan_out*] 700
 }
 
 # ----------------------------------------------------------------------------
