@@ -57,7 +57,8 @@ top, the length of the route between it and the pin, and the logic on the
 way. The figures below assume, at the slow corner, a clock-to-output of about
 60 ps for an SDFH flip-flop, about 0.9 ps per um for a route repeated with
 strong buffers on M4 to M6 (as measured on the placed top's spine), and about
-50 ps for a port-band buffer. The lower bound of every budget is zero.
+50 ps for a port-band buffer. The lower bound of every budget is zero, the
+core inputs aside (section 3.3).
 
 Distances are taken from the placed strip: end regions of 12 um, slices of
 about 275 x 55 um, 6 um channels and a centre column of 165 um. The slice's
@@ -85,15 +86,15 @@ Ports                                    Top-level source or sink               
 ``cresp_inner_*``                        edge register, far end region               450 um    450 ps
 ``rst_n``, ``ring_rst_n``,               reset and strap registers, centre column    350 um    400 ps
 ``stop_id``, ``port_id``
-core port inputs                         core budget and port-band buffer            4 um      450 ps
+core port inputs                         core budget and port-band buffer            4 um      490 ps
 ``scan_en``, ``scan_in``,                test ports, trees across the strip                    450 ps
 ``mbist_mode``, ``mbist_start``
 ``rx_hold`` (output)                     extraction at R1 and at R2                  250 um    550 ps
 ``tx_valid``, ``tx_beat``, ``tx_dir``    arbiter and write-buffer mux                90 um     450 ps
 core port outputs                        core budget and port-band buffer            4 um      450 ps
 ``cfg_rdata``                            decoder response mux                        90 um     450 ps
-``scan_out``, ``mbist_done``,            memory test collector, scan chain                     300 ps
-``mbist_fail``
+``mbist_done``, ``mbist_fail``           memory test collector                                 300 ps
+``scan_out``                             top's scan ports, centre column             400 um    700 ps
 =======================================  ==========================================  ========  =======
 
 3.3 Derivations
@@ -120,7 +121,18 @@ the top masks them with its reset registers on the way to the port, so no
 reset path runs through the slice.
 
 Core port budgets are the specification's 400 ps plus 50 ps for the port-band
-buffer between the top's port and the slice's pin.
+buffer between the top's port and the slice's pin. The core inputs take 40 ps
+more, and a lower bound of -40 ps in place of zero. The top meets setup at SS
+and hold at FF on them only inside a narrow window, because the slice's early
+registers (the ready and request registers ahead of its root gate) set the
+setup arc of these pins and its late registers behind the tree set the hold
+arc. The extra budget keeps the first paths short and makes the slice pad
+the second itself, so the top needs no hold buffer on a core input.
+
+``scan_out`` ends at the top's scan ports over the middle of the centre
+column, up to about 400 um from a slice's far end. At SS that route takes
+about 220 ps of the top's cycle, so the slice's path from the end of a chain
+to its pin must end within 270 ps of its mean clock arrival.
 
 ``rx_hold`` is a register of the slice that the top reads both at R1, in the
 end region, and at R2, in the centre column. It ends in the insertion
@@ -156,12 +168,6 @@ false path from ``scan_in``     func, mbist (top)    scan_en is held at 0 by cas
 ==============================  ===================  ====================================================
 
 ``scan_out`` is timed in every mode at its port budget. Its paths run from
-the last flop of a chain through buffers only. An earlier false path to
-``scan_out`` in func and mbist had no proof and was removed. Timed without it
-at SS, the routed slice of 7a0f47d met its 300 ps budget by 261.5 ps, and
-the routed top of a189eeb missed its 400 ps budget by 63.2 ps from the end of
-a chain in slice 3 to ``scan_out[32]``, because the flow's mode had carried
-the exception and the router had never repaired those two buffers (slews
-above 230 ps). The flow now repairs them like any other output path.
+the last flop of a chain through buffers only.
 
 There is no other false path, clock group or disabled arc.
