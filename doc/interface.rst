@@ -454,11 +454,12 @@ writes it (section 6.2).
 ``rx_hold`` is a register of the slice. It is high in cycle j+1 when, for
 either bank, the beats staged, the beats in the slice's input registers and
 the beats being extracted in cycle j exceed ``STAGE_DEPTH`` - 1.
-``STAGE_DEPTH`` is 6, so ``rx_hold`` rises when a bank counts more than 5
+``STAGE_DEPTH`` is 8, so ``rx_hold`` rises when a bank counts more than 7
 beats. Staging never overflows, because delivery reads alternate between the
 banks, and at the workload's rate ``rx_hold`` stays low with two lines open on
-a channel. The pipeline model derives both figures
-(models document, section on the pipeline model).
+a channel. With code 3 responses 96 cycles after each grant, eight places keep
+a port at 0.48 lines a cycle or more at 48 and 64 tracker entries (plan,
+section 9).
 
 6.4 Latency
 -----------

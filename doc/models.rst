@@ -294,6 +294,14 @@ registers and the beats being extracted in cycle j together exceed 5
 (``DEPTH``-1). This keeps the planned depth, never overflows, and stays low
 at the workload's rate with up to two lines open on a channel.
 
+The design now has a depth of 8 with the same threshold of ``DEPTH``-1,
+because at 48 and 64 tracker entries six places a bank held the ring often
+enough to keep a port below its rate goal (plan, section 9). A run at
+``DEPTH`` 8 and ``HOLD`` 7 did not end within the five-minute limit of
+``make model`` and is not in the table, so depth 8 itself is not checked. The
+argument above for a threshold of ``DEPTH``-1 does not depend on the depth,
+and the runs at depths 5 to 7 bear it out.
+
 2.6 Counterexamples
 -------------------
 

@@ -137,9 +137,10 @@ the pipeline of the interface specification, section 6.4. The beats of a line
 are written into the banks as they arrive, in any order and from either ring
 direction. A clean response with both beats written queues the delivery. The
 bank schedule then reads beat 0 and beat 1 of the line in two cycles, and
-delivery reads take priority over staged writes in each bank. The staging
-depth and the ``rx_hold`` rule are derived by the pipeline model, which is
-described in the models document.
+delivery reads take priority over staged writes in each bank. The
+``rx_hold`` rule comes from the pipeline model, which is described in the
+models document, and the depth of eight places from the port's rate at 48
+and 64 entries (section 9).
 
 2.3 Latency budget
 ------------------
