@@ -65,13 +65,17 @@ place_pin_row $ports bottom M5 [expr {$config_start - 1.0 - $length}] 4
 # Core edge (y = height)
 # ----------------------------------------------------------------------------
 
-# Core pins take every third M5 track. At every second track the router's
-# M4 stubs to neighbouring pins broke M4 spacing at the core edge.
+# Core egress pins take every third M5 track. At every second track the
+# router's M4 stubs to neighbouring pins broke M4 spacing at the core edge.
+# Ingress pins take every fourth, as the spine edge's hand-over rows do:
+# under the top's M7 straps, whose via stacks hold M5 in the port band, two
+# ingress pins three tracks apart jogged towards each other on the one M6
+# track inside their pins and shorted (slices 0 and 2).
 
 # ingress, over the logic channel, handshake at its bank 1 end
 set ports [ports_in_order {core_ingress_data* core_ingress_line* core_ingress_beat core_ingress_poison core_ingress_ready core_ingress_valid}]
-set start [expr {$channel_end - 1.0 - [pin_row_length [llength $ports] M5 3]}]
-place_pin_row $ports top M5 $start 3
+set start [expr {$channel_end - 1.0 - [pin_row_length [llength $ports] M5 4]}]
+place_pin_row $ports top M5 $start 4
 
 # egress and tag, beyond bank 1, handshakes first
 set ports [ports_in_order {core_tag_ready core_egress_ready core_tag_valid core_egress_valid core_tag_id* core_egress_poison core_egress_tag* core_egress_data*}]
