@@ -65,108 +65,61 @@ reason = "flip-flops become scan flops after the floorplan, and the 48 chains ar
 # Power
 # ----------------------------------------------------------------------------
 
-# Bumps at a 50 um pitch on M9, each rail's 25 um from the other's, in three
-# rows. Each bump is three feed points along its M9 strap, spread over the
-# pad's 16 um footprint. The strap centres follow flow/ring_stop/pdn.tcl.
+# Bumps on a 50 um array, in columns that alternate VSS and VDD and in
+# three rows, 24 a rail. Each bump is three feed points along its M9 strap,
+# spread over the pad's 16 um footprint. The bump columns are every second
+# strap of flow/ring_stop/pdn.tcl.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 49.2, 17.98], ["M9", 49.2, 23.98], ["M9", 49.2, 29.98],
-  ["M9", 49.2, 67.98], ["M9", 49.2, 73.98], ["M9", 49.2, 79.98],
-  ["M9", 49.2, 117.98], ["M9", 49.2, 123.98], ["M9", 49.2, 129.98],
-  ["M9", 99.2, 17.98], ["M9", 99.2, 23.98], ["M9", 99.2, 29.98],
-  ["M9", 99.2, 67.98], ["M9", 99.2, 73.98], ["M9", 99.2, 79.98],
-  ["M9", 99.2, 117.98], ["M9", 99.2, 123.98], ["M9", 99.2, 129.98],
-  ["M9", 149.2, 17.98], ["M9", 149.2, 23.98], ["M9", 149.2, 29.98],
-  ["M9", 149.2, 67.98], ["M9", 149.2, 73.98], ["M9", 149.2, 79.98],
-  ["M9", 149.2, 117.98], ["M9", 149.2, 123.98], ["M9", 149.2, 129.98],
-  ["M9", 199.2, 17.98], ["M9", 199.2, 23.98], ["M9", 199.2, 29.98],
-  ["M9", 199.2, 67.98], ["M9", 199.2, 73.98], ["M9", 199.2, 79.98],
-  ["M9", 199.2, 117.98], ["M9", 199.2, 123.98], ["M9", 199.2, 129.98],
-  ["M9", 249.2, 17.98], ["M9", 249.2, 23.98], ["M9", 249.2, 29.98],
-  ["M9", 249.2, 67.98], ["M9", 249.2, 73.98], ["M9", 249.2, 79.98],
-  ["M9", 249.2, 117.98], ["M9", 249.2, 123.98], ["M9", 249.2, 129.98],
-  ["M9", 299.2, 17.98], ["M9", 299.2, 23.98], ["M9", 299.2, 29.98],
-  ["M9", 299.2, 67.98], ["M9", 299.2, 73.98], ["M9", 299.2, 79.98],
-  ["M9", 299.2, 117.98], ["M9", 299.2, 123.98], ["M9", 299.2, 129.98],
-  ["M9", 349.2, 17.98], ["M9", 349.2, 23.98], ["M9", 349.2, 29.98],
-  ["M9", 349.2, 67.98], ["M9", 349.2, 73.98], ["M9", 349.2, 79.98],
-  ["M9", 349.2, 117.98], ["M9", 349.2, 123.98], ["M9", 349.2, 129.98],
-  ["M9", 399.2, 17.98], ["M9", 399.2, 23.98], ["M9", 399.2, 29.98],
-  ["M9", 399.2, 67.98], ["M9", 399.2, 73.98], ["M9", 399.2, 79.98],
-  ["M9", 399.2, 117.98], ["M9", 399.2, 123.98], ["M9", 399.2, 129.98],
-  ["M9", 449.2, 17.98], ["M9", 449.2, 23.98], ["M9", 449.2, 29.98],
-  ["M9", 449.2, 67.98], ["M9", 449.2, 73.98], ["M9", 449.2, 79.98],
-  ["M9", 449.2, 117.98], ["M9", 449.2, 123.98], ["M9", 449.2, 129.98],
-  ["M9", 499.2, 17.98], ["M9", 499.2, 23.98], ["M9", 499.2, 29.98],
-  ["M9", 499.2, 67.98], ["M9", 499.2, 73.98], ["M9", 499.2, 79.98],
-  ["M9", 499.2, 117.98], ["M9", 499.2, 123.98], ["M9", 499.2, 129.98],
-  ["M9", 549.2, 17.98], ["M9", 549.2, 23.98], ["M9", 549.2, 29.98],
-  ["M9", 549.2, 67.98], ["M9", 549.2, 73.98], ["M9", 549.2, 79.98],
-  ["M9", 549.2, 117.98], ["M9", 549.2, 123.98], ["M9", 549.2, 129.98],
-  ["M9", 599.2, 17.98], ["M9", 599.2, 23.98], ["M9", 599.2, 29.98],
-  ["M9", 599.2, 67.98], ["M9", 599.2, 73.98], ["M9", 599.2, 79.98],
-  ["M9", 599.2, 117.98], ["M9", 599.2, 123.98], ["M9", 599.2, 129.98],
-  ["M9", 649.2, 17.98], ["M9", 649.2, 23.98], ["M9", 649.2, 29.98],
-  ["M9", 649.2, 67.98], ["M9", 649.2, 73.98], ["M9", 649.2, 79.98],
-  ["M9", 649.2, 117.98], ["M9", 649.2, 123.98], ["M9", 649.2, 129.98],
-  ["M9", 699.2, 17.98], ["M9", 699.2, 23.98], ["M9", 699.2, 29.98],
-  ["M9", 699.2, 67.98], ["M9", 699.2, 73.98], ["M9", 699.2, 79.98],
-  ["M9", 699.2, 117.98], ["M9", 699.2, 123.98], ["M9", 699.2, 129.98],
-  ["M9", 749.2, 17.98], ["M9", 749.2, 23.98], ["M9", 749.2, 29.98],
-  ["M9", 749.2, 67.98], ["M9", 749.2, 73.98], ["M9", 749.2, 79.98],
-  ["M9", 749.2, 117.98], ["M9", 749.2, 123.98], ["M9", 749.2, 129.98],
-  ["M9", 799.2, 17.98], ["M9", 799.2, 23.98], ["M9", 799.2, 29.98],
-  ["M9", 799.2, 67.98], ["M9", 799.2, 73.98], ["M9", 799.2, 79.98],
-  ["M9", 799.2, 117.98], ["M9", 799.2, 123.98], ["M9", 799.2, 129.98],
+  ["M9", 74.2, 17.98], ["M9", 74.2, 23.98], ["M9", 74.2, 29.98],
+  ["M9", 74.2, 67.98], ["M9", 74.2, 73.98], ["M9", 74.2, 79.98],
+  ["M9", 74.2, 117.98], ["M9", 74.2, 123.98], ["M9", 74.2, 129.98],
+  ["M9", 174.2, 17.98], ["M9", 174.2, 23.98], ["M9", 174.2, 29.98],
+  ["M9", 174.2, 67.98], ["M9", 174.2, 73.98], ["M9", 174.2, 79.98],
+  ["M9", 174.2, 117.98], ["M9", 174.2, 123.98], ["M9", 174.2, 129.98],
+  ["M9", 274.2, 17.98], ["M9", 274.2, 23.98], ["M9", 274.2, 29.98],
+  ["M9", 274.2, 67.98], ["M9", 274.2, 73.98], ["M9", 274.2, 79.98],
+  ["M9", 274.2, 117.98], ["M9", 274.2, 123.98], ["M9", 274.2, 129.98],
+  ["M9", 374.2, 17.98], ["M9", 374.2, 23.98], ["M9", 374.2, 29.98],
+  ["M9", 374.2, 67.98], ["M9", 374.2, 73.98], ["M9", 374.2, 79.98],
+  ["M9", 374.2, 117.98], ["M9", 374.2, 123.98], ["M9", 374.2, 129.98],
+  ["M9", 474.2, 17.98], ["M9", 474.2, 23.98], ["M9", 474.2, 29.98],
+  ["M9", 474.2, 67.98], ["M9", 474.2, 73.98], ["M9", 474.2, 79.98],
+  ["M9", 474.2, 117.98], ["M9", 474.2, 123.98], ["M9", 474.2, 129.98],
+  ["M9", 574.2, 17.98], ["M9", 574.2, 23.98], ["M9", 574.2, 29.98],
+  ["M9", 574.2, 67.98], ["M9", 574.2, 73.98], ["M9", 574.2, 79.98],
+  ["M9", 574.2, 117.98], ["M9", 574.2, 123.98], ["M9", 574.2, 129.98],
+  ["M9", 674.2, 17.98], ["M9", 674.2, 23.98], ["M9", 674.2, 29.98],
+  ["M9", 674.2, 67.98], ["M9", 674.2, 73.98], ["M9", 674.2, 79.98],
+  ["M9", 674.2, 117.98], ["M9", 674.2, 123.98], ["M9", 674.2, 129.98],
+  ["M9", 774.2, 17.98], ["M9", 774.2, 23.98], ["M9", 774.2, 29.98],
+  ["M9", 774.2, 67.98], ["M9", 774.2, 73.98], ["M9", 774.2, 79.98],
+  ["M9", 774.2, 117.98], ["M9", 774.2, 123.98], ["M9", 774.2, 129.98],
 ]
 sources.VSS = [
   ["M9", 24.2, 17.98], ["M9", 24.2, 23.98], ["M9", 24.2, 29.98],
   ["M9", 24.2, 67.98], ["M9", 24.2, 73.98], ["M9", 24.2, 79.98],
   ["M9", 24.2, 117.98], ["M9", 24.2, 123.98], ["M9", 24.2, 129.98],
-  ["M9", 74.2, 17.98], ["M9", 74.2, 23.98], ["M9", 74.2, 29.98],
-  ["M9", 74.2, 67.98], ["M9", 74.2, 73.98], ["M9", 74.2, 79.98],
-  ["M9", 74.2, 117.98], ["M9", 74.2, 123.98], ["M9", 74.2, 129.98],
   ["M9", 124.2, 17.98], ["M9", 124.2, 23.98], ["M9", 124.2, 29.98],
   ["M9", 124.2, 67.98], ["M9", 124.2, 73.98], ["M9", 124.2, 79.98],
   ["M9", 124.2, 117.98], ["M9", 124.2, 123.98], ["M9", 124.2, 129.98],
-  ["M9", 174.2, 17.98], ["M9", 174.2, 23.98], ["M9", 174.2, 29.98],
-  ["M9", 174.2, 67.98], ["M9", 174.2, 73.98], ["M9", 174.2, 79.98],
-  ["M9", 174.2, 117.98], ["M9", 174.2, 123.98], ["M9", 174.2, 129.98],
   ["M9", 224.2, 17.98], ["M9", 224.2, 23.98], ["M9", 224.2, 29.98],
   ["M9", 224.2, 67.98], ["M9", 224.2, 73.98], ["M9", 224.2, 79.98],
   ["M9", 224.2, 117.98], ["M9", 224.2, 123.98], ["M9", 224.2, 129.98],
-  ["M9", 274.2, 17.98], ["M9", 274.2, 23.98], ["M9", 274.2, 29.98],
-  ["M9", 274.2, 67.98], ["M9", 274.2, 73.98], ["M9", 274.2, 79.98],
-  ["M9", 274.2, 117.98], ["M9", 274.2, 123.98], ["M9", 274.2, 129.98],
   ["M9", 324.2, 17.98], ["M9", 324.2, 23.98], ["M9", 324.2, 29.98],
   ["M9", 324.2, 67.98], ["M9", 324.2, 73.98], ["M9", 324.2, 79.98],
   ["M9", 324.2, 117.98], ["M9", 324.2, 123.98], ["M9", 324.2, 129.98],
-  ["M9", 374.2, 17.98], ["M9", 374.2, 23.98], ["M9", 374.2, 29.98],
-  ["M9", 374.2, 67.98], ["M9", 374.2, 73.98], ["M9", 374.2, 79.98],
-  ["M9", 374.2, 117.98], ["M9", 374.2, 123.98], ["M9", 374.2, 129.98],
   ["M9", 424.2, 17.98], ["M9", 424.2, 23.98], ["M9", 424.2, 29.98],
   ["M9", 424.2, 67.98], ["M9", 424.2, 73.98], ["M9", 424.2, 79.98],
   ["M9", 424.2, 117.98], ["M9", 424.2, 123.98], ["M9", 424.2, 129.98],
-  ["M9", 474.2, 17.98], ["M9", 474.2, 23.98], ["M9", 474.2, 29.98],
-  ["M9", 474.2, 67.98], ["M9", 474.2, 73.98], ["M9", 474.2, 79.98],
-  ["M9", 474.2, 117.98], ["M9", 474.2, 123.98], ["M9", 474.2, 129.98],
   ["M9", 524.2, 17.98], ["M9", 524.2, 23.98], ["M9", 524.2, 29.98],
   ["M9", 524.2, 67.98], ["M9", 524.2, 73.98], ["M9", 524.2, 79.98],
   ["M9", 524.2, 117.98], ["M9", 524.2, 123.98], ["M9", 524.2, 129.98],
-  ["M9", 574.2, 17.98], ["M9", 574.2, 23.98], ["M9", 574.2, 29.98],
-  ["M9", 574.2, 67.98], ["M9", 574.2, 73.98], ["M9", 574.2, 79.98],
-  ["M9", 574.2, 117.98], ["M9", 574.2, 123.98], ["M9", 574.2, 129.98],
   ["M9", 624.2, 17.98], ["M9", 624.2, 23.98], ["M9", 624.2, 29.98],
   ["M9", 624.2, 67.98], ["M9", 624.2, 73.98], ["M9", 624.2, 79.98],
   ["M9", 624.2, 117.98], ["M9", 624.2, 123.98], ["M9", 624.2, 129.98],
-  ["M9", 674.2, 17.98], ["M9", 674.2, 23.98], ["M9", 674.2, 29.98],
-  ["M9", 674.2, 67.98], ["M9", 674.2, 73.98], ["M9", 674.2, 79.98],
-  ["M9", 674.2, 117.98], ["M9", 674.2, 123.98], ["M9", 674.2, 129.98],
   ["M9", 724.2, 17.98], ["M9", 724.2, 23.98], ["M9", 724.2, 29.98],
   ["M9", 724.2, 67.98], ["M9", 724.2, 73.98], ["M9", 724.2, 79.98],
   ["M9", 724.2, 117.98], ["M9", 724.2, 123.98], ["M9", 724.2, 129.98],
-  ["M9", 774.2, 17.98], ["M9", 774.2, 23.98], ["M9", 774.2, 29.98],
-  ["M9", 774.2, 67.98], ["M9", 774.2, 73.98], ["M9", 774.2, 79.98],
-  ["M9", 774.2, 117.98], ["M9", 774.2, 123.98], ["M9", 774.2, 129.98],
 ]

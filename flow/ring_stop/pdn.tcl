@@ -12,18 +12,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strip grid
 # ----------------------------------------------------------------------------
 
-# Bumps sit on M9 at a 50 um pitch, VDD and VSS alternating 25 um apart, so
-# each M9 strap of a rail carries one bump column. M8 crosses every 10.8 um
-# and M7 every 5.4 um, dropping onto the slices' M6 straps and, through via
-# stacks, onto the rails in the top's own rows. The wide straps and the cut
-# pitches follow the kit's via spacing rules above M6.
+# M8 crosses every 10.8 um and M7 every 5.4 um, dropping onto the slices' M6
+# straps and, through via stacks, onto the rails in the top's own rows. The
+# wide straps and the cut pitches follow the kit's via spacing rules above M6.
 define_pdn_grid -name strip -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid strip -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+
+# M9 straps stand every 25 um in the order VSS, VDD, VDD, VSS, so that the
+# bump columns (VSS at x = 24.2 + 100 k, VDD at 74.2 + 100 k) are 50 um apart
+# and each strap without a bump lies 25 um from a bumped one of its rail.
+add_pdn_stripe -grid strip -layer M9 -nets VSS -width 1.6 -pitch 100.0 -offset 24.2
+add_pdn_stripe -grid strip -layer M9 -nets VDD -width 1.6 -pitch 100.0 -offset 49.2
+add_pdn_stripe -grid strip -layer M9 -nets VDD -width 1.6 -pitch 100.0 -offset 74.2
+add_pdn_stripe -grid strip -layer M9 -nets VSS -width 1.6 -pitch 100.0 -offset 99.2
 
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M7} -cut_pitch 0.078
