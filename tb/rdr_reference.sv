@@ -34,7 +34,7 @@ package rdr_reference_pkg;
   localparam int LINES         = 64;
   localparam int LOOP_SLOTS    = 36;
   localparam int DRAIN_CYCLES  = 256;
-  localparam int STAGE_DEPTH   = 6;
+  localparam int STAGE_DEPTH   = 8;
   localparam int GEN_STEP      = 840;
   localparam int GEN_LIMIT     = 16 * GEN_STEP;
   localparam int RW_MIN        = 1;
@@ -1260,10 +1260,11 @@ package rdr_reference_pkg;
       reset_k0 = k0;
       reset_k = INF;
       foreach (sl[p]) sl[p].reset_begin(k0);
-      // an answer not yet built when rst_n falls may be lost
+      // A request at R2 in cycle x is taken at edge x+1, and only one taken
+      // at the edge that samples rst_n low goes unanswered.
       for (int d = 0; d < 2; d++) begin
         for (int i = 0; i < q[d][SRC_DECODER].size(); i++) begin
-          if (q[d][SRC_DECODER][i].acc_e[0] >= k0 - 6) begin
+          if (q[d][SRC_DECODER][i].acc_e[0] >= k0 - 1) begin
             q[d][SRC_DECODER][i].lost_ok = 1;
             q[d][SRC_DECODER][i].lost_until = k0 + 60;
             q[d][SRC_DECODER][i].creq.lost = 1;
@@ -1599,6 +1600,11 @@ package rdr_reference_pkg;
       l.acc_e[0] = x;
       l.acc_e[1] = INF;
       l.creq = r;
+      if (in_reset_at(x + 1)) begin
+        l.lost_ok = 1;
+        l.lost_until = x + 60;
+        r.lost = 1;
+      end
       q[dir][SRC_DECODER].push_back(l);
     endfunction
 
@@ -1713,7 +1719,6 @@ package rdr_reference_pkg;
       bit data_me;
       bit cfg_me;
       bit rsp_me;
-      bit rst_x;
       bit must_take;
       bit must_pass;
       bit conflict;
@@ -1754,10 +1759,10 @@ package rdr_reference_pkg;
       other_res = (b.res_flag === 1'b1) && int'(b.res_stop) != stop_id;
       own_res = (b.res_flag === 1'b1) && int'(b.res_stop) == stop_id;
 
-      // in reset a data beat for this stop stays on the ring, since a held
-      // entry may wait for it; the slice's extraction cycle decides
-      rst_x = takes_at_r1(p, d) ? rst : rst_next;
-      must_pass = (b.valid === 1'b1) && (!to_me || (cfg_me && conflict && !rst) || (data_me && rst_x));
+      // A data beat for this stop is extracted under the slice's rx_hold in
+      // reset and memory test too, so that its slot is freed. The slice
+      // settles a held entry with it or drops it (beat_in).
+      must_pass = (b.valid === 1'b1) && (!to_me || (cfg_me && conflict && !rst));
       must_take = rsp_me || (cfg_me && rst)
                   || (cfg_me && !conflict && !rst && !rst_next && !decoder_maybe_busy(c + 1));
 
@@ -1767,7 +1772,7 @@ package rdr_reference_pkg;
       if (tol) begin
         // ring reset: anything lost, passing beats may survive; a beat taken
         // before the reset's first cycle was taken for good
-        if (data_me && !rst && !is_pass) begin
+        if (data_me && !is_pass) begin
           x = takes_at_r1(p, d) ? c : c + 1;
           if (x < ring_k0) sl[p].beat_in(x, b);
         end
@@ -1811,7 +1816,7 @@ package rdr_reference_pkg;
       taken = (b.valid === 1'b1) && !is_pass;
 
       // slice extraction and rx_hold
-      if (data_me && !rst_x) begin
+      if (data_me) begin
         x = takes_at_r1(p, d) ? c : c + 1;
         sl[p].hold_decision(x, is_pass);
         if (is_pass) holds++;
