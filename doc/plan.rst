@@ -764,20 +764,40 @@ is set to 32, the value nearest the estimate of 24,000 cells (first synthesis
 record). ``TAG_LIMIT`` can lower the entries in use at run time.
 
 A port's throughput goal is 0.96 x ``TRACKER_ENTRIES`` / 96 lines a cycle,
-measured with combined responses 96 cycles after the grant. The 96 cycles are
-the fabric's response time from the grant at the core port to the combined
-response at the stop's edge. The stop's own pipeline comes on top of them:
-the response register at the edge, the tracker's response register, the
-release of the entry and the grant register of the next tag. An entry
-therefore cycles in at most 96 + 4 = 100 cycles, and
-``TRACKER_ENTRIES`` / 100 = 0.96 x ``TRACKER_ENTRIES`` / 96 is the rate that
-a port must sustain. The design holds an entry for the response delay plus
-three cycles, so a port can reach 32 / 99 = 0.323 lines a cycle at 32
-entries, and the bench's port run measures 0.3200 against the goal of 0.32.
+measured with combined responses 96 cycles after the grant, and at most
+0.96 x 0.5 = 0.48 lines a cycle, because a port moves one beat a cycle and so
+delivers at most 0.5 lines a cycle. The goal is therefore 0.32 at 32 entries
+and 0.48 from 48 entries up. The 96 cycles are the fabric's response time
+from the grant at the core port to the combined response at the stop's edge.
+The stop's own pipeline comes on top of them: the response register at the
+edge, the tracker's response register, the release of the entry and the
+grant register of the next tag. An entry therefore cycles in at most
+96 + 4 = 100 cycles, and ``TRACKER_ENTRIES`` / 100 = 0.96 x
+``TRACKER_ENTRIES`` / 96 is the rate that a port must sustain. The design
+holds an entry for the response delay plus three cycles, so a port can reach
+32 / 99 = 0.323 lines a cycle at 32 entries, and the bench's port run
+measures 0.3200 against the goal of 0.32.
 
-A port moves one beat a cycle, so it delivers at most 0.5 lines a cycle. The
-goal therefore cannot be met above 50 entries, and the range that can pass is
-32 to 50.
+From 48 entries up the receive staging also limits the rate. The delivery
+reads then take each bank about every other cycle, and a bank writes a
+staged beat only in a cycle without a read, so the staging must absorb the
+bursts of both channels. The slice's port-rate bench (``make port-rate``:
+one slice, code 3 responses 95 cycles after each grant at the slice's pins,
+both beats 1 to 20 cycles after the grant on random rx channels, 6,000
+cycles measured after 6,000 of warm-up) gives the rates below for seeds 1
+to 3, with six places on the RTL of 9ed8102 and with eight at 786693d. Six
+places a bank stayed below the goal at 48 and 64 entries, so the slice has
+eight.
+
+=========  ======  ================  ================
+Entries    Goal    Six places        Eight places
+=========  ======  ================  ================
+32         0.32    0.3253            0.3253
+48         0.48    0.4683 - 0.4702   0.4835 - 0.4840
+64         0.48    0.4718 - 0.4773   0.4855 - 0.4858
+=========  ======  ================  ================
+
+The whole accepted range of 32 to 64 entries therefore meets the goal.
 
 10 Budgets and measured figures
 ===============================
