@@ -835,23 +835,33 @@ largest units of the slice.
 The top-level testbench prints the figures below, and the top's limits hold
 goals on them. A line ``FIGURE name value`` becomes the figure ``bench_name``.
 
-================================  ============  ======================================  ==============
-Printed figure                    Run           Goal                                    Measured
-================================  ============  ======================================  ==============
-``ring_cw_gbytes_per_s``          workload      at least 31.9                           31.97
-``ring_ccw_gbytes_per_s``         workload      at least 31.9                           32.00
-``port_lines_per_cycle``,         port_peak     lines x 96 / entries at least 0.96      0.960
+=====================================  ============  ======================================  ==============
+Printed figure                         Run           Goal                                    Measured
+=====================================  ============  ======================================  ==============
+``ring_cw_gbytes_per_s``               workload      at least 31.9                           27.78 (missed)
+``ring_ccw_gbytes_per_s``              workload      at least 31.9                           28.03 (missed)
+``ring_cw_rotation_gbytes_per_s``      workload      none                                    31.98
+``ring_ccw_rotation_gbytes_per_s``     workload      none                                    32.00
+``port_lines_per_cycle``,              port_peak     lines x 96 / entries at least 0.96      0.960
 ``tracker_entries``
-``cresp_to_ingress_cycles``       every run     largest value at most 7                 6
-``ring_transit_cycles``           every run     largest value at most 4                 3
-================================  ============  ======================================  ==============
+``cresp_to_ingress_cycles``            every run     largest value at most 7                 6
+``ring_transit_cycles``                every run     largest value at most 4                 3
+=====================================  ============  ======================================  ==============
 
-The measured values come from the clean-clone CI run at da09806. A ring
-figure is the lower of the direction's extraction and refill rates, at
-32 bytes a beat. The workload run uses random destinations as well as an even
-rotation over the ports. A figure printed by the workload run takes precedence
-over other runs, so only port_peak prints ``port_lines_per_cycle`` and
-``tracker_entries``.
+The measured values come from the bench at 786693d. A ring figure is the
+lower of the direction's extraction and refill rates, at 32 bytes a beat.
+The workload run keeps both directions full of beats for this stop and every
+core's egress port busy. In its first 3,000 measured cycles each core
+alternates the directions line by line, over a fixed rotation of hop counts
+and then with a random hop on each side; this gives the rotation figures. In
+the next 1,500 cycles, after 300 to settle, each line's destination is drawn
+at random from the other eleven stops, independently of the line before;
+this gives the goal figures, and misses them. A slice sends its lines
+in the order it took them across both directions, and each injection queue
+takes one beat a cycle, so a direction whose queue drains while the slices
+hold lines for the other, full, direction is not refilled in time. A figure
+printed by the workload run takes precedence over other runs, so only
+port_peak prints ``port_lines_per_cycle`` and ``tracker_entries``.
 
 10.3 Targets and how they are measured
 --------------------------------------
