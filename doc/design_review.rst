@@ -91,7 +91,9 @@ with ``make model``.
        Beats bypass to the head buffer while the SRAM is empty, writes use
        only the bank that the read is not using, and the arbiter hands over
        without a dead cycle.
-     - injection model, workload run
+     - injection model, workload run. Open: with random destinations the
+       workload run gives 27.78 and 28.03 GB/s, because a slice sends its
+       lines in order across both directions (plan, section 10.2)
    * - RV-7
      - Entry 17 is released at its response in cycle 2 and granted again in
        cycle 3, while the old line 17 reaches the core in cycles 6 and 7, so
