@@ -137,9 +137,10 @@ the pipeline of the interface specification, section 6.4. The beats of a line
 are written into the banks as they arrive, in any order and from either ring
 direction. A clean response with both beats written queues the delivery. The
 bank schedule then reads beat 0 and beat 1 of the line in two cycles, and
-delivery reads take priority over staged writes in each bank. The staging
-depth and the ``rx_hold`` rule are derived by the pipeline model, which is
-described in the models document.
+delivery reads take priority over staged writes in each bank. The
+``rx_hold`` rule comes from the pipeline model, which is described in the
+models document, and the depth of eight places from the port's rate at 48
+and 64 entries (section 9).
 
 2.3 Latency budget
 ------------------
@@ -763,20 +764,40 @@ is set to 32, the value nearest the estimate of 24,000 cells (first synthesis
 record). ``TAG_LIMIT`` can lower the entries in use at run time.
 
 A port's throughput goal is 0.96 x ``TRACKER_ENTRIES`` / 96 lines a cycle,
-measured with combined responses 96 cycles after the grant. The 96 cycles are
-the fabric's response time from the grant at the core port to the combined
-response at the stop's edge. The stop's own pipeline comes on top of them:
-the response register at the edge, the tracker's response register, the
-release of the entry and the grant register of the next tag. An entry
-therefore cycles in at most 96 + 4 = 100 cycles, and
-``TRACKER_ENTRIES`` / 100 = 0.96 x ``TRACKER_ENTRIES`` / 96 is the rate that
-a port must sustain. The design holds an entry for the response delay plus
-three cycles, so a port can reach 32 / 99 = 0.323 lines a cycle at 32
-entries, and the bench's port run measures 0.3200 against the goal of 0.32.
+measured with combined responses 96 cycles after the grant, and at most
+0.96 x 0.5 = 0.48 lines a cycle, because a port moves one beat a cycle and so
+delivers at most 0.5 lines a cycle. The goal is therefore 0.32 at 32 entries
+and 0.48 from 48 entries up. The 96 cycles are the fabric's response time
+from the grant at the core port to the combined response at the stop's edge.
+The stop's own pipeline comes on top of them: the response register at the
+edge, the tracker's response register, the release of the entry and the
+grant register of the next tag. An entry therefore cycles in at most
+96 + 4 = 100 cycles, and ``TRACKER_ENTRIES`` / 100 = 0.96 x
+``TRACKER_ENTRIES`` / 96 is the rate that a port must sustain. The design
+holds an entry for the response delay plus three cycles, so a port can reach
+32 / 99 = 0.323 lines a cycle at 32 entries, and the bench's port run
+measures 0.3200 against the goal of 0.32.
 
-A port moves one beat a cycle, so it delivers at most 0.5 lines a cycle. The
-goal therefore cannot be met above 50 entries, and the range that can pass is
-32 to 50.
+From 48 entries up the receive staging also limits the rate. The delivery
+reads then take each bank about every other cycle, and a bank writes a
+staged beat only in a cycle without a read, so the staging must absorb the
+bursts of both channels. The slice's port-rate bench (``make port-rate``:
+one slice, code 3 responses 95 cycles after each grant at the slice's pins,
+both beats 1 to 20 cycles after the grant on random rx channels, 6,000
+cycles measured after 6,000 of warm-up) gives the rates below for seeds 1
+to 3, with six places on the RTL of 9ed8102 and with eight at 786693d. Six
+places a bank stayed below the goal at 48 and 64 entries, so the slice has
+eight.
+
+=========  ======  ================  ================
+Entries    Goal    Six places        Eight places
+=========  ======  ================  ================
+32         0.32    0.3253            0.3253
+48         0.48    0.4683 - 0.4702   0.4835 - 0.4840
+64         0.48    0.4718 - 0.4773   0.4855 - 0.4858
+=========  ======  ================  ================
+
+The whole accepted range of 32 to 64 entries therefore meets the goal.
 
 10 Budgets and measured figures
 ===============================
@@ -814,23 +835,33 @@ largest units of the slice.
 The top-level testbench prints the figures below, and the top's limits hold
 goals on them. A line ``FIGURE name value`` becomes the figure ``bench_name``.
 
-================================  ============  ======================================  ==============
-Printed figure                    Run           Goal                                    Measured
-================================  ============  ======================================  ==============
-``ring_cw_gbytes_per_s``          workload      at least 31.9                           31.97
-``ring_ccw_gbytes_per_s``         workload      at least 31.9                           32.00
-``port_lines_per_cycle``,         port_peak     lines x 96 / entries at least 0.96      0.960
+=====================================  ============  ======================================  ==============
+Printed figure                         Run           Goal                                    Measured
+=====================================  ============  ======================================  ==============
+``ring_cw_gbytes_per_s``               workload      at least 31.9                           27.78 (missed)
+``ring_ccw_gbytes_per_s``              workload      at least 31.9                           28.03 (missed)
+``ring_cw_rotation_gbytes_per_s``      workload      none                                    31.98
+``ring_ccw_rotation_gbytes_per_s``     workload      none                                    32.00
+``port_lines_per_cycle``,              port_peak     lines x 96 / entries at least 0.96      0.960
 ``tracker_entries``
-``cresp_to_ingress_cycles``       every run     largest value at most 7                 6
-``ring_transit_cycles``           every run     largest value at most 4                 3
-================================  ============  ======================================  ==============
+``cresp_to_ingress_cycles``            every run     largest value at most 7                 6
+``ring_transit_cycles``                every run     largest value at most 4                 3
+=====================================  ============  ======================================  ==============
 
-The measured values come from the clean-clone CI run at da09806. A ring
-figure is the lower of the direction's extraction and refill rates, at
-32 bytes a beat. The workload run uses random destinations as well as an even
-rotation over the ports. A figure printed by the workload run takes precedence
-over other runs, so only port_peak prints ``port_lines_per_cycle`` and
-``tracker_entries``.
+The measured values come from the bench at 786693d. A ring figure is the
+lower of the direction's extraction and refill rates, at 32 bytes a beat.
+The workload run keeps both directions full of beats for this stop and every
+core's egress port busy. In its first 3,000 measured cycles each core
+alternates the directions line by line, over a fixed rotation of hop counts
+and then with a random hop on each side; this gives the rotation figures. In
+the next 1,500 cycles, after 300 to settle, each line's destination is drawn
+at random from the other eleven stops, independently of the line before;
+this gives the goal figures, and misses them. A slice sends its lines
+in the order it took them across both directions, and each injection queue
+takes one beat a cycle, so a direction whose queue drains while the slices
+hold lines for the other, full, direction is not refilled in time. A figure
+printed by the workload run takes precedence over other runs, so only
+port_peak prints ``port_lines_per_cycle`` and ``tracker_entries``.
 
 10.3 Targets and how they are measured
 --------------------------------------
