@@ -13,7 +13,7 @@ the clock slew limit (61.7 ps at TT against 60 ps) at one queue-head
 entry's registers, whose leaf buffer stood 15 um from its sinks. This
 record finds why the tree's leaf buffers stood away from their sinks, and
 gives the runs that followed. The slice is that of 10d308f, whose rebuild
-in this session gave the same DEF, LEF and timing views byte for byte; the
+for these runs gave the same DEF, LEF and timing views byte for byte; the
 top's runs start from its synthesized netlist on work trees of their own,
 with 6 or 4 threads beside other runs.
 

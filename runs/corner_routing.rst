@@ -10,7 +10,7 @@ run record, ded5a39) left 70 markers at the east slices' inner ends, 27 of
 them in one window at (521.6, 99.7) um with more nets than tracks, and the
 routed repair's rounds are undone for them. This record measures what the
 top's router puts in that window, and gives two attempts to relieve it and
-the committed flow's run on this session's machine. The slice and the
+the committed flow's run on the machine of these runs. The slice and the
 top's placement are those of 10d308f; the machine was laid anew, so every
 level was built again from the committed files (slice: synthesis to GDS in
 3 minutes on 8 threads; top: synthesis to global routing in about 20).
