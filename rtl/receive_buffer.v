@@ -156,25 +156,27 @@ module receive_buffer #(
   generate
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_stage
       rx_stage_bank #(
-        .DEPTH (STAGE_DEPTH)
+        .DEPTH        (STAGE_DEPTH)
       ) u_stage (
-        .clk         (clk),
-        .scan_en     (scan_en),
-        .reset_n     (logic_reset_n),
-        .push0_valid (beat_accept[0] & (beat_index[0] == bank)),
-        .push0_beat  (in_word[0]),
-        .push0_line  (in_line[0]),
-        .push0_entry (beat_entry[5:0]),
-        .push1_valid (beat_accept[1] & (beat_index[1] == bank)),
-        .push1_beat  (in_word[1]),
-        .push1_line  (in_line[1]),
-        .push1_entry (beat_entry[11:6]),
-        .head_valid  (head_valid[bank]),
-        .head_line   (head_line[bank]),
-        .head_entry  (head_entry[bank]),
-        .commit      (commit[bank]),
-        .write_beat  (write_beat[bank]),
-        .occupancy   (occupancy[bank])
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .reset_n      (logic_reset_n),
+        .offer0_valid (in_valid_q[0] & (beat_index[0] == bank)),
+        .offer1_valid (in_valid_q[1] & (beat_index[1] == bank)),
+        .push0_valid  (beat_accept[0] & (beat_index[0] == bank)),
+        .push0_beat   (in_word[0]),
+        .push0_line   (in_line[0]),
+        .push0_entry  (beat_entry[5:0]),
+        .push1_valid  (beat_accept[1] & (beat_index[1] == bank)),
+        .push1_beat   (in_word[1]),
+        .push1_line   (in_line[1]),
+        .push1_entry  (beat_entry[11:6]),
+        .head_valid   (head_valid[bank]),
+        .head_line    (head_line[bank]),
+        .head_entry   (head_entry[bank]),
+        .commit       (commit[bank]),
+        .write_beat   (write_beat[bank]),
+        .occupancy    (occupancy[bank])
       );
 
       // a bank that is not read writes its oldest staged beat

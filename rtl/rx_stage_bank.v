@@ -9,6 +9,10 @@ module rx_stage_bank #(
   input  wire         scan_en,
   input  wire         reset_n,
 
+  // beats in the input registers for this bank, ahead of the tracker
+  input  wire         offer0_valid,
+  input  wire         offer1_valid,
+
   // pushes, push 0 is the older beat
   input  wire         push0_valid,
   input  wire [274:0] push0_beat,
@@ -60,6 +64,7 @@ module rx_stage_bank #(
       wire         place_clk;
       wire         take0;
       wire         take1;
+      wire         offer;
       reg  [274:0] beat_q;
       reg  [5:0]   line_q;
       reg  [5:0]   entry_q;
@@ -68,9 +73,16 @@ module rx_stage_bank #(
       assign take0 = push0_valid & (write_place_q == place);
       assign take1 = push1_valid & ((push0_valid ? second_place : write_place_q) == place);
 
+      // The gate opens for each place that a beat in the input registers
+      // may take, before the tracker has decided, which keeps the lookup
+      // off the gate's early clock. rx_hold leaves those places free, so a
+      // beat that is not taken only loads a free place.
+      assign offer = (offer0_valid | offer1_valid) & (write_place_q == place)
+                   | (offer0_valid & offer1_valid) & (second_place == place);
+
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (take0 | take1),
+        .enable      (offer),
         .test_enable (scan_en),
         .gated_clk   (place_clk)
       );
