@@ -66,60 +66,204 @@ reason = "flip-flops become scan flops after the floorplan, and the 48 chains ar
 # ----------------------------------------------------------------------------
 
 # Bumps on a 50 um array, in columns that alternate VSS and VDD and in
-# three rows, 24 a rail. Each bump is three feed points along its M9 strap,
-# spread over the pad's 16 um footprint. The bump columns are every second
-# strap of flow/ring_stop/pdn.tcl.
+# three rows, 24 a rail. Each bump feeds the four M9 straps under its 16 um
+# pad, at three points 6 um apart on each. The columns and straps follow
+# flow/ring_stop/pdn.tcl.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 74.2, 17.98], ["M9", 74.2, 23.98], ["M9", 74.2, 29.98],
-  ["M9", 74.2, 67.98], ["M9", 74.2, 73.98], ["M9", 74.2, 79.98],
-  ["M9", 74.2, 117.98], ["M9", 74.2, 123.98], ["M9", 74.2, 129.98],
-  ["M9", 174.2, 17.98], ["M9", 174.2, 23.98], ["M9", 174.2, 29.98],
-  ["M9", 174.2, 67.98], ["M9", 174.2, 73.98], ["M9", 174.2, 79.98],
-  ["M9", 174.2, 117.98], ["M9", 174.2, 123.98], ["M9", 174.2, 129.98],
-  ["M9", 274.2, 17.98], ["M9", 274.2, 23.98], ["M9", 274.2, 29.98],
-  ["M9", 274.2, 67.98], ["M9", 274.2, 73.98], ["M9", 274.2, 79.98],
-  ["M9", 274.2, 117.98], ["M9", 274.2, 123.98], ["M9", 274.2, 129.98],
-  ["M9", 374.2, 17.98], ["M9", 374.2, 23.98], ["M9", 374.2, 29.98],
-  ["M9", 374.2, 67.98], ["M9", 374.2, 73.98], ["M9", 374.2, 79.98],
-  ["M9", 374.2, 117.98], ["M9", 374.2, 123.98], ["M9", 374.2, 129.98],
-  ["M9", 474.2, 17.98], ["M9", 474.2, 23.98], ["M9", 474.2, 29.98],
-  ["M9", 474.2, 67.98], ["M9", 474.2, 73.98], ["M9", 474.2, 79.98],
-  ["M9", 474.2, 117.98], ["M9", 474.2, 123.98], ["M9", 474.2, 129.98],
-  ["M9", 574.2, 17.98], ["M9", 574.2, 23.98], ["M9", 574.2, 29.98],
-  ["M9", 574.2, 67.98], ["M9", 574.2, 73.98], ["M9", 574.2, 79.98],
-  ["M9", 574.2, 117.98], ["M9", 574.2, 123.98], ["M9", 574.2, 129.98],
-  ["M9", 674.2, 17.98], ["M9", 674.2, 23.98], ["M9", 674.2, 29.98],
-  ["M9", 674.2, 67.98], ["M9", 674.2, 73.98], ["M9", 674.2, 79.98],
-  ["M9", 674.2, 117.98], ["M9", 674.2, 123.98], ["M9", 674.2, 129.98],
-  ["M9", 774.2, 17.98], ["M9", 774.2, 23.98], ["M9", 774.2, 29.98],
-  ["M9", 774.2, 67.98], ["M9", 774.2, 73.98], ["M9", 774.2, 79.98],
-  ["M9", 774.2, 117.98], ["M9", 774.2, 123.98], ["M9", 774.2, 129.98],
+  ["M9", 67.45, 17.98], ["M9", 67.45, 23.98], ["M9", 67.45, 29.98],
+  ["M9", 71.95, 17.98], ["M9", 71.95, 23.98], ["M9", 71.95, 29.98],
+  ["M9", 76.45, 17.98], ["M9", 76.45, 23.98], ["M9", 76.45, 29.98],
+  ["M9", 80.95, 17.98], ["M9", 80.95, 23.98], ["M9", 80.95, 29.98],
+  ["M9", 67.45, 67.98], ["M9", 67.45, 73.98], ["M9", 67.45, 79.98],
+  ["M9", 71.95, 67.98], ["M9", 71.95, 73.98], ["M9", 71.95, 79.98],
+  ["M9", 76.45, 67.98], ["M9", 76.45, 73.98], ["M9", 76.45, 79.98],
+  ["M9", 80.95, 67.98], ["M9", 80.95, 73.98], ["M9", 80.95, 79.98],
+  ["M9", 67.45, 117.98], ["M9", 67.45, 123.98], ["M9", 67.45, 129.98],
+  ["M9", 71.95, 117.98], ["M9", 71.95, 123.98], ["M9", 71.95, 129.98],
+  ["M9", 76.45, 117.98], ["M9", 76.45, 123.98], ["M9", 76.45, 129.98],
+  ["M9", 80.95, 117.98], ["M9", 80.95, 123.98], ["M9", 80.95, 129.98],
+  ["M9", 167.45, 17.98], ["M9", 167.45, 23.98], ["M9", 167.45, 29.98],
+  ["M9", 171.95, 17.98], ["M9", 171.95, 23.98], ["M9", 171.95, 29.98],
+  ["M9", 176.45, 17.98], ["M9", 176.45, 23.98], ["M9", 176.45, 29.98],
+  ["M9", 180.95, 17.98], ["M9", 180.95, 23.98], ["M9", 180.95, 29.98],
+  ["M9", 167.45, 67.98], ["M9", 167.45, 73.98], ["M9", 167.45, 79.98],
+  ["M9", 171.95, 67.98], ["M9", 171.95, 73.98], ["M9", 171.95, 79.98],
+  ["M9", 176.45, 67.98], ["M9", 176.45, 73.98], ["M9", 176.45, 79.98],
+  ["M9", 180.95, 67.98], ["M9", 180.95, 73.98], ["M9", 180.95, 79.98],
+  ["M9", 167.45, 117.98], ["M9", 167.45, 123.98], ["M9", 167.45, 129.98],
+  ["M9", 171.95, 117.98], ["M9", 171.95, 123.98], ["M9", 171.95, 129.98],
+  ["M9", 176.45, 117.98], ["M9", 176.45, 123.98], ["M9", 176.45, 129.98],
+  ["M9", 180.95, 117.98], ["M9", 180.95, 123.98], ["M9", 180.95, 129.98],
+  ["M9", 267.45, 17.98], ["M9", 267.45, 23.98], ["M9", 267.45, 29.98],
+  ["M9", 271.95, 17.98], ["M9", 271.95, 23.98], ["M9", 271.95, 29.98],
+  ["M9", 276.45, 17.98], ["M9", 276.45, 23.98], ["M9", 276.45, 29.98],
+  ["M9", 280.95, 17.98], ["M9", 280.95, 23.98], ["M9", 280.95, 29.98],
+  ["M9", 267.45, 67.98], ["M9", 267.45, 73.98], ["M9", 267.45, 79.98],
+  ["M9", 271.95, 67.98], ["M9", 271.95, 73.98], ["M9", 271.95, 79.98],
+  ["M9", 276.45, 67.98], ["M9", 276.45, 73.98], ["M9", 276.45, 79.98],
+  ["M9", 280.95, 67.98], ["M9", 280.95, 73.98], ["M9", 280.95, 79.98],
+  ["M9", 267.45, 117.98], ["M9", 267.45, 123.98], ["M9", 267.45, 129.98],
+  ["M9", 271.95, 117.98], ["M9", 271.95, 123.98], ["M9", 271.95, 129.98],
+  ["M9", 276.45, 117.98], ["M9", 276.45, 123.98], ["M9", 276.45, 129.98],
+  ["M9", 280.95, 117.98], ["M9", 280.95, 123.98], ["M9", 280.95, 129.98],
+  ["M9", 367.45, 17.98], ["M9", 367.45, 23.98], ["M9", 367.45, 29.98],
+  ["M9", 371.95, 17.98], ["M9", 371.95, 23.98], ["M9", 371.95, 29.98],
+  ["M9", 376.45, 17.98], ["M9", 376.45, 23.98], ["M9", 376.45, 29.98],
+  ["M9", 380.95, 17.98], ["M9", 380.95, 23.98], ["M9", 380.95, 29.98],
+  ["M9", 367.45, 67.98], ["M9", 367.45, 73.98], ["M9", 367.45, 79.98],
+  ["M9", 371.95, 67.98], ["M9", 371.95, 73.98], ["M9", 371.95, 79.98],
+  ["M9", 376.45, 67.98], ["M9", 376.45, 73.98], ["M9", 376.45, 79.98],
+  ["M9", 380.95, 67.98], ["M9", 380.95, 73.98], ["M9", 380.95, 79.98],
+  ["M9", 367.45, 117.98], ["M9", 367.45, 123.98], ["M9", 367.45, 129.98],
+  ["M9", 371.95, 117.98], ["M9", 371.95, 123.98], ["M9", 371.95, 129.98],
+  ["M9", 376.45, 117.98], ["M9", 376.45, 123.98], ["M9", 376.45, 129.98],
+  ["M9", 380.95, 117.98], ["M9", 380.95, 123.98], ["M9", 380.95, 129.98],
+  ["M9", 467.45, 17.98], ["M9", 467.45, 23.98], ["M9", 467.45, 29.98],
+  ["M9", 471.95, 17.98], ["M9", 471.95, 23.98], ["M9", 471.95, 29.98],
+  ["M9", 476.45, 17.98], ["M9", 476.45, 23.98], ["M9", 476.45, 29.98],
+  ["M9", 480.95, 17.98], ["M9", 480.95, 23.98], ["M9", 480.95, 29.98],
+  ["M9", 467.45, 67.98], ["M9", 467.45, 73.98], ["M9", 467.45, 79.98],
+  ["M9", 471.95, 67.98], ["M9", 471.95, 73.98], ["M9", 471.95, 79.98],
+  ["M9", 476.45, 67.98], ["M9", 476.45, 73.98], ["M9", 476.45, 79.98],
+  ["M9", 480.95, 67.98], ["M9", 480.95, 73.98], ["M9", 480.95, 79.98],
+  ["M9", 467.45, 117.98], ["M9", 467.45, 123.98], ["M9", 467.45, 129.98],
+  ["M9", 471.95, 117.98], ["M9", 471.95, 123.98], ["M9", 471.95, 129.98],
+  ["M9", 476.45, 117.98], ["M9", 476.45, 123.98], ["M9", 476.45, 129.98],
+  ["M9", 480.95, 117.98], ["M9", 480.95, 123.98], ["M9", 480.95, 129.98],
+  ["M9", 567.45, 17.98], ["M9", 567.45, 23.98], ["M9", 567.45, 29.98],
+  ["M9", 571.95, 17.98], ["M9", 571.95, 23.98], ["M9", 571.95, 29.98],
+  ["M9", 576.45, 17.98], ["M9", 576.45, 23.98], ["M9", 576.45, 29.98],
+  ["M9", 580.95, 17.98], ["M9", 580.95, 23.98], ["M9", 580.95, 29.98],
+  ["M9", 567.45, 67.98], ["M9", 567.45, 73.98], ["M9", 567.45, 79.98],
+  ["M9", 571.95, 67.98], ["M9", 571.95, 73.98], ["M9", 571.95, 79.98],
+  ["M9", 576.45, 67.98], ["M9", 576.45, 73.98], ["M9", 576.45, 79.98],
+  ["M9", 580.95, 67.98], ["M9", 580.95, 73.98], ["M9", 580.95, 79.98],
+  ["M9", 567.45, 117.98], ["M9", 567.45, 123.98], ["M9", 567.45, 129.98],
+  ["M9", 571.95, 117.98], ["M9", 571.95, 123.98], ["M9", 571.95, 129.98],
+  ["M9", 576.45, 117.98], ["M9", 576.45, 123.98], ["M9", 576.45, 129.98],
+  ["M9", 580.95, 117.98], ["M9", 580.95, 123.98], ["M9", 580.95, 129.98],
+  ["M9", 667.45, 17.98], ["M9", 667.45, 23.98], ["M9", 667.45, 29.98],
+  ["M9", 671.95, 17.98], ["M9", 671.95, 23.98], ["M9", 671.95, 29.98],
+  ["M9", 676.45, 17.98], ["M9", 676.45, 23.98], ["M9", 676.45, 29.98],
+  ["M9", 680.95, 17.98], ["M9", 680.95, 23.98], ["M9", 680.95, 29.98],
+  ["M9", 667.45, 67.98], ["M9", 667.45, 73.98], ["M9", 667.45, 79.98],
+  ["M9", 671.95, 67.98], ["M9", 671.95, 73.98], ["M9", 671.95, 79.98],
+  ["M9", 676.45, 67.98], ["M9", 676.45, 73.98], ["M9", 676.45, 79.98],
+  ["M9", 680.95, 67.98], ["M9", 680.95, 73.98], ["M9", 680.95, 79.98],
+  ["M9", 667.45, 117.98], ["M9", 667.45, 123.98], ["M9", 667.45, 129.98],
+  ["M9", 671.95, 117.98], ["M9", 671.95, 123.98], ["M9", 671.95, 129.98],
+  ["M9", 676.45, 117.98], ["M9", 676.45, 123.98], ["M9", 676.45, 129.98],
+  ["M9", 680.95, 117.98], ["M9", 680.95, 123.98], ["M9", 680.95, 129.98],
+  ["M9", 767.45, 17.98], ["M9", 767.45, 23.98], ["M9", 767.45, 29.98],
+  ["M9", 771.95, 17.98], ["M9", 771.95, 23.98], ["M9", 771.95, 29.98],
+  ["M9", 776.45, 17.98], ["M9", 776.45, 23.98], ["M9", 776.45, 29.98],
+  ["M9", 780.95, 17.98], ["M9", 780.95, 23.98], ["M9", 780.95, 29.98],
+  ["M9", 767.45, 67.98], ["M9", 767.45, 73.98], ["M9", 767.45, 79.98],
+  ["M9", 771.95, 67.98], ["M9", 771.95, 73.98], ["M9", 771.95, 79.98],
+  ["M9", 776.45, 67.98], ["M9", 776.45, 73.98], ["M9", 776.45, 79.98],
+  ["M9", 780.95, 67.98], ["M9", 780.95, 73.98], ["M9", 780.95, 79.98],
+  ["M9", 767.45, 117.98], ["M9", 767.45, 123.98], ["M9", 767.45, 129.98],
+  ["M9", 771.95, 117.98], ["M9", 771.95, 123.98], ["M9", 771.95, 129.98],
+  ["M9", 776.45, 117.98], ["M9", 776.45, 123.98], ["M9", 776.45, 129.98],
+  ["M9", 780.95, 117.98], ["M9", 780.95, 123.98], ["M9", 780.95, 129.98],
 ]
 sources.VSS = [
-  ["M9", 24.2, 17.98], ["M9", 24.2, 23.98], ["M9", 24.2, 29.98],
-  ["M9", 24.2, 67.98], ["M9", 24.2, 73.98], ["M9", 24.2, 79.98],
-  ["M9", 24.2, 117.98], ["M9", 24.2, 123.98], ["M9", 24.2, 129.98],
-  ["M9", 124.2, 17.98], ["M9", 124.2, 23.98], ["M9", 124.2, 29.98],
-  ["M9", 124.2, 67.98], ["M9", 124.2, 73.98], ["M9", 124.2, 79.98],
-  ["M9", 124.2, 117.98], ["M9", 124.2, 123.98], ["M9", 124.2, 129.98],
-  ["M9", 224.2, 17.98], ["M9", 224.2, 23.98], ["M9", 224.2, 29.98],
-  ["M9", 224.2, 67.98], ["M9", 224.2, 73.98], ["M9", 224.2, 79.98],
-  ["M9", 224.2, 117.98], ["M9", 224.2, 123.98], ["M9", 224.2, 129.98],
-  ["M9", 324.2, 17.98], ["M9", 324.2, 23.98], ["M9", 324.2, 29.98],
-  ["M9", 324.2, 67.98], ["M9", 324.2, 73.98], ["M9", 324.2, 79.98],
-  ["M9", 324.2, 117.98], ["M9", 324.2, 123.98], ["M9", 324.2, 129.98],
-  ["M9", 424.2, 17.98], ["M9", 424.2, 23.98], ["M9", 424.2, 29.98],
-  ["M9", 424.2, 67.98], ["M9", 424.2, 73.98], ["M9", 424.2, 79.98],
-  ["M9", 424.2, 117.98], ["M9", 424.2, 123.98], ["M9", 424.2, 129.98],
-  ["M9", 524.2, 17.98], ["M9", 524.2, 23.98], ["M9", 524.2, 29.98],
-  ["M9", 524.2, 67.98], ["M9", 524.2, 73.98], ["M9", 524.2, 79.98],
-  ["M9", 524.2, 117.98], ["M9", 524.2, 123.98], ["M9", 524.2, 129.98],
-  ["M9", 624.2, 17.98], ["M9", 624.2, 23.98], ["M9", 624.2, 29.98],
-  ["M9", 624.2, 67.98], ["M9", 624.2, 73.98], ["M9", 624.2, 79.98],
-  ["M9", 624.2, 117.98], ["M9", 624.2, 123.98], ["M9", 624.2, 129.98],
-  ["M9", 724.2, 17.98], ["M9", 724.2, 23.98], ["M9", 724.2, 29.98],
-  ["M9", 724.2, 67.98], ["M9", 724.2, 73.98], ["M9", 724.2, 79.98],
-  ["M9", 724.2, 117.98], ["M9", 724.2, 123.98], ["M9", 724.2, 129.98],
+  ["M9", 17.45, 17.98], ["M9", 17.45, 23.98], ["M9", 17.45, 29.98],
+  ["M9", 21.95, 17.98], ["M9", 21.95, 23.98], ["M9", 21.95, 29.98],
+  ["M9", 26.45, 17.98], ["M9", 26.45, 23.98], ["M9", 26.45, 29.98],
+  ["M9", 30.95, 17.98], ["M9", 30.95, 23.98], ["M9", 30.95, 29.98],
+  ["M9", 17.45, 67.98], ["M9", 17.45, 73.98], ["M9", 17.45, 79.98],
+  ["M9", 21.95, 67.98], ["M9", 21.95, 73.98], ["M9", 21.95, 79.98],
+  ["M9", 26.45, 67.98], ["M9", 26.45, 73.98], ["M9", 26.45, 79.98],
+  ["M9", 30.95, 67.98], ["M9", 30.95, 73.98], ["M9", 30.95, 79.98],
+  ["M9", 17.45, 117.98], ["M9", 17.45, 123.98], ["M9", 17.45, 129.98],
+  ["M9", 21.95, 117.98], ["M9", 21.95, 123.98], ["M9", 21.95, 129.98],
+  ["M9", 26.45, 117.98], ["M9", 26.45, 123.98], ["M9", 26.45, 129.98],
+  ["M9", 30.95, 117.98], ["M9", 30.95, 123.98], ["M9", 30.95, 129.98],
+  ["M9", 117.45, 17.98], ["M9", 117.45, 23.98], ["M9", 117.45, 29.98],
+  ["M9", 121.95, 17.98], ["M9", 121.95, 23.98], ["M9", 121.95, 29.98],
+  ["M9", 126.45, 17.98], ["M9", 126.45, 23.98], ["M9", 126.45, 29.98],
+  ["M9", 130.95, 17.98], ["M9", 130.95, 23.98], ["M9", 130.95, 29.98],
+  ["M9", 117.45, 67.98], ["M9", 117.45, 73.98], ["M9", 117.45, 79.98],
+  ["M9", 121.95, 67.98], ["M9", 121.95, 73.98], ["M9", 121.95, 79.98],
+  ["M9", 126.45, 67.98], ["M9", 126.45, 73.98], ["M9", 126.45, 79.98],
+  ["M9", 130.95, 67.98], ["M9", 130.95, 73.98], ["M9", 130.95, 79.98],
+  ["M9", 117.45, 117.98], ["M9", 117.45, 123.98], ["M9", 117.45, 129.98],
+  ["M9", 121.95, 117.98], ["M9", 121.95, 123.98], ["M9", 121.95, 129.98],
+  ["M9", 126.45, 117.98], ["M9", 126.45, 123.98], ["M9", 126.45, 129.98],
+  ["M9", 130.95, 117.98], ["M9", 130.95, 123.98], ["M9", 130.95, 129.98],
+  ["M9", 217.45, 17.98], ["M9", 217.45, 23.98], ["M9", 217.45, 29.98],
+  ["M9", 221.95, 17.98], ["M9", 221.95, 23.98], ["M9", 221.95, 29.98],
+  ["M9", 226.45, 17.98], ["M9", 226.45, 23.98], ["M9", 226.45, 29.98],
+  ["M9", 230.95, 17.98], ["M9", 230.95, 23.98], ["M9", 230.95, 29.98],
+  ["M9", 217.45, 67.98], ["M9", 217.45, 73.98], ["M9", 217.45, 79.98],
+  ["M9", 221.95, 67.98], ["M9", 221.95, 73.98], ["M9", 221.95, 79.98],
+  ["M9", 226.45, 67.98], ["M9", 226.45, 73.98], ["M9", 226.45, 79.98],
+  ["M9", 230.95, 67.98], ["M9", 230.95, 73.98], ["M9", 230.95, 79.98],
+  ["M9", 217.45, 117.98], ["M9", 217.45, 123.98], ["M9", 217.45, 129.98],
+  ["M9", 221.95, 117.98], ["M9", 221.95, 123.98], ["M9", 221.95, 129.98],
+  ["M9", 226.45, 117.98], ["M9", 226.45, 123.98], ["M9", 226.45, 129.98],
+  ["M9", 230.95, 117.98], ["M9", 230.95, 123.98], ["M9", 230.95, 129.98],
+  ["M9", 317.45, 17.98], ["M9", 317.45, 23.98], ["M9", 317.45, 29.98],
+  ["M9", 321.95, 17.98], ["M9", 321.95, 23.98], ["M9", 321.95, 29.98],
+  ["M9", 326.45, 17.98], ["M9", 326.45, 23.98], ["M9", 326.45, 29.98],
+  ["M9", 330.95, 17.98], ["M9", 330.95, 23.98], ["M9", 330.95, 29.98],
+  ["M9", 317.45, 67.98], ["M9", 317.45, 73.98], ["M9", 317.45, 79.98],
+  ["M9", 321.95, 67.98], ["M9", 321.95, 73.98], ["M9", 321.95, 79.98],
+  ["M9", 326.45, 67.98], ["M9", 326.45, 73.98], ["M9", 326.45, 79.98],
+  ["M9", 330.95, 67.98], ["M9", 330.95, 73.98], ["M9", 330.95, 79.98],
+  ["M9", 317.45, 117.98], ["M9", 317.45, 123.98], ["M9", 317.45, 129.98],
+  ["M9", 321.95, 117.98], ["M9", 321.95, 123.98], ["M9", 321.95, 129.98],
+  ["M9", 326.45, 117.98], ["M9", 326.45, 123.98], ["M9", 326.45, 129.98],
+  ["M9", 330.95, 117.98], ["M9", 330.95, 123.98], ["M9", 330.95, 129.98],
+  ["M9", 417.45, 17.98], ["M9", 417.45, 23.98], ["M9", 417.45, 29.98],
+  ["M9", 421.95, 17.98], ["M9", 421.95, 23.98], ["M9", 421.95, 29.98],
+  ["M9", 426.45, 17.98], ["M9", 426.45, 23.98], ["M9", 426.45, 29.98],
+  ["M9", 430.95, 17.98], ["M9", 430.95, 23.98], ["M9", 430.95, 29.98],
+  ["M9", 417.45, 67.98], ["M9", 417.45, 73.98], ["M9", 417.45, 79.98],
+  ["M9", 421.95, 67.98], ["M9", 421.95, 73.98], ["M9", 421.95, 79.98],
+  ["M9", 426.45, 67.98], ["M9", 426.45, 73.98], ["M9", 426.45, 79.98],
+  ["M9", 430.95, 67.98], ["M9", 430.95, 73.98], ["M9", 430.95, 79.98],
+  ["M9", 417.45, 117.98], ["M9", 417.45, 123.98], ["M9", 417.45, 129.98],
+  ["M9", 421.95, 117.98], ["M9", 421.95, 123.98], ["M9", 421.95, 129.98],
+  ["M9", 426.45, 117.98], ["M9", 426.45, 123.98], ["M9", 426.45, 129.98],
+  ["M9", 430.95, 117.98], ["M9", 430.95, 123.98], ["M9", 430.95, 129.98],
+  ["M9", 517.45, 17.98], ["M9", 517.45, 23.98], ["M9", 517.45, 29.98],
+  ["M9", 521.95, 17.98], ["M9", 521.95, 23.98], ["M9", 521.95, 29.98],
+  ["M9", 526.45, 17.98], ["M9", 526.45, 23.98], ["M9", 526.45, 29.98],
+  ["M9", 530.95, 17.98], ["M9", 530.95, 23.98], ["M9", 530.95, 29.98],
+  ["M9", 517.45, 67.98], ["M9", 517.45, 73.98], ["M9", 517.45, 79.98],
+  ["M9", 521.95, 67.98], ["M9", 521.95, 73.98], ["M9", 521.95, 79.98],
+  ["M9", 526.45, 67.98], ["M9", 526.45, 73.98], ["M9", 526.45, 79.98],
+  ["M9", 530.95, 67.98], ["M9", 530.95, 73.98], ["M9", 530.95, 79.98],
+  ["M9", 517.45, 117.98], ["M9", 517.45, 123.98], ["M9", 517.45, 129.98],
+  ["M9", 521.95, 117.98], ["M9", 521.95, 123.98], ["M9", 521.95, 129.98],
+  ["M9", 526.45, 117.98], ["M9", 526.45, 123.98], ["M9", 526.45, 129.98],
+  ["M9", 530.95, 117.98], ["M9", 530.95, 123.98], ["M9", 530.95, 129.98],
+  ["M9", 617.45, 17.98], ["M9", 617.45, 23.98], ["M9", 617.45, 29.98],
+  ["M9", 621.95, 17.98], ["M9", 621.95, 23.98], ["M9", 621.95, 29.98],
+  ["M9", 626.45, 17.98], ["M9", 626.45, 23.98], ["M9", 626.45, 29.98],
+  ["M9", 630.95, 17.98], ["M9", 630.95, 23.98], ["M9", 630.95, 29.98],
+  ["M9", 617.45, 67.98], ["M9", 617.45, 73.98], ["M9", 617.45, 79.98],
+  ["M9", 621.95, 67.98], ["M9", 621.95, 73.98], ["M9", 621.95, 79.98],
+  ["M9", 626.45, 67.98], ["M9", 626.45, 73.98], ["M9", 626.45, 79.98],
+  ["M9", 630.95, 67.98], ["M9", 630.95, 73.98], ["M9", 630.95, 79.98],
+  ["M9", 617.45, 117.98], ["M9", 617.45, 123.98], ["M9", 617.45, 129.98],
+  ["M9", 621.95, 117.98], ["M9", 621.95, 123.98], ["M9", 621.95, 129.98],
+  ["M9", 626.45, 117.98], ["M9", 626.45, 123.98], ["M9", 626.45, 129.98],
+  ["M9", 630.95, 117.98], ["M9", 630.95, 123.98], ["M9", 630.95, 129.98],
+  ["M9", 717.45, 17.98], ["M9", 717.45, 23.98], ["M9", 717.45, 29.98],
+  ["M9", 721.95, 17.98], ["M9", 721.95, 23.98], ["M9", 721.95, 29.98],
+  ["M9", 726.45, 17.98], ["M9", 726.45, 23.98], ["M9", 726.45, 29.98],
+  ["M9", 730.95, 17.98], ["M9", 730.95, 23.98], ["M9", 730.95, 29.98],
+  ["M9", 717.45, 67.98], ["M9", 717.45, 73.98], ["M9", 717.45, 79.98],
+  ["M9", 721.95, 67.98], ["M9", 721.95, 73.98], ["M9", 721.95, 79.98],
+  ["M9", 726.45, 67.98], ["M9", 726.45, 73.98], ["M9", 726.45, 79.98],
+  ["M9", 730.95, 67.98], ["M9", 730.95, 73.98], ["M9", 730.95, 79.98],
+  ["M9", 717.45, 117.98], ["M9", 717.45, 123.98], ["M9", 717.45, 129.98],
+  ["M9", 721.95, 117.98], ["M9", 721.95, 123.98], ["M9", 721.95, 129.98],
+  ["M9", 726.45, 117.98], ["M9", 726.45, 123.98], ["M9", 726.45, 129.98],
+  ["M9", 730.95, 117.98], ["M9", 730.95, 123.98], ["M9", 730.95, 129.98],
 ]

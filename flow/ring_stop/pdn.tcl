@@ -12,22 +12,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strip grid
 # ----------------------------------------------------------------------------
 
-# M8 crosses every 10.8 um and M7 every 5.4 um, dropping onto the slices' M6
-# straps and, through via stacks, onto the rails in the top's own rows. The
-# wide straps and the cut pitches follow the kit's via spacing rules above M6.
+# M7 crosses the slices' M6 straps every 5.4 um and, through via stacks,
+# the rails in the top's own rows. The wide straps and the cut pitches follow
+# the kit's via spacing rules above M6.
 define_pdn_grid -name strip -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 
-# M9 straps stand every 25 um in the order VSS, VDD, VDD, VSS, so that the
-# bump columns (VSS at x = 24.2 + 100 k, VDD at 74.2 + 100 k) are 50 um apart
-# and each strap without a bump lies 25 um from a bumped one of its rail.
-add_pdn_stripe -grid strip -layer M9 -nets VSS -width 1.6 -pitch 100.0 -offset 24.2
+# M8 carries the bump current across the strip to the columns of the other
+# rail, so each rail has a strap every 5.4 um, as close as the 1 um spacing
+# rule of wide M8 lets a pair stand.
+add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+
+# M9 stands in the order VSS, VDD, VDD, VSS every 25 um, so that the bump
+# columns (VSS at x = 24.2 + 100 k, VDD at 74.2 + 100 k) are 50 um apart and
+# each strap without a bump lies 25 um from a bump column of its rail. Under
+# each 16 um pad four 2 um straps, the widest that M9 allows, stand 4.5 um
+# apart, the closest that the grid builder keeps straps of one net.
+foreach shift {-6.75 -2.25 2.25 6.75} {
+  add_pdn_stripe -grid strip -layer M9 -nets VSS -width 2.0 -pitch 100.0 -offset [expr {24.2 + $shift}]
+  add_pdn_stripe -grid strip -layer M9 -nets VDD -width 2.0 -pitch 100.0 -offset [expr {74.2 + $shift}]
+}
 add_pdn_stripe -grid strip -layer M9 -nets VDD -width 1.6 -pitch 100.0 -offset 49.2
-add_pdn_stripe -grid strip -layer M9 -nets VDD -width 1.6 -pitch 100.0 -offset 74.2
 add_pdn_stripe -grid strip -layer M9 -nets VSS -width 1.6 -pitch 100.0 -offset 99.2
 
 add_pdn_connect -grid strip -layers {M1 M2}
