@@ -509,12 +509,30 @@ column get M5 and M6 straps of their own, which join their M4 rails to M7.
 7.2 Bumps
 ---------
 
-The bumps sit on the M9 straps at a 50 um pitch, ``VDD`` and ``VSS``
-alternating 25 um apart. ``VDD`` straps are at x = 49.2 + 50 n um and
-``VSS`` straps at x = 24.2 + 50 n um (n = 0 to 15). The sign-off
-configuration of the top (signoff/ring_stop.toml) models three rows of bumps
-at y = 24, 74 and 124 um, 48 bumps a rail and 96 in all, each as three
-feed points spread over the pad's 16 um footprint.
+The top takes its supply from 48 bumps on a 50 um array, 24 a rail, in 16
+columns that alternate ``VSS`` and ``VDD`` and three rows. Neighbouring
+bumps of either rail are 50 um apart in x and y. The bump map is listed
+below, with the centres of the 16 um pads.
+
+=====  ========================================  ===============  =====
+Rail   Columns, x (um)                           Rows, y (um)     Bumps
+=====  ========================================  ===============  =====
+VSS    24.2 + 100 k, k = 0 to 7 (24.2 to 724.2)  24, 74 and 124   24
+VDD    74.2 + 100 k, k = 0 to 7 (74.2 to 774.2)  24, 74 and 124   24
+=====  ========================================  ===============  =====
+
+The M9 straps stand every 25 um in the order ``VSS``, ``VDD``, ``VDD``,
+``VSS`` from x = 24.2 um, so that each bump column lies on a strap of its
+rail and the straps between the columns (``VDD`` at x = 49.2 + 100 k and
+``VSS`` at x = 99.2 + 100 k) carry no bump. Under each pad the column's
+strap is four 2 um straps at x offsets of -6.75, -2.25, 2.25 and 6.75 um.
+The sign-off configuration of the top (signoff/ring_stop.toml) models each
+bump as three feed points, 6 um apart in y, on each of these four straps.
+
+With this map and grid (702b409, Top Bump Array run record, run P2) the
+top's worst static drop was 0.711% on ``VDD`` and 0.731% on ``VSS`` at the
+sign-off load, and 0.998% and 1.019% at 1.25 times full load. These
+figures come from a trial build and are estimates.
 
 7.3 IR drop share
 -----------------

@@ -711,10 +711,23 @@ Pass run record describes each failure and its fix.
 Each slice routes signals on M1 to M6 and brings VDD and VSS out on M6
 stripes over its whole area. The top routes signals up to M7 and builds its
 grid on M7, M8 and M9. M7 stripes drop onto the slices' M6 stripes, and in the
-top's own regions via stacks join the cell rails to M7. Bumps lie on M9 at a
-50 um pitch, each modelled by its pad's footprint, which gives about 14
-columns by 3 rows over the strip. Stripe widths and pitches are set in the
-grid script and chosen for the shares below.
+top's own regions via stacks join the cell rails to M7.
+
+The bumps form a 50 um array over the strip, with 16 columns of alternating
+rail in three rows, 48 bumps in all and 24 a rail. Neighbouring bumps of
+either rail are 50 um apart, and the columns of one rail 100 um. M9 keeps a
+stripe every 25 um in the order VSS, VDD, VDD, VSS, and a bump column stands
+on every second stripe, so that each stripe without a bump lies 25 um from a
+bump column of its own rail. Under each 16 um pad four 2 um M9 stripes take
+the bump's current, and M8 carries it across the strip with a stripe of each
+rail every 5.4 um. The bump map is given in the Integration Datasheet, section
+7.2, and stripe widths and pitches are set in the grid script.
+
+With this grid (702b409, Top Bump Array run record, run P2) the top's worst
+static drop at 1.25 times full load was 0.998% on VDD and 1.019% on VSS, and
+with the slice's own drop added 1.637% and 1.553%. At the sign-off load the
+top dropped 0.711% and 0.731%. These are estimates from a trial build of
+the grid, with the SRAMs at the figures of section 8.3.
 
 8.2 IR drop budget
 ------------------

@@ -91,4 +91,6 @@ work tree, 50c8538   ring_stop   routing      50,465 placed   -17.1   -143    +1
 work tree, 50c8538   ring_stop   sign-off     -               -10.5   -       +14.5  -         -    802.0 x 156.6    clock_balance.rst
 4274092              port_slice  sign-off     -               +17.7   0       +10.8  -         -    270.2 x 55.1     clock_balance.rst
 4274092              ring_stop   sign-off     -               +3.9    0       +1.1   -         -    802.0 x 156.6    clock_balance.rst
+b6b7cf0              ring_stop   routing      -               -29.5   -357    +6.5   -         0    802.0 x 156.6    bump_array.rst
+702b409              ring_stop   routing      -               -11.9   -85     +12.7  10,258    0    802.0 x 156.6    bump_array.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================

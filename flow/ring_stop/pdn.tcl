@@ -26,11 +26,11 @@ add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -off
 # rule of wide M8 lets a pair stand.
 add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
-# M9 stands in the order VSS, VDD, VDD, VSS every 25 um, so that the bump
-# columns (VSS at x = 24.2 + 100 k, VDD at 74.2 + 100 k) are 50 um apart and
-# each strap without a bump lies 25 um from a bump column of its rail. Under
-# each 16 um pad four 2 um straps, the widest that M9 allows, stand 4.5 um
-# apart, the closest that the grid builder keeps straps of one net.
+# M9 straps stand every 25 um in the order VSS, VDD, VDD, VSS, so that the
+# bump columns (VSS at x = 24.2 + 100 k, VDD at 74.2 + 100 k) are 50 um apart
+# and each strap without a bump lies 25 um from a bump column of its rail.
+# Under each 16 um pad four 2 um straps, the widest that M9 allows, stand
+# 4.5 um apart, because the grid builder drops straps of one net 4 um apart.
 foreach shift {-6.75 -2.25 2.25 6.75} {
   add_pdn_stripe -grid strip -layer M9 -nets VSS -width 2.0 -pitch 100.0 -offset [expr {24.2 + $shift}]
   add_pdn_stripe -grid strip -layer M9 -nets VDD -width 2.0 -pitch 100.0 -offset [expr {74.2 + $shift}]
