@@ -682,8 +682,12 @@ runs/.
        the regions dropped after global placement (CL-19) and 15 ps of
        setup kept by the routed repair: setup +3.9 ps at SS and hold
        +1.1 ps at FF in the release run at 4274092. The slices still move
-       against the top's registers by 19 to 31 ps from SS to FF, and the
-       window at the core egress inputs stays about 5 ps wide.
+       against the top's registers by 18 to 29 ps from SS to FF (4b39168).
+       The slice's core input budgets of 12f56cc (490 ps, and -40 ps for
+       hold) keep its early-register paths short and pad its late-register
+       paths inside the slice. On 4b39168 the top meets setup at the core
+       egress inputs by 4.3 ps at SS, and hold there by at least 14.3 ps at
+       FF (its worst hold item).
      - Top Corner Routing run record, section 6.3; Top Clock Balance run
        record; the top's slack check
    * - CL-19

@@ -763,9 +763,9 @@ of its four macros makes 0.5 accesses a cycle. Each queue bank makes one
 access a cycle. For IR analysis a macro is taken at 3.0 mW or 0.4 mW per
 access a cycle. The 24 macros then draw as much as eight pairs at one access
 a cycle, 8 x 3.0 + 8 x 0.4 = 27.2 mW, or less where the queue bypass saves
-accesses. The standard-cell power of the workload came to 62.8 mW at TT on
-the final netlists (README, target table). IR maps at 1.25 times load are
-made for hand-off.
+accesses. The standard-cell power of the workload came to 75.4 mW at TT on
+the final netlists of 4b39168 (``make power-ratio``). IR maps at 1.25 times
+load are made for hand-off.
 
 9 Sizing parameter
 ==================
