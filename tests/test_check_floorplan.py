@@ -20,6 +20,7 @@ CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 EXPECTED = {
     "floorplan_macro_turned.sed": "u_receive.g_bank[1].u_bank.u_data is turned FN, not N",
     "floorplan_pin_layer.sed": "port rx_inner_beat[0] on the right edge is on M6, not M4",
+    "floorplan_tx_west.sed": "port tx_valid at 60.000 lies outside",
     "floorplan_wider.sed": "slice outline 270.648 x 55.080 um is not the frozen 270.216 x 55.080 um",
 }
 
