@@ -822,25 +822,28 @@ The specification's cell counts are estimates made before the RTL (about
 24,000 a slice and 17,000 of the top's own, 113,000 as placed). The plan
 takes the synthesized counts in their place, because the logic that sets
 them is what the function needs. The slice's receive staging and ingress
-correction hold 70% of its 8,074 flip-flops, and its count barely moves with
-``TRACKER_ENTRIES`` (section 9). The top holds 10,114 flip-flops in its ring
-pipelines, queues and line headers. The planned and measured counts are
-listed below from the release build of 4274092 (``make cell-classes-LEVEL``).
+correction hold most of its 9,213 flip-flops, and its count barely moves with
+``TRACKER_ENTRIES`` (section 9); the staging grew from six to eight places a
+bank, 1,148 flip-flops, so that a port meets its rate goal. The top holds
+10,123 flip-flops in its ring pipelines, queues and line headers. The
+planned and measured counts are listed below from the repair run's build of
+4b39168 (``make cell-classes-LEVEL``, and the sign-off command's
+``synth_cells``).
 
 =====================  ==============  ===================================================
 Level                  Planned cells   Measured
 =====================  ==============  ===================================================
-Slice                  28,200          28,556 synthesized, 36,274 routed (2,112 hold
+Slice                  28,200          31,469 synthesized, 40,582 routed (2,723 hold
                                        buffers)
-Top, own logic         25,700          25,717 synthesized, 48,729 routed (16,471 repair
-                                       and 5,599 hold buffers, 613 clock tree)
-Stop, as placed        138,500         193,825 routed
+Top, own logic         25,700          25,748 synthesized, 48,329 routed (15,839 repair
+                                       and 5,933 hold buffers, 634 clock tree)
+Stop, as placed        138,500         210,657 routed
 =====================  ==============  ===================================================
 
 Layout adds the clock trees, the port and repair buffers and the hold
-buffers, 7,718 cells in the slice (27%) and 23,012 in the top (89%). The synthesized counts
-move with each RTL change. The tracker, the staging and the ECC are the
-largest units of the slice.
+buffers, 9,113 cells in the slice (29%) and 22,581 in the top (88%). The
+synthesized counts move with each RTL change. The tracker, the staging and
+the ECC are the largest units of the slice.
 
 10.2 Bench figures
 ------------------

@@ -93,4 +93,17 @@ work tree, 50c8538   ring_stop   sign-off     -               -10.5   -       +1
 4274092              ring_stop   sign-off     -               +3.9    0       +1.1   -         -    802.0 x 156.6    clock_balance.rst
 b6b7cf0              ring_stop   routing      -               -29.5   -357    +6.5   -         0    802.0 x 156.6    bump_array.rst
 702b409              ring_stop   routing      -               -11.9   -85     +12.7  10,258    0    802.0 x 156.6    bump_array.rst
+47aaad8              port_slice  routing      -               -2.8    -3      +13.8  -         0    270.2 x 55.1     repair_layout.rst
+a1570d1              port_slice  routing      -               +7.9    0       +12.1  -         0    270.2 x 55.1     repair_layout.rst
+a1570d1              ring_stop   routing      -               -110.5  -1,633  +14.5  -         0    802.0 x 156.6    repair_layout.rst
+12f56cc              port_slice  routing      -               +6.2    0       +3.6   -         0    270.2 x 55.1     repair_layout.rst
+12f56cc              ring_stop   route est.   -               +21.2   0       +14.2  -         2    802.0 x 156.6    repair_layout.rst
+5a2d0b1              port_slice  routing      -               +0.8    0       +10.2  -         0    270.2 x 55.1     repair_layout.rst
+5a2d0b1              ring_stop   routing      -               +4.6    0       +14.4  -         0    802.0 x 156.6    repair_layout.rst
+611f7ea              ring_stop   routing      -               +18.0   0       +15.5  -         0    802.0 x 156.6    repair_layout.rst
+a5b4585              port_slice  routing      40,582 placed   +15.5   0       +6.7   -         0    270.2 x 55.1     repair_layout.rst
+a5b4585              port_slice  sign-off     -               +27.1   0       +8.3   -         -    270.2 x 55.1     repair_layout.rst
+a5b4585              ring_stop   routing      -               +3.8    0       +15.4  -         0    802.0 x 156.6    repair_layout.rst
+4b39168              ring_stop   routing      48,329 placed   -2.6    -5      +15.0  -         0    802.0 x 156.6    repair_layout.rst
+4b39168              ring_stop   sign-off     -               +4.3    0       +14.3  -         -    802.0 x 156.6    repair_layout.rst
 ===================  ==========  ===========  ==============  ======  ======  =====  ========  ===  ===============  ========================
