@@ -14,7 +14,7 @@ bidirectional data ring, in ASAP7 at 1.0 GHz on the single clock
 the beats addressed to its four cores, inserts their outgoing lines into
 free slots and holds early data in a speculative receive buffer until the
 combined response for its tag is clean. The ports, formats and registers are
-specified in the interface specification (doc/interface.rst).
+specified in the interface specification.
 
 The block is placed as a strip between the north and south core rows, with
 its long side east to west. It contains four copies of the partition
@@ -28,9 +28,9 @@ edge.
 -----------
 
 The outline of each level is listed below. The top's outline is the die area
-of the routed layout of 4274092, the release commit, and the slice's outline
-is the frozen one of the slice outline script (5,004 sites by 204 rows),
-which the routed slice of 4274092 also has.
+of the routed layout of 4b39168, and the slice's outline is the frozen one of
+the slice outline script (5,004 sites by 204 rows), which the routed slice of
+4b39168 also has.
 
 ==============  ======================  ==============  ======================
 Level           Outline (um)            Area (um2)      Area goal (um2)
@@ -49,7 +49,7 @@ they merge, with its pins left open.
 
 The regions of the strip are listed below, from the floorplan script of the
 top (flow/ring_stop/plan.tcl), with the slice positions of the routed DEF of
-4274092. The origin is the strip's lower left corner.
+4b39168. The origin is the strip's lower left corner.
 
 ================  =================  ==================  ====================================
 Region            Lower left (um)    Size (um)           Content
@@ -80,33 +80,63 @@ short edge and its inner end at the centre column.
 1.4 Status of the figures
 -------------------------
 
-Release 1.0 is commit 4274092. Its figures come from one ``make signoff``
-from a clean checkout at that commit (the release run), which built both
-levels to GDS, ran the sign-off command on each and the project's
-measurements, and from ``make handoff``, ``make clock-latency`` and ``make
-cell-classes-LEVEL`` on that run's build. The figures of ``make flat-timing``,
-``make workloads``, ``make power-ratio``, ``make vt-gating`` and ``make
-ir-maps`` (sections 3.2, 4.3, 7.3, 8 and 9) come from the release run's
-own steps of those targets, which gave the same figures as the same
-targets on the build of run J1 of the Top Clock Balance run record, whose
-DEF and netlists equal the release run's byte for byte. Both levels are signed off: the
-sign-off command's whole run of each level in the release run ended
-SIGNOFF PASS. The open items are listed in the README and in
-signoff/pending.
+The figures of these notes are those of the layout of commit 4b39168, built
+from that commit's RTL, constraints and flow files and signed off in a work
+tree. Both levels were built to GDS, the sign-off command's whole run was
+started on each level, and ``make gatesim``, ``make flat-timing``, ``make
+clock-latency``, ``make cell-classes-LEVEL``, ``make workloads``, ``make
+power-ratio``, ``make vt-gating``, ``make ir-maps`` and ``make handoff`` ran
+on that build. No ``make signoff`` from a clean checkout, no rehearsal of the
+CI checks and no ``signoff run --release`` have been run at 4b39168. Release
+1.0 (commit 4274092) holds the earlier RTL, and none of its figures are
+given here.
 
-The top's layout of the release run has the same DEF and netlist, byte for
-byte, as run J1 of the Top Clock Balance run record, which was built first
-from the same flow files on a work tree. The slice's is the same as that of
-10d308f, whose slice passed its whole run in an earlier session.
+The whole sign-off runs gave the verdicts below.
 
-Two RTL changes of the closure are in both layouts.
+==============  ==============  ===================================================
+Level           Verdict         Checks
+==============  ==============  ===================================================
+``port_slice``  SIGNOFF PASS    28 checks passed, setup +27.1 ps at SS and hold
+                                +8.3 ps at FF, drop 0.47% at the sign-off load
+``ring_stop``   none yet        the whole run had not ended when these figures were
+                                collected
+==============  ==============  ===================================================
 
-* 1d079c7 wakes each slice from registers ahead of its root clock gate, which
-  adds one cycle of wake latency to the first core request after an idle
-  period (interface specification, section 5.5).
-* cc9e66d holds every SRAM's chip and write enables low while ``scan_en`` is
-  high; the scan shift runs on the final netlists of both levels saw every
-  enable low through every shift.
+The top's timing reports from its sign-off run meet setup and hold in every
+mode and at every corner (section 4.3), and the checks of that run that had
+ended, among them LVS, routing, equivalence and the netlist simulations,
+passed. Its drop and power checks had not run, so the top has no sign-off
+drop or power figure in these notes.
+
+The top misses its ring throughput goals, and both misses are listed in
+signoff/pending. In the random-destination phase of the bench's workload run
+the ring carries 27.78 GB/s clockwise and 28.03 GB/s counter-clockwise
+against at least 31.9 GB/s. The same load with each core alternating the
+directions gives 31.98 and 32.00 GB/s (plan, section 10.2). These figures
+come from the bench's RTL run in ``make workloads`` at 4b39168.
+
+The layout differs from release 1.0 in the changes below.
+
+* Data beats for the stop are extracted in reset and in memory test too
+  (interface specification, section 4.2).
+* The configuration decoder answers a request taken before the edge that
+  samples ``rst_n`` low (interface specification, section 8.1).
+* The receive staging has eight places a bank, against six.
+* The tracker stages beats under the drain window's register alone, which
+  keeps ``rst_n`` off the staging places' clock gates. The staging places'
+  clock gates open on the beats in the input registers.
+* A slice's core inputs have 490 ps of setup budget and -40 ps of hold
+  budget, and its ``scan_out`` has 700 ps in function and memory test
+  (constraints document, section 3).
+* The slice's core ingress pins take every fourth M5 track and have moved
+  with the wider logic channel (section 2.3).
+* The top's bumps lie on a 50 um array, 24 a rail (sections 7.1 and 7.2).
+
+Two earlier RTL changes remain. Since 1d079c7 each slice wakes from
+registers ahead of its root clock gate, which adds one cycle of wake latency
+to the first core request after an idle period (interface specification,
+section 5.5). Since cc9e66d every SRAM's chip and write enables are held low
+while ``scan_en`` is high.
 
 2 Pins
 ======
@@ -117,7 +147,7 @@ Two RTL changes of the closure are in both layouts.
 The block has 3,662 signal pins and the two supply pins ``VDD`` and ``VSS``.
 The signal pins are counted below by edge and layer. The count was taken
 with a short script, run by hand and not committed, over the PINS section
-of the routed DEF of 4274092, which assigns each pin to the die edge
+of the routed DEF of 4b39168, which assigns each pin to the die edge
 nearest its placed location.
 
 =========  =====  =====  ==================================================
@@ -141,17 +171,18 @@ top's tracks. Each short edge uses every second M4 track.
 
 The span of each pin row is listed below, taken from the same DEF as the
 pins' placed locations. A core's pins lie straight across the port band
-from the matching pins of its slice.
+from the matching pins of its slice, so the core rows follow the slices' own
+pin rows (section 2.3).
 
 =======================================  ======  =================================
 Pin row                                  Edge    Span (um)
 =======================================  ======  =================================
 Ring and response, west                  West    y 46.668 to 109.836
 Ring and response, east                  East    y 46.668 to 109.836
-``core0_*``                              North   x 146.796 to 279.228
-``core1_*``                              North   x 522.780 to 655.212
-``core2_*``                              South   x 146.796 to 279.228
-``core3_*``                              South   x 522.780 to 655.212
+``core0_*``                              North   x 139.356 to 285.612
+``core1_*``                              North   x 516.396 to 662.652
+``core2_*``                              South   x 139.356 to 285.612
+``core3_*``                              South   x 516.396 to 662.652
 ``scan_in``, ``scan_out``                North   x 389.820 to 398.940
 ``fab_clk``                              North   x 401.004
 Resets, ``stop_id``, ``scan_en``,        North   x 403.020 to 403.980
@@ -166,9 +197,8 @@ column.
 ------------------
 
 The slice abstract is handed off with the block. Its 1,667 signal pins were
-counted in the same way from the routed DEF of the release run's slice
-(the same counts as on 7a0f47d), and are listed below for the unmirrored
-slice (R0).
+counted in the same way from the routed DEF of the slice of 4b39168, and are
+listed below for the unmirrored slice (R0).
 
 ===========  =====  =====  ================================================
 Slice edge   Layer  Pins   Ports
@@ -183,6 +213,10 @@ Inner end    M4     339    ``rx_inner_beat``, ``cresp_inner_*``
 Outer end    none   0
 (west)
 ===========  =====  =====  ================================================
+
+On the core edge the ingress pins take every fourth M5 track, from x 122.940
+to 179.484 um in slice coordinates, and the egress and tag pins every third
+track, from x 223.068 to 269.196 um.
 
 3 Clock
 =======
@@ -202,55 +236,55 @@ and every SRAM of both levels, so the chip's tree drives the pin alone.
 The clock insertion delays that the chip's clock tree must balance to are
 listed below, per corner. They are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the block's timing views, as written by
-``make handoff`` on the release layout, for the rising edge at the pin.
+``make handoff`` on the layout of 4b39168, for the rising edge at the pin.
 The spread is the latest less the earliest arrival.
 
 ==============================  =============  ==========  ==========  ========
 Corner                          Input slew     Earliest    Latest      Spread
                                 (ps)           (ps)        (ps)        (ps)
 ==============================  =============  ==========  ==========  ========
-slow (SS, 0.63 V, 100 C)        0              406.1       552.5       146.4
-slow                            40             420.6       567.0       146.4
-typical (TT, 0.70 V, 25 C)      0              303.4       405.2       101.9
-typical                         40             316.2       418.0       101.8
-fast (FF, 0.77 V, 0 C)          0              243.9       320.2       76.3
-fast                            40             254.0       330.3       76.2
+slow (SS, 0.63 V, 100 C)        0              404.6       548.7       144.1
+slow                            40             419.1       563.2       144.1
+typical (TT, 0.70 V, 25 C)      0              298.0       403.9       105.9
+typical                         40             310.9       416.6       105.8
+fast (FF, 0.77 V, 0 C)          0              236.7       322.4       85.6
+fast                            40             246.8       332.4       85.6
 ==============================  =============  ==========  ==========  ========
 
 The same layout was measured in two other ways, listed below. ``make
-clock-latency`` times the top alone on sign-off's parasitics, with each
-slice's registers at its pin plus the insertion that its view states. The
-flat timing script times the final netlists of both levels together, on
-the sign-off extraction.
+clock-latency`` times the top alone on its extracted parasitics, with each
+slice's registers at its pin plus the insertion that its view states. ``make
+flat-timing`` times the final netlists of both levels together, on the
+slice's sign-off extraction and the top's extraction from the flow.
 
 ===================================  ================================  ==========================
 Figure                               Value                             Run
 ===================================  ================================  ==========================
-Mean of the top's 10,123 registers   545.0 ps at SS, 389.7 ps at TT,   release layout, ``make
-                                     301.7 ps at FF                    clock-latency``
-Slices' registers against that mean  -22.3 to -0.5 ps at SS, -1.7 to   as above
-                                     +12.5 ps at TT, +8.5 to +18.2 ps
+Mean of the top's 10,123 registers   546.4 ps at SS, 391.7 ps at TT,   4b39168, ``make
+                                     303.8 ps at FF                    clock-latency``
+Slices' registers against that mean  -18.7 to -2.6 ps at SS, +0.2 to   as above
+                                     +9.3 ps at TT, +10.3 to +15.2 ps
                                      at FF (slices 0 and 2 the
                                      earlier)
-Insertion, both levels, SS           408.3 to 609.0 ps, skew 123.2 ps  release layout, ``make
+Insertion, both levels, SS           394.5 to 588.5 ps, skew 122.8 ps  4b39168, ``make
                                                                        flat-timing``
-Insertion, both levels, FF           246.0 to 355.1 ps, skew 64.2 ps   as above
-Skew at the slices' boundary         61.0 ps at SS, 54.8 ps at FF      as above
+Insertion, both levels, FF           229.5 to 345.7 ps, skew 74.2 ps   as above
+Skew at the slices' boundary         57.9 ps at SS, 54.3 ps at FF      as above
 ===================================  ================================  ==========================
 
-The slices' registers still move against the top's by 19 to 31 ps from SS
-to FF, because the top's taps are matched with buffers, whose delay
-shrinks with the corner, while most of the slices' path is the trunk's
-wire (Top Corner Routing run record, section 6.3; Top Clock Balance run
-record, section 3). The port budgets of section 4 count from the mean
-clock arrival at the registers, so the chip's timing must align the clocks
-of the ring neighbours and the cores with that arrival, or take the
-difference out of the budgets. The hand-off SDC refers the port delays to
-the clock pin of the register that the constraints choose at the mean
-arrival.
+The slices' registers move against the top's by 18 to 29 ps from SS to FF,
+because the top's taps are matched with buffers, whose delay shrinks with
+the corner, while most of the slices' path is the trunk's wire (Top Corner
+Routing run record, section 6.3; Top Clock Balance run record, section 3).
+The port budgets of section 4 count from the mean clock arrival at the
+registers, so the chip's timing must align the clocks of the ring
+neighbours and the cores with that arrival, or take the difference out of
+the budgets. The hand-off SDC refers the port delays to the clock pin of the
+register that the constraints choose at the mean arrival.
 
-The slow timing view states a minimum period of 969.7 ps on ``fab_clk``,
-and the slice's slow view 995.6 ps, both within the 1,000 ps cycle.
+The slow timing view of the top states a minimum period of 994.8 ps on
+``fab_clk``, and the slice's slow view 974.8 ps, both within the 1,000 ps
+cycle (``make handoff`` at 4b39168).
 
 4 Port budgets
 ==============
@@ -312,36 +346,45 @@ about 100 ps at SS when both stops use their whole share. The hand-off timing
 views give the block's actual times at each pin, and the chip-level timing
 should use them rather than the budgets.
 
-4.3 Port timing of the release layout
--------------------------------------
+4.3 Port timing of the layout
+-----------------------------
 
-Sign-off meets every port path of the release layout in every mode and at
-every corner. The tightest ports are listed below, from the top's sign-off
-timing of that layout and the flat timing of both levels. They concern the
-chip team because they sit on its interfaces.
+The tightest paths of the layout of 4b39168 are listed below, from the timing
+reports of the top's sign-off run, which time the top with the slices'
+views, and from the flat timing of both levels. They concern the chip team
+because most of them sit on its interfaces. The sign-off figures hold in the
+functional and memory-test modes alike.
 
-==========================================  ===================  ==========================
-Path                                        Figure               Run
-==========================================  ===================  ==========================
-Hold at the core egress inputs, worst       +1.1 ps at FF        release layout, sign-off
-``core2_egress_tag[11]`` into slice 2
-Setup at the core egress inputs, worst      +3.9 ps at SS        as above
-``core3_egress_tag[11]`` into slice 3
-Flat setup inside the slices from their     -7.4 ps at SS        release layout,
-inputs, worst ``core3_egress_tag[11]`` to                        ``make flat-timing``
-slice 3's egress count                                           (TNS -30.6 ps)
-==========================================  ===================  ==========================
+=========================  ========================================  ==============  ========================
+Check                      Worst path                                Slack           Run
+=========================  ========================================  ==============  ========================
+Setup, core egress inputs  ``core1_egress_valid`` into slice 1 and   +4.3 ps at SS   4b39168, top's sign-off
+                           ``core3_egress_valid`` into slice 3                       run
+Hold, core egress inputs   ``core0_egress_data[58]`` into slice 0    +31.8 ps at FF  as above
+Setup elsewhere            slice 3's ``rx_hold`` into the clockwise  +21.2 ps at SS  as above
+                           R3 register
+Hold elsewhere             scan path between two east response       +14.3 ps at FF  as above
+                           registers
+Setup at the outputs       ``ring_ccw_out_beat[304]``                +78.6 ps at SS  as above
+Flat setup                 ``core3_egress_valid`` into slice 3's     -13.2 ps at SS  4b39168, ``make
+                           egress ready register                     (TNS -45.0 ps)  flat-timing``
+=========================  ========================================  ==============  ========================
 
-The core egress inputs bind both corners: between their setup at SS and
-their hold at FF the window is about 5 ps wide, since the slices' clock
-moves against the top's by 19 to 31 ps from SS to FF (section 3.2). A
-core that launches these inputs earlier than the mean clock arrival at FF,
-or later at SS, takes the margin away. Flat timing refers the input delays
-to the mean of every register of both levels (521.5 ps at SS), which lies
-14.5 ps later than the top's own mean (507.0 ps in the same run) that
-sign-off uses with the slices' views, so its setup at these inputs is
-that much tighter. Its hold is met everywhere (+29.3 ps at SS, +10.8 ps
-at FF in function).
+The core egress inputs set the block's setup margin. Each slice gives its
+core inputs 490 ps of setup budget and a hold budget of -40 ps, so the slice
+pads the hold side itself, and their hold at FF has 31.8 ps to spare
+(constraints document, section 3.3). A core that launches these inputs
+later than the mean clock arrival at SS takes the setup margin away.
+
+Flat timing misses setup at eight endpoints, all in the egress paths of the
+slices behind ``coreN_egress_valid``: slices 1 and 3 by 12.9 to 13.2 ps,
+slices 0 and 2 by 5.6 to 5.7 ps, and the egress direction registers of
+slices 1 and 3 by up to 3.6 ps. Flat timing refers the input delays to the
+mean of every register of both levels (515.8 ps at SS), which lies 9.6 ps
+later than the top's own mean (506.2 ps in the same run) that sign-off uses
+with the slices' views, so its setup at these inputs is that much tighter.
+Its hold is met in every mode (+30.5 ps at SS, +12.5 ps at FF), and shift
+setup passes.
 
 5 Resets
 ========
@@ -359,18 +402,21 @@ specification, section 9.
 Reset             Clears                                     Asserted
 ================  =========================================  ======================
 ``rst_n``         the stop's registers, the slices'          at power-up and at any
-                  trackers, buffers, counters and            time after, alone
-                  configuration registers
+                  trackers except their held entries,        time after, alone
+                  buffers, counters and configuration
+                  registers
 ``ring_rst_n``    the valid and reservation bits of R1, R2   only at power-up of the
                   and R3, the egress and injection paths,    whole chip, with
                   the configuration decoder                  ``rst_n``
 ================  =========================================  ======================
 
-While ``rst_n`` is low the ring keeps passing beats, the beats addressed to
-the stop are still taken off the ring so that their slots are freed
-(interface specification, section 4.2), and lines already accepted from the
-cores still leave. Every core port's ready and
-``coreN_ingress_valid`` are low.
+While ``rst_n`` is low, and also in memory test, the ring keeps passing
+beats, and the beats addressed to the stop are still taken off the ring so
+that their slots are freed (interface specification, section 4.2). Lines
+already accepted from the cores still leave. Every core port's ready and
+``coreN_ingress_valid`` are low. A configuration request taken before the
+edge that samples ``rst_n`` low is completed and answered, and one taken at
+that edge gets no response (interface specification, section 8.1).
 
 5.2 Release order
 -----------------
@@ -399,6 +445,10 @@ through the reset has its messages (interface specification, section 9.2).
 ``rst_n`` rises. ``mbist_mode`` may change only while ``rst_n`` is low, so
 memory test is entered and left through ``rst_n``.
 
+The four-state simulation of ``make gatesim`` at 4b39168 starts the final
+netlists of both levels with every register unknown and runs traffic after
+the reset. No control output was unknown in any of the 1,327 cycles checked.
+
 6 Modes and test
 ================
 
@@ -420,22 +470,22 @@ mbist     0            1               1.0 ns       March C- test of the SRAMs
 ---------------
 
 Every flip-flop is a mux-D scan flip-flop, and every clock gate is
-transparent while ``scan_en`` is high. The chains of the release layout are
-listed below, from the scan order files of the routed top and the routed
+transparent while ``scan_en`` is high. The chains of the layout of 4b39168
+are listed below, from the scan order files of the routed top and the routed
 slice.
 
 ============  ======  ============================================  ===========
 Chains        Count   Content                                       Length
 ============  ======  ============================================  ===========
-0 to 39       40      76 or 77 top flip-flops, then chain c         882 or 883
-                      mod 10 of slice c / 10 (806 or 807
+0 to 39       40      56 to 58 top flip-flops, then chain c         978 or 979
+                      mod 10 of slice c / 10 (921 or 922
                       flip-flops)
-40 to 47      8       top flip-flops only                           882
+40 to 47      8       top flip-flops only                           978
 ============  ======  ============================================  ===========
 
-The top has 10,115 flip-flops of its own on its chains and each slice 8,065,
-42,375 in all. Each chain has its own ``scan_in`` and ``scan_out`` pin. The
-longest chain holds 883 flip-flops against the specification's 1,000.
+The top has 10,115 flip-flops of its own on its chains and each slice 9,213,
+46,967 in all. Each chain has its own ``scan_in`` and ``scan_out`` pin. The
+longest chain holds 979 flip-flops against the specification's 1,000.
 
 Shift runs at 100 MHz with ``scan_en`` high and ``mbist_mode`` low, and every
 port has 4 ns of the 10 ns period outside the block. ``scan_en`` must change
@@ -444,11 +494,11 @@ is timed at the shift clock. A capture cycle has ``scan_en`` low and is
 covered by the functional timing. Since cc9e66d the SRAMs are disabled in
 shift and keep their contents.
 
-The scan shift simulation of the release run on the final netlists of both
-levels shifted a pattern through every chain, 983 shifts at
-10 ns for the top, and all 48 top chains and all 10 slice chains passed,
-with every chip and write enable of the 24 SRAMs low throughout. No test
-patterns have been generated, so there is no fault coverage figure.
+The scan shift simulation of ``make gatesim`` at 4b39168 shifted a pattern
+through every chain of the final netlists, 1,079 shifts at 10 ns for the top
+and 1,022 for the slice alone. All 48 top chains and all 10 slice chains
+passed, with every chip and write enable of the 24 SRAMs low throughout. No
+test patterns have been generated, so there is no fault coverage figure.
 
 6.3 Memory test port
 --------------------
@@ -473,8 +523,8 @@ high the functional logic is held in reset, and no test pattern reaches a
 core. Leaving the mode needs ``rst_n`` low, after which the drain window of
 section 5.2 applies.
 
-The memory test on the final netlists of the release run raised
-``mbist_done`` 647 cycles after the edge that sampled
+The memory test of ``make gatesim`` at 4b39168, on the final netlists of
+both levels, raised ``mbist_done`` 647 cycles after the edge that sampled
 ``mbist_start``, against the specification's 2,000, with ``mbist_fail`` low.
 It made 3,840 writes and 3,840 reads of each kind of macro, as expected.
 
@@ -535,52 +585,50 @@ Sum      3.0%                        2.4%
 
 The measured drops are listed below. The first two rows are the sign-off
 command's static drop at TT (0.70 V) with the currents of its own power
-check. The last rows come from ``make ir-maps`` on the workload's activity
-at 1.25 times full load, each slice solved on its own and the top with each
-slice a load of the highest slice power, and the worst drops of both levels
-added. Both levels are those of the release layout.
+check. The last rows come from ``make ir-maps`` on the full-load workload's
+activity at 1.25 times its power, each slice position solved on its own and
+the top with the slices as loads at their pins, and the worst drops of both
+levels added. Both levels are those of the layout of 4b39168.
 
 =====================  ===============  ===============  ========  ==========================
 Level                  VDD              VSS              Limit     Run
 =====================  ===============  ===============  ========  ==========================
-Top, sign-off load     passes, worst    passes           1.8%      release run, top's
-                       rail 0.850%                                 whole run
-Slice, sign-off load   passes, worst    passes           0.6%      release run, slice's
-                       rail 0.459%                                 whole run
-Top, 1.25 x load       1.180%           1.059%           2.25%     release layout, ``make
+Top, sign-off load     not run          not run          1.8%      4b39168, top's whole
+                                                                   sign-off run
+Slice, sign-off load   0.469%           0.343%           0.6%      4b39168, slice's whole
+                                                                   sign-off run
+Top, 1.25 x load       1.051%           1.022%           2.25%     4b39168, ``make
                                                                    ir-maps``
-Slice, 1.25 x load     0.640%           0.515%           0.75%     as above
-Sum, 1.25 x load       1.820%           1.574%           3.0%      as above
+Slice, 1.25 x load     0.637%           0.486%           0.75%     as above
+Sum, 1.25 x load       1.688%           1.508%           3.0%      as above
 =====================  ===============  ===============  ========  ==========================
 
-The sum row adds each level's worst point wherever it lies. The slice's
-worst position in the top is slice 0 on VDD (1.180% at its pins and 0.640%
-of its own, 1.820%, the slice's share 35%) and slice 1 on VSS (1.059% and
-0.514%, 1.573%, share 33%). The top's worst points on both rails are now at
-the slices' supply pins: VDD at slice 0's at (246.6, 122.1) um, VSS at
-slice 1's at (556.9, 121.9) um, the far ends of the slices' M6 straps from
-the spine.
-Small maps of the top and of the slices in their worst positions are in
-``runs/ir/``.
+The sum row adds each level's worst point wherever it lies. At the worst
+slice position the sum is lower: slice 0 on VDD (0.969% at its pins and
+0.637% of its own, 1.606%, the slice's share 40%) and slice 1 on VSS
+(1.000% and 0.484%, 1.484%, share 33%). The top's worst points on both rails
+are clock buffers in the end regions, on the spine, and the drop at the
+worst slice's pins lies 0.08 (VDD) and 0.02 (VSS) percentage points below
+them. ``make ir-maps`` draws small maps of the top and of each slice
+position into build/ir. The maps in runs/ir are those of release 1.0.
 
-The sign-off power check that set these currents gave 78.1 mW for the top
-at TT (release run, the top's whole run) and 10.61 mW for the slice (the
-slice's whole run). It averages over the
-whole bench run of 4,458.5 ns, including the cycles before and after the
-full-load window, so it lies below the full-load figure of section 8.
+The slice's sign-off power check, whose currents set its drop at the
+sign-off load, gave 11.44 mW at TT. It averages over the whole bench run of
+6,274.5 ns, including the cycles before and after the full-load window, so
+it lies below the slice's share of the full-load power of section 8.
 
-The worst spots of ``make ir-maps`` on the release layouts are listed
-below.
+The worst spots of ``make ir-maps`` at 4b39168 are listed below.
 
 =======  =====  ================================  ==============================================
 Level    Rail   Location (um)                     Description
 =======  =====  ================================  ==============================================
-Top      VDD    246.6, 122.1                      slice 0's supply pins, at the far end of its
-                                                  M6 straps from the spine
-Top      VSS    556.9, 121.9                      slice 1's supply pins, likewise
+Top      VDD    9.5, 66.2                         a clock buffer in the west end region, on the
+                                                  spine
+Top      VSS    786.6, 67.0                       a clock buffer in the east end region, on the
+                                                  spine
 Slice    VDD    42.1, 54.8 (slice coordinates)    the clock buffer of the bank 0 check macro,
                                                   at the slice's core edge
-Slice    VSS    229.6, 7.6 (slice coordinates)    a repair buffer near the spine edge, toward
+Slice    VSS    239.4, 8.6 (slice coordinates)    an input buffer near the spine edge, toward
                                                   the inner end
 =======  =====  ================================  ==============================================
 
@@ -598,27 +646,30 @@ Workload      Traffic                                             Window
 ============  ==================================================  ===============
 ``idle``      configured, clock running, ring empty               800 cycles
 ``one_port``  one port at its full-load rate, the others idle     1,500 cycles
-``workload``  both ring directions full, every beat extracted     3,000 cycles
+``workload``  both ring directions full, every beat extracted     4,800 cycles
               here and its slot refilled, spread evenly over
               the four ports
 ============  ==================================================  ===============
+
+The full-load window holds 3,000 cycles in which each core alternates the
+ring directions line by line, 300 cycles to settle, and 1,500 cycles in which
+each line goes to a stop drawn at random (plan, section 10.2).
 
 8.2 Power
 ---------
 
 The power of each workload is listed below by level, standard cells and
 SRAMs apart, in milliwatts at TT. It comes from ``make workloads`` and
-``make power-ratio`` on the release layout, on the final netlists of both
-levels with the sign-off extraction of each level (the slice's and the
-top's whole runs).
+``make power-ratio`` at 4b39168, on the final netlists of both levels with
+the sign-off command's extraction of each level.
 
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    41.800     1.031      34.731      16.206      76.531    17.238    93.769
-idle        2.061      1.031      0.396       2.062       2.457     3.094     5.550
-one_port    13.123     1.031      9.209       5.558       22.332    6.589     28.921
+workload    39.911     1.031      35.518      16.284      75.429    17.315    92.744
+idle        2.159      1.031      0.417       2.062       2.576     3.094     5.669
+one_port    13.129     1.031      9.649       5.583       22.778    6.614     29.392
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The same runs at SS, the sign-off corner, are listed below in milliwatts.
@@ -627,9 +678,9 @@ The same runs at SS, the sign-off corner, are listed below in milliwatts.
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    33.936     1.031      28.353      16.201      62.289    17.232    79.521
-idle        2.028      1.031      1.145       2.062       3.174     3.094     6.267
-one_port    10.873     1.031      8.072       5.556       18.945    6.587     25.533
+workload    32.384     1.031      28.991      16.278      61.374    17.309    78.684
+idle        2.074      1.031      1.214       2.062       3.288     3.094     6.382
+one_port    10.847     1.031      8.460       5.581       19.307    6.612     25.919
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The ratios against the specification's limits are judged at TT and are
@@ -638,9 +689,9 @@ listed below, with SS for comparison.
 =================================  ======  ======  ======  ======
 Ratio to full load                 Limit   TT      SS      Result
 =================================  ======  ======  ======  ======
-Idle, standard cells               15%     3.2%    5.1%    pass
-One port, standard cells           40%     29.2%   30.4%   pass
-One port, total                    40%     30.8%   32.1%   pass
+Idle, standard cells               15%     3.4%    5.4%    pass
+One port, standard cells           40%     30.2%   31.5%   pass
+One port, total                    40%     31.7%   32.9%   pass
 =================================  ======  ======  ======  ======
 
 Every SRAM figure is an estimate. The project's views of the kit's
@@ -649,7 +700,7 @@ access of a 64x21 macro, and the SS figures of the SRAMs are the typical
 ones. The top's eight queue SRAMs draw only their leakage in every window,
 so no workload wrote a line into a queue deep enough to reach them. The
 activity of the idle run leaves 40% of the net time unknown, and the
-one-port run 46%, against 9% in the full-load run, so those figures may be
+one-port run 47%, against 9% in the full-load run, so those figures may be
 low.
 
 9 SRAM enables
@@ -665,17 +716,18 @@ four slices.
 ============  ========  ========  =========  ==================================
 Workload      Writes    Reads     Enables    Run
 ============  ========  ========  =========  ==================================
-``idle``      0         0         0          bench ``idle`` on the RTL
-``one_port``  870       828       1,698      ``make workloads`` on the release
-                                             layout, the bench's RTL run
-``workload``  7,382     6,824     14,206     as above
+``idle``      0         0         0          4b39168, ``make workloads``, the
+                                             bench's RTL run
+``one_port``  870       828       1,698      as above
+``workload``  10,934    10,108    21,042     as above
 ============  ========  ========  =========  ==================================
 
 The 64x21 macros see the same writes and reads as the 64x256 macros beside
 them. The testbench checks both rules on the RTL, and the counts above come
-from its RTL runs with the workloads' seed; the netlist runs of the
-workloads end at the window's end and print no count. In shift the RTL since
-cc9e66d holds every enable low (section 6.2).
+from its RTL runs with the workloads' seed. The idle run prints no count, and
+it fails on any enable in its window. The netlist runs of the workloads end
+at the window's end and print no count. In shift every enable is held low
+(section 6.2).
 
 10 Hand-off views
 =================
@@ -683,9 +735,10 @@ cc9e66d holds every enable low (section 6.2).
 ``make handoff`` writes the views below into build/handoff, each from the
 final routed database of its level and each in a session of its own. The
 manifest build/handoff/manifest.tsv lists every view with its source
-database, the commit and the step that wrote it. The views of release 1.0
-were written by ``make handoff`` on the release run's build, and every
-view of the list was written; the manifest names 4274092 for each.
+database, the commit and the step that wrote it. The views of the layout of
+4b39168 were written by ``make handoff`` on its build. All 16 views of the
+list were written, and the manifest names 4b39168 for each, with no local
+changes.
 
 ===================================  ==================================================
 File                                 How it is written
@@ -728,18 +781,16 @@ constraints.
 11 Not analysed
 ===============
 
-The items below were not analysed, or rest on estimates, on the release
-layouts.
+The items below were not analysed, or rest on estimates, on the layouts of
+4b39168.
 
 ================================  =======================================================
 Item                              Status
 ================================  =======================================================
 Crosstalk                         no noise or crosstalk analysis was run, on the spine's
                                   ring buses or elsewhere
-Electromigration                  the drop runs of a189eeb reported the grid's currents
-                                  (largest 3.54 mA on the top's VDD); those of the
-                                  release write voltages only, and no current density was
-                                  checked (IC Power Distribution Challenges, section 2.2)
+Electromigration                  no current density was checked (IC Power
+                                  Distribution Challenges, section 2.2)
 Dynamic drop and decoupling       only static drop was analysed, and the decap cells that
                                   fill the empty rows were not checked against any need
 On-chip variation                 flat derates of 5% on cells and nets, and 10% on the
@@ -749,11 +800,11 @@ SRAM timing and power             typical-only views, so every SRAM arc and ever
                                   power figure is an estimate
 Bumps and package                 bumps are ideal sources at their footprints, and no
                                   package resistance or inductance is modelled
-Scan                              shift is simulated on every chain, but no patterns
-                                  or fault coverage exist, and flat timing of shift
-                                  cannot run
-Sign-off                          both levels pass their whole runs in the release run
-                                  (SIGNOFF PASS); the project's flat timing of both
-                                  netlists misses setup by 7.4 ps inside the slices
-                                  (signoff/pending)
+Scan                              shift is simulated on every chain and timed flat,
+                                  but no patterns or fault coverage exist
+Sign-off                          the slice passes its whole run (SIGNOFF PASS), and
+                                  the top's had not ended (section 1.4). Flat timing
+                                  of both netlists misses setup by 13.2 ps inside the
+                                  slices (section 4.3), and the top misses its ring
+                                  throughput goals (signoff/pending)
 ================================  =======================================================
