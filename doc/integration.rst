@@ -102,11 +102,11 @@ Level           Verdict         Checks
                                 collected
 ==============  ==============  ===================================================
 
-The top's timing reports from its sign-off run meet setup and hold in every
-mode and at every corner (section 4.3), and the checks of that run that had
-ended, among them LVS, routing, equivalence and the netlist simulations,
-passed. Its drop and power checks had not run, so the top has no sign-off
-drop or power figure in these notes.
+The checks of the top's run that had ended all passed: among them setup and
+hold in every mode and at every corner (section 4.3), the constraint audits,
+equivalence, LVS, routing, the netlist simulations, power and static drop
+(section 7.3). Its DRC, mutants and goals had not ended, and the run had not
+written its report, so the top's sign-off power figure is not given.
 
 The top misses its ring throughput goals, and both misses are listed in
 signoff/pending. In the random-destination phase of the bench's workload run
@@ -593,7 +593,7 @@ levels added. Both levels are those of the layout of 4b39168.
 =====================  ===============  ===============  ========  ==========================
 Level                  VDD              VSS              Limit     Run
 =====================  ===============  ===============  ========  ==========================
-Top, sign-off load     not run          not run          1.8%      4b39168, top's whole
+Top, sign-off load     0.79%            0.78%            1.8%      4b39168, top's whole
                                                                    sign-off run
 Slice, sign-off load   0.469%           0.343%           0.6%      4b39168, slice's whole
                                                                    sign-off run
