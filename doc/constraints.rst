@@ -127,7 +127,7 @@ and hold at FF on them only inside a narrow window, because the slice's early
 registers (the ready and request registers ahead of its root gate) set the
 setup arc of these pins and its late registers behind the tree set the hold
 arc. The extra budget keeps the first paths short and makes the slice pad
-the second itself, so the top needs no hold buffer on a core input.
+the second itself, which widens the window that the top has at those inputs.
 
 ``scan_out`` ends at the top's scan ports over the middle of the centre
 column, up to about 400 um from a slice's far end. At SS that route takes

@@ -86,8 +86,9 @@ tree. Both levels were built to GDS, the sign-off command's whole run was
 started on each level, and ``make gatesim``, ``make flat-timing``, ``make
 clock-latency``, ``make cell-classes-LEVEL``, ``make workloads``, ``make
 power-ratio``, ``make vt-gating``, ``make ir-maps`` and ``make handoff`` ran
-on that build. No ``make signoff`` from a clean checkout, no rehearsal of the
-CI checks and no ``signoff run --release`` have been run at 4b39168. Release
+on that build. No ``make signoff`` from a clean checkout and no ``signoff run
+--release`` have been run at 4b39168; the CI checks were rehearsed from a
+clean clone of a later commit with the same design files (README). Release
 1.0 (commit 4274092) holds the earlier RTL, and none of its figures are
 given here.
 
@@ -98,15 +99,12 @@ Level           Verdict         Checks
 ==============  ==============  ===================================================
 ``port_slice``  SIGNOFF PASS    28 checks passed, setup +27.1 ps at SS and hold
                                 +8.3 ps at FF, drop 0.47% at the sign-off load
-``ring_stop``   none yet        the whole run had not ended when these figures were
-                                collected
+``ring_stop``   SIGNOFF OPEN    28 checks passed, among them DRC, LVS, routing, the
+                                clock check and the audits; setup +4.3 ps at SS and
+                                hold +14.3 ps at FF, 81.8 mW at TT, drop 0.79% at
+                                the sign-off load; the goals check is open on the
+                                ring throughput
 ==============  ==============  ===================================================
-
-The checks of the top's run that had ended all passed: among them setup and
-hold in every mode and at every corner (section 4.3), the constraint audits,
-equivalence, LVS, routing, the netlist simulations, power and static drop
-(section 7.3). Its DRC, mutants and goals had not ended, and the run had not
-written its report, so the top's sign-off power figure is not given.
 
 The top misses its ring throughput goals, and both misses are listed in
 signoff/pending. In the random-destination phase of the bench's workload run
@@ -254,8 +252,8 @@ fast                            40             246.8       332.4       85.6
 The same layout was measured in two other ways, listed below. ``make
 clock-latency`` times the top alone on its extracted parasitics, with each
 slice's registers at its pin plus the insertion that its view states. ``make
-flat-timing`` times the final netlists of both levels together, on the
-slice's sign-off extraction and the top's extraction from the flow.
+flat-timing`` times the final netlists of both levels together, on both
+levels' sign-off extractions.
 
 ===================================  ================================  ==========================
 Figure                               Value                             Run
@@ -266,10 +264,10 @@ Slices' registers against that mean  -18.7 to -2.6 ps at SS, +0.2 to   as above
                                      +9.3 ps at TT, +10.3 to +15.2 ps
                                      at FF (slices 0 and 2 the
                                      earlier)
-Insertion, both levels, SS           394.5 to 588.5 ps, skew 122.8 ps  4b39168, ``make
+Insertion, both levels, SS           412.2 to 602.5 ps, skew 117.8 ps  4b39168, ``make
                                                                        flat-timing``
-Insertion, both levels, FF           229.5 to 345.7 ps, skew 74.2 ps   as above
-Skew at the slices' boundary         57.9 ps at SS, 54.3 ps at FF      as above
+Insertion, both levels, FF           243.0 to 357.5 ps, skew 71.3 ps   as above
+Skew at the slices' boundary         71.5 ps at SS, 64.7 ps at FF      as above
 ===================================  ================================  ==========================
 
 The slices' registers move against the top's by 18 to 29 ps from SS to FF,
@@ -366,8 +364,8 @@ Setup elsewhere            slice 3's ``rx_hold`` into the clockwise  +21.2 ps at
 Hold elsewhere             scan path between two east response       +14.3 ps at FF  as above
                            registers
 Setup at the outputs       ``ring_ccw_out_beat[304]``                +78.6 ps at SS  as above
-Flat setup                 ``core3_egress_valid`` into slice 3's     -13.2 ps at SS  4b39168, ``make
-                           egress ready register                     (TNS -45.0 ps)  flat-timing``
+Flat setup                 ``core1_egress_valid`` into slice 1's     -14.7 ps at SS  4b39168, ``make
+                           egress ready register                     (TNS -47.4 ps)  flat-timing``
 =========================  ========================================  ==============  ========================
 
 The core egress inputs set the block's setup margin. Each slice gives its
@@ -377,12 +375,14 @@ pads the hold side itself, and their hold at FF has 31.8 ps to spare
 later than the mean clock arrival at SS takes the setup margin away.
 
 Flat timing misses setup at eight endpoints, all in the egress paths of the
-slices behind ``coreN_egress_valid``: slices 1 and 3 by 12.9 to 13.2 ps,
-slices 0 and 2 by 5.6 to 5.7 ps, and the egress direction registers of
-slices 1 and 3 by up to 3.6 ps. Flat timing refers the input delays to the
-mean of every register of both levels (515.8 ps at SS), which lies 9.6 ps
-later than the top's own mean (506.2 ps in the same run) that sign-off uses
-with the slices' views, so its setup at these inputs is that much tighter.
+slices behind ``coreN_egress_valid``: the egress ready registers of slices 1
+and 3 by 14.7 ps and of slices 0 and 2 by 2.1 ps, the next-direction
+registers of slices 1 and 3 by 5.1 ps, and a queue place's direction
+register of slices 1 and 3 by 1.9 ps. Flat timing refers the input delays to
+the mean of every register of both levels (528.8 ps at SS), which lies
+20.3 ps later than the top's own mean (508.5 ps in the same run) that
+sign-off uses with the slices' views, so its setup at these inputs is that
+much tighter.
 Its hold is met in every mode (+30.5 ps at SS, +12.5 ps at FF), and shift
 setup passes.
 
@@ -547,8 +547,10 @@ Slice    M5     straps over the rows        0.120   5.4
 Slice    M6     supply pins of the slice    0.288   10.8
 Top      M1/M2  cell rails, top rows        0.018   0.54
 Top      M7     straps onto slice M6        0.544   5.4
-Top      M8     straps                      1.600   10.8
-Top      M9     bump straps                 1.600   50.0
+Top      M8     straps                      1.600   5.4
+Top      M9     four straps under each      2.000   100.0, 4.5 apart in a
+                bump column                         bundle
+Top      M9     straps between the columns  1.600   100.0
 =======  =====  ==========================  ======  =======================
 
 The top's M7 straps drop onto the slices' M6 straps, and in the top's own
@@ -578,10 +580,11 @@ strap is four 2 um straps at x offsets of -6.75, -2.25, 2.25 and 6.75 um.
 The sign-off configuration of the top (signoff/ring_stop.toml) models each
 bump as three feed points, 6 um apart in y, on each of these four straps.
 
-With this map and grid (702b409, Top Bump Array run record, run P2) the
-top's worst static drop was 0.711% on ``VDD`` and 0.731% on ``VSS`` at the
-sign-off load, and 0.998% and 1.019% at 1.25 times full load. These
-figures come from a trial build and are estimates.
+On the layout of 4b39168 the top's worst static drop is 0.79% on ``VDD``
+and 0.78% on ``VSS`` at the sign-off load (the top's whole sign-off run),
+and 1.051% and 1.022% at 1.25 times full load (``make ir-maps``, section
+7.3). A trial build of the same grid on the earlier RTL gave 0.711% and
+0.731%, and 0.998% and 1.019% (Top Bump Array run record, run P2).
 
 7.3 IR drop share
 -----------------
@@ -628,7 +631,8 @@ slice position the sum is lower: slice 0 on VDD (0.969% at its pins and
 are clock buffers in the end regions, on the spine, and the drop at the
 worst slice's pins lies 0.08 (VDD) and 0.02 (VSS) percentage points below
 them. ``make ir-maps`` draws small maps of the top and of each slice
-position into build/ir. The maps in runs/ir are those of release 1.0.
+position into build/ir; runs/ir holds those of the top and of the worst
+slice position of each rail from the repair run at 4b39168.
 
 The slice's sign-off power check, whose currents set its drop at the
 sign-off load, gave 11.44 mW at TT. It averages over the whole bench run of
@@ -821,8 +825,7 @@ Bumps and package                 bumps are ideal sources at their footprints, a
 Scan                              shift is simulated on every chain and timed flat,
                                   but no patterns or fault coverage exist
 Sign-off                          the slice passes its whole run (SIGNOFF PASS), and
-                                  the top's had not ended (section 1.4). Flat timing
-                                  of both netlists misses setup by 13.2 ps inside the
-                                  slices (section 4.3), and the top misses its ring
-                                  throughput goals (signoff/pending)
+                                  the top's is open on its ring throughput goals
+                                  (section 1.4). Flat timing of both netlists misses
+                                  setup by 14.7 ps inside the slices (section 4.3)
 ================================  =======================================================
