@@ -26,11 +26,22 @@ bank so that a port meets its rate goal from 32 to 64 tracker entries, and
 the top's bumps stand on a 50 um array. Both levels were built from that
 commit in a work tree, to GDS, and the sign-off command's whole run and the
 project's measurements were made on that build (the repair layout run,
-`runs/repair_layout.rst`). Later commits change documents, the pending list
-and `runs/signoff.csv` only.
+`runs/repair_layout.rst`). Later commits change documents, run records,
+the pending list, `runs/signoff.csv`, a comment of the grid script and the
+floorplan check (a750d81); none changes the RTL, a constraint or a layout
+setting.
 
-- The slice is **SIGNOFF PASS**: the sign-off command's whole run passed 28 checks in 78 minutes, among them DRC, LVS, routing, the clock check and the constraint audits; setup +27.1 ps at SS and hold +8.3 ps at FF in every mode, 11.44 mW at TT, a drop of 0.47% at the sign-off load, 29 of 30 mutants and 20 of 20 in control logic caught.
-- The top is **SIGNOFF OPEN**: the sign-off command's whole run passed 28 checks in 51 minutes, among them DRC, LVS, routing, the clock check (largest register clock slew 24.8 ps at TT, port skew 20.0 ps at FF) and the constraint audits; setup +4.3 ps at SS and hold +14.3 ps at FF in every mode, 81.8 mW at TT, a drop of 0.79% at the sign-off load; the one open check is its goals, below.
+- The slice is **SIGNOFF PASS**: the sign-off command's whole run passed
+  28 checks in 78 minutes, among them DRC, LVS, routing, the clock check
+  and the constraint audits. Setup is +27.1 ps at SS and hold +8.3 ps at FF
+  in every mode; 11.44 mW at TT, a drop of 0.47% at the sign-off load, and
+  29 of 30 mutants and 20 of 20 in control logic caught.
+- The top is **SIGNOFF OPEN**: the sign-off command's whole run passed 28
+  checks in 51 minutes, among them DRC, LVS, routing, the clock check
+  (largest register clock slew 24.8 ps at TT, port skew 20.0 ps at FF) and
+  the constraint audits. Setup is +4.3 ps at SS and hold +14.3 ps at FF in
+  every mode; 81.8 mW at TT and a drop of 0.79% at the sign-off load. The
+  one open check is its goals, below.
 - The top's ring throughput misses its goal under the workload with random
   destinations: 27.78 GB/s clockwise and 28.03 GB/s counter-clockwise
   against 31.9. A slice sends its lines in the order it took them across
@@ -41,9 +52,11 @@ and `runs/signoff.csv` only.
   goals stand in `signoff/pending`.
 - The project's measurements on the layout: scan shift through every chain
   of both levels, the four-state run, the March test, the power ratios, the
-  drop maps at 1.25 times load and the SLVT and gating shares pass;
-  flat timing of both netlists misses setup by 14.7 ps at SS, from `core1_egress_valid` into slice 1's egress ready register, and the slice's start utilization is 0.560 against 0.55 (both in `signoff/pending`).
-
+  drop maps at 1.25 times load and the SLVT and gating shares pass. Flat
+  timing of both netlists misses setup by 14.7 ps at SS, from
+  `core1_egress_valid` into slice 1's egress ready register, and the
+  slice's start utilization is 0.560 against 0.55 (both in
+  `signoff/pending`).
 - A clean-clone rehearsal of `.ci/run` at CIREHEARSAL passed (`ci: 15 passed,
   0 failed`).
 
@@ -117,6 +130,9 @@ dominate.
 - The slice's start utilization is 0.560 of its frozen outline after
   synthesis, against the floorplan check's 0.55 and the 52% that sized the
   outline: the eight staging places add 1,148 flip-flops.
+- Three mutants of the top's draw survive without a test that catches
+  them (section Targets and results, check table): the sign-off bars are
+  met, but each still wants a better test.
 - The staging depth of eight is not model-checked: the pipeline model's
   run at that depth does not end within the five-minute limit of
   `make model`. The runs at depths 5 to 7 bear out the hold rule.
