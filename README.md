@@ -57,7 +57,7 @@ setting.
   `core1_egress_valid` into slice 1's egress ready register, and the
   slice's start utilization is 0.560 against 0.55 (both in
   `signoff/pending`).
-- A clean-clone rehearsal of `.ci/run` at CIREHEARSAL passed (`ci: 15 passed,
+- A clean-clone rehearsal of `.ci/run` with an empty HOME at f89204f passed (`ci: 15 passed,
   0 failed`).
 
 Release 1.0 (4274092) is the previous signed-off layout; its record is
@@ -142,9 +142,9 @@ dominate.
   briefly.
 - The outermost rails of the top's long edges have no via stack up to M7
   under the slices' core pin groups. A trial build placed 170 port buffers
-  in such a stretch, and they dropped 2.78% on VSS; in the repair run's
-  layout those stretches hold no such group, and no keep-out stops it
-  (Bump Array run record).
+  in such a stretch, and they dropped 2.78% on VSS. The repair run's drop
+  maps show no such spot (worst 1.051% and 1.022% in the top), but no
+  keep-out stops it (Bump Array run record).
 - The slices' clock still moves against the top's registers from SS to FF
   (`make clock-latency`: -18.7 to -2.6 ps at SS, +10.3 to +15.2 ps at FF),
   because the taps' matching buffers are cells and most of the slices'
