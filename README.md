@@ -57,8 +57,8 @@ setting.
   `core1_egress_valid` into slice 1's egress ready register, and the
   slice's start utilization is 0.560 against 0.55 (both in
   `signoff/pending`).
-- A clean-clone rehearsal of `.ci/run` with an empty HOME at f89204f passed (`ci: 15 passed,
-  0 failed`).
+- A clean-clone rehearsal of `.ci/run` with an empty HOME at f89204f
+  passed (`ci: 15 passed, 0 failed`).
 
 Release 1.0 (4274092) is the previous signed-off layout; its record is
 `runs/clock_balance.rst`.
