@@ -121,7 +121,9 @@ Tracker                    ``TRACKER_ENTRIES`` entries, 64 lines, generation num
                            ``DROPS``
 Receive input              input registers of both rx channels and of both response inputs,
                            the extraction decision and the ``rx_hold`` register
-Staging                    ``STAGE_DEPTH`` places for each bank, filled from either channel
+Staging                    ``STAGE_DEPTH`` places for each bank (an even number), filled from
+                           either channel; the even and the odd places each load through one
+                           input mux
 Receive buffer             two banks of one 64x256 and one 64x21 macro each, behind the
                            ``sram_beat_bank`` wrapper
 Bank schedule              one access per bank and cycle, delivery reads ahead of staged

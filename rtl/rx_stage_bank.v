@@ -57,21 +57,40 @@ module rx_stage_bank #(
                           : (push0_valid || push1_valid) ? second_place
                           : write_place_q;
 
+  // Places alternate between an even and an odd group. Push 1 lands one
+  // place after push 0, and with an even depth that place is always of the
+  // other group, so each group loads from one input mux: push 0 when push 0
+  // lands on that group's write place, push 1 otherwise.
+  generate
+    if (DEPTH % 2 != 0 || DEPTH < 2) begin : g_depth_must_be_even
+      rx_stage_bank_depth_must_be_even u_error ();
+    end
+  endgenerate
+
+  wire [1:0]   group_take0;
+  wire [274:0] group_beat  [0:1];
+  wire [5:0]   group_line  [0:1];
+  wire [5:0]   group_entry [0:1];
+
+  genvar group;
+  generate
+    for (group = 0; group < 2; group = group + 1) begin : g_group
+      assign group_take0[group] = push0_valid & (write_place_q[0] == group);
+      assign group_beat[group]  = group_take0[group] ? push0_beat  : push1_beat;
+      assign group_line[group]  = group_take0[group] ? push0_line  : push1_line;
+      assign group_entry[group] = group_take0[group] ? push0_entry : push1_entry;
+    end
+  endgenerate
+
   // places
   genvar place;
   generate
     for (place = 0; place < DEPTH; place = place + 1) begin : g_place
       wire         place_clk;
-      wire         take0;
-      wire         take1;
       wire         offer;
       reg  [274:0] beat_q;
       reg  [5:0]   line_q;
       reg  [5:0]   entry_q;
-
-      // push 1 lands one place later when push 0 is present
-      assign take0 = push0_valid & (write_place_q == place);
-      assign take1 = push1_valid & ((push0_valid ? second_place : write_place_q) == place);
 
       // The gate opens for each place that a beat in the input registers
       // may take, before the tracker has decided, which keeps the lookup
@@ -88,15 +107,9 @@ module rx_stage_bank #(
       );
 
       always @(posedge place_clk) begin
-        if (take0) begin
-          beat_q  <= push0_beat;
-          line_q  <= push0_line;
-          entry_q <= push0_entry;
-        end else begin
-          beat_q  <= push1_beat;
-          line_q  <= push1_line;
-          entry_q <= push1_entry;
-        end
+        beat_q  <= group_beat[place % 2];
+        line_q  <= group_line[place % 2];
+        entry_q <= group_entry[place % 2];
       end
 
       assign beats[place * 275 +: 275] = beat_q;
