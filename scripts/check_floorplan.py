@@ -48,32 +48,9 @@ TARGETS = {
 }
 
 misses = []
-PENDING = set()
-LEVEL = [""]
 
 
-listed = []
-
-
-def pending_items(level):
-    """Items of this check that signoff/pending lists as open, by key."""
-    keys = set()
-    path = os.path.join(ROOT, "signoff", "pending")
-    if os.path.exists(path):
-        for line in open(path):
-            fields = line.split()
-            if fields and fields[0].startswith(f"floorplan:{level}:"):
-                keys.add(fields[0].split(":", 2)[2])
-    return keys
-
-
-def miss(text, item=None):
-    # A miss that signoff/pending lists stays printed and counted, but
-    # does not fail the check.
-    if item is not None and item in PENDING:
-        listed.append(text)
-        print(f"MISS (listed in signoff/pending as floorplan:{LEVEL[0]}:{item}): " + text)
-        return
+def miss(text):
     misses.append(text)
     print("MISS: " + text)
 
@@ -303,7 +280,7 @@ def check_slice(targets, die, components, pins, sizes, boxes, results):
     start = area / (width * height)
     print(f"start utilization {start:.3f}")
     if start > targets["start_utilization"]:
-        miss(f"start utilization {start:.3f} over {targets['start_utilization']}", "start_utilization")
+        miss(f"start utilization {start:.3f} over {targets['start_utilization']}")
 
     # macros: bank 0 at the outer end facing inward, bank 1 facing the
     # channel, both against the core edge with rows below
@@ -404,8 +381,6 @@ def main():
     level, results = sys.argv[1], sys.argv[2]
     def_path = sys.argv[3] if len(sys.argv) == 4 else os.path.join(results, "3_3_place_gp.def")
     targets = TARGETS[level]
-    LEVEL[0] = level
-    PENDING.update(pending_items(level))
 
     lefs = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in ("fakeram7_64x256", "fakeram7_64x21")]
@@ -429,9 +404,6 @@ def main():
     if misses:
         print(f"FLOORPLAN FAIL {level}: {len(misses)} misses")
         return 1
-    if listed:
-        print(f"FLOORPLAN OPEN {level}: {len(listed)} misses, each listed in signoff/pending")
-        return 0
     print(f"FLOORPLAN PASS {level}")
     return 0
 
