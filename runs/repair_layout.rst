@@ -139,10 +139,15 @@ Synthesized cells, slice / top      28,556 / 25,717      31,469 / 25,748
 Mutants caught, top / slice         29 / 30 of 30        27 / 29 of 30
 ==================================  ===================  ===================
 
-The top's three surviving mutants change nothing that a port shows: bit 5
-of a staging place's entry field, which no entry number below 32 sets; the
-gate enable of a staging place stuck open, which only loads a free place;
-and a header row's gate enable stuck open, which only adds clock edges.
+No test of the bench catches the top's three surviving mutants. Bit 5 of a
+staging place's entry field is never set by an entry number below 32, the
+count built. The gate enable of a staging place held open loads that place
+at every edge, so a staged beat is overwritten by the inner channel's input
+register before its bank writes it: a core is then delivered wrong data,
+or a line under another beat's line and entry. A header row's gate enable
+held open loads that row with the header of every later grant, so a queued
+line can leave with another line's header (read from the RTL; not run at
+the ports).
 
 5 Measurements
 ==============

@@ -101,7 +101,7 @@ and the RTL proof.
 |---|---|
 | Lock, design and bench | pass, twelve runs, 15 of 15 items |
 | Coverage | 100% of lines, 99.74% of branches at the top |
-| Mutants of the top's draw | 27 of 30 caught, 20 of 20 in control logic. Survivors: a staging place's entry bit 5, which no entry number below 32 sets; a staging place's gate enable stuck open, which only loads places that are free; a header row's gate enable stuck open, which only adds clock edges. No test catches them yet |
+| Mutants of the top's draw | 27 of 30 caught, 20 of 20 in control logic. Survivors: a staging place's entry bit 5, which no entry number below 32 sets; a staging place's gate enable stuck open, which overwrites staged beats, so that data delivered to a core is wrong; a header row's gate enable stuck open, which loads the row with every later grant's header (read from the RTL). No test catches them yet |
 | Mutants of the slice's draw | 29 of 30 caught, 20 of 20 in control logic |
 | Bench fault tests | every planted fault fails the bench |
 | Port-rate bench | passes at 32, 48 and 64 entries |
