@@ -71,7 +71,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.64
+# With the staging places' shared input muxes the slice starts at 0.530.
+# At a target density of 0.64 the placer then packed the tracker and egress
+# logic into crowded stretches that global routing left 14,380 tracks over
+# (13,088 at 0.62), and detailed routing ended with 1,933 markers; at 0.60
+# it left 5,056 and routed clean.
+export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 export SCAN_CHAINS           = 10
 # chains keep the flops of one clock gate together within 40 rows
