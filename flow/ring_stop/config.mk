@@ -141,10 +141,16 @@ export ROUTE_CLOCK_TCL        = $(FLOW_DIR)/ring_stop/clock_routed_match.tcl
 # router's, in ps, the mean of SS and FF on run H1 (Top Corner Routing run
 # record); the matching meets the taps with it added.
 export CLOCK_TAP_BIAS         = slice0 24 slice2 24 slice1 13 slice3 13 west_end 17 east_end 15 west_spine 6 east_spine 7 sram_cw* 5
-# What sign-off reads later than the router at each slice's clock pin, at
-# SS and FF, in ps, on run H9 (Top Corner Routing run record): the routed
-# repair times the slices' input checks with it.
-export CLOCK_SLICE_LATE       = 0 24 20 1 31 27 2 24 20 3 32 27
+# What sign-off reads later than the router at each slice's clock pin,
+# against the top's mean register arrival, at SS and FF, in ps: the routed
+# repair times the slices' input checks with it. Measured on the repair
+# layout of 4b39168 (sign-off's extraction against the flow's, each pin's
+# early arrival at SS and late arrival at FF less the mean's own shift of
+# 2.3 and 3.0 ps). The 24 to 32 ps taken before, from an older trunk, made
+# the repair put up to 47 ps of hold delay at FF (125 ps at SS) ahead of
+# slices 1 and 3 where sign-off needed about 8, and that delay cost the
+# core inputs their setup in flat timing.
+export CLOCK_SLICE_LATE       = 0 15 13 1 10 9 2 15 13 3 10 9
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/ring_stop/final_report.tcl
 
 # Sign-off's fast-corner extraction gave the ring inputs' hold paths 6.5 to
