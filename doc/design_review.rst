@@ -682,12 +682,16 @@ runs/.
        the regions dropped after global placement (CL-19) and 15 ps of
        setup kept by the routed repair: setup +3.9 ps at SS and hold
        +1.1 ps at FF in the release run at 4274092. The slices still move
-       against the top's registers by 18 to 29 ps from SS to FF (4b39168).
+       against the top's registers by 14 to 25 ps from SS to FF (dbea248).
        The slice's core input budgets of 12f56cc (490 ps, and -40 ps for
        hold) keep its early-register paths short and pad its late-register
-       paths inside the slice. On 4b39168 the top meets setup at the core
-       egress inputs by 4.3 ps at SS, and hold there by at least 14.3 ps at
-       FF (its worst hold item).
+       paths inside the slice. The clock pin difference that the routed
+       repair allows was measured again on 4b39168 (dbea248): 10 to 15 ps
+       at SS and 9 to 13 ps at FF, where 24 to 32 ps had made the repair put
+       125 ps (SS) of delay cells ahead of slice 1's ``core1_egress_valid``
+       pin and flat timing miss setup by 14.7 ps. On dbea248 the top meets
+       setup by 39.4 ps at SS and hold by 4.3 ps at FF, and flat timing
+       meets setup by 23.3 ps.
      - Top Corner Routing run record, section 6.3; Top Clock Balance run
        record; the top's slack check
    * - CL-19

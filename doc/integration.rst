@@ -28,9 +28,9 @@ edge.
 -----------
 
 The outline of each level is listed below. The top's outline is the die area
-of the routed layout of 4b39168, and the slice's outline is the frozen one of
+of the routed layout of dbea248, and the slice's outline is the frozen one of
 the slice outline script (5,004 sites by 204 rows), which the routed slice of
-4b39168 also has.
+dbea248 also has.
 
 ==============  ======================  ==============  ======================
 Level           Outline (um)            Area (um2)      Area goal (um2)
@@ -49,7 +49,7 @@ they merge, with its pins left open.
 
 The regions of the strip are listed below, from the floorplan script of the
 top (flow/ring_stop/plan.tcl), with the slice positions of the routed DEF of
-4b39168. The origin is the strip's lower left corner.
+dbea248. The origin is the strip's lower left corner.
 
 ================  =================  ==================  ====================================
 Region            Lower left (um)    Size (um)           Content
@@ -80,28 +80,29 @@ short edge and its inner end at the centre column.
 1.4 Status of the figures
 -------------------------
 
-The figures of these notes are those of the layout of commit 4b39168, built
+The figures of these notes are those of the layout of commit dbea248, built
 from that commit's RTL, constraints and flow files and signed off in a work
-tree. Both levels were built to GDS, the sign-off command's whole run was
-started on each level, and ``make gatesim``, ``make flat-timing``, ``make
-clock-latency``, ``make cell-classes-LEVEL``, ``make workloads``, ``make
-power-ratio``, ``make vt-gating``, ``make ir-maps`` and ``make handoff`` ran
-on that build. No ``make signoff`` from a clean checkout and no ``signoff run
---release`` have been run at 4b39168; the CI checks were rehearsed from a
-clean clone of a later commit with the same design files (README). Release
-1.0 (commit 4274092) holds the earlier RTL, and none of its figures are
-given here.
+tree (Flat Timing and Utilization Repair run record). Both levels were built
+to GDS, the sign-off command's whole run was made on each level, and ``make
+gatesim``, ``make flat-timing``, ``make clock-latency``, ``make
+cell-classes-LEVEL``, ``make workloads``, ``make power-ratio``, ``make
+vt-gating``, ``make ir-maps`` and ``make handoff`` ran on that build. No
+``make signoff`` from a clean checkout and no
+``signoff run --release`` have been run at dbea248. The README gives the
+commit and the result of the latest clean-clone rehearsal of the CI checks.
+Release 1.0 (commit 4274092) holds the earlier RTL, and none of its figures
+are given here.
 
 The whole sign-off runs gave the verdicts below.
 
 ==============  ==============  ===================================================
 Level           Verdict         Checks
 ==============  ==============  ===================================================
-``port_slice``  SIGNOFF PASS    28 checks passed, setup +27.1 ps at SS and hold
-                                +8.3 ps at FF, drop 0.47% at the sign-off load
+``port_slice``  SIGNOFF PASS    28 checks passed, setup +19.8 ps at SS and hold
+                                +7.3 ps at FF, drop 0.47% at the sign-off load
 ``ring_stop``   SIGNOFF OPEN    28 checks passed, among them DRC, LVS, routing, the
-                                clock check and the audits; setup +4.3 ps at SS and
-                                hold +14.3 ps at FF, 81.8 mW at TT, drop 0.79% at
+                                clock check and the audits; setup +39.4 ps at SS and
+                                hold +4.3 ps at FF, 82.8 mW at TT, drop 0.79% at
                                 the sign-off load; the goals check is open on the
                                 ring throughput
 ==============  ==============  ===================================================
@@ -111,7 +112,7 @@ signoff/pending. In the random-destination phase of the bench's workload run
 the ring carries 27.78 GB/s clockwise and 28.03 GB/s counter-clockwise
 against at least 31.9 GB/s. The same load with each core alternating the
 directions gives 31.98 and 32.00 GB/s (plan, section 10.2). These figures
-come from the bench's RTL run in ``make workloads`` at 4b39168.
+come from the bench's RTL run in ``make workloads`` at dbea248.
 
 The layout differs from release 1.0 in the changes below.
 
@@ -119,7 +120,8 @@ The layout differs from release 1.0 in the changes below.
   (interface specification, section 4.2).
 * The configuration decoder answers a request taken before the edge that
   samples ``rst_n`` low (interface specification, section 8.1).
-* The receive staging has eight places a bank, against six.
+* The receive staging has eight places a bank, against six, and the even
+  and the odd places of a bank each load through one input mux.
 * The tracker stages beats under the drain window's register alone, which
   keeps ``rst_n`` off the staging places' clock gates. The staging places'
   clock gates open on the beats in the input registers.
@@ -145,7 +147,7 @@ while ``scan_en`` is high.
 The block has 3,662 signal pins and the two supply pins ``VDD`` and ``VSS``.
 The signal pins are counted below by edge and layer. The count was taken
 with a short script, run by hand and not committed, over the PINS section
-of the routed DEF of 4b39168, which assigns each pin to the die edge
+of the routed DEF of dbea248, which assigns each pin to the die edge
 nearest its placed location.
 
 =========  =====  =====  ==================================================
@@ -195,7 +197,7 @@ column.
 ------------------
 
 The slice abstract is handed off with the block. Its 1,667 signal pins were
-counted in the same way from the routed DEF of the slice of 4b39168, and are
+counted in the same way from the routed DEF of the slice of dbea248, and are
 listed below for the unmirrored slice (R0).
 
 ===========  =====  =====  ================================================
@@ -234,19 +236,19 @@ and every SRAM of both levels, so the chip's tree drives the pin alone.
 The clock insertion delays that the chip's clock tree must balance to are
 listed below, per corner. They are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the block's timing views, as written by
-``make handoff`` on the layout of 4b39168, for the rising edge at the pin.
-The spread is the latest less the earliest arrival.
+``make handoff``, for the rising edge at the pin. The spread is the latest
+less the earliest arrival.
 
 ==============================  =============  ==========  ==========  ========
 Corner                          Input slew     Earliest    Latest      Spread
                                 (ps)           (ps)        (ps)        (ps)
 ==============================  =============  ==========  ==========  ========
-slow (SS, 0.63 V, 100 C)        0              404.6       548.7       144.1
-slow                            40             419.1       563.2       144.1
-typical (TT, 0.70 V, 25 C)      0              298.0       403.9       105.9
-typical                         40             310.9       416.6       105.8
-fast (FF, 0.77 V, 0 C)          0              236.7       322.4       85.6
-fast                            40             246.8       332.4       85.6
+slow (SS, 0.63 V, 100 C)        0              410.0       556.2       146.2
+slow                            40             424.6       570.7       146.1
+typical (TT, 0.70 V, 25 C)      0              301.5       407.0       105.4
+typical                         40             314.4       419.7       105.4
+fast (FF, 0.77 V, 0 C)          0              239.0       322.8       83.8
+fast                            40             249.1       332.8       83.7
 ==============================  =============  ==========  ==========  ========
 
 The same layout was measured in two other ways, listed below. ``make
@@ -258,19 +260,19 @@ levels' sign-off extractions.
 ===================================  ================================  ==========================
 Figure                               Value                             Run
 ===================================  ================================  ==========================
-Mean of the top's 10,123 registers   546.4 ps at SS, 391.7 ps at TT,   4b39168, ``make
-                                     303.8 ps at FF                    clock-latency``
-Slices' registers against that mean  -18.7 to -2.6 ps at SS, +0.2 to   as above
-                                     +9.3 ps at TT, +10.3 to +15.2 ps
-                                     at FF (slices 0 and 2 the
+Mean of the top's 10,123 registers   548.6 ps at SS, 392.7 ps at TT,   dbea248, ``make
+                                     304.2 ps at FF                    clock-latency``
+Slices' registers against that mean  -11.9 to +6.1 ps at SS, +4.8 to   as above
+                                     +15.7 ps at TT, +13.3 to +20.5
+                                     ps at FF (slices 0 and 2 the
                                      earlier)
-Insertion, both levels, SS           412.2 to 602.5 ps, skew 117.8 ps  4b39168, ``make
+Insertion, both levels, SS           420.0 to 616.0 ps, skew 120.7 ps  dbea248, ``make
                                                                        flat-timing``
-Insertion, both levels, FF           243.0 to 357.5 ps, skew 71.3 ps   as above
-Skew at the slices' boundary         71.5 ps at SS, 64.7 ps at FF      as above
+Insertion, both levels, FF           244.3 to 361.9 ps, skew 73.3 ps   as above
+Skew at the slices' boundary         72.5 ps at SS, 60.3 ps at FF      as above
 ===================================  ================================  ==========================
 
-The slices' registers move against the top's by 18 to 29 ps from SS to FF,
+The slices' registers move against the top's by 14 to 25 ps from SS to FF,
 because the top's taps are matched with buffers, whose delay shrinks with
 the corner, while most of the slices' path is the trunk's wire (Top Corner
 Routing run record, section 6.3; Top Clock Balance run record, section 3).
@@ -280,9 +282,9 @@ neighbours and the cores with that arrival, or take the difference out of
 the budgets. The hand-off SDC refers the port delays to the clock pin of the
 register that the constraints choose at the mean arrival.
 
-The slow timing view of the top states a minimum period of 994.8 ps on
-``fab_clk``, and the slice's slow view 974.8 ps, both within the 1,000 ps
-cycle (``make handoff`` at 4b39168).
+The slow timing view of the top states a minimum period of 974.2 ps on
+``fab_clk``, and the slice's slow view 985.2 ps, both within the 1,000 ps
+cycle (``make handoff`` at dbea248).
 
 4 Port budgets
 ==============
@@ -347,7 +349,7 @@ should use them rather than the budgets.
 4.3 Port timing of the layout
 -----------------------------
 
-The tightest paths of the layout of 4b39168 are listed below, from the timing
+The tightest paths of the layout of dbea248 are listed below, from the timing
 reports of the top's sign-off run, which time the top with the slices'
 views, and from the flat timing of both levels. They concern the chip team
 because most of them sit on its interfaces. The sign-off figures hold in the
@@ -356,35 +358,50 @@ functional and memory-test modes alike.
 =========================  ========================================  ==============  ========================
 Check                      Worst path                                Slack           Run
 =========================  ========================================  ==============  ========================
-Setup, core egress inputs  ``core1_egress_valid`` into slice 1 and   +4.3 ps at SS   4b39168, top's sign-off
-                           ``core3_egress_valid`` into slice 3                       run
-Hold, core egress inputs   ``core0_egress_data[58]`` into slice 0    +31.8 ps at FF  as above
-Setup elsewhere            slice 3's ``rx_hold`` into the clockwise  +21.2 ps at SS  as above
-                           R3 register
-Hold elsewhere             scan path between two east response       +14.3 ps at FF  as above
+Setup, core egress inputs  ``core3_egress_valid`` into slice 3 and   +67.4 ps at SS  dbea248, top's sign-off
+                           ``core1_egress_valid`` into slice 1                       run
+Hold, core egress inputs   ``core1_egress_data[1]`` into slice 1     +19.0 ps at FF  as above
+Setup, ring inputs         ``ring_ccw_in_beat[93]`` into the         +53.0 ps at SS  as above
+                           counter-clockwise R1 register
+Hold, ring inputs          ``ring_cw_in_beat[80]`` into the          +4.3 ps at FF   as above
+                           clockwise R1 register
+Setup elsewhere            a request word register of the            +39.4 ps at SS  as above
+                           configuration decoder into its checked
+                           error register
+Hold elsewhere             scan path between two clockwise R3        +13.7 ps at FF  as above
                            registers
-Setup at the outputs       ``ring_ccw_out_beat[304]``                +78.6 ps at SS  as above
-Flat setup                 ``core1_egress_valid`` into slice 1's     -14.7 ps at SS  4b39168, ``make
-                           egress ready register                     (TNS -47.4 ps)  flat-timing``
+Setup at the outputs       ``ring_ccw_out_beat[259]``                +106.4 ps at    as above
+                                                                     SS
+Flat setup                 ``ring_ccw_in_beat[93]`` into the         +23.3 ps at SS  dbea248, ``make
+                           counter-clockwise R1 register                             flat-timing``
+Flat hold                  scan path between two input registers of  +29.8 ps at     as above
+                           each slice's receive path                 SS, +11.8 ps
+                                                                     at FF
 =========================  ========================================  ==============  ========================
 
-The core egress inputs set the block's setup margin. Each slice gives its
-core inputs 490 ps of setup budget and a hold budget of -40 ps, so the slice
-pads the hold side itself, and their hold at FF has 31.8 ps to spare
-(constraints document, section 3.3). A core that launches these inputs
-later than the mean clock arrival at SS takes the setup margin away.
+In the top's sign-off the configuration decoder sets the setup margin, and
+the ring inputs set the hold margin, 4.3 ps at FF against the minimum input
+delay of 0 ps of section 4.1. Each slice gives its core inputs 490 ps of setup budget and a
+hold budget of -40 ps, so the slice pads the hold side itself, and their
+hold at FF has 19.0 ps to spare (constraints document, section 3.3). A core
+that launches these inputs later than the mean clock arrival at SS takes the
+setup margin away.
 
-Flat timing misses setup at eight endpoints, all in the egress paths of the
-slices behind ``coreN_egress_valid``: the egress ready registers of slices 1
-and 3 by 14.7 ps and of slices 0 and 2 by 2.1 ps, the next-direction
-registers of slices 1 and 3 by 5.1 ps, and a queue place's direction
-register of slices 1 and 3 by 1.9 ps. Flat timing refers the input delays to
-the mean of every register of both levels (528.8 ps at SS), which lies
-20.3 ps later than the top's own mean (508.5 ps in the same run) that
-sign-off uses with the slices' views, so its setup at these inputs is that
-much tighter.
-Its hold is met in every mode (+30.5 ps at SS, +12.5 ps at FF), and shift
-setup passes.
+Flat timing passes in every mode. It refers the input delays to the mean of
+every register of both levels (536.7 ps at SS), which lies 26.3 ps later
+than the top's own mean (510.4 ps in the same run) that sign-off uses with
+the slices' views, so its setup at the block's inputs is tighter than
+sign-off's. Its worst setup path is the ring input of the table. The core
+egress paths into the slices are not among its ten tightest setup endpoints,
+the last of which has 31.4 ps. From the core inputs its worst setup path
+has 38.9 ps, into slice 3's ``u_egress.next_dir_q``, and its worst hold
+path 89.4 ps at SS. The top's routed repair times the slices' input checks
+with the measured difference between sign-off's extraction and the
+router's at the slices' clock pins, 15 ps at SS and 13 ps at FF at slices 0
+and 2, and 10 ps and 9 ps at slices 1 and 3, so that it puts only the hold
+delay that sign-off needs ahead of the slices' core inputs. In shift, flat hold is met by 9.6 ps at FF,
+from ``cresp_east_valid`` into the clock gate of the east response register,
+and setup passes.
 
 5 Resets
 ========
@@ -445,7 +462,7 @@ through the reset has its messages (interface specification, section 9.2).
 ``rst_n`` rises. ``mbist_mode`` may change only while ``rst_n`` is low, so
 memory test is entered and left through ``rst_n``.
 
-The four-state simulation of ``make gatesim`` at 4b39168 starts the final
+The four-state simulation of ``make gatesim`` at dbea248 starts the final
 netlists of both levels with every register unknown and runs traffic after
 the reset. No control output was unknown in any of the 1,327 cycles checked.
 
@@ -470,7 +487,7 @@ mbist     0            1               1.0 ns       March C- test of the SRAMs
 ---------------
 
 Every flip-flop is a mux-D scan flip-flop, and every clock gate is
-transparent while ``scan_en`` is high. The chains of the layout of 4b39168
+transparent while ``scan_en`` is high. The chains of the layout of dbea248
 are listed below, from the scan order files of the routed top and the routed
 slice.
 
@@ -494,7 +511,7 @@ is timed at the shift clock. A capture cycle has ``scan_en`` low and is
 covered by the functional timing. Since cc9e66d the SRAMs are disabled in
 shift and keep their contents.
 
-The scan shift simulation of ``make gatesim`` at 4b39168 shifted a pattern
+The scan shift simulation of ``make gatesim`` at dbea248 shifted a pattern
 through every chain of the final netlists, 1,079 shifts at 10 ns for the top
 and 1,022 for the slice alone. All 48 top chains and all 10 slice chains
 passed, with every chip and write enable of the 24 SRAMs low throughout. No
@@ -523,7 +540,7 @@ high the functional logic is held in reset, and no test pattern reaches a
 core. Leaving the mode needs ``rst_n`` low, after which the drain window of
 section 5.2 applies.
 
-The memory test of ``make gatesim`` at 4b39168, on the final netlists of
+The memory test of ``make gatesim`` at dbea248, on the final netlists of
 both levels, raised ``mbist_done`` 647 cycles after the edge that sampled
 ``mbist_start``, against the specification's 2,000, with ``mbist_fail`` low.
 It made 3,840 writes and 3,840 reads of each kind of macro, as expected.
@@ -580,9 +597,9 @@ strap is four 2 um straps at x offsets of -6.75, -2.25, 2.25 and 6.75 um.
 The sign-off configuration of the top (signoff/ring_stop.toml) models each
 bump as three feed points, 6 um apart in y, on each of these four straps.
 
-On the layout of 4b39168 the top's worst static drop is 0.79% on ``VDD``
-and 0.78% on ``VSS`` at the sign-off load (the top's whole sign-off run),
-and 1.051% and 1.022% at 1.25 times full load (``make ir-maps``, section
+On the layout of dbea248 the top's worst static drop is 0.76% on ``VDD``
+and 0.79% on ``VSS`` at the sign-off load (the top's whole sign-off run),
+and 0.981% and 1.032% at 1.25 times full load (``make ir-maps``, section
 7.3). A trial build of the same grid on the earlier RTL gave 0.711% and
 0.731%, and 0.998% and 1.019% (Top Bump Array run record, run P2).
 
@@ -609,49 +626,49 @@ command's static drop at TT (0.70 V) with the currents of its own power
 check. The last rows come from ``make ir-maps`` on the full-load workload's
 activity at 1.25 times its power, each slice position solved on its own and
 the top with the slices as loads at their pins, and the worst drops of both
-levels added. Both levels are those of the layout of 4b39168.
+levels added. Both levels are those of the layout of dbea248.
 
 =====================  ===============  ===============  ========  ==========================
 Level                  VDD              VSS              Limit     Run
 =====================  ===============  ===============  ========  ==========================
-Top, sign-off load     0.79%            0.78%            1.8%      4b39168, top's whole
+Top, sign-off load     0.76%            0.79%            1.8%      dbea248, top's whole
                                                                    sign-off run
-Slice, sign-off load   0.469%           0.343%           0.6%      4b39168, slice's whole
+Slice, sign-off load   0.471%           0.346%           0.6%      dbea248, slice's whole
                                                                    sign-off run
-Top, 1.25 x load       1.051%           1.022%           2.25%     4b39168, ``make
+Top, 1.25 x load       0.981%           1.032%           2.25%     dbea248, ``make
                                                                    ir-maps``
-Slice, 1.25 x load     0.637%           0.486%           0.75%     as above
-Sum, 1.25 x load       1.688%           1.508%           3.0%      as above
+Slice, 1.25 x load     0.640%           0.492%           0.75%     as above
+Sum, 1.25 x load       1.621%           1.524%           3.0%      as above
 =====================  ===============  ===============  ========  ==========================
 
 The sum row adds each level's worst point wherever it lies. At the worst
-slice position the sum is lower: slice 0 on VDD (0.969% at its pins and
-0.637% of its own, 1.606%, the slice's share 40%) and slice 1 on VSS
-(1.000% and 0.484%, 1.484%, share 33%). The top's worst points on both rails
+slice position the sum is lower: slice 0 on VDD (0.961% at its pins and
+0.640% of its own, 1.601%, the slice's share 40%) and slice 1 on VSS
+(0.994% and 0.489%, 1.483%, share 33%). The top's worst points on both rails
 are clock buffers in the end regions, on the spine, and the drop at the
-worst slice's pins lies 0.08 (VDD) and 0.02 (VSS) percentage points below
+worst slice's pins lies 0.02 (VDD) and 0.04 (VSS) percentage points below
 them. ``make ir-maps`` draws small maps of the top and of each slice
 position into build/ir; runs/ir holds those of the top and of the worst
-slice position of each rail from the repair run at 4b39168.
+slice position of each rail of the layout of dbea248.
 
 The slice's sign-off power check, whose currents set its drop at the
-sign-off load, gave 11.44 mW at TT. It averages over the whole bench run of
+sign-off load, gave 11.40 mW at TT. It averages over the whole bench run of
 6,274.5 ns, including the cycles before and after the full-load window, so
 it lies below the slice's share of the full-load power of section 8.
 
-The worst spots of ``make ir-maps`` at 4b39168 are listed below.
+The worst spots of ``make ir-maps`` at dbea248 are listed below.
 
 =======  =====  ================================  ==============================================
 Level    Rail   Location (um)                     Description
 =======  =====  ================================  ==============================================
-Top      VDD    9.5, 66.2                         a clock buffer in the west end region, on the
+Top      VDD    14.3, 66.2                        a clock buffer in the west end region, on the
                                                   spine
-Top      VSS    786.6, 67.0                       a clock buffer in the east end region, on the
+Top      VSS    787.4, 68.6                       a clock buffer in the east end region, on the
                                                   spine
 Slice    VDD    42.1, 54.8 (slice coordinates)    the clock buffer of the bank 0 check macro,
                                                   at the slice's core edge
-Slice    VSS    239.4, 8.6 (slice coordinates)    an input buffer near the spine edge, toward
-                                                  the inner end
+Slice    VSS    222.6, 24.8 (slice coordinates)   a row-end tap cell beside the east edge of
+                                                  bank 1's data macro, toward the inner end
 =======  =====  ================================  ==============================================
 
 8 Workloads and power
@@ -682,16 +699,16 @@ each line goes to a stop drawn at random (plan, section 10.2).
 
 The power of each workload is listed below by level, standard cells and
 SRAMs apart, in milliwatts at TT. It comes from ``make workloads`` and
-``make power-ratio`` at 4b39168, on the final netlists of both levels with
+``make power-ratio`` at dbea248, on the final netlists of both levels with
 the sign-off command's extraction of each level.
 
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    39.911     1.031      35.518      16.284      75.429    17.315    92.744
-idle        2.159      1.031      0.417       2.062       2.576     3.094     5.669
-one_port    13.129     1.031      9.649       5.583       22.778    6.614     29.392
+workload    41.228     1.031      35.043      16.282      76.271    17.313    93.584
+idle        2.139      1.031      0.382       2.062       2.521     3.094     5.615
+one_port    13.452     1.031      9.127       5.582       22.579    6.613     29.192
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The same runs at SS, the sign-off corner, are listed below in milliwatts.
@@ -700,9 +717,9 @@ The same runs at SS, the sign-off corner, are listed below in milliwatts.
 Workload    Top        Top        Slices      Slices      Cells     SRAMs     Total
             cells      SRAMs      cells       SRAMs
 ==========  =========  =========  ==========  ==========  ========  ========  ========
-workload    32.384     1.031      28.991      16.278      61.374    17.309    78.684
-idle        2.074      1.031      1.214       2.062       3.288     3.094     6.382
-one_port    10.847     1.031      8.460       5.581       19.307    6.612     25.919
+workload    33.478     1.031      28.552      16.276      62.029    17.307    79.337
+idle        2.060      1.031      1.113       2.062       3.173     3.094     6.267
+one_port    11.117     1.031      7.958       5.580       19.074    6.612     25.686
 ==========  =========  =========  ==========  ==========  ========  ========  ========
 
 The ratios against the specification's limits are judged at TT and are
@@ -711,9 +728,9 @@ listed below, with SS for comparison.
 =================================  ======  ======  ======  ======
 Ratio to full load                 Limit   TT      SS      Result
 =================================  ======  ======  ======  ======
-Idle, standard cells               15%     3.4%    5.4%    pass
-One port, standard cells           40%     30.2%   31.5%   pass
-One port, total                    40%     31.7%   32.9%   pass
+Idle, standard cells               15%     3.3%    5.1%    pass
+One port, standard cells           40%     29.6%   30.8%   pass
+One port, total                    40%     31.2%   32.4%   pass
 =================================  ======  ======  ======  ======
 
 Every SRAM figure is an estimate. The project's views of the kit's
@@ -721,7 +738,7 @@ typical-only macros charge 3.0 pJ an access of a 64x256 macro and 0.4 pJ an
 access of a 64x21 macro, and the SS figures of the SRAMs are the typical
 ones. The top's eight queue SRAMs draw only their leakage in every window,
 so no workload wrote a line into a queue deep enough to reach them. The
-activity of the idle run leaves 40% of the net time unknown, and the
+activity of the idle run leaves 41% of the net time unknown, and the
 one-port run 47%, against 9% in the full-load run, so those figures may be
 low.
 
@@ -738,7 +755,7 @@ four slices.
 ============  ========  ========  =========  ==================================
 Workload      Writes    Reads     Enables    Run
 ============  ========  ========  =========  ==================================
-``idle``      0         0         0          4b39168, ``make workloads``, the
+``idle``      0         0         0          dbea248, ``make workloads``, the
                                              bench's RTL run
 ``one_port``  870       828       1,698      as above
 ``workload``  10,934    10,108    21,042     as above
@@ -757,10 +774,7 @@ at the window's end and print no count. In shift every enable is held low
 ``make handoff`` writes the views below into build/handoff, each from the
 final routed database of its level and each in a session of its own. The
 manifest build/handoff/manifest.tsv lists every view with its source
-database, the commit and the step that wrote it. The views of the layout of
-4b39168 were written by ``make handoff`` on its build. All 16 views of the
-list were written, and the manifest names 4b39168 for each, with no local
-changes.
+database, the commit and the step that wrote it.
 
 ===================================  ==================================================
 File                                 How it is written
@@ -791,6 +805,10 @@ File                                 How it is written
                                      input drivers kept
 ===================================  ==================================================
 
+The views of the layout of dbea248 were written by ``make handoff`` on its
+build. All 16 views of the list were written, and the manifest names
+dbea248 for each, with no local changes.
+
 The timing views are written without the input drivers, because the timing
 model would otherwise count the driver into every arc. The top's timing views
 hold the functional mode only, and the shift and memory-test modes are given
@@ -804,7 +822,7 @@ constraints.
 ===============
 
 The items below were not analysed, or rest on estimates, on the layouts of
-4b39168.
+dbea248.
 
 ================================  =======================================================
 Item                              Status
@@ -826,6 +844,7 @@ Scan                              shift is simulated on every chain and timed fl
                                   but no patterns or fault coverage exist
 Sign-off                          the slice passes its whole run (SIGNOFF PASS), and
                                   the top's is open on its ring throughput goals
-                                  (section 1.4). Flat timing of both netlists misses
-                                  setup by 14.7 ps inside the slices (section 4.3)
+                                  (section 1.4)
+Hand-off views                    all 16 views written by ``make handoff`` at dbea248
+                                  (section 10)
 ================================  =======================================================

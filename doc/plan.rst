@@ -765,8 +765,8 @@ of its four macros makes 0.5 accesses a cycle. Each queue bank makes one
 access a cycle. For IR analysis a macro is taken at 3.0 mW or 0.4 mW per
 access a cycle. The 24 macros then draw as much as eight pairs at one access
 a cycle, 8 x 3.0 + 8 x 0.4 = 27.2 mW, or less where the queue bypass saves
-accesses. The standard-cell power of the workload came to 75.4 mW at TT on
-the final netlists of 4b39168 (``make power-ratio``). IR maps at 1.25 times
+accesses. The standard-cell power of the workload came to 76.3 mW at TT on
+the final netlists of dbea248 (``make power-ratio``). IR maps at 1.25 times
 load are made for hand-off.
 
 9 Sizing parameter
@@ -825,25 +825,25 @@ The specification's cell counts are estimates made before the RTL (about
 takes the synthesized counts in their place, because the logic that sets
 them is what the function needs. The slice's receive staging and ingress
 correction hold most of its 9,213 flip-flops, and its count barely moves with
-``TRACKER_ENTRIES`` (section 9); the staging grew from six to eight places a
-bank, 1,148 flip-flops, so that a port meets its rate goal. The top holds
-10,123 flip-flops in its ring pipelines, queues and line headers. The
-planned and measured counts are listed below from the repair run's build of
-4b39168 (``make cell-classes-LEVEL``, and the sign-off command's
-``synth_cells``).
+``TRACKER_ENTRIES`` (section 9). The staging has eight places a bank so that
+a port meets its rate goal, and each bank's even and odd places load through
+one input mux each. The top holds 10,115 flip-flops in its ring pipelines,
+queues and line headers. The planned and measured counts are listed below
+from the build of dbea248 (``make cell-classes-LEVEL``, and the sign-off
+command's ``synth_cells``).
 
 =====================  ==============  ===================================================
 Level                  Planned cells   Measured
 =====================  ==============  ===================================================
-Slice                  28,200          31,469 synthesized, 40,582 routed (2,723 hold
+Slice                  28,200          27,005 synthesized, 35,905 routed (3,065 hold
                                        buffers)
-Top, own logic         25,700          25,748 synthesized, 48,329 routed (15,839 repair
-                                       and 5,933 hold buffers, 634 clock tree)
-Stop, as placed        138,500         210,657 routed
+Top, own logic         25,700          25,767 synthesized, 47,906 routed (17,431 repair
+                                       and 3,859 hold buffers, 643 clock tree)
+Stop, as placed        138,500         191,526 routed
 =====================  ==============  ===================================================
 
 Layout adds the clock trees, the port and repair buffers and the hold
-buffers, 9,113 cells in the slice (29%) and 22,581 in the top (88%). The
+buffers, 8,900 cells in the slice (33%) and 22,139 in the top (86%). The
 synthesized counts move with each RTL change. The tracker, the staging and
 the ECC are the largest units of the slice.
 

@@ -10,7 +10,7 @@ with 24 SRAM macros in all.
 
 ![Routed ring stop](doc/ring_stop_route.png)
 
-The picture shows the routed top of commit 4b39168 (no router marker): the
+The picture shows the routed top of commit dbea248 (no router marker): the
 four slices at the corners, the spine between them, the centre column with
 the injection-queue macros, and the M9 straps of the bump columns. It was
 drawn with `make readme-picture` from that layout's DEF and reduced to 48
@@ -18,30 +18,32 @@ colours.
 
 ## Status
 
-The figures below come from the layout of commit **4b39168**, which holds
-the repairs of this release: beats for a stop in reset or memory test are
-extracted so that they free their slots, a configuration request taken
-before `rst_n` falls is answered, the receive staging has eight places a
-bank so that a port meets its rate goal from 32 to 64 tracker entries, and
-the top's bumps stand on a 50 um array. Both levels were built from that
-commit in a work tree, to GDS, and the sign-off command's whole run and the
-project's measurements were made on that build (the repair layout run,
-`runs/repair_layout.rst`). Later commits change documents, run records,
-the pending list, `runs/signoff.csv`, a comment of the grid script and the
-floorplan check (a750d81); none changes the RTL, a constraint or a layout
-setting.
+The figures below come from the layout of commit **dbea248**. It holds the
+repairs of the layout of 4b39168 (beats for a stop in reset or memory test
+are extracted so that they free their slots, a configuration request taken
+before `rst_n` falls is answered, eight staging places a bank, bumps on a
+50 um array) and two mends of that layout. The staging places share one
+input mux for the even and one for the odd places of a bank, so that the
+slice starts at 0.530 of its outline (0.560 before), and the top's routed
+repair times the slices' input checks with the clock that sign-off reads at
+their pins, so that flat timing passes (-14.7 ps before). Both levels were
+built from that commit in a work tree, to GDS, and the sign-off command's
+whole run and the project's measurements were made on that build (Flat
+Timing and Utilization Repair run record, `runs/flat_repair.rst`). Later
+commits change documents and their pictures, run records, the pending list and
+`runs/signoff.csv` only.
 
 - The slice is **SIGNOFF PASS**: the sign-off command's whole run passed
-  28 checks in 78 minutes, among them DRC, LVS, routing, the clock check
-  and the constraint audits. Setup is +27.1 ps at SS and hold +8.3 ps at FF
-  in every mode; 11.44 mW at TT, a drop of 0.47% at the sign-off load, and
+  28 checks in 86 minutes, among them DRC, LVS, routing, the clock check
+  and the constraint audits. Setup is +19.8 ps at SS and hold +7.3 ps at FF
+  in every mode; 11.40 mW at TT, a drop of 0.47% at the sign-off load, and
   29 of 30 mutants and 20 of 20 in control logic caught.
 - The top is **SIGNOFF OPEN**: the sign-off command's whole run passed 28
-  checks in 51 minutes, among them DRC, LVS, routing, the clock check
-  (largest register clock slew 24.8 ps at TT, port skew 20.0 ps at FF) and
-  the constraint audits. Setup is +4.3 ps at SS and hold +14.3 ps at FF in
-  every mode; 81.8 mW at TT and a drop of 0.79% at the sign-off load. The
-  one open check is its goals, below.
+  checks in 56 minutes, among them DRC, LVS, routing, the clock check
+  (largest register clock slew 30.0 ps at TT, port skew 19.9 ps at FF) and
+  the constraint audits. Setup is +39.4 ps at SS and hold +4.3 ps at FF in
+  every mode; 82.8 mW at TT and a drop of 0.76% (VDD) and 0.79% (VSS) at
+  the sign-off load. The one open check is its goals, below.
 - The top's ring throughput misses its goal under the workload with random
   destinations: 27.78 GB/s clockwise and 28.03 GB/s counter-clockwise
   against 31.9. A slice sends its lines in the order it took them across
@@ -50,15 +52,11 @@ setting.
   full, direction is not refilled in time. With each core alternating the
   directions line by line the same load gives 31.98 and 32.00 GB/s. Both
   goals stand in `signoff/pending`.
-- The project's measurements on the layout: scan shift through every chain
-  of both levels, the four-state run, the March test, the power ratios, the
-  drop maps at 1.25 times load and the SLVT and gating shares pass. Flat
-  timing of both netlists misses setup by 14.7 ps at SS, from
-  `core1_egress_valid` into slice 1's egress ready register, and the
-  slice's start utilization is 0.560 against 0.55 (both in
-  `signoff/pending`).
-- A clean-clone rehearsal of `.ci/run` with an empty HOME at f89204f
-  passed (`ci: 15 passed, 0 failed`).
+- The project's measurements on the layout pass: flat timing of both
+  netlists (setup +23.3 ps at SS, hold +11.8 ps at FF), scan shift through
+  every chain of both levels, the four-state run, the March test, the
+  power ratios, the drop maps at 1.25 times load, the SLVT and gating
+  shares and the floorplan check.
 
 Release 1.0 (4274092) is the previous signed-off layout; its record is
 `runs/clock_balance.rst`.
@@ -66,31 +64,31 @@ Release 1.0 (4274092) is the previous signed-off layout; its record is
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result, with the commit and run that produced it. "Repair run" is the run
-of section Status on the layout of 4b39168. Run records are in `runs/`.
+result, with the commit and run that produced it. The runs are those of
+section Status on the layout of dbea248. Run records are in `runs/`.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Ring throughput, clockwise | at least 31.9 GB/s | **missed**: 27.78 GB/s with random destinations; 31.98 GB/s with each core alternating directions | 4b39168, bench `workload` |
-| Ring throughput, counter-clockwise | at least 31.9 GB/s | **missed**: 28.03 GB/s with random destinations; 32.00 GB/s with each core alternating directions | 4b39168, bench `workload` |
-| Port throughput, 96-cycle responses | at least 0.96 x entries / 96, at most 0.48 lines a cycle | 0.3200 lines a cycle at 32 entries (ratio 0.960) in the bench; 0.3253, 0.4835 and 0.4855 lines a cycle at 32, 48 and 64 entries in the slice's port-rate bench (worst of seeds 1 to 3) | 4b39168, bench `port_peak`; `make port-rate` |
-| One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | 4b39168, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
-| Response to first beat | at most 7 cycles | 6 cycles | 4b39168, every bench run |
-| Ring transit | at most 4 cycles | 3 cycles | 4b39168, every bench run |
-| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | 4b39168, bench and repair run (`make scan-shift-LEVEL`) |
-| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +27.1 ps at SS, hold +8.3 ps at FF | 4b39168, repair run, slice's whole run |
-| Setup and hold, top | slack at least 0, every mode | met in all 54 items: setup +4.3 ps at SS (`core1_egress_valid` into slice 1), hold +14.3 ps at FF and +23.4 ps at TT; minimum period met by 25.2 ps; shift setup passes | 4b39168, repair run, top's whole run |
-| Flat timing across both levels | slack at least 0 | **fails**: func and mbist setup -14.7 ps at SS (TNS -47.4 ps, `core1_egress_valid` into slice 1's egress ready register); hold +30.5 ps at SS, +12.5 ps at FF; shift passes | 4b39168, repair run, `make flat-timing` |
-| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | 4b39168, repair run, `make vt-gating` |
+| Ring throughput, clockwise | at least 31.9 GB/s | **missed**: 27.78 GB/s with random destinations; 31.98 GB/s with each core alternating directions | dbea248, bench `workload` |
+| Ring throughput, counter-clockwise | at least 31.9 GB/s | **missed**: 28.03 GB/s with random destinations; 32.00 GB/s with each core alternating directions | dbea248, bench `workload` |
+| Port throughput, 96-cycle responses | at least 0.96 x entries / 96, at most 0.48 lines a cycle | 0.3200 lines a cycle at 32 entries (ratio 0.960) in the bench; 0.3253, 0.4835 and 0.4855 lines a cycle at 32, 48 and 64 entries in the slice's port-rate bench (worst of seeds 1 to 3) | dbea248, bench `port_peak`; d2366e4, `make port-rate` |
+| One core's egress | one beat a cycle | 1.0 for two ports sending in opposite directions, and for a lone port with the other queue full | dbea248, bench `one_port` (goal `bench_port_egress_beats_per_cycle`) |
+| Response to first beat | at most 7 cycles | 6 cycles | dbea248, every bench run |
+| Ring transit | at most 4 cycles | 3 cycles | dbea248, every bench run |
+| No SRAM enable while idle, none in scan shift | none | none in the bench's `idle` run; none in scan shift on the final netlists of both levels (4 slice and 24 stop SRAMs, every chip and write enable low through every shift) | dbea248, bench and the run of section Status (`make scan-shift-LEVEL`) |
+| Setup and hold, slice | slack at least 0, every mode | met in all 54 items: setup +19.8 ps at SS, hold +7.3 ps at FF | dbea248, slice's whole run |
+| Setup and hold, top | slack at least 0, every mode | met in all 54 items: setup +39.4 ps at SS, hold +4.3 ps at FF and +22.7 ps at TT; minimum period met by 14.8 ps; shift setup passes | dbea248, top's whole run |
+| Flat timing across both levels | slack at least 0 | met: func and mbist setup +23.3 ps at SS, hold +29.8 ps at SS and +11.8 ps at FF; shift hold +9.6 ps at FF | dbea248, `make flat-timing` |
+| SLVT share | at most 25% of cells | 0% in the slice, the top and the whole stop | dbea248, `make vt-gating` |
 | Flip-flops behind clock gates | at least 90% | 99.91% of the slice's, 97.38% of the top's own, 99.37% of the whole stop's | as above |
-| Idle standard-cell power | at most 15% of full load | 3.4% at TT (5.4% at SS) | 4b39168, repair run, `make workloads power-ratio` |
-| One port at full load | at most 40% of full load | 30.2% of standard-cell power, 31.7% of total at TT; full load 92.7 mW (75.4 mW standard cells, 17.3 mW SRAMs, the SRAMs estimated) | as above |
-| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed 1.688% on VDD and 1.508% on VSS (worst of the top plus worst of a slice); at the worst slice position 1.606% (VDD, slice 0) and 1.484% (VSS, slice 1); 48 bumps on a 50 um array | 4b39168, repair run, `make ir-maps` |
-| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice 0.47%; top 0.79% (VDD) and 0.78% (VSS), 48 bumps | 4b39168, repair run, whole runs |
-| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (921 and 922) and all 48 top chains (up to 979) shift | 4b39168, repair run, `make scan-shift-LEVEL` |
-| March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | 4b39168, repair run, `make bist-netlist` |
-| Cells | about 24,000 a slice, 17,000 top (the plan follows synthesis) | 31,469 a slice and 25,748 for the top after synthesis; 40,582 placed in the slice (2,723 hold buffers) and 48,329 in the top (25,923 logic, 634 clock tree, 15,839 repair, 5,933 hold buffers), 210,657 in the stop | 4b39168, repair run, `make cell-classes-LEVEL` |
-| Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2), top 802.008 x 156.600 um (125,594.5 um2) | 4b39168, repair run, goals |
+| Idle standard-cell power | at most 15% of full load | 3.3% at TT (5.1% at SS) | dbea248, `make workloads power-ratio` |
+| One port at full load | at most 40% of full load | 29.6% of standard-cell power, 31.2% of total at TT; full load 93.6 mW (76.3 mW standard cells, 17.3 mW SRAMs, the SRAMs estimated) | as above |
+| Static IR drop at 1.25 x full load | at most 3% per rail (2.25% top, 0.75% slice) | summed 1.621% on VDD and 1.524% on VSS (worst of the top plus worst of a slice); at the worst slice position 1.601% (VDD, slice 0) and 1.483% (VSS, slice 1); 48 bumps on a 50 um array | dbea248, `make ir-maps` |
+| Static drop at the sign-off load | slice 0.6%, top 1.8% | slice 0.47%; top 0.76% (VDD) and 0.79% (VSS), 48 bumps | dbea248, whole runs |
+| Scan chains | every chain shifts, at most 1,000 flip-flops | all 10 slice chains (921 and 922) and all 48 top chains (up to 979) shift | dbea248, `make scan-shift-LEVEL` |
+| March test on the final netlist | passes | all 24 SRAMs pass, `mbist_done` 647 cycles after start | dbea248, `make bist-netlist` |
+| Cells | about 24,000 a slice, 17,000 top (the plan follows synthesis) | 27,005 a slice and 25,767 for the top after synthesis; 35,905 placed in the slice (3,065 hold buffers) and 47,906 in the top (25,973 logic, 643 clock tree, 17,431 repair, 3,859 hold buffers), 191,526 in the stop | dbea248, `make cell-classes-LEVEL` |
+| Outline | slice at most 14,884 um2, top at most 125,595 um2 | slice 270.216 x 55.080 um (14,883.5 um2), top 802.008 x 156.600 um (125,594.5 um2) | dbea248, goals |
 
 The checks that CI runs at every landing passed in a clean-clone rehearsal
 of `.ci/run` (see section Status). The top's whole sign-off run passed the
@@ -101,13 +99,13 @@ and the RTL proof.
 |---|---|
 | Lock, design and bench | pass, twelve runs, 15 of 15 items |
 | Coverage | 100% of lines, 99.74% of branches at the top |
-| Mutants of the top's draw | 27 of 30 caught, 20 of 20 in control logic. Survivors: a staging place's entry bit 5, which no entry number below 32 sets; a staging place's gate enable stuck open, which overwrites staged beats, so that data delivered to a core is wrong; a header row's gate enable stuck open, which loads the row with every later grant's header (read from the RTL). No test catches them yet |
-| Mutants of the slice's draw | 29 of 30 caught, 20 of 20 in control logic |
+| Mutants of the top's draw | 28 of 30 caught, 20 of 20 in control logic. Survivors: the inner input register's valid bit of slice 3 held at 1 in bank 1's offer, which opens a staging place's gate with no beat there, so that the place loads the input mux and overwrites a staged beat when the bank's places are all or all but one in use; a header row's gate enable held open, which loads the row with every later grant's header, so that a queued line can leave with another line's header. Both are read from the RTL, not run at the ports. No test catches them yet |
+| Mutants of the slice's draw | 29 of 30 caught, 20 of 20 in control logic. Survivor: a response term of the gate enable of tracker rows 8 to 15 held at 1, which adds clock edges there; the rows' registers hold by their own logic (read from the RTL) |
 | Bench fault tests | every planted fault fails the bench |
 | Port-rate bench | passes at 32, 48 and 64 entries |
 | Placed slice netlist against its RTL | proved equal |
 | Early sign-off of both levels | pass |
-| Floorplan and scan targets of the placed slice | open: the start utilization of 0.560 is listed in `signoff/pending`; every other target passes, and each damaged copy fails |
+| Floorplan and scan targets of the placed slice | pass: start utilization 0.530, placed 0.605; each damaged copy fails |
 
 `TRACKER_ENTRIES` is 32, the value in the accepted range of 32 to 64 that
 comes nearest the estimate of 24,000 cells a slice. The count barely moves
@@ -121,18 +119,12 @@ dominate.
   section Status. Meeting it needs the slices to send lines out of order
   across the directions, or the queues to take more than one beat a cycle;
   neither is in the design.
-- Flat timing of both netlists misses setup by 14.7 ps at SS at the core
-  egress inputs (7.4 ps on release 1.0), where sign-off through the slices'
-  views meets it by 4.3 ps: flat timing refers the top's input budget to
-  the mean of both levels' registers, and the worst path now ends on the
-  slice's egress ready register, ahead of its root clock gate. A tighter
-  slice budget on these inputs needs another layout of both levels.
-- The slice's start utilization is 0.560 of its frozen outline after
-  synthesis, against the floorplan check's 0.55 and the 52% that sized the
-  outline: the eight staging places add 1,148 flip-flops.
-- Three mutants of the top's draw survive without a test that catches
-  them (section Targets and results, check table): the sign-off bars are
-  met, but each still wants a better test.
+- Two mutants of the top's draw survive without a test that catches them
+  (section Targets and results, check table): the sign-off bars are met,
+  but each still wants a better test. The draw of the layout of 4b39168
+  left a third, a staging place's gate enable held open, which overwrites
+  staged beats so that a core is delivered wrong data; no test catches it
+  either.
 - The staging depth of eight is not model-checked: the pipeline model's
   run at that depth does not end within the five-minute limit of
   `make model`. The runs at depths 5 to 7 bear out the hold rule.
@@ -142,14 +134,15 @@ dominate.
   briefly.
 - The outermost rails of the top's long edges have no via stack up to M7
   under the slices' core pin groups. A trial build placed 170 port buffers
-  in such a stretch, and they dropped 2.78% on VSS. The repair run's drop
-  maps show no such spot (worst 1.051% and 1.022% in the top), but no
-  keep-out stops it (Bump Array run record).
+  in such a stretch, and they dropped 2.78% on VSS. The drop maps of the
+  layout of dbea248 show no such spot (worst 0.981% and 1.032% in the
+  top), but no keep-out stops it (Bump Array run record).
 - The slices' clock still moves against the top's registers from SS to FF
-  (`make clock-latency`: -18.7 to -2.6 ps at SS, +10.3 to +15.2 ps at FF),
+  (`make clock-latency`: -11.9 to +6.1 ps at SS, +13.3 to +20.5 ps at FF),
   because the taps' matching buffers are cells and most of the slices'
-  path is the trunk's wire. The routed matching's difference table
-  (`CLOCK_TAP_BIAS`, `CLOCK_SLICE_LATE`) was measured on an earlier layout.
+  path is the trunk's wire. The routed matching's tap bias
+  (`CLOCK_TAP_BIAS`) was measured on an earlier layout; the slices' clock
+  pin difference (`CLOCK_SLICE_LATE`) on the layout of 4b39168.
 - A lost message (a ring reset at one stop alone, which the specification
   forbids, or a fabric fault) stops a slice's grants after `rst_n` until
   power-up, since the drain window waits for every held entry (RV-37).
