@@ -57,6 +57,8 @@ commits change documents and their pictures, run records, the pending list and
   every chain of both levels, the four-state run, the March test, the
   power ratios, the drop maps at 1.25 times load, the SLVT and gating
   shares and the floorplan check.
+- A clean-clone rehearsal of `.ci/run` with an empty HOME at fa7f445
+  passed (`ci: 15 passed, 0 failed`).
 
 Release 1.0 (4274092) is the previous signed-off layout; its record is
 `runs/clock_balance.rst`.
